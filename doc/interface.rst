@@ -1,0 +1,442 @@
+Sample queue interface
+======================
+
+The sample queue takes pixel records from visibility resolve, sorts them into
+buckets by texture, sends batches of one texture to the texture unit and
+writes the returned colours into 8x8-pixel tiles. This document gives what you
+see at its ports and registers, fully enough to build a testbench or a model
+from it. The plan, floorplan and clocking are in the sample queue
+specification.
+
+Conventions
+-----------
+
+Every data interface is valid/ready. A beat transfers at a rising edge of
+``clk_core`` where both valid and ready are high. Once a sender raises valid
+it holds valid and its payload until the beat transfers. A ready may depend on
+nothing but the block's own state, never on the valid of the same interface.
+
+Lane ``L`` (0 to 3) is quad position ``L``. It occupies bits ``64L+63:64L`` of
+a 256-bit bus, bits ``16L+15:16L`` of ``smp_u`` and ``smp_v``, bits
+``8L+7:8L`` of ``smp_lod``, bits ``12L+11:12L`` of ``smp_tag`` and
+``tex_tag``, and bit ``L`` of a lane mask. A lane whose mask bit is 0 carries
+nothing, and its payload bits are ignored. Payload outputs are undefined while
+their valid is low.
+
+Record format
+-------------
+
+A record is one pixel of one quad, 64 bits.
+
+======== ======= ==================================================
+Bits     Field   Meaning
+======== ======= ==================================================
+63:48    texture texture index
+47:40    lod     level of detail, unsigned 4.4
+39:36    slot    tile slot (0 to 15)
+35:32    quad    quad within the tile (0 to 15), row-major 4x4
+31:16    v       FP16
+15:0     u       FP16
+======== ======= ==================================================
+
+Pixel ``L`` of quad ``q`` of a tile is the pixel at quad position ``L``.
+A tile holds 16 quads, so 64 pixels.
+
+Clocks and resets
+-----------------
+
+============= ======= ===========================================================
+Port          Period  Notes
+============= ======= ===========================================================
+clk_core      1.0 ns  every data interface
+clk_axi       2.0 ns  AXI4-Lite, synchronous 1:2, rising edges aligned with clk_core
+clk_sensor    10.0 ns sensor reference, asynchronous to both
+rst_core_n    \       core reset, active low, shared with resolve, the texture
+                      unit and L1's spill store
+rst_axi_n     \       AXI reset, active low, local
+rst_sensor_n  \       sensor reset, active low, local
+============= ======= ===========================================================
+
+Each reset is synchronized to its own clock, on assertion and on release,
+through three flops. The domain's logic is therefore in reset from the third
+rising edge of its clock after the reset port falls until the third rising
+edge after it rises. Every ready and valid output of a domain is low while the
+domain is in reset, so no port accepts or offers a transfer while the logic
+behind it is in reset. Transfers in the two or three cycles before the domain
+enters reset may be accepted and are then lost by the reset.
+
+Each reset must be held low for at least its minimum length:
+
+============= ==================== =================================================
+Reset         Minimum              Made of
+============= ==================== =================================================
+rst_core_n    16 clk_core cycles   3 synchronizer edges, 2 edges for the clock gates
+                                   to open, 1 reset edge, and the core side of the
+                                   sensor-code handshake (2 edges), with margin
+rst_axi_n     8 clk_axi cycles     3 synchronizer edges, 2 gate edges, 1 reset edge,
+                                   with margin
+rst_sensor_n  8 clk_sensor cycles  3 synchronizer edges, 2 gate edges, 1 reset edge,
+                                   with margin
+============= ==================== =================================================
+
+The clocks run throughout a reset. At power-up all three resets are asserted
+together for at least their minimum lengths. The block's state before a reset
+is arbitrary. A reset of one domain alone does the following.
+
+Core reset alone
+  Every record, bucket, batch, result and full tile is lost, and the block
+  owns no slot credits afterwards. Resolve, the texture unit and L1 are reset
+  by the same signal, so no stale result, refill or credit arrives afterwards.
+  Resolve holds all 16 slot credits after the reset. The AXI registers keep
+  their values. AXI accesses to core registers (the counters, ``STATUS`` and
+  ``SENSOR_CODES``) while the core is in reset complete with ``SLVERR``, and a
+  read returns 0. The core copy of the sensor codes is cleared, so
+  ``SENSOR_CODES.valid`` reads 0 after the reset until the next strobe.
+
+AXI reset alone
+  The AXI slave abandons any access in progress (the master is reset with it)
+  and every AXI register returns to its reset value, which the core uses from
+  then on. The control word in ``SENSOR_CONTROL`` is sent to the sensor again
+  when the AXI domain leaves reset, so the sensor's enable and trim always
+  follow the register. Core traffic goes on.
+
+Sensor reset alone
+  The sensor's ``EN`` and ``TRIM`` pins are driven low while the sensor domain
+  is in reset. The core copy of the codes is marked invalid, so throttling
+  stops and ``SENSOR_CODES.valid`` reads 0, until a new strobe arrives after
+  the sensor domain leaves reset. On leaving reset the sensor domain asks for
+  the control word again and drives ``EN`` and ``TRIM`` from it;
+  ``STATUS.sensor_busy`` is 1 until that transfer completes. Core traffic and
+  AXI accesses go on.
+
+Ports
+-----
+
+Ingest (west, 400 ps budget)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ===== ===== ====================================================
+Port              Dir   Width Meaning
+================= ===== ===== ====================================================
+in_valid          in    1     a beat of up to four records
+in_ready          out   1     the block accepts a beat
+in_lane_valid     in    4     lane mask of the beat
+in_record         in    256   one record a lane
+in_credit_valid   out   1     one slot credit returns to resolve this cycle
+in_credit_slot    out   4     the slot whose credit returns
+================= ===== ===== ====================================================
+
+A beat with an all-zero lane mask is accepted and dropped. Resolve sends
+exactly one record for every pixel of a slot for which it holds a credit, in
+any order and any lane mask, and no record for a slot it does not hold.
+``in_credit_valid`` has no ready: resolve takes every credit. It is high for
+one cycle, in the cycle after the last beat of that slot's tile transfers at
+``tile_*``.
+
+``in_ready`` can be low for these reasons: the domain is in reset, a refill
+beat takes the ingest pipeline in this cycle (refill wins), the pipeline is
+stalled because every bucket is in use and a new texture needs one, or a
+lane's free pages have fallen below the pipeline's reserve. In the steady
+workload it stays high.
+
+Sample out (east, 450 ps budget)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ===== ===== ====================================================
+Port              Dir   Width Meaning
+================= ===== ===== ====================================================
+smp_valid         out   1     a beat of up to four samples
+smp_ready         in    1     the texture unit accepts the beat
+smp_lane_valid    out   4     lane mask
+smp_texture       out   16    texture of every sample of the beat
+smp_u, smp_v      out   64    FP16 coordinates, 16 bits a lane
+smp_lod           out   32    LOD, 8 bits a lane
+smp_tag           out   48    12-bit tag a lane
+smp_last          out   1     last beat of a batch
+================= ===== ===== ====================================================
+
+A sample is a record sent to the texture unit. Lane ``L`` of a sample beat
+carries a record that entered on lane ``L``. A batch is a run of beats of one
+texture (one bucket), ending with ``smp_last``, holding at most 32 samples and
+at most 8 in any lane. Every beat has at least one lane set. While the block
+is throttled (see Thermal throttle) a beat has at most two lanes set.
+
+The tag of a sample is ``{sequence[3:0], slot[3:0], quad[3:0]}``. ``sequence``
+is the sample beat's number modulo 16: the first beat after a core reset is
+0, and each beat that transfers adds one. It is the same in every lane of a
+beat.
+
+Within one bucket and one lane, records leave in the order in which they were
+appended. A record enters a bucket's list when it is accepted at ``in_*`` or
+``refill_*``. Records of one texture in one lane therefore leave in arrival
+order, except that a record that was spilled and refilled is appended again
+at its return. Across buckets and lanes the order is set by the drain
+scheduler and is not part of this interface. Every record that enters leaves
+exactly once, at ``smp_*`` or at ``spill_*``, with its fields unchanged.
+
+Latency
+  With no other traffic and ``smp_ready`` high, a record accepted at the
+  rising edge ``t`` at ``in_*`` is accepted at ``smp_*`` at edge ``t + 8``.
+  The specification requires at most 10. Counted by stage: ``t+1`` A0, ``t+2``
+  A1, ``t+3`` A2, ``t+4`` A3 and the record-bank write, ``t+5`` D0 pick,
+  ``t+6`` D1 head read and bank read, ``t+7`` D2 data registered, ``t+8`` D3
+  drives ``smp_*`` and the beat transfers.
+
+Texture return (east, 450 ps budget)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ===== ===== ====================================================
+Port              Dir   Width Meaning
+================= ===== ===== ====================================================
+tex_valid         in    1     a beat of results
+tex_ready         out   1     high whenever the core is out of reset
+tex_lane_valid    in    4     lane mask
+tex_tag           in    48    the tags of the samples, 12 bits a lane
+tex_data          in    256   four FP16 RGBA results, 64 bits a lane
+================= ===== ===== ====================================================
+
+The texture unit returns one result beat for each sample beat, in the order
+in which the sample beats left, with the same lane mask and tags. The block
+writes each result at the slot and quad of its tag. A result beat whose
+``sequence`` differs from the number the block expects (its own count of
+result beats modulo 16) is still written, and it increments ``TAG_ERRORS``.
+
+Tile out (north, 500 ps budget)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ===== ===== ====================================================
+Port              Dir   Width Meaning
+================= ===== ===== ====================================================
+tile_valid        out   1     a quad of a full tile
+tile_ready        in    1     the consumer accepts the beat
+tile_slot         out   4     slot of the tile
+tile_quad         out   4     quad number, 0 to 15 in order
+tile_data         out   256   the four results of the quad, 64 bits a lane
+================= ===== ===== ====================================================
+
+A tile is full when all 64 of its pixels have returned. Full tiles leave in
+the order in which they became full, 16 beats each with ``tile_quad`` from 0
+to 15. Up to four tiles can become full in the same cycle (each lane can
+finish a different tile). All of them are queued in that cycle, and tiles
+that became full together leave in ascending slot order. Lane ``L`` of
+``tile_data`` is the result of pixel ``L`` of the quad. The slot's credit
+returns at ``in_credit_*`` in the cycle after the tile's last beat.
+
+Spill (north, 550 ps budget)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ===== ===== ====================================================
+Port              Dir   Width Meaning
+================= ===== ===== ====================================================
+spill_valid       out   1     a beat of up to four spilled records
+spill_ready       in    1     L1 accepts the beat
+spill_lane_valid  out   4     lane mask
+spill_record      out   256   one record a lane, unchanged
+================= ===== ===== ====================================================
+
+Refill (north, 550 ps budget)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ===== ===== ====================================================
+Port              Dir   Width Meaning
+================= ===== ===== ====================================================
+refill_valid      in    1     a beat of records returning from L1
+refill_ready      out   1     the block accepts a refill beat
+refill_lane_valid in    4     lane mask
+refill_record     in    256   one record a lane
+================= ===== ===== ====================================================
+
+L1 returns spilled records through refill, in any grouping, each on the lane
+it left from. A refill beat enters the ingest pipeline as an ordinary beat.
+``refill_ready`` is high only while every lane has more free pages than
+``HIGH_WATER``, and a refill beat then takes the pipeline ahead of ingest.
+
+AXI4-Lite (south, 1.0 ns budget on clk_axi)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================== ===== ===== ============================================
+Port                     Dir   Width Meaning
+======================== ===== ===== ============================================
+axi_awvalid, axi_awready       1     write address handshake
+axi_awaddr               in    12    byte address
+axi_wvalid, axi_wready         1     write data handshake
+axi_wdata                in    32
+axi_wstrb                in    4     byte enables
+axi_bvalid, axi_bready         1     write response handshake
+axi_bresp                out   2     ``OKAY`` (0) or ``SLVERR`` (2)
+axi_arvalid, axi_arready       1     read address handshake
+axi_araddr               in    12    byte address
+axi_rvalid, axi_rready         1     read data handshake
+axi_rdata                out   32
+axi_rresp                out   2     ``OKAY`` (0) or ``SLVERR`` (2)
+======================== ===== ===== ============================================
+
+The slave handles one write and one read at a time. It may wait for both the
+write address and the write data before it accepts either. Address bits 1:0
+are ignored. A write honours its byte enables.
+
+Test (south)
+~~~~~~~~~~~~
+
+================= ===== ===== ====================================================
+Port              Dir   Width Meaning
+================= ===== ===== ====================================================
+scan_en           in    1     scan shift enable, 0 in functional mode
+test_mode         in    1     1 in scan test; bypasses the reset synchronizers
+scan_in           in    8     chain inputs
+scan_out          out   8     chain outputs (0 in functional mode)
+================= ===== ===== ====================================================
+
+Registers
+---------
+
+All registers are 32 bits. Fields not listed read 0 and ignore writes. An
+access to an address not listed completes with ``SLVERR``, and a read returns
+0. A write to a read-only register completes with ``SLVERR`` and changes
+nothing.
+
+======= ============== ===== ======= ===========================================
+Offset  Name           Kind  Domain  Reset
+======= ============== ===== ======= ===========================================
+0x000   ID             RO    AXI     0x5351_0001
+0x004   STATUS         RO    core    0
+0x008   WATER_MARKS    RW    AXI     low 16, high 32
+0x00C   AGE_LIMIT      RW    AXI     256
+0x010   TEMP_LIMIT     RW    AXI     0x3FF
+0x014   WEIGHTS_LO     RW    AXI     0 (every weight 1)
+0x018   WEIGHTS_HI     RW    AXI     0 (every weight 1)
+0x01C   SENSOR_CONTROL RW    AXI     0
+0x020   SENSOR_CODES   RO    core    0
+0x040   RECORDS_IN     RW    core    0
+0x044   SAMPLES_OUT    RW    core    0
+0x048   TILES_OUT      RW    core    0
+0x04C   SPILL_RECORDS  RW    core    0
+0x050   REFILL_RECORDS RW    core    0
+0x054   STALL_CYCLES   RW    core    0
+0x058   THROTTLE_CYCLES RW   core    0
+0x05C   TAG_ERRORS     RW    core    0
+======= ============== ===== ======= ===========================================
+
+STATUS
+  Bit 0 ``throttled``: the drain is limited to two samples a cycle. Bit 1
+  ``spilling``: a spill episode is in progress. Bit 2 ``sensor_busy``: a
+  control word is on its way to the sensor domain. Bit 3 ``codes_valid``,
+  as in ``SENSOR_CODES``. Bits 13:8 ``buckets_in_use``.
+
+WATER_MARKS
+  Bits 7:0 ``low``, bits 23:16 ``high``, each in free pages per lane (0 to
+  128). A spill episode starts when a lane has fewer free pages than ``low``.
+  A write that would leave ``high`` not greater than ``low`` completes with
+  ``SLVERR`` and changes nothing.
+
+AGE_LIMIT
+  Bits 15:0, in core cycles. A write of 0 completes with ``SLVERR`` and
+  changes nothing, because the age limit is never 0.
+
+TEMP_LIMIT
+  Bits 9:0. The block is throttled while the core copy of the temperature
+  code is valid and greater than this value.
+
+WEIGHTS_LO, WEIGHTS_HI
+  Sixteen 4-bit fields, entry ``i`` in bits ``4i+3:4i`` of ``WEIGHTS_LO``
+  for ``i`` below 8 and in bits ``4(i-8)+3:4(i-8)`` of ``WEIGHTS_HI``
+  otherwise. The weight of entry ``i`` is its field plus one (1 to 16). A
+  bucket takes the weight of entry ``texture[3:0]`` when it is allocated and
+  keeps it while it lives.
+
+SENSOR_CONTROL
+  Bit 0 ``enable`` and bits 6:1 ``trim``, driven to the sensor's ``EN`` and
+  ``TRIM`` pins through a four-phase handshake into the sensor domain. Bit
+  31 reads ``sensor_busy``. A write while busy is held off (the write is not
+  accepted) until the previous word has been acknowledged, so no write is
+  lost however close together writes come. A read returns the last word
+  written.
+
+SENSOR_CODES
+  Bits 9:0 ``temperature``, bits 17:10 ``voltage``, bit 31 ``valid``: the
+  codes of the sensor's latest strobe, as held in the core domain.
+  ``valid`` is 0 after any reset of the core or sensor domain until the next
+  strobe.
+
+Counters
+  32-bit, wrapping. ``RECORDS_IN`` counts records accepted at ``in_*``,
+  ``SAMPLES_OUT`` samples accepted at ``smp_*``, ``TILES_OUT`` tiles whose
+  last beat transferred, ``SPILL_RECORDS`` and ``REFILL_RECORDS`` records
+  that transferred at those ports, ``STALL_CYCLES`` cycles with ``in_valid``
+  high and ``in_ready`` low outside reset, ``THROTTLE_CYCLES`` core cycles
+  throttled, and ``TAG_ERRORS`` result beats with an unexpected sequence.
+  A write loads the written bytes. When a write meets an increment in the
+  same core cycle, the written value is loaded and that cycle's increment is
+  lost.
+
+Where requests meet
+-------------------
+
+=============================================== ===================================================
+Case                                            Outcome
+=============================================== ===================================================
+A record appends to a bucket that the drain     Both go ahead. The drain takes only records that were
+is taking records from in the same cycle        visible when it picked, so the new record is not in
+                                                that batch. A record becomes visible the cycle after
+                                                its record-bank write.
+Lanes of one beat miss on the same texture      They share one new bucket. Lanes that miss on
+                                                different textures get one new bucket each, up to
+                                                four in one cycle.
+A record of texture T arrives while T's bucket  The record joins that bucket if it is reopened, or a
+is closing (empty and being freed)              new bucket is allocated for T if it was freed. A
+                                                texture never has two open buckets.
+A new texture arrives and every bucket is in    Ingest stalls until a bucket is freed.
+use
+Refill and ingest both have a beat              Refill wins while it is allowed (every lane above
+                                                ``HIGH_WATER``). Ingest waits.
+Spill and drain want the record banks           A spill beat takes the read ports ahead of the drain.
+                                                The drain serves other buckets while ``spill_ready``
+                                                is low.
+A spill and a batch on one bucket               A spill never takes a bucket with a batch open in D0
+                                                to D3, and D0 never picks a bucket being spilled.
+AXI write to a counter that increments in the   The written value is loaded and the increment is lost.
+same cycle
+AXI read and write to one register accepted in  The read returns the value before the write.
+the same cycle
+AXI access to a register of a domain in reset   Core registers: ``SLVERR``, read data 0.
+                                                ``SENSOR_CODES`` while only the sensor is in reset:
+                                                ``OKAY`` with ``valid`` 0. ``SENSOR_CONTROL`` while the
+                                                sensor domain is in reset: accepted, and sent when
+                                                the sensor domain asks for it on leaving reset.
+Two ``SENSOR_CONTROL`` writes closer than one   The second waits until the first is acknowledged.
+handshake (about 40 ns)
+Several tiles become full in one cycle          All are queued; they leave in ascending slot order.
+=============================================== ===================================================
+
+Drain scheduling
+----------------
+
+D0 picks a bucket whose visible records exceed those already claimed by
+batches in flight, in some lane. At the pick it claims up to 8 records a lane
+(at most 32), so the next pick never takes records that an earlier batch is
+still reading, and the next batch follows with no idle cycle. Buckets are
+served in weighted round robin: in each round a bucket may send as many
+batches as its weight. A non-empty bucket that has waited longer than
+``AGE_LIMIT`` cycles since it was last picked (or since it became non-empty)
+is served next, the oldest first. A bucket that is empty and has no claimed
+records is freed.
+
+Spill and refill
+----------------
+
+A spill episode starts when a lane's free pages fall below ``low``. It takes
+the bucket with the most whole pages in that lane, skipping a bucket with a
+batch open, and fixes at its start the number of pages to move in each lane:
+enough to bring the triggering lane to ``high``, and in each lane at most
+that lane's whole pages of the bucket. A whole page is one whose two records
+are both visible and that no append can reach. Pages move from the head, one
+record a lane a beat. The episode ends when they have moved, and a new one can
+then start. Refill beats are taken only while every lane has more free pages
+than ``high``.
+
+Thermal throttle
+----------------
+
+While the temperature code is valid and above ``TEMP_LIMIT``, the drain sets
+at most two lanes in each sample beat, so it sends at most two samples a
+cycle. Batches then take more beats but keep their other rules.

@@ -1,0 +1,256 @@
+Sample queue specification
+==========================
+
+The sample queue sits in each of the eight shader engines between visibility
+resolve and the texture unit. It takes four pixel records a cycle, sorts them
+into buckets by texture, sends batches of one texture to the texture unit at
+four samples a cycle, and writes the returned colours into 8x8-pixel tiles
+that leave toward the render back end. Sorting by texture lets the texture
+unit work on one texture at a time, which is the point of deferred texturing.
+
+The block is one flat level, ``sample_queue``, in ASAP7 at 1.0 GHz. It holds
+20 two-port register files and one thermal and droop sensor from the analog
+team. What is seen at its ports and registers is specified in the sample
+queue interface document, which is the reference for verification. This
+document gives the plan behind it: units, pipelines, memories, clocking,
+floorplan, power grid and budgets.
+
+Sizing
+------
+
+The core clock is set by throughput. Resolve delivers 4 Gpixel/s to each
+engine, so at four records a cycle the core runs at 1.0 GHz. The texture
+unit takes four samples a cycle, and the tile port sends one quad (four
+pixels) a cycle, so every stage is sized for four a cycle.
+
+The record store holds every pixel of the tiles in flight. Resolve holds 16
+slot credits, and a tile is 64 pixels, so at most 1,024 records are
+outstanding. Eight register files of 128 words by 64 bits give exactly that:
+lane ``L`` owns banks ``2L`` and ``2L+1``, and page ``p`` of a lane is word
+``p`` of both banks, so a page holds two records and a lane has 128 pages.
+Partly filled tail pages waste up to one record for each bucket and lane, so
+the store can fill before all 16 tiles are complete. Spilling to L1 covers
+that case.
+
+Each page has a 7-bit next-page pointer. The 128 pointers of a lane are
+packed four to a word of one 32-word by 46-bit register file (page ``p`` is
+word ``p[6:2]``, bits ``7*p[1:0]+6 : 7*p[1:0]``) and written by mask, which
+is why these four register files have masked writes.
+
+The result store holds the 16 tiles of 16 quads. Lane ``L`` owns result banks
+``2L`` (slots 0 to 7) and ``2L+1`` (slots 8 to 15), each 128 words of one
+64-bit FP16 RGBA result, addressed by ``{slot[2:0], quad}``.
+
+The number of buckets is the parameter ``NUM_BUCKETS``, planned at 32. Each
+bucket costs four list descriptors, a 16-bit key and its share of the match
+logic, so it moves the cell count more than anything else. The allowed range
+is 24 to 48. It is set after the first synthesis to bring the block nearest
+the 48,000-cell estimate; the choice and its cell count are recorded in the
+run table.
+
+Units
+-----
+
+================== ============================================================
+Unit               Function
+================== ============================================================
+ingest             port registers of ``in_*`` and ``refill_*``, refill priority,
+                   backpressure
+bucket_match       four lookups a cycle against every open bucket, grouping of
+                   lanes that miss on one texture, allocation of up to four
+                   buckets a cycle, bucket free in two steps
+queue_manager      descriptors, free-page bitmaps, per-lane tail append, head
+                   advance, page free, link writes, record banks and link RAMs
+drain_scheduler    weighted round robin with aging, batches, record reads,
+                   spill episodes, thermal throttle, ``smp_*`` and ``spill_*``
+reassembly         result writes, per-tile counts, full-tile queue, tile reads,
+                   slot credits, result banks
+control_registers  AXI4-Lite slave, configuration, counters, status
+sensor_interface   sensor macro, sensor-domain capture and drive, crossings
+wrappers           ``sram_128x64``, ``sram_32x46``, ``clock_gate``,
+                   ``sync_cell``, ``reset_sync``
+================== ============================================================
+
+Ingest pipeline
+~~~~~~~~~~~~~~~
+
+The ingest path has four stages. A0 registers the port. A1 compares the four
+keys with every open bucket and with the buckets that A2 is allocating in the
+same cycle, and compares the lanes' textures with each other. A2 allocates
+one bucket for each distinct missing texture and writes its key. A3 appends
+each lane's record at the tail of its list and writes the record bank. The
+tail read in A3 bypasses the append of the cycle before, so records of one
+bucket and lane on consecutive cycles follow each other with no bubble. Each
+lane keeps its next free page ready one cycle ahead, so a page that fills
+takes a new page at once, and its link is written by mask.
+
+A bucket is freed in two steps because the A1 hit is computed within the
+cycle. An empty bucket with no claimed records is first marked closing, which
+stops new matches. One cycle later it is freed if no record in A1 to A3
+refers to it and it is still empty, and reopened otherwise. A record in A1
+that matched the closing key is noted, and A2 then uses that bucket if it was
+reopened and allocates a new one only if it was freed, so a texture never has
+two open buckets.
+
+Drain pipeline
+~~~~~~~~~~~~~~
+
+The drain path has four stages. D0 picks a bucket among those whose visible
+records exceed their claimed records and claims up to 8 records a lane. D1
+reads the per-lane heads and starts the record-bank reads. D2 registers the
+bank data. D3 drives ``smp_*``. A record becomes visible to D0 in the cycle
+after its bank write. D0 picks ahead, so the next batch follows with no idle
+cycle, and because it claims at pick time it never picks records that D1 is
+still reading.
+
+The link of page ``p`` is read only after ``p``'s second record is visible,
+so a link read never meets the write of the same pointer. Four pointers share
+a link word, so a link read can still meet a masked write of a neighbouring
+pointer. The read is held for a cycle while the word addresses match, and
+links are read one page ahead so that the hold does not slow the drain. No
+register file ever sees a read and a write of one address in the same cycle;
+the register-file model makes such a read return X and stops the simulation.
+
+The uncontended latency from acceptance at ``in_*`` to acceptance at
+``smp_*`` is eight cycles: A0, A1, A2, A3 with the bank write, D0, D1, D2 and
+D3. The requirement is ten.
+
+Scheduling, spill and throttle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain serves buckets in weighted round robin. A bucket's weight is the
+number of batches it may send in a round, from 1 to 16, taken at allocation
+from a table of 16 weights indexed by the low four bits of its texture. A
+weight of 0 would starve a texture class except for aging, so the encoding is
+field plus one. A bucket that has waited longer than the age limit is served
+next, oldest first. The age limit is never 0.
+
+A spill episode is bounded and fixed at its start, so it can always finish.
+It starts when a lane's free pages fall below the low-water mark, takes the
+bucket with the most whole pages in that lane (skipping any bucket with a
+batch open in D0 to D3), and moves whole pages from the head only, never a
+tail page that an append can reach. Spill beats take the record-bank read
+ports ahead of the drain. The drain serves other buckets while
+``spill_ready`` is low, so a stalled L1 never stops sample traffic. Refill
+beats enter through ingest as ordinary records while every lane's free pages
+are above the high-water mark, which must exceed the low-water mark.
+
+Above the programmed temperature the drain sets at most two lanes in a beat.
+
+Reassembly
+~~~~~~~~~~
+
+Each result is written into its lane's bank at ``{slot[2:0], quad}``, and
+the slot's pixel count rises. A tile is full when all 64 of its pixels have
+returned. Lanes are independent, so up to four tiles can become full in one
+cycle; all are queued in that cycle, in ascending slot order. Full tiles
+leave in order, one quad a beat, and the slot credit returns in the cycle
+after the last beat.
+
+Clocks, modes and resets
+------------------------
+
+============ ======= ============================================================
+Clock        Period  Relation
+============ ======= ============================================================
+clk_core     1.0 ns  main clock
+clk_axi      2.0 ns  synchronous 1:2, rising edges aligned with clk_core
+clk_sensor   10.0 ns asynchronous to both
+============ ======= ============================================================
+
+Paths between ``clk_core`` and ``clk_axi`` are timed as synchronous at one
+core period. The configuration registers live in the AXI domain and the
+counters in the core domain, and each side reads the other directly. The
+clock tree builder balances each clock alone, so the clock script balances
+the ``clk_axi`` tree to the ``clk_core`` tree at the slow and the fast
+corner. The sensor domain meets the others only through two-flop
+synchronizers and four-phase handshakes with held data.
+
+The two modes are ``func`` and ``shift``. In ``shift`` every clock port runs
+at 5.0 ns, ``scan_en`` and ``test_mode`` are 1, and the scan chains are the
+timed paths that matter. Uncertainty is 30 ps (core), 60 ps (AXI) and 300 ps
+(sensor) for setup and 8 ps for hold in both modes.
+
+Each domain has its own active-low reset. Each is synchronized to its own
+clock on assertion and on release, through two flops and a third for fanout.
+Synchronous assertion is a change from an asynchronously asserted
+synchronizer: with asynchronous assertion, a reset of the AXI domain alone
+could change the D inputs of AXI flops inside their setup window and make
+them metastable, and core flops sample those flops one core period later
+without synchronizers. Every other flop is reset synchronously from the
+synchronizer's output, because ASAP7's scan flops have no asynchronous reset.
+The synchronizers' flops are the only flops outside the scan chains. In test
+mode the raw reset bypasses each synchronizer through a multiplexer.
+
+Every clock gate's enable is forced on while its domain is in reset, because
+a synchronous reset needs clock edges behind closed gates too. Every ready and
+valid at a port is gated with the same synchronized reset, so no transfer
+enters logic in reset. The minimum reset lengths in the interface document
+count the three synchronizer edges, two edges for the gates to open, the
+reset edge itself, and the handshakes that the reset must clear.
+
+Scan and clock gating
+---------------------
+
+Every flop but the reset synchronizers' is a mux-scan flop, stitched into
+eight chains by placement after the first global placement. Chains stay
+inside one clock domain, so no lockup latches are needed, and no chain ends on
+a synchronizer's first stage. ASAP7's scan flop has only an inverted output,
+so a chain inverts at each stage. Clock gates are ICG cells behind the
+``clock_gate`` wrapper, with their test enable on ``scan_en``. They gate the
+descriptor banks, the free-page bitmaps, the tile counters, the pipeline
+stages on their valid and the register files.
+
+Floorplan
+---------
+
+The core is about 190 by 120 um, at an aspect of 1.6:1 and 56% utilization,
+counting standard cells and macros over the core area. The outline is fixed
+at RTL freeze from the measured cell area after routing.
+
+The record banks form a row of four back-to-back pairs along the north edge
+over the west and centre, under the spill and refill pins, with the link RAMs
+below them facing the queue manager. The result banks stand as two rows of
+two pairs in the north-east corner, under the tile-out pins and beside the
+texture-return pins. The upper row is flush with the north edge and the lower
+row abuts it, with its pins on the same channels. Every pin edge of a register
+file faces a channel of at least 6 um, also at the ends of each group.
+Lanes run from south to north on the east edge and from west to east on the
+north edge. The 256-bit buses cross over the banks on M5 to M7, because the
+register files block only M1 to M4. The sensor sits on the south edge in the
+middle third, with a 4 um placement halo and a routing blockage on M1 to M5
+over it.
+
+Power grid
+----------
+
+The grid keeps ASAP7's M1 and M2 rails and M5 and M6 straps and adds an M8
+and M9 mesh, which carries power only. Macro grids join the register files'
+M4 pins and the sensor's M5 pins. For IR analysis each rail is fed only at the
+engine's bumps over the block, one per rail every 50 um, each modelled as
+feed points across its 16 um pad on the M9 straps. The register files draw
+3 mW (128x64) and 1 mW (32x46) for this analysis, so about 52 mW sits in the
+north band, and the grid is densest there. The limit is 2% per rail, and 1%
+at the sensor's supply pins, which the project's own script checks.
+
+Timing budgets
+--------------
+
+=============== =========== ========================================================
+Interface       Budget      Reason
+=============== =========== ========================================================
+in_*            400 ps      resolve abuts the block
+smp_*, tex_*    450 ps      texture unit beside the block
+tile_*          500 ps
+spill_*,        550 ps      L1 is two blocks away
+refill_*
+axi_*           1.0 ns      on the 2.0 ns AXI clock
+=============== =========== ========================================================
+
+A budget is the external delay on inputs and outputs, counted from the mean
+clock arrival at the port registers. Every port of a budgeted interface has a
+register next to its pin, so at 1.0 GHz an input has 600 ps or more for its
+wire and setup, and an output has the same from clock to pin. Timing is
+signed off at SS, 0.63 V and 100 C with 5% on-chip variation, and hold also
+at FF. The register files have a typical view only, so they are derated by a
+further 10%, and every register-file input needs about 50 ps of hold.
