@@ -1,0 +1,44 @@
+{
+  "top": "sample_queue",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/sram_32x46.sv",
+    "rtl/ingest.sv",
+    "rtl/bucket_match.sv",
+    "rtl/queue_manager.sv",
+    "rtl/drain_scheduler.sv",
+    "rtl/reassembly.sv",
+    "rtl/control_registers.sv",
+    "rtl/sensor_interface.sv",
+    "rtl/sample_queue.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_axi", "period_ns": 2.0, "target_ns": 2.0},
+    {"port": "clk_sensor", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_axi_n", "active": "low", "sync": false},
+    {"port": "rst_sensor_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "sample_queue_tb",
+    "files": [],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["fakeregfile_128x64", "fakeregfile_32x46", "thermal_droop_sensor"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
