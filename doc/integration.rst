@@ -35,7 +35,7 @@ texture unit and L1's spill store, because a core reset drops every record,
 result and credit in the block. ``rst_axi_n`` and ``rst_sensor_n`` are local
 and may be asserted alone. Each reset is synchronized inside the block on both
 edges, so the ports may be driven from any clock. Hold each reset for at
-least its minimum length (16 core cycles, 8 AXI cycles, 8 sensor cycles).
+least its minimum length (40 core cycles, 8 AXI cycles, 8 sensor cycles).
 
 Clocks
 ------

@@ -70,9 +70,10 @@ Each reset must be held low for at least its minimum length:
 ============= ==================== =================================================
 Reset         Minimum              Made of
 ============= ==================== =================================================
-rst_core_n    16 clk_core cycles   3 synchronizer edges, 2 edges for the clock gates
-                                   to open, 1 reset edge, and the core side of the
-                                   sensor-code handshake (2 edges), with margin
+rst_core_n    40 clk_core cycles   3 synchronizer edges, 2 edges for the clock gates
+                                   to open, 1 reset edge, and three clk_sensor edges
+                                   (30 ns) for the sensor domain to see the core
+                                   reset and drop a code it holds, with margin
 rst_axi_n     8 clk_axi cycles     3 synchronizer edges, 2 gate edges, 1 reset edge,
                                    with margin
 rst_sensor_n  8 clk_sensor cycles  3 synchronizer edges, 2 gate edges, 1 reset edge,
@@ -98,7 +99,10 @@ AXI reset alone
   and every AXI register returns to its reset value, which the core uses from
   then on. The control word in ``SENSOR_CONTROL`` is sent to the sensor again
   when the AXI domain leaves reset, so the sensor's enable and trim always
-  follow the register. Core traffic goes on.
+  follow the register. The slave first waits 32 ``clk_axi`` cycles for a
+  handshake cut short by the reset to settle, so ``sensor_busy`` is 1 for
+  about 100 ns after an AXI reset, and ``SENSOR_CONTROL`` writes in that time
+  are held off. Core traffic goes on.
 
 Sensor reset alone
   The sensor's ``EN`` and ``TRIM`` pins are driven low while the sensor domain
@@ -106,8 +110,9 @@ Sensor reset alone
   stops and ``SENSOR_CODES.valid`` reads 0, until a new strobe arrives after
   the sensor domain leaves reset. On leaving reset the sensor domain asks for
   the control word again and drives ``EN`` and ``TRIM`` from it;
-  ``STATUS.sensor_busy`` is 1 until that transfer completes. Core traffic and
-  AXI accesses go on.
+  ``STATUS.sensor_busy`` is 1 until that transfer completes. While the sensor
+  domain is in reset ``sensor_busy`` reads 0 and a ``SENSOR_CONTROL`` write
+  is accepted at once. Core traffic and AXI accesses go on.
 
 Ports
 -----
@@ -327,7 +332,8 @@ WATER_MARKS
   Bits 7:0 ``low``, bits 23:16 ``high``, each in free pages per lane (0 to
   128). A spill episode starts when a lane has fewer free pages than ``low``.
   A write that would leave ``high`` not greater than ``low`` completes with
-  ``SLVERR`` and changes nothing.
+  ``SLVERR`` and changes nothing. Values above 128 are accepted; a ``high``
+  above 127 stops refills, since no lane can have more free pages.
 
 AGE_LIMIT
   Bits 15:0, in core cycles. A write of 0 completes with ``SLVERR`` and
@@ -356,7 +362,8 @@ SENSOR_CODES
   Bits 9:0 ``temperature``, bits 17:10 ``voltage``, bit 31 ``valid``: the
   codes of the sensor's latest strobe, as held in the core domain.
   ``valid`` is 0 after any reset of the core or sensor domain until the next
-  strobe.
+  strobe, and both codes read 0 while it is. New codes reach the register
+  within about four ``clk_sensor`` cycles of the strobe.
 
 Counters
   32-bit, wrapping. ``RECORDS_IN`` counts records accepted at ``in_*``,

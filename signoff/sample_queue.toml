@@ -1,0 +1,57 @@
+# Sample queue sign-off configuration
+include = "signoff/sample_queue.limits.toml"
+design = "design.json"
+patience = 3
+
+# The AXI clock is the core clock divided by two, with aligned rising edges
+related_clocks = [["clk_core", "clk_axi"]]
+
+[files]
+synth = "build/flow/synth/sample_queue.v"
+def = "build/flow/results/asap7/sample_queue/base/6_final.def"
+gds = "build/flow/results/asap7/sample_queue/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Register files: the kit's LEF and typical-only Liberty, with own models
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["macros/fakeregfile_32x46.v"]
+
+# Thermal and droop sensor, a black box with views written from its figures
+[[macro]]
+name = "thermal_droop_sensor"
+lef = "macros/thermal_droop_sensor.lef"
+lib = { slow = "macros/thermal_droop_sensor_slow.lib", typical = "macros/thermal_droop_sensor_typical.lib", fast = "macros/thermal_droop_sensor_fast.lib" }
+model = ["macros/sensor_stimulus_pkg.sv", "macros/thermal_droop_sensor.v"]
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
+
+# Power for IR analysis
+[power]
+mode = "func"
+
+[power.macro_mw]
+fakeregfile_128x64 = 3.0
+fakeregfile_32x46 = 1.0
+thermal_droop_sensor = 0.5
