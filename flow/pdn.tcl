@@ -1,0 +1,53 @@
+# Power grid
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+# Connect supply pins
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: kit rails and straps up to M6
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Core grid: mesh above M6
+# M8 and M9 carry power only, so they take 1.6 um straps at the 1.0 um wide-metal spacing.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+
+# Core grid: vias
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Register files: M5 straps join their M4 rails.
+# M7 straps over each macro, at a quarter of the core pitch, bring the north band's
+# 52 mW down from M8.
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeregfile_32x46} -orient {R0 MY} \
+  -halo [list $floorplan::halo_x $floorplan::halo_y $floorplan::halo_x $floorplan::halo_y]
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid register_files -layer M7 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid register_files -layers {M7 M8}
+
+# Sensor: straps directly above its M5 supply pins
+define_pdn_grid -name sensor -voltage_domains CORE -macro -cells {thermal_droop_sensor} \
+  -halo {0 0 0 0}
+add_pdn_stripe -grid sensor -layer M6 -width 0.288 -spacing 0.096 -pitch 1.536 -offset 0.5
+add_pdn_stripe -grid sensor -layer M7 -width 0.288 -spacing 0.096 -pitch 2.0 -offset 0.5
+add_pdn_connect -grid sensor -layers {M5 M6}
+add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sensor -layers {M7 M8}
