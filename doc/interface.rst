@@ -13,7 +13,9 @@ Conventions
 
 Every data interface is valid/ready. A beat transfers at a rising edge of
 ``clk_core`` where both valid and ready are high. Once a sender raises valid
-it holds valid and its payload until the beat transfers. A ready may depend on
+it holds valid and its payload until the beat transfers. This holds for the
+block's own outputs too (``smp_*``, ``tile_*``, ``spill_*`` and the AXI
+``B`` and ``R`` channels). A ready may depend on
 nothing but the block's own state, never on the valid of the same interface.
 
 Lane ``L`` (0 to 3) is quad position ``L``. It occupies bits ``64L+63:64L`` of
@@ -91,7 +93,9 @@ Core reset alone
   Resolve holds all 16 slot credits after the reset. The AXI registers keep
   their values. AXI accesses to core registers (the counters, ``STATUS`` and
   ``SENSOR_CODES``) while the core is in reset complete with ``SLVERR``, and a
-  read returns 0. The core copy of the sensor codes is cleared, so
+  read returns 0. An access accepted after the third ``clk_core`` edge that
+  follows the release of ``rst_core_n`` completes normally, and one that
+  straddles the reset may get either answer. The core copy of the sensor codes is cleared, so
   ``SENSOR_CODES.valid`` reads 0 after the reset until the next strobe.
 
 AXI reset alone
@@ -173,9 +177,13 @@ beat.
 
 Within one bucket and one lane, records leave in the order in which they were
 appended. A record enters a bucket's list when it is accepted at ``in_*`` or
-``refill_*``. Records of one texture in one lane therefore leave in arrival
-order, except that a record that was spilled and refilled is appended again
-at its return. Across buckets and lanes the order is set by the drain
+``refill_*``, with one exception: a refill beat enters the ingest pipeline
+ahead of an ingest beat still waiting in the port's skid register, so a
+refilled record can overtake records of its texture and lane accepted up to
+three cycles before it. When a refill beat and an ingest beat are accepted in
+the same cycle, the refill beat is appended first. Records of one texture in
+one lane therefore leave in arrival order, except that a record that was
+spilled and refilled is appended again at its return. Across buckets and lanes the order is set by the drain
 scheduler and is not part of this interface. Every record that enters leaves
 exactly once, at ``smp_*`` or at ``spill_*``, with its fields unchanged.
 
@@ -221,8 +229,8 @@ tile_data         out   256   the four results of the quad, 64 bits a lane
 
 A tile is full when all 64 of its pixels have returned. Full tiles leave in
 the order in which they became full, 16 beats each with ``tile_quad`` from 0
-to 15. Up to four tiles can become full in the same cycle (each lane can
-finish a different tile). All of them are queued in that cycle, and tiles
+to 15. Up to four tiles can become full through the same result beat (each
+lane can finish a different tile). All of them are queued in that cycle, and tiles
 that became full together leave in ascending slot order. Lane ``L`` of
 ``tile_data`` is the result of pixel ``L`` of the quad. The slot's credit
 returns at ``in_credit_*`` in the cycle after the tile's last beat.
@@ -428,6 +436,10 @@ batches as its weight. A non-empty bucket that has waited longer than
 is served next, the oldest first. A bucket that is empty and has no claimed
 records is freed.
 
+A register write takes effect in the core domain within a few core cycles
+of its write response. While buckets stay backlogged, each round gives every
+bucket exactly its weight in batches.
+
 Spill and refill
 ----------------
 
@@ -437,8 +449,10 @@ batch open, and fixes at its start the number of pages to move in each lane:
 enough to bring the triggering lane to ``high``, and in each lane at most
 that lane's whole pages of the bucket. A whole page is one whose two records
 are both visible and that no append can reach. Pages move from the head, one
-record a lane a beat. The episode ends when they have moved, and a new one can
-then start. Refill beats are taken only while every lane has more free pages
+record a lane a beat. A spill never moves the last page of a list, full or
+not. The episode ends when they have moved, and a new one can then start.
+Choosing the bucket takes up to ``NUM_BUCKETS`` cycles, so a spill beat can
+follow the fall below ``low`` by that much. Refill beats are taken only while every lane has more free pages
 than ``high``.
 
 Thermal throttle

@@ -1,0 +1,2163 @@
+// Sample queue testbench
+
+module sample_queue_tb;
+
+    import sq_bench_pkg::*;
+    import sq_reference_pkg::*;
+
+    // Run settings
+    string test_name = "workload";
+    real   period_ns = 1.0;
+    real   sensor_period_ns = 10.0;
+    real   sensor_offset_ns = 3.37;
+    real   sensor_stretch_ns = 0.0;
+    int    seed = 1;
+    longint timeout_cycles = 200000;
+
+    // Clocks and resets
+    logic clk_core = 1'b0;
+    logic clk_axi = 1'b0;
+    logic clk_sensor = 1'b0;
+    logic rst_core_n = 1'b0;
+    logic rst_axi_n = 1'b0;
+    logic rst_sensor_n = 1'b0;
+
+    logic [63:0] core_cycle = '0;
+
+    // Design ports
+    logic         in_valid;
+    logic         in_ready;
+    logic [3:0]   in_lane_valid;
+    logic [255:0] in_record;
+    logic         in_credit_valid;
+    logic [3:0]   in_credit_slot;
+    logic         smp_valid;
+    logic         smp_ready;
+    logic [3:0]   smp_lane_valid;
+    logic [15:0]  smp_texture;
+    logic [63:0]  smp_u;
+    logic [63:0]  smp_v;
+    logic [31:0]  smp_lod;
+    logic [47:0]  smp_tag;
+    logic         smp_last;
+    logic         tex_valid;
+    logic         tex_ready;
+    logic [3:0]   tex_lane_valid;
+    logic [47:0]  tex_tag;
+    logic [255:0] tex_data;
+    logic         tile_valid;
+    logic         tile_ready;
+    logic [3:0]   tile_slot;
+    logic [3:0]   tile_quad;
+    logic [255:0] tile_data;
+    logic         spill_valid;
+    logic         spill_ready;
+    logic [3:0]   spill_lane_valid;
+    logic [255:0] spill_record;
+    logic         refill_valid;
+    logic         refill_ready;
+    logic [3:0]   refill_lane_valid;
+    logic [255:0] refill_record;
+    logic         axi_awvalid;
+    logic         axi_awready;
+    logic [11:0]  axi_awaddr;
+    logic         axi_wvalid;
+    logic         axi_wready;
+    logic [31:0]  axi_wdata;
+    logic [3:0]   axi_wstrb;
+    logic         axi_bvalid;
+    logic         axi_bready;
+    logic [1:0]   axi_bresp;
+    logic         axi_arvalid;
+    logic         axi_arready;
+    logic [11:0]  axi_araddr;
+    logic         axi_rvalid;
+    logic         axi_rready;
+    logic [31:0]  axi_rdata;
+    logic [1:0]   axi_rresp;
+    logic         scan_en = 1'b0;
+    logic         test_mode = 1'b0;
+    logic [7:0]   scan_in = '0;
+    logic [7:0]   scan_out;
+
+    sample_queue_model model;
+    bit test_started = 1'b0;
+    bit test_finished = 1'b0;
+
+    // Generate the core and AXI clocks with aligned rising edges
+    initial begin
+        forever begin
+            #(period_ns / 2.0);
+            clk_core = !clk_core;
+            if (clk_core) begin
+                clk_axi = !clk_axi;
+            end
+        end
+    end
+
+    // Generate the sensor clock with its own phase
+    initial begin
+        #(sensor_offset_ns);
+        forever begin
+            #(sensor_period_ns / 2.0 + sensor_stretch_ns);
+            sensor_stretch_ns = 0.0;
+            clk_sensor = !clk_sensor;
+        end
+    end
+
+    // Keep the scan inputs moving in functional mode
+    always @(posedge clk_core) begin
+        scan_in <= 8'($urandom);
+    end
+
+    sample_queue dut (
+        .clk_core         (clk_core),
+        .clk_axi          (clk_axi),
+        .clk_sensor       (clk_sensor),
+        .rst_core_n       (rst_core_n),
+        .rst_axi_n        (rst_axi_n),
+        .rst_sensor_n     (rst_sensor_n),
+        .in_valid         (in_valid),
+        .in_ready         (in_ready),
+        .in_lane_valid    (in_lane_valid),
+        .in_record        (in_record),
+        .in_credit_valid  (in_credit_valid),
+        .in_credit_slot   (in_credit_slot),
+        .smp_valid        (smp_valid),
+        .smp_ready        (smp_ready),
+        .smp_lane_valid   (smp_lane_valid),
+        .smp_texture      (smp_texture),
+        .smp_u            (smp_u),
+        .smp_v            (smp_v),
+        .smp_lod          (smp_lod),
+        .smp_tag          (smp_tag),
+        .smp_last         (smp_last),
+        .tex_valid        (tex_valid),
+        .tex_ready        (tex_ready),
+        .tex_lane_valid   (tex_lane_valid),
+        .tex_tag          (tex_tag),
+        .tex_data         (tex_data),
+        .tile_valid       (tile_valid),
+        .tile_ready       (tile_ready),
+        .tile_slot        (tile_slot),
+        .tile_quad        (tile_quad),
+        .tile_data        (tile_data),
+        .spill_valid      (spill_valid),
+        .spill_ready      (spill_ready),
+        .spill_lane_valid (spill_lane_valid),
+        .spill_record     (spill_record),
+        .refill_valid     (refill_valid),
+        .refill_ready     (refill_ready),
+        .refill_lane_valid(refill_lane_valid),
+        .refill_record    (refill_record),
+        .axi_awvalid      (axi_awvalid),
+        .axi_awready      (axi_awready),
+        .axi_awaddr       (axi_awaddr),
+        .axi_wvalid       (axi_wvalid),
+        .axi_wready       (axi_wready),
+        .axi_wdata        (axi_wdata),
+        .axi_wstrb        (axi_wstrb),
+        .axi_bvalid       (axi_bvalid),
+        .axi_bready       (axi_bready),
+        .axi_bresp        (axi_bresp),
+        .axi_arvalid      (axi_arvalid),
+        .axi_arready      (axi_arready),
+        .axi_araddr       (axi_araddr),
+        .axi_rvalid       (axi_rvalid),
+        .axi_rready       (axi_rready),
+        .axi_rdata        (axi_rdata),
+        .axi_rresp        (axi_rresp),
+        .scan_en          (scan_en),
+        .test_mode        (test_mode),
+        .scan_in          (scan_in),
+        .scan_out         (scan_out)
+    );
+
+    // Partner resets follow the core and AXI resets, releasing so that
+    // partners drive in the first cycle after the block leaves reset
+    logic core_partner_first = 1'b0;
+    logic core_partner_rst_n = 1'b0;
+    logic axi_partner_first = 1'b0;
+    logic axi_partner_rst_n = 1'b0;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            core_partner_first <= 1'b0;
+            core_partner_rst_n <= 1'b0;
+        end else begin
+            core_partner_first <= 1'b1;
+            core_partner_rst_n <= core_partner_first;
+        end
+    end
+
+    always @(posedge clk_axi or negedge rst_axi_n) begin
+        if (!rst_axi_n) begin
+            axi_partner_first <= 1'b0;
+            axi_partner_rst_n <= 1'b0;
+        end else begin
+            axi_partner_first <= 1'b1;
+            axi_partner_rst_n <= axi_partner_first;
+        end
+    end
+
+    resolve_model resolve (
+        .clk            (clk_core),
+        .rst_n          (core_partner_rst_n),
+        .in_valid       (in_valid),
+        .in_ready       (in_ready),
+        .in_lane_valid  (in_lane_valid),
+        .in_record      (in_record),
+        .in_credit_valid(in_credit_valid),
+        .in_credit_slot (in_credit_slot)
+    );
+
+    texture_unit_model texture_unit (
+        .clk           (clk_core),
+        .rst_n         (core_partner_rst_n),
+        .cycle         (core_cycle),
+        .smp_valid     (smp_valid),
+        .smp_ready     (smp_ready),
+        .smp_lane_valid(smp_lane_valid),
+        .smp_tag       (smp_tag),
+        .tex_valid     (tex_valid),
+        .tex_ready     (tex_ready),
+        .tex_lane_valid(tex_lane_valid),
+        .tex_tag       (tex_tag),
+        .tex_data      (tex_data)
+    );
+
+    tile_consumer_model tile_consumer (
+        .clk       (clk_core),
+        .rst_n     (core_partner_rst_n),
+        .tile_valid(tile_valid),
+        .tile_ready(tile_ready),
+        .tile_quad (tile_quad)
+    );
+
+    spill_store_model spill_store (
+        .clk              (clk_core),
+        .rst_n            (core_partner_rst_n),
+        .cycle            (core_cycle),
+        .spill_valid      (spill_valid),
+        .spill_ready      (spill_ready),
+        .spill_lane_valid (spill_lane_valid),
+        .spill_record     (spill_record),
+        .refill_valid     (refill_valid),
+        .refill_ready     (refill_ready),
+        .refill_lane_valid(refill_lane_valid),
+        .refill_record    (refill_record)
+    );
+
+    axi_master_model axi (
+        .clk        (clk_axi),
+        .rst_n      (axi_partner_rst_n),
+        .cycle      (core_cycle),
+        .axi_awvalid(axi_awvalid),
+        .axi_awready(axi_awready),
+        .axi_awaddr (axi_awaddr),
+        .axi_wvalid (axi_wvalid),
+        .axi_wready (axi_wready),
+        .axi_wdata  (axi_wdata),
+        .axi_wstrb  (axi_wstrb),
+        .axi_bvalid (axi_bvalid),
+        .axi_bready (axi_bready),
+        .axi_bresp  (axi_bresp),
+        .axi_arvalid(axi_arvalid),
+        .axi_arready(axi_arready),
+        .axi_araddr (axi_araddr),
+        .axi_rvalid (axi_rvalid),
+        .axi_rready (axi_rready),
+        .axi_rdata  (axi_rdata),
+        .axi_rresp  (axi_rresp)
+    );
+
+    // Reset windows, counted in edges of each domain's own clock. Handshake
+    // outputs must be low from the fourth edge after the port falls up to the
+    // third edge after it rises, and the domain runs from the fourth edge on.
+    int  core_low_edges = 0;
+    int  core_high_edges = 0;
+    bit  core_reset_reached = 1'b0;
+    bit  core_must_be_low = 1'b0;
+    bit  core_live = 1'b0;
+    longint core_live_since = 0;
+    int  axi_low_edges = 0;
+    int  axi_high_edges = 0;
+    bit  axi_reset_reached = 1'b0;
+    bit  axi_must_be_low = 1'b0;
+    bit  axi_live = 1'b0;
+    int  sensor_high_edges = 0;
+    bit  sensor_live = 1'b0;
+
+    function automatic domain_state_t core_domain_state();
+        if (core_live) begin
+            return DOMAIN_RUNNING;
+        end
+        return core_must_be_low ? DOMAIN_IN_RESET : DOMAIN_CHANGING;
+    endfunction
+
+    // Throughput window
+    bit     measuring = 1'b0;
+    longint measured_cycles = 0;
+    longint measured_records = 0;
+    longint measured_samples = 0;
+    longint measured_ready_low = 0;
+    longint total_records = 0;
+    longint total_samples = 0;
+    longint total_spilled = 0;
+    longint total_refilled = 0;
+    longint wide_beats = 0;
+    longint last_progress = 0;
+
+    // Previous cycle, for the hold rules of the block's own valids
+    logic         held_smp_valid = 1'b0;
+    logic [3:0]   held_smp_mask = '0;
+    logic [15:0]  held_smp_texture = '0;
+    logic [63:0]  held_smp_u = '0;
+    logic [63:0]  held_smp_v = '0;
+    logic [31:0]  held_smp_lod = '0;
+    logic [47:0]  held_smp_tag = '0;
+    logic         held_smp_last = 1'b0;
+    logic         held_tile_valid = 1'b0;
+    logic [3:0]   held_tile_slot = '0;
+    logic [3:0]   held_tile_quad = '0;
+    logic [255:0] held_tile_data = '0;
+    logic         held_spill_valid = 1'b0;
+    logic [3:0]   held_spill_mask = '0;
+    logic [255:0] held_spill_record = '0;
+    bit           held_core_live = 1'b0;
+
+    function automatic logic [255:0] lane_bits(logic [3:0] mask, int width);
+        logic [255:0] bits;
+        bits = '0;
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+            if (mask[lane]) begin
+                for (int bit_index = 0; bit_index < width; bit_index++) begin
+                    bits[width * lane + bit_index] = 1'b1;
+                end
+            end
+        end
+        return bits;
+    endfunction
+
+    // Check the hold rule on every valid the block drives
+    function automatic void check_holds();
+        if (!held_core_live) begin
+            return;
+        end
+        if (held_smp_valid) begin
+            if (smp_valid !== 1'b1 || smp_lane_valid !== held_smp_mask || smp_texture !== held_smp_texture
+                    || smp_last !== held_smp_last
+                    || (smp_u & lane_bits(held_smp_mask, 16)) !== (held_smp_u & lane_bits(held_smp_mask, 16))
+                    || (smp_v & lane_bits(held_smp_mask, 16)) !== (held_smp_v & lane_bits(held_smp_mask, 16))
+                    || (smp_lod & lane_bits(held_smp_mask, 8)) !== (held_smp_lod & lane_bits(held_smp_mask, 8))
+                    || (smp_tag & lane_bits(held_smp_mask, 12)) !== (held_smp_tag & lane_bits(held_smp_mask, 12))) begin
+                fail("smp: beat changed or dropped before smp_ready");
+            end
+        end
+        if (held_tile_valid) begin
+            if (tile_valid !== 1'b1 || tile_slot !== held_tile_slot || tile_quad !== held_tile_quad
+                    || tile_data !== held_tile_data) begin
+                fail("tile: beat changed or dropped before tile_ready");
+            end
+        end
+        if (held_spill_valid) begin
+            if (spill_valid !== 1'b1 || spill_lane_valid !== held_spill_mask
+                    || (spill_record & lane_bits(held_spill_mask, 64)) !== (held_spill_record & lane_bits(held_spill_mask, 64))) begin
+                fail("spill: beat changed or dropped before spill_ready");
+            end
+        end
+    endfunction
+
+    // Note the beats still waiting for their ready
+    function automatic void note_holds();
+        held_core_live = core_live;
+        held_smp_valid = smp_valid === 1'b1 && smp_ready !== 1'b1;
+        held_smp_mask = smp_lane_valid;
+        held_smp_texture = smp_texture;
+        held_smp_u = smp_u;
+        held_smp_v = smp_v;
+        held_smp_lod = smp_lod;
+        held_smp_tag = smp_tag;
+        held_smp_last = smp_last;
+        held_tile_valid = tile_valid === 1'b1 && tile_ready !== 1'b1;
+        held_tile_slot = tile_slot;
+        held_tile_quad = tile_quad;
+        held_tile_data = tile_data;
+        held_spill_valid = spill_valid === 1'b1 && spill_ready !== 1'b1;
+        held_spill_mask = spill_lane_valid;
+        held_spill_record = spill_record;
+    endfunction
+
+    // Watch every core-domain port at each core edge
+    always @(posedge clk_core) begin
+        logic in_taken;
+        logic refill_taken;
+        logic [255:0] smp_tag_bits;
+
+        if (!rst_core_n) begin
+            core_low_edges++;
+            core_high_edges = 0;
+            if (core_low_edges == 1) begin
+                model.reset_core();
+            end
+            if (core_low_edges >= 3) begin
+                core_reset_reached = 1'b1;
+            end
+        end else begin
+            core_low_edges = 0;
+            if (core_high_edges < 1000000) begin
+                core_high_edges++;
+            end
+        end
+        core_must_be_low = (!rst_core_n && core_low_edges >= 4) || (rst_core_n && core_reset_reached && core_high_edges <= 3);
+        core_live = rst_core_n && core_reset_reached && core_high_edges >= 4;
+        if (rst_core_n && core_high_edges == 4) begin
+            core_live_since = longint'(core_cycle);
+        end
+
+        if (core_must_be_low) begin
+            if (in_ready !== 1'b0 || smp_valid !== 1'b0 || tex_ready !== 1'b0 || tile_valid !== 1'b0
+                    || spill_valid !== 1'b0 || refill_ready !== 1'b0 || in_credit_valid !== 1'b0) begin
+                fail($sformatf("core in reset: in_ready %b smp_valid %b tex_ready %b tile_valid %b spill_valid %b refill_ready %b in_credit_valid %b",
+                    in_ready, smp_valid, tex_ready, tile_valid, spill_valid, refill_ready, in_credit_valid));
+            end
+        end
+
+        if (core_reset_reached && (core_live || core_must_be_low) && !scan_en && scan_out !== 8'd0) begin
+            fail($sformatf("scan_out %h in functional mode", scan_out));
+        end
+
+        if (core_live) begin
+            if ($isunknown({in_ready, in_credit_valid, smp_valid, tex_ready, tile_valid, spill_valid, refill_ready})) begin
+                fail("unknown control output of the core domain");
+            end
+            if (tex_ready !== 1'b1) begin
+                fail("tex_ready low with the core out of reset");
+            end
+            smp_tag_bits = lane_bits(smp_lane_valid, 12);
+            if (smp_valid === 1'b1 && $isunknown({smp_lane_valid, smp_texture, smp_last,
+                    smp_tag & smp_tag_bits[47:0]})) begin
+                fail("smp: unknown payload");
+            end
+            if (tile_valid === 1'b1 && $isunknown({tile_slot, tile_quad, tile_data})) begin
+                fail("tile: unknown payload");
+            end
+            if (spill_valid === 1'b1 && $isunknown({spill_lane_valid, spill_record & lane_bits(spill_lane_valid, 64)})) begin
+                fail("spill: unknown payload");
+            end
+            if (in_credit_valid === 1'b1 && $isunknown(in_credit_slot)) begin
+                fail("in_credit_slot unknown");
+            end
+            check_holds();
+
+            model.credit(in_credit_valid, in_credit_slot);
+            model.spill_watch(spill_valid);
+            if (smp_valid === 1'b1 && smp_ready === 1'b1) begin
+                model.sample(smp_lane_valid, smp_texture, smp_u, smp_v, smp_lod, smp_tag, smp_last);
+                total_samples += lane_count(smp_lane_valid);
+                if (lane_count(smp_lane_valid) > 2) begin
+                    wide_beats++;
+                end
+                last_progress = longint'(core_cycle);
+            end
+            if (spill_valid === 1'b1 && spill_ready === 1'b1) begin
+                model.spill(spill_lane_valid, spill_record);
+                total_spilled += lane_count(spill_lane_valid);
+                last_progress = longint'(core_cycle);
+            end
+            if (tile_valid === 1'b1 && tile_ready === 1'b1) begin
+                model.tile(tile_slot, tile_quad, tile_data);
+                last_progress = longint'(core_cycle);
+            end
+            if (tex_valid === 1'b1 && tex_ready === 1'b1) begin
+                model.result(tex_lane_valid, tex_tag, tex_data);
+            end
+            in_taken = in_valid === 1'b1 && in_ready === 1'b1;
+            refill_taken = refill_valid === 1'b1 && refill_ready === 1'b1;
+            if (refill_taken) begin
+                model.accept(refill_lane_valid, refill_record, 1'b1);
+                total_refilled += lane_count(refill_lane_valid);
+                last_progress = longint'(core_cycle);
+            end
+            if (in_taken) begin
+                model.accept(in_lane_valid, in_record, 1'b0);
+                total_records += lane_count(in_lane_valid);
+                last_progress = longint'(core_cycle);
+            end
+            model.refill_ready_check(refill_ready);
+
+            if (measuring) begin
+                measured_cycles++;
+                if (in_taken) begin
+                    measured_records += lane_count(in_lane_valid);
+                end
+                if (smp_valid === 1'b1 && smp_ready === 1'b1) begin
+                    measured_samples += lane_count(smp_lane_valid);
+                end
+                if (in_ready !== 1'b1) begin
+                    measured_ready_low++;
+                end
+            end
+            model.end_cycle(in_valid === 1'b1 && in_ready === 1'b0, 1'b1);
+        end else begin
+            model.end_cycle(1'b0, 1'b0);
+            last_progress = longint'(core_cycle);
+        end
+        note_holds();
+        core_cycle <= core_cycle + 1;
+    end
+
+    // AXI slave protocol
+    int           axi_writes_addressed = 0;
+    int           axi_writes_data = 0;
+    int           axi_writes_answered = 0;
+    int           axi_reads_addressed = 0;
+    int           axi_reads_answered = 0;
+    logic         held_bvalid = 1'b0;
+    logic [1:0]   held_bresp = '0;
+    logic         held_rvalid = 1'b0;
+    logic [31:0]  held_rdata = '0;
+    logic [1:0]   held_rresp = '0;
+
+    always @(posedge clk_axi) begin
+        if (!rst_axi_n) begin
+            axi_low_edges++;
+            axi_high_edges = 0;
+            if (axi_low_edges == 3) begin
+                axi_reset_reached = 1'b1;
+                model.reset_axi_registers();
+            end
+        end else begin
+            axi_low_edges = 0;
+            if (axi_high_edges < 1000000) begin
+                axi_high_edges++;
+            end
+        end
+        axi_must_be_low = (!rst_axi_n && axi_low_edges >= 4) || (rst_axi_n && axi_reset_reached && axi_high_edges <= 3);
+        axi_live = rst_axi_n && axi_reset_reached && axi_high_edges >= 4;
+
+        if (axi_must_be_low) begin
+            if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_bvalid !== 1'b0 || axi_arready !== 1'b0
+                    || axi_rvalid !== 1'b0) begin
+                fail("axi in reset: a ready or valid is not low");
+            end
+        end
+
+        if (!axi_live) begin
+            axi_writes_addressed = 0;
+            axi_writes_data = 0;
+            axi_writes_answered = 0;
+            axi_reads_addressed = 0;
+            axi_reads_answered = 0;
+            held_bvalid = 1'b0;
+            held_rvalid = 1'b0;
+        end else begin
+            if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid})) begin
+                fail("unknown control output of the AXI slave");
+            end
+            if (held_bvalid && (axi_bvalid !== 1'b1 || axi_bresp !== held_bresp)) begin
+                fail("axi: write response changed or dropped before bready");
+            end
+            if (held_rvalid && (axi_rvalid !== 1'b1 || axi_rdata !== held_rdata || axi_rresp !== held_rresp)) begin
+                fail("axi: read data changed or dropped before rready");
+            end
+            if (axi_bvalid === 1'b1) begin
+                if (axi_bresp !== RESP_OKAY && axi_bresp !== RESP_SLVERR) begin
+                    fail($sformatf("axi: bresp %b", axi_bresp));
+                end
+                if (axi_writes_answered >= axi_writes_addressed || axi_writes_answered >= axi_writes_data) begin
+                    fail("axi: write response with no write accepted");
+                end
+            end
+            if (axi_rvalid === 1'b1) begin
+                if (axi_rresp !== RESP_OKAY && axi_rresp !== RESP_SLVERR) begin
+                    fail($sformatf("axi: rresp %b", axi_rresp));
+                end
+                if ($isunknown(axi_rdata)) begin
+                    fail("axi: unknown read data");
+                end
+                if (axi_reads_answered >= axi_reads_addressed) begin
+                    fail("axi: read data with no read accepted");
+                end
+            end
+            if (axi_awvalid === 1'b1 && axi_awready === 1'b1) begin
+                axi_writes_addressed++;
+            end
+            if (axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
+                axi_writes_data++;
+            end
+            if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
+                axi_writes_answered++;
+            end
+            if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+                axi_reads_addressed++;
+            end
+            if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+                axi_reads_answered++;
+            end
+            held_bvalid = axi_bvalid === 1'b1 && axi_bready !== 1'b1;
+            held_bresp = axi_bresp;
+            held_rvalid = axi_rvalid === 1'b1 && axi_rready !== 1'b1;
+            held_rdata = axi_rdata;
+            held_rresp = axi_rresp;
+        end
+    end
+
+    // Sensor domain edges
+    always @(posedge clk_sensor) begin
+        if (!rst_sensor_n) begin
+            sensor_high_edges = 0;
+        end else if (sensor_high_edges < 1000000) begin
+            sensor_high_edges++;
+        end
+        sensor_live = rst_sensor_n && sensor_high_edges >= 4;
+    end
+
+    // Wait a number of core cycles
+    task automatic wait_core(int cycles);
+        repeat (cycles) @(posedge clk_core);
+    endtask
+
+    // An access taken after the core left reset sees it running
+    function automatic domain_state_t access_state(domain_state_t entry_state, longint first_cycle);
+        if (core_domain_state() == entry_state) begin
+            return entry_state;
+        end
+        if (core_live && first_cycle >= core_live_since) begin
+            return DOMAIN_RUNNING;
+        end
+        return DOMAIN_CHANGING;
+    endfunction
+
+    // Write a register and check the answer against the model
+    task automatic do_reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+        domain_state_t entry_state;
+        logic [1:0] response;
+        longint first_cycle;
+        longint last_cycle;
+        bit aborted;
+        entry_state = core_domain_state();
+        axi.write(address, data, strobe, response, first_cycle, last_cycle, aborted);
+        if (!aborted) begin
+            model.axi_write(address, data, strobe, response, access_state(entry_state, first_cycle), first_cycle);
+        end
+    endtask
+
+    // Read a register and check it against the model
+    task automatic do_reg_read(input logic [11:0] address, output logic [31:0] data);
+        domain_state_t entry_state;
+        logic [1:0] response;
+        longint first_cycle;
+        longint last_cycle;
+        bit aborted;
+        entry_state = core_domain_state();
+        axi.read(address, data, response, first_cycle, last_cycle, aborted);
+        if (!aborted) begin
+            model.axi_read(address, data, response, access_state(entry_state, first_cycle), first_cycle);
+        end
+    endtask
+
+    task automatic do_reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+        logic [31:0] data;
+        do_reg_read(address, data);
+        if ((data & mask) !== (expected & mask)) begin
+            fail($sformatf("axi: %h read %h, expected %h under mask %h", address, data, expected, mask));
+        end
+    endtask
+
+    // Read every counter, exact while the block is quiet
+    task automatic do_read_counters();
+        logic [31:0] data;
+        for (int index = 0; index < NUM_COUNTERS; index++) begin
+            do_reg_read(counter_address(index), data);
+        end
+    endtask
+
+    function automatic bit traffic_idle();
+        return !resolve.busy() && model.idle() && !texture_unit.busy() && spill_store.records_held() == 0;
+    endfunction
+
+    function automatic string traffic_state();
+        return $sformatf("resolve busy %0d credits %0d, queued %0d, spilled %0d, at texture unit %0d, tiles waiting %0d",
+            resolve.busy(), resolve.credits_held(), model.records_queued(), model.records_spilled(),
+            model.records_at_texture_unit(), model.tile_queue.size());
+    endfunction
+
+    // Stop new tiles, let every partner run freely and wait until all is returned
+    task automatic do_finish_traffic(input string phase);
+        longint start;
+        logic [31:0] status;
+        resolve.source.auto_tiles = 1'b0;
+        texture_unit.ready_policy = READY_ALWAYS;
+        texture_unit.hold_results = 1'b0;
+        tile_consumer.ready_policy = READY_ALWAYS;
+        spill_store.ready_policy = READY_ALWAYS;
+        spill_store.hold_refill = 1'b0;
+        start = longint'(core_cycle);
+        while (!traffic_idle()) begin
+            wait_core(16);
+            if (longint'(core_cycle) - start > 40000) begin
+                fail($sformatf("%s: traffic never finished: %s", phase, traffic_state()));
+                return;
+            end
+        end
+        wait_core(24);
+        if (resolve.credits_held() != NUM_SLOTS) begin
+            fail($sformatf("%s: resolve holds %0d credits after all tiles left", phase, resolve.credits_held()));
+        end
+        do_reg_read(REG_STATUS, status);
+        if (status[13:8] != 0 || status[STATUS_SPILLING]) begin
+            fail($sformatf("%s: STATUS %h with the block empty", phase, status));
+        end
+        do_read_counters();
+        $display("%s: finished at cycle %0d, %0d records in, %0d samples out, %0d spilled, %0d tiles",
+            phase, core_cycle, total_records, total_samples, total_spilled, tile_consumer.tiles_taken);
+    endtask
+
+    // Directed pixels come from slots taken one at a time
+    int directed_slot = -1;
+    int directed_quad = QUADS_PER_TILE;
+    logic [15:0] filler_texture = 16'h00F0;
+
+    task automatic claim_quad(output int slot, output int quad);
+        if (directed_quad == QUADS_PER_TILE) begin
+            release_directed_slot();
+            while (resolve.credits_held() == 0) begin
+                wait_core(4);
+            end
+            directed_slot = resolve.source.take_credit();
+            directed_quad = 0;
+        end
+        slot = directed_slot;
+        quad = directed_quad;
+        directed_quad++;
+    endtask
+
+    // Send what is left of the directed slot so that its tile completes
+    function automatic void release_directed_slot();
+        if (directed_slot >= 0) begin
+            resolve.source.queue_rest(directed_slot, filler_texture);
+        end
+        directed_slot = -1;
+        directed_quad = QUADS_PER_TILE;
+    endfunction
+
+    // Wait until the block holds no queued record and resolve has sent all
+    task automatic wait_quiet(int extra);
+        longint start;
+        start = longint'(core_cycle);
+        while (resolve.busy() || model.records_queued() != 0) begin
+            wait_core(1);
+            if (longint'(core_cycle) - start > 20000) begin
+                fail($sformatf("records never left: %s", traffic_state()));
+                return;
+            end
+        end
+        wait_core(extra);
+    endtask
+
+    // Sensor codes reach the core, then the throttle follows them
+    task automatic do_settle_codes(bit expect_valid);
+        logic [31:0] codes;
+        int tries;
+        for (tries = 0; tries < 300; tries++) begin
+            do_reg_read(REG_SENSOR_CODES, codes);
+            if (expect_valid ? (codes[31] === 1'b1 && codes[9:0] == sensor_temperature()
+                                && codes[17:10] == sensor_stimulus_pkg::volt_code)
+                             : codes[31] === 1'b0) begin
+                break;
+            end
+            wait_core(20);
+        end
+        if (tries == 300) begin
+            fail($sformatf("SENSOR_CODES stayed %h, expected valid %0d with temperature %0d", codes, expect_valid, sensor_temperature()));
+        end
+        wait_core(12);
+        model.throttle_required = expect_valid && int'(sensor_temperature()) > int'(model.temp_limit[9:0]);
+        model.throttle_possible = model.throttle_required;
+        do_reg_expect(REG_STATUS, {28'd0, expect_valid, 2'b00, model.throttle_required}, 32'h0000_0009);
+    endtask
+
+    // The sensor adds its trim to the temperature code
+    function automatic logic [9:0] sensor_temperature();
+        return sensor_stimulus_pkg::temp_code + {4'd0, model.sensor_control[6:1]};
+    endfunction
+
+    // Set the temperature code that the sensor reports, trim included
+    task automatic do_set_temperature(int temperature);
+        model.throttle_possible = 1'b1;
+        model.throttle_required = 1'b0;
+        sensor_stimulus_pkg::temp_code = 10'(temperature) - {4'd0, model.sensor_control[6:1]};
+        do_settle_codes(1'b1);
+        $display("throttle: temperature %0d, limit %0d, throttled %0d", temperature, model.temp_limit, model.throttle_required);
+    endtask
+
+    task automatic do_set_temp_limit(int limit);
+        model.throttle_possible = 1'b1;
+        model.throttle_required = 1'b0;
+        do_reg_write(REG_TEMP_LIMIT, 32'(limit));
+        do_settle_codes(1'b1);
+        $display("throttle: temperature %0d, limit %0d, throttled %0d", sensor_stimulus_pkg::temp_code, limit, model.throttle_required);
+    endtask
+
+    // Write the sensor control word and wait for the sensor domain to take it
+    task automatic do_sensor_control(logic [6:0] word);
+        logic [31:0] data;
+        int tries;
+        do_reg_write(REG_SENSOR_CONTROL, {25'd0, word});
+        for (tries = 0; tries < 200; tries++) begin
+            do_reg_read(REG_SENSOR_CONTROL, data);
+            if (!data[31]) begin
+                break;
+            end
+        end
+        if (tries == 200) begin
+            fail("SENSOR_CONTROL stayed busy");
+        end
+    endtask
+
+    // Hold one reset low for a number of its own clock edges
+    task automatic pulse_reset(input string domain, input int edges);
+        case (domain)
+            "core": begin
+                rst_core_n = 1'b0;
+                repeat (edges) @(posedge clk_core);
+                #(period_ns * 0.3);
+                rst_core_n = 1'b1;
+            end
+            "axi": begin
+                rst_axi_n = 1'b0;
+                repeat (edges) @(posedge clk_axi);
+                #(period_ns * 0.3);
+                rst_axi_n = 1'b1;
+            end
+            default: begin
+                rst_sensor_n = 1'b0;
+                repeat (edges) @(posedge clk_sensor);
+                #(sensor_period_ns * 0.23);
+                rst_sensor_n = 1'b1;
+            end
+        endcase
+    endtask
+
+    // Power up with every reset held from time zero
+    task automatic power_up(int core_edges, int axi_edges, int sensor_edges);
+        fork
+            begin
+                repeat (core_edges) @(posedge clk_core);
+                #(period_ns * 0.3);
+                rst_core_n = 1'b1;
+            end
+            begin
+                repeat (axi_edges) @(posedge clk_axi);
+                #(period_ns * 0.3);
+                rst_axi_n = 1'b1;
+            end
+            begin
+                repeat (sensor_edges) @(posedge clk_sensor);
+                #(sensor_period_ns * 0.23);
+                rst_sensor_n = 1'b1;
+            end
+        join
+        while (!core_live || !axi_live || !sensor_live) begin
+            @(posedge clk_core);
+        end
+    endtask
+
+    // Reset values of every register
+    task automatic do_check_reset_values(bit core_registers);
+        do_reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+        do_reg_expect(REG_WATER_MARKS, 32'h0020_0010, 32'hFFFF_FFFF);
+        do_reg_expect(REG_AGE_LIMIT, 32'd256, 32'hFFFF_FFFF);
+        do_reg_expect(REG_TEMP_LIMIT, 32'h3FF, 32'hFFFF_FFFF);
+        do_reg_expect(REG_WEIGHTS_LO, 32'd0, 32'hFFFF_FFFF);
+        do_reg_expect(REG_WEIGHTS_HI, 32'd0, 32'hFFFF_FFFF);
+        do_reg_expect(REG_SENSOR_CONTROL, 32'd0, 32'h7FFF_FFFF);
+        if (core_registers) begin
+            do_reg_expect(REG_STATUS, 32'd0, 32'hFFFF_FFFB);
+            for (int index = 0; index < NUM_COUNTERS; index++) begin
+                do_reg_expect(counter_address(index), 32'd0, 32'hFFFF_FFFF);
+            end
+        end
+    endtask
+
+    // Register and sensor commands run one at a time in a single process, so
+    // that each call site stays small when the simulator inlines tasks
+    typedef enum int {
+        COMMAND_READ,
+        COMMAND_WRITE,
+        COMMAND_EXPECT,
+        COMMAND_COUNTERS,
+        COMMAND_RESET_VALUES,
+        COMMAND_SETTLE,
+        COMMAND_SENSOR_CONTROL,
+        COMMAND_TEMPERATURE,
+        COMMAND_TEMP_LIMIT,
+        COMMAND_FINISH
+    } command_t;
+
+    bit          command_busy = 1'b0;
+    bit          command_start = 1'b0;
+    command_t    command_kind = COMMAND_READ;
+    logic [11:0] command_address = '0;
+    logic [31:0] command_data = '0;
+    logic [31:0] command_mask = '0;
+    logic [3:0]  command_strobe = '0;
+    string       command_text = "";
+
+    task automatic run_command(input command_t kind, input logic [11:0] address, input logic [31:0] data,
+                               input logic [31:0] mask, input logic [3:0] strobe, input string text,
+                               output logic [31:0] result);
+        wait (!command_busy);
+        command_busy = 1'b1;
+        command_kind = kind;
+        command_address = address;
+        command_data = data;
+        command_mask = mask;
+        command_strobe = strobe;
+        command_text = text;
+        command_start = 1'b1;
+        wait (!command_start);
+        result = command_data;
+        command_busy = 1'b0;
+    endtask
+
+    initial begin
+        forever begin
+            wait (command_start);
+            case (command_kind)
+                COMMAND_READ:           do_reg_read(command_address, command_data);
+                COMMAND_WRITE:          do_reg_write(command_address, command_data, command_strobe);
+                COMMAND_EXPECT:         do_reg_expect(command_address, command_data, command_mask);
+                COMMAND_COUNTERS:       do_read_counters();
+                COMMAND_RESET_VALUES:   do_check_reset_values(command_data[0]);
+                COMMAND_SETTLE:         do_settle_codes(command_data[0]);
+                COMMAND_SENSOR_CONTROL: do_sensor_control(command_data[6:0]);
+                COMMAND_TEMPERATURE:    do_set_temperature(int'(command_data));
+                COMMAND_TEMP_LIMIT:     do_set_temp_limit(int'(command_data));
+                default:                do_finish_traffic(command_text);
+            endcase
+            command_start = 1'b0;
+        end
+    end
+
+    task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+        run_command(COMMAND_READ, address, '0, '0, '0, "", data);
+    endtask
+
+    task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+        logic [31:0] result;
+        run_command(COMMAND_WRITE, address, data, '0, strobe, "", result);
+    endtask
+
+    task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+        logic [31:0] result;
+        run_command(COMMAND_EXPECT, address, expected, mask, '0, "", result);
+    endtask
+
+    task automatic read_counters();
+        logic [31:0] result;
+        run_command(COMMAND_COUNTERS, '0, '0, '0, '0, "", result);
+    endtask
+
+    task automatic check_reset_values(bit core_registers);
+        logic [31:0] result;
+        run_command(COMMAND_RESET_VALUES, '0, 32'(core_registers), '0, '0, "", result);
+    endtask
+
+    task automatic settle_codes(bit expect_valid);
+        logic [31:0] result;
+        run_command(COMMAND_SETTLE, '0, 32'(expect_valid), '0, '0, "", result);
+    endtask
+
+    task automatic sensor_control(logic [6:0] word);
+        logic [31:0] result;
+        run_command(COMMAND_SENSOR_CONTROL, '0, 32'(word), '0, '0, "", result);
+    endtask
+
+    task automatic set_temperature(int temperature);
+        logic [31:0] result;
+        run_command(COMMAND_TEMPERATURE, '0, 32'(temperature), '0, '0, "", result);
+    endtask
+
+    task automatic set_temp_limit(int limit);
+        logic [31:0] result;
+        run_command(COMMAND_TEMP_LIMIT, '0, 32'(limit), '0, '0, "", result);
+    endtask
+
+    task automatic finish_traffic(input string phase);
+        logic [31:0] result;
+        run_command(COMMAND_FINISH, '0, '0, '0, '0, phase, result);
+    endtask
+
+    // Sustained traffic at four a cycle, measured over a steady window
+    task automatic test_workload();
+        real ingest_rate;
+        real drain_rate;
+        $display("workload: resolve sends 64-pixel tiles quad by quad, three textures a tile");
+        resolve.source.auto_tiles = 1'b1;
+        resolve.source.textures_per_tile = 3;
+        resolve.source.texture_pool = 6;
+        resolve.source.texture_drift_tiles = 2;
+        texture_unit.latency_min = 12;
+        texture_unit.latency_max = 24;
+        wait_core(600);
+        $display("workload: warm, measuring from cycle %0d", core_cycle);
+        measuring = 1'b1;
+        fork
+            wait_core(2400);
+            begin
+                logic [31:0] data;
+                for (int index = 0; index < NUM_COUNTERS; index++) begin
+                    wait_core(150);
+                    reg_read(counter_address(index), data);
+                end
+            end
+        join
+        measuring = 1'b0;
+        ingest_rate = real'(measured_records) / real'(measured_cycles);
+        drain_rate = real'(measured_samples) / real'(measured_cycles);
+        $display("workload: %0d cycles, %0d records in, %0d samples out, in_ready low %0d cycles",
+            measured_cycles, measured_records, measured_samples, measured_ready_low);
+        $display("FIGURE ingest_records_per_cycle %.3f", ingest_rate);
+        $display("FIGURE drain_samples_per_cycle %.3f", drain_rate);
+        if (measured_ready_low != 0) begin
+            fail($sformatf("workload: in_ready low in %0d steady cycles", measured_ready_low));
+        end
+        if (ingest_rate < 3.98 || drain_rate < 3.98) begin
+            fail($sformatf("workload: %.3f records and %.3f samples a cycle, below 3.98", ingest_rate, drain_rate));
+        end
+        if (total_spilled != 0) begin
+            fail("workload: records spilled in the steady workload");
+        end
+        finish_traffic("workload");
+    endtask
+
+    // Uncontended latency from in_* to smp_*
+    task automatic test_latency();
+        logic [3:0] masks [12] = '{4'b1111, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011,
+                                   4'b1100, 4'b0101, 4'b1010, 4'b0111, 4'b1110, 4'b1111};
+        int worst;
+        worst = 0;
+        $display("latency: single beats into an empty block");
+        for (int trial = 0; trial < 12; trial++) begin
+            int slot;
+            int quad;
+            longint sent;
+            wait_quiet(12 + trial % 3);
+            claim_quad(slot, quad);
+            sent = total_samples;
+            resolve.source.queue_quad(slot, quad, 16'h0200 + 16'(trial % 5), masks[trial]);
+            while (total_samples < sent + lane_count(masks[trial])) begin
+                wait_core(1);
+            end
+            if (model.latency_max > worst) begin
+                worst = model.latency_max;
+            end
+            if (model.latency_min != LATENCY_CYCLES || model.latency_max != LATENCY_CYCLES) begin
+                fail($sformatf("latency: lanes %b took %0d to %0d cycles, expected %0d",
+                    masks[trial], model.latency_min, model.latency_max, LATENCY_CYCLES));
+            end
+            model.latency_min = 1 << 30;
+            model.latency_max = 0;
+        end
+        release_directed_slot();
+        $display("FIGURE latency_cycles %0d", worst);
+        finish_traffic("latency");
+    endtask
+
+    // Backpressure and gaps on every port
+    task automatic test_backpressure();
+        logic [31:0] data;
+        $display("backpressure: random lanes, quad order and gaps, readies random");
+        reg_write(REG_WATER_MARKS, 32'h006E_0064);
+        resolve.source.auto_tiles = 1'b1;
+        resolve.source.random_lanes = 1'b1;
+        resolve.source.random_quad_order = 1'b1;
+        resolve.source.pixel_texture_percent = 20;
+        resolve.source.empty_beat_percent = 3;
+        resolve.source.gap_percent = 20;
+        resolve.source.textures_per_tile = 4;
+        resolve.source.texture_pool = 10;
+        texture_unit.ready_policy = READY_RANDOM;
+        texture_unit.ready_percent = 50;
+        texture_unit.gap_percent = 30;
+        texture_unit.latency_min = 2;
+        texture_unit.latency_max = 30;
+        tile_consumer.ready_policy = READY_TOGGLE;
+        spill_store.ready_policy = READY_RANDOM;
+        spill_store.ready_percent = 40;
+        spill_store.gap_percent = 30;
+        spill_store.residency = 10;
+        wait_core(2000);
+        $display("backpressure: readies toggling, %0d records in, %0d spilled", total_records, total_spilled);
+        texture_unit.ready_policy = READY_TOGGLE;
+        tile_consumer.ready_policy = READY_RANDOM;
+        tile_consumer.ready_percent = 30;
+        spill_store.ready_policy = READY_TOGGLE;
+        wait_core(1500);
+        $display("backpressure: readies held low, %0d records in, %0d spilled", total_records, total_spilled);
+        texture_unit.ready_policy = READY_HELD_LOW;
+        wait_core(300);
+        texture_unit.ready_policy = READY_ALWAYS;
+        tile_consumer.ready_policy = READY_HELD_LOW;
+        wait_core(400);
+        tile_consumer.ready_policy = READY_ALWAYS;
+        spill_store.ready_policy = READY_HELD_LOW;
+        texture_unit.ready_policy = READY_RANDOM;
+        wait_core(400);
+        spill_store.ready_policy = READY_RANDOM;
+        reg_read(REG_STATUS, data);
+        wait_core(800);
+        finish_traffic("backpressure");
+        reg_write(REG_WATER_MARKS, 32'h0020_0010);
+        if (total_spilled == 0) begin
+            fail("backpressure: no record was spilled");
+        end
+
+        // Four tiles finish in one result beat, one in each lane, and must
+        // leave in ascending slot order whatever lane finished them
+        $display("backpressure: four tiles completing in one cycle");
+        resolve.source.random_lanes = 1'b0;
+        resolve.source.random_quad_order = 1'b0;
+        resolve.source.pixel_texture_percent = 0;
+        resolve.source.empty_beat_percent = 0;
+        begin
+            int slots [4];
+            int owner [4];
+            logic [255:0] records;
+            for (int index = 0; index < 4; index++) begin
+                slots[index] = resolve.source.take_credit();
+            end
+            owner = '{slots[3], slots[1], slots[0], slots[2]};
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                resolve.source.reserve_pixel(owner[lane], 15, lane);
+            end
+            for (int index = 0; index < 4; index++) begin
+                resolve.source.queue_rest(slots[index], 16'h0D00 + 16'(index));
+            end
+            wait_quiet(80);
+            records = '0;
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                records[64 * lane +: 64] = resolve.source.make_record(16'h0D10, owner[lane], 15);
+            end
+            resolve.source.queue_beat(4'b1111, records);
+        end
+        finish_traffic("backpressure, tiles together");
+    endtask
+
+    // Buckets: all in use, drained while hit, one beat each, long lists
+    task automatic test_buckets();
+        logic [31:0] status;
+        int stalled;
+        int buckets;
+        int textures [int];
+        int slot;
+        int quad;
+        longint start;
+
+        $display("buckets: five textures held with smp_ready low");
+        texture_unit.ready_policy = READY_HELD_LOW;
+        for (int index = 0; index < 8; index++) begin
+            claim_quad(slot, quad);
+            resolve.source.queue_quad(slot, quad, 16'h0F00 + 16'(index % 5), 4'b1111);
+        end
+        wait_core(40);
+        reg_expect(REG_STATUS, 32'h0000_0500, 32'h0000_3F00);
+        texture_unit.ready_policy = READY_ALWAYS;
+        wait_quiet(20);
+        reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_3F00);
+
+        $display("buckets: every bucket in use, then a new texture");
+        texture_unit.ready_policy = READY_HELD_LOW;
+        for (int index = 0; index < 64; index++) begin
+            claim_quad(slot, quad);
+            resolve.source.queue_quad(slot, quad, 16'h1000 + 16'(index), 4'b1111);
+        end
+        stalled = 0;
+        start = longint'(core_cycle);
+        while (stalled < 40 && longint'(core_cycle) - start < 3000) begin
+            wait_core(1);
+            stalled = (in_valid === 1'b1 && in_ready === 1'b0) ? stalled + 1 : 0;
+        end
+        if (stalled < 40) begin
+            fail("buckets: ingest never stalled with 64 textures and smp_ready low");
+        end
+        reg_read(REG_STATUS, status);
+        buckets = int'(status[13:8]);
+        foreach (model.order[list]) begin
+            textures[list / NUM_LANES] = 1;
+        end
+        $display("buckets: ingest stalled with %0d buckets in use, %0d textures accepted", buckets, textures.size());
+        if (buckets < 24 || buckets > 48 || textures.size() < buckets || textures.size() > buckets + 4) begin
+            fail($sformatf("buckets: %0d buckets in use with %0d textures in the block", buckets, textures.size()));
+        end
+        texture_unit.ready_policy = READY_ALWAYS;
+        wait_quiet(20);
+
+        // Second record of a texture at every offset from the drain of the
+        // first, alone or beside records of another texture
+        $display("buckets: a bucket drained empty while its texture arrives again (R1)");
+        for (int offset = 0; offset <= 12; offset++) begin
+            for (int variant = 0; variant < 5; variant++) begin
+                logic [15:0] texture;
+                logic [15:0] other;
+                logic [3:0] first_mask;
+                logic [3:0] second_mask;
+                logic [255:0] records;
+                int worst;
+                texture = 16'h0500 + 16'(offset * 8 + variant);
+                other = texture + 16'h0100;
+                first_mask = variant == 1 || variant == 3 ? 4'b0001 : variant == 2 ? 4'b0011 : 4'b1111;
+                second_mask = variant == 1 || variant >= 3 ? 4'b0001 : variant == 2 ? 4'b1100 : 4'b1111;
+                wait_quiet(10);
+                model.latency_max = 0;
+                claim_quad(slot, quad);
+                if (offset == 0) begin
+                    records = '0;
+                    for (int lane = 0; lane < NUM_LANES; lane++) begin
+                        records[64 * lane +: 64] = resolve.source.make_record(lane < 2 || variant != 3 ? texture : other, slot, quad);
+                    end
+                    resolve.source.queue_beat(4'b1111, records);
+                end else begin
+                    resolve.source.queue_quad(slot, quad, texture, first_mask);
+                    resolve.source.queue_idle(offset - 1);
+                    claim_quad(slot, quad);
+                    records = '0;
+                    for (int lane = 0; lane < NUM_LANES; lane++) begin
+                        records[64 * lane +: 64] = resolve.source.make_record(second_mask[lane] ? texture : other, slot, quad);
+                    end
+                    resolve.source.queue_beat(variant == 3 ? 4'b1111 : second_mask, records);
+                    if (variant == 4) begin
+                        claim_quad(slot, quad);
+                        resolve.source.queue_quad(slot, quad, other, 4'b1111);
+                    end
+                end
+                wait_quiet(4);
+                worst = model.latency_max;
+                if (worst > 10) begin
+                    fail($sformatf("buckets: second record %0d cycles after the first took %0d cycles", offset, worst));
+                end
+            end
+        end
+
+        // One beat per bucket, back to back
+        $display("buckets: one-beat buckets back to back (R2)");
+        for (int round = 0; round < 4; round++) begin
+            for (int index = 0; index < 12; index++) begin
+                logic [15:0] texture;
+                logic [3:0] mask;
+                case (round)
+                    0: texture = 16'h0700 + 16'(index);
+                    1: texture = 16'h0720 + 16'(index % 2);
+                    2: texture = 16'h0740 + 16'(index % 3);
+                    default: texture = 16'h0760 + 16'(index);
+                endcase
+                mask = round == 3 ? 4'(1 << (index % 4)) : 4'b1111;
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, texture, mask);
+                if (round == 2 && index % 4 == 3) begin
+                    resolve.source.queue_idle(1 + index / 4);
+                end
+            end
+            wait_quiet(12);
+        end
+        release_directed_slot();
+        finish_traffic("buckets, directed");
+
+        // One texture over many pages
+        $display("buckets: one texture streamed over many pages (R3)");
+        resolve.source.auto_tiles = 1'b1;
+        resolve.source.textures_per_tile = 1;
+        resolve.source.texture_pool = 1;
+        resolve.source.texture_drift_tiles = 1000000;
+        resolve.source.texture_base = 16'h0900;
+        resolve.source.tile_limit = resolve.source.tiles_started + 40;
+        texture_unit.ready_policy = READY_RANDOM;
+        texture_unit.ready_percent = 60;
+        wait_core(1200);
+        texture_unit.ready_policy = READY_ALWAYS;
+        wait_core(600);
+        resolve.source.random_lanes = 1'b1;
+        texture_unit.ready_policy = READY_TOGGLE;
+        wait_core(600);
+        finish_traffic("buckets, streaming");
+        resolve.source.random_lanes = 1'b0;
+        resolve.source.tile_limit = 0;
+        resolve.source.texture_base = 16'h0100;
+    endtask
+
+    // Spill and refill around the water marks
+    task automatic test_spill();
+        longint start;
+        longint samples_before;
+
+        $display("spill: smp_ready low until all 16 slots are outstanding (R6)");
+        texture_unit.ready_policy = READY_HELD_LOW;
+        resolve.source.auto_tiles = 1'b1;
+        resolve.source.textures_per_tile = 4;
+        resolve.source.texture_pool = 8;
+        resolve.source.tile_limit = resolve.source.tiles_started + NUM_SLOTS;
+        spill_store.residency = 40;
+        start = longint'(core_cycle);
+        while ((resolve.credits_held() != 0 || resolve.busy()) && longint'(core_cycle) - start < 12000) begin
+            wait_core(8);
+        end
+        if (resolve.busy()) begin
+            fail($sformatf("spill: ingest deadlocked with smp_ready low: %s", traffic_state()));
+        end
+        $display("spill: all slots in at cycle %0d, %0d records spilled", core_cycle, total_spilled);
+        if (total_spilled == 0) begin
+            fail("spill: the store filled without a spill");
+        end
+        wait_core(100);
+        texture_unit.ready_policy = READY_ALWAYS;
+        finish_traffic("spill, all slots");
+        resolve.source.tile_limit = 0;
+
+        $display("spill: spill_ready stalls with the drain running");
+        reg_write(REG_WATER_MARKS, 32'h0050_003C);
+        resolve.source.auto_tiles = 1'b1;
+        texture_unit.ready_policy = READY_RANDOM;
+        texture_unit.ready_percent = 40;
+        spill_store.ready_policy = READY_TOGGLE;
+        spill_store.residency = 5;
+        wait_core(1200);
+        spill_store.ready_policy = READY_HELD_LOW;
+        start = longint'(core_cycle);
+        while (spill_valid !== 1'b1 && longint'(core_cycle) - start < 2000) begin
+            wait_core(1);
+        end
+        if (spill_valid === 1'b1) begin
+            reg_expect(REG_STATUS, 32'h0000_0002, 32'h0000_0002);
+        end else begin
+            fail("spill: no spill beat waiting while spill_ready was low");
+        end
+        texture_unit.ready_policy = READY_ALWAYS;
+        samples_before = total_samples;
+        wait_core(400);
+        if (total_samples == samples_before) begin
+            fail("spill: no sample left while spill_ready was low");
+        end
+        spill_store.ready_policy = READY_RANDOM;
+        spill_store.ready_percent = 50;
+        texture_unit.ready_policy = READY_RANDOM;
+        wait_core(600);
+        finish_traffic("spill, stalls");
+
+        $display("spill: spills started mid-batch, refill at once (R10)");
+        reg_write(REG_WATER_MARKS, 32'h0070_0064);
+        resolve.source.auto_tiles = 1'b1;
+        resolve.source.random_lanes = 1'b1;
+        texture_unit.ready_policy = READY_TOGGLE;
+        spill_store.ready_policy = READY_ALWAYS;
+        spill_store.residency = 1;
+        spill_store.random_grouping = 1'b0;
+        wait_core(1500);
+        reg_write(REG_WATER_MARKS, 32'h0060_0030);
+        spill_store.random_grouping = 1'b1;
+        texture_unit.ready_policy = READY_RANDOM;
+        texture_unit.ready_percent = 70;
+        wait_core(1000);
+        finish_traffic("spill, mid-batch");
+
+        // Episodes of a page or two end while their last beat can still be
+        // waiting at spill_*, and no later record of the bucket may pass it
+        $display("spill: short episodes with spill_ready random");
+        reg_write(REG_WATER_MARKS, 32'h0041_0040);
+        resolve.source.auto_tiles = 1'b1;
+        resolve.source.random_lanes = 1'b0;
+        resolve.source.textures_per_tile = 2;
+        resolve.source.texture_pool = 3;
+        texture_unit.ready_policy = READY_RANDOM;
+        texture_unit.ready_percent = 55;
+        spill_store.ready_policy = READY_RANDOM;
+        spill_store.ready_percent = 25;
+        spill_store.residency = 30;
+        wait_core(2000);
+        finish_traffic("spill, short episodes");
+        resolve.source.random_lanes = 1'b0;
+        reg_write(REG_WATER_MARKS, 32'h0020_0010);
+        $display("spill: %0d records spilled and %0d refilled", total_spilled, total_refilled);
+    endtask
+
+    // Thermal throttle and the sensor control handshake
+    task automatic test_throttle();
+        logic [31:0] data;
+        longint wide_before;
+
+        $display("throttle: sensor enabled, traffic at full rate");
+        sensor_stimulus_pkg::temp_code = 10'd300;
+        sensor_stimulus_pkg::volt_code = 8'd150;
+        sensor_control(7'b0101011);
+        reg_write(REG_TEMP_LIMIT, 32'd500);
+        settle_codes(1'b1);
+        resolve.source.auto_tiles = 1'b1;
+        texture_unit.latency_min = 10;
+        texture_unit.latency_max = 20;
+        wait_core(300);
+        set_temperature(700);
+        wide_before = wide_beats;
+        wait_core(600);
+        if (wide_beats != wide_before) begin
+            fail("throttle: beats with more than two lanes while throttled");
+        end
+        set_temperature(500);
+        wide_before = wide_beats;
+        wait_core(400);
+        if (wide_beats == wide_before) begin
+            fail("throttle: no beat with more than two lanes at the limit");
+        end
+        set_temperature(501);
+        wait_core(300);
+        set_temp_limit(600);
+        wait_core(300);
+        set_temp_limit(100);
+        wait_core(300);
+        set_temp_limit(32'h3FF);
+        wide_before = wide_beats;
+        wait_core(300);
+        if (wide_beats == wide_before) begin
+            fail("throttle: drain stayed at two lanes after the throttle ended");
+        end
+
+        $display("throttle: back-to-back SENSOR_CONTROL writes (R8)");
+        for (int round = 0; round < 4; round++) begin
+            logic [6:0] word;
+            word = 7'($urandom) | 7'b1;
+            reg_write(REG_SENSOR_CONTROL, {25'd0, word ^ 7'b0000110});
+            reg_write(REG_SENSOR_CONTROL, {25'd0, word});
+            reg_read(REG_SENSOR_CONTROL, data);
+            if (data[31] !== 1'b1) begin
+                fail("throttle: SENSOR_CONTROL not busy right after a write");
+            end
+            reg_read(REG_STATUS, data);
+            sensor_control(word);
+            reg_expect(REG_STATUS, 32'd0, 32'h0000_0004);
+        end
+        set_temperature(900);
+        wait_core(300);
+
+        $display("throttle: codes held while the sensor is disabled");
+        sensor_control(7'b0000100);
+        sensor_stimulus_pkg::temp_code = 10'd100;
+        wait_core(400);
+        reg_expect(REG_SENSOR_CODES, 32'h8000_0000 | (32'(sensor_stimulus_pkg::volt_code) << 10) | 32'd900, 32'hFFFF_FFFF);
+        sensor_control(7'b0000101);
+        set_temp_limit(500);
+        set_temperature(200);
+        wait_core(200);
+        finish_traffic("throttle");
+    endtask
+
+    // Every register, strobes, errors and encodings
+    task automatic test_registers();
+        logic [31:0] data;
+        logic [11:0] unused [6] = '{12'h024, 12'h028, 12'h03C, 12'h060, 12'h100, 12'hFFC};
+        logic [11:0] writable [6] = '{REG_WATER_MARKS, REG_AGE_LIMIT, REG_TEMP_LIMIT, REG_WEIGHTS_LO,
+                                      REG_WEIGHTS_HI, REG_SENSOR_CONTROL};
+
+        $display("registers: reset values");
+        check_reset_values(1'b1);
+
+        $display("registers: unlisted addresses and read-only registers");
+        foreach (unused[index]) begin
+            reg_read(unused[index] | 12'(index % 4), data);
+            reg_write(unused[index], $urandom, 4'hF);
+        end
+        reg_write(REG_ID, 32'hFFFF_FFFF, 4'hF);
+        reg_write(REG_STATUS, 32'hFFFF_FFFF, 4'hF);
+        reg_write(REG_SENSOR_CODES, 32'hFFFF_FFFF, 4'hF);
+        reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+
+        $display("registers: byte strobes and address bits 1:0");
+        axi.skew_max = 3;
+        axi.response_delay_max = 3;
+        for (int round = 0; round < 40; round++) begin
+            logic [11:0] address;
+            address = writable[round % 6];
+            if (address == REG_SENSOR_CONTROL) begin
+                reg_write(address | 12'(round % 4), $urandom & ~32'h1, 4'($urandom));
+                sensor_control(7'(model.sensor_control));
+            end else begin
+                reg_write(address | 12'(round % 4), $urandom, 4'($urandom));
+            end
+            reg_read(address | 12'((round + 1) % 4), data);
+        end
+
+        $display("registers: water marks and age limit encodings (R5)");
+        reg_write(REG_WATER_MARKS, 32'h0030_0030);
+        reg_write(REG_WATER_MARKS, 32'h0010_0030);
+        reg_write(REG_WATER_MARKS, 32'h0021_0020);
+        reg_write(REG_WATER_MARKS, 32'h0000_0040, 4'b0001);
+        reg_write(REG_WATER_MARKS, 32'h0080_0000, 4'b0100);
+        reg_write(REG_WATER_MARKS, 32'h0080_0000, 4'b0100);
+        reg_write(REG_WATER_MARKS, 32'h0000_007F, 4'b0001);
+        reg_write(REG_WATER_MARKS, 32'h0000_0080, 4'b0001);
+        reg_write(REG_WATER_MARKS, 32'h00C8_0096);
+        reg_write(REG_WATER_MARKS, 32'h0020_0010);
+        reg_write(REG_AGE_LIMIT, 32'h0000_0000);
+        reg_write(REG_AGE_LIMIT, 32'hFFFF_0000);
+        reg_write(REG_AGE_LIMIT, 32'h0000_0001);
+        reg_write(REG_AGE_LIMIT, 32'h0000_0000, 4'b0001);
+        reg_write(REG_AGE_LIMIT, 32'h0000_FF00, 4'b0010);
+        reg_write(REG_AGE_LIMIT, 32'h0000_0000, 4'b0010);
+        reg_write(REG_AGE_LIMIT, 32'hFFFF_FFFF);
+        reg_write(REG_AGE_LIMIT, 32'd256);
+        reg_write(REG_WEIGHTS_LO, 32'hFEDC_BA98);
+        reg_write(REG_WEIGHTS_HI, 32'h7654_3210);
+        reg_write(REG_WEIGHTS_LO, 32'h0000_0000);
+        reg_write(REG_WEIGHTS_HI, 32'h0000_0000);
+        reg_write(REG_TEMP_LIMIT, 32'hFFFF_FFFF);
+        reg_write(REG_TEMP_LIMIT, 32'h0000_0155);
+        reg_write(REG_TEMP_LIMIT, 32'h0000_03FF);
+
+        $display("registers: counters against traffic");
+        resolve.source.auto_tiles = 1'b1;
+        resolve.source.tile_limit = resolve.source.tiles_started + 24;
+        texture_unit.corrupt_beats = 3;
+        texture_unit.ready_policy = READY_RANDOM;
+        texture_unit.ready_percent = 80;
+        wait_core(200);
+        for (int index = 0; index < NUM_COUNTERS; index++) begin
+            reg_read(counter_address(index), data);
+        end
+        $display("registers: a counter write meeting an increment");
+        texture_unit.ready_policy = READY_ALWAYS;
+        reg_write(REG_RECORDS_IN, 32'h1000_0000);
+        reg_write(REG_SAMPLES_OUT, 32'h2000_0000);
+        wait_core(100);
+        reg_read(REG_RECORDS_IN, data);
+        finish_traffic("registers, counters");
+        resolve.source.tile_limit = 0;
+
+        $display("registers: counter loads with strobes");
+        for (int index = 0; index < NUM_COUNTERS; index++) begin
+            reg_write(counter_address(index), $urandom, 4'($urandom));
+            reg_read(counter_address(index), data);
+            reg_write(counter_address(index), 32'hFFFF_FFFF);
+            reg_read(counter_address(index), data);
+        end
+        $display("registers: a read and a write of one register together");
+        for (int round = 0; round < 6; round++) begin
+            logic [31:0] old_value;
+            logic [31:0] new_value;
+            logic [31:0] seen;
+            logic [1:0] read_response;
+            logic [1:0] write_response;
+            longint read_first;
+            longint read_last;
+            longint write_first;
+            longint write_last;
+            bit aborted;
+            old_value = model.temp_limit;
+            new_value = 32'($urandom_range(1023));
+            axi.skew_max = 0;
+            axi.response_delay_max = 0;
+            fork
+                axi.write(REG_TEMP_LIMIT, new_value, 4'hF, write_response, write_first, write_last, aborted);
+                axi.read(REG_TEMP_LIMIT, seen, read_response, read_first, read_last, aborted);
+            join
+            model.temp_limit = new_value;
+            if (write_response !== RESP_OKAY || read_response !== RESP_OKAY) begin
+                fail("registers: read and write together not answered OKAY");
+            end
+            if (read_first == write_first && seen !== old_value) begin
+                fail($sformatf("registers: read with a write in the same cycle gave %h, expected the old %h", seen, old_value));
+            end
+            if (seen !== old_value && seen !== new_value) begin
+                fail($sformatf("registers: read during a write gave %h", seen));
+            end
+            reg_expect(REG_TEMP_LIMIT, new_value, 32'hFFFF_FFFF);
+        end
+        reg_write(REG_TEMP_LIMIT, 32'h3FF);
+        axi.skew_max = 0;
+        axi.response_delay_max = 0;
+    endtask
+
+    // Fill two buckets with smp_ready low, then drain them with the batches logged
+    task automatic preload_two(logic [15:0] light, int light_tiles, logic [15:0] heavy, int heavy_tiles);
+        model.log_batches = 1'b1;
+        model.batches.delete();
+        texture_unit.ready_policy = READY_HELD_LOW;
+        for (int tile = 0; tile < light_tiles + heavy_tiles; tile++) begin
+            int slot;
+            slot = -1;
+            while (slot < 0) begin
+                slot = resolve.source.take_credit();
+                if (slot < 0) begin
+                    wait_core(4);
+                end
+            end
+            resolve.source.queue_rest(slot, (tile % 3 == 1 && tile / 3 < light_tiles) ? light : heavy);
+        end
+        while (resolve.busy()) begin
+            wait_core(4);
+        end
+        wait_core(20);
+        texture_unit.ready_policy = READY_ALWAYS;
+        wait_quiet(20);
+        model.log_batches = 1'b0;
+    endtask
+
+    // Weighted round robin, aging and a mixed-weight workload
+    task automatic test_weights();
+        int heavy_left;
+        int heavy_between;
+        int rounds;
+        longint last_end;
+        longint worst_gap;
+        real drain_rate;
+
+        // Skip the first batches, which D0 picked while only some records were in
+        $display("weights: two backlogged buckets, weights 1 and 8");
+        reg_write(REG_WEIGHTS_LO, 32'h0000_0070);
+        reg_write(REG_AGE_LIMIT, 32'hFFFF);
+        preload_two(16'h0A10, 4, 16'h0A11, 8);
+        heavy_left = 0;
+        foreach (model.batches[index]) begin
+            heavy_left += int'(model.batches[index].texture == 16'h0A11);
+        end
+        rounds = 0;
+        heavy_between = -1;
+        foreach (model.batches[index]) begin
+            if (model.batches[index].texture == 16'h0A11) begin
+                heavy_left--;
+                if (heavy_between >= 0) begin
+                    heavy_between++;
+                end
+            end else if (index >= 4) begin
+                if (heavy_between >= 0 && heavy_left > 0) begin
+                    rounds++;
+                    if (heavy_between != 8) begin
+                        fail($sformatf("weights: %0d batches of weight 8 between two of weight 1", heavy_between));
+                    end
+                end
+                heavy_between = 0;
+            end
+        end
+        $display("weights: %0d rounds of eight batches against one", rounds);
+        if (rounds == 0) begin
+            fail("weights: no round with both buckets backlogged");
+        end
+
+        $display("weights: aging against a weight-16 bucket");
+        reg_write(REG_WEIGHTS_LO, 32'h0000_00F0);
+        for (int limit = 0; limit < 2; limit++) begin
+            reg_write(REG_AGE_LIMIT, limit == 0 ? 32'd40 : 32'hFFFF);
+            preload_two(16'h0B10, 2, 16'h0B11, 10);
+            heavy_left = 0;
+            foreach (model.batches[index]) begin
+                heavy_left += int'(model.batches[index].texture == 16'h0B11);
+            end
+            last_end = model.batches.size() != 0 ? model.batches[0].first_cycle : 0;
+            worst_gap = 0;
+            heavy_between = -1;
+            foreach (model.batches[index]) begin
+                if (model.batches[index].texture == 16'h0B11) begin
+                    heavy_left--;
+                end else begin
+                    if (heavy_between < 0) begin
+                        heavy_between = index;
+                    end
+                    if (heavy_left > 0 && model.batches[index].first_cycle - last_end > worst_gap) begin
+                        worst_gap = model.batches[index].first_cycle - last_end;
+                    end
+                    last_end = model.batches[index].last_cycle;
+                end
+            end
+            $display("weights: age limit %0d, %0d batches of weight 16 first, longest wait of the weight-1 bucket %0d cycles",
+                model.age_limit, heavy_between, worst_gap);
+            if (limit == 0 && worst_gap > 40 + 16) begin
+                fail($sformatf("weights: a bucket waited %0d cycles with AGE_LIMIT 40", worst_gap));
+            end
+            if (limit == 1 && (heavy_between < 12 || heavy_between > 21)) begin
+                fail($sformatf("weights: %0d batches of weight 16 before the first of weight 1", heavy_between));
+            end
+        end
+        model.batches.delete();
+
+        $display("weights: workload with mixed weights (R5)");
+        reg_write(REG_AGE_LIMIT, 32'd256);
+        reg_write(REG_WEIGHTS_LO, 32'hF0A3_5C17);
+        reg_write(REG_WEIGHTS_HI, 32'h2E4B_0D96);
+        resolve.source.auto_tiles = 1'b1;
+        resolve.source.textures_per_tile = 4;
+        resolve.source.texture_pool = 16;
+        texture_unit.latency_min = 8;
+        texture_unit.latency_max = 20;
+        wait_core(500);
+        measured_cycles = 0;
+        measured_samples = 0;
+        measured_records = 0;
+        measuring = 1'b1;
+        wait_core(1500);
+        measuring = 1'b0;
+        drain_rate = real'(measured_samples) / real'(measured_cycles);
+        $display("weights: %.3f samples a cycle with mixed weights", drain_rate);
+        if (drain_rate < 3.9) begin
+            fail($sformatf("weights: drain fell to %.3f samples a cycle with mixed weights", drain_rate));
+        end
+        finish_traffic("weights");
+    endtask
+
+    // Start every partner on background traffic with backpressure
+    task automatic start_mixed_traffic();
+        resolve.source.auto_tiles = 1'b1;
+        resolve.source.random_lanes = 1'b1;
+        resolve.source.random_quad_order = 1'b1;
+        resolve.source.gap_percent = 10;
+        resolve.source.textures_per_tile = 4;
+        resolve.source.texture_pool = 8;
+        texture_unit.ready_policy = READY_RANDOM;
+        texture_unit.ready_percent = 60;
+        texture_unit.latency_min = 3;
+        texture_unit.latency_max = 25;
+        texture_unit.gap_percent = 10;
+        tile_consumer.ready_policy = READY_RANDOM;
+        tile_consumer.ready_percent = 70;
+        spill_store.ready_policy = READY_RANDOM;
+        spill_store.ready_percent = 60;
+        spill_store.residency = 10;
+    endtask
+
+    // Queue a beat so that resolve drives it in the first cycle after a core reset
+    task automatic first_beat_after_core_reset();
+        int slot;
+        @(posedge core_partner_rst_n);
+        slot = resolve.source.take_credit();
+        directed_slot = slot;
+        directed_quad = 1;
+        resolve.source.queue_quad(slot, 0, 16'h0C00, 4'b1111);
+    endtask
+
+    // Read in the first AXI cycle after the AXI domain leaves reset
+    task automatic first_read_after_axi_reset();
+        logic [31:0] data;
+        @(posedge axi_partner_rst_n);
+        reg_read(REG_ID, data);
+    endtask
+
+    // Wait until no control word is on its way to the sensor
+    task automatic wait_busy_clear();
+        logic [31:0] status;
+        int tries;
+        status = 32'h4;
+        for (tries = 0; tries < 200 && status[STATUS_SENSOR_BUSY]; tries++) begin
+            reg_read(REG_STATUS, status);
+        end
+        if (status[STATUS_SENSOR_BUSY]) begin
+            fail("STATUS.sensor_busy never cleared");
+        end
+    endtask
+
+    // Accesses to the core registers while the core is in reset
+    task automatic access_during_core_reset();
+        logic [31:0] data;
+        while (!core_must_be_low) begin
+            @(posedge clk_axi);
+        end
+        reg_read(REG_RECORDS_IN, data);
+        reg_read(REG_STATUS, data);
+        reg_read(REG_SENSOR_CODES, data);
+        reg_write(REG_TILES_OUT, 32'h1234_5678);
+        reg_read(REG_WATER_MARKS, data);
+    endtask
+
+    // Core reset alone in mid-traffic, partners reset with it
+    task automatic test_reset_core();
+        $display("reset_core: registers programmed, traffic on every port");
+        reg_write(REG_WATER_MARKS, 32'h0050_0040);
+        reg_write(REG_AGE_LIMIT, 32'd90);
+        reg_write(REG_WEIGHTS_LO, 32'h1234_5678);
+        sensor_stimulus_pkg::temp_code = 10'd700;
+        sensor_control(7'b0110011);
+        reg_write(REG_TEMP_LIMIT, 32'd500);
+        settle_codes(1'b1);
+        start_mixed_traffic();
+        for (int round = 0; round < 3; round++) begin
+            int length;
+            wait_core(500 + 97 * round);
+
+            // Reset once while ingest is stalled with a beat waiting at the port
+            if (round == 1) begin
+                int stalled;
+                longint start;
+                int slot;
+                int quad;
+                finish_traffic("reset_core, before a stalled reset");
+                texture_unit.ready_policy = READY_HELD_LOW;
+                for (int index = 0; index < 64; index++) begin
+                    claim_quad(slot, quad);
+                    resolve.source.queue_quad(slot, quad, 16'h1100 + 16'(index), 4'b1111);
+                end
+                stalled = 0;
+                start = longint'(core_cycle);
+                while (stalled < 20 && longint'(core_cycle) - start < 4000) begin
+                    wait_core(1);
+                    stalled = (in_valid === 1'b1 && in_ready === 1'b0) ? stalled + 1 : 0;
+                end
+                if (stalled < 20) begin
+                    fail("reset_core: ingest never stalled with smp_ready low");
+                end
+            end
+            #(period_ns * (0.15 + 0.2 * round));
+            length = round == 0 ? 40 : 40 + 13 * round;
+            $display("reset_core: core reset for %0d cycles at cycle %0d, %0d records in flight",
+                length, core_cycle, model.records_queued() + model.records_spilled() + model.records_at_texture_unit());
+            model.throttle_possible = 1'b1;
+            model.throttle_required = 1'b0;
+            fork
+                pulse_reset("core", length);
+                access_during_core_reset();
+                first_beat_after_core_reset();
+            join
+            while (!core_live) begin
+                @(posedge clk_core);
+            end
+            begin
+                logic [31:0] data;
+                reg_read(REG_RECORDS_IN, data);
+                reg_read(REG_SENSOR_CODES, data);
+            end
+            release_directed_slot();
+            start_mixed_traffic();
+            if (round == 0) begin
+                settle_codes(1'b1);
+            end else if (round == 1) begin
+                sensor_control(7'b0110010);
+                model.throttle_possible = 1'b1;
+            end
+        end
+        reg_expect(REG_SENSOR_CODES, 32'd0, 32'hFFFF_FFFF);
+        model.throttle_possible = 1'b0;
+        reg_expect(REG_STATUS, 32'd0, 32'h0000_0009);
+        sensor_control(7'b0110011);
+        settle_codes(1'b1);
+        reg_expect(REG_WATER_MARKS, 32'h0050_0040, 32'hFFFF_FFFF);
+        reg_expect(REG_AGE_LIMIT, 32'd90, 32'hFFFF_FFFF);
+        reg_expect(REG_WEIGHTS_LO, 32'h1234_5678, 32'hFFFF_FFFF);
+        wait_core(300);
+        finish_traffic("reset_core");
+    endtask
+
+    // AXI reset alone, core traffic goes on
+    task automatic test_reset_axi();
+        $display("reset_axi: throttled by TEMP_LIMIT, traffic on every port");
+        sensor_stimulus_pkg::temp_code = 10'd700;
+        sensor_control(7'b1010101);
+        reg_write(REG_TEMP_LIMIT, 32'd500);
+        settle_codes(1'b1);
+        start_mixed_traffic();
+        for (int round = 0; round < 3; round++) begin
+            int length;
+            logic [1:0] response;
+            longint first_cycle;
+            longint last_cycle;
+            bit aborted;
+            reg_write(REG_WATER_MARKS, 32'h0050_0040);
+            reg_write(REG_WEIGHTS_HI, 32'hABCD_EF01);
+            reg_write(REG_TEMP_LIMIT, 32'd500);
+            sensor_control(7'b1010101);
+            settle_codes(1'b1);
+            wait_core(300);
+            length = round == 0 ? 8 : 8 + 5 * round;
+            $display("reset_axi: AXI reset for %0d cycles at cycle %0d", length, core_cycle);
+            model.throttle_possible = 1'b1;
+            model.throttle_required = 1'b0;
+            axi.skew_max = 6;
+            fork
+                axi.write(REG_AGE_LIMIT, 32'd77, 4'hF, response, first_cycle, last_cycle, aborted);
+                begin
+                    @(posedge clk_axi);
+                    #(period_ns * (0.4 + 0.5 * round));
+                    pulse_reset("axi", length);
+                end
+                begin
+                    first_read_after_axi_reset();
+                    reg_expect(REG_STATUS, 32'h0000_0004, 32'h0000_0004);
+                end
+            join
+            axi.skew_max = 0;
+            check_reset_values(1'b0);
+            wait_busy_clear();
+            wait_core(60);
+            model.throttle_possible = 1'b0;
+            reg_expect(REG_STATUS, 32'd0, 32'h0000_0005);
+            begin
+                logic [31:0] held_codes;
+                reg_read(REG_SENSOR_CODES, held_codes);
+                sensor_stimulus_pkg::temp_code = sensor_stimulus_pkg::temp_code + 10'd3;
+                wait_core(250);
+                reg_expect(REG_SENSOR_CODES, held_codes, 32'hFFFF_FFFF);
+            end
+        end
+        wait_core(300);
+        finish_traffic("reset_axi");
+    endtask
+
+    // Sensor reset alone, swept over a control transfer, throttle stops until new codes arrive
+    task automatic test_reset_sensor();
+        $display("reset_sensor: throttled, traffic on every port");
+        sensor_stimulus_pkg::temp_code = 10'd700;
+        sensor_control(7'b0011001);
+        reg_write(REG_TEMP_LIMIT, 32'd500);
+        settle_codes(1'b1);
+        start_mixed_traffic();
+        texture_unit.ready_policy = READY_ALWAYS;
+        for (int round = 0; round < 6; round++) begin
+            int length;
+            real delay;
+            longint wide_before;
+            longint write_start;
+            logic [6:0] word;
+            wait_core(250);
+            word = 7'h31 + 7'(2 * round);
+            length = round == 0 ? 8 : 10 + 3 * round;
+            delay = 7.3 * real'(round) * period_ns;
+            $display("reset_sensor: sensor reset for %0d sensor cycles, %.1f ns into a control transfer, at cycle %0d",
+                length, delay, core_cycle);
+            model.throttle_possible = 1'b1;
+            model.throttle_required = 1'b0;
+            wide_before = wide_beats;
+            fork
+                reg_write(REG_SENSOR_CONTROL, {25'd0, word ^ 7'b0000110});
+                begin
+                    #(delay);
+                    pulse_reset("sensor", length);
+                end
+                begin
+                    #(delay);
+                    repeat (4) @(posedge clk_sensor);
+                    #(period_ns * 1.5);
+                    reg_expect(REG_STATUS, 32'd0, 32'h0000_0004);
+                    write_start = longint'(core_cycle);
+                    reg_write(REG_SENSOR_CONTROL, {25'd0, word});
+                    if (longint'(core_cycle) - write_start > 24) begin
+                        fail($sformatf("reset_sensor: SENSOR_CONTROL write took %0d cycles with the sensor in reset",
+                            longint'(core_cycle) - write_start));
+                    end
+                    settle_codes(1'b0);
+                    model.throttle_possible = 1'b1;
+                end
+            join
+            if (length >= 12 && wide_beats == wide_before) begin
+                fail("reset_sensor: the drain stayed throttled with the codes invalid");
+            end
+            sensor_control(word);
+            settle_codes(1'b1);
+        end
+        wait_core(200);
+        finish_traffic("reset_sensor");
+    endtask
+
+    // Resets at their minimum lengths, alone and together, swept over the handshakes
+    task automatic test_reset_min();
+        logic [31:0] data;
+        string kinds [4] = '{"sensor", "axi", "core", "all"};
+        $display("reset_min: minimum lengths, swept across the sensor handshakes");
+        sensor_stimulus_pkg::temp_code = 10'd700;
+        sensor_control(7'b0000011);
+        reg_write(REG_TEMP_LIMIT, 32'd500);
+        settle_codes(1'b1);
+        for (int step = 0; step < 32; step++) begin
+            string kind;
+            real delay;
+            logic [6:0] word;
+            kind = kinds[step % 4];
+            delay = 1.45 * real'(step) * period_ns;
+            word = 7'(step * 2 + 1);
+            if (step % 5 == 2) begin
+                sensor_stretch_ns = 0.37 * period_ns * real'(step % 7);
+            end
+            model.throttle_possible = 1'b1;
+            model.throttle_required = 1'b0;
+            fork
+                reg_write(REG_SENSOR_CONTROL, {25'd0, word});
+                begin
+                    #(delay);
+                    fork
+                        if (kind == "core" || kind == "all") pulse_reset("core", 40);
+                        if (kind == "axi" || kind == "all") pulse_reset("axi", 8);
+                        if (kind == "sensor" || kind == "all") pulse_reset("sensor", 8);
+                        if (kind == "core" || kind == "all") first_beat_after_core_reset();
+                        if (kind == "axi" || kind == "all") first_read_after_axi_reset();
+                    join
+                end
+            join
+            while (!core_live || !axi_live || !sensor_live) begin
+                @(posedge clk_core);
+            end
+            if (kind == "axi" || kind == "all") begin
+                check_reset_values(1'b0);
+                word = 7'b0000011;
+            end
+            release_directed_slot();
+            sensor_control(word | 7'b1);
+            reg_write(REG_TEMP_LIMIT, 32'd500);
+            settle_codes(1'b1);
+            wait_quiet(10);
+            $display("reset_min: step %0d, %s reset %.1f ns into a control transfer, recovered at cycle %0d",
+                step, kind, delay, core_cycle);
+        end
+        finish_traffic("reset_min");
+    endtask
+
+    // Pick the run from the plusargs
+    initial begin
+        model = new();
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("period_ns=%f", period_ns));
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        sensor_period_ns = 10.0 * period_ns;
+        sensor_offset_ns = period_ns * (0.37 + real'(test_name.len() % 9) + 0.11 * real'(seed % 7));
+        sensor_stimulus_pkg::temp_code = 10'd300;
+        sensor_stimulus_pkg::volt_code = 8'd150;
+        $display("test %s: clk_core %.2f ns, clk_axi %.2f ns, clk_sensor %.2f ns from %.2f ns, seed %0d",
+            test_name, period_ns, 2.0 * period_ns, sensor_period_ns, sensor_offset_ns, seed);
+        if (test_name == "reset_min") begin
+            power_up(40, 8, 8);
+        end else begin
+            power_up(44, 10, 9);
+        end
+        $display("%s: out of reset at cycle %0d", test_name, core_cycle);
+        test_started = 1'b1;
+        if (!known_test(test_name)) begin
+            fail($sformatf("no test named %s", test_name));
+            test_finished = 1'b1;
+        end
+        wait (test_finished);
+        wait_core(20);
+        if (error_count == 0) begin
+            $display("%s: %0d cycles, %0d records, %0d samples, %0d spilled", test_name, core_cycle,
+                total_records, total_samples, total_spilled);
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d errors", error_count);
+        end
+        $finish;
+    end
+
+    function automatic bit known_test(string name);
+        case (name)
+            "workload", "latency", "backpressure", "buckets", "spill", "throttle", "registers",
+            "weights", "reset_core", "reset_axi", "reset_sensor", "reset_min": return 1'b1;
+            default: return 1'b0;
+        endcase
+    endfunction
+
+    // Each run has a process of its own, which keeps the generated code of
+    // one process small
+    initial begin
+        wait (test_started);
+        if (test_name == "workload") begin
+            test_workload();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "latency") begin
+            test_latency();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "backpressure") begin
+            test_backpressure();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "buckets") begin
+            test_buckets();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "spill") begin
+            test_spill();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "throttle") begin
+            test_throttle();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "registers") begin
+            test_registers();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "weights") begin
+            test_weights();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "reset_core") begin
+            test_reset_core();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "reset_axi") begin
+            test_reset_axi();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "reset_sensor") begin
+            test_reset_sensor();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "reset_min") begin
+            test_reset_min();
+            test_finished = 1'b1;
+        end
+    end
+
+    // Watchdog on run length and on progress
+    initial begin
+        forever begin
+            @(posedge clk_core);
+            if (core_cycle > 64'(timeout_cycles)) begin
+                error_limit = 1;
+                fail($sformatf("watchdog: still running after %0d cycles", timeout_cycles));
+            end
+            if (core_live && model != null && !model.idle() && longint'(core_cycle) - last_progress > 5000) begin
+                error_limit = 1;
+                fail($sformatf("watchdog: no transfer for 5000 cycles: %s", traffic_state()));
+            end
+        end
+    end
+
+endmodule
