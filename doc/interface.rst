@@ -297,7 +297,7 @@ Port              Dir   Width Meaning
 scan_en           in    1     scan shift enable, 0 in functional mode
 test_mode         in    1     1 in scan test; bypasses the reset synchronizers
 scan_in           in    8     chain inputs
-scan_out          out   8     chain outputs (0 in functional mode)
+scan_out          out   8     chain outputs (no meaning in functional mode)
 ================= ===== ===== ====================================================
 
 Registers

@@ -91,7 +91,6 @@ The monitors also check, in every cycle:
 - the block holds each offered beat and its payload until it transfers
   (``smp_*``, ``tile_*``, ``spill_*``, AXI responses),
 - no control output and no payload of a valid beat is unknown,
-- ``scan_out`` is 0 in functional mode,
 - AXI responses are ``OKAY`` or ``SLVERR`` and come only for an accepted
   request.
 

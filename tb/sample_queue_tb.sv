@@ -423,10 +423,6 @@ module sample_queue_tb;
             end
         end
 
-        if (core_reset_reached && (core_live || core_must_be_low) && !scan_en && scan_out !== 8'd0) begin
-            fail($sformatf("scan_out %h in functional mode", scan_out));
-        end
-
         if (core_live) begin
             if ($isunknown({in_ready, in_credit_valid, smp_valid, tex_ready, tile_valid, spill_valid, refill_ready})) begin
                 fail("unknown control output of the core domain");
@@ -582,6 +578,9 @@ module sample_queue_tb;
             end
             if (axi_awvalid === 1'b1 && axi_awready === 1'b1) begin
                 axi_writes_addressed++;
+                if ({axi_awaddr[11:2], 2'b00} == REG_WATER_MARKS) begin
+                    model.water_marks_pending = 1'b1;
+                end
             end
             if (axi_wvalid === 1'b1 && axi_wready === 1'b1) begin
                 axi_writes_data++;

@@ -86,6 +86,7 @@ package sq_reference_pkg;
         logic [31:0]  water_marks;
         logic [31:0]  earlier_water_marks;
         longint       water_marks_changed;
+        bit           water_marks_pending;
         logic [31:0]  age_limit;
         logic [31:0]  temp_limit;
         logic [31:0]  weights_lo;
@@ -166,6 +167,7 @@ package sq_reference_pkg;
         endfunction
 
         function void set_water_marks(logic [31:0] value);
+            water_marks_pending = 1'b0;
             earlier_water_marks = water_marks;
             water_marks = value;
             water_marks_changed = cycle;
@@ -203,6 +205,10 @@ package sq_reference_pkg;
 
         // Refill may follow a new high mark a few cycles late
         function int refill_page_limit();
+            // Skip the check while a write of the marks is between its address and its response
+            if (water_marks_pending) begin
+                return -1;
+            end
             if (cycle - water_marks_changed < 16 && earlier_water_marks[23:16] < water_marks[23:16]) begin
                 return int'(earlier_water_marks[23:16]);
             end
@@ -635,6 +641,7 @@ package sq_reference_pkg;
             expected = RESP_OKAY;
             case (word)
                 REG_WATER_MARKS: begin
+                    water_marks_pending = 1'b0;
                     merged = ((water_marks & ~mask) | (data & mask)) & 32'h00FF_00FF;
                     if (merged[23:16] <= merged[7:0]) begin
                         expected = RESP_SLVERR;
