@@ -119,7 +119,8 @@ module bucket_match #(
             for (int bucket = 0; bucket < NUM_BUCKETS; bucket++) begin
                 hit_vector[lane][bucket] = match_enable[bucket]
                     & (bucket_key[bucket] == beat_texture[lane]);
-                hit_bucket[lane] = hit_bucket[lane] | (hit_vector[lane][bucket] ? BUCKET_BITS'(bucket) : '0);
+                hit_bucket[lane] |=
+                    hit_vector[lane][bucket] ? BUCKET_BITS'(bucket) : '0;
             end
             hit[lane] = |hit_vector[lane];
             closing_match[lane] = closing_valid & (closing_key == beat_texture[lane]);

@@ -83,7 +83,8 @@ module drain_scheduler #(
         SPILL_ACTIVE
     } spill_state_t;
 
-    // Configuration copies in the core domain
+    // Configuration copies in the core domain. A spill starts at the page reserve at
+    // the latest, because ingest stops there and a stalled texture unit would hold it.
     logic [7:0]  low_mark;
     logic [7:0]  high_mark;
     logic [15:0] age_mark;
@@ -122,6 +123,18 @@ module drain_scheduler #(
     // ------------------------------------------------------------------
     // Counts of available records
 
+    // Take spilled records off the count a cycle late, off the read path. D0 never
+    // picks the bucket of a spill, and the episode outlasts its last beat.
+    logic [3:0] spill_taken;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            spill_taken <= '0;
+        end else begin
+            spill_taken <= spill_fire ? spill_lanes : 4'b0000;
+        end
+    end
+
     for (genvar bucket = 0; bucket < NUM_BUCKETS; bucket++) begin : g_available
         logic [3:0][7:0] count;
         logic [3:0] shown;
@@ -132,7 +145,7 @@ module drain_scheduler #(
         always_comb begin
             for (int lane = 0; lane < 4; lane++) begin
                 shown[lane] = visible_valid[lane] & (visible_bucket[lane] == BUCKET_BITS'(bucket));
-                spilled[lane] = spill_fire & spill_lanes[lane] & (spill_bucket == BUCKET_BITS'(bucket));
+                spilled[lane] = spill_taken[lane] & (spill_bucket == BUCKET_BITS'(bucket));
             end
         end
 
@@ -796,29 +809,29 @@ module drain_scheduler #(
         end
     end
 
-    logic                   sample_valid;
-    logic [BUCKET_BITS-1:0] sample_index;
-    logic [1:0]             sample_lane;
-    logic [7:0]             sample_available;
-    logic                   sample_head_offset;
-    logic                   sample_tail_offset;
-    logic                   sample_unseen;
-    logic                   sample_busy;
+    logic                   probe_valid;
+    logic [BUCKET_BITS-1:0] probe_index;
+    logic [1:0]             probe_lane;
+    logic [7:0]             probe_available;
+    logic                   probe_head_offset;
+    logic                   probe_tail_offset;
+    logic                   probe_unseen;
+    logic                   probe_busy;
 
     always_ff @(posedge clk) begin
-        sample_index <= scan_index;
-        sample_lane <= scan_lane;
-        sample_available <= scan_available;
-        sample_head_offset <= scan_head_offset;
-        sample_tail_offset <= scan_tail_offset;
-        sample_unseen <= visible_valid[scan_lane] & (visible_bucket[scan_lane] == scan_index);
-        sample_busy <= bucket_busy[scan_index];
+        probe_index <= scan_index;
+        probe_lane <= scan_lane;
+        probe_available <= scan_available;
+        probe_head_offset <= scan_head_offset;
+        probe_tail_offset <= scan_tail_offset;
+        probe_unseen <= visible_valid[scan_lane] & (visible_bucket[scan_lane] == scan_index);
+        probe_busy <= bucket_busy[scan_index];
     end
 
     // Twice the whole pages: a list keeps its last full page while its tail page is empty
-    assign scan_size = 9'(sample_available) + 9'(sample_head_offset) + 9'(sample_tail_offset) - 9'd2;
+    assign scan_size = 9'(probe_available) + 9'(probe_head_offset) + 9'(probe_tail_offset) - 9'd2;
     assign best_busy = bucket_busy[best_bucket];
-    assign scan_usable = sample_valid & ~sample_busy & ~scan_size[8] & (scan_size[7:1] != 7'd0)
+    assign scan_usable = probe_valid & ~probe_busy & ~scan_size[8] & (scan_size[7:1] != 7'd0)
         & (~best_valid | (scan_size > best_size));
 
     // Sizing values of the chosen bucket
@@ -849,10 +862,10 @@ module drain_scheduler #(
         if (!rst_n) begin
             spill_state <= SPILL_IDLE;
             best_valid <= 1'b0;
-            sample_valid <= 1'b0;
+            probe_valid <= 1'b0;
             spill_left <= '0;
         end else begin
-            sample_valid <= 1'b0;
+            probe_valid <= 1'b0;
             case (spill_state)
                 SPILL_IDLE: begin
                     if (|low_lanes) begin
@@ -863,18 +876,18 @@ module drain_scheduler #(
                     end
                 end
                 SPILL_SCAN: begin
-                    sample_valid <= 1'b1;
+                    probe_valid <= 1'b1;
                     if (scan_usable) begin
                         best_valid <= 1'b1;
-                        best_bucket <= sample_index;
+                        best_bucket <= probe_index;
                         best_size <= scan_size;
                     end
                     if (scan_index != BUCKET_BITS'(NUM_BUCKETS - 1)) begin
                         scan_index <= scan_index + BUCKET_BITS'(1);
                     end
-                    if (sample_valid && sample_index == BUCKET_BITS'(NUM_BUCKETS - 1)) begin
+                    if (probe_valid && probe_index == BUCKET_BITS'(NUM_BUCKETS - 1)) begin
                         spill_state <= SPILL_CHOOSE;
-                        sample_valid <= 1'b0;
+                        probe_valid <= 1'b0;
                     end
                 end
                 // Choose a cycle after the scan, so that D0 has stopped picking the bucket
@@ -897,15 +910,15 @@ module drain_scheduler #(
                 end
                 // Measure one lane a cycle through the scan selector
                 SPILL_MEASURE: begin
-                    sample_valid <= 1'b1;
+                    probe_valid <= 1'b1;
                     scan_lane <= scan_lane + 2'd1;
-                    if (sample_valid) begin
-                        size_total[sample_lane] <= 9'(sample_available) + 9'(sample_unseen);
-                        size_head_offset[sample_lane] <= sample_head_offset;
-                        size_tail_offset[sample_lane] <= sample_tail_offset;
-                        if (sample_lane == 2'd3) begin
+                    if (probe_valid) begin
+                        size_total[probe_lane] <= 9'(probe_available) + 9'(probe_unseen);
+                        size_head_offset[probe_lane] <= probe_head_offset;
+                        size_tail_offset[probe_lane] <= probe_tail_offset;
+                        if (probe_lane == 2'd3) begin
                             spill_state <= SPILL_SIZE;
-                            sample_valid <= 1'b0;
+                            probe_valid <= 1'b0;
                         end
                     end
                 end
@@ -996,7 +1009,8 @@ module drain_scheduler #(
                 else $error("drain_scheduler: spill beat outside an episode");
             assert (sample_reserved <= 3'd3 && skid_count <= 2'd2)
                 else $error("drain_scheduler: sample skid overflow");
-        end else begin
+        end
+        if (!rst_n) begin
             assert (!(smp_valid && smp_ready) && !(spill_valid && spill_ready))
                 else $error("drain_scheduler: handshake while the core is in reset");
         end

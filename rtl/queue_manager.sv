@@ -144,16 +144,22 @@ module queue_manager #(
             read_tail_page[lane] = '0;
             read_tail_offset[lane] = 1'b0;
             for (int bucket = 0; bucket < NUM_BUCKETS; bucket++) begin
-                append_tail_page[lane] = append_tail_page[lane] | (append_select[lane][bucket] ? tail_page_all[lane][bucket] : '0);
-                append_tail_offset[lane] = append_tail_offset[lane] | (append_select[lane][bucket] ? tail_offset_all[lane][bucket] : '0);
-                append_has_page[lane] = append_has_page[lane] | (append_select[lane][bucket] ? has_page_all[lane][bucket] : '0);
-                shown_head_page[lane] = shown_head_page[lane] | (shown_select[lane][bucket] ? head_page_all[lane][bucket] : '0);
-                read_head_page[lane] = read_head_page[lane] | (read_select[bucket] ? head_page_all[lane][bucket] : '0);
-                read_head_offset[lane] = read_head_offset[lane] | (read_select[bucket] ? head_offset_all[lane][bucket] : '0);
-                read_next_page[lane] = read_next_page[lane] | (read_select[bucket] ? next_page_all[lane][bucket] : '0);
-                read_next_valid[lane] = read_next_valid[lane] | (read_select[bucket] ? next_valid_all[lane][bucket] : '0);
-                read_tail_page[lane] = read_tail_page[lane] | (read_select[bucket] ? tail_page_all[lane][bucket] : '0);
-                read_tail_offset[lane] = read_tail_offset[lane] | (read_select[bucket] ? tail_offset_all[lane][bucket] : '0);
+                append_tail_page[lane] |=
+                    append_select[lane][bucket] ? tail_page_all[lane][bucket] : '0;
+                append_tail_offset[lane] |=
+                    append_select[lane][bucket] ? tail_offset_all[lane][bucket] : '0;
+                append_has_page[lane] |=
+                    append_select[lane][bucket] ? has_page_all[lane][bucket] : '0;
+                shown_head_page[lane] |=
+                    shown_select[lane][bucket] ? head_page_all[lane][bucket] : '0;
+                read_head_page[lane] |= (read_select[bucket] ? head_page_all[lane][bucket] : '0);
+                read_head_offset[lane] |=
+                    read_select[bucket] ? head_offset_all[lane][bucket] : '0;
+                read_next_page[lane] |= (read_select[bucket] ? next_page_all[lane][bucket] : '0);
+                read_next_valid[lane] |= (read_select[bucket] ? next_valid_all[lane][bucket] : '0);
+                read_tail_page[lane] |= (read_select[bucket] ? tail_page_all[lane][bucket] : '0);
+                read_tail_offset[lane] |=
+                    read_select[bucket] ? tail_offset_all[lane][bucket] : '0;
             end
         end
     end
@@ -460,8 +466,10 @@ module queue_manager #(
             freed_tail_page = '0;
             freed_has_page = 1'b0;
             for (int bucket = 0; bucket < NUM_BUCKETS; bucket++) begin
-                freed_tail_page = freed_tail_page | (free_select[bucket] ? tail_page_all[lane][bucket] : '0);
-                freed_has_page = freed_has_page | (free_select[bucket] ? has_page_all[lane][bucket] : '0);
+                freed_tail_page |=
+                    free_select[bucket] ? tail_page_all[lane][bucket] : '0;
+                freed_has_page |=
+                    free_select[bucket] ? has_page_all[lane][bucket] : '0;
             end
         end
 

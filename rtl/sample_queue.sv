@@ -1,7 +1,7 @@
 // Sample queue top level
 
 module sample_queue #(
-    parameter int NUM_BUCKETS = 32
+    parameter int NUM_BUCKETS = 24
 ) (
     // clocks and resets
     input  logic         clk_core,

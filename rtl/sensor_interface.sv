@@ -347,12 +347,27 @@ module sensor_interface (
     logic [18:0] code_held_last;
     logic        control_request_last;
     logic [6:0]  control_held_last;
+    logic        sensor_reset_seen = 1'b0;
+    logic        axi_reset_seen = 1'b0;
+
+    // Judge nothing before each domain's reset has acted, since the start state is random
+    always_ff @(posedge clk_sensor) begin
+        if (!sensor_rst_n) begin
+            sensor_reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk_axi) begin
+        if (!axi_rst_n) begin
+            axi_reset_seen <= 1'b1;
+        end
+    end
 
     // Check held data against the previous cycle while the request is up
     always_ff @(posedge clk_sensor) begin
         code_request_last <= code_request;
         code_held_last <= {code_held_valid, code_held_voltage, code_held_temperature};
-        if (sensor_rst_n && code_request && code_request_last) begin
+        if (sensor_reset_seen && sensor_rst_n && code_request && code_request_last) begin
             assert ({code_held_valid, code_held_voltage, code_held_temperature} == code_held_last)
                 else $error("sensor codes changed under a request");
         end
@@ -361,7 +376,7 @@ module sensor_interface (
     always_ff @(posedge clk_axi) begin
         control_request_last <= control_request;
         control_held_last <= control_held;
-        if (axi_rst_n && control_request && control_request_last) begin
+        if (axi_reset_seen && axi_rst_n && control_request && control_request_last) begin
             assert (control_held == control_held_last)
                 else $error("sensor control word changed under a request");
         end
