@@ -145,8 +145,9 @@ one cycle, in the cycle after the last beat of that slot's tile transfers at
 ``in_ready`` can be low for these reasons: the domain is in reset, a refill
 beat takes the ingest pipeline in this cycle (refill wins), the pipeline is
 stalled because every bucket is in use and a new texture needs one, or a
-lane's free pages have fallen below the pipeline's reserve. In the steady
-workload it stays high.
+lane has fewer than 10 free pages (the pipeline's reserve). In the steady
+workload it stays high. After a core reset ``in_ready`` rises in the first
+cycle out of reset and ``refill_ready`` one cycle later.
 
 Sample out (east, 450 ps budget)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,10 +191,11 @@ exactly once, at ``smp_*`` or at ``spill_*``, with its fields unchanged.
 Latency
   With no other traffic and ``smp_ready`` high, a record accepted at the
   rising edge ``t`` at ``in_*`` is accepted at ``smp_*`` at edge ``t + 8``.
-  The specification requires at most 10. Counted by stage: ``t+1`` A0, ``t+2``
-  A1, ``t+3`` A2, ``t+4`` A3 and the record-bank write, ``t+5`` D0 pick,
-  ``t+6`` D1 head read and bank read, ``t+7`` D2 data registered, ``t+8`` D3
-  drives ``smp_*`` and the beat transfers.
+  The specification requires at most 10. Counted by edge: ``t`` loads the A0
+  port register, ``t+1`` A1, ``t+2`` A2, ``t+3`` A3, ``t+4`` the record-bank
+  write, ``t+5`` the D0 pick, ``t+6`` the D1 head and bank read, ``t+7`` the
+  D2 data into the ``smp_*`` port registers, and at ``t+8`` the beat
+  transfers.
 
 Texture return (east, 450 ps budget)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -263,6 +265,8 @@ L1 returns spilled records through refill, in any grouping, each on the lane
 it left from. A refill beat enters the ingest pipeline as an ordinary beat.
 ``refill_ready`` is high only while every lane has more free pages than
 ``HIGH_WATER``, and a refill beat then takes the pipeline ahead of ingest.
+``refill_ready`` can also be low after each accepted beat, so refill takes at
+most one beat in two cycles. Spill sends at most two beats in three cycles.
 
 AXI4-Lite (south, 1.0 ns budget on clk_axi)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,9 +384,10 @@ Counters
   that transferred at those ports, ``STALL_CYCLES`` cycles with ``in_valid``
   high and ``in_ready`` low outside reset, ``THROTTLE_CYCLES`` core cycles
   throttled, and ``TAG_ERRORS`` result beats with an unexpected sequence.
-  A write loads the written bytes. When a write meets an increment in the
-  same core cycle, the written value is loaded and that cycle's increment is
-  lost.
+  A write loads the written bytes. Events reach the counters one core cycle
+  after their transfer, so a write meets an increment when the increment's
+  transfer was one core cycle before the write takes effect; the written
+  value is then loaded and that increment is lost.
 
 Where requests meet
 -------------------
@@ -433,8 +438,9 @@ still reading, and the next batch follows with no idle cycle. Buckets are
 served in weighted round robin: in each round a bucket may send as many
 batches as its weight. A non-empty bucket that has waited longer than
 ``AGE_LIMIT`` cycles since it was last picked (or since it became non-empty)
-is served next, the oldest first. A bucket that is empty and has no claimed
-records is freed.
+is served next, the oldest first; buckets that pass the limit in the same
+cycle are served in ascending bucket order. A bucket that is empty, has no
+claimed records and has no beat in D0 to D3 is freed.
 
 A register write takes effect in the core domain within a few core cycles
 of its write response. While buckets stay backlogged, each round gives every
@@ -443,17 +449,26 @@ bucket exactly its weight in batches.
 Spill and refill
 ----------------
 
-A spill episode starts when a lane's free pages fall below ``low``. It takes
-the bucket with the most whole pages in that lane, skipping a bucket with a
-batch open, and fixes at its start the number of pages to move in each lane:
+A spill episode starts when a lane's free pages fall below ``low`` or below
+the pipeline's reserve of 10 pages, whichever is larger. It takes the bucket
+with the most whole pages in that lane, as counted by a scan that takes one
+cycle a bucket, skipping a bucket with a batch open in D0 to D3, and fixes
+at its start the number of pages to move in each lane:
 enough to bring the triggering lane to ``high``, and in each lane at most
 that lane's whole pages of the bucket. A whole page is one whose two records
 are both visible and that no append can reach. Pages move from the head, one
 record a lane a beat. A spill never moves the last page of a list, full or
 not. The episode ends when they have moved, and a new one can then start.
 Choosing the bucket takes up to ``NUM_BUCKETS`` cycles, so a spill beat can
-follow the fall below ``low`` by that much. Refill beats are taken only while every lane has more free pages
-than ``high``.
+follow the fall below ``low`` by that much. Refill beats are taken only while
+every lane has more free pages than ``high``.
+
+Because a bucket with an open batch is never spilled and order within a
+bucket and lane is kept across both ports, the block can take every record of
+its slots while ``smp_ready`` is held low only if, in every lane, those
+records do not fall mostly into buckets whose beats are waiting at
+``smp_*``. If nearly all of one lane's records belong to one texture and the
+texture unit stops, ingest stalls until ``smp_ready`` returns.
 
 Thermal throttle
 ----------------
