@@ -665,10 +665,20 @@ module drain_scheduler #(
         .gated_clk  (sample_clk)
     );
 
+    // Reset the lane mask and last flag, which qualify the beat, so that no control
+    // output of the port is unknown after reset
+    always_ff @(posedge sample_clk) begin
+        if (!rst_n) begin
+            smp_lane_valid <= 4'b0000;
+            smp_last <= 1'b0;
+        end else begin
+            smp_lane_valid <= sample_next[SAMPLE_BITS-1 -: 4];
+            smp_last <= sample_next[SAMPLE_BITS-5];
+        end
+    end
+
     always_ff @(posedge sample_clk) begin
         sample_bucket <= (skid_count != 2'd0) ? skid_bucket[skid_head] : landing_bucket;
-        smp_lane_valid <= sample_next[SAMPLE_BITS-1 -: 4];
-        smp_last <= sample_next[SAMPLE_BITS-5];
         smp_texture <= sample_next[192 +: 16];
         for (int lane = 0; lane < 4; lane++) begin
             smp_u[16*lane +: 16] <= sample_next[48*lane +: 16];
@@ -733,11 +743,19 @@ module drain_scheduler #(
     );
 
     always_ff @(posedge spill_out_clk) begin
-        if (spill_skid_valid) begin
+        if (!rst_n) begin
+            spill_lane_valid <= 4'b0000;
+        end else if (spill_skid_valid) begin
             spill_lane_valid <= spill_skid_lanes;
-            spill_record <= spill_skid_record;
         end else begin
             spill_lane_valid <= landing_lanes;
+        end
+    end
+
+    always_ff @(posedge spill_out_clk) begin
+        if (spill_skid_valid) begin
+            spill_record <= spill_skid_record;
+        end else begin
             spill_record <= read_data;
         end
     end
