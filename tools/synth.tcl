@@ -3,6 +3,7 @@
 set top $::env(SYNTH_TOP)
 set out_dir $::env(SYNTH_OUT_DIR)
 file mkdir $out_dir
+file delete $out_dir/$top.v
 
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -36,10 +37,14 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 # List the synchronizer instances, also those built with their own parameters
 set listing [open $out_dir/synchronizers.txt w]
+set reset_instances {}
 foreach module {reset_sync sync_cell} {
     set filter "ref_name == $module || ref_name =~ ${module}__*"
     foreach cell [get_cells -hierarchical -filter $filter *] {
         puts $listing "$module [get_full_name $cell]"
+        if {$module eq "reset_sync"} {
+            lappend reset_instances [get_full_name $cell]
+        }
     }
 }
 close $listing
@@ -47,7 +52,9 @@ close $listing
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 puts "synthesis: mapping $top"
-synthesize -stages $out_dir/stages
+# Search harder than the default, because the drain scheduler's pick misses the clock by
+# some 5% after placement at the default effort.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
 # Reports
 report_results
@@ -55,5 +62,9 @@ report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
 
-write_netlist -flat $out_dir/$top.v
-puts "synthesis: wrote $out_dir/$top.v"
+write_netlist -flat $out_dir/$top.mapped.v
+
+# The reset bypass muxes are repaired by scripts/drop_reset_consensus.py, which the
+# make rule runs on this netlist, because text edits of a whole netlist run out of
+# the script's step budget here.
+puts "synthesis: wrote $out_dir/$top.mapped.v"
