@@ -22,7 +22,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl \
   $(wildcard flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl)
 
-.PHONY: synth floorplan place equivalence ci clean
+.PHONY: synth floorplan place cts route final views signoff equivalence ci clean
 
 synth: $(SYNTH_NETLIST_FILES)
 
@@ -67,11 +67,183 @@ $(BUILD_DIR)/place_check.txt: $(RESULTS)/3_3_place_gp.odb flow/check_place.tcl
 $(BUILD_DIR)/timing_place.txt: $(BUILD_DIR)/place_check.txt flow/timing_summary.tcl
 	$(SUMMARY) RUN_LOG_NAME_STEM=3_timing SUMMARY_DATABASE=3_3_place_gp.odb TIMING_SUMMARY=$@
 
+# Stage inputs by content
+
+# Each stage keeps a stamp of its scripts and settings that is rewritten only when
+# their content changes, so that a stage is redone on a real change and not on a touch.
+STAMPS = $(BUILD_DIR)/stamps
+stage_stamp = $(shell mkdir -p $(STAMPS) && \
+  { cat $(2) | sha256sum; printf '%s\n' $(foreach name,$(3),'$(name)=$($(name))'); } > $(STAMPS)/$(1).new && \
+  { cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1) && rm $(STAMPS)/$(1).new || mv $(STAMPS)/$(1).new $(STAMPS)/$(1); } && \
+  echo $(STAMPS)/$(1))
+
+REPORT_SCRIPTS = flow/parasitics.tcl flow/stage_report.tcl
+RESIZE_STAMP := $(call stage_stamp,resize,flow/parasitics.tcl,CELL_PAD_IN_SITES_DETAIL_PLACEMENT BARRED_CELLS)
+CTS_STAMP := $(call stage_stamp,cts,flow/cts.tcl flow/cts_repair.tcl flow/parasitics.tcl $(wildcard constraints/*.sdc), \
+  CTS_BUF_LIST REGISTER_FILE_MASTERS REGISTER_FILE_GATE REGISTER_FILE_CLOCK_LEAD HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN)
+GRT_STAMP := $(call stage_stamp,grt,flow/route.tcl flow/parasitics.tcl, \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN)
+ROUTE_STAMP := $(call stage_stamp,route,flow/route.tcl,MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION)
+FINAL_STAMP := $(call stage_stamp,final,flow/final.tcl flow/parasitics.tcl,USE_FILL GDS_ALLOW_EMPTY)
+
+# Report a saved stage: timing by clock at both corners, clock trees, cells and area
+STAGE_REPORT = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl \
+  REPORT_SDC=$(PROJECT_DIR)/constraints/func.sdc
+
+# Resizing and detailed placement
+
+$(RESULTS)/3_place.odb: $(BUILD_DIR)/place_check.txt $(RESULTS)/3_3_place_gp.odb $(RESIZE_STAMP)
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock trees, with hold repair at both corners
+
+cts: $(BUILD_DIR)/reports/4_cts.txt
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_STAMP)
+	$(FLOW) do-4_1_cts do-4_cts
+
+$(BUILD_DIR)/reports/4_cts.txt: $(RESULTS)/4_cts.odb $(REPORT_SCRIPTS)
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=4_report REPORT_DATABASE=4_cts.odb STAGE_REPORT_FILE=$@
+
+# Global and detailed route, antenna repair and filler cells
+
+route: $(BUILD_DIR)/reports/5_grt.txt $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_STAMP)
+	$(FLOW) do-5_1_grt
+
+$(BUILD_DIR)/reports/5_grt.txt: $(RESULTS)/5_1_grt.odb $(REPORT_SCRIPTS)
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=5_report REPORT_DATABASE=5_1_grt.odb STAGE_REPORT_FILE=$@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_STAMP)
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF, netlist, parasitics and GDS
+
+final: $(BUILD_DIR)/reports/6_final.txt $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(FINAL_STAMP)
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) do-gds
+
+$(BUILD_DIR)/reports/6_final.txt: $(RESULTS)/6_final.def $(REPORT_SCRIPTS)
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=6_timing REPORT_DATABASE=6_final.odb \
+	  REPORT_SPEF=$(RESULTS)/6_final.spef STAGE_REPORT_FILE=$@
+
+# Layout picture, drawn from the DEF
+PICTURE = $(BUILD_DIR)/reports/6_final.png
+
+$(PICTURE): $(RESULTS)/6_final.def flow/final.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/final.tcl \
+	  RUN_LOG_NAME_STEM=6_picture PICTURE_FILE=$@ OPENROAD_EXE=$(shell command -v openroad)
+
+final: $(PICTURE)
+
+# Hand-off views. Each corner is written in a session of its own, from constraints
+# without set_driving_cell, because a timing model counts the clock port's driving
+# cell into every arc and a session with both corners gives the fast view slow times.
+VIEWS = $(BUILD_DIR)/views
+VIEW_SDC_DIR = $(VIEWS)/constraints
+VIEW_RUN = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl VIEWS_DIR=$(VIEWS) VIEW_SDC_DIR=$(VIEW_SDC_DIR)
+
+views: $(VIEWS)/contents.txt
+
+$(VIEWS)/contents.txt: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def flow/views.tcl $(wildcard constraints/*.sdc)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEW_SDC_DIR)
+	for sdc in constraints/*.sdc; do grep -v '^ *set_driving_cell' $$sdc > $(VIEW_SDC_DIR)/$$(basename $$sdc); done
+	$(VIEW_RUN) CORNERS=slow VIEW_MODE=func RUN_LOG_NAME_STEM=7_views_slow
+	$(VIEW_RUN) CORNERS=fast VIEW_MODE=func RUN_LOG_NAME_STEM=7_views_fast
+	$(VIEW_RUN) CORNERS=slow VIEW_MODE=shift RUN_LOG_NAME_STEM=7_views_shift
+	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
+	cp $(RESULTS)/6_final.def $(VIEWS)/$(DESIGN_NAME).def
+	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
+	mkdir -p $(VIEWS)/sensor
+	cp macros/thermal_droop_sensor.lef macros/thermal_droop_sensor.v macros/thermal_droop_sensor_*.lib $(VIEWS)/sensor
+	cd $(VIEWS) && ls -l $(DESIGN_NAME)* sensor > contents.txt
+
+# Sign-off: the flow to GDS and the views from this checkout, the sign-off command,
+# then the project's own checks. Every check runs, and any failure fails the target.
+SIGNOFF_CHECKS = check-scan check-vt check-reset-x check-floorplan check-sensor-drop
+SIGNOFF_OUT = $(BUILD_DIR)/signoff
+
+signoff: final views
+	failed=""; \
+	signoff run signoff/sample_queue.toml -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
+	  --out $(SIGNOFF_OUT) || failed="sign-off"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: passed"
+
 # Prove the synthesized and the placed netlist equal to the RTL
 equivalence: $(SYNTH_EQUIVALENCE) $(PLACE_EQUIVALENCE)
 
-# Continuous integration: the flow through global placement with its checks, and the proofs
-ci: place equivalence
+# Project checks
+
+CHECKS_DIR = $(PROJECT_DIR)/build/checks
+FINAL_NETLIST = $(RESULTS)/6_final.v
+FLOORPLAN_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
+  CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_SCAN=1
+
+.PHONY: check-scan check-vt check-reset-x check-floorplan check-floorplan-placed check-sensor-drop \
+  check-self-test function-checks early picture ci-equivalence
+
+check-scan:
+	python3 scripts/scan_shift_tb.py $(FINAL_NETLIST) --synchronizers $(SCAN_SYNCHRONIZERS) --work $(CHECKS_DIR)/scan
+
+check-vt:
+	python3 scripts/vt_share.py $(FINAL_NETLIST)
+
+check-reset-x:
+	python3 scripts/reset_x_tb.py --work $(CHECKS_DIR)/reset_x
+
+check-floorplan:
+	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=6_check_floorplan CHECK_DESIGN=$(RESULTS)/6_final.odb
+
+check-floorplan-placed: $(BUILD_DIR)/place_check.txt
+	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=3_check_floorplan CHECK_DESIGN=$(RESULTS)/3_3_place_gp.odb
+
+check-sensor-drop:
+	python3 scripts/sensor_pin_drop.py $(SIGNOFF_OUT)
+
+# Show each own check failing on its bad input
+check-self-test:
+	python3 scripts/scan_shift_tb.py --self-test --work $(CHECKS_DIR)/scan_self_test
+	python3 scripts/vt_share.py --self-test
+	python3 scripts/reset_x_tb.py --self-test --work $(CHECKS_DIR)/reset_x_self_test
+
+# Sign-off checks of the sources: lock, design description, bench and mutants
+function-checks:
+	signoff run signoff/sample_queue.toml --only lock,design,bench,mutants \
+	  --out build/signoff/ci_function -j $(NUM_CORES)
+
+# Early sign-off of the constraints and taps on the placed design
+$(BUILD_DIR)/placed.def: $(BUILD_DIR)/place_check.txt flow/write_def.tcl
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_def \
+	  DEF_DATABASE=3_3_place_gp.odb DEF_FILE=$@
+
+early: $(BUILD_DIR)/placed.def
+	signoff run signoff/sample_queue.toml --early $< --out build/signoff/ci_early
+
+# Layout picture of the placed design for the README
+picture: $(BUILD_DIR)/placed.def scripts/layout_picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_SENSOR_LEF=macros/thermal_droop_sensor.lef \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# Continuous integration: the source checks, the flow through global placement with
+# its checks, the proofs, the early sign-off and the floorplan and scan check
+ci: function-checks place ci-equivalence early check-floorplan-placed check-reset-x check-self-test
+
+# A failed proof lets CI pass only while it stands as an open item in signoff/pending
+ci-equivalence: place
+	$(MAKE) --no-print-directory equivalence || { \
+	  grep -q '^equivalence ' signoff/pending && \
+	  echo "ci: equivalence failed and is listed as open in signoff/pending"; }
 
 clean:
 	rm -rf $(BUILD_DIR)

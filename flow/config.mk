@@ -1,7 +1,7 @@
 # Sample queue flow settings
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-BUILD_DIR := $(PROJECT_DIR)/build/flow
+BUILD_DIR ?= $(PROJECT_DIR)/build/flow
 
 export DESIGN_NAME = sample_queue
 export DESIGN_NICKNAME = sample_queue
@@ -77,3 +77,6 @@ export SCAN_CHAIN_FILE = $(BUILD_DIR)/scan_chains.txt
 # Scan ports of each clock domain's chains. The constraints budget each scan port on
 # the clock of its chain, so change both together.
 export SCAN_DOMAIN_CHAINS = clk_core {0 1 2 3 4 5} clk_axi {6} clk_sensor {7}
+
+# Clock tree, routing and final stages
+include $(PROJECT_DIR)/flow/backend.mk
