@@ -1,0 +1,41 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is setup at the slow
+corner on ``clk_core`` (the AXI and sensor clocks met wherever they were
+timed), estimated from placement or global routes unless the stage says
+otherwise. Hold is the worst hold slack at the fast corner where it was
+timed. Area is the synthesized cell count and, where given, the standard-cell
+area. Runs 3 to 12 used the RTL and 32 buckets of their day; runs 13 on use
+24 buckets. Figures that rest on the register files' typical-only timing are
+estimates.
+
+==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
+Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) Overflow    DRC        Area                    Record
+==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
+1    first synthesis, 32       global place     -528      -454,539    \         \           \          66,511 cells, 14,033    01
+     buckets                                                                                           um2
+2    first restructuring       global place     -164      \           \         \           \          63,525 cells            \
+3    register files on the     clock tree       -382      -386,688    met       \           \          14,682 hold cells       02
+     register tree
+4    buffer behind each gate   clock tree       -135      -30,711     met       \           \          6,843 hold cells        02
+5    taps at upper drivers     clock tree       -85       -38,534     +1.0      \           \          6,226 hold cells        02
+6    one register-file branch  clock tree       -95       -58,714     \         \           \          8,956 hold cells        02
+7    adjustments 0.45/0.30/    global route     -115      -37,961     +1.6      23 edges    \          80,403 cells            03
+     0.15
+8    adjustments 0.40/0.25/    global route     -110      -36,447     +1.8      0           \          \                       03
+     0.10
+9    RTL of 05:00, ICGx8DC     global route     -258      -2,724      +15.0     1 edge      \          61,141 cells            03
+     gates
+10   detailed route on run 9   detailed route   \         \           \         \           3,071      \                       03
+12   14 um pair channels       detailed route   \         \           \         0           2,584      \                       03
+13   24 buckets                global place     -54.4     -349        \         \           \          48,878 cells, 12,094    04
+                                                                                                       um2
+14   high synthesis effort     global place     -18.0     -31         \         \           \          47,248 cells, 11,983    04
+                                                                                                       um2
+15   lane masks reset, RTL of  global place     0         0           \         \           \          47,301 cells, 11,983    04
+     commit bfffeee                                                                                    um2
+==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
+
+Run 11 only exercised the final report, GDS merge and view scripts on run
+10's unclean layout and decided nothing about the design.
