@@ -6,10 +6,14 @@ patience = 3
 # The AXI clock is the core clock divided by two, with aligned rising edges
 related_clocks = [["clk_core", "clk_axi"]]
 
+# The build folder; make passes its own with -D build=...
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/sample_queue.v"
-def = "build/flow/results/asap7/sample_queue/base/6_final.def"
-gds = "build/flow/results/asap7/sample_queue/base/6_final.gds"
+synth = "$build/synth/sample_queue.v"
+def = "$build/results/asap7/sample_queue/base/6_final.def"
+gds = "$build/results/asap7/sample_queue/base/6_final.gds"
 
 # Modes
 [[mode]]
