@@ -320,7 +320,10 @@ module bucket_match #(
     end
 
     // Free the closing bucket a cycle later unless a record in A2 or A3 still refers to it
-    assign free_now = closing_valid & bucket_empty[closing_bucket] & ~referenced[closing_bucket];
+    // Guard the index, which can exceed the last bucket in an unreset state when the
+    // bucket count is not a power of two
+    assign free_now = closing_valid & (closing_bucket < NUM_BUCKETS) & bucket_empty[closing_bucket]
+        & ~referenced[closing_bucket];
     assign free_valid = free_now;
     assign free_bucket = closing_bucket;
 

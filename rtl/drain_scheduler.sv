@@ -416,7 +416,7 @@ module drain_scheduler #(
     logic [NUM_BUCKETS-1:0] head_if_popped;
     logic [BUCKET_BITS-1:0] second_bucket;
 
-    assign head_index_after = (aged_head_index == BUCKET_BITS'(NUM_BUCKETS - 1))
+    assign head_index_after = (aged_head_index >= BUCKET_BITS'(NUM_BUCKETS - 1))
         ? '0 : aged_head_index + BUCKET_BITS'(1);
     assign second_bucket = aged_fifo[head_index_after];
 
@@ -843,12 +843,12 @@ module drain_scheduler #(
         probe_head_offset <= scan_head_offset;
         probe_tail_offset <= scan_tail_offset;
         probe_unseen <= visible_valid[scan_lane] & (visible_bucket[scan_lane] == scan_index);
-        probe_busy <= bucket_busy[scan_index];
+        probe_busy <= (scan_index < NUM_BUCKETS) & bucket_busy[scan_index];
     end
 
     // Twice the whole pages: a list keeps its last full page while its tail page is empty
     assign scan_size = 9'(probe_available) + 9'(probe_head_offset) + 9'(probe_tail_offset) - 9'd2;
-    assign best_busy = bucket_busy[best_bucket];
+    assign best_busy = (best_bucket < NUM_BUCKETS) & bucket_busy[best_bucket];
     assign scan_usable = probe_valid & ~probe_busy & ~scan_size[8] & (scan_size[7:1] != 7'd0)
         & (~best_valid | (scan_size > best_size));
 
