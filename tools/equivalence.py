@@ -36,7 +36,8 @@ def main():
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--remove-port", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[])
-    parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--wall", type=int, default=600)
     arguments = parser.parse_args()
 
     # The checker refuses paths through links and inputs in its own folder
@@ -80,6 +81,7 @@ def main():
         f"clock: {quoted(arguments.clocks)}",
         "hints: ['in/stages']",
         f"budget_wall_s: {arguments.wall}",
+        f"threads: {arguments.threads}",
         "report_json: 'report.json'",
     ]
     # Several clocks leave glitches and crossings to the crossing check

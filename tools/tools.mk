@@ -32,7 +32,7 @@ $(SYNTH_NETLIST_FILES): $(DESIGN_FILES) $(wildcard constraints/*.sdc) tools/synt
 EQUIVALENCE_DIR = $(BUILD_DIR)/equivalence
 EQUIVALENCE_RUN = python3 tools/equivalence.py --top $(DESIGN_NAME) \
   --stages $(SYNTH_DIR)/stages --libs $(SYNTH_LIBS) --macros $(MACRO_NAMES) \
-  --clocks clk_core clk_axi clk_sensor --files $(DESIGN_FILES)
+  --clocks clk_core clk_axi clk_sensor --threads $(NUM_CORES) --files $(DESIGN_FILES)
 SYNTH_EQUIVALENCE = $(EQUIVALENCE_DIR)/synth.pass
 PLACE_EQUIVALENCE = $(EQUIVALENCE_DIR)/place.pass
 
