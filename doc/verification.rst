@@ -25,7 +25,7 @@ period with its rising edges on those of ``clk_core``, and ``clk_sensor`` at
 ten times it, started at an offset that is not a whole number of core periods
 and differs from run to run.
 
-The twelve runs take about 5 seconds together in Verilator on the RTL.
+The twelve runs take about 8 seconds together in Verilator on the RTL.
 
 Files
 -----
@@ -70,7 +70,12 @@ append order. At each ``clk_core`` edge it checks the following.
   ``smp_last``.
 - A spill beat leaves at least one record of its texture and lane behind,
   and comes only if some lane had fewer free pages than ``low`` since the
-  spill port was last idle for 64 cycles. ``refill_ready`` is high only
+  spill port was last idle for 64 cycles. A spill episode ends on a page
+  boundary in every lane it moved records in. The model knows where a list's
+  pages start while its texture has kept one bucket since a record arrived
+  with nothing of that texture queued, no batch of it open and none of its
+  records gone for 16 cycles (a new bucket), and it counts the records taken
+  from the head since then. ``refill_ready`` is high only
   while every lane has more free pages than ``high``. Free pages are bounded
   from the queued records, with slack for empty tail pages and for the
   pipelines.
@@ -92,7 +97,10 @@ The monitors also check, in every cycle:
   (``smp_*``, ``tile_*``, ``spill_*``, AXI responses),
 - no control output and no payload of a valid beat is unknown,
 - AXI responses are ``OKAY`` or ``SLVERR`` and come only for an accepted
-  request.
+  request,
+- in the workload and the weights run, ``smp_valid`` is high in every cycle that follows four cycles of
+  ``smp_ready`` high while a record appended 12 or more cycles before is
+  still queued, unless a spill beat came within 16 cycles of it.
 
 Register reads are checked against the register values the model holds,
 with unused bits 0. ``STATUS`` and ``SENSOR_CODES`` are checked where a run
@@ -117,7 +125,8 @@ Runs
      - Records and samples a cycle over 2,400 steady cycles, printed as
        ``FIGURE ingest_records_per_cycle`` and ``FIGURE
        drain_samples_per_cycle``, each at least 3.98, ``in_ready`` high
-       throughout, no spill. Counters read during traffic.
+       throughout, no spill, no idle cycle at ``smp_*`` with a record
+       waiting. Counters read during traffic.
      - R3
    * - ``latency``
      - Twelve single beats into an empty block, each lane mask once.
@@ -133,11 +142,17 @@ Runs
      - Spills occur. The four tiles leave in ascending slot order.
      - S4
    * - ``buckets``
-     - Five textures held with ``smp_ready`` low, then 64 textures until
-       every bucket is in use. A second record of a texture 0 to 12 cycles
-       after the first, in five lane patterns, some beside records of
-       another texture. One-beat buckets back to back. One texture over 40 tiles with ``smp_ready`` random, high and
-       toggling.
+     - Eight textures in turn, one quad a cycle from power-up, so that pages
+       are read as they fill, with two pauses of ``smp_ready`` that back
+       each bucket up by 8 to 10 records a lane, the first before any bucket
+       is freed. Five textures held with
+       ``smp_ready`` low. A new texture in every lane of one beat, and in
+       lane 3 beside three hits. Then 64 textures until every bucket is in
+       use, twice, so that every bucket is freed and taken again, the second
+       time with 10 quads for each texture from the 15th to the 26th. A second record of a texture 0 to 12
+       cycles after the first, in five lane patterns, some beside records of
+       another texture. One-beat buckets back to back. One texture over 40
+       tiles with ``smp_ready`` random, high and toggling.
      - ``STATUS.buckets_in_use`` is 5, then between 24 and 48 while ingest
        stalls, then 0. The second record leaves within 10 cycles.
      - R1, R2, R3, S1
@@ -146,10 +161,13 @@ Runs
        held low with marks 60 and 80. Marks 100 and 112 with ``smp_ready``
        toggling and refills returned at once, then marks 48 and 96. Marks 64
        and 65, so that episodes last a page or two, with ``spill_ready``
-       random.
+       random. Last, with ``smp_ready`` low and refills held, eight one-quad
+       textures, then 10 and 24 quads of two more, and marks 112 and 127.
      - Ingest takes all 16 slots without deadlock and spills on the way.
        ``STATUS.spilling`` is 1 while a spill beat waits. Samples go on while
-       ``spill_ready`` is low. Every spilled record returns.
+       ``spill_ready`` is low. Every spilled record returns. In the last
+       part the texture of 24 quads spills first, and every texture moves
+       the same even number of records in each lane.
      - R6, R10
    * - ``throttle``
      - Full-rate traffic with the temperature code above, at and below
@@ -162,7 +180,8 @@ Runs
      - R8
    * - ``registers``
      - Reset values, unlisted and read-only addresses, 40 writes with random
-       strobes and address bits 1:0, water-mark and age-limit edge cases,
+       strobes and address bits 1:0, each followed by a read of all six
+       writable registers, water-mark and age-limit edge cases,
        counter loads with strobes, a counter write during traffic, a read and
        a write of one register together, three corrupted result sequences.
      - Every response and value against the model. A read taken with a
@@ -173,7 +192,8 @@ Runs
        ``AGE_LIMIT`` 40 and 65535, then a workload with mixed weights.
      - Exactly 8 batches of weight 8 between two of weight 1. With the age
        limit at 40 the light bucket waits at most 56 cycles, at 65535 it
-       waits for 12 to 21 heavy batches. At least 3.9 samples a cycle.
+       waits for 12 to 21 heavy batches. At least 3.9 samples a cycle. No
+       idle cycle at ``smp_*`` with a record waiting.
      - R5
    * - ``reset_core``
      - Traffic on every port with backpressure, three core resets of 40 to 66
@@ -192,9 +212,12 @@ Runs
      - R8, S3
    * - ``reset_sensor``
      - Throttled traffic, six sensor resets of 8 to 25 cycles started 0 to
-       37 ns into a control transfer, a control write during each.
+       37 ns into a control transfer, a control write during each. Then two
+       sensor resets with no control write.
      - ``sensor_busy`` 0 and the write accepted at once in reset, codes
        invalid and throttle released, the new trim in the codes after.
+       Without a write the codes return with the trim of the register,
+       which only the request on leaving reset can bring back.
      - R8
    * - ``reset_min``
      - Power-up and 32 resets at the minimum lengths (40 core, 8 AXI, 8
@@ -210,9 +233,15 @@ Limits of the checks
 Some rules of the interface are checked only in part, because the ports do
 not show the state they depend on.
 
-- The bucket a spill takes and the number of pages it moves are not
-  checked, only that a spill comes near the water marks and never takes the
-  last record of a list.
+- The bucket a spill takes and the number of pages it moves are checked
+  only in the last part of the spill run, where the backlog is known. In
+  other traffic only the page boundary at the end of an episode is checked,
+  and only for lists whose bucket is known to have lived since a new
+  allocation.
+- The idle check at ``smp_*`` runs only in the workload and the weights
+  run. Elsewhere the RTL leaves single idle cycles while a record waits, for
+  example inside a batch that drains a backlog, and the interface document
+  does not say whether that is allowed.
 - Free pages are known only within a few pages, so the water-mark checks
   carry that slack.
 - The cycle in which an AXI write reaches a counter is not visible, so a

@@ -388,6 +388,34 @@ module sample_queue_tb;
         held_spill_record = spill_record;
     endfunction
 
+    // Keep drain idle cycles until a spill beat near them could explain them
+    bit     drain_flow_check = 1'b0;
+    int     ready_run = 0;
+    longint last_spill_cycle = -1000;
+    longint idle_cycles [$];
+    longint idle_oldest [$];
+
+    // Fail an idle sample port that no spill beat within 16 cycles excuses
+    function automatic void check_idle_drain();
+        ready_run = smp_ready === 1'b1 ? ready_run + 1 : 0;
+        if (spill_valid === 1'b1) begin
+            last_spill_cycle = model.cycle;
+        end
+        if (drain_flow_check && smp_valid !== 1'b1 && ready_run >= 4 && !model.throttle_possible && !model.throttle_required
+                && model.oldest_append() + 12 <= model.cycle) begin
+            idle_cycles.push_back(model.cycle);
+            idle_oldest.push_back(model.oldest_append());
+        end
+        while (idle_cycles.size() != 0 && idle_cycles[0] + 8 < model.cycle) begin
+            if (last_spill_cycle + 16 < idle_cycles[0]) begin
+                fail($sformatf("smp: no beat offered in cycle %0d with smp_ready high and a record waiting since cycle %0d, the oldest %s",
+                    idle_cycles[0], idle_oldest[0], model.oldest_text()));
+            end
+            void'(idle_cycles.pop_front());
+            void'(idle_oldest.pop_front());
+        end
+    endfunction
+
     // Watch every core-domain port at each core edge
     always @(posedge clk_core) begin
         logic in_taken;
@@ -445,6 +473,7 @@ module sample_queue_tb;
                 fail("in_credit_slot unknown");
             end
             check_holds();
+            check_idle_drain();
 
             model.credit(in_credit_valid, in_credit_slot);
             model.spill_watch(spill_valid);
@@ -497,6 +526,9 @@ module sample_queue_tb;
             model.end_cycle(in_valid === 1'b1 && in_ready === 1'b0, 1'b1);
         end else begin
             model.end_cycle(1'b0, 1'b0);
+            ready_run = 0;
+            idle_cycles.delete();
+            idle_oldest.delete();
             last_progress = longint'(core_cycle);
         end
         note_holds();
@@ -994,6 +1026,7 @@ module sample_queue_tb;
         real ingest_rate;
         real drain_rate;
         $display("workload: resolve sends 64-pixel tiles quad by quad, three textures a tile");
+        drain_flow_check = 1'b1;
         resolve.source.auto_tiles = 1'b1;
         resolve.source.textures_per_tile = 3;
         resolve.source.texture_pool = 6;
@@ -1155,6 +1188,29 @@ module sample_queue_tb;
         int quad;
         longint start;
 
+        // Stream eight textures in turn, one quad a cycle, so that the drain reads each
+        // page as it fills. Two pauses back every bucket up past one batch, the first
+        // while each texture still has the bucket it took after power-up.
+        $display("buckets: eight textures streamed in turn, one quad a cycle");
+        for (int index = 0; index < 240; index++) begin
+            claim_quad(slot, quad);
+            resolve.source.queue_quad(slot, quad, 16'h0E00 + 16'(index % 8), 4'b1111);
+            if (index == 7 || index == 167) begin
+                while (resolve.busy()) begin
+                    wait_core(1);
+                end
+                texture_unit.ready_policy = READY_HELD_LOW;
+            end else if (index == 87 || index == 231) begin
+                while (resolve.busy()) begin
+                    wait_core(1);
+                end
+                wait_core(20);
+                texture_unit.ready_policy = READY_ALWAYS;
+            end
+        end
+        release_directed_slot();
+        wait_quiet(20);
+
         $display("buckets: five textures held with smp_ready low");
         texture_unit.ready_policy = READY_HELD_LOW;
         for (int index = 0; index < 8; index++) begin
@@ -1167,32 +1223,60 @@ module sample_queue_tb;
         wait_quiet(20);
         reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_3F00);
 
-        $display("buckets: every bucket in use, then a new texture");
-        texture_unit.ready_policy = READY_HELD_LOW;
-        for (int index = 0; index < 64; index++) begin
+        // Allocate up to four buckets in one cycle
+        $display("buckets: a new texture in every lane of one beat");
+        for (int round = 0; round < 6; round++) begin
+            logic [255:0] records;
+            logic [3:0] mask;
+            mask = round < 3 ? 4'b1111 : 4'(4'b1000 | (4'b0111 >> (round - 3)));
             claim_quad(slot, quad);
-            resolve.source.queue_quad(slot, quad, 16'h1000 + 16'(index), 4'b1111);
+            records = '0;
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                records[64 * lane +: 64] = resolve.source.make_record(16'h0780 + 16'(4 * round + lane), slot, quad);
+            end
+            resolve.source.queue_beat(mask, records);
+            claim_quad(slot, quad);
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                records[64 * lane +: 64] = resolve.source.make_record(lane == 3 ? 16'h07C0 + 16'(round)
+                    : 16'h0780 + 16'(4 * round), slot, quad);
+            end
+            resolve.source.queue_beat(4'b1111, records);
+            wait_quiet(4);
         end
-        stalled = 0;
-        start = longint'(core_cycle);
-        while (stalled < 40 && longint'(core_cycle) - start < 3000) begin
-            wait_core(1);
-            stalled = (in_valid === 1'b1 && in_ready === 1'b0) ? stalled + 1 : 0;
+
+        // Fill every bucket twice, so that each one is freed and taken again. The
+        // second time the textures that take the upper buckets get 10 records a lane.
+        for (int pass = 0; pass < 2; pass++) begin
+            $display("buckets: every bucket in use, then a new texture (pass %0d)", pass);
+            texture_unit.ready_policy = READY_HELD_LOW;
+            textures.delete();
+            for (int index = 0; index < 64; index++) begin
+                for (int copy = 0; copy < (pass == 1 && index >= 14 && index < 26 ? 10 : 1); copy++) begin
+                    claim_quad(slot, quad);
+                    resolve.source.queue_quad(slot, quad, 16'h1000 + 16'(64 * pass + index), 4'b1111);
+                end
+            end
+            stalled = 0;
+            start = longint'(core_cycle);
+            while (stalled < 40 && longint'(core_cycle) - start < 3000) begin
+                wait_core(1);
+                stalled = (in_valid === 1'b1 && in_ready === 1'b0) ? stalled + 1 : 0;
+            end
+            if (stalled < 40) begin
+                fail("buckets: ingest never stalled with 64 textures and smp_ready low");
+            end
+            reg_read(REG_STATUS, status);
+            buckets = int'(status[13:8]);
+            foreach (model.order[list]) begin
+                textures[list / NUM_LANES] = 1;
+            end
+            $display("buckets: ingest stalled with %0d buckets in use, %0d textures accepted", buckets, textures.size());
+            if (buckets < 24 || buckets > 48 || textures.size() < buckets || textures.size() > buckets + 4) begin
+                fail($sformatf("buckets: %0d buckets in use with %0d textures in the block", buckets, textures.size()));
+            end
+            texture_unit.ready_policy = READY_ALWAYS;
+            wait_quiet(20);
         end
-        if (stalled < 40) begin
-            fail("buckets: ingest never stalled with 64 textures and smp_ready low");
-        end
-        reg_read(REG_STATUS, status);
-        buckets = int'(status[13:8]);
-        foreach (model.order[list]) begin
-            textures[list / NUM_LANES] = 1;
-        end
-        $display("buckets: ingest stalled with %0d buckets in use, %0d textures accepted", buckets, textures.size());
-        if (buckets < 24 || buckets > 48 || textures.size() < buckets || textures.size() > buckets + 4) begin
-            fail($sformatf("buckets: %0d buckets in use with %0d textures in the block", buckets, textures.size()));
-        end
-        texture_unit.ready_policy = READY_ALWAYS;
-        wait_quiet(20);
 
         // Second record of a texture at every offset from the drain of the
         // first, alone or beside records of another texture
@@ -1261,6 +1345,7 @@ module sample_queue_tb;
             end
             wait_quiet(12);
         end
+
         release_directed_slot();
         finish_traffic("buckets, directed");
 
@@ -1377,7 +1462,63 @@ module sample_queue_tb;
         finish_traffic("spill, short episodes");
         resolve.source.random_lanes = 1'b0;
         reg_write(REG_WATER_MARKS, 32'h0020_0010);
+        test_spill_episode();
         $display("spill: %0d records spilled and %0d refilled", total_spilled, total_refilled);
+    endtask
+
+    // One episode on a known backlog. Nothing of the two large textures has been
+    // read, so every page is whole from the head and each lane moves the same
+    // even number of records, first from the texture with the most pages.
+    task automatic test_spill_episode();
+        int slot;
+        int quad;
+        longint start;
+        $display("spill: one episode on a known backlog");
+        texture_unit.ready_policy = READY_HELD_LOW;
+        spill_store.ready_policy = READY_ALWAYS;
+        spill_store.hold_refill = 1'b1;
+        resolve.source.auto_tiles = 1'b0;
+        for (int index = 0; index < 8; index++) begin
+            claim_quad(slot, quad);
+            resolve.source.queue_quad(slot, quad, 16'h0A40 + 16'(index), 4'b1111);
+        end
+        for (int index = 0; index < 34; index++) begin
+            claim_quad(slot, quad);
+            resolve.source.queue_quad(slot, quad, index < 10 ? 16'h0A50 : 16'h0A51, 4'b1111);
+        end
+        while (resolve.busy()) begin
+            wait_core(1);
+        end
+        wait_core(30);
+        model.spill_tally.delete();
+        reg_write(REG_WATER_MARKS, 32'h007F_0070);
+
+        // Wait for the spill port to go quiet after the episode
+        start = longint'(core_cycle);
+        while ((model.spill_tally.num() == 0 || model.spill_quiet < 80) && longint'(core_cycle) - start < 3000) begin
+            wait_core(8);
+        end
+        if (model.spill_tally.num() == 0) begin
+            fail("spill: no spill below the low-water mark");
+        end else if (model.first_spill_texture != 16'h0A51) begin
+            fail($sformatf("spill: took texture %0h first, not the texture with the most whole pages", model.first_spill_texture));
+        end
+        foreach (model.spill_tally[list]) begin
+            int lane_zero;
+            lane_zero = (list / NUM_LANES) * NUM_LANES;
+            $display("spill: texture %0h lane %0d moved %0d records", list / NUM_LANES, list % NUM_LANES, model.spill_tally[list]);
+            if (model.spill_tally[list] % 2 != 0) begin
+                fail($sformatf("spill: texture %0h lane %0d moved %0d records, not whole pages",
+                    list / NUM_LANES, list % NUM_LANES, model.spill_tally[list]));
+            end
+            if (!model.spill_tally.exists(lane_zero) || model.spill_tally[list] != model.spill_tally[lane_zero]) begin
+                fail($sformatf("spill: texture %0h moved a different number of records in lane %0d than in lane 0",
+                    list / NUM_LANES, list % NUM_LANES));
+            end
+        end
+        reg_write(REG_WATER_MARKS, 32'h0020_0010);
+        release_directed_slot();
+        finish_traffic("spill, one episode");
     endtask
 
     // Thermal throttle and the sensor control handshake
@@ -1481,7 +1622,11 @@ module sample_queue_tb;
             end else begin
                 reg_write(address | 12'(round % 4), $urandom, 4'($urandom));
             end
-            reg_read(address | 12'((round + 1) % 4), data);
+
+            // Read back every writable register, so that a write landing in another one shows
+            foreach (writable[index]) begin
+                reg_read(writable[index] | 12'((round + index) % 4), data);
+            end
         end
 
         $display("registers: water marks and age limit encodings (R5)");
@@ -1610,6 +1755,7 @@ module sample_queue_tb;
 
         // Skip the first batches, which D0 picked while only some records were in
         $display("weights: two backlogged buckets, weights 1 and 8");
+        drain_flow_check = 1'b1;
         reg_write(REG_WEIGHTS_LO, 32'h0000_0070);
         reg_write(REG_AGE_LIMIT, 32'hFFFF);
         preload_two(16'h0A10, 4, 16'h0A11, 8);
@@ -1944,6 +2090,21 @@ module sample_queue_tb;
                 fail("reset_sensor: the drain stayed throttled with the codes invalid");
             end
             sensor_control(word);
+            settle_codes(1'b1);
+        end
+
+        // Reset the sensor with no control write, so that only its request on
+        // leaving reset can bring EN and TRIM back
+        $display("reset_sensor: sensor reset with no control write");
+        for (int round = 0; round < 2; round++) begin
+            sensor_control(7'b0101101 + 7'(4 * round));
+            settle_codes(1'b1);
+            model.throttle_possible = 1'b1;
+            model.throttle_required = 1'b0;
+            pulse_reset("sensor", 8 + 3 * round);
+            while (!sensor_live) begin
+                @(posedge clk_core);
+            end
             settle_codes(1'b1);
         end
         wait_core(200);

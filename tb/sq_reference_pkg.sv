@@ -73,6 +73,16 @@ package sq_reference_pkg;
         bit           throttle_possible;
         bit           spill_justified;
         int           spill_quiet;
+        int           spill_tally [int];
+        int           first_spill_texture;
+
+        // Head page position of each list, known while its bucket has lived
+        // since a certain allocation
+        int           removed [int];
+        bit           head_known [int];
+        longint       last_removal [int];
+        int           spill_run_texture;
+        bit           spill_run_lanes [NUM_LANES];
 
         // Counters as a range, exact while nothing is written
         logic [31:0]  count_low  [NUM_COUNTERS];
@@ -143,6 +153,13 @@ package sq_reference_pkg;
             credit_pending_slot = 0;
             spill_justified = 1'b0;
             spill_quiet = 0;
+            removed.delete();
+            head_known.delete();
+            last_removal.delete();
+            spill_run_texture = -1;
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                spill_run_lanes[lane] = 1'b0;
+            end
             for (int index = 0; index < NUM_COUNTERS; index++) begin
                 count_low[index] = '0;
                 count_high[index] = '0;
@@ -273,14 +290,78 @@ package sq_reference_pkg;
             return total;
         endfunction
 
+        // Cycle in which the oldest record still queued was appended
+        function longint oldest_append();
+            longint oldest;
+            oldest = cycle;
+            foreach (order[list]) begin
+                if (appended_at[order[list][0]] < oldest) begin
+                    oldest = appended_at[order[list][0]];
+                end
+            end
+            return oldest;
+        endfunction
+
+        // Texture and lane of the oldest record still queued
+        function string oldest_text();
+            longint oldest;
+            int found;
+            oldest = cycle + 1;
+            found = -1;
+            foreach (order[list]) begin
+                if (appended_at[order[list][0]] < oldest) begin
+                    oldest = appended_at[order[list][0]];
+                    found = list;
+                end
+            end
+            return found < 0 ? "none" : $sformatf("texture %0h lane %0d (%0d records behind it)", found / NUM_LANES, found % NUM_LANES, order[found].size() - 1);
+        endfunction
+
         function bit idle();
             return records_queued() == 0 && records_spilled() == 0 && records_at_texture_unit() == 0
                 && tile_queue.size() == 0 && !credit_due && !credit_pending && !batch_open;
         endfunction
 
+        // A texture with nothing queued, no open batch and no record gone for 16
+        // cycles has had its bucket freed, so its next record starts a new page
+        function void note_allocation(logic [15:0] texture);
+            int name;
+            name = int'(texture);
+            if (texture_records.exists(name)) begin
+                return;
+            end
+            if ((batch_open && batch_texture == texture) || spill_run_texture == name
+                    || (last_removal.exists(name) && cycle - last_removal[name] < 16)) begin
+                head_known[name] = 1'b0;
+                return;
+            end
+            head_known[name] = 1'b1;
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                removed[name * NUM_LANES + lane] = 0;
+            end
+        endfunction
+
+        // Every spill episode ends on a page boundary in each lane it moved
+        function void close_spill_run();
+            int name;
+            name = spill_run_texture;
+            if (name < 0) begin
+                return;
+            end
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                if (spill_run_lanes[lane] && head_known.exists(name) && head_known[name]
+                        && removed[name * NUM_LANES + lane] % 2 != 0) begin
+                    fail($sformatf("spill: episode on texture %0h left lane %0d in the middle of a page", name, lane));
+                end
+                spill_run_lanes[lane] = 1'b0;
+            end
+            spill_run_texture = -1;
+        endfunction
+
         function void list_push(int unsigned key, int lane, logic [15:0] texture);
             int list;
             int size;
+            note_allocation(texture);
             list = int'(texture) * NUM_LANES + lane;
             size = order.exists(list) ? order[list].size() : 0;
             half_pages[lane] += (size + 1) / 2 - size / 2;
@@ -322,6 +403,8 @@ package sq_reference_pkg;
                     port, texture, lane, key / 64, (key / 4) % 16, refilled[key] ? "refill" : "ingest", appended_at[key],
                     position, head / 64, (head / 4) % 16, refilled[head] ? "refill" : "ingest", appended_at[head]));
             end
+            removed[list] = removed.exists(list) ? removed[list] + 1 : 1;
+            last_removal[int'(texture)] = cycle;
             size = order[list].size();
             half_pages[lane] -= size / 2 - (size - 1) / 2;
             order[list].delete(position);
@@ -386,6 +469,9 @@ package sq_reference_pkg;
                 end
             end else if (texture != batch_texture) begin
                 fail($sformatf("smp: texture %0h inside a batch of texture %0h", texture, batch_texture));
+            end
+            if (spill_run_texture == int'(texture)) begin
+                close_spill_run();
             end
             for (int lane = 0; lane < NUM_LANES; lane++) begin
                 logic [11:0] tag;
@@ -463,8 +549,17 @@ package sq_reference_pkg;
                     fail($sformatf("spill: lane %0d record %h is not a queued record", lane, record));
                     continue;
                 end
+                if (spill_run_texture != int'(record.texture)) begin
+                    close_spill_run();
+                    spill_run_texture = int'(record.texture);
+                end
+                spill_run_lanes[lane] = 1'b1;
                 list_pop(key, lane, record.texture, "spill");
                 list = int'(record.texture) * NUM_LANES + lane;
+                if (spill_tally.num() == 0) begin
+                    first_spill_texture = int'(record.texture);
+                end
+                spill_tally[list] = spill_tally.exists(list) ? spill_tally[list] + 1 : 1;
                 if (!order.exists(list)) begin
                     fail($sformatf("spill: took the tail record of texture %0h lane %0d", record.texture, lane));
                 end
