@@ -455,8 +455,12 @@ with the most whole pages in that lane, as counted by a scan that takes one
 cycle a bucket, skipping a bucket with a batch open in D0 to D3, and fixes
 at its start the number of pages to move in each lane:
 enough to bring the triggering lane to ``high``, and in each lane at most
-that lane's whole pages of the bucket. A whole page is one whose two records
-are both visible and that no append can reach. Pages move from the head, one
+that lane's whole pages of the bucket. A list of n records holds n/2 pages,
+rounded up, plus an empty tail page once its last page is full. A whole page
+is one whose two records are both visible and that no append can reach. A
+head page whose first record has left counts as a page, and moving it moves
+its one remaining record, so an episode ends on a page boundary. When several
+lanes are below the mark, the lowest-numbered one triggers the episode. Pages move from the head, one
 record a lane a beat. A spill never moves the last page of a list, full or
 not. The episode ends when they have moved, and a new one can then start.
 Choosing the bucket takes up to ``NUM_BUCKETS`` cycles, so a spill beat can
