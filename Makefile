@@ -83,8 +83,8 @@ CTS_STAMP := $(call stage_stamp,cts,flow/cts.tcl flow/cts_repair.tcl flow/parasi
   CTS_BUF_LIST REGISTER_FILE_MASTERS REGISTER_FILE_GATE REGISTER_FILE_CLOCK_LEAD HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN)
 GRT_STAMP := $(call stage_stamp,grt,flow/route.tcl flow/parasitics.tcl, \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN)
-ROUTE_STAMP := $(call stage_stamp,route,flow/route.tcl,MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION)
-FINAL_STAMP := $(call stage_stamp,final,flow/final.tcl flow/parasitics.tcl,USE_FILL GDS_ALLOW_EMPTY)
+ROUTE_STAMP := $(call stage_stamp,route,/dev/null,MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION)
+FINAL_STAMP := $(call stage_stamp,final,flow/parasitics.tcl,USE_FILL GDS_ALLOW_EMPTY)
 
 # Report a saved stage: timing by clock at both corners, clock trees, cells and area
 STAGE_REPORT = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/stage_report.tcl \
@@ -117,6 +117,7 @@ $(BUILD_DIR)/reports/5_grt.txt: $(RESULTS)/5_1_grt.odb $(REPORT_SCRIPTS)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_STAMP)
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@echo "route: $$(grep -c 'violation type' $(BUILD_DIR)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_route_drc.rpt) router violations left"
 
 # Final database, DEF, netlist, parasitics and GDS
 

@@ -17,6 +17,8 @@ Run  Setting                        Cells    Flops    WNS at GP    TNS at GP
 14   24 buckets, high effort        47,248   10,236   -18.0        -31
 15   run 14 with the lane masks     47,301   10,236   0            0
      reset (commit bfffeee)
+16   guarded bucket-index reads     47,209   10,236   -15.3        -52.5
+     (CI run of commit c703670)
 ==== ============================== ======== ======== ============ ==========
 
 Run 13 missed the core clock by 54 ps at global placement on 17 ends, all
@@ -39,6 +41,12 @@ picoseconds between runs 14 and 15 are not a property of that change. The AXI
 and sensor clocks meet in all three runs. The SLVT share is 2.7% of the
 synthesized cells and 6.4% of the placed ones in run 15, and utilization at
 global placement is 59.1% of the provisional 190 x 120 um core.
+
+Run 16 is the CI flow on the RTL whose bucket-index reads are guarded, so
+that the equivalence proof closes. It misses the core clock by 15 ps on five
+ends at global placement, inside the 50 ps allowed, and both the synthesized
+and the placed netlist are proved equal to the RTL in under 30 seconds of
+checker time each.
 
 Run 13 also failed first in the flow's netlist read, because the reset
 bypass repair had dropped the space that ends an escaped net name; the

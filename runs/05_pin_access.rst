@@ -1,15 +1,15 @@
-Runs 13 to 17: pin access at the register-file edges
+Runs 17 to 20: pin access at the register-file edges
 ====================================================
 
 Detailed route had left about 3,000 markers, 97% of them on M4 at a few
-register-file pin edges, and wider channels had not helped (run 12). Run 13
+register-file pin edges, and wider channels had not helped (run 12). Run 17
 added a 3.24 um cell keep-out along every register file with the macros where
 they were: 3,140 markers were left, at the same edges and in nearly the same
 counts, so the cells in front of the pins were not the cause.
 
-Run 15 moved every register file 24 nm east. The count fell to 720 and the
+Run 19 moved every register file 24 nm east. The count fell to 720 and the
 failing edges moved: edges that had failed now routed clean, and edges that
-had been clean now failed. Across runs 10, 12, 13 and 15 the markers at a pin
+had been clean now failed. Across runs 10, 12, 17 and 19 the markers at a pin
 edge follow the edge's x position modulo 0.144 um, the common period of the
 M3 (0.036 um) and M5 (0.048 um) tracks:
 
@@ -25,7 +25,7 @@ east (MY)                 0.116                   346 to 879
 
 At the bad offsets the router drops V4 vias on an M5 track inside the 76 nm
 of open M4 between a pin and the macro's M4 obstruction, and their metal
-breaks spacing to the obstruction and to the next pin's via. Run 16 snapped
+breaks spacing to the obstruction and to the next pin's via. Run 20 snapped
 every pin edge to a good offset (west edges to 0.090, east edges to 0.140
 modulo 0.144, a move of at most 0.143 um) and changed nothing else. The
 router then converged:
@@ -34,7 +34,7 @@ router then converged:
 
    Detailed route: 6,424 -> 1,273 -> 404 -> ... -> 0 violations. Antennas 0.
 
-Run 16 was the whole chain on the RTL of 05:00 (32 buckets) from the
+Run 20 was the whole chain on the RTL of 05:00 (32 buckets) from the
 floorplan to GDS and views in about 8 minutes of layout time on eight
 threads. Its timing after extraction, at the slow corner:
 
@@ -57,7 +57,7 @@ corners with 6,797 hold cells, and ``clk_axi`` was within 2.7 ps of
 ``clk_core`` at both corners. The clock tree had 24 ps of skew over 11,223
 sinks.
 
-Run 14, a timing-only sign-off run on run 11's unclean layout, showed the
+Run 18, a timing-only sign-off run on run 11's unclean layout, showed the
 same port outputs and a raw-reset path through a bypass mux that an earlier
 version of the reset bypass repair had not followed through an inverter; the
 repair now follows buffers and inverters.

@@ -6,8 +6,8 @@ corner on ``clk_core`` (the AXI and sensor clocks met wherever they were
 timed), estimated from placement or global routes unless the stage says
 otherwise. Hold is the worst hold slack at the fast corner where it was
 timed. Area is the synthesized cell count and, where given, the standard-cell
-area. Runs 3 to 12 used the RTL and 32 buckets of their day; runs 13 on use
-24 buckets. Figures that rest on the register files' typical-only timing are
+area. Runs 3 to 12 and 17 to 20 used the RTL and 32 buckets of their day; runs 13
+to 16 use 24 buckets. Figures that rest on the register files' typical-only timing are
 estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
@@ -35,6 +35,16 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
                                                                                                        um2
 15   lane masks reset, RTL of  global place     0         0           \         \           \          47,301 cells, 11,983    04
      commit bfffeee                                                                                    um2
+16   index guards, CI of       global place     -15.3     -52.5       \         \           \          47,209 cells            04
+     commit c703670
+17   cell keep-out at the      detailed route   \         \           \         \           3,140      \                       05
+     register files
+18   sign-off timing on run    final (unclean)  -12.4     -174        met       \           \          \                       05
+     11
+19   register files 24 nm      detailed route   \         \           \         \           720        \                       05
+     east
+20   pin edges snapped to the  final, RC        -270      -2,706      +8.4      0           0          77,055 cells, 71%       05
+     track period
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

@@ -10,23 +10,24 @@ and droop sensor macro.
 ![The placed block of run 15: record banks along the north edge, result banks in the north-east corner, the sensor in the middle of the south edge](doc/layout.png)
 
 This checkout is at the trial-netlist stage: the full-size RTL passes its
-testbench, and the block is placed on its designed floorplan with the core
-clock met at global placement. Clock trees and routing scripts exist, but
-detailed routing does not yet close at some register-file pin edges, so no
-whole sign-off run has been made and **the block is not signed off**. RTL
-freeze has not been declared and the outline is not frozen. The figures below
-come from commit `bfffeee` and the runs named in the table; run numbers refer
-to the [run table](runs/README.rst).
+testbench, and the block is placed on its designed floorplan within 15 ps of
+the core clock at global placement. Clock trees, routing and the hand-off
+views build, but detailed routing of the committed floorplan does not yet
+close at some register-file pin edges, so no whole sign-off run has been made
+and **the block is not signed off**. RTL freeze has not been declared and the
+outline is not frozen. The figures below come from commit `c703670` unless
+the table names an earlier run; run numbers refer to the
+[run table](runs/README.rst).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | WNS 0 ps at global placement (estimate, scan flops in, ideal clocks) | run 15 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | WNS -15.3 ps at global placement (estimate, scan flops in, ideal clocks); -270 ps after extraction on the routed 32-bucket layout, at reset-gated port outputs | runs 16 and 20 |
 | Ingest rate | 4 records a cycle | 4.000 over 2,000 steady cycles | bench `workload` |
 | Drain rate | 4 samples a cycle | 4.000 over 2,000 steady cycles | bench `workload` |
 | Latency | at most 10 cycles | 8 cycles | bench `latency` |
-| Cells | about 48,000 | 47,301 at 24 buckets | run 15 synthesis |
+| Cells | about 48,000 | 47,209 at 24 buckets | run 16 synthesis |
 | SLVT share | at most 32% of cells | 2.7% synthesized, 6.4% placed | run 15, own script |
 | Utilization | 56% | 59.1% at global placement on the provisional 190 x 120 um core | run 15, own script |
 | Aspect | 1.6:1 | 1.58 (core 190 x 120 um, provisional) | floorplan check |
@@ -35,10 +36,11 @@ to the [run table](runs/README.rst).
 | Drop at sensor pins | 1% | 0.10% VDD, 0.02% VSS (estimate) | floorplan grid sizing |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 in the flow; grid on M8 and M9 | floorplan check |
 | Hold at FF | met | met after the clock tree (+1.0 ps) on the 32-bucket RTL | run 5 |
-| Routing, DRC, LVS | clean | 2,584 router markers left on the 32-bucket RTL | run 12, open |
+| Routing, DRC, LVS | clean | 2,584 router markers on the committed floorplan; 0 with the pin edges snapped to the track period (scratch floorplan, 32-bucket RTL); DRC and LVS not run | runs 12 and 20, open |
 | Sensor interface timing | met | constrained; not yet timed on a routed layout | open |
 | Bench, coverage | pass, 90% lines and branches | pass, pass | `signoff --only bench,coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 21 of 30, control passed | open, in `signoff/pending` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 (default draw); a second draw catches 22 of 30 | `signoff --only mutants` |
+| Equivalence | netlist equal to the RTL | synthesized and placed netlists proved equal | run 16 |
 
 Open items, each with its figure and cause, are listed in
 [signoff/pending](signoff/pending).
