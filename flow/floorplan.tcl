@@ -19,6 +19,13 @@ namespace eval floorplan {
 
   # Sensor x grid, a multiple of both the site width and the M5 pitch
   variable sensor_grid_x 0.432
+
+  # Register-file pin edges sit at these offsets within the 0.144 um period that the
+  # M3 and M5 tracks share. At other offsets the router's vias to the M4 pins break
+  # spacing to the macro's M4 obstruction, and detailed routing does not converge.
+  variable track_period 0.144
+  variable west_pin_offset 0.090
+  variable east_pin_offset 0.140
 }
 
 proc floorplan::block {} {
@@ -154,7 +161,32 @@ proc floorplan::macro_plan {} {
   }
 
   lappend plan [concat "*u_sensor_macro*" thermal_droop_sensor [floorplan::sensor_origin] R0]
-  return $plan
+  return [floorplan::align_pin_edges $plan]
+}
+
+# Move each register file by less than one track period so that its pin edge lands
+# on the offset that routes: west edges move west, east edges move east, which only
+# widens the gap inside each back-to-back pair.
+proc floorplan::align_pin_edges {plan} {
+  variable track_period
+  variable west_pin_offset
+  variable east_pin_offset
+
+  set aligned {}
+  foreach entry $plan {
+    lassign $entry pattern master x y orientation
+    if {[string match fakeregfile* $master]} {
+      lassign [floorplan::master_size $master] width height
+      if {$orientation eq "R0"} {
+        set x [floorplan::snap $x $west_pin_offset $track_period]
+      } else {
+        set x [expr {[floorplan::snap_up [expr {$x + $width}] $east_pin_offset $track_period] - $width}]
+      }
+      set x [expr {round($x * 1000.0) / 1000.0}]
+    }
+    lappend aligned [list $pattern $master $x $y $orientation]
+  }
+  return $aligned
 }
 
 # Sensor: centred on the south edge, which is inside the middle third

@@ -57,6 +57,12 @@ corners with 6,797 hold cells, and ``clk_axi`` was within 2.7 ps of
 ``clk_core`` at both corners. The clock tree had 24 ps of skew over 11,223
 sinks.
 
+The floorplan script now applies the same rule: every register file moves by
+less than one track period, west pin edges west to 0.090 and east pin edges
+east to 0.140 modulo 0.144 um, and the floorplan check holds every pin edge
+to its offset. The committed floorplan has passed placement and that check
+but has not yet been routed.
+
 Run 18, a timing-only sign-off run on run 11's unclean layout, showed the
 same port outputs and a raw-reset path through a bypass mux that an earlier
 version of the reset bypass repair had not followed through an inverter; the

@@ -129,7 +129,7 @@ foreach {master pattern} $expected {
 }
 puts "[llength $macros] macros"
 
-# Macro placement: inside the core, fixed, on the site grid, legal orientation
+# Macro placement: inside the core, fixed, on its grid, legal orientation
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 foreach inst $macros {
   set name [$inst getName]
@@ -141,7 +141,21 @@ foreach inst $macros {
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     miss "$name is [$inst getPlacementStatus], not fixed"
   }
-  if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+  # Hold a register file's pin edge to its track offset, the sensor to the site grid
+  set master_name [[$inst getMaster] getName]
+  if {[string match fakeregfile* $master_name]} {
+    set period [expr {round(0.144 * [$block getDbUnitsPerMicron])}]
+    if {[$inst getOrient] eq "MY"} {
+      set edge [$box xMax]
+      set wanted [expr {round(0.140 * [$block getDbUnitsPerMicron])}]
+    } else {
+      set edge [$box xMin]
+      set wanted [expr {round(0.090 * [$block getDbUnitsPerMicron])}]
+    }
+    if {$edge % $period != $wanted} {
+      miss [format "%s has its pin edge at x %.3f, off the track offset" $name [um $edge]]
+    }
+  } elseif {([$box xMin] - [$core xMin]) % $site_width != 0} {
     miss [format "%s at x %.3f is off the site grid" $name [um [$box xMin]]]
   }
   if {[$inst getOrient] ni {R0 MY}} {
