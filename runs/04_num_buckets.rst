@@ -51,3 +51,23 @@ checker time each.
 Run 13 also failed first in the flow's netlist read, because the reset
 bypass repair had dropped the space that ends an escaped net name; the
 repair now writes pin connections as synthesis wrote them.
+
+Run 15's placement, legalized, also sized the grid on the real design. Each
+rail was fed only at its bumps (``scripts/bump_sources.tcl``: one bump per
+rail every 50 um, 27 feed points across each 16 um pad on the M9 straps), the
+register files were loaded at 3 mW and 1 mW, the sensor at 0.5 mW, and the
+standard cells shared an estimated 12 mW (``flow/ir_place.tcl`` with
+``IR_CELL_MW=12``):
+
+.. code-block:: text
+
+   VDD  Worstcase IR drop: 6.91e-03 V   Percentage drop: 0.99 %
+   VSS  Worstcase IR drop: 9.93e-03 V   Percentage drop: 1.42 %
+   u_sensor_interface.u_sensor_macro VDD: drop 0.701 mV (0.100%)
+   u_sensor_interface.u_sensor_macro VSS: drop 0.149 mV (0.021%)
+
+Both rails are inside the 2% limit and the sensor's pins inside 1%. The
+figures are estimates: the register-file power is the analysis figure of the
+specification, and the cell power is not yet the workload's. The analysis
+warned that up to 9% of some register-file pins' metal has no via of its own
+to the grid.

@@ -32,11 +32,11 @@ the table names an earlier run; run numbers refer to the
 | Utilization | 56% | 59.1% at global placement on the provisional 190 x 120 um core | run 15, own script |
 | Aspect | 1.6:1 | 1.58 (core 190 x 120 um, provisional) | floorplan check |
 | Port budgets | 400 / 450 / 500 / 550 ps, AXI 1.0 ns | constrained; early sign-off of constraints passes | run 15, `signoff --early` |
-| Static IR drop | 2% per rail | 0.72% VDD, 1.26% VSS at first placement (estimate, typical-only register-file power) | floorplan grid sizing |
-| Drop at sensor pins | 1% | 0.10% VDD, 0.02% VSS (estimate) | floorplan grid sizing |
+| Static IR drop | 2% per rail | 0.99% VDD, 1.42% VSS at detailed placement, cells at 12 mW (estimate, typical-only register-file power) | run 15, `flow/ir_place.tcl` |
+| Drop at sensor pins | 1% | 0.100% VDD, 0.021% VSS (estimate) | run 15, own script |
 | Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 in the flow; grid on M8 and M9 | floorplan check |
 | Hold at FF | met | met after the clock tree (+1.0 ps) on the 32-bucket RTL | run 5 |
-| Routing, DRC, LVS | clean | 2,584 router markers on the committed floorplan; 0 with the pin edges snapped to the track period (scratch floorplan, 32-bucket RTL); DRC and LVS not run | runs 12 and 20, open |
+| Routing, DRC, LVS | clean | 2,584 router markers before the pin edges were placed on the track period, 0 after (run 20, 32-bucket RTL); the committed floorplan applies that rule but is not yet routed; DRC and LVS not run | runs 12 and 20, open |
 | Sensor interface timing | met | constrained; not yet timed on a routed layout | open |
 | Bench, coverage | pass, 90% lines and branches | pass, pass | `signoff --only bench,coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 (default draw); a second draw catches 22 of 30 | `signoff --only mutants` |
