@@ -61,7 +61,9 @@ The floorplan script now applies the same rule: every register file moves by
 less than one track period, west pin edges west to 0.090 and east pin edges
 east to 0.140 modulo 0.144 um, and the floorplan check holds every pin edge
 to its offset. The committed floorplan has passed placement and that check
-but has not yet been routed.
+(run 21, the CI run of commit 1181433, with the core clock missed by 34.8 ps
+on 11 ends at global placement against 15.3 ps before the move) but has not
+yet been routed.
 
 Run 18, a timing-only sign-off run on run 11's unclean layout, showed the
 same port outputs and a raw-reset path through a bypass mux that an earlier

@@ -7,7 +7,7 @@ timed), estimated from placement or global routes unless the stage says
 otherwise. Hold is the worst hold slack at the fast corner where it was
 timed. Area is the synthesized cell count and, where given, the standard-cell
 area. Runs 3 to 12 and 17 to 20 used the RTL and 32 buckets of their day; runs 13
-to 16 use 24 buckets. Figures that rest on the register files' typical-only timing are
+to 16 and 21 use 24 buckets. Figures that rest on the register files' typical-only timing are
 estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
@@ -45,6 +45,8 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      east
 20   pin edges snapped to the  final, RC        -270      -2,706      +8.4      0           0          77,055 cells, 71%       05
      track period
+21   pin-edge offsets in the   global place     -34.8     -146.9      \         \           \          47,209 cells            05
+     floorplan, CI of 1181433
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

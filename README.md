@@ -10,20 +10,20 @@ and droop sensor macro.
 ![The placed block of run 15: record banks along the north edge, result banks in the north-east corner, the sensor in the middle of the south edge](doc/layout.png)
 
 This checkout is at the trial-netlist stage: the full-size RTL passes its
-testbench, and the block is placed on its designed floorplan within 15 ps of
+testbench, and the block is placed on its designed floorplan within 35 ps of
 the core clock at global placement. Clock trees, routing and the hand-off
 views build, but detailed routing of the committed floorplan does not yet
 close at some register-file pin edges, so no whole sign-off run has been made
 and **the block is not signed off**. RTL freeze has not been declared and the
-outline is not frozen. The figures below come from commit `c703670` unless
-the table names an earlier run; run numbers refer to the
+outline is not frozen. The figures below come from commits `c703670` and `1181433` (runs 16 and
+21) unless the table names an earlier run; run numbers refer to the
 [run table](runs/README.rst).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | WNS -15.3 ps at global placement (estimate, scan flops in, ideal clocks); -270 ps after extraction on the routed 32-bucket layout, at reset-gated port outputs | runs 16 and 20 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | WNS -34.8 ps at global placement (estimate, scan flops in, ideal clocks); -270 ps after extraction on the routed 32-bucket layout, at reset-gated port outputs | runs 21 and 20 |
 | Ingest rate | 4 records a cycle | 4.000 over 2,000 steady cycles | bench `workload` |
 | Drain rate | 4 samples a cycle | 4.000 over 2,000 steady cycles | bench `workload` |
 | Latency | at most 10 cycles | 8 cycles | bench `latency` |
