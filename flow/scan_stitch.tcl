@@ -49,7 +49,7 @@ proc clock_root {iterm} {
     set master [$inst getMaster]
     if {[string match ICG* [$master getName]]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[is_buffer $master] || [string match INV* [$master getName]]} {
+    } elseif {[is_buffer $master] || [regexp {^(CK)?INV} [$master getName]]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return ""
@@ -263,11 +263,11 @@ proc collect_sinks {net inverted} {
   foreach load [loads_of $net] {
     set inst [$load getInst]
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master_name]} {
+    if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
       lappend ::tree_cells $inst
       set output [[$inst findITerm Y] getNet]
       lappend ::tree_nets $output
-      set flip [expr {[string match INV* $master_name] ? !$inverted : $inverted}]
+      set flip [expr {[regexp {^(CK)?INV} $master_name] ? !$inverted : $inverted}]
       lappend sinks {*}[collect_sinks $output $flip]
     } else {
       if {$inverted} {
@@ -298,9 +298,8 @@ while {[llength $loads] > 1} {
   set inputs {}
   set group_index 0
   foreach group [split_loads $loads 24] {
-    set name "scan_en_tree_${level}_$group_index"
-    set buffer [odb::dbInst_create $block $::buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $::buffer_master "scan_en_buffer_${level}_$group_index"]
+    set net [odb::dbNet_create $block "scan_en_${level}_$group_index"]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0
