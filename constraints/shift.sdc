@@ -4,6 +4,10 @@
 set_case_analysis 1 [get_ports scan_en]
 # Test mode hands every domain the raw reset from the tester.
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds every raw reset inactive while shifting. With scan_en high no
+# flop takes its D input, so a reset edge would do nothing in this mode, and its
+# paths into the other domains' synchronizers are not timed here.
+set_case_analysis 1 [get_ports {rst_core_n rst_axi_n rst_sensor_n}]
 
 # Clocks, all at the tester's 200 MHz
 create_clock -name clk_core -period 5000 [get_ports clk_core]
