@@ -1,5 +1,5 @@
 # Sample queue sign-off configuration
-include = "signoff/sample_queue.limits.toml"
+include = ["signoff/sample_queue.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
@@ -43,6 +43,27 @@ name = "thermal_droop_sensor"
 lef = "macros/thermal_droop_sensor.lef"
 lib = { slow = "macros/thermal_droop_sensor_slow.lib", typical = "macros/thermal_droop_sensor_typical.lib", fast = "macros/thermal_droop_sensor_fast.lib" }
 model = ["macros/sensor_stimulus_pkg.sv", "macros/thermal_droop_sensor.v"]
+
+# Clock-domain crossings, all between the sensor domain and the others
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_interface.code_request", "u_sensor_interface.code_ack", "u_sensor_interface.control_request", "u_sensor_interface.control_ack", "u_sensor_interface.word_wanted"]
+reason = "requests and acknowledges of the four-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_core.fanout_stage", "u_reset_sync_sensor.fanout_stage"]
+reason = "a domain's synchronized reset tells the other side of each handshake that it is in reset, through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_interface.code_held_temperature", "u_sensor_interface.code_held_voltage", "u_sensor_interface.code_held_valid"]
+reason = "sensor codes held in the sensor domain until acknowledged, taken by the core domain once the synchronized code request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_interface.control_held"]
+reason = "enable and trim held in the AXI domain until acknowledged, taken by the sensor domain once the synchronized control request is seen"
 
 # Scan is stitched in the layout
 [[inserted]]
