@@ -53,8 +53,8 @@ export MACRO_NAMES = fakeregfile_128x64 fakeregfile_32x46 thermal_droop_sensor
 
 # Floorplan
 
-export DIE_AREA = 0 0 198 128
-export CORE_AREA = 4 4 194 124
+export DIE_AREA = 0 0 209.682 133.92
+export CORE_AREA = 4.05 4.05 205.632 129.87
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
