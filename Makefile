@@ -83,7 +83,7 @@ CTS_STAMP := $(call stage_stamp,cts,flow/cts.tcl flow/cts_repair.tcl flow/parasi
   CTS_BUF_LIST REGISTER_FILE_MASTERS REGISTER_FILE_GATE REGISTER_FILE_CLOCK_LEAD HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN)
 GRT_STAMP := $(call stage_stamp,grt,flow/route.tcl flow/parasitics.tcl, \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN)
-ROUTE_STAMP := $(call stage_stamp,route,/dev/null,MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION)
+ROUTE_STAMP := $(call stage_stamp,route,flow/route_eco.tcl,MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION ROUTE_ECO_HOLD_MARGIN)
 FINAL_STAMP := $(call stage_stamp,final,flow/parasitics.tcl,USE_FILL GDS_ALLOW_EMPTY)
 
 # Report a saved stage: timing by clock at both corners, clock trees, cells and area

@@ -37,6 +37,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route, antennas and fill
 
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Hold repair on the extracted layout after detailed routing, against the layout
+# constraints, with a margin in ps
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_eco.tcl
+export ROUTE_ECO_SDC = $(PROJECT_DIR)/constraints/layout.sdc
+export ROUTE_ECO_HOLD_MARGIN = 5
 export DETAILED_ROUTE_END_ITERATION = 64
 export USE_FILL = 0
 
