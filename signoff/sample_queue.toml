@@ -44,6 +44,12 @@ lef = "macros/thermal_droop_sensor.lef"
 lib = { slow = "macros/thermal_droop_sensor_slow.lib", typical = "macros/thermal_droop_sensor_typical.lib", fast = "macros/thermal_droop_sensor_fast.lib" }
 model = ["macros/sensor_stimulus_pkg.sv", "macros/thermal_droop_sensor.v"]
 
+# Registers are whole words, and the byte enables select bytes
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "address bits 1:0 are ignored, as the interface document states, because every register is a 32-bit word"
+
 # Clock-domain crossings, all between the sensor domain and the others
 [[crossing]]
 scheme = "synchroniser"
