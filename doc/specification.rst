@@ -204,9 +204,33 @@ stages on their valid and the register files.
 Floorplan
 ---------
 
-The core is about 190 by 120 um, at an aspect of 1.6:1 and 56% utilization,
-counting standard cells and macros over the core area. The outline is fixed
-at RTL freeze from the measured cell area after routing.
+The outline is fixed at RTL freeze, at 56% utilization and an aspect of
+1.6:1. Utilization counts standard cells, taps and macros over the core area,
+as the sign-off placement check does. It was derived from run 22, the first
+routed layout, on a provisional 190 by 120 um core:
+
+=================================== ==============
+Item                                Area (um2)
+=================================== ==============
+Standard cells (no fill or decap)   8,802.8
+Taps                                130.9
+Register files and sensor           5,286.9
+Total                               14,220.6
+Core at 56%                         25,394
+=================================== ==============
+
+At 1.6:1 that core is 201.57 by 125.98 um. On the 0.054 um site grid and the
+0.27 um row height it becomes 3,733 sites by 466 rows:
+
+=============== ======================== ============
+Outline         Size (um)                Area (um2)
+=============== ======================== ============
+Core            201.582 x 125.820        25,363.0
+Die             209.682 x 133.920        28,080.6
+=============== ======================== ============
+
+The core starts 4.05 um inside the die on every side, which leaves room for
+the pins. Its aspect is 1.602, and the die_area_um2 figure is 28,080.6.
 
 The record banks form a row of four back-to-back pairs along the north edge
 over the west and centre, under the spill and refill pins, with the link RAMs
