@@ -227,9 +227,9 @@ check-self-test:
 	python3 scripts/vt_share.py --self-test
 	python3 scripts/reset_x_tb.py --self-test --work $(CHECKS_DIR)/reset_x_self_test
 
-# Sign-off checks of the sources: lock, design description, bench and mutants
+# Sign-off checks of the sources: lock, design description, bench, coverage and mutants
 function-checks:
-	signoff run signoff/sample_queue.toml --only lock,design,bench,mutants \
+	signoff run signoff/sample_queue.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci_function -j $(NUM_CORES)
 
 # Early sign-off of the constraints and taps on the placed design
@@ -240,10 +240,9 @@ $(BUILD_DIR)/placed.def: $(BUILD_DIR)/place_check.txt flow/write_def.tcl
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/sample_queue.toml --early $< --out build/signoff/ci_early
 
-# Layout picture of the placed design for the README
-picture: $(BUILD_DIR)/placed.def scripts/layout_picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_SENSOR_LEF=macros/thermal_droop_sensor.lef \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+# Layout picture of the routed design for the README
+picture: $(PICTURE)
+	cp $(PICTURE) doc/layout.png
 
 # Continuous integration: the source checks, the flow through global placement with
 # its checks, the proofs, the early sign-off and the floorplan and scan check
