@@ -83,12 +83,16 @@ if {abs($aspect / 1.6 - 1.0) <= 0.03} {
   miss [format "aspect %.3f is more than 3%% off 1.6" $aspect]
 }
 
-# Utilization of standard cells and macros over the core
+# Utilization of standard cells, taps and macros over the core. Fill and decap
+# cells are spacers and do not count.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
@@ -98,7 +102,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "FIGURE utilization_pct %.2f (cells %.1f um2, macros %.1f um2)" \
+puts [format "FIGURE utilization_pct %.2f (cells and taps %.1f um2, macros %.1f um2)" \
         $utilization $cell_area $macro_area]
 if {$utilization >= $target_utilization} {
   pass [format "utilization %.2f%% reaches %s%%" $utilization $target_utilization]
