@@ -252,10 +252,19 @@ The grid keeps ASAP7's M1 and M2 rails and M5 and M6 straps and adds an M8
 and M9 mesh, which carries power only. Macro grids join the register files'
 M4 pins and the sensor's M5 pins. For IR analysis each rail is fed only at the
 engine's bumps over the block, one per rail every 50 um, each modelled as
-feed points across its 16 um pad on the M9 straps. The register files draw
-3 mW (128x64) and 1 mW (32x46) for this analysis, so about 52 mW sits in the
-north band, and the grid is densest there. The limit is 2% per rail, and 1%
-at the sensor's supply pins, which the project's own script checks.
+feed points across its 16 um pad on the M9 straps. The bump array is
+centred on the core with a VSS bump at the centre and the VDD bumps half a
+pitch away in both directions, which on the frozen outline gives VDD eight
+bumps in two rows and VSS fifteen in three.
+
+The register files are estimated at 3 mW (128x64) and 1 mW (32x46), about
+52 mW in the north band, so the grid is densest there. The analysis takes
+each macro's power from its Liberty view at the sustained workload, which
+gives 2.97 to 4.03 mW for each 128x64, 2.47 mW for each 32x46 and 0.5 mW for
+the sensor, at or above those estimates (one result bank is 1% under 3 mW).
+Adding the estimates on top of the Liberty power would count every macro
+twice. The limit is 2% per rail, and 1% at the sensor's supply pins, which the
+project's own script checks.
 
 Timing budgets
 --------------

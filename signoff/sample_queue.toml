@@ -79,10 +79,9 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
 
 # Power for IR analysis
+# The macros' Liberty views carry their power, so nothing is added to them. At
+# the workload the kit's register-file views give 2.97 to 4.03 mW for each
+# 128x64 and 2.47 mW for each 32x46, about the specification's estimates of
+# 3 mW and 1 mW or more, and the sensor view gives its 0.5 mW as leakage.
 [power]
 mode = "func"
-
-[power.macro_mw]
-fakeregfile_128x64 = 3.0
-fakeregfile_32x46 = 1.0
-thermal_droop_sensor = 0.5
