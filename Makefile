@@ -179,10 +179,14 @@ power-sources: $(RESULTS)/6_final.odb scripts/bump_sources.tcl
 SIGNOFF_CHECKS = check-scan check-vt check-reset-x check-floorplan check-sensor-drop
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 
+# Extra sign-off options, such as --record after a change that moves the main
+# figures (then commit runs/signoff.csv)
+SIGNOFF_ARGS ?=
+
 signoff: final views
 	failed=""; \
 	signoff run signoff/sample_queue.toml -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
-	  --out $(SIGNOFF_OUT) || failed="sign-off"; \
+	  --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="sign-off"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
