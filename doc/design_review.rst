@@ -54,7 +54,9 @@ Findings
      - medium
      - Upper row flush with the north edge, lower row abutting it, a channel
        at every pin edge, narrow channels blocked or given taps.
-     - floorplan check in CI (macro positions, orientation, channels)
+     - floorplan check in CI (macro positions, orientation, channels); run
+       24, routed with no router marker and passing sign-off placement,
+       macros and routing
    * - R5
      - A weight of 0 leaves a texture class only aging, so its tiles hold
        their slots and ingest falls far below four records a cycle.
@@ -79,8 +81,9 @@ Findings
      - high
      - Every clock gate's enable is forced on in reset; the minimum reset
        length counts the gates.
-     - ``reset_min`` run; gate-level simulation from random starts; four-state
-       simulation after reset
+     - ``reset_min`` run; gate-level simulation of the synthesized and final
+       netlists from three random starts and all ones (sign-off runs 22 and
+       24); four-state simulation after reset (``make check-reset-x``)
    * - R8
      - Two AXI writes to the sensor control 6 ns apart toggle twice within one
        sensor period and the sensor sees neither; a sensor reset alone makes
@@ -117,8 +120,8 @@ Findings
      - Feed across each 16 um pad, allow M7 straps, widen M8 and M9 over the
        band, straps over the sensor, size the grid by an IR run at first
        placement.
-     - IR analysis at first placement; sign-off IR and the sensor-pin drop
-       script
+     - IR analysis at first placement (run 15); sign-off IR on run 24, 1.57%
+       on VDD and 1.28% on VSS, and the sensor-pin drop script, 0.118%
    * - R12
      - Sixteen banks in one row with 5 um channels need about 205 um against a
        190 um core, and each channel must pass about 400 pins and their hold
@@ -127,7 +130,8 @@ Findings
      - Record pairs in one north row, result pairs in two rows in the
        north-east corner, channels of at least 6 um, write masks of the record
        and result banks tied high.
-     - first placement's congestion map and hold-buffer count
+     - first placement's congestion map and hold-buffer count; run 24 routed
+       with no overflow or router marker and 7,393 hold cells
    * - R13
      - The tree builder puts the register files on a separate macro tree, so
        their clocks arrive off the registers' and hold repair runs out of
@@ -135,7 +139,9 @@ Findings
      - medium
      - Register-file clock pins hung on the register tree, aimed slightly
        early; ``clk_axi`` balanced to ``clk_core`` at both corners.
-     - clock tree run (skew at both corners, hold-buffer count)
+     - clock tree run (skew at both corners, hold-buffer count); run 24:
+       ``clk_axi`` balanced to ``clk_core`` within 7.9 ps (slow) and 5.6 ps
+       (fast), hold met at FF by 14.5 ps with 7,393 hold cells
    * - R14
      - A cell limit of 96,000 with the size check's factor of 1.5 lets
        synthesis reach three times the estimate.

@@ -5,10 +5,12 @@ Each row is one run that decided something. Slack is setup at the slow
 corner on ``clk_core`` (the AXI and sensor clocks met wherever they were
 timed), estimated from placement or global routes unless the stage says
 otherwise. Hold is the worst hold slack at the fast corner where it was
-timed. Area is the synthesized cell count and, where given, the standard-cell
-area. Runs 3 to 12 and 17 to 20 used the RTL and 32 buckets of their day; runs 13
-to 16 and 21 use 24 buckets. Figures that rest on the register files' typical-only timing are
-estimates.
+timed. Area is the cell count, synthesized up to the placement runs and
+logic cells after routing from run 20 on, and, where given, the standard-cell
+area or the utilization. Runs 3 to 12 and 17 to 20 used the RTL and 32 buckets
+of their day, and runs 13 to 16 and 21 on use 24 buckets. Runs 22, 24 and 25
+are whole sign-off runs, whose slack is sign-off's own. Figures that rest on
+the register files' typical-only timing are estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) Overflow    DRC        Area                    Record
@@ -47,6 +49,12 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      track period
 21   pin-edge offsets in the   global place     -34.8     -146.9      \         \           \          47,209 cells            05
      floorplan, CI of 1181433
+22   first whole sign-off,     sign-off         +30.4     0           +9.9      0           0          60,551 cells, 62.5%     06
+     commit 21f83a3
+23   frozen outline, 209.682   final, RC        +24.1     0           -3.3      0           0          61,622 cells, 56.4%     07
+     x 133.920 um die
+24   hold repair on extracted  sign-off         +34.8     0           +13.7     0           0          61,643 cells, 56.4%     07
+     wires after routing
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run
