@@ -11,7 +11,10 @@ module resolve_model
     output logic [3:0]   in_lane_valid,
     output logic [255:0] in_record,
     input  logic         in_credit_valid,
-    input  logic [3:0]   in_credit_slot
+    input  logic [3:0]   in_credit_slot,
+    input  logic         smp_valid,
+    input  logic         smp_ready,
+    input  logic [15:0]  smp_texture
 );
 
     resolve_source source = new();
@@ -46,6 +49,9 @@ module resolve_model
             logic [255:0] records;
             if (in_credit_valid === 1'b1) begin
                 source.credit_returned(in_credit_slot);
+            end
+            if (smp_valid === 1'b1 && smp_ready === 1'b1) begin
+                source.sampled(smp_texture);
             end
             if (!valid_q || in_ready === 1'b1) begin
                 if (source.next_beat(mask, records)) begin

@@ -25,11 +25,13 @@ package resolve_source_pkg;
         int          texture_stride = 1;
         logic [15:0] texture_base = 16'h0100;
         int          texture_drift_tiles = 4;
+        int          echo_delay = 0;
 
         // State
         bit          credit [NUM_SLOTS];
         bit          pixel_sent [NUM_SLOTS][PIXELS_PER_TILE];
         beat_t       directed [$];
+        beat_t       echo [logic [15:0]][$];
         record_t     lane_pixels [NUM_LANES][$];
         int          tiles_started = 0;
         int          next_slot = 0;
@@ -44,7 +46,7 @@ package resolve_source_pkg;
         endfunction
 
         function bit queued();
-            return directed.size() != 0 || lane_pixels[0].size() != 0 || lane_pixels[1].size() != 0
+            return directed.size() != 0 || echo.num() != 0 || lane_pixels[0].size() != 0 || lane_pixels[1].size() != 0
                 || lane_pixels[2].size() != 0 || lane_pixels[3].size() != 0;
         endfunction
 
@@ -96,6 +98,41 @@ package resolve_source_pkg;
         // Hold back one pixel so that a later directed beat sends it
         function void reserve_pixel(int slot, int quad, int lane);
             pixel_sent[slot][4 * quad + lane] = 1'b1;
+        endfunction
+
+        // Hold a beat back until a sample of its texture is seen at smp_*,
+        // after the beats already held for it
+        function void queue_echo(logic [15:0] texture, logic [3:0] mask, logic [255:0] records);
+            beat_t beat;
+            beat.idle = 1'b0;
+            beat.mask = mask;
+            beat.records = records;
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                if (mask[lane]) begin
+                    record_t record;
+                    record = records[64 * lane +: 64];
+                    pixel_sent[record.slot][4 * record.quad + lane] = 1'b1;
+                end
+            end
+            echo[texture].push_back(beat);
+        endfunction
+
+        // Send the held beats of a texture next, after echo_delay idle cycles
+        function void sampled(logic [15:0] texture);
+            beat_t idle;
+            if (!echo.exists(texture)) begin
+                return;
+            end
+            while (echo[texture].size() != 0) begin
+                directed.push_front(echo[texture].pop_back());
+            end
+            echo.delete(texture);
+            idle.idle = 1'b1;
+            idle.mask = '0;
+            idle.records = '0;
+            repeat (echo_delay) begin
+                directed.push_front(idle);
+            end
         endfunction
 
         // Queue cycles with in_valid low between directed beats
@@ -213,6 +250,7 @@ package resolve_source_pkg;
         // Forget everything and take back every credit, as after a core reset
         function void reset();
             directed.delete();
+            echo.delete();
             for (int lane = 0; lane < NUM_LANES; lane++) begin
                 lane_pixels[lane].delete();
             end

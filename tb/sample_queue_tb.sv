@@ -208,7 +208,10 @@ module sample_queue_tb;
         .in_lane_valid  (in_lane_valid),
         .in_record      (in_record),
         .in_credit_valid(in_credit_valid),
-        .in_credit_slot (in_credit_slot)
+        .in_credit_slot (in_credit_slot),
+        .smp_valid      (smp_valid),
+        .smp_ready      (smp_ready),
+        .smp_texture    (smp_texture)
     );
 
     texture_unit_model texture_unit (
@@ -714,6 +717,23 @@ module sample_queue_tb;
             model.records_at_texture_unit(), model.tile_queue.size());
     endfunction
 
+    // Check that an empty block holds no page, from refill_ready under a
+    // high-water mark of 127, which only a lane with every page free exceeds
+    task automatic do_expect_pages_free(input string phase);
+        logic [31:0] marks;
+        longint start;
+        marks = model.water_marks;
+        do_reg_write(REG_WATER_MARKS, {8'd0, 8'd127, 8'd0, marks[7:0]});
+        start = longint'(core_cycle);
+        while (refill_ready !== 1'b1 && longint'(core_cycle) - start < 40) begin
+            wait_core(1);
+        end
+        if (refill_ready !== 1'b1) begin
+            fail($sformatf("%s: refill_ready stayed low with the block empty and HIGH_WATER 127, so a page is still held", phase));
+        end
+        do_reg_write(REG_WATER_MARKS, marks);
+    endtask
+
     // Stop new tiles, let every partner run freely and wait until all is returned
     task automatic do_finish_traffic(input string phase);
         longint start;
@@ -740,6 +760,7 @@ module sample_queue_tb;
         if (status[13:8] != 0 || status[STATUS_SPILLING]) begin
             fail($sformatf("%s: STATUS %h with the block empty", phase, status));
         end
+        do_expect_pages_free(phase);
         do_read_counters();
         $display("%s: finished at cycle %0d, %0d records in, %0d samples out, %0d spilled, %0d tiles",
             phase, core_cycle, total_records, total_samples, total_spilled, tile_consumer.tiles_taken);
@@ -1278,6 +1299,43 @@ module sample_queue_tb;
             wait_quiet(20);
         end
 
+        // Hold seven records a lane of a texture in every bucket. The textures
+        // come in turn, so every beat looks its key up, and each list spans
+        // pages whose links were written while the drain waited. As the drain
+        // starts on a list, two more beats of its texture are sent, which
+        // append to the list while its last records are read.
+        $display("buckets: every bucket holds several pages, textures in turn");
+        release_directed_slot();
+        wait_quiet(10);
+        texture_unit.ready_policy = READY_HELD_LOW;
+        for (int round = 0; round < 9; round++) begin
+            for (int index = 0; index < MIN_BUCKETS; index++) begin
+                logic [15:0] texture;
+                logic [255:0] records;
+                texture = 16'h1357 + 16'(index) * 16'h0A53;
+                claim_quad(slot, quad);
+                if (round < 7) begin
+                    resolve.source.queue_quad(slot, quad, texture, 4'b1111);
+                end else begin
+                    for (int lane = 0; lane < NUM_LANES; lane++) begin
+                        records[64 * lane +: 64] = resolve.source.make_record(texture, slot, quad);
+                    end
+                    resolve.source.queue_echo(texture, 4'b1111, records);
+                end
+            end
+        end
+        start = longint'(core_cycle);
+        while (model.records_queued() < 7 * MIN_BUCKETS * NUM_LANES && longint'(core_cycle) - start < 1000) begin
+            wait_core(1);
+        end
+        if (model.records_queued() < 7 * MIN_BUCKETS * NUM_LANES) begin
+            fail($sformatf("buckets: ingest stalled with each of %0d textures already in a bucket", MIN_BUCKETS));
+        end
+        wait_core(10);
+        reg_expect(REG_STATUS, 32'(MIN_BUCKETS) << 8, 32'h0000_3F00);
+        texture_unit.ready_policy = READY_ALWAYS;
+        wait_quiet(20);
+
         // Second record of a texture at every offset from the drain of the
         // first, alone or beside records of another texture
         $display("buckets: a bucket drained empty while its texture arrives again (R1)");
@@ -1323,6 +1381,37 @@ module sample_queue_tb;
                 end
             end
         end
+
+        // Hold one texture in every bucket, then send each one again in the
+        // cycle after its sample leaves, which meets the close of its own
+        // bucket. Idle cycles before the echo move it across the close.
+        $display("buckets: every texture sent again as its bucket empties");
+        release_directed_slot();
+        wait_quiet(10);
+        for (int delay = 0; delay < 3; delay++) begin
+            texture_unit.ready_policy = READY_HELD_LOW;
+            resolve.source.echo_delay = delay;
+            for (int index = 0; index < MIN_BUCKETS; index++) begin
+                logic [15:0] texture;
+                logic [255:0] records;
+                texture = 16'h2400 + 16'(32 * delay + index);
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, texture, 4'b1111);
+                claim_quad(slot, quad);
+                for (int lane = 0; lane < NUM_LANES; lane++) begin
+                    records[64 * lane +: 64] = resolve.source.make_record(texture, slot, quad);
+                end
+                resolve.source.queue_echo(texture, 4'b1111, records);
+            end
+            start = longint'(core_cycle);
+            while (model.records_queued() < MIN_BUCKETS * NUM_LANES && longint'(core_cycle) - start < 1000) begin
+                wait_core(1);
+            end
+            wait_core(10);
+            texture_unit.ready_policy = READY_ALWAYS;
+            wait_quiet(20);
+        end
+        resolve.source.echo_delay = 0;
 
         // One beat per bucket, back to back
         $display("buckets: one-beat buckets back to back (R2)");
@@ -1375,6 +1464,8 @@ module sample_queue_tb;
     task automatic test_spill();
         longint start;
         longint samples_before;
+
+        test_spill_remainder();
 
         $display("spill: smp_ready low until all 16 slots are outstanding (R6)");
         texture_unit.ready_policy = READY_HELD_LOW;
@@ -1464,6 +1555,107 @@ module sample_queue_tb;
         reg_write(REG_WATER_MARKS, 32'h0020_0010);
         test_spill_episode();
         $display("spill: %0d records spilled and %0d refilled", total_spilled, total_refilled);
+    endtask
+
+    // Find the fewest free pages of any lane from refill_ready, which is high
+    // only while every lane has more free pages than the high-water mark
+    task automatic measure_free_pages(output int pages);
+        int below;
+        int above;
+        below = 0;
+        above = PAGES_PER_LANE;
+        while (above - below > 1) begin
+            int mark;
+            mark = (below + above) / 2;
+            reg_write(REG_WATER_MARKS, {8'd0, 8'(mark), 16'd0});
+            wait_core(8);
+            if (refill_ready === 1'b1) begin
+                below = mark;
+            end else begin
+                above = mark;
+            end
+        end
+        pages = above;
+    endtask
+
+    // Episodes of two pages a lane on a texture of seven records a lane leave
+    // three records a lane behind, and those must leave at smp_* while the
+    // spilled ones are still held in L1. Another texture sent first keeps the
+    // drain busy with smp_ready low, so the one spilled is never read before.
+    // Each round fits in one slot, whose other pixels are sent after the check.
+    // The lanes of the spilled texture and the textures allocated ahead of it
+    // change from round to round.
+    task automatic test_spill_remainder();
+        int slot;
+        int quad;
+        longint start;
+        $display("spill: episodes that leave three records a lane");
+        spill_store.ready_policy = READY_ALWAYS;
+        spill_store.hold_refill = 1'b1;
+        for (int round = 0; round < 3; round++) begin
+            logic [15:0] texture;
+            logic [3:0] mask;
+            int free_pages;
+            int ahead;
+            ahead = (round + 1) % 3;
+            mask = round == 0 ? 4'b0001 : round == 1 ? 4'b1111 : 4'b1000;
+            texture = 16'h0A68 + 16'(ahead);
+            texture_unit.ready_policy = READY_HELD_LOW;
+            for (int index = 0; index < 6; index++) begin
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, 16'h0A70 + 16'(ahead), 4'b1111);
+            end
+            for (int index = 0; index < ahead; index++) begin
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, 16'h0A60 + 16'(index), 4'b1111);
+            end
+            for (int index = 0; index < 7; index++) begin
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, texture, mask);
+            end
+            while (resolve.busy()) begin
+                wait_core(1);
+            end
+            wait_core(20);
+
+            // Set the marks so that the episode needs exactly two pages a lane
+            measure_free_pages(free_pages);
+            $display("spill: %0d free pages in the fullest lane", free_pages);
+            model.spill_tally.delete();
+            reg_write(REG_WATER_MARKS, {8'd0, 8'(free_pages + 2), 8'd0, 8'(free_pages + 1)});
+            start = longint'(core_cycle);
+            while ((model.spill_tally.num() == 0 || model.spill_quiet < 40) && longint'(core_cycle) - start < 1000) begin
+                wait_core(4);
+            end
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                int list;
+                list = int'(texture) * NUM_LANES + lane;
+                if (mask[lane] && (!model.spill_tally.exists(list) || model.spill_tally[list] != 4)) begin
+                    fail($sformatf("spill: texture %0h lane %0d moved %0d records, expected two pages",
+                        texture, lane, model.spill_tally.exists(list) ? model.spill_tally[list] : 0));
+                end
+            end
+            if (model.spill_tally.num() != lane_count(mask)) begin
+                fail($sformatf("spill: %0d lists moved records, expected the %0d of texture %0h",
+                    model.spill_tally.num(), lane_count(mask), texture));
+            end
+
+            // Drain with the refill held back
+            reg_write(REG_WATER_MARKS, 32'h0020_0010);
+            texture_unit.ready_policy = READY_ALWAYS;
+            start = longint'(core_cycle);
+            while (model.records_queued() != 0 && longint'(core_cycle) - start < 300) begin
+                wait_core(4);
+            end
+            if (model.records_queued() != 0) begin
+                fail($sformatf("spill: %0d records stayed in the block after an episode, the oldest %s",
+                    model.records_queued(), model.oldest_text()));
+            end
+            release_directed_slot();
+            wait_quiet(10);
+        end
+        spill_store.hold_refill = 1'b0;
+        finish_traffic("spill, remainders");
     endtask
 
     // One episode on a known backlog. Nothing of the two large textures has been
@@ -1567,9 +1759,13 @@ module sample_queue_tb;
             word = 7'($urandom) | 7'b1;
             reg_write(REG_SENSOR_CONTROL, {25'd0, word ^ 7'b0000110});
             reg_write(REG_SENSOR_CONTROL, {25'd0, word});
+
+            // Only SENSOR_CONTROL writes wait for the handshake, so this one
+            // completes while the word is still on its way
+            reg_write(REG_TEMP_LIMIT, model.temp_limit);
             reg_read(REG_SENSOR_CONTROL, data);
             if (data[31] !== 1'b1) begin
-                fail("throttle: SENSOR_CONTROL not busy right after a write");
+                fail("throttle: SENSOR_CONTROL not busy right after a write and a TEMP_LIMIT write");
             end
             reg_read(REG_STATUS, data);
             sensor_control(word);
@@ -1744,6 +1940,50 @@ module sample_queue_tb;
         model.log_batches = 1'b0;
     endtask
 
+    // Hold one beat of a texture in every bucket until all have waited longer
+    // than AGE_LIMIT. They became non-empty two cycles apart in the order sent,
+    // so they pass the limit in that order and must leave in it. The second
+    // round finds every bucket used and aged before.
+    task automatic test_aged_order();
+        int slot;
+        int quad;
+        longint start;
+        $display("weights: every bucket aged, served oldest first");
+        reg_write(REG_AGE_LIMIT, 32'd16);
+        for (int round = 0; round < 2; round++) begin
+            logic [15:0] textures [$];
+            texture_unit.ready_policy = READY_HELD_LOW;
+            model.log_batches = 1'b1;
+            model.batches.delete();
+            for (int index = 0; index < MIN_BUCKETS; index++) begin
+                textures.push_back(16'h3000 + 16'(64 * round + 7 * index));
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, textures[index], 4'b1111);
+                resolve.source.queue_idle(1);
+            end
+            start = longint'(core_cycle);
+            while (model.records_queued() < MIN_BUCKETS * NUM_LANES && longint'(core_cycle) - start < 500) begin
+                wait_core(1);
+            end
+            wait_core(100);
+            texture_unit.ready_policy = READY_ALWAYS;
+            wait_quiet(20);
+            model.log_batches = 1'b0;
+            if (model.batches.size() != MIN_BUCKETS) begin
+                fail($sformatf("weights: %0d batches from %0d one-beat buckets", model.batches.size(), MIN_BUCKETS));
+            end
+            foreach (model.batches[index]) begin
+                if (index < MIN_BUCKETS && model.batches[index].texture != textures[index]) begin
+                    fail($sformatf("weights: aged batch %0d has texture %0h, expected %0h, the oldest waiting",
+                        index, model.batches[index].texture, textures[index]));
+                    break;
+                end
+            end
+        end
+        reg_write(REG_AGE_LIMIT, 32'd256);
+        model.batches.delete();
+    endtask
+
     // Weighted round robin, aging and a mixed-weight workload
     task automatic test_weights();
         int heavy_left;
@@ -1752,6 +1992,8 @@ module sample_queue_tb;
         longint last_end;
         longint worst_gap;
         real drain_rate;
+
+        test_aged_order();
 
         // Skip the first batches, which D0 picked while only some records were in
         $display("weights: two backlogged buckets, weights 1 and 8");

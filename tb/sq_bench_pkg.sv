@@ -11,6 +11,7 @@ package sq_bench_pkg;
     localparam int BATCH_SAMPLES   = 32;
     localparam int BATCH_LANE      = 8;
     localparam int LATENCY_CYCLES  = 8;
+    localparam int MIN_BUCKETS     = 24;
 
     // Register map
     localparam logic [11:0] REG_ID              = 12'h000;
