@@ -312,27 +312,27 @@ access to an address not listed completes with ``SLVERR``, and a read returns
 0. A write to a read-only register completes with ``SLVERR`` and changes
 nothing.
 
-======= ============== ===== ======= ===========================================
-Offset  Name           Kind  Domain  Reset
-======= ============== ===== ======= ===========================================
-0x000   ID             RO    AXI     0x5351_0001
-0x004   STATUS         RO    core    0
-0x008   WATER_MARKS    RW    AXI     low 16, high 32
-0x00C   AGE_LIMIT      RW    AXI     256
-0x010   TEMP_LIMIT     RW    AXI     0x3FF
-0x014   WEIGHTS_LO     RW    AXI     0 (every weight 1)
-0x018   WEIGHTS_HI     RW    AXI     0 (every weight 1)
-0x01C   SENSOR_CONTROL RW    AXI     0
-0x020   SENSOR_CODES   RO    core    0
-0x040   RECORDS_IN     RW    core    0
-0x044   SAMPLES_OUT    RW    core    0
-0x048   TILES_OUT      RW    core    0
-0x04C   SPILL_RECORDS  RW    core    0
-0x050   REFILL_RECORDS RW    core    0
-0x054   STALL_CYCLES   RW    core    0
-0x058   THROTTLE_CYCLES RW   core    0
-0x05C   TAG_ERRORS     RW    core    0
-======= ============== ===== ======= ===========================================
+======= =============== ===== ======= ===========================================
+Offset  Name            Kind  Domain  Reset
+======= =============== ===== ======= ===========================================
+0x000   ID              RO    AXI     0x5351_0001
+0x004   STATUS          RO    core    0
+0x008   WATER_MARKS     RW    AXI     low 16, high 32
+0x00C   AGE_LIMIT       RW    AXI     256
+0x010   TEMP_LIMIT      RW    AXI     0x3FF
+0x014   WEIGHTS_LO      RW    AXI     0 (every weight 1)
+0x018   WEIGHTS_HI      RW    AXI     0 (every weight 1)
+0x01C   SENSOR_CONTROL  RW    AXI     0
+0x020   SENSOR_CODES    RO    core    0
+0x040   RECORDS_IN      RW    core    0
+0x044   SAMPLES_OUT     RW    core    0
+0x048   TILES_OUT       RW    core    0
+0x04C   SPILL_RECORDS   RW    core    0
+0x050   REFILL_RECORDS  RW    core    0
+0x054   STALL_CYCLES    RW    core    0
+0x058   THROTTLE_CYCLES RW    core    0
+0x05C   TAG_ERRORS      RW    core    0
+======= =============== ===== ======= ===========================================
 
 STATUS
   Bit 0 ``throttled``: the drain is limited to two samples a cycle. Bit 1
@@ -438,9 +438,13 @@ still reading, and the next batch follows with no idle cycle. Buckets are
 served in weighted round robin: in each round a bucket may send as many
 batches as its weight. A non-empty bucket that has waited longer than
 ``AGE_LIMIT`` cycles since it was last picked (or since it became non-empty)
-is served next, the oldest first; buckets that pass the limit in the same
-cycle are served in ascending bucket order. A bucket that is empty, has no
-claimed records and has no beat in D0 to D3 is freed.
+is served next. Aged buckets join a queue one a cycle, the lowest bucket
+number first, and are served in queue order. Buckets that pass the limit at
+least a cycle apart, with none waiting to join, are therefore served oldest
+first. Among buckets that pass the limit within a few cycles of each other
+the order is free, because it follows bucket numbers, which the ports do not
+show. A bucket that is empty, has no claimed records and has no beat in D0 to
+D3 is freed.
 
 A register write takes effect in the core domain within a few core cycles
 of its write response. While buckets stay backlogged, each round gives every

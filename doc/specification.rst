@@ -123,7 +123,9 @@ number of batches it may send in a round, from 1 to 16, taken at allocation
 from a table of 16 weights indexed by the low four bits of its texture. A
 weight of 0 would starve a texture class except for aging, so the encoding is
 field plus one. A bucket that has waited longer than the age limit is served
-next, oldest first. The age limit is never 0.
+next. Aged buckets enter a queue one a cycle, lowest number first, so buckets
+that age within a few cycles of each other leave in bucket order rather than
+strictly by age. The age limit is never 0.
 
 A spill episode is bounded and fixed at its start, so it can always finish.
 It starts when a lane's free pages fall below the low-water mark, takes the

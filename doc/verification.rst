@@ -151,13 +151,20 @@ Runs
        use, twice, so that every bucket is freed and taken again, the second
        time with 10 quads for each texture from the 15th to the 26th. A second record of a texture 0 to 12
        cycles after the first, in five lane patterns, some beside records of
-       another texture. One-beat buckets back to back. One texture over 40
-       tiles with ``smp_ready`` random, high and toggling.
+       another texture. Seven records a lane in each of 24 buckets with the
+       textures in turn, and two more beats of a texture as its list starts
+       to drain. Every one of 24 textures sent again in the cycle after its
+       sample leaves, after 0, 1 and 2 idle cycles. One-beat buckets back to
+       back. One texture over 40 tiles with ``smp_ready`` random, high and
+       toggling.
      - ``STATUS.buckets_in_use`` is 5, then between 24 and 48 while ingest
-       stalls, then 0. The second record leaves within 10 cycles.
+       stalls, then 0. The second record leaves within 10 cycles. Ingest
+       never stalls while each of 24 textures has its bucket.
      - R1, R2, R3, S1
    * - ``spill``
-     - All 16 slots sent with ``smp_ready`` low. ``spill_ready`` toggling and
+     - First, three spill episodes sized to two pages, with the fewest free
+       pages of any lane found from ``refill_ready`` by a search over
+       ``HIGH_WATER``. All 16 slots sent with ``smp_ready`` low. ``spill_ready`` toggling and
        held low with marks 60 and 80. Marks 100 and 112 with ``smp_ready``
        toggling and refills returned at once, then marks 48 and 96. Marks 64
        and 65, so that episodes last a page or two, with ``spill_ready``
@@ -167,7 +174,9 @@ Runs
        ``STATUS.spilling`` is 1 while a spill beat waits. Samples go on while
        ``spill_ready`` is low. Every spilled record returns. In the last
        part the texture of 24 quads spills first, and every texture moves
-       the same even number of records in each lane.
+       the same even number of records in each lane. An episode of two pages
+       moves exactly 4 records a lane, and the 3 left behind leave at
+       ``smp_*``.
      - R6, R10
    * - ``throttle``
      - Full-rate traffic with the temperature code above, at and below
@@ -175,7 +184,8 @@ Runs
        ``SENSOR_CONTROL`` writes back to back, then the sensor disabled.
      - At most two lanes a beat while throttled, more again after.
        ``SENSOR_CODES`` carries the code plus trim and the voltage.
-       ``SENSOR_CONTROL`` reads busy right after a write, and the codes hold
+       ``SENSOR_CONTROL`` reads busy right after a write, also after a
+       ``TEMP_LIMIT`` write that follows it, and the codes hold
        while the sensor is disabled. ``THROTTLE_CYCLES`` against the model.
      - R8
    * - ``registers``
@@ -189,11 +199,14 @@ Runs
      - R5
    * - ``weights``
      - Two backlogged buckets of weights 1 and 8, then 1 and 16 with
-       ``AGE_LIMIT`` 40 and 65535, then a workload with mixed weights.
+       ``AGE_LIMIT`` 40 and 65535, then a workload with mixed weights. One
+       texture in each of 24 buckets, sent two cycles apart with
+       ``AGE_LIMIT`` 16, twice.
      - Exactly 8 batches of weight 8 between two of weight 1. With the age
        limit at 40 the light bucket waits at most 56 cycles, at 65535 it
        waits for 12 to 21 heavy batches. At least 3.9 samples a cycle. No
-       idle cycle at ``smp_*`` with a record waiting.
+       idle cycle at ``smp_*`` with a record waiting. The 24 aged batches
+       leave in the order their textures were sent.
      - R5
    * - ``reset_core``
      - Traffic on every port with backpressure, three core resets of 40 to 66
@@ -246,7 +259,13 @@ not show the state they depend on.
   carry that slack.
 - The cycle in which an AXI write reaches a counter is not visible, so a
   write that meets an increment is checked against a range.
-- Aging is checked for one light bucket against one heavy one, not the order
-  among several aged buckets.
+- Aging order is checked for buckets that pass the limit two cycles apart.
+  Among buckets that pass it within a few cycles of each other the order is
+  free, and a run with textures one cycle apart showed that they leave in
+  bucket order (the bucket allocated a cycle later, with a lower number,
+  left between the two allocated together). The interface document states
+  that rule.
+- At the end of every traffic phase the block must hold no page, which is
+  read from ``refill_ready`` with ``HIGH_WATER`` at 127.
 - Sensor codes are compared only after they have reached ``SENSOR_CODES``,
   not within the four ``clk_sensor`` cycles that the interface allows.

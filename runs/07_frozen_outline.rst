@@ -65,16 +65,16 @@ new bump points, double power  2.15%      1.53%      \
 new bump points, Liberty power 1.57%      1.28%      0.118%
 ============================== ========== ========== ============
 
-=========================== ============ ============ =============
-Figure                      Run 22       Run 23       Run 24
-=========================== ============ ============ =============
-Core (um)                   189.9 x 119.9 201.6 x 125.8 201.6 x 125.8
-Utilization (own check)     62.5%        56.4%        56.4%
-Setup, clk_core SS (ps)     +30.4        +24.1 (flow) +34.8
-Hold, FF (ps)               +9.9         -3.3 (flow)  +13.7
-Hold cells                  6,266        7,372        7,393
-Router markers              0            0            0
-=========================== ============ ============ =============
+=========================== ============== ============== ==============
+Figure                      Run 22         Run 23         Run 24
+=========================== ============== ============== ==============
+Core (um)                   189.9 x 119.9  201.6 x 125.8  201.6 x 125.8
+Utilization (own check)     62.5%          56.4%          56.4%
+Setup, clk_core SS (ps)     +30.4          +24.1 (flow)   +34.8
+Hold, FF (ps)               +9.9           -3.3 (flow)    +13.7
+Hold cells                  6,266          7,372          7,393
+Router markers              0              0              0
+=========================== ============== ============== ==============
 
 Setup and hold for runs 22 and 24 are sign-off's, run 23's the flow's own
 report after extraction. Not checked here: the IR analysis with a bump array
