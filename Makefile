@@ -201,8 +201,11 @@ equivalence: $(SYNTH_EQUIVALENCE) $(PLACE_EQUIVALENCE)
 
 CHECKS_DIR = $(PROJECT_DIR)/build/checks
 FINAL_NETLIST = $(RESULTS)/6_final.v
+# The outline frozen at RTL freeze (die width and height, core width and height in
+# um), from the specification's Floorplan section
+FROZEN_OUTLINE = 209.682 133.920 201.582 125.820
 FLOORPLAN_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
-  CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_SCAN=1
+  CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_SCAN=1 CHECK_OUTLINE="$(FROZEN_OUTLINE)"
 
 .PHONY: check-scan check-vt check-reset-x check-floorplan check-floorplan-placed check-sensor-drop \
   check-self-test function-checks early picture ci-equivalence
@@ -220,7 +223,8 @@ check-floorplan:
 	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=6_check_floorplan CHECK_DESIGN=$(RESULTS)/6_final.odb
 
 check-floorplan-placed: $(BUILD_DIR)/place_check.txt
-	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=3_check_floorplan CHECK_DESIGN=$(RESULTS)/3_3_place_gp.odb
+	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=3_check_floorplan CHECK_DESIGN=$(RESULTS)/3_3_place_gp.odb \
+	  CHECK_JUDGE_UTILIZATION=0
 
 check-sensor-drop:
 	python3 scripts/sensor_pin_drop.py $(SIGNOFF_OUT)

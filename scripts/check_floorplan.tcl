@@ -11,6 +11,8 @@ proc setting {name {default ""}} {
 set design [setting CHECK_DESIGN]
 set config [setting CHECK_CONFIG]
 set target_utilization [setting CHECK_UTILIZATION 56]
+set judge_utilization [setting CHECK_JUDGE_UTILIZATION 1]
+set frozen_outline [setting CHECK_OUTLINE]
 set check_scan [setting CHECK_SCAN 0]
 set misses 0
 
@@ -104,10 +106,29 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "FIGURE utilization_pct %.2f (cells and taps %.1f um2, macros %.1f um2)" \
         $utilization $cell_area $macro_area]
-if {$utilization >= $target_utilization} {
+if {!$judge_utilization} {
+  puts [format "note  utilization %.2f%% is not judged before the clock trees and repair, which add cells; make check-floorplan judges the routed layout" \
+          $utilization]
+} elseif {$utilization >= $target_utilization} {
   pass [format "utilization %.2f%% reaches %s%%" $utilization $target_utilization]
 } else {
   miss [format "utilization %.2f%% is below %s%%" $utilization $target_utilization]
+}
+
+# Frozen outline: die and core width and height in um
+if {[llength $frozen_outline] != 4} {
+  miss "the frozen outline needs four figures in CHECK_OUTLINE, found '$frozen_outline'"
+} else {
+  set die [$block getDieArea]
+  set actual [list [um [$die dx]] [um [$die dy]] $core_width $core_height]
+  set names {"die width" "die height" "core width" "core height"}
+  foreach name $names expected $frozen_outline value $actual {
+    if {abs($value - $expected) <= 0.001} {
+      pass [format "%s %.3f um is the frozen %.3f um" $name $value $expected]
+    } else {
+      miss [format "%s %.3f um is not the frozen %.3f um" $name $value $expected]
+    }
+  }
 }
 
 # Expected macros by master and name

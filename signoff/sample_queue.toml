@@ -85,3 +85,19 @@ reason = "scan flops are swapped after the floorplan and chains stitched after g
 # 3 mW and 1 mW or more, and the sensor view gives its 0.5 mW as leakage.
 [power]
 mode = "func"
+
+# The outline frozen at RTL freeze and its utilization, from the
+# specification's Floorplan section
+[[goal]]
+figure = "die_width_um"
+min = 209.682
+max = 209.682
+
+[[goal]]
+figure = "die_height_um"
+min = 133.92
+max = 133.92
+
+[[goal]]
+figure = "utilisation_pct"
+min = 56
