@@ -55,6 +55,8 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      x 133.920 um die
 24   hold repair on extracted  sign-off         +34.8     0           +13.7     0           0          61,643 cells, 56.4%     07
      wires after routing
+25   make signoff from a clean sign-off PASS    +34.8     0           +13.7     0           0          61,643 cells, 56.4%     08
+     checkout of 738a685
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run
