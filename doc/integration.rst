@@ -2,9 +2,12 @@ Integration notes
 =================
 
 These notes are for you if you place ``sample_queue`` in a shader engine. The
-block is hardened flat and delivered as a GDS with its LEF abstract, Liberty
-views at the slow, typical and fast corners, the routed netlist, its SPEF and
-the SDC of each mode. ``make views`` builds all of them from a checkout.
+block is hardened flat on a die of 209.682 by 133.920 um and delivered as a
+GDS with its LEF abstract, Liberty views at the slow and fast corners, the
+routed netlist, its SPEF at both corners, the SDC of each mode and the
+sensor's views. ``make views`` builds all of them from a checkout. Each
+Liberty view is written in a session of its own corner, from constraints
+without a driving cell on the ports.
 
 Neighbours
 ----------
@@ -50,7 +53,11 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, on the M9 straps of its
-own grid. It expects one bump per rail every 50 um over its area. The sensor
+own grid. It expects one bump per rail every 50 um over its area. The drop
+was signed off with the bump array centred on the core and a VSS bump at
+the centre, which puts eight VDD and fifteen VSS bumps over the block. If
+the engine's bumps fall at another offset, run the IR analysis again with
+feed points at their positions. The sensor
 in the middle of the south edge needs its supply within 1% of nominal; the
 straps above it are part of the block's grid, so no extra connection is
 needed.

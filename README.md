@@ -7,59 +7,92 @@ samples a cycle, and writes the returned colours into 8x8-pixel tiles. It is
 one flat ASAP7 block at 1.0 GHz with 20 two-port register files and a thermal
 and droop sensor macro.
 
-![The placed block of run 15: record banks along the north edge, result banks in the north-east corner, the sensor in the middle of the south edge](doc/layout.png)
+![The routed block of run 24 on the frozen 209.682 x 133.920 um die: record banks along the north edge, result banks in the north-east corner, the sensor in the middle of the south edge](doc/layout.png)
 
-This checkout is at the trial-netlist stage: the full-size RTL passes its
-testbench, and the block is placed on its designed floorplan within 35 ps of
-the core clock at global placement. Clock trees, routing and the hand-off
-views build, but detailed routing of the committed floorplan does not yet
-close at some register-file pin edges, so no whole sign-off run has been made
-and **the block is not signed off**. RTL freeze has not been declared and the
-outline is not frozen. The figures below come from commits `c703670` and `1181433` (runs 16 and
-21) unless the table names an earlier run; run numbers refer to the
-[run table](runs/README.rst).
+**The block signs off.** Run 25, `make signoff` from a clean checkout of
+commit `738a685`, built synthesis to GDS and views and gave `SIGNOFF PASS`
+from the sign-off command in both modes at the slow, typical and fast
+corners, and every project check passed. The layout, constraints and
+sign-off figures of that commit are those of the later commits; since then
+the bench has gained sharper tests, which passed the function checks again
+on the same netlists, and the documents were brought up to date.
+
+RTL freeze was declared at commit `0d4d2b0`, the last change to `rtl/`.
+A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit. The outline was frozen with it: die 209.682 x 133.920 um,
+core 201.582 x 125.820 um, derived in the specification's Floorplan section.
 
 ## Targets and results
 
+Figures come from run 25 (`make signoff` from a clean checkout of commit
+`738a685`) unless the table names another run; run numbers refer to the
+[run table](runs/README.rst). Timing and power that involve the register
+files rest on their typical-only views and are estimates.
+
 | Target | Requirement | Measured | Where |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | WNS -34.8 ps at global placement (estimate, scan flops in, ideal clocks); -270 ps after extraction on the routed 32-bucket layout, at reset-gated port outputs | runs 21 and 20 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup +34.8 ps at SS (func), +724 ps in shift mode | sign-off `slack` |
+| Hold | met at FF, 8 ps uncertainty | +13.7 ps at FF | sign-off `slack` |
 | Ingest rate | 4 records a cycle | 4.000 over 2,000 steady cycles | bench `workload` |
 | Drain rate | 4 samples a cycle | 4.000 over 2,000 steady cycles | bench `workload` |
 | Latency | at most 10 cycles | 8 cycles | bench `latency` |
-| Cells | about 48,000 | 47,209 at 24 buckets | run 16 synthesis |
-| SLVT share | at most 32% of cells | 2.7% synthesized, 6.4% placed | run 15, own script |
-| Utilization | 56% | 59.1% at global placement on the provisional 190 x 120 um core | run 15, own script |
-| Aspect | 1.6:1 | 1.58 (core 190 x 120 um, provisional) | floorplan check |
-| Port budgets | 400 / 450 / 500 / 550 ps, AXI 1.0 ns | constrained; early sign-off of constraints passes | run 15, `signoff --early` |
-| Static IR drop | 2% per rail | 0.99% VDD, 1.42% VSS at detailed placement, cells at 12 mW (estimate, typical-only register-file power) | run 15, `flow/ir_place.tcl` |
-| Drop at sensor pins | 1% | 0.100% VDD, 0.021% VSS (estimate) | run 15, own script |
-| Signal layers | M1 to M7, M8 and M9 power only | M2 to M7 in the flow; grid on M8 and M9 | floorplan check |
-| Hold at FF | met | met after the clock tree (+1.0 ps) on the 32-bucket RTL | run 5 |
-| Routing, DRC, LVS | clean | 2,584 router markers before the pin edges were placed on the track period, 0 after (run 20, 32-bucket RTL); the committed floorplan applies that rule but is not yet routed; DRC and LVS not run | runs 12 and 20, open |
-| Sensor interface timing | met | constrained; not yet timed on a routed layout | open |
-| Bench, coverage | pass, 90% lines and branches | pass, pass | `signoff --only bench,coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30 and 19 of 20 (default draw); a second draw catches 22 of 30 | `signoff --only mutants` |
-| Equivalence | netlist equal to the RTL | synthesized and placed netlists proved equal | run 16 |
+| Cells | about 48,000 | 47,188 synthesized (47,050 without buffers and ties); 61,643 placed with taps, tree and repair | sign-off `size`, `placement` |
+| Port budgets | in 400, smp and tex 450, tile 500, spill and refill 550 ps, AXI 1.0 ns | met; worst output +148 ps (`smp_lod[0]`), port-register skew 13.2 ps | sign-off `slack`, `clocks` |
+| Sensor interface | codes 1.5 ns after the edge, held 0.3 ns; EN and TRIM 1.0 ns setup, 0.5 ns hold | met in every mode and corner; 7.0 ns of setup to spare on EN and TRIM in the flow's report | sign-off `slack` on the sensor's Liberty views |
+| Utilization | 56% | 56.43% routed | sign-off `placement`, `make check-floorplan` |
+| Aspect | 1.6:1 | 1.602 (core) | `make check-floorplan` |
+| Signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply to M9 | sign-off `routing` |
+| Static IR drop | 2% per rail | 1.57% VDD, 1.28% VSS (estimate) | sign-off `ir` |
+| Drop at sensor pins | 1% | 0.118% (estimate) | `make check-sensor-drop` |
+| SLVT share | at most 32% of cells | 6.32% | `make check-vt` |
+| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | sign-off `routing`, `drc`, `lvs` |
+| Scan | full scan, eight chains | 8 chains of 55 to 1,645 flops shift through | `make check-scan` |
+| Reset | no unknown control output | 16 control outputs known after reset | `make check-reset-x` |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (run 25); 28 of 30, 19 of 20 with the later bench, and 28 of 30, 20 of 20 in a second draw | sign-off `mutants` |
+| Equivalence | final netlist equal to the RTL | proved equal to the synthesized netlist; equal to the RTL by proof for 10,249 of 10,256 registers and 64 random runs for the rest | sign-off `equiv`, `rtl` |
 
-Open items, each with its figure and cause, are listed in
-[signoff/pending](signoff/pending).
+## Closed and open
+
+Closed: routing of the frozen floorplan, the whole sign-off run in both
+modes, port-output timing, hold after routing, the outline at 56% and 1.6:1,
+the crossings list, the IR drop with bump feed points, the project's own
+checks on the final layout, and the second mutant draw.
+
+Open or listed, in [signoff/pending](signoff/pending) or here:
+
+- The locked planned size of 64,000 cells misstates the requirements'
+  estimate of about 48,000, so the size check admits 96,000. Nothing fails
+  under it.
+- The IR analysis assumes the engine's bump array centred on the core with
+  a VSS bump at the centre. Another offset was not analysed.
+- The register files' power comes from the kit's Liberty views, which give
+  one result bank 2.97 mW against the 3 mW estimate.
+- Four mutants of the default draw survive, each judged to change nothing
+  at the ports (see the commit that added the sharper tests). Such judgments
+  rest on reasoning, not on a proof.
+- The RTL assertion on `buckets_in_use` in `control_registers` fires in an
+  RTL simulation from a random start, because the reset synchronizer's output
+  can start at 1. Sign-off's runs start from reset and the netlists carry no
+  assertions, so no check is affected.
 
 ## Using the repository
 
 You need the installed tools that the build calls: OpenROAD-flow-scripts in
 `$FLOW_HOME` with its ASAP7 platform, Verilator, Yosys, KLayout, and the
-sign-off command `signoff`, which is the project's sign-off. The synthesis,
-layout, simulation and equivalence tools, their versions and the step each
-one runs are listed in [tools/README.rst](tools/README.rst).
+sign-off command `signoff`, which is the project's sign-off: only its
+SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
+equivalence tools, their versions and the step each one runs are listed in
+[tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the lock, design and bench, the flow through global placement with its checks, equivalence of that netlist with the RTL, the early sign-off on the placed design, and the floorplan and scan check |
+| `make ci` | the test command: sign-off checks of the lock, design, bench, coverage and mutants, the flow through global placement with its checks, equivalence of that netlist with the RTL, the early sign-off on the placed design, and the floorplan and scan check |
 | `make place` | synthesis, floorplan with scan flops, global placement with scan chains |
-| `make final` | clock trees, routing, fill and GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode |
-| `make signoff` | every level from a clean build to GDS, then `signoff` and the project's own checks |
+| `make final` | clock trees, routing, hold repair on extracted wires, fill and GDS |
+| `make views` | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, and the sensor's views |
+| `make signoff` | everything from a clean build to GDS and views, then `signoff` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make power-sources` | bump feed points for the IR analysis, after a change of the outline or the top grid |
 
 `build/` holds every output. Make it a link to a folder on a large disk.
 
@@ -70,4 +103,4 @@ one runs are listed in [tools/README.rst](tools/README.rst).
 - [Integration notes](doc/integration.rst)
 - [Verification plan](doc/verification.rst)
 - [Design review](doc/design_review.rst)
-- [Runs](runs/README.rst)
+- [Runs](runs/README.rst), with the sign-off report excerpts of [run 25](runs/08_release_signoff.rst)
