@@ -234,6 +234,9 @@ check-self-test:
 	python3 scripts/scan_shift_tb.py --self-test --work $(CHECKS_DIR)/scan_self_test
 	python3 scripts/vt_share.py --self-test
 	python3 scripts/reset_x_tb.py --self-test --work $(CHECKS_DIR)/reset_x_self_test
+	if python3 scripts/sensor_pin_drop.py tests/cases/sensor_drop; then \
+	  echo "sensor drop: self-test FAIL: a 1.43% drop at the sensor passed"; exit 1; \
+	else echo "sensor drop: self-test PASS: the bad case fails"; fi
 
 # Sign-off checks of the sources: lock, design description, bench, coverage and mutants
 function-checks:
