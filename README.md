@@ -12,10 +12,10 @@ and droop sensor macro.
 **The block signs off.** Run 25, `make signoff` from a clean checkout of
 commit `738a685`, built synthesis to GDS and views and gave `SIGNOFF PASS`
 from the sign-off command in both modes at the slow, typical and fast
-corners, and every project check passed. The layout, constraints and
-sign-off figures of that commit are those of the later commits; since then
-the bench has gained sharper tests, which passed the function checks again
-on the same netlists, and the documents were brought up to date.
+corners, and every project check passed. Later commits leave the RTL,
+constraints and layout scripts as they were there. They sharpen the bench,
+which passed the function checks again on the same netlists, hold the
+frozen outline in the checks, and bring the documents up to date.
 
 RTL freeze was declared at commit `0d4d2b0`, the last change to `rtl/`.
 A later RTL change needs a reason from a report, a review or a failing test,
