@@ -70,3 +70,12 @@ simulation has no delays; 7 of 34,301 compare points of the RTL check rest on
 random runs. The bench used here is that of commit 738a685. The later bench
 with the sharper mutant tests passed lock, design, bench, coverage, mutants
 (28 of 30, 19 of 20) and gate-level simulation on the same netlists.
+
+Run 26 repeated ``make signoff`` (without ``--record``) on commit 57a295b,
+which adds the sharper bench and the goals that hold the frozen outline,
+in the same clone with its build up to date, so the layout stages were not
+run again. It gave ``SIGNOFF PASS sample_queue: 29 passed``, with the
+record check comparing 16 figures with run 25's and the 5 goals of the
+outline passing, and every project check passed. The figures were those of
+run 25 but power, 85.1 mW against 85.6 mW, because the workload run's
+activity moved with the bench. Mutants: 28 of 30 and 19 of 20.

@@ -8,7 +8,7 @@ otherwise. Hold is the worst hold slack at the fast corner where it was
 timed. Area is the cell count, synthesized up to the placement runs and
 logic cells after routing from run 20 on, and, where given, the standard-cell
 area or the utilization. Runs 3 to 12 and 17 to 20 used the RTL and 32 buckets
-of their day, and runs 13 to 16 and 21 on use 24 buckets. Runs 22, 24 and 25
+of their day, and runs 13 to 16 and 21 on use 24 buckets. Runs 22 and 24 to 26
 are whole sign-off runs, whose slack is sign-off's own. Figures that rest on
 the register files' typical-only timing are estimates.
 
@@ -57,6 +57,8 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      wires after routing
 25   make signoff from a clean sign-off PASS    +34.8     0           +13.7     0           0          61,643 cells, 56.4%     08
      checkout of 738a685
+26   make signoff on 57a295b,  sign-off PASS    +34.8     0           +13.7     0           0          61,643 cells, 56.4%     08
+     sharper bench, goals
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

@@ -12,10 +12,11 @@ and droop sensor macro.
 **The block signs off.** Run 25, `make signoff` from a clean checkout of
 commit `738a685`, built synthesis to GDS and views and gave `SIGNOFF PASS`
 from the sign-off command in both modes at the slow, typical and fast
-corners, and every project check passed. Later commits leave the RTL,
-constraints and layout scripts as they were there. They sharpen the bench,
-which passed the function checks again on the same netlists, hold the
-frozen outline in the checks, and bring the documents up to date.
+corners, and every project check passed. Run 26, `make signoff` on commit
+`57a295b` with the sharper bench and the outline goals, gave `SIGNOFF PASS`
+again with 29 checks passed, its figures within 2% of run 25's recorded
+ones, and every project check passed. Later commits change only documents
+and a self-test of the project's own checks.
 
 RTL freeze was declared at commit `0d4d2b0`, the last change to `rtl/`.
 A later RTL change needs a reason from a report, a review or a failing test,
@@ -49,7 +50,7 @@ files rest on their typical-only views and are estimates.
 | Scan | full scan, eight chains | 8 chains of 55 to 1,645 flops shift through | `make check-scan` |
 | Reset | no unknown control output | 16 control outputs known after reset | `make check-reset-x` |
 | Coverage | 90% of lines and branches | 99.5% lines, 98.6% branches | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (run 25); 28 of 30, 19 of 20 with the later bench, and 28 of 30, 20 of 20 in a second draw | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (run 25); 28 of 30, 19 of 20 (run 26), and 28 of 30, 20 of 20 in a second draw (`--seed 2`) | sign-off `mutants` |
 | Equivalence | final netlist equal to the RTL | proved equal to the synthesized netlist; equal to the RTL by proof for 10,249 of 10,256 registers and 64 random runs for the rest | sign-off `equiv`, `rtl` |
 
 ## Closed and open
