@@ -148,3 +148,10 @@ min = 3.98
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 56% utilization of the routed cell area at an
+# aspect of 1.6:1 gives a die of 209.682 x 133.920 um (the specification's
+# Floorplan section)
+[[goal]]
+figure = "die_area_um2"
+max = 28081
