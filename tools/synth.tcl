@@ -35,6 +35,9 @@ link_design $top
 # Keep every clock gate that the RTL places, also one whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
+# Keep the reset bypass muxes that reset_sync builds from kit cells
+set_dont_touch [get_cells -hierarchical u_bypass_*]
+
 # List the synchronizer instances, also those built with their own parameters
 set listing [open $out_dir/synchronizers.txt w]
 set reset_instances {}
@@ -62,9 +65,5 @@ report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cell_usage.txt
 report_estimate > $out_dir/estimate.txt
 
-write_netlist -flat $out_dir/$top.mapped.v
-
-# The reset bypass muxes are repaired by scripts/drop_reset_consensus.py, which the
-# make rule runs on this netlist, because text edits of a whole netlist run out of
-# the script's step budget here.
-puts "synthesis: wrote $out_dir/$top.mapped.v"
+write_netlist -flat $out_dir/$top.v
+puts "synthesis: wrote $out_dir/$top.v"

@@ -11,7 +11,7 @@ SYNTH_EFFORT ?= high
 SYNTH_LIBS = $(call cell_libs,SS) $(REGFILE_LIBS) $(SENSOR_DIR)/thermal_droop_sensor_slow.lib
 SYNTH_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
-$(SYNTH_NETLIST_FILES): $(DESIGN_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl scripts/drop_reset_consensus.py flow/config.mk
+$(SYNTH_NETLIST_FILES): $(DESIGN_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl flow/config.mk
 	@echo "synthesis: $(words $(DESIGN_FILES)) source files, $(NUM_CORES) threads"
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(DESIGN_NAME) \
@@ -24,8 +24,7 @@ $(SYNTH_NETLIST_FILES): $(DESIGN_FILES) $(wildcard constraints/*.sdc) tools/synt
 	SYNTH_THREADS=$(NUM_CORES) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTHESIS) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
-	python3 scripts/drop_reset_consensus.py $(SYNTH_DIR)/$(DESIGN_NAME).mapped.v \
-	  $(SYNTH_DIR)/synchronizers.txt $@
+	test -s $@
 
 # Equivalence with the RTL, of the synthesized and of the placed netlist. The placed
 # one holds scan, so it is compared in functional mode, without the scan outputs.
