@@ -24,7 +24,22 @@ module reset_sync (
         fanout_stage <= second_stage;
     end
 
-    // Hand the reset to the tester in test mode
-    assign rst_n = test_mode ? rst_in_n : fanout_stage;
+    // Hand the reset to the tester in test mode. The bypass mux is built from kit
+    // cells, because synthesis gives an inferred mux the consensus term of its two
+    // data inputs, which leads the raw reset past the synchronizer in functional mode.
+    logic test_mode_n;
+
+    INVx1_ASAP7_75t_R u_bypass_invert (
+        .A(test_mode),
+        .Y(test_mode_n)
+    );
+
+    AO22x2_ASAP7_75t_R u_bypass_mux (
+        .A1(test_mode),
+        .A2(rst_in_n),
+        .B1(test_mode_n),
+        .B2(fanout_stage),
+        .Y (rst_n)
+    );
 
 endmodule
