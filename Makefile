@@ -176,7 +176,7 @@ power-sources: $(RESULTS)/6_final.odb scripts/bump_sources.tcl
 
 # Sign-off: the flow to GDS and the views from this checkout, the sign-off command,
 # then the project's own checks. Every check runs, and any failure fails the target.
-SIGNOFF_CHECKS = check-scan check-vt check-reset-x check-floorplan check-sensor-drop
+SIGNOFF_CHECKS = check-scan check-vt check-reset-x check-random-start check-floorplan check-sensor-drop
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 
 # Extra sign-off options, such as --record after a change that moves the main
@@ -207,8 +207,8 @@ FROZEN_OUTLINE = 209.682 133.920 201.582 125.820
 FLOORPLAN_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
   CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_SCAN=1 CHECK_OUTLINE="$(FROZEN_OUTLINE)"
 
-.PHONY: check-scan check-vt check-reset-x check-floorplan check-floorplan-placed check-sensor-drop \
-  check-self-test function-checks early picture ci-equivalence
+.PHONY: check-scan check-vt check-reset-x check-random-start check-floorplan check-floorplan-placed \
+  check-sensor-drop check-self-test function-checks early picture ci-equivalence
 
 check-scan:
 	python3 scripts/scan_shift_tb.py $(FINAL_NETLIST) --synchronizers $(SCAN_SYNCHRONIZERS) --work $(CHECKS_DIR)/scan
@@ -218,6 +218,13 @@ check-vt:
 
 check-reset-x:
 	python3 scripts/reset_x_tb.py --work $(CHECKS_DIR)/reset_x
+
+# Run the bench on the RTL from random starts, so that every assertion is seen enabled
+RANDOM_START_SEEDS ?= 1 2 3
+
+check-random-start:
+	python3 scripts/random_start.py --work $(CHECKS_DIR)/random_start --seeds $(RANDOM_START_SEEDS) \
+	  --jobs $(NUM_CORES)
 
 check-floorplan:
 	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=6_check_floorplan CHECK_DESIGN=$(RESULTS)/6_final.odb
@@ -234,6 +241,8 @@ check-self-test:
 	python3 scripts/scan_shift_tb.py --self-test --work $(CHECKS_DIR)/scan_self_test
 	python3 scripts/vt_share.py --self-test
 	python3 scripts/reset_x_tb.py --self-test --work $(CHECKS_DIR)/reset_x_self_test
+	python3 scripts/random_start.py --self-test --work $(CHECKS_DIR)/random_start_self_test \
+	  --seeds 1 --tests latency
 	if python3 scripts/sensor_pin_drop.py tests/cases/sensor_drop; then \
 	  echo "sensor drop: self-test FAIL: a 1.43% drop at the sensor passed"; exit 1; \
 	else echo "sensor drop: self-test PASS: the bad case fails"; fi
@@ -257,7 +266,8 @@ picture: $(PICTURE)
 
 # Continuous integration: the source checks, the flow through global placement with
 # its checks, the proofs, the early sign-off and the floorplan and scan check
-ci: function-checks place ci-equivalence early check-floorplan-placed check-reset-x check-self-test
+ci: function-checks place ci-equivalence early check-floorplan-placed check-reset-x check-random-start \
+  check-self-test
 
 # A failed proof lets CI pass only while it stands as an open item in signoff/pending
 ci-equivalence: place

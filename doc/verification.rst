@@ -20,6 +20,12 @@ start the binary with, for example, ``+test=spill +period_ns=1``. An optional
 four-state simulator (see ``tools/``), where an unknown control output after
 reset fails the run.
 
+``make check-random-start`` runs every run on the RTL from three random
+two-state starts of the design. The RTL assertions judge nothing until their
+domain's first reset has acted, so each of them is enabled in every run from
+any start and must stay silent. Its self-test removes that guard from the
+bucket-count assertion of ``control_registers``, which then fires.
+
 ``+period_ns`` sets the ``clk_core`` period. ``clk_axi`` runs at twice that
 period with its rising edges on those of ``clk_core``, and ``clk_sensor`` at
 ten times it, started at an offset that is not a whole number of core periods

@@ -503,9 +503,18 @@ module bucket_match #(
     end
 
 `ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+
+    // Judge nothing before the first reset has acted, since the start state is random
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Check that no texture has two open buckets and no bucket is freed with a record
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             for (int first = 0; first < NUM_BUCKETS; first++) begin
                 for (int second = first + 1; second < NUM_BUCKETS; second++) begin
                     assert (!(bucket_open[first] && bucket_open[second]

@@ -509,11 +509,23 @@ module control_registers #(
         end
     end
 
+`ifndef SYNTHESIS
+    // Check the bucket count only once the core domain has been reset, because its
+    // state is arbitrary before the first reset
+    logic core_reset_seen = 1'b0;
+
     always_ff @(posedge clk_core) begin
-        if (core_rst_n) begin
+        if (!core_rst_n) begin
+            core_reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk_core) begin
+        if (core_rst_n && core_reset_seen) begin
             assert (32'(buckets_in_use) <= NUM_BUCKETS)
                 else $error("more buckets in use than exist");
         end
     end
+`endif
 
 endmodule

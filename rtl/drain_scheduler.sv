@@ -991,6 +991,15 @@ module drain_scheduler #(
     assign count_spill_records = records_spilled;
 
 `ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+
+    // Judge nothing before the first reset has acted, since the start state is random
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Check batches at the sample port
     logic        batch_open;
     logic [15:0] batch_texture;
@@ -1005,7 +1014,7 @@ module drain_scheduler #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             assert (!(sample_transfer && batch_open && smp_texture != batch_texture))
                 else $error("drain_scheduler: batch changes texture from %h to %h without smp_last",
                             batch_texture, smp_texture);

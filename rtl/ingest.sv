@@ -218,13 +218,22 @@ module ingest #(
     assign event_stall = in_valid_seen & ~in_ready_seen & rst_n;
 
 `ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+
+    // Judge nothing before the first reset has acted, since the start state is random
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Check the handshakes in reset
     always_ff @(posedge clk) begin
         assert (rst_n || !(in_valid && in_ready))
             else $error("ingest: in_* handshake while the core is in reset");
         assert (rst_n || !(refill_valid && refill_ready))
             else $error("ingest: refill_* handshake while the core is in reset");
-        assert (!(in_load && skid_valid && port_valid))
+        assert (!(reset_seen && in_load && skid_valid && port_valid))
             else $error("ingest: beat accepted with both port registers full");
     end
 `endif

@@ -749,9 +749,18 @@ module queue_manager #(
     end
 
 `ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+
+    // Judge nothing before the first reset has acted, since the start state is random
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
     // Check reads against tails, page supply and register-file collisions
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && reset_seen) begin
             for (int lane = 0; lane < 4; lane++) begin
                 assert (!(read_fire[lane] && (!has_page_all[lane][read_bucket]
                           || (head_page_now[lane] == tail_page_all[lane][read_bucket]

@@ -503,8 +503,18 @@ module reassembly (
 
     // Assertions
 
+`ifndef SYNTHESIS
+    logic reset_seen = 1'b0;
+
+    // Judge nothing before the first reset has acted, since the start state is random
     always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && reset_seen) begin
             for (int lane = 0; lane < 4; lane++) begin
                 assert (!(result_valid && result_lane_valid[lane] && tile_full[lane_slot[lane]]))
                     else $error("result for a pixel of a full tile");
@@ -517,5 +527,6 @@ module reassembly (
                 else $error("full-tile queue overflow");
         end
     end
+`endif
 
 endmodule

@@ -69,10 +69,11 @@ Open or listed, in [signoff/pending](signoff/pending) or here:
 - Four mutants of the default draw survive, each judged to change nothing
   at the ports (see the commit that added the sharper tests). Such judgments
   rest on reasoning, not on a proof.
-- The RTL assertion on `buckets_in_use` in `control_registers` fires in an
-  RTL simulation from a random start, because the reset synchronizer's output
-  can start at 1. Sign-off's runs start from reset and the netlists carry no
-  assertions, so no check is affected.
+
+The RTL assertions are now guarded so that each judges nothing before its
+domain's first reset, and `make check-random-start` runs the bench from
+random starts with every assertion enabled. The figures above come from
+runs 25 and 26, before the reset bypass mux was built from kit cells.
 
 ## Using the repository
 
@@ -89,6 +90,7 @@ equivalence tools, their versions and the step each one runs are listed in
 | `make place` | synthesis, floorplan with scan flops, global placement with scan chains |
 | `make final` | clock trees, routing, hold repair on extracted wires, fill and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, and the sensor's views |
+| `make check-random-start` | every bench run on the RTL from three random starts, with every assertion enabled |
 | `make signoff` | everything from a clean build to GDS and views, then `signoff` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make power-sources` | bump feed points for the IR analysis, after a change of the outline or the top grid |
 
