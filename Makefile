@@ -22,7 +22,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl \
   $(wildcard flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl)
 
-.PHONY: synth floorplan place cts route final views power-sources signoff equivalence ci clean
+.PHONY: synth floorplan place cts route final views sensor-views power-sources signoff equivalence ci clean
 
 synth: $(SYNTH_NETLIST_FILES)
 
@@ -149,7 +149,7 @@ VIEWS = $(BUILD_DIR)/views
 VIEW_SDC_DIR = $(VIEWS)/constraints
 VIEW_RUN = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl VIEWS_DIR=$(VIEWS) VIEW_SDC_DIR=$(VIEW_SDC_DIR)
 
-views: $(VIEWS)/contents.txt
+views: $(VIEWS)/contents.txt sensor-views
 
 $(VIEWS)/contents.txt: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def flow/views.tcl $(wildcard constraints/*.sdc)
 	rm -rf $(VIEWS)
@@ -164,6 +164,14 @@ $(VIEWS)/contents.txt: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def flow/views.
 	mkdir -p $(VIEWS)/sensor
 	cp macros/thermal_droop_sensor.lef macros/thermal_droop_sensor.v macros/thermal_droop_sensor_*.lib $(VIEWS)/sensor
 	cd $(VIEWS) && ls -l $(DESIGN_NAME)* sensor > contents.txt
+
+# The sensor's LEF and Liberty views as their generator writes them now. Sign-off
+# compares them with the committed views in macros/, so regenerate and commit those
+# after a change of the script.
+SENSOR_VIEWS = $(BUILD_DIR)/sensor_views
+
+sensor-views:
+	python3 scripts/sensor_views.py --out $(SENSOR_VIEWS)
 
 # Bump feed points for the sign-off IR analysis, written into the configuration's
 # include. Run it again after the outline or the top grid changes, and commit the file.
@@ -193,6 +201,17 @@ signoff: final views
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: passed"
+
+# Fresh synthesis and an unplaced DEF of its netlist. Sign-off's crossing faults
+# run this in their own copy of the build, with NETLIST_DEF naming the final DEF
+# there, because a crossing needs no layout. Never point it at the real final DEF.
+.PHONY: netlist-def
+
+netlist-def:
+	@test -n "$(NETLIST_DEF)" || { echo "netlist-def: set NETLIST_DEF to the DEF to write"; exit 1; }
+	$(MAKE) --no-print-directory -B $(SYNTH_NETLIST_FILES)
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/netlist_def.tcl RUN_LOG_NAME_STEM=1_netlist_def \
+	  NETLIST_DEF=$(abspath $(NETLIST_DEF))
 
 # Prove the synthesized and the placed netlist equal to the RTL
 equivalence: $(SYNTH_EQUIVALENCE) $(PLACE_EQUIVALENCE)

@@ -9,6 +9,13 @@ sensor's views. ``make views`` builds all of them from a checkout. Each
 Liberty view is written in a session of its own corner, from constraints
 without a driving cell on the ports.
 
+The sensor's LEF and its Liberty views at the slow, typical and fast corners
+are committed in ``macros/`` and written by ``scripts/sensor_views.py``. ``make
+views`` also runs the script into the build folder, and sign-off fails if the
+committed views differ from that output. After a change of the script, run it
+without options to rewrite the committed views and commit them with it. The
+sensor's Verilog model is written by hand.
+
 Neighbours
 ----------
 

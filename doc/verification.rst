@@ -275,3 +275,55 @@ not show the state they depend on.
   read from ``refill_ready`` with ``HIGH_WATER`` at 127.
 - Sensor codes are compared only after they have reached ``SENSOR_CODES``,
   not within the four ``clk_sensor`` cycles that the interface allows.
+
+Planted faults
+--------------
+
+Sign-off plants two faults of the block's own hazards, each in a copy of the
+project, and passes only if a check that passes on the clean design fails on
+the copy. The patches are kept in ``tests/cases/faults/``.
+
+=========================== ============================================ ==============================
+Fault                       Patch                                        Caught by
+=========================== ============================================ ==============================
+``link_read_not_held``      The link read is no longer held while a      ``bench``: the register-file
+                            masked write meets its word. The design's    model stops the run on a read
+                            own assertion on that collision is removed   and a write of one address
+                            too, as a netlist has none.
+``code_request_one_flop``   The code request reaches the core domain     ``crossings``: the first stage
+                            through one flop instead of a two-flop       feeds logic, not a second flop
+                            synchronizer.
+=========================== ============================================ ==============================
+
+The hold of the link read is reached by eight of the twelve runs. The table
+gives the link reads and the new reads held for a clashing write, counted in
+a copy of the RTL with counters added.
+
+================ ========== ====================
+Run              Link reads Reads held
+================ ========== ====================
+``backpressure`` 2,384      72
+``buckets``      2,112      56
+``spill``        7,934      125
+``throttle``     7,138      138
+``registers``    632        20
+``reset_core``   1,837      27
+``reset_axi``    2,577      26
+``reset_sensor`` 2,485      108
+``workload``     0          0
+``latency``      0          0
+``weights``      1,116      0
+``reset_min``    0          0
+================ ========== ====================
+
+With the fault planted the same eight runs stop in the model, and the other
+four pass. The workload run never reads a link, because its lists stay so
+short that a head leaving its page always lands on the tail page or takes the
+link as it is written. Keep at least one run with backlogged lists if you
+change the bench.
+
+A crossing needs no layout, so the crossing fault synthesizes its copy again
+and writes the unplaced netlist as that copy's final DEF (``make
+netlist-def``). The fault check took 8 minutes with two jobs, and 28 minutes
+on a heavily loaded machine, most of it in the two bench builds and the two
+crossing searches.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Sensor macro views
 
+import argparse
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -308,13 +309,19 @@ def lib_text(corner, settings):
 
 
 def main():
-    lef = MACROS / f"{CELL}.lef"
+    parser = argparse.ArgumentParser(description="Write the sensor's LEF and Liberty views.")
+    parser.add_argument("--out", type=Path, default=MACROS, help="folder for the views (default: macros)")
+    out = parser.parse_args().out
+    out.mkdir(parents=True, exist_ok=True)
+
+    # Write the abstract, then one Liberty view a corner
+    lef = out / f"{CELL}.lef"
     lef.write_text(lef_text())
-    print(f"wrote {lef.relative_to(ROOT)}")
+    print(f"wrote {lef}")
     for corner, settings in CORNERS.items():
-        lib = MACROS / f"{CELL}_{corner}.lib"
+        lib = out / f"{CELL}_{corner}.lib"
         lib.write_text(lib_text(corner, settings))
-        print(f"wrote {lib.relative_to(ROOT)} ({settings['delay']} ns clock to output)")
+        print(f"wrote {lib} ({settings['delay']} ns clock to output)")
 
 
 if __name__ == "__main__":

@@ -101,3 +101,30 @@ max = 133.92
 [[goal]]
 figure = "utilisation_pct"
 min = 56
+
+# Faults of the block's own hazards
+# The link-read fault must stop the bench in the register-file model.
+[[fault]]
+name = "link_read_not_held"
+patch = "tests/cases/faults/link_read_not_held.patch"
+fails = "bench"
+says = "read and write of address"
+
+# The crossing fault needs no layout, so its copy is synthesized again and the
+# unplaced netlist replaces the final DEF there. The options of an outer make
+# are cleared, because a BUILD_DIR among them would send the copy's synthesis
+# into the real build folder.
+[[fault]]
+name = "code_request_one_flop"
+patch = "tests/cases/faults/code_request_one_flop.patch"
+build = "env -u MAKEFLAGS -u MFLAGS make netlist-def NUM_CORES=1 NETLIST_DEF=build/flow/results/asap7/sample_queue/base/6_final.def"
+fails = "crossings:synchroniser/u_sensor_interface.code_request"
+
+# Sensor views against a fresh run of their generator (make sensor-views)
+[[rebuilt]]
+committed = "macros/thermal_droop_sensor.lef"
+built = "$build/sensor_views/thermal_droop_sensor.lef"
+
+[[rebuilt]]
+committed = "macros/thermal_droop_sensor_*.lib"
+built = "$build/sensor_views/thermal_droop_sensor_*.lib"

@@ -89,7 +89,7 @@ equivalence tools, their versions and the step each one runs are listed in
 | `make ci` | the test command: sign-off checks of the lock, design, bench, coverage and mutants, the flow through global placement with its checks, equivalence of that netlist with the RTL, the early sign-off on the placed design, and the floorplan and scan check |
 | `make place` | synthesis, floorplan with scan flops, global placement with scan chains |
 | `make final` | clock trees, routing, hold repair on extracted wires, fill and GDS |
-| `make views` | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, and the sensor's views |
+| `make views` | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, and the sensor's views, which it also regenerates for the sign-off comparison |
 | `make check-random-start` | every bench run on the RTL from three random starts, with every assertion enabled |
 | `make signoff` | everything from a clean build to GDS and views, then `signoff` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make power-sources` | bump feed points for the IR analysis, after a change of the outline or the top grid |
