@@ -104,12 +104,35 @@ cycle, and because it claims at pick time it never picks records that D1 is
 still reading.
 
 The link of page ``p`` is read only after ``p``'s second record is visible,
-so a link read never meets the write of the same pointer. Four pointers share
-a link word, so a link read can still meet a masked write of a neighbouring
-pointer. The read is held for a cycle while the word addresses match, and
-links are read one page ahead so that the hold does not slow the drain. No
-register file ever sees a read and a write of one address in the same cycle;
-the register-file model makes such a read return X and stops the simulation.
+so a link read never meets the write of the same pointer. Links are read one
+page ahead. When D1 moves a list onto a new head page, it starts the read of
+that page's own link, which must be back before the list leaves the page two
+reads later at the earliest. Four pointers share a link word, so a link read
+can still meet a masked write of a neighbouring pointer. The read is then
+held while the word addresses match. No register file ever sees a read and a
+write of one address in the same cycle, and the register-file model makes
+such a read return X and stops the simulation.
+
+Each lane has two slots for held link reads. A held read goes out in the
+first cycle in which its word is not written, slot 0 before slot 1, and takes
+the link port ahead of a new read. A new read that meets a write of its word,
+or finds the port taken by a held read, waits in the free slot. D1 moves a
+list onto a new page only if its lane has a free slot and the list's own
+link is known or arrives in that cycle. A list holds at most one read, because
+it cannot leave its page before that read is back, and two lists can move
+onto new pages in consecutive reads only where the reads pass from one list
+to another (at a batch boundary, or between spill and drain). Hence a read
+held for one cycle delays neither its own list nor another.
+
+A read that is held for two cycles, because ingest writes its word in two
+consecutive cycles, returns one cycle after its list's next page crossing
+needs it, and D1 waits a cycle. With the idle check of the testbench
+enabled in every run, this is the only idle cycle at ``smp_*`` that remains
+while ``smp_ready`` is high, a record waits, and no spill or throttle
+applies. Removing it needs the link read two pages ahead or a
+stall of the ingest pipeline, and both change the pipeline above. The rule,
+as seen at the ports, is stated in the interface document under Drain
+scheduling.
 
 The uncontended latency from acceptance at ``in_*`` to acceptance at
 ``smp_*`` is eight cycles: A0, A1, A2, A3 with the bank write, D0, D1, D2 and

@@ -258,9 +258,10 @@ not show the state they depend on.
   and only for lists whose bucket is known to have lived since a new
   allocation.
 - The idle check at ``smp_*`` runs only in the workload and the weights
-  run. Elsewhere the RTL leaves single idle cycles while a record waits, for
-  example inside a batch that drains a backlog, and the interface document
-  does not say whether that is allowed.
+  run. Elsewhere the RTL can leave single idle cycles while a record waits,
+  when ingest writes the link word that a page crossing reads in two
+  consecutive cycles. The interface document allows exactly that case under
+  Drain scheduling, and the check does not excuse it yet.
 - Free pages are known only within a few pages, so the water-mark checks
   carry that slack.
 - The cycle in which an AXI write reaches a counter is not visible, so a

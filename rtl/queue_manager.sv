@@ -64,13 +64,13 @@ module queue_manager #(
     logic [3:0]                  shown_valid;
     logic [3:0][BUCKET_BITS-1:0] shown_bucket;
 
-    // Link reads in flight and waiting
+    // Link reads in flight and held, two held reads a lane
     logic [3:0]                  pending_valid;
     logic [BUCKET_BITS-1:0]      pending_bucket  [4];
     logic [1:0]                  pending_field   [4];
-    logic [3:0]                  retry_valid;
-    logic [BUCKET_BITS-1:0]      retry_bucket    [4];
-    logic [6:0]                  retry_page      [4];
+    logic [3:0][1:0]             held_valid;
+    logic [BUCKET_BITS-1:0]      held_bucket     [4][2];
+    logic [6:0]                  held_page       [4][2];
 
     // Register-file ports
     logic [3:0]                  bank0_read;
@@ -220,8 +220,8 @@ module queue_manager #(
             word_clash[lane] = link_write[lane]
                 & (link_page[lane][6:2] == next_effective[lane][6:2]);
 
-            // Keep this path short: a lane waits while its link is missing or a retry holds the port
-            lane_ok[lane] = ~read_lanes[lane] | ~crossing[lane] | (next_ready[lane] & ~retry_valid[lane]);
+            // Keep this path short: a lane waits while its link is missing or both held reads are taken
+            lane_ok[lane] = ~read_lanes[lane] | ~crossing[lane] | (next_ready[lane] & ~(&held_valid[lane]));
 
             // The read takes the last record when the new head meets the tail
             if (crossing[lane]) begin
@@ -243,44 +243,75 @@ module queue_manager #(
         end
     end
 
-    // Link reads: a waiting retry goes first, then a new head page
-    logic [3:0] retry_issue;
-    logic [3:0] new_link_read;
-    logic [3:0] new_retry;
+    // Link reads: a held read goes first, slot 0 before slot 1, then a new head page.
+    // A new head page whose read cannot go out takes the free slot, so that a read held
+    // for one cycle never stops another list from crossing a page.
+    logic [3:0][1:0] held_ready;
+    logic [3:0][1:0] held_issue;
+    logic [3:0]      held_port;
+    logic [3:0]      new_link_read;
+    logic [3:0]      new_hold;
+    logic [3:0]      hold_slot;
 
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-            retry_issue[lane] = retry_valid[lane]
-                & ~(link_write[lane] & (link_page[lane][6:2] == retry_page[lane][6:2]));
-            new_link_read[lane] = read_fire[lane] & needs_link[lane] & ~word_clash[lane];
-            new_retry[lane] = read_fire[lane] & needs_link[lane] & word_clash[lane];
-            link_read[lane] = retry_issue[lane] | new_link_read[lane];
-            link_read_word[lane] = retry_issue[lane] ? retry_page[lane][6:2]
-                : next_effective[lane][6:2];
+            for (int slot = 0; slot < 2; slot++) begin
+                held_ready[lane][slot] = held_valid[lane][slot]
+                    & ~(link_write[lane] & (link_page[lane][6:2] == held_page[lane][slot][6:2]));
+            end
+            held_issue[lane][0] = held_ready[lane][0];
+            held_issue[lane][1] = held_ready[lane][1] & ~held_ready[lane][0];
+            held_port[lane] = |held_ready[lane];
+            new_link_read[lane] = read_fire[lane] & needs_link[lane] & ~word_clash[lane] & ~held_port[lane];
+            new_hold[lane] = read_fire[lane] & needs_link[lane] & (word_clash[lane] | held_port[lane]);
+            hold_slot[lane] = held_valid[lane][0];
+            link_read[lane] = held_port[lane] | new_link_read[lane];
+            if (held_issue[lane][0]) begin
+                link_read_word[lane] = held_page[lane][0][6:2];
+            end else if (held_issue[lane][1]) begin
+                link_read_word[lane] = held_page[lane][1][6:2];
+            end else begin
+                link_read_word[lane] = next_effective[lane][6:2];
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pending_valid <= '0;
-            retry_valid <= '0;
+            held_valid <= '0;
         end else begin
             for (int lane = 0; lane < 4; lane++) begin
                 pending_valid[lane] <= link_read[lane];
-                if (retry_issue[lane]) begin
-                    pending_bucket[lane] <= retry_bucket[lane];
-                    pending_field[lane] <= retry_page[lane][1:0];
+                if (held_issue[lane][0]) begin
+                    pending_bucket[lane] <= held_bucket[lane][0];
+                    pending_field[lane] <= held_page[lane][0][1:0];
+                end else if (held_issue[lane][1]) begin
+                    pending_bucket[lane] <= held_bucket[lane][1];
+                    pending_field[lane] <= held_page[lane][1][1:0];
                 end else begin
                     pending_bucket[lane] <= read_bucket;
                     pending_field[lane] <= next_effective[lane][1:0];
                 end
-                if (retry_issue[lane]) begin
-                    retry_valid[lane] <= 1'b0;
+                for (int slot = 0; slot < 2; slot++) begin
+                    if (held_issue[lane][slot]) begin
+                        held_valid[lane][slot] <= 1'b0;
+                    end
                 end
-                if (new_retry[lane]) begin
-                    retry_valid[lane] <= 1'b1;
-                    retry_bucket[lane] <= read_bucket;
-                    retry_page[lane] <= next_effective[lane];
+                if (new_hold[lane]) begin
+                    held_valid[lane][hold_slot[lane]] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // Load an empty slot in every cycle, so that the late hold decision drives only the valid flag
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < 4; lane++) begin
+            for (int slot = 0; slot < 2; slot++) begin
+                if (!held_valid[lane][slot]) begin
+                    held_bucket[lane][slot] <= read_bucket;
+                    held_page[lane][slot] <= next_effective[lane];
                 end
             end
         end
@@ -782,6 +813,8 @@ module queue_manager #(
                         && !(bank1_read[lane] && write_bank1[lane] && bank_read_page[lane] == write_page[lane]))
                     else $error("queue_manager: lane %0d reads and writes record page %0d together",
                                 lane, bank_read_page[lane]);
+                assert (!(new_hold[lane] && (&held_valid[lane])))
+                    else $error("queue_manager: lane %0d holds a third link read", lane);
                 assert (!(link_read[lane] && link_write[lane] && link_read_word[lane] == link_page[lane][6:2]))
                     else $error("queue_manager: lane %0d reads and writes link word %0d together",
                                 lane, link_read_word[lane]);
