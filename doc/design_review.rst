@@ -173,7 +173,8 @@ A second reading of the plan against the requirements found four more cases.
      - A1 notes a match on a closing key, and A2 uses that bucket if it was
        reopened and allocates only if it was freed. A bucket is freed only if
        it is still empty.
-     - ``buckets`` run; RTL assertion on one open bucket per texture
+     - ``buckets`` run, close race in ten lane patterns traced on the RTL;
+       RTL assertion and bench probe on one open bucket per texture
    * - S2
      - Four link pointers share a word, so a drain read of one page's link
        can meet a masked write of a neighbour's link. The model's old-word

@@ -7,6 +7,8 @@ reference model. Both were written from the sample queue interface document,
 not from the RTL. One build serves twelve runs, each chosen by a ``+test=``
 argument, and each run ends with ``BENCH PASS`` or with one or more
 ``BENCH FAIL`` lines that name the port, the time and what was expected.
+Sign-off takes at most twelve runs, so the backlog drain runs as a phase of
+``weights``. You can also start it alone with ``+test=backlog``.
 
 Running the bench
 -----------------
@@ -33,6 +35,12 @@ and differs from run to run.
 
 The twelve runs take about 8 seconds together in Verilator on the RTL.
 
+Every run ends with two summary lines, one for the register-file clock
+gates (see Probes) and one for the idle check at ``smp_*``::
+
+    clock gates: 20 register-file clocks checked over 9115 cycles, 29243 pulses each with a read or a write, closed in the other 153057 gate-cycles
+    idle check: 2037 cycles with smp_ready high and a record due, 1 of them idle, the first in cycle 317
+
 Files
 -----
 
@@ -49,6 +57,8 @@ File                        Contents
 ``tile_consumer_model.sv``  tile consumer: ``tile_ready``
 ``spill_store_model.sv``    L1 spill store: ``spill_ready``, refill beats
 ``axi_master_model.sv``     AXI4-Lite master with skewed address and data
+``sq_rtl_probes.sv``        checks bound to the register files and to the
+                            bucket match: clock gates, bucket close and free
 =========================== ===================================================
 
 Every partner model drives its outputs just after a rising edge and samples
@@ -104,9 +114,70 @@ The monitors also check, in every cycle:
 - no control output and no payload of a valid beat is unknown,
 - AXI responses are ``OKAY`` or ``SLVERR`` and come only for an accepted
   request,
-- in the workload and the weights run, ``smp_valid`` is high in every cycle that follows four cycles of
-  ``smp_ready`` high while a record appended 12 or more cycles before is
-  still queued, unless a spill beat came within 16 cycles of it.
+- ``smp_valid`` is high at every edge where ``smp_ready`` is high and a
+  queued record is due (see Drain idle check below), in every run and phase.
+
+Drain idle check
+~~~~~~~~~~~~~~~~
+
+The interface document's Drain scheduling section has D0 pick ahead, so the
+next batch follows with no idle cycle, and its Latency section gives a record
+at ``smp_*`` 8 cycles after it was accepted. The bench combines the two into
+one rule. A record accepted at ``in_*`` or ``refill_*`` at edge ``t`` is due
+at edge ``t + 8``. Every edge at which ``smp_ready`` is high and the oldest
+queued record is due must carry ``smp_valid`` high. These are the only
+exemptions, each from a rule of the interface document:
+
+=================================== =================================================
+Exemption                           Reason
+=================================== =================================================
+Cycles in which ``in_ready`` is     A stall for a bucket, or a refill beat that takes
+low or a refill beat is taken are   the pipeline ahead of a beat in the skid
+not counted toward the 8            register, holds records still in the ingest
+                                    pipeline
+A spill beat offered within 16      Spill beats take the record read ports ahead of
+cycles before the idle cycle or 8   the drain, and D0 never picks a bucket being
+after it                            spilled
+The block may be throttled          Batches are split into beats of two lanes
+Core reset, up to the fourth edge   Records are lost and no port transfers
+after it ends
+=================================== =================================================
+
+No other gap is allowed. In particular there is none for the cycles after
+``smp_ready`` rises, for a batch that crosses a page, or between two batches
+of one bucket. The first three idle cycles of a run are reported as
+``BENCH FAIL`` lines with the cycle, the phase, how long ``smp_ready`` has
+been high, whether a batch was open and the oldest waiting record. Up to 17
+more are printed as ``idle:`` lines, and a run with more than three fails
+once more with the total.
+
+Probes
+~~~~~~
+
+``sq_rtl_probes.sv`` binds two checkers to modules of the design. Sign-off's
+bench may not reach inside the design, so this file is not part of it.
+Instead the sign-off configuration declares a second bench of the same top,
+with the probes added and ``+probes`` after each of the twelve runs. The
+coverage and mutant checks run both benches, and with ``+probes`` a run
+fails unless it finds all 20 register files. For your own runs, add the
+file to the build and ``+probes`` to the arguments.
+
+``regfile_clock_check`` sits in each of the 20 register-file models, which
+every build holds, the flattened RTL of the mutant runs included. From the
+fourth ``clk_core`` edge after a core reset, every
+rising edge of a register file's gated clock must come with its read or its
+write enable high. A gate held open with the bank idle is a power defect
+that no port shows. The run fails if the bench finds other than 20 register
+files. Because both clock pins take the one gated clock, a gate that opens
+for no access shows as a pulse with both enables low, which is the same as
+its enable being high in a cycle with no read and no write.
+
+``bucket_close_check`` sits in ``bucket_match``, which the flattened RTL of
+the mutant runs does not hold. There its bind finds no target and the
+review case below is not traced. In every cycle no two open buckets hold one texture,
+and a freed bucket has no queued record and no record in A1 or A2 that hit
+it. It also traces the review case S1 for the texture that the ``buckets``
+run names (see Runs).
 
 Register reads are checked against the register values the model holds,
 with unused bits 0. ``STATUS`` and ``SENSOR_CODES`` are checked where a run
@@ -157,7 +228,12 @@ Runs
        use, twice, so that every bucket is freed and taken again, the second
        time with 10 quads for each texture from the 15th to the 26th. A second record of a texture 0 to 12
        cycles after the first, in five lane patterns, some beside records of
-       another texture. Seven records a lane in each of 24 buckets with the
+       another texture. The close race S1: a lone beat of a texture at
+       edge ``t``, then three beats of it at ``t + 7``, ``t + 8`` or ``t + 9``
+       in ten lane patterns (lanes 0 to 3 alone, 0 and 1, 1 and 2, 1 to 3,
+       all four, lane 1 and lanes 0 and 3 beside another texture), with
+       ``smp_ready`` dropped once the lone beat has left. Seven records a
+       lane in each of 24 buckets with the
        textures in turn, and two more beats of a texture as its list starts
        to drain. Every one of 24 textures sent again in the cycle after its
        sample leaves, after 0, 1 and 2 idle cycles. One-beat buckets back to
@@ -165,7 +241,11 @@ Runs
        toggling.
      - ``STATUS.buckets_in_use`` is 5, then between 24 and 48 while ingest
        stalls, then 0. The second record leaves within 10 cycles. Ingest
-       never stalls while each of 24 textures has its bucket.
+       never stalls while each of 24 textures has its bucket. In the close
+       race ``STATUS.buckets_in_use`` equals the number of textures held,
+       so no texture has two buckets. On the RTL every pattern at ``t + 8``
+       must print that its bucket was marked closing while the texture was
+       in A1 and that the texture was in A1 again in the next two cycles.
      - R1, R2, R3, S1
    * - ``spill``
      - First, three spill episodes sized to two pages, with the fewest free
@@ -212,8 +292,22 @@ Runs
        limit at 40 the light bucket waits at most 56 cycles, at 65535 it
        waits for 12 to 21 heavy batches. At least 3.9 samples a cycle. No
        idle cycle at ``smp_*`` with a record waiting. The 24 aged batches
-       leave in the order their textures were sent.
+       leave in the order their textures were sent. Then the backlog phase
+       of the next row.
      - R5
+   * - ``backlog``
+       (phase of ``weights``)
+     - With every weight 1 and ``smp_ready`` low, 12 textures of 6 to 12
+       records a lane and 24 textures of 3 to 9, sent in turn with every
+       lane set, then drained. Then 16 textures of 5 to 11 records with 96
+       more quads of them sent every other cycle during the drain, 8
+       textures of 8 to 14 with 160 more quads at one a cycle, and 6
+       textures of 18 to 24 with 240 more quads at one a cycle.
+     - ``STATUS.buckets_in_use`` equals the textures held. Samples a cycle
+       from the first beat of the drain to the beat that takes the last
+       backlogged record, over all five parts, printed as ``FIGURE
+       backlog_samples_per_cycle``, at least 3.98.
+     -
    * - ``reset_core``
      - Traffic on every port with backpressure, three core resets of 40 to 66
        cycles at different phases, one of them while ingest is stalled with a
@@ -262,6 +356,22 @@ not show the state they depend on.
   when ingest writes the link word that a page crossing reads in two
   consecutive cycles. The interface document allows exactly that case under
   Drain scheduling, and the check does not excuse it yet.
+- The idle check knows when a record entered the block, not when it became
+  visible, so its stall exemption counts every cycle with ``in_ready`` low,
+  including those that hold no record back. While the block may be
+  throttled it checks nothing, and a gap within 16 cycles of a spill beat
+  passes even where the spill took another bucket.
+- The probes run in the coverage and mutant checks, not in the bench check
+  and not on netlists. The close-race trace and the bucket checks run on
+  the RTL as written only. Elsewhere the S1 patterns still run and
+  ``STATUS`` is still checked, but the alignment is not confirmed.
+- The clock check covers the register files only, not the gates of
+  descriptors, bitmaps or pipeline stages. It sees a gate through the
+  pulses it lets through, so during reset, when every gate is forced open,
+  it checks nothing.
+- The S1 send times rest on the uncontended timing: the lone beat leaves at
+  ``t + 8`` and its bucket is marked closing in the cycle after. Offsets 7
+  and 9 are run beside it, and on the RTL only offset 8 meets the mark.
 - Free pages are known only within a few pages, so the water-mark checks
   carry that slack.
 - The cycle in which an AXI write reaches a counter is not visible, so a
@@ -284,7 +394,7 @@ Sign-off plants two faults of the block's own hazards, each in a copy of the
 project, and passes only if a check that passes on the clean design fails on
 the copy. The patches are kept in ``tests/cases/faults/``.
 
-=========================== ============================================ ==============================
+=========================== ============================================ =======================
 Fault                       Patch                                        Caught by
 =========================== ============================================ ==============================
 ``link_read_not_held``      The link read is no longer held while a      ``bench``: the register-file
@@ -328,3 +438,33 @@ and writes the unplaced netlist as that copy's final DEF (``make
 netlist-def``). The fault check took 8 minutes with two jobs, and 28 minutes
 on a heavily loaded machine, most of it in the two bench builds and the two
 crossing searches.
+
+Known failures
+--------------
+
+The idle check fails on the current RTL in three runs. Each gap below is a
+single cycle with ``smp_valid`` low, ``smp_ready`` high and records due,
+with no spill or throttle near it. They are expected until the RTL's drain
+scheduler is fixed, and each stands in ``signoff/pending`` until then. The
+``coverage`` and ``mutants`` checks need every run of both benches to pass
+with no mutant, so they cannot run until then either.
+
+================ ========= ==========================================================
+Run              Cycle     Gap
+================ ========= ==========================================================
+``backpressure`` 5602      between two batches, ``smp_ready`` high for 49 cycles,
+                           texture 0x11c waiting 13 cycles past due
+``buckets``      317       inside a batch of texture 0xe07, while eight textures
+                           stream in at one quad a cycle after a pause of
+                           ``smp_ready``
+``throttle``     1828,     one between batches and three inside batches while
+                 2390,     unthrottled, records up to 414 cycles past due
+                 3170,
+                 3647
+================ ========= ==========================================================
+
+The backlog phase itself drains at 4.000 samples a cycle with no idle cycle
+on the current RTL, also in the parts that stream more records into the
+backlogged textures. The gaps above all come while records are appended to
+lists that the drain is reading, after a pause of ``smp_ready`` or of the
+throttle, and no backlog part reproduces them yet.

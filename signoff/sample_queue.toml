@@ -128,3 +128,12 @@ built = "$build/sensor_views/thermal_droop_sensor.lef"
 [[rebuilt]]
 committed = "macros/thermal_droop_sensor_*.lib"
 built = "$build/sensor_views/thermal_droop_sensor_*.lib"
+
+# The bench again with probes bound to the register files and the bucket
+# match. The bench itself may not reach inside the design, so the probes run
+# as a second bench, in the coverage and mutant runs.
+[[extra_bench]]
+top = "sample_queue_tb"
+files = ["tb/sq_bench_pkg.sv", "tb/sq_reference_pkg.sv", "tb/resolve_source_pkg.sv", "tb/resolve_model.sv", "tb/texture_unit_model.sv", "tb/tile_consumer_model.sv", "tb/spill_store_model.sv", "tb/axi_master_model.sv", "tb/sq_rtl_probes.sv", "tb/sample_queue_tb.sv"]
+plusargs = ["+test=workload +probes", "+test=latency +probes", "+test=backpressure +probes", "+test=buckets +probes", "+test=spill +probes", "+test=throttle +probes", "+test=registers +probes", "+test=weights +probes", "+test=reset_core +probes", "+test=reset_axi +probes", "+test=reset_sensor +probes", "+test=reset_min +probes"]
+timescale = "1ns/1ps"

@@ -12,6 +12,7 @@ module sample_queue_tb;
     real   sensor_offset_ns = 3.37;
     real   sensor_stretch_ns = 0.0;
     int    seed = 1;
+    bit    probes_bound = 1'b0;
     longint timeout_cycles = 200000;
 
     // Clocks and resets
@@ -92,6 +93,15 @@ module sample_queue_tb;
             if (clk_core) begin
                 clk_axi = !clk_axi;
             end
+        end
+    end
+
+    // Publish the cycle count and the core state for the probes between edges
+    always @(negedge clk_core) begin
+        bench_cycle = longint'(core_cycle);
+        probe_core_live = core_live;
+        if (core_live) begin
+            probe_gate_cycles++;
         end
     end
 
@@ -391,32 +401,93 @@ module sample_queue_tb;
         held_spill_record = spill_record;
     endfunction
 
-    // Keep drain idle cycles until a spill beat near them could explain them
-    bit     drain_flow_check = 1'b0;
-    int     ready_run = 0;
+    // Drain idle check. A record is due at smp_* eight cycles after it was
+    // accepted, counted only in cycles in which the ingest pipeline could move
+    // (in_ready high and no refill beat taken), so that a stall or a refill
+    // ahead of a beat in the skid register delays its due cycle.
+    longint ingest_clock = 0;
+    longint ingest_clock_at [longint];
     longint last_spill_cycle = -1000;
+    int     smp_ready_run = 0;
     longint idle_cycles [$];
-    longint idle_oldest [$];
+    string  idle_reasons [$];
+    longint idle_checked = 0;
+    longint idle_failed = 0;
+    longint idle_first = -1;
+    string  drain_phase = "start";
 
-    // Fail an idle sample port that no spill beat within 16 cycles excuses
+    // Record the ingest clock at each acceptance
+    function automatic void note_ingest(bit taken, bit held);
+        if (taken) begin
+            ingest_clock_at[model.cycle] = ingest_clock;
+        end
+        if (!held) begin
+            ingest_clock++;
+        end
+    endfunction
+
+    // Ingest cycles since the oldest queued record was accepted
+    function automatic longint oldest_age();
+        longint oldest;
+        oldest = model.oldest_append();
+        if (oldest >= model.cycle || !ingest_clock_at.exists(oldest)) begin
+            return -1;
+        end
+        return ingest_clock - ingest_clock_at[oldest];
+    endfunction
+
+    // Fail an idle sample port with smp_ready high and a record due, unless a
+    // spill beat came within 16 cycles before it or 8 after it, or the block
+    // may be throttled
     function automatic void check_idle_drain();
-        ready_run = smp_ready === 1'b1 ? ready_run + 1 : 0;
+        longint age;
+        string place;
+        smp_ready_run = smp_ready === 1'b1 ? smp_ready_run + 1 : 0;
         if (spill_valid === 1'b1) begin
             last_spill_cycle = model.cycle;
         end
-        if (drain_flow_check && smp_valid !== 1'b1 && ready_run >= 4 && !model.throttle_possible && !model.throttle_required
-                && model.oldest_append() + 12 <= model.cycle) begin
-            idle_cycles.push_back(model.cycle);
-            idle_oldest.push_back(model.oldest_append());
+        age = oldest_age();
+        if (smp_ready === 1'b1 && age >= LATENCY_CYCLES && !model.throttle_possible && !model.throttle_required) begin
+            idle_checked++;
+            if (smp_valid !== 1'b1) begin
+                idle_cycles.push_back(model.cycle);
+                place = "between batches";
+                if (model.batch_open) begin
+                    place = "inside a batch";
+                end
+                idle_reasons.push_back($sformatf("%s, smp_ready high for %0d cycles, %s, the oldest record %s due %0d cycles ago",
+                    drain_phase, smp_ready_run, place,
+                    model.oldest_text(), age - LATENCY_CYCLES));
+            end
         end
         while (idle_cycles.size() != 0 && idle_cycles[0] + 8 < model.cycle) begin
             if (last_spill_cycle + 16 < idle_cycles[0]) begin
-                fail($sformatf("smp: no beat offered in cycle %0d with smp_ready high and a record waiting since cycle %0d, the oldest %s",
-                    idle_cycles[0], idle_oldest[0], model.oldest_text()));
+                idle_failed++;
+                if (idle_first < 0) begin
+                    idle_first = idle_cycles[0];
+                end
+                if (idle_failed <= 3) begin
+                    fail($sformatf("smp: no beat in cycle %0d (%s)", idle_cycles[0], idle_reasons[0]));
+                end else if (idle_failed <= 20) begin
+                    $display("idle: no beat in cycle %0d (%s)", idle_cycles[0], idle_reasons[0]);
+                end
             end
             void'(idle_cycles.pop_front());
-            void'(idle_oldest.pop_front());
+            void'(idle_reasons.pop_front());
         end
+    endfunction
+
+    // Drain of a backlog, from its first beat to the beat that takes its last record
+    bit     backlog_watch = 1'b0;
+    longint backlog_mark = 0;
+    longint backlog_first = -1;
+    longint backlog_last = -1;
+    longint backlog_samples = 0;
+
+    // Name the traffic phase for the idle check's messages
+    function automatic void enter_phase(string name);
+        drain_phase = name;
+        $display("%s", name);
     endfunction
 
     // Watch every core-domain port at each core edge
@@ -480,6 +551,13 @@ module sample_queue_tb;
 
             model.credit(in_credit_valid, in_credit_slot);
             model.spill_watch(spill_valid);
+            if (backlog_watch && smp_valid === 1'b1 && smp_ready === 1'b1 && model.oldest_append() < backlog_mark) begin
+                if (backlog_first < 0) begin
+                    backlog_first = model.cycle;
+                end
+                backlog_last = model.cycle;
+                backlog_samples += lane_count(smp_lane_valid);
+            end
             if (smp_valid === 1'b1 && smp_ready === 1'b1) begin
                 model.sample(smp_lane_valid, smp_texture, smp_u, smp_v, smp_lod, smp_tag, smp_last);
                 total_samples += lane_count(smp_lane_valid);
@@ -502,6 +580,7 @@ module sample_queue_tb;
             end
             in_taken = in_valid === 1'b1 && in_ready === 1'b1;
             refill_taken = refill_valid === 1'b1 && refill_ready === 1'b1;
+            note_ingest(in_taken || refill_taken, in_ready !== 1'b1 || refill_taken);
             if (refill_taken) begin
                 model.accept(refill_lane_valid, refill_record, 1'b1);
                 total_refilled += lane_count(refill_lane_valid);
@@ -529,9 +608,10 @@ module sample_queue_tb;
             model.end_cycle(in_valid === 1'b1 && in_ready === 1'b0, 1'b1);
         end else begin
             model.end_cycle(1'b0, 1'b0);
-            ready_run = 0;
+            smp_ready_run = 0;
             idle_cycles.delete();
-            idle_oldest.delete();
+            idle_reasons.delete();
+            ingest_clock_at.delete();
             last_progress = longint'(core_cycle);
         end
         note_holds();
@@ -1046,8 +1126,7 @@ module sample_queue_tb;
     task automatic test_workload();
         real ingest_rate;
         real drain_rate;
-        $display("workload: resolve sends 64-pixel tiles quad by quad, three textures a tile");
-        drain_flow_check = 1'b1;
+        enter_phase("workload: resolve sends 64-pixel tiles quad by quad, three textures a tile");
         resolve.source.auto_tiles = 1'b1;
         resolve.source.textures_per_tile = 3;
         resolve.source.texture_pool = 6;
@@ -1092,7 +1171,7 @@ module sample_queue_tb;
                                    4'b1100, 4'b0101, 4'b1010, 4'b0111, 4'b1110, 4'b1111};
         int worst;
         worst = 0;
-        $display("latency: single beats into an empty block");
+        enter_phase("latency: single beats into an empty block");
         for (int trial = 0; trial < 12; trial++) begin
             int slot;
             int quad;
@@ -1122,7 +1201,7 @@ module sample_queue_tb;
     // Backpressure and gaps on every port
     task automatic test_backpressure();
         logic [31:0] data;
-        $display("backpressure: random lanes, quad order and gaps, readies random");
+        enter_phase("backpressure: random lanes, quad order and gaps, readies random");
         reg_write(REG_WATER_MARKS, 32'h006E_0064);
         resolve.source.auto_tiles = 1'b1;
         resolve.source.random_lanes = 1'b1;
@@ -1170,7 +1249,7 @@ module sample_queue_tb;
 
         // Four tiles finish in one result beat, one in each lane, and must
         // leave in ascending slot order whatever lane finished them
-        $display("backpressure: four tiles completing in one cycle");
+        enter_phase("backpressure: four tiles completing in one cycle");
         resolve.source.random_lanes = 1'b0;
         resolve.source.random_quad_order = 1'b0;
         resolve.source.pixel_texture_percent = 0;
@@ -1199,6 +1278,92 @@ module sample_queue_tb;
         finish_traffic("backpressure, tiles together");
     endtask
 
+    // Review case S1. A lone beat of a texture leaves at edge t+8, which
+    // empties its bucket, so the bucket is marked closing in the cycle after
+    // that edge. A beat accepted at t+8 is compared in A1 in that same cycle,
+    // and the beats at t+9 and t+10 in the two cycles after it. Offsets 7 and
+    // 9 move the first compare a cycle either side.
+    task automatic test_close_race();
+        logic [3:0] masks [10] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b0110,
+                                   4'b1110, 4'b1111, 4'b0010, 4'b1001};
+        enter_phase("buckets: texture compared in A1 as its bucket is marked closing (S1)");
+        for (int pattern = 0; pattern < 10; pattern++) begin
+            for (int offset = 7; offset <= 9; offset++) begin
+                logic [15:0] texture;
+                logic [15:0] other;
+                logic [3:0] mask;
+                logic [255:0] records;
+                bit mixed;
+                string beside;
+                int slots [4];
+                int quads [4];
+                int textures [int];
+                longint sent;
+                texture = 16'h4600 + 16'(16 * pattern + offset);
+                other = texture + 16'h0100;
+                mask = masks[pattern];
+                mixed = pattern >= 8;
+                beside = ",";
+                if (mixed) begin
+                    beside = " beside another texture,";
+                end
+
+                // Claim the four quads in one slot before sending, because taking a
+                // new slot sends the rest of the old one
+                if (directed_quad > QUADS_PER_TILE - 4) begin
+                    release_directed_slot();
+                end
+                for (int beat = 0; beat < 4; beat++) begin
+                    claim_quad(slots[beat], quads[beat]);
+                end
+                wait_quiet(10);
+                race_texture = texture;
+                race_cycle = -1;
+                sent = total_samples;
+                resolve.source.queue_quad(slots[0], quads[0], texture, mask);
+                resolve.source.queue_idle(offset - 1);
+                for (int beat = 1; beat < 4; beat++) begin
+                    records = '0;
+                    for (int lane = 0; lane < NUM_LANES; lane++) begin
+                        records[64 * lane +: 64] = resolve.source.make_record(mask[lane] ? texture : other, slots[beat], quads[beat]);
+                    end
+                    resolve.source.queue_beat(mixed ? 4'b1111 : mask, records);
+                end
+
+                // Hold the burst at smp_* once the lone beat has left
+                while (total_samples < sent + lane_count(mask)) begin
+                    wait_core(1);
+                end
+                texture_unit.ready_policy = READY_HELD_LOW;
+                while (resolve.busy()) begin
+                    wait_core(1);
+                end
+                wait_core(20);
+                textures.delete();
+                foreach (model.order[list]) begin
+                    if (model.order[list].size() != 0) begin
+                        textures[list / NUM_LANES] = 1;
+                    end
+                end
+                reg_expect(REG_STATUS, 32'(textures.size()) << 8, 32'h0000_3F00);
+                texture_unit.ready_policy = READY_ALWAYS;
+                wait_quiet(4);
+
+                // Report the alignment that the RTL probe saw
+                if (probe_buckets == 0) begin
+                    $display("buckets: S1 lanes %b%s offset %0d, alignment not traced in this build", mask, beside, offset);
+                end else if (race_cycle >= 0) begin
+                    $display("buckets: S1 lanes %b%s offset %0d, bucket %0d marked closing in cycle %0d with texture %h in A1, then in A1 again in cycles %0d and %0d",
+                        mask, beside, offset, race_bucket, race_cycle, texture,
+                        race_cycle + 1, race_cycle + 2);
+                end else if (offset == 8) begin
+                    fail($sformatf("buckets: S1 lanes %b offset 8 did not meet the closing mark in A1", mask));
+                end
+            end
+        end
+        race_texture = '0;
+    endtask
+
     // Buckets: all in use, drained while hit, one beat each, long lists
     task automatic test_buckets();
         logic [31:0] status;
@@ -1212,7 +1377,7 @@ module sample_queue_tb;
         // Stream eight textures in turn, one quad a cycle, so that the drain reads each
         // page as it fills. Two pauses back every bucket up past one batch, the first
         // while each texture still has the bucket it took after power-up.
-        $display("buckets: eight textures streamed in turn, one quad a cycle");
+        enter_phase("buckets: eight textures streamed in turn, one quad a cycle");
         for (int index = 0; index < 240; index++) begin
             claim_quad(slot, quad);
             resolve.source.queue_quad(slot, quad, 16'h0E00 + 16'(index % 8), 4'b1111);
@@ -1232,7 +1397,7 @@ module sample_queue_tb;
         release_directed_slot();
         wait_quiet(20);
 
-        $display("buckets: five textures held with smp_ready low");
+        enter_phase("buckets: five textures held with smp_ready low");
         texture_unit.ready_policy = READY_HELD_LOW;
         for (int index = 0; index < 8; index++) begin
             claim_quad(slot, quad);
@@ -1245,7 +1410,7 @@ module sample_queue_tb;
         reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_3F00);
 
         // Allocate up to four buckets in one cycle
-        $display("buckets: a new texture in every lane of one beat");
+        enter_phase("buckets: a new texture in every lane of one beat");
         for (int round = 0; round < 6; round++) begin
             logic [255:0] records;
             logic [3:0] mask;
@@ -1304,7 +1469,7 @@ module sample_queue_tb;
         // pages whose links were written while the drain waited. As the drain
         // starts on a list, two more beats of its texture are sent, which
         // append to the list while its last records are read.
-        $display("buckets: every bucket holds several pages, textures in turn");
+        enter_phase("buckets: every bucket holds several pages, textures in turn");
         release_directed_slot();
         wait_quiet(10);
         texture_unit.ready_policy = READY_HELD_LOW;
@@ -1338,7 +1503,7 @@ module sample_queue_tb;
 
         // Second record of a texture at every offset from the drain of the
         // first, alone or beside records of another texture
-        $display("buckets: a bucket drained empty while its texture arrives again (R1)");
+        enter_phase("buckets: a bucket drained empty while its texture arrives again (R1)");
         for (int offset = 0; offset <= 12; offset++) begin
             for (int variant = 0; variant < 5; variant++) begin
                 logic [15:0] texture;
@@ -1382,10 +1547,12 @@ module sample_queue_tb;
             end
         end
 
+        test_close_race();
+
         // Hold one texture in every bucket, then send each one again in the
         // cycle after its sample leaves, which meets the close of its own
         // bucket. Idle cycles before the echo move it across the close.
-        $display("buckets: every texture sent again as its bucket empties");
+        enter_phase("buckets: every texture sent again as its bucket empties");
         release_directed_slot();
         wait_quiet(10);
         for (int delay = 0; delay < 3; delay++) begin
@@ -1414,7 +1581,7 @@ module sample_queue_tb;
         resolve.source.echo_delay = 0;
 
         // One beat per bucket, back to back
-        $display("buckets: one-beat buckets back to back (R2)");
+        enter_phase("buckets: one-beat buckets back to back (R2)");
         for (int round = 0; round < 4; round++) begin
             for (int index = 0; index < 12; index++) begin
                 logic [15:0] texture;
@@ -1439,7 +1606,7 @@ module sample_queue_tb;
         finish_traffic("buckets, directed");
 
         // One texture over many pages
-        $display("buckets: one texture streamed over many pages (R3)");
+        enter_phase("buckets: one texture streamed over many pages (R3)");
         resolve.source.auto_tiles = 1'b1;
         resolve.source.textures_per_tile = 1;
         resolve.source.texture_pool = 1;
@@ -1467,7 +1634,7 @@ module sample_queue_tb;
 
         test_spill_remainder();
 
-        $display("spill: smp_ready low until all 16 slots are outstanding (R6)");
+        enter_phase("spill: smp_ready low until all 16 slots are outstanding (R6)");
         texture_unit.ready_policy = READY_HELD_LOW;
         resolve.source.auto_tiles = 1'b1;
         resolve.source.textures_per_tile = 4;
@@ -1490,7 +1657,7 @@ module sample_queue_tb;
         finish_traffic("spill, all slots");
         resolve.source.tile_limit = 0;
 
-        $display("spill: spill_ready stalls with the drain running");
+        enter_phase("spill: spill_ready stalls with the drain running");
         reg_write(REG_WATER_MARKS, 32'h0050_003C);
         resolve.source.auto_tiles = 1'b1;
         texture_unit.ready_policy = READY_RANDOM;
@@ -1520,7 +1687,7 @@ module sample_queue_tb;
         wait_core(600);
         finish_traffic("spill, stalls");
 
-        $display("spill: spills started mid-batch, refill at once (R10)");
+        enter_phase("spill: spills started mid-batch, refill at once (R10)");
         reg_write(REG_WATER_MARKS, 32'h0070_0064);
         resolve.source.auto_tiles = 1'b1;
         resolve.source.random_lanes = 1'b1;
@@ -1538,7 +1705,7 @@ module sample_queue_tb;
 
         // Episodes of a page or two end while their last beat can still be
         // waiting at spill_*, and no later record of the bucket may pass it
-        $display("spill: short episodes with spill_ready random");
+        enter_phase("spill: short episodes with spill_ready random");
         reg_write(REG_WATER_MARKS, 32'h0041_0040);
         resolve.source.auto_tiles = 1'b1;
         resolve.source.random_lanes = 1'b0;
@@ -1589,7 +1756,7 @@ module sample_queue_tb;
         int slot;
         int quad;
         longint start;
-        $display("spill: episodes that leave three records a lane");
+        enter_phase("spill: episodes that leave three records a lane");
         spill_store.ready_policy = READY_ALWAYS;
         spill_store.hold_refill = 1'b1;
         for (int round = 0; round < 3; round++) begin
@@ -1665,7 +1832,7 @@ module sample_queue_tb;
         int slot;
         int quad;
         longint start;
-        $display("spill: one episode on a known backlog");
+        enter_phase("spill: one episode on a known backlog");
         texture_unit.ready_policy = READY_HELD_LOW;
         spill_store.ready_policy = READY_ALWAYS;
         spill_store.hold_refill = 1'b1;
@@ -1718,7 +1885,7 @@ module sample_queue_tb;
         logic [31:0] data;
         longint wide_before;
 
-        $display("throttle: sensor enabled, traffic at full rate");
+        enter_phase("throttle: sensor enabled, traffic at full rate");
         sensor_stimulus_pkg::temp_code = 10'd300;
         sensor_stimulus_pkg::volt_code = 8'd150;
         sensor_control(7'b0101011);
@@ -1753,7 +1920,7 @@ module sample_queue_tb;
             fail("throttle: drain stayed at two lanes after the throttle ended");
         end
 
-        $display("throttle: back-to-back SENSOR_CONTROL writes (R8)");
+        enter_phase("throttle: back-to-back SENSOR_CONTROL writes (R8)");
         for (int round = 0; round < 4; round++) begin
             logic [6:0] word;
             word = 7'($urandom) | 7'b1;
@@ -1774,7 +1941,7 @@ module sample_queue_tb;
         set_temperature(900);
         wait_core(300);
 
-        $display("throttle: codes held while the sensor is disabled");
+        enter_phase("throttle: codes held while the sensor is disabled");
         sensor_control(7'b0000100);
         sensor_stimulus_pkg::temp_code = 10'd100;
         wait_core(400);
@@ -1793,10 +1960,10 @@ module sample_queue_tb;
         logic [11:0] writable [6] = '{REG_WATER_MARKS, REG_AGE_LIMIT, REG_TEMP_LIMIT, REG_WEIGHTS_LO,
                                       REG_WEIGHTS_HI, REG_SENSOR_CONTROL};
 
-        $display("registers: reset values");
+        enter_phase("registers: reset values");
         check_reset_values(1'b1);
 
-        $display("registers: unlisted addresses and read-only registers");
+        enter_phase("registers: unlisted addresses and read-only registers");
         foreach (unused[index]) begin
             reg_read(unused[index] | 12'(index % 4), data);
             reg_write(unused[index], $urandom, 4'hF);
@@ -1806,7 +1973,7 @@ module sample_queue_tb;
         reg_write(REG_SENSOR_CODES, 32'hFFFF_FFFF, 4'hF);
         reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
 
-        $display("registers: byte strobes and address bits 1:0");
+        enter_phase("registers: byte strobes and address bits 1:0");
         axi.skew_max = 3;
         axi.response_delay_max = 3;
         for (int round = 0; round < 40; round++) begin
@@ -1825,7 +1992,7 @@ module sample_queue_tb;
             end
         end
 
-        $display("registers: water marks and age limit encodings (R5)");
+        enter_phase("registers: water marks and age limit encodings (R5)");
         reg_write(REG_WATER_MARKS, 32'h0030_0030);
         reg_write(REG_WATER_MARKS, 32'h0010_0030);
         reg_write(REG_WATER_MARKS, 32'h0021_0020);
@@ -1852,7 +2019,7 @@ module sample_queue_tb;
         reg_write(REG_TEMP_LIMIT, 32'h0000_0155);
         reg_write(REG_TEMP_LIMIT, 32'h0000_03FF);
 
-        $display("registers: counters against traffic");
+        enter_phase("registers: counters against traffic");
         resolve.source.auto_tiles = 1'b1;
         resolve.source.tile_limit = resolve.source.tiles_started + 24;
         texture_unit.corrupt_beats = 3;
@@ -1862,7 +2029,7 @@ module sample_queue_tb;
         for (int index = 0; index < NUM_COUNTERS; index++) begin
             reg_read(counter_address(index), data);
         end
-        $display("registers: a counter write meeting an increment");
+        enter_phase("registers: a counter write meeting an increment");
         texture_unit.ready_policy = READY_ALWAYS;
         reg_write(REG_RECORDS_IN, 32'h1000_0000);
         reg_write(REG_SAMPLES_OUT, 32'h2000_0000);
@@ -1871,14 +2038,14 @@ module sample_queue_tb;
         finish_traffic("registers, counters");
         resolve.source.tile_limit = 0;
 
-        $display("registers: counter loads with strobes");
+        enter_phase("registers: counter loads with strobes");
         for (int index = 0; index < NUM_COUNTERS; index++) begin
             reg_write(counter_address(index), $urandom, 4'($urandom));
             reg_read(counter_address(index), data);
             reg_write(counter_address(index), 32'hFFFF_FFFF);
             reg_read(counter_address(index), data);
         end
-        $display("registers: a read and a write of one register together");
+        enter_phase("registers: a read and a write of one register together");
         for (int round = 0; round < 6; round++) begin
             logic [31:0] old_value;
             logic [31:0] new_value;
@@ -1948,7 +2115,7 @@ module sample_queue_tb;
         int slot;
         int quad;
         longint start;
-        $display("weights: every bucket aged, served oldest first");
+        enter_phase("weights: every bucket aged, served oldest first");
         reg_write(REG_AGE_LIMIT, 32'd16);
         for (int round = 0; round < 2; round++) begin
             logic [15:0] textures [$];
@@ -1984,6 +2151,107 @@ module sample_queue_tb;
         model.batches.delete();
     endtask
 
+    // Build a backlog in many buckets with smp_ready low, every lane filled and
+    // several pages a lane, then drain it with smp_ready high. Textures come in
+    // turn, so every list spans pages written while the others grew. Quads
+    // streamed into the same textures during the drain append to lists that
+    // are being read, one every other cycle, or every cycle with eight
+    // textures or fewer.
+    task automatic drain_backlog(input int textures, input int fewest_quads, input int streamed,
+                                 output longint samples, output longint cycles);
+        int slot;
+        int quad;
+        int quads [];
+        int most;
+        int expected;
+        quads = new[textures];
+        most = 0;
+        expected = 0;
+        for (int index = 0; index < textures; index++) begin
+            quads[index] = fewest_quads + 2 * (index % 4);
+            most = quads[index] > most ? quads[index] : most;
+            expected += NUM_LANES * quads[index];
+        end
+        wait_quiet(10);
+
+        // Fill the buckets with the drain held
+        texture_unit.ready_policy = READY_HELD_LOW;
+        for (int round = 0; round < most; round++) begin
+            for (int index = 0; index < textures; index++) begin
+                if (round < quads[index]) begin
+                    claim_quad(slot, quad);
+                    resolve.source.queue_quad(slot, quad, 16'h3100 + 16'(64 * textures + index), 4'b1111);
+                end
+            end
+        end
+        while (resolve.busy() || model.records_queued() < expected) begin
+            wait_core(1);
+        end
+        wait_core(20);
+        reg_expect(REG_STATUS, 32'(textures) << 8, 32'h0000_3F02);
+
+        // Release the drain and stream more of the same textures, one quad
+        // every other cycle
+        backlog_mark = model.cycle;
+        backlog_first = -1;
+        backlog_last = -1;
+        backlog_samples = 0;
+        backlog_watch = 1'b1;
+        texture_unit.ready_policy = READY_ALWAYS;
+        for (int index = 0; index < streamed; index++) begin
+            claim_quad(slot, quad);
+            resolve.source.queue_quad(slot, quad, 16'h3100 + 16'(64 * textures + index % textures), 4'b1111);
+            if (textures > 8) begin
+                resolve.source.queue_idle(1);
+            end
+        end
+        wait_quiet(4);
+        backlog_watch = 1'b0;
+        samples = backlog_samples;
+        cycles = backlog_last - backlog_first + 1;
+        $display("backlog: %0d textures, %0d to %0d records a lane, %0d quads streamed, %0d samples over %0d cycles",
+            textures, fewest_quads, most, streamed, samples, cycles);
+        if (samples < longint'(expected)) begin
+            fail($sformatf("backlog: %0d samples counted in the drain, at least %0d expected", samples, expected));
+        end
+        release_directed_slot();
+    endtask
+
+    // Backlogged buckets drain at four samples a cycle with no idle cycle
+    task automatic test_backlog();
+        longint samples;
+        longint cycles;
+        longint all_samples;
+        longint all_cycles;
+        real rate;
+        enter_phase("backlog: 12, 24, 16, 8 and 6 textures backlogged with smp_ready low, then drained");
+        reg_write(REG_WEIGHTS_LO, 32'h0);
+        reg_write(REG_WEIGHTS_HI, 32'h0);
+        all_samples = 0;
+        all_cycles = 0;
+        drain_backlog(12, 6, 0, samples, cycles);
+        all_samples += samples;
+        all_cycles += cycles;
+        drain_backlog(24, 3, 0, samples, cycles);
+        all_samples += samples;
+        all_cycles += cycles;
+        drain_backlog(16, 5, 96, samples, cycles);
+        all_samples += samples;
+        all_cycles += cycles;
+        drain_backlog(8, 8, 160, samples, cycles);
+        all_samples += samples;
+        all_cycles += cycles;
+        drain_backlog(6, 18, 240, samples, cycles);
+        all_samples += samples;
+        all_cycles += cycles;
+        rate = real'(all_samples) / real'(all_cycles);
+        $display("FIGURE backlog_samples_per_cycle %.3f", rate);
+        if (rate < 3.98) begin
+            fail($sformatf("backlog: %.3f samples a cycle over the drain, below 3.98", rate));
+        end
+        finish_traffic("backlog");
+    endtask
+
     // Weighted round robin, aging and a mixed-weight workload
     task automatic test_weights();
         int heavy_left;
@@ -1996,8 +2264,7 @@ module sample_queue_tb;
         test_aged_order();
 
         // Skip the first batches, which D0 picked while only some records were in
-        $display("weights: two backlogged buckets, weights 1 and 8");
-        drain_flow_check = 1'b1;
+        enter_phase("weights: two backlogged buckets, weights 1 and 8");
         reg_write(REG_WEIGHTS_LO, 32'h0000_0070);
         reg_write(REG_AGE_LIMIT, 32'hFFFF);
         preload_two(16'h0A10, 4, 16'h0A11, 8);
@@ -2028,7 +2295,7 @@ module sample_queue_tb;
             fail("weights: no round with both buckets backlogged");
         end
 
-        $display("weights: aging against a weight-16 bucket");
+        enter_phase("weights: aging against a weight-16 bucket");
         reg_write(REG_WEIGHTS_LO, 32'h0000_00F0);
         for (int limit = 0; limit < 2; limit++) begin
             reg_write(REG_AGE_LIMIT, limit == 0 ? 32'd40 : 32'hFFFF);
@@ -2064,7 +2331,9 @@ module sample_queue_tb;
         end
         model.batches.delete();
 
-        $display("weights: workload with mixed weights (R5)");
+        test_backlog();
+
+        enter_phase("weights: workload with mixed weights (R5)");
         reg_write(REG_AGE_LIMIT, 32'd256);
         reg_write(REG_WEIGHTS_LO, 32'hF0A3_5C17);
         reg_write(REG_WEIGHTS_HI, 32'h2E4B_0D96);
@@ -2153,7 +2422,7 @@ module sample_queue_tb;
 
     // Core reset alone in mid-traffic, partners reset with it
     task automatic test_reset_core();
-        $display("reset_core: registers programmed, traffic on every port");
+        enter_phase("reset_core: registers programmed, traffic on every port");
         reg_write(REG_WATER_MARKS, 32'h0050_0040);
         reg_write(REG_AGE_LIMIT, 32'd90);
         reg_write(REG_WEIGHTS_LO, 32'h1234_5678);
@@ -2230,7 +2499,7 @@ module sample_queue_tb;
 
     // AXI reset alone, core traffic goes on
     task automatic test_reset_axi();
-        $display("reset_axi: throttled by TEMP_LIMIT, traffic on every port");
+        enter_phase("reset_axi: throttled by TEMP_LIMIT, traffic on every port");
         sensor_stimulus_pkg::temp_code = 10'd700;
         sensor_control(7'b1010101);
         reg_write(REG_TEMP_LIMIT, 32'd500);
@@ -2285,7 +2554,7 @@ module sample_queue_tb;
 
     // Sensor reset alone, swept over a control transfer, throttle stops until new codes arrive
     task automatic test_reset_sensor();
-        $display("reset_sensor: throttled, traffic on every port");
+        enter_phase("reset_sensor: throttled, traffic on every port");
         sensor_stimulus_pkg::temp_code = 10'd700;
         sensor_control(7'b0011001);
         reg_write(REG_TEMP_LIMIT, 32'd500);
@@ -2337,7 +2606,7 @@ module sample_queue_tb;
 
         // Reset the sensor with no control write, so that only its request on
         // leaving reset can bring EN and TRIM back
-        $display("reset_sensor: sensor reset with no control write");
+        enter_phase("reset_sensor: sensor reset with no control write");
         for (int round = 0; round < 2; round++) begin
             sensor_control(7'b0101101 + 7'(4 * round));
             settle_codes(1'b1);
@@ -2357,7 +2626,7 @@ module sample_queue_tb;
     task automatic test_reset_min();
         logic [31:0] data;
         string kinds [4] = '{"sensor", "axi", "core", "all"};
-        $display("reset_min: minimum lengths, swept across the sensor handshakes");
+        enter_phase("reset_min: minimum lengths, swept across the sensor handshakes");
         sensor_stimulus_pkg::temp_code = 10'd700;
         sensor_control(7'b0000011);
         reg_write(REG_TEMP_LIMIT, 32'd500);
@@ -2411,6 +2680,7 @@ module sample_queue_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("period_ns=%f", period_ns));
         void'($value$plusargs("seed=%d", seed));
+        probes_bound = $test$plusargs("probes");
         void'($urandom(seed));
         sensor_period_ns = 10.0 * period_ns;
         sensor_offset_ns = period_ns * (0.37 + real'(test_name.len() % 9) + 0.11 * real'(seed % 7));
@@ -2424,6 +2694,7 @@ module sample_queue_tb;
             power_up(44, 10, 9);
         end
         $display("%s: out of reset at cycle %0d", test_name, core_cycle);
+        drain_phase = test_name;
         test_started = 1'b1;
         if (!known_test(test_name)) begin
             fail($sformatf("no test named %s", test_name));
@@ -2431,6 +2702,20 @@ module sample_queue_tb;
         end
         wait (test_finished);
         wait_core(20);
+        if (probes_bound && probe_gates != 20) begin
+            fail($sformatf("clock gates: %0d register files found, 20 expected", probe_gates));
+        end
+        if (probe_gates == 0) begin
+            $display("clock gates: no probes in this build, check not run");
+        end else begin
+            $display("clock gates: %0d register-file clocks checked over %0d cycles, %0d pulses each with a read or a write, closed in the other %0d gate-cycles",
+                probe_gates, probe_gate_cycles, probe_gate_pulses, 64'(probe_gates) * probe_gate_cycles - probe_gate_pulses);
+        end
+        $display("idle check: %0d cycles with smp_ready high and a record due, %0d of them idle, the first in cycle %0d",
+            idle_checked, idle_failed, idle_first);
+        if (idle_failed > 3) begin
+            fail($sformatf("smp: %0d idle cycles in all with a record due", idle_failed));
+        end
         if (error_count == 0) begin
             $display("%s: %0d cycles, %0d records, %0d samples, %0d spilled", test_name, core_cycle,
                 total_records, total_samples, total_spilled);
@@ -2444,7 +2729,7 @@ module sample_queue_tb;
     function automatic bit known_test(string name);
         case (name)
             "workload", "latency", "backpressure", "buckets", "spill", "throttle", "registers",
-            "weights", "reset_core", "reset_axi", "reset_sensor", "reset_min": return 1'b1;
+            "weights", "reset_core", "reset_axi", "reset_sensor", "reset_min", "backlog": return 1'b1;
             default: return 1'b0;
         endcase
     endfunction
@@ -2543,6 +2828,14 @@ module sample_queue_tb;
         wait (test_started);
         if (test_name == "reset_min") begin
             test_reset_min();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "backlog") begin
+            test_backlog();
             test_finished = 1'b1;
         end
     end

@@ -73,6 +73,21 @@ package sq_bench_pkg;
     int unsigned error_count = 0;
     int unsigned error_limit = 5;
 
+    // Bench cycle, for messages of the probes
+    longint bench_cycle = 0;
+
+    // Register-file clocks seen by the probes
+    bit     probe_core_live = 1'b0;
+    int     probe_gates = 0;
+    longint probe_gate_cycles = 0;
+    longint probe_gate_pulses = 0;
+
+    // Bucket close race watched by the RTL probes
+    int          probe_buckets = 0;
+    logic [15:0] race_texture = '0;
+    longint      race_cycle = -1;
+    int          race_bucket = -1;
+
     // Report a failed check and stop after a few
     function automatic void fail(string message);
         error_count++;

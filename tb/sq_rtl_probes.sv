@@ -1,0 +1,158 @@
+// RTL probes
+
+// Register-file clock, pulsing only for a read or a write
+module regfile_clock_check
+    import sq_bench_pkg::*;
+(
+    input logic rclk,
+    input logic wclk,
+    input logic ren_in,
+    input logic wen_in
+);
+
+    initial begin
+        probe_gates++;
+    end
+
+    // Both clock pins share one gated clock, so either edge may come first
+    always @(posedge rclk or posedge wclk) begin
+        if (probe_core_live) begin
+            probe_gate_pulses++;
+            if (ren_in !== 1'b1 && wen_in !== 1'b1) begin
+                fail($sformatf("%m: gated clock pulsed in cycle %0d with no read and no write", bench_cycle));
+            end
+        end
+    end
+
+endmodule
+
+// Bucket close and free against the records in flight
+module bucket_close_check
+    import sq_bench_pkg::*;
+#(
+    parameter int NUM_BUCKETS = 32,
+    localparam int BUCKET_BITS = $clog2(NUM_BUCKETS)
+) (
+    input logic                        clk,
+    input logic                        rst_n,
+    input logic                        beat_valid,
+    input logic                        beat_accept,
+    input logic [3:0]                  beat_lane_valid,
+    input logic [3:0][15:0]            beat_texture,
+    input logic [3:0]                  a1_valid,
+    input logic [3:0]                  a1_hit,
+    input logic [3:0][BUCKET_BITS-1:0] a1_hit_bucket,
+    input logic [3:0]                  a2_valid,
+    input logic [3:0][BUCKET_BITS-1:0] a2_bucket,
+    input logic [NUM_BUCKETS-1:0]      bucket_open,
+    input logic [NUM_BUCKETS-1:0]      bucket_empty,
+    input logic [15:0]                 bucket_key [NUM_BUCKETS],
+    input logic                        close_start,
+    input logic [BUCKET_BITS-1:0]      close_bucket,
+    input logic                        closing_valid,
+    input logic [BUCKET_BITS-1:0]      closing_bucket,
+    input logic                        free_valid,
+    input logic [BUCKET_BITS-1:0]      free_bucket
+);
+
+    int     step = 0;
+    longint mark_cycle = 0;
+    int     mark_bucket = 0;
+    bit     compared;
+
+    initial begin
+        probe_buckets++;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n === 1'b1) begin
+
+            // Check one open bucket per texture
+            for (int first = 0; first < NUM_BUCKETS; first++) begin
+                for (int second = first + 1; second < NUM_BUCKETS; second++) begin
+                    if (bucket_open[first] && bucket_open[second] && bucket_key[first] == bucket_key[second]) begin
+                        fail($sformatf("buckets %0d and %0d both open for texture %h in cycle %0d",
+                            first, second, bucket_key[first], bench_cycle));
+                    end
+                end
+            end
+
+            // Check that a freed bucket holds no record, queued or in A1 to A3
+            if (free_valid) begin
+                if (!bucket_empty[free_bucket]) begin
+                    fail($sformatf("bucket %0d freed in cycle %0d with records queued", free_bucket, bench_cycle));
+                end
+                for (int lane = 0; lane < 4; lane++) begin
+                    if ((a1_valid[lane] && a1_hit[lane] && a1_hit_bucket[lane] == free_bucket)
+                            || (a2_valid[lane] && a2_bucket[lane] == free_bucket)) begin
+                        fail($sformatf("bucket %0d freed in cycle %0d with a record of lane %0d on its way in",
+                            free_bucket, bench_cycle, lane));
+                    end
+                end
+            end
+
+            // Follow the watched texture through a close: marked closing while
+            // compared in A1, then compared again in each of the next two cycles
+            compared = 1'b0;
+            for (int lane = 0; lane < 4; lane++) begin
+                compared |= beat_valid && beat_accept && beat_lane_valid[lane] && beat_texture[lane] == race_texture;
+            end
+            if (close_start && bucket_key[close_bucket] == race_texture && compared) begin
+                step = 1;
+                mark_cycle = bench_cycle;
+                mark_bucket = int'(close_bucket);
+            end else if (step == 1) begin
+                step = compared && closing_valid && int'(closing_bucket) == mark_bucket ? 2 : 0;
+            end else if (step == 2) begin
+                if (compared) begin
+                    race_cycle = mark_cycle;
+                    race_bucket = mark_bucket;
+                end
+                step = 0;
+            end
+        end else begin
+            step = 0;
+        end
+    end
+
+endmodule
+
+// Check the register-file clocks at the macro pins, which every build holds
+bind fakeregfile_128x64 regfile_clock_check u_clock_check (
+    .rclk  (rclk),
+    .wclk  (wclk),
+    .ren_in(ren_in),
+    .wen_in(wen_in)
+);
+
+bind fakeregfile_32x46 regfile_clock_check u_clock_check (
+    .rclk  (rclk),
+    .wclk  (wclk),
+    .ren_in(ren_in),
+    .wen_in(wen_in)
+);
+
+// Netlists and the flattened RTL of the mutant runs hold no bucket_match, so
+// this bind finds no target there and the check drops out
+bind bucket_match bucket_close_check #(.NUM_BUCKETS(NUM_BUCKETS)) u_close_check (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .beat_valid     (beat_valid),
+    .beat_accept    (beat_accept),
+    .beat_lane_valid(beat_lane_valid),
+    .beat_texture   (beat_texture),
+    .a1_valid       (a1_valid),
+    .a1_hit         (a1_hit),
+    .a1_hit_bucket  (a1_hit_bucket),
+    .a2_valid       (a2_valid),
+    .a2_bucket      (a2_bucket),
+    .bucket_open    (bucket_open),
+    .bucket_empty   (bucket_empty),
+    .bucket_key     (bucket_key),
+    .close_start    (close_start),
+    .close_bucket   (close_bucket),
+    .closing_valid  (closing_valid),
+    .closing_bucket (closing_bucket),
+    .free_valid     (free_valid),
+    .free_bucket    (free_bucket)
+);

@@ -62,6 +62,10 @@ checks on the final layout, and the second mutant draw.
 
 Open or listed, in [signoff/pending](signoff/pending) or here:
 
+- The bench's idle check at `smp_*` now runs in every run and fails on the
+  RTL in `throttle`, with one idle cycle while records are due, where a link
+  read is held two cycles by writes of its word. Coverage and mutants cannot
+  run until that is fixed.
 - The IR analysis assumes the engine's bump array centred on the core with
   a VSS bump at the centre. Another offset was not analysed.
 - The register files' power comes from the kit's Liberty views, which give
