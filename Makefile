@@ -227,7 +227,7 @@ FLOORPLAN_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.
   CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_SCAN=1 CHECK_OUTLINE="$(FROZEN_OUTLINE)"
 
 .PHONY: check-scan check-vt check-reset-x check-random-start check-floorplan check-floorplan-placed \
-  check-sensor-drop check-self-test function-checks early picture ci-equivalence
+  check-sensor-drop check-self-test function-checks early picture ci-equivalence mutant-proofs
 
 check-scan:
 	python3 scripts/scan_shift_tb.py $(FINAL_NETLIST) --synchronizers $(SCAN_SYNCHRONIZERS) --work $(CHECKS_DIR)/scan
@@ -265,6 +265,11 @@ check-self-test:
 	if python3 scripts/sensor_pin_drop.py tests/cases/sensor_drop; then \
 	  echo "sensor drop: self-test FAIL: a 1.43% drop at the sensor passed"; exit 1; \
 	else echo "sensor drop: self-test PASS: the bad case fails"; fi
+
+# Prove the mutants listed in tests/cases/mutants equal to the RTL from reset. The
+# last entry is a mutant that the bench catches, and it must give a counterexample.
+mutant-proofs:
+	python3 scripts/mutant_proof.py --jobs 3 --work $(PROJECT_DIR)/build/mutant_proofs
 
 # Sign-off checks of the sources: lock, design description, bench, coverage and mutants
 function-checks:

@@ -394,7 +394,7 @@ Sign-off plants two faults of the block's own hazards, each in a copy of the
 project, and passes only if a check that passes on the clean design fails on
 the copy. The patches are kept in ``tests/cases/faults/``.
 
-=========================== ============================================ =======================
+=========================== ============================================ ================
 Fault                       Patch                                        Caught by
 =========================== ============================================ ==============================
 ``link_read_not_held``      The link read is no longer held while a      ``bench``: the register-file
@@ -468,3 +468,71 @@ on the current RTL, also in the parts that stream more records into the
 backlogged textures. The gaps above all come while records are appended to
 lists that the drain is reading, after a pause of ``smp_ready`` or of the
 throttle, and no backlog part reproduces them yet.
+
+Mutant proofs
+-------------
+
+The sign-off mutant check plants one fault at a time in the RTL and runs the
+bench, and it names each mutant that no run catches. A survivor is settled in
+one of two ways: a directed test that catches it, or a proof that the mutant
+changes no output of its unit in any cycle after reset. ``make
+mutant-proofs`` runs every proof listed in ``tests/cases/mutants/proofs.toml``
+and fails unless each one gives the result that the list expects.
+
+Each survivor is written as a patch of the RTL in ``tests/cases/mutants/``.
+The head of the patch quotes the check's description of the mutant and says
+how the source change maps to it. ``scripts/mutant_proof.py`` applies the
+patch to a copy of the RTL and builds a miter with Yosys (``read_slang``) and
+``scripts/mutant_miter.py``:
+
+- The unit is the smallest module that holds the mutant and the logic that
+  decides whether it shows. Both copies take the same inputs and start from
+  the same arbitrary state. Reset is asserted in the first two cycles and is
+  free after that, so later resets are covered too.
+- Every output is compared in every cycle after the first reset, whether its
+  valid is high or not.
+- Each clock gate is replaced by an enable on the flops behind it, which is
+  what its latch gives at the rising edge.
+- Each register file is cut at its pins. The accesses that reach it (a port
+  enable with its clock gate open, and the address, mask and masked data of
+  that access) become outputs, which are compared, and the read data becomes
+  an input that both copies share. While the accesses are equal, the two
+  register files hold equal words, so the cut hides no difference.
+- Properties of the unit's neighbours are written as small environment
+  modules that drive the unit's inputs (an output ``drive_NAME`` feeds the
+  input ``NAME``). The functional-mode module holds ``test_enable`` at 0.
+- A lemma states that a signal is equal in both copies wherever one of its
+  qualifiers is high. It is proved with the outputs, as a second property,
+  and it gives induction the relation that it needs where a register differs
+  only in cycles in which nothing reads it.
+
+ABC proves the miter: ``&scorr`` merges the registers that induction shows
+equal in the two copies, ``bmc3`` looks for a short counterexample, and
+``dprove`` works on what is left, within the wall-clock budget of the entry.
+A counterexample is written as a table of the unit's inputs, one line a
+cycle, in ``trace.txt`` of the proof's folder, and serves as the stimulus of
+a directed test. The table gives the inputs before the environment, so an
+input that the environment drives shows its free value there. A proof that
+cannot be built, runs out of time or breaks a lemma is not a pass.
+
+To settle a new survivor, you write its patch, add an entry to the list and
+run ``python3 scripts/mutant_proof.py NAME``, which runs that entry alone.
+When a directed test catches a survivor, you remove its entry. The fields of
+an entry are these:
+
+================= ========================================================
+Field             Meaning
+================= ========================================================
+``name``          folder of the proof under ``build/mutant_proofs``
+``patch``         the mutant in source form
+``unit``          the module that the miter compares
+``parameters``    parameter values of the unit, as the top sets them
+``environment``   file of the neighbours' module, which
+                  ``environment_top`` names
+``lemma``         a ``signal`` and its qualifiers ``when``, each a signal
+                  of the original or ``environment.NAME``
+``budget_s``      wall-clock budget of the whole proof, in seconds
+``search_s``      time for the counterexample search (120 s if not given)
+``expect``        ``equivalent``, or ``counterexample`` for a mutant that
+                  the bench catches, which shows that the script can fail
+================= ========================================================

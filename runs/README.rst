@@ -59,6 +59,8 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      checkout of 738a685
 26   make signoff on 57a295b,  sign-off PASS    +34.8     0           +13.7     0           0          61,643 cells, 56.4%     08
      sharper bench, goals
+27   proofs of the mutant      RTL proofs       \         \           \         \           \          \                       10
+     survivors, df9c55a
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

@@ -1,0 +1,238 @@
+#!/usr/bin/env python3
+# Mutant equivalence proofs
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+import tomllib
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def say(text):
+    print(text, flush=True)
+
+
+def apply_patch(patch, folder):
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch",
+                             "-d", str(folder), "-i", str(patch)], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(f"{patch.name} does not apply: {result.stdout.strip()} {result.stderr.strip()}")
+
+
+def read_inputs(map_file):
+    inputs = {}
+    for line in open(map_file):
+        fields = line.split()
+        if fields and fields[0] == "input":
+            inputs[int(fields[1])] = (fields[3], int(fields[2]))
+    return inputs
+
+
+def failed_output(text, map_file):
+    found = re.findall(r"Output (\d+) of miter", text)
+    index = int(found[-1]) if found else 0
+    for line in open(map_file):
+        fields = line.split()
+        if fields and fields[0] == "output" and int(fields[1]) == index:
+            return fields[3]
+    return "bad"
+
+
+# Turn the engine's witness (the start state, then the inputs of each cycle)
+# into a table of the unit's inputs, one line a cycle
+def write_trace(witness, map_file, trace_file, reset_cycles):
+    inputs_count = len(read_inputs(map_file))
+    lines = [line.strip() for line in open(witness) if line.strip() and not line.startswith("#")]
+    frames = [line for line in lines[1:] if len(line) == inputs_count]
+    if not frames:
+        raise RuntimeError("the counterexample file holds no input frames")
+    inputs = read_inputs(map_file)
+    names = sorted({name for name, offset in inputs.values()
+                    if not name.startswith("start_state") and not name.startswith("$") and name != "clk"})
+    rows = []
+    for cycle, frame in enumerate(frames):
+        values = {name: 0 for name in names}
+        for index, (name, offset) in inputs.items():
+            if name in values and index < len(frame) and frame[index] == "1":
+                values[name] |= 1 << offset
+        note = "forced reset" if cycle < reset_cycles else ""
+        fields = [f"{name}={values[name]:#x}" for name in names]
+        rows.append(f"cycle {cycle:3d} {note:12s} " + " ".join(fields))
+    open(trace_file, "w").write("\n".join(rows) + "\n")
+    return len(frames)
+
+
+def run_proof(proof, folder, work_root):
+    name = proof["name"]
+    work = work_root / name
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    budget = float(proof["budget_s"])
+    began = time.monotonic()
+    remaining = lambda: budget - (time.monotonic() - began)
+    record = {"name": name, "expect": proof["expect"], "engine": proof.get("engine", "dprove"),
+              "result": "failed", "depth": "", "seconds": 0.0}
+
+    # Copies of the RTL, one with the mutant patched in
+    design = json.load(open(ROOT / "design.json"))
+    files = [path for path in design["files"] if not path.endswith("clock_gate.sv")]
+    for side in ("gold", "gate"):
+        for path in files:
+            target = work / side / path
+            target.parent.mkdir(parents=True, exist_ok=True)
+            shutil.copy(ROOT / path, target)
+    apply_patch(folder / proof["patch"], work / "gate")
+    changed = [path for path in files if (work / "gold" / path).read_bytes() != (work / "gate" / path).read_bytes()]
+    if not changed:
+        raise RuntimeError(f"{proof['patch']} changes nothing")
+    say(f"mutant proof {name}: {proof['patch']} changes {', '.join(changed)}")
+
+    environment = proof.get("environment")
+    job = {
+        "unit": proof["unit"],
+        "parameters": proof.get("parameters", {}),
+        "boxes": str(ROOT / "scripts" / "mutant_boxes.v"),
+        "gold": [str(work / "gold" / path) for path in files],
+        "gate": [str(work / "gate" / path) for path in files],
+        "clock": proof.get("clock", "clk"),
+        "reset": proof.get("reset", "rst_n"),
+        "reset_cycles": int(proof.get("reset_cycles", 2)),
+        "environment": str(folder / environment) if environment else "",
+        "environment_top": proof.get("environment_top", ""),
+        "lemmas": proof.get("lemma", []),
+        "work": str(work),
+    }
+    (work / "job.json").write_text(json.dumps(job, indent=2))
+
+    # Build the miter
+    say(f"mutant proof {name}: building the miter of {proof['unit']}")
+    with open(work / "miter.log", "w") as log:
+        try:
+            status = subprocess.run(["yosys", "-q", "-l", str(work / "yosys.log"), "-y",
+                                     str(ROOT / "scripts" / "mutant_miter.py")],
+                                    env=dict(os.environ, MUTANT_MITER_JOB=str(work / "job.json")),
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=max(1, remaining()))
+        except subprocess.TimeoutExpired:
+            record["result"] = "undecided"
+            record["depth"] = "miter not built"
+            return record
+    for line in open(work / "miter.log"):
+        if line.startswith("mutant miter:"):
+            say(f"  {line.rstrip()}")
+    if status.returncode != 0 or not (work / "miter.aig").exists():
+        say(f"mutant proof {name}: the miter build failed, see {work / 'miter.log'}")
+        return record
+
+    # Look for a short counterexample first, then prove. Merge the registers that
+    # induction shows equal in both copies before each step, which leaves the
+    # engines only the logic that the mutant reaches.
+    engine = record["engine"]
+    reduce = f"read_aiger {work / 'miter.aig'}; print_stats; &get; &scorr -F 2 -v; &put; print_stats"
+    search = min(int(proof.get("search_s", 120)), max(1, int(remaining() / 4)))
+    steps = [("bmc3", f"{reduce}; bmc3 -v -T {search}; write_cex -a {work / 'counterexample.aiw'}")]
+    if engine == "dprove":
+        steps.append(("dprove", f"{reduce}; dprove -v -T {{limit}}; write_cex -a {work / 'counterexample.aiw'}"))
+    elif engine == "pdr":
+        steps.append(("pdr", f"{reduce}; pdr -v -T {{limit}}; write_cex -a {work / 'counterexample.aiw'}"))
+    else:
+        raise RuntimeError(f"unknown engine {engine}")
+
+    text = ""
+    for step, script in steps:
+        limit = max(1, int(remaining()) - 5)
+        say(f"mutant proof {name}: {step} with {limit} s left of {budget:.0f} s")
+        (work / "counterexample.aiw").unlink(missing_ok=True)
+        with open(work / f"{step}.log", "w") as log:
+            try:
+                subprocess.run(["stdbuf", "-oL", "yosys-abc", "-c", script.format(limit=limit)], stdout=log,
+                               stderr=subprocess.STDOUT, timeout=max(1, remaining()))
+            except subprocess.TimeoutExpired:
+                log.write("\nmutant proof: wall-clock budget spent\n")
+        text += (work / f"{step}.log").read_text()
+        record["engine"] = step
+        if re.search(r"was asserted in frame", text) or remaining() < 10:
+            break
+    (work / "proof.log").write_text(text)
+    record["seconds"] = time.monotonic() - began
+
+    # Depth cleared: frames of the bounded check, or the last frame of the reachability run
+    frames = re.findall(r"No output (?:failed|asserted) in (\d+) frames", text)
+    frames += re.findall(r"^\s*(\d+) : [\d ]+\s[\d.]+ sec$", text, re.MULTILINE)
+    if re.search(r"Networks are equivalent|Property proved|Running CEC\.\s+UNSATISFIABLE", text):
+        record["result"] = "equivalent"
+        record["depth"] = "unbounded"
+    elif re.search(r"NOT EQUIVALENT|[Oo]utput \d+ (?:of miter )?.*(?:asserted|was asserted)|"
+                   r"Counter-example", text) and (work / "counterexample.aiw").exists():
+        length = write_trace(work / "counterexample.aiw", work / "miter.map", work / "trace.txt",
+                             job["reset_cycles"])
+        output = failed_output(text, work / "miter.map")
+        if output == "bad":
+            record["result"] = "counterexample"
+            record["depth"] = f"{length} cycles"
+            say(f"mutant proof {name}: counterexample of {length} cycles in {work / 'trace.txt'}")
+        else:
+            # A lemma that fails proves nothing about the outputs
+            record["result"] = "undecided"
+            record["depth"] = f"lemma fails at {length} cycles"
+            say(f"mutant proof {name}: a lemma fails, trace of {length} cycles in {work / 'trace.txt'}")
+    else:
+        record["result"] = "undecided"
+        record["depth"] = f"{max(map(int, frames))} frames clear" if frames else "no depth reported"
+    return record
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove mutants equal to the RTL from reset")
+    parser.add_argument("--list", default=str(ROOT / "tests" / "cases" / "mutants" / "proofs.toml"))
+    parser.add_argument("--work", default=str(ROOT / "build" / "mutant_proofs"))
+    parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side")
+    parser.add_argument("names", nargs="*", help="proofs to run, all if none")
+    arguments = parser.parse_args()
+
+    listing = Path(arguments.list).resolve()
+    proofs = tomllib.load(open(listing, "rb"))["proof"]
+    if arguments.names:
+        proofs = [proof for proof in proofs if proof["name"] in arguments.names]
+        if len(proofs) != len(arguments.names):
+            say("mutant proofs: unknown proof name")
+            return 1
+    work_root = Path(arguments.work).resolve()
+    work_root.mkdir(parents=True, exist_ok=True)
+
+    def attempt(proof):
+        try:
+            record = run_proof(proof, listing.parent, work_root)
+        except (RuntimeError, OSError) as error:
+            say(f"mutant proof {proof['name']}: {error}")
+            record = {"name": proof["name"], "expect": proof["expect"], "engine": proof.get("engine", "dprove"),
+                      "result": "failed", "depth": "", "seconds": 0.0}
+        record["passed"] = record["result"] == record["expect"]
+        say(f"mutant proof {record['name']}: {record['result'].upper()} ({record['engine']}, "
+            f"{record['depth']}, {record['seconds']:.0f} s), expected {record['expect']}: "
+            f"{'PASS' if record['passed'] else 'FAIL'}")
+        return record
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        records = list(pool.map(attempt, proofs))
+
+    (work_root / "summary.json").write_text(json.dumps(records, indent=2))
+    say("")
+    say(f"{'proof':36s} {'result':15s} {'engine':8s} {'depth':24s} {'time':>6s}")
+    for record in records:
+        say(f"{record['name']:36s} {record['result']:15s} {record['engine']:8s} "
+            f"{record['depth']:24s} {record['seconds']:5.0f}s")
+    passed = sum(record["passed"] for record in records)
+    say(f"mutant proofs: {passed} passed, {len(records) - passed} failed")
+    return 0 if passed == len(records) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

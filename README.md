@@ -70,9 +70,12 @@ Open or listed, in [signoff/pending](signoff/pending) or here:
   a VSS bump at the centre. Another offset was not analysed.
 - The register files' power comes from the kit's Liberty views, which give
   one result bank 2.97 mW against the 3 mW estimate.
-- Four mutants of the default draw survive, each judged to change nothing
-  at the ports (see the commit that added the sharper tests). Such judgments
-  rest on reasoning, not on a proof.
+- The mutant check leaves three survivors in the default draw and two in
+  the draw with `--seed 2`. `make mutant-proofs` proves two of them equal to
+  the RTL from reset and finds the closing-key mutant of the second draw
+  observable, with a proposed directed test. The spill-count mutant of the
+  drain scheduler and the hit-bucket mutant of bucket match are undecided
+  after 600 s each and stay misses ([run 27](runs/10_mutant_proofs.rst)).
 
 The RTL assertions are now guarded so that each judges nothing before its
 domain's first reset, and `make check-random-start` runs the bench from
@@ -97,6 +100,7 @@ equivalence tools, their versions and the step each one runs are listed in
 | `make check-random-start` | every bench run on the RTL from three random starts, with every assertion enabled |
 | `make signoff` | everything from a clean build to GDS and views, then `signoff` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make power-sources` | bump feed points for the IR analysis, after a change of the outline or the top grid |
+| `make mutant-proofs` | proves the listed survivors of the mutant check equal to the RTL from reset, and shows the proof failing on a mutant that the bench catches |
 
 `build/` holds every output. Make it a link to a folder on a large disk.
 
