@@ -79,7 +79,7 @@ stage_stamp = $(shell mkdir -p $(STAMPS) && \
 
 REPORT_SCRIPTS = flow/parasitics.tcl flow/stage_report.tcl
 RESIZE_STAMP := $(call stage_stamp,resize,flow/parasitics.tcl,CELL_PAD_IN_SITES_DETAIL_PLACEMENT BARRED_CELLS)
-CTS_STAMP := $(call stage_stamp,cts,flow/cts.tcl flow/cts_repair.tcl flow/parasitics.tcl $(wildcard constraints/*.sdc), \
+CTS_STAMP := $(call stage_stamp,cts,flow/cts.tcl flow/cts_repair.tcl flow/scan_restitch.tcl flow/parasitics.tcl $(wildcard constraints/*.sdc), \
   CTS_BUF_LIST REGISTER_FILE_MASTERS REGISTER_FILE_GATE REGISTER_FILE_CLOCK_LEAD HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN)
 GRT_STAMP := $(call stage_stamp,grt,flow/route.tcl flow/parasitics.tcl, \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT HOLD_SLACK_MARGIN)
@@ -245,8 +245,10 @@ check-random-start:
 	python3 scripts/random_start.py --work $(CHECKS_DIR)/random_start --seeds $(RANDOM_START_SEEDS) \
 	  --jobs $(NUM_CORES)
 
+# The outline is frozen, so later layouts report their utilization rather than judge it
 check-floorplan:
-	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=6_check_floorplan CHECK_DESIGN=$(RESULTS)/6_final.odb
+	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=6_check_floorplan CHECK_DESIGN=$(RESULTS)/6_final.odb \
+	  CHECK_JUDGE_UTILIZATION=0
 
 check-floorplan-placed: $(BUILD_DIR)/place_check.txt
 	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=3_check_floorplan CHECK_DESIGN=$(RESULTS)/3_3_place_gp.odb \

@@ -218,13 +218,16 @@ Scan and clock gating
 ---------------------
 
 Every flop but the reset synchronizers' is a mux-scan flop, stitched into
-eight chains by placement after the first global placement. Chains stay
-inside one clock domain, so no lockup latches are needed, and no chain ends on
-a synchronizer's first stage. ASAP7's scan flop has only an inverted output,
-so a chain inverts at each stage. Clock gates are ICG cells behind the
-``clock_gate`` wrapper, with their test enable on ``scan_en``. They gate the
-descriptor banks, the free-page bitmaps, the tile counters, the pipeline
-stages on their valid and the register files.
+eight chains by placement after the first global placement. Once the clock
+trees are built, each chain is reordered between its first and last flop so
+that neighbours share a leaf clock net, with the leaf groups and the flops
+inside them taken in order of place. Chains stay inside one clock domain, so
+no lockup latches are needed, and no chain ends on a synchronizer's first
+stage. ASAP7's scan flop has only an inverted output, so a chain inverts at
+each stage. Clock gates are ICG cells behind the ``clock_gate`` wrapper, with
+their test enable on ``scan_en``. They gate the descriptor banks, the
+free-page bitmaps, the tile counters, the pipeline stages on their valid and
+the register files.
 
 Floorplan
 ---------
@@ -256,6 +259,13 @@ Die             209.682 x 133.920        28,080.6
 
 The core starts 4.05 um inside the die on every side, which leaves room for
 the pins. Its aspect is 1.602, and the die_area_um2 figure is 28,080.6.
+
+56% is the utilization at which the outline was frozen. Layouts on the
+frozen outline report their own utilization without a bound, because it
+falls whenever repair needs fewer cells. After the scan chains were
+reordered on the clock tree and hold repair was given the kit's delay cells,
+the routed block needs about 3,800 fewer hold cells and fills 54.8% of the
+core (runs 28 to 32). No cell is added to reach the old figure.
 
 The record banks form a row of four back-to-back pairs along the north edge
 over the west and centre, under the spill and refill pins, with the link RAMs

@@ -38,10 +38,16 @@ export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeregfile_128x64.lef \
 export GDS_ALLOW_EMPTY = fakeregfile.*|thermal_droop_sensor
 
 # Cells that neither synthesis nor repair may pick. Flops are kept to DFFHQNx1,
-# whose scan twin is SDFHx1, and the clock gates to the instances of the RTL.
-BARRED_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* \
+# whose scan twin is SDFHx1, and the clock gates to the instances of the RTL. The
+# fractional-drive cells (*xp*) are barred by family, leaving out the hold-delay
+# buffers HB1xp67 to HB4xp67, which the flow's repair may use.
+FRACTIONAL_CELLS = A*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7*
+BARRED_CELLS = *x1p*_ASAP7* $(FRACTIONAL_CELLS) ICG* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* \
   DFFASR* DHL* DLL* SDFL*
-SYNTH_BARRED_CELLS = $(BARRED_CELLS) SDFH*
+
+# Synthesis keeps off the hold-delay cells and the scan flops too
+SYNTH_BARRED_CELLS = $(BARRED_CELLS) HB*xp*_ASAP7* SDFH*
 
 # Synthesis
 

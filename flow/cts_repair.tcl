@@ -2,6 +2,10 @@
 
 set block [ord::get_db_block]
 
+# Reorder the scan chains by leaf clock net before any hold repair. Neighbours of the
+# placement stitch hang on different leaves, and their skew costs hold cells on SI.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Mean of the early and late rise arrival at a pin
 proc rise_arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}

@@ -17,6 +17,10 @@ report_worst_slack -max
 
 set block [ord::get_db_block]
 
+# Bar the cells again, because the detailed route step does not read the list and
+# the repair would otherwise size cells to any master of the libraries
+set_dont_use $::env(DONT_USE_CELLS)
+
 # Remember the placed cells, so that only new ones move in legalization
 set existing {}
 foreach inst [$block getInsts] {

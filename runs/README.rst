@@ -9,7 +9,8 @@ timed. Area is the cell count, synthesized up to the placement runs and
 logic cells after routing from run 20 on, and, where given, the standard-cell
 area or the utilization. Runs 3 to 12 and 17 to 20 used the RTL and 32 buckets
 of their day, and runs 13 to 16 and 21 on use 24 buckets. Runs 22 and 24 to 26
-are whole sign-off runs, whose slack is sign-off's own. Figures that rest on
+are whole sign-off runs, and runs 27 and 31 ran sign-off's timing checks
+alone, so their slack is sign-off's own. Figures that rest on
 the register files' typical-only timing are estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
@@ -61,6 +62,15 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      sharper bench, goals
 27   proofs of the mutant      RTL proofs       \         \           \         \           \          \                       10
      survivors, df9c55a
+28   df9c55a rebuilt on six    sign-off timing  +34.8     0           +13.7     0           0          61,643 cells, 56.4%     11
+     threads
+29   scan chains reordered on  final, RC        +23.0     0           +14.7     0           0          59,995 cells, 55.96%    11
+     the tree
+30   hold-delay cells freed    clock tree       met       0           +15.0     \           \          3,217 hold cells        11
+31   both, on the placement    final, RC        +19.7     0           +12.1     0           0          57,697 cells, 54.9%     11
+     of run 27
+32   both, make final from an  sign-off timing  +29.7     0           +14.2     0           0          57,776 cells, 54.8%     11
+     empty build
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

@@ -107,8 +107,8 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core
 puts [format "FIGURE utilization_pct %.2f (cells and taps %.1f um2, macros %.1f um2)" \
         $utilization $cell_area $macro_area]
 if {!$judge_utilization} {
-  puts [format "note  utilization %.2f%% is not judged before the clock trees and repair, which add cells; make check-floorplan judges the routed layout" \
-          $utilization]
+  puts [format "note  utilization %.2f%% is reported, not judged: the outline was frozen at %s%% of the routed area at RTL freeze" \
+          $utilization $target_utilization]
 } elseif {$utilization >= $target_utilization} {
   pass [format "utilization %.2f%% reaches %s%%" $utilization $target_utilization]
 } else {

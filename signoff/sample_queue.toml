@@ -86,8 +86,9 @@ reason = "scan flops are swapped after the floorplan and chains stitched after g
 [power]
 mode = "func"
 
-# The outline frozen at RTL freeze and its utilization, from the
-# specification's Floorplan section
+# The outline frozen at RTL freeze at 56% utilization, from the specification's
+# Floorplan section. Later layouts on it report their utilization, which falls
+# as repair needs fewer cells, so it is not bounded here.
 [[goal]]
 figure = "die_width_um"
 min = 209.682
@@ -97,10 +98,6 @@ max = 209.682
 figure = "die_height_um"
 min = 133.92
 max = 133.92
-
-[[goal]]
-figure = "utilisation_pct"
-min = 56
 
 # Faults of the block's own hazards
 # The link-read fault must stop the bench in the register-file model.

@@ -66,6 +66,12 @@ Open or listed, in [signoff/pending](signoff/pending) or here:
   RTL in `throttle`, with one idle cycle while records are due, where a link
   read is held two cycles by writes of its word. Coverage and mutants cannot
   run until that is fixed.
+- Since run 32 the scan chains are reordered on the clock tree and hold
+  repair may use the kit's delay cells, which leaves 3,600 hold cells where
+  run 25 had 7,393 ([record](runs/11_hold_cells.rst)). The routed
+  utilization on the frozen outline then falls to 54.82%, below the 56% at
+  which the outline was frozen. The die is unchanged, and no cell is added
+  to reach the old figure.
 - The IR analysis assumes the engine's bump array centred on the core with
   a VSS bump at the centre. Another offset was not analysed.
 - The register files' power comes from the kit's Liberty views, which give
