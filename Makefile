@@ -147,7 +147,8 @@ final: $(PICTURE)
 # cell into every arc and a session with both corners gives the fast view slow times.
 VIEWS = $(BUILD_DIR)/views
 VIEW_SDC_DIR = $(VIEWS)/constraints
-VIEW_RUN = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl VIEWS_DIR=$(VIEWS) VIEW_SDC_DIR=$(VIEW_SDC_DIR)
+VIEW_RUN = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl VIEWS_DIR=$(VIEWS) VIEW_SDC_DIR=$(VIEW_SDC_DIR) \
+  VIEW_DRIVER_SDC=$(PROJECT_DIR)/constraints/common.sdc
 
 views: $(VIEWS)/contents.txt sensor-views
 
@@ -173,6 +174,25 @@ SENSOR_VIEWS = $(BUILD_DIR)/sensor_views
 sensor-views:
 	python3 scripts/sensor_views.py --out $(SENSOR_VIEWS)
 
+# Read the views as chip integration does: the abstract against the floorplan, and the
+# Liberty views in a top that holds the block alone, against the flat layout at each
+# corner. One session a corner and side.
+VIEW_CHECK_DIR = $(BUILD_DIR)/view_check
+VIEW_TIMING = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/view_timing.tcl VIEWS_DIR=$(VIEWS) \
+  VIEW_TIMING_SDC=$(PROJECT_DIR)/constraints/func.sdc OPENROAD_EXE=$(shell command -v openroad)
+
+check-views: $(VIEWS)/contents.txt scripts/check_lef.py scripts/view_timing.tcl scripts/compare_views.py
+	python3 scripts/check_lef.py --lef $(VIEWS)/$(DESIGN_NAME).lef --def $(VIEWS)/$(DESIGN_NAME).def
+	rm -rf $(VIEW_CHECK_DIR)
+	for corner in slow fast; do \
+	  for side in flat top; do \
+	    $(VIEW_TIMING) CORNERS=$$corner VIEW_TIMING_SIDE=$$side RUN_LOG_NAME_STEM=8_views_$${side}_$$corner \
+	      VIEW_TIMING_FILE=$(VIEW_CHECK_DIR)/$${side}_$$corner.tsv || exit 1; \
+	  done; \
+	done
+	python3 scripts/compare_views.py --views $(VIEWS) --timing $(VIEW_CHECK_DIR) --signoff $(SIGNOFF_OUT) \
+	  --table $(VIEW_CHECK_DIR)/comparison.rst
+
 # Bump feed points for the sign-off IR analysis, written into the configuration's
 # include. Run it again after the outline or the top grid changes, and commit the file.
 power-sources: $(RESULTS)/6_final.odb scripts/bump_sources.tcl
@@ -184,7 +204,8 @@ power-sources: $(RESULTS)/6_final.odb scripts/bump_sources.tcl
 
 # Sign-off: the flow to GDS and the views from this checkout, the sign-off command,
 # then the project's own checks. Every check runs, and any failure fails the target.
-SIGNOFF_CHECKS = check-scan check-vt check-reset-x check-random-start check-floorplan check-sensor-drop
+SIGNOFF_CHECKS = check-scan check-vt check-reset-x check-random-start check-floorplan check-sensor-drop \
+  check-views
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 
 # Extra sign-off options, such as --record after a change that moves the main
@@ -227,7 +248,7 @@ FLOORPLAN_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.
   CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_SCAN=1 CHECK_OUTLINE="$(FROZEN_OUTLINE)"
 
 .PHONY: check-scan check-vt check-reset-x check-random-start check-floorplan check-floorplan-placed \
-  check-sensor-drop check-self-test function-checks early picture ci-equivalence mutant-proofs
+  check-sensor-drop check-views check-self-test function-checks early picture ci-equivalence mutant-proofs
 
 check-scan:
 	python3 scripts/scan_shift_tb.py $(FINAL_NETLIST) --synchronizers $(SCAN_SYNCHRONIZERS) --work $(CHECKS_DIR)/scan
@@ -261,6 +282,8 @@ check-sensor-drop:
 check-self-test:
 	python3 scripts/scan_shift_tb.py --self-test --work $(CHECKS_DIR)/scan_self_test
 	python3 scripts/vt_share.py --self-test
+	python3 scripts/check_lef.py --self-test
+	python3 scripts/compare_views.py --self-test
 	python3 scripts/reset_x_tb.py --self-test --work $(CHECKS_DIR)/reset_x_self_test
 	python3 scripts/random_start.py --self-test --work $(CHECKS_DIR)/random_start_self_test \
 	  --seeds 1 --tests latency

@@ -1,13 +1,41 @@
 Integration notes
 =================
 
-These notes are for you if you place ``sample_queue`` in a shader engine. The
-block is hardened flat on a die of 209.682 by 133.920 um and delivered as a
-GDS with its LEF abstract, Liberty views at the slow and fast corners, the
-routed netlist, its SPEF at both corners, the SDC of each mode and the
-sensor's views. ``make views`` builds all of them from a checkout. Each
-Liberty view is written in a session of its own corner, from constraints
-without a driving cell on the ports.
+``sample_queue`` is hardened flat on a die of 209.682 by 133.920 um and handed
+to chip integration as a set of views. ``make views`` writes them from the
+final database into ``build/flow/views``, and ``make check-views`` reads them
+back as you will: it checks the abstract against the floorplan and times the
+Liberty views in a top that holds the block alone. Unless a figure names
+another run, it comes from run 33, which built the views from the routed
+database of run 25 (run record "Run 33: the hand-off views read back").
+Figures that involve the register files rest on their typical-only views and
+are estimates.
+
+Views
+-----
+
+=============================================== =====================================================
+File                                            Contents
+=============================================== =====================================================
+``sample_queue.gds``                            layout, with the register files and the sensor as
+                                                empty cells to be filled from their own GDS
+``sample_queue.lef``                            abstract: pins, obstructions, supply straps on M9
+``sample_queue.v``                              routed netlist
+``sample_queue.def``                            routed layout
+``sample_queue_slow.lib``, ``_fast.lib``        timing models of the mode ``func``, one corner each
+``sample_queue_slow.spef``, ``_fast.spef``      extracted parasitics (ASAP7 has one set of RC rules,
+                                                so the two are the same wires)
+``sample_queue_func.sdc``, ``_shift.sdc``       constraints of each mode as resolved on the layout,
+                                                each budget tied to a reference register
+``sample_queue_slow_clocks.txt``, ``_fast``     clock arrival that the port budgets count from
+``sensor/``                                     the sensor's LEF, Liberty (slow, typical, fast) and
+                                                Verilog model
+=============================================== =====================================================
+
+Each Liberty view is written in a session of its own corner, from the
+constraints without the driving cells on the ports, because a timing model
+counts the clock port's driver into every arc. The views of the mode
+``shift`` are the constraints alone.
 
 The sensor's LEF and its Liberty views at the slow, typical and fast corners
 are committed in ``macros/`` and written by ``scripts/sensor_views.py``. ``make
@@ -15,6 +43,53 @@ views`` also runs the script into the build folder, and sign-off fails if the
 committed views differ from that output. After a change of the script, run it
 without options to rewrite the committed views and commit them with it. The
 sensor's Verilog model is written by hand.
+
+Ports
+-----
+
+Every data interface is valid/ready with a register next to each pin. Lane
+``L`` of a 256-bit bus is bits ``64L+63:64L``, and the lanes run in order
+along their edge:
+
+========= ============================== ======================================== ======== ==========
+Edge      Interface                      Order along the edge                     Budget   Clock
+========= ============================== ======================================== ======== ==========
+west      ingest and slot credit         shared ports, then lanes 0 to 3 from     400 ps   clk_core
+          (``in_*``)                     south to north
+east      sample out and texture return  shared ports, then lanes 0 to 3 from     450 ps   clk_core
+          (``smp_*``, ``tex_*``)         south to north, both interfaces of one
+                                         lane together
+north     spill and refill               over the record banks, lanes 0 to 3      550 ps   clk_core
+          (``spill_*``, ``refill_*``)    from west to east
+north     tile out (``tile_*``)          over the result banks, lanes 0 to 3      500 ps   clk_core
+                                         from west to east
+south     AXI4-Lite (``axi_*``)          west of the sensor                       1.0 ns   clk_axi
+south     clocks, resets, test           east of the sensor                       see
+                                                                                  below
+========= ============================== ======================================== ======== ==========
+
+North and south pins are on M5, east and west pins alternate between M4 and
+M6. The raw resets and ``scan_en`` are budgeted at 400 ps on their own
+domain's clock, ``test_mode`` on ``clk_axi``, and each scan port on the clock
+of its chain.
+
+A budget is the external delay at both inputs and outputs, counted from the
+mean clock arrival at the block's registers, not from the clock pin. At the
+block's pins an input therefore sees its budget plus that arrival, and an
+output its budget minus it. The arrival is given in the clock tables below,
+and the reference register that the views take for it is in
+``sample_queue_CORNER_clocks.txt``. Setup counts from its late arrival and
+hold from its early one.
+
+The table below is generated from the Liberty views by
+``scripts/port_table.py``. It gives, for each bus, the worst setup and hold
+at the block's pin against its clock pin, and the clock-to-output delay,
+latest at the slow corner and earliest at the fast corner. It reads the
+tables at 20 ps of clock and data transition and a load of 10 fF. The times
+include the block's clock tree, so setup can be negative. They carry no
+on-chip variation.
+
+.. include:: port_timing.rst
 
 Neighbours
 ----------
@@ -37,41 +112,179 @@ return every record it took.
 The tile consumer takes finished tiles from ``tile_*`` on the north edge,
 lanes from west to east.
 
-Resets
-------
+Timing the block at the top
+---------------------------
 
-``rst_core_n`` must be the engine's core reset, shared with resolve, the
-texture unit and L1's spill store, because a core reset drops every record,
-result and credit in the block. ``rst_axi_n`` and ``rst_sensor_n`` are local
-and may be asserted alone. Each reset is synchronized inside the block on both
-edges, so the ports may be driven from any clock. Hold each reset for at
-least its minimum length (40 core cycles, 8 AXI cycles, 8 sensor cycles).
+You time the block from its Liberty views with these rules, which
+``make check-views`` follows. In run 33 they brought every interface within
+1.3 ps of the flat layout at both corners, with the one exception below.
+
+- Propagate the clocks. With an ideal clock OpenSTA puts the ideal latency in
+  place of the block's own clock tree, and the ports then miss the flat
+  timing by 130 to 270 ps.
+- Derate the block's timing model like any other cell (5% late and early).
+  Its arcs carry no on-chip variation. Left out, every output's setup slack
+  comes out 15 to 32 ps better at the slow corner than with it, and only the
+  derated model matches the flat layout.
+- Add the clock arrival of the clock tables below to each external delay at
+  an input and take it from each one at an output, the reference register's
+  late arrival for setup and its early one for hold. The arrival is measured
+  from the clock port with the constraints' driver on it.
+
+The worst ingest input path ends on the enable of a clock gate
+(``u_ingest.u_gate_skid``). The Liberty view times that clock-gating check
+5.9 ps more pessimistically than the flat layout at the slow corner.
+
+Against the sign-off's own flat timing the views read up to 9.1 ps lower at
+the slow corner (ingest and sample-out inputs), because the sign-off extracts the wires
+itself and counts the budgets from its own reference register. No interface
+reads better from the views than in sign-off by more than 4.0 ps. The
+whole comparison is in the run record of run 33.
 
 Clocks
 ------
 
+============ ======== ================= ==========================
+Clock        Period   Reference edge    Relation
+============ ======== ================= ==========================
+clk_core     1.0 ns   rising            main clock
+clk_axi      2.0 ns   rising            synchronous 1:2, rising
+                                        edges aligned with clk_core
+clk_sensor   10.0 ns  rising            asynchronous to both
+============ ======== ================= ==========================
+
+The insertion delay of each clock, from the clock port with the
+constraints' driver (``BUFx4_ASAP7_75t_R``) to the block's sinks on a rising
+edge, is given below as the Liberty views give it at the top (earliest and
+latest sink, without on-chip variation) and as the mean arrival at the
+block's registers, which the budgets count from. In run 33 both views agreed
+with the flat layout within 0.8 ps.
+
+============ ============= =========== ========= ============= =========== =========
+Clock        Slow earliest Slow latest Slow mean Fast earliest Fast latest Fast mean
+============ ============= =========== ========= ============= =========== =========
+clk_core     137.9         286.7       261.8     82.5          173.3       154.9
+clk_axi      241.4         259.9       250.2     141.4         151.7       146.2
+clk_sensor   75.0          82.0        78.2      42.8          46.9        44.3
+============ ============= =========== ========= ============= =========== =========
+
+Times are in ps. The earliest ``clk_core`` sinks lie well ahead of the
+registers (250 to 276 ps in the sign-off at the slow corner). They are clock
+pins of the register files, which the tree aims early on purpose, so that
+figure rests on their typical-only views and is an estimate. The top's 5%
+derate does not reach the views' clock tree arcs, so add the on-chip
+variation of your own flow to these figures.
+
 ``clk_axi`` must come from the same source as ``clk_core`` at half its
-frequency, with rising edges aligned, because paths between them are timed
-as synchronous at one core period. Balance the two at the block's pins as its
-Liberty view gives their insertion delays. ``clk_sensor`` is the sensor's
-100 MHz reference and may come from anywhere.
+frequency, with rising edges aligned at the block's pins, because paths
+between the two clocks are timed as synchronous at one core period. Inside
+the block the two trees are balanced to each other at both corners. The
+mean register arrival of ``clk_axi`` is 11.6 ps earlier than that of
+``clk_core`` at the slow corner and 8.7 ps earlier at the fast corner.
+Your clock tree must deliver the two clocks to the block's pins with the
+same arrival at both corners. Balance them at the pins and leave the block's
+own insertion out, because the block has already balanced it. Any skew you
+leave between the two pins adds to that of the block and counts in full
+against the paths between the two domains. ``clk_sensor`` is the sensor's
+100 MHz reference and can come from anywhere.
+
+Resets
+------
+
+Each reset is active low and synchronized inside the block in its own
+domain, on assertion and on release, so it can be driven from any clock.
+
+============= ==================== ==========================================================
+Reset         Minimum length       Alone, it does this
+============= ==================== ==========================================================
+rst_core_n    40 clk_core cycles   drops every record, bucket, batch, result and full tile,
+                                   and the block owns no slot credits afterwards. It must be
+                                   the engine's core reset, shared with resolve, the texture
+                                   unit and L1's spill store. AXI accesses to core registers
+                                   return ``SLVERR`` while the core is in reset.
+rst_axi_n     8 clk_axi cycles     returns the AXI registers to their reset values and
+                                   abandons any access. Core traffic goes on, and the sensor
+                                   control word is sent again after the reset.
+rst_sensor_n  8 clk_sensor cycles  drives the sensor's ``EN`` and ``TRIM`` low and marks the
+                                   codes invalid until the next strobe. Core traffic and AXI
+                                   accesses go on.
+============= ==================== ==========================================================
+
+At power-up assert all three together for at least their minimum lengths,
+with the clocks running. Every ready and valid of a domain is low while it is
+in reset. The interface document (section Clocks and resets) gives the
+exact cycle at which each domain enters and leaves reset and what an access
+that straddles a reset returns.
+
+Scan
+----
+
+The block has full mux scan in eight chains, each inside one clock domain, so
+no lockup latches are needed. The reset synchronizers' flops are the only
+flops outside the chains. Chain lengths are those of the routed netlist of
+run 25:
+
+====== ============ ================ ================= ====== ==========
+Chain  Clock        Input            Output            Flops  Inverting
+====== ============ ================ ================= ====== ==========
+0      clk_core     ``scan_in[0]``   ``scan_out[0]``   1,644  no
+1      clk_core     ``scan_in[1]``   ``scan_out[1]``   1,645  yes
+2      clk_core     ``scan_in[2]``   ``scan_out[2]``   1,645  yes
+3      clk_core     ``scan_in[3]``   ``scan_out[3]``   1,644  no
+4      clk_core     ``scan_in[4]``   ``scan_out[4]``   1,645  yes
+5      clk_core     ``scan_in[5]``   ``scan_out[5]``   1,645  yes
+6      clk_axi      ``scan_in[6]``   ``scan_out[6]``   304    no
+7      clk_sensor   ``scan_in[7]``   ``scan_out[7]``   55     yes
+====== ============ ================ ================= ====== ==========
+
+ASAP7's scan flop has only an inverted output, so a chain with an odd number
+of flops inverts the pattern. Shift runs at 200 MHz on all three clock
+ports (mode ``shift``), so the longest chain loads in 1,645 cycles, 8.2 us.
+While shifting, hold ``scan_en`` and ``test_mode`` at 1 and the three raw
+resets inactive (high). ``test_mode`` at 1 hands every domain the raw reset
+in place of its synchronizer. In operation tie ``scan_en`` and
+``test_mode`` to 0. The chains were checked by a shift simulation of the final netlist
+(``make check-scan``), not by ATPG.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, on the M9 straps of its
-own grid. It expects one bump per rail every 50 um over its area. The drop
-was signed off with the bump array centred on the core and a VSS bump at
-the centre, which puts eight VDD and fifteen VSS bumps over the block. If
-the engine's bumps fall at another offset, run the IR analysis again with
-feed points at their positions. The sensor
-in the middle of the south edge needs its supply within 1% of nominal; the
-straps above it are part of the block's grid, so no extra connection is
-needed.
+The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
+straps of its own grid, 39 of each rail, 1.6 um wide and 5.2 um apart per
+rail, running north to south over the core. At most 3.6 um separates two
+straps of one rail, so a bump pad of 16 um always lands on both rails. The
+block draws 85.6 mW at the sustained workload at the typical corner (run 25,
+sign-off power check). That figure is an estimate, because it takes the
+register files' power from their typical-only Liberty views, which give 2.97
+to 4.03 mW for each 128x64 and 2.47 mW for each 32x46. The sensor draws its
+0.5 mW from the same supply.
+
+IR drop
+-------
+
+This section will hold the results of the IR analysis with the engine's
+bump array at every offset over the block, which replaces the single
+centred offset of run 25.
 
 Routing over the block
 ----------------------
 
-Signals of the block use M2 to M7. M8 and M9 carry the block's power grid and
-must not carry other signals over it. Nothing may route on M1 to M5 over the
-sensor.
+The abstract obstructs M1 to M8 over the whole block, and M9 everywhere but
+on the supply straps, so that your M9 meets the straps only where they are
+pins. Signals of the block use M2 to M7, and M8 and M9 carry its grid, so
+nothing of yours may cross the block below M9, and on M9 only the supply
+may. Over the sensor (24 by 16 um in the middle of the south edge) the block
+keeps M1 to M5 free of signals and the sensor's supply straps run above it.
+
+The signal pins lie under the obstruction of their own layer, as OpenROAD's
+abstract writes them, and are reached from the block's edge. A router that
+refuses a pin under an obstruction needs the pins cut out of it.
+
+Register files
+--------------
+
+The 20 register files have only a typical timing and power view. The block
+is signed off with those views derated by 10%, so every path through a
+register file, the power and the IR drop are estimates. The port paths start
+and end at flops, so the port timing above does not rest on them, but the
+earliest ``clk_core`` insertion does.

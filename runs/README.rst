@@ -9,8 +9,9 @@ timed. Area is the cell count, synthesized up to the placement runs and
 logic cells after routing from run 20 on, and, where given, the standard-cell
 area or the utilization. Runs 3 to 12 and 17 to 20 used the RTL and 32 buckets
 of their day, and runs 13 to 16 and 21 on use 24 buckets. Runs 22 and 24 to 26
-are whole sign-off runs, and runs 27 and 31 ran sign-off's timing checks
-alone, so their slack is sign-off's own. Figures that rest on
+are whole sign-off runs, and runs 28 and 32 ran sign-off's timing checks
+alone, so their slack is sign-off's own. Run 33 took its slack from the
+sign-off's timing on run 25's database. Figures that rest on
 the register files' typical-only timing are estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
@@ -71,6 +72,8 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      of run 27
 32   both, make final from an  sign-off timing  +29.7     0           +14.2     0           0          57,776 cells, 54.8%     11
      empty build
+33   views read back at a top  views            +34.8     0           +13.7     \           \          61,643 cells, 56.4%     12
+     on run 25's database
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

@@ -104,6 +104,7 @@ equivalence tools, their versions and the step each one runs are listed in
 | `make final` | clock trees, routing, hold repair on extracted wires, fill and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, and the sensor's views, which it also regenerates for the sign-off comparison |
 | `make check-random-start` | every bench run on the RTL from three random starts, with every assertion enabled |
+| `make check-views` | the abstract against the floorplan, and the Liberty views timed in a top against the flat layout at both corners |
 | `make signoff` | everything from a clean build to GDS and views, then `signoff` and the project's own checks; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make power-sources` | bump feed points for the IR analysis, after a change of the outline or the top grid |
 | `make mutant-proofs` | proves the listed survivors of the mutant check equal to the RTL from reset, and shows the proof failing on a mutant that the bench catches |
