@@ -69,7 +69,7 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      the tree
 30   hold-delay cells freed    clock tree       met       0           +15.0     \           \          3,217 hold cells        11
 31   both, on the placement    final, RC        +19.7     0           +12.1     0           0          57,697 cells, 54.9%     11
-     of run 27
+     of run 28
 32   both, make final from an  sign-off timing  +29.7     0           +14.2     0           0          57,776 cells, 54.8%     11
      empty build
 33   views read back at a top  views            +34.8     0           +13.7     \           \          61,643 cells, 56.4%     12
