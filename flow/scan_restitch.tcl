@@ -21,7 +21,7 @@ proc scan_successor {net} {
     if {[string match SDFH* $master_name] && [[$iterm getMTerm] getName] eq "SI"} {
       return $inst
     }
-    if {[string match BUF* $master_name]} {
+    if {[regexp {^(BUF|HB)} $master_name]} {
       lappend buffers $inst
     }
   }
@@ -43,7 +43,7 @@ proc reaches_port {net name} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
         && [reaches_port [[$inst findITerm Y] getNet] $name]} {
       return 1
     }
@@ -140,7 +140,7 @@ proc release_buffers {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       return
     }
     set input [[$driver findITerm A] getNet]

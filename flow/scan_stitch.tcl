@@ -255,7 +255,8 @@ proc split_loads {loads limit} {
 }
 
 # Take apart the buffers that placement put on scan_en, keeping its sinks. The
-# tree of the repair step runs up to a dozen levels deep and mixes in inverters.
+# tree of the repair step runs up to a dozen levels deep and mixes in inverters
+# and hold-delay cells.
 set ::tree_cells {}
 set ::tree_nets {}
 proc collect_sinks {net inverted} {
@@ -263,7 +264,7 @@ proc collect_sinks {net inverted} {
   foreach load [loads_of $net] {
     set inst [$load getInst]
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
       lappend ::tree_cells $inst
       set output [[$inst findITerm Y] getNet]
       lappend ::tree_nets $output

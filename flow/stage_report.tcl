@@ -151,7 +151,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
-  if {[string match BUF* [$master getName]]} {
+  if {[regexp {^(BUF|HB)} [$master getName]]} {
     incr buffers
   }
   if {[string match hold* [$inst getName]]} {
