@@ -250,9 +250,9 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
-straps of its own grid, 39 of each rail, 1.6 um wide and 5.2 um apart per
-rail, running north to south over the core. At most 3.6 um separates two
-straps of one rail, so a bump pad of 16 um always lands on both rails. The
+straps of its own grid, 0.48 um wide at a pitch of 1.12 um for each rail,
+running north to south over the core, so a bump pad of 16 um always lands
+on both rails. The
 block draws 85.6 mW at the sustained workload at the typical corner (run 25,
 sign-off power check). That figure is an estimate, because it takes the
 register files' power from their typical-only Liberty views, which give 2.97
@@ -262,9 +262,30 @@ to 4.03 mW for each 128x64 and 2.47 mW for each 32x46. The sensor draws its
 IR drop
 -------
 
-This section will hold the results of the IR analysis with the engine's
-bump array at every offset over the block, which replaces the single
-centred offset of run 25.
+The block has one supply pair, ``VDD`` and ``VSS``, on the M9 straps of its
+own grid. It expects the engine's bump array over it, one bump per rail every
+50 um with a pad of at least 16 um on those straps. The block's place under
+the array is fixed only at chip level, so the drop was analysed for every
+offset of that array. Each rail was taken at the offset that gives it the
+largest drop, with only eight bumps of its rail in reach: VDD at (33.8, 46)
+um and VSS at (8.2, 21) um from the array centred on the core with a VSS
+bump at the centre (the worst found, from a search of the whole pitch). A
+bump whose pad crosses the block's edge was counted only where its pad covers
+straps of its rail. At those offsets the block misses 2% by 0.04% on each
+rail, at the port cells between the result banks and the east edge. At the
+centred array it drops 1.41% (VDD) and 1.06% (VSS). Until the block holds at
+every offset, run the analysis for your own offset: ``make power-sources``
+takes it as ``VDD_BUMP_OFFSET_X`` and ``_Y`` and ``VSS_BUMP_OFFSET_X`` and
+``_Y``. A different pitch or pad needs the new figures in
+``scripts/bump_sources.tcl``.
+
+The sensor in the middle of the south edge needs its supply within 1% of
+nominal. The straps above it are part of the block's grid, so no extra
+connection is needed. Its pins were checked at the offsets that put them
+farthest from a bump.
+
+The analysis takes the bumps as ideal supplies, so the drop in the engine's
+grid and bumps above M9 adds to the block's.
 
 Routing over the block
 ----------------------

@@ -283,23 +283,46 @@ over it.
 Power grid
 ----------
 
-The grid keeps ASAP7's M1 and M2 rails and M5 and M6 straps and adds an M8
-and M9 mesh, which carries power only. Macro grids join the register files'
-M4 pins and the sensor's M5 pins. For IR analysis each rail is fed only at the
-engine's bumps over the block, one per rail every 50 um, each modelled as
-feed points across its 16 um pad on the M9 straps. The bump array is
-centred on the core with a VSS bump at the centre and the VDD bumps half a
-pitch away in both directions, which on the frozen outline gives VDD eight
-bumps in two rows and VSS fifteen in three.
+The grid keeps ASAP7's M1 and M2 rails and M5 and M6 straps and adds M7 straps
+and an M8 and M9 mesh, which carries power only. The M8 and M9 straps are
+0.48 um wide at 0.08 um spacing, one pair every 1.12 um. Below a width of
+0.5 um the kit asks only 0.04 um of spacing, where wider straps need 0.5 to
+1.0 um, so each rail covers 43% of both layers against at most 33% with wide
+straps. Macro grids join the register files' M4 pins and the sensor's M5 pins.
+
+For IR analysis each rail is fed only at the engine's bumps over the block,
+one per rail every 50 um, each modelled as feed points on the M9 straps under
+its 16 um pad. The block's place under the array is not known, so the limits
+must hold at every offset of the array. Offsets are given in um from the
+array centred on the core with a VSS bump at the centre and the VDD bumps
+half a pitch away in both directions. A pad that crosses the core edge feeds
+the straps of its rail under its part inside the core, and one that covers
+no such strap is left out. Between 8 and 15 bumps of a rail fall over the
+block.
+
+The drop is largest where a rail has eight bumps in reach and a corner of
+the north band lies farthest from them. That happens when an edge column of
+bumps stops just short of the last strap of its rail and the next row above
+the top one stops just short of the north edge. With the east column gone
+(VDD at (33.8, 46), VSS at (8.2, 21)) the port cells between the result banks
+and the east edge lie about 50 um from the nearest bump, and with the west
+column gone (VDD at (17.2, 46), VSS at (41.7, 21)) the west end of the record
+row does. The sign-off analysis feeds each rail at the first of these, its
+worst, because each rail is analysed alone. There the drop is 2.04% on each
+rail, 0.04% over the limit, which stays open until the grid at the east edge
+is strengthened. The sensor's pins see their
+largest drop when the bottom row of bumps stops just short of the south edge,
+at (14.5, 4) for VDD and (9, 29) for VSS, and the sensor check is run there
+as well.
 
 The register files are estimated at 3 mW (128x64) and 1 mW (32x46), about
 52 mW in the north band, so the grid is densest there. The analysis takes
-each macro's power from its Liberty view at the sustained workload, which
-gives 2.97 to 4.03 mW for each 128x64, 2.47 mW for each 32x46 and 0.5 mW for
-the sensor, at or above those estimates (one result bank is 1% under 3 mW).
-Adding the estimates on top of the Liberty power would count every macro
-twice. The limit is 2% per rail, and 1% at the sensor's supply pins, which the
-project's own script checks.
+each register file at the larger of its Liberty power at the sustained
+workload and that estimate. The Liberty views give 2.95 to 4.00 mW for each
+128x64, 2.45 mW for each 32x46 and 0.5 mW for the sensor, so every 128x64 has
+0.051 mW added, the least that lifts the lowest result bank to 3 mW. The
+limit is 2% per rail, and 1% at the sensor's supply pins, which the project's
+own script checks.
 
 Timing budgets
 --------------

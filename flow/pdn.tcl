@@ -17,10 +17,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Core grid: mesh above M6
-# M8 and M9 carry power only, so they take 1.6 um straps at the 1.0 um wide-metal spacing.
+# M8 and M9 carry power only. Straps just under the 0.5 um wide-metal width need
+# only 0.04 um of spacing, so at 0.08 um each rail covers 43% of the layer, against
+# 33% at most for wide straps at their 1.0 um spacing. The block must hold its drop
+# with the engine's bumps at any offset, which can leave a corner 50 um from a bump.
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.08 -pitch 1.12 -offset 0.5
+add_pdn_stripe -grid core -layer M9 -width 0.48 -spacing 0.08 -pitch 1.12 -offset 0.5
 
 # Core grid: vias
 add_pdn_connect -grid core -layers {M1 M2}

@@ -74,6 +74,10 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      empty build
 33   views read back at a top  views            +34.8     0           +13.7     \           \          61,643 cells, 56.4%     12
      on run 25's database
+34   IR at each rail's worst   sign-off ir      \         \           \         \           \          61,643 cells, 56.4%     13
+     offset on run 25's layout FAIL
+35   M8 and M9 straps 0.48 um  slack, ir FAIL   +15.9     0           +13.9     0           0          60,584 cells, 56%       13
+     at 0.08 um spacing
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

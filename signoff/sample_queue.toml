@@ -79,12 +79,17 @@ stage = "layout"
 reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
 
 # Power for IR analysis
-# The macros' Liberty views carry their power, so nothing is added to them. At
-# the workload the kit's register-file views give 2.97 to 4.03 mW for each
-# 128x64 and 2.47 mW for each 32x46, about the specification's estimates of
-# 3 mW and 1 mW or more, and the sensor view gives its 0.5 mW as leakage.
+# Each register file is taken at the larger of its Liberty power at the workload
+# and the specification's estimate (3 mW for a 128x64, 1 mW for a 32x46). The
+# addition applies to every instance of a master, so 0.051 mW is the least that
+# lifts the lowest 128x64 (a result bank at 2.950 mW) to 3 mW. It over-counts
+# the record banks, already 3.68 to 4.00 mW, and the result banks above 2.950 mW,
+# by 0.60 mW in all (0.82 mW added). The 32x46 banks draw 2.45 mW, over their
+# estimate, and the sensor's 0.5 mW is leakage in its own view, so nothing is
+# added to either. The power check's instances.tsv lists Liberty power alone.
 [power]
 mode = "func"
+macro_mw.fakeregfile_128x64 = 0.051
 
 # The outline frozen at RTL freeze at 56% utilization, from the specification's
 # Floorplan section. Later layouts on it report their utilization, which falls
