@@ -43,8 +43,8 @@ Findings
      - A link is read in the cycle that the same word is written, so the read
        returns an old pointer and the list jumps into another list.
      - medium
-     - Read a link only after its page's second record is visible, hold the
-       read while a masked write hits the same word, read links a page ahead.
+     - Read a link only after its page's second record is visible, or forward
+       it from the link write buffer, and read links a page ahead.
      - ``workload`` and ``buckets`` runs (one texture streamed over many
        pages); register-file model stops the simulation on any same-address
        read and write
@@ -180,10 +180,24 @@ A second reading of the plan against the requirements found four more cases.
        can meet a masked write of a neighbour's link. The model's old-word
        answer hides it, and a real register file need not return valid data.
      - medium
-     - Hold the link read while the word addresses match and read links a
-       page ahead. The register-file model returns X and stops the simulation
-       on any same-address read and write.
-     - every run, through the model's assertion
+     - A link write whose word is being read waits in a one-entry write
+       buffer a lane and is forwarded to later reads, so reads are never held.
+       The register-file model returns X and stops the simulation on any
+       same-address read and write.
+     - every run, through the model's assertion; planted fault
+       ``link_write_not_buffered``
+   * - S5
+     - With link reads held while ingest writes their word, writes of one
+       word in two consecutive cycles, or two cycles apart with a port
+       conflict at a batch boundary, return the held read late and leave an
+       idle cycle at ``smp_*``. Three consecutive writes leave two.
+     - medium
+     - Link reads take priority over link writes. The write waits in the
+       write buffer, merges with a later write of its word, and its pointer
+       is forwarded to a read of its page, so a crossing waits only for its
+       own link.
+     - idle check in every run (``throttle`` gave the first case); RTL
+       assertion that the write buffer never overflows
    * - S3
      - An asynchronously asserted reset of one domain can make its flops
        metastable while the other synchronous domain samples them, and gated
@@ -201,6 +215,60 @@ A second reading of the plan against the requirements found four more cases.
      - All tiles that complete in a cycle are queued in that cycle and leave
        in ascending slot order.
      - ``backpressure`` run (lanes out of step, tiles completing together)
+
+Review of the link-read change
+------------------------------
+
+The first fix of the drain bubbles gave each lane two slots for held link
+reads. Its specification and the interface rule for the idle cycle that
+remained were given, with the requirements, to a reviewer who had no part in
+the change. The findings below led to the link write buffer that S5
+describes, which replaced the slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 7 48
+
+   * - Id
+     - Failing case
+     - Severity
+     - Outcome
+   * - L1
+     - Two writes of one word two cycles apart, together with a port
+       conflict at a batch boundary, hold a read for two cycles and leave an
+       idle cycle that the stated rule does not allow.
+     - high
+     - Reads are never held. A write whose word is read waits in the buffer.
+   * - L2
+     - Reads of a link that is not yet written (a page not yet full, the
+       first page of a list, a head left by a spill) had no stated trigger
+       or storage, and slots held by such reads could stop a lane.
+     - high
+     - The slots are gone. A list that needs a link that is not yet written
+       takes it from the write as it happens, or from the buffer.
+   * - L3
+     - The port rule for the remaining idle cycle excused almost every cycle
+       under ingest and could not be checked exactly at the ports.
+     - high
+     - The rule is gone. A beat is offered in every cycle in which a record
+       is due, apart from spill beats and the throttle, and the bench checks
+       that in every run.
+   * - L4
+     - The rule counted acceptance cycles, while the hazard follows the write
+       cycles, which stalls and the skid register delay.
+     - medium
+     - As L3.
+   * - L5
+     - Three consecutive writes of one word hold a read for three cycles and
+       leave two idle cycles.
+     - medium
+     - As L1. The buffer merges writes of one word, so it never needs more
+       than one entry.
+   * - L6
+     - Any idle cycle at full ingest leaves a backlog that never drains, so
+       a mean figure does not meet four samples a cycle.
+     - medium
+     - As L1 and L3. The backlog phase drains at 4.000 samples a cycle.
 
 Cases that held
 ---------------

@@ -452,28 +452,8 @@ bucket exactly its weight in batches.
 
 Once ``smp_ready`` has been high for four cycles, a beat is offered in every
 cycle in which a record accepted 12 or more cycles before is still queued,
-with one exception besides spill beats and the throttle. The next-page pointers of four pages
-share one link word, and a record that fills its page writes that page's
-pointer. When the drain moves a list onto a new page, it reads the new
-page's pointer and must not read a word that ingest writes in the same
-cycle. If ingest writes that word in two consecutive cycles, the drain
-leaves one cycle without a beat. At the ports such an idle cycle in cycle
-``n`` therefore needs records accepted at ``in_*`` or ``refill_*`` in one
-lane in two consecutive cycles within the 12 cycles before ``n``, each the
-second record of its page. With no record accepted in those 12 cycles no
-idle cycle occurs.
-
-================================================ =====================
-Backlog drain, every lane filled                 Samples a cycle
-================================================ =====================
-ingest stopped, 8 to 24 buckets                  4.000, no idle cycle
-ingest at four records a cycle into the backlog  3.997 (28 idle cycles
-                                                 in 44,964)
-================================================ =====================
-
-The second figure is the mean over 66 runs of 3 to 20 backlogged textures
-with 8 to 13 records a lane each, refilled at four records a cycle, and
-depends on how often page fills meet in one link word.
+apart from spill beats and the throttle. The testbench checks this in every
+run.
 
 Spill and refill
 ----------------

@@ -103,36 +103,46 @@ after its bank write. D0 picks ahead, so the next batch follows with no idle
 cycle, and because it claims at pick time it never picks records that D1 is
 still reading.
 
-The link of page ``p`` is read only after ``p``'s second record is visible,
-so a link read never meets the write of the same pointer. Links are read one
-page ahead. When D1 moves a list onto a new head page, it starts the read of
-that page's own link, which must be back before the list leaves the page two
-reads later at the earliest. Four pointers share a link word, so a link read
-can still meet a masked write of a neighbouring pointer. The read is then
-held while the word addresses match. No register file ever sees a read and a
-write of one address in the same cycle, and the register-file model makes
-such a read return X and stops the simulation.
+The link of page ``p`` is read only after ``p``'s second record is visible.
+Its pointer is then in the link RAM, or still in the write buffer described
+below, which returns it. Links are read one page ahead. When D1 moves a list
+onto a new head page, it starts the read of that page's own link, which must
+be back before the list leaves the page two reads later at the earliest. A
+list that moves onto its tail page reads no link. It takes the pointer from
+the write that fills that page, and a list that moves onto a page in the cycle
+in which that page's link is written takes it from the same write. D1 moves a
+list onto a new page only if the list's own link is known or arrives in that
+cycle.
 
-Each lane has two slots for held link reads. A held read goes out in the
-first cycle in which its word is not written, slot 0 before slot 1, and takes
-the link port ahead of a new read. A new read that meets a write of its word,
-or finds the port taken by a held read, waits in the free slot. D1 moves a
-list onto a new page only if its lane has a free slot and the list's own
-link is known or arrives in that cycle. A list holds at most one read, because
-it cannot leave its page before that read is back, and two lists can move
-onto new pages in consecutive reads only where the reads pass from one list
-to another (at a batch boundary, or between spill and drain). Hence a read
-held for one cycle delays neither its own list nor another.
+Link reads have priority over link writes. Four pointers share a link word, so
+a read can meet a masked write of a neighbouring pointer. The write then waits
+in a write buffer of one entry a lane in front of the link RAM's write port,
+and the read goes out in the same cycle. In each cycle the port writes the
+buffered entry if its word is not being read, and otherwise the incoming write
+if its word is not being read. An incoming write that is not made is loaded
+into the entry, or merges into it if the entry waits with the same word. A
+merged entry holds the union of the masks and the newer pointer of each slot.
+No register file ever sees a read and a write of one address in the same
+cycle, and the register-file model makes such a read return X and stops the
+simulation.
 
-A read that is held for two cycles, because ingest writes its word in two
-consecutive cycles, returns one cycle after its list's next page crossing
-needs it, and D1 waits a cycle. With the idle check of the testbench
-enabled in every run, this is the only idle cycle at ``smp_*`` that remains
-while ``smp_ready`` is high, a record waits, and no spill or throttle
-applies. Removing it needs the link read two pages ahead or a
-stall of the ingest pipeline, and both change the pipeline above. The rule,
-as seen at the ports, is stated in the interface document under Drain
-scheduling.
+One entry is enough. Only one word is read in a cycle, so while the entry
+waits, an incoming write of another word can be written and one of the same
+word merges. A second entry would never be used with this priority. An RTL
+assertion checks that the entry never overflows.
+
+A read whose word waits in the buffer with the read page's slot set would
+return the stale pointer from the RAM. The buffer is therefore compared with
+the read page at read time, and the registered result selects the buffered
+pointer in place of the RAM output in the next cycle, so that only a 2:1 mux
+per pointer follows the RAM. Because reads are never held, every link read is
+back in the cycle after it starts, and page crossings never leave an idle
+cycle at ``smp_*``.
+
+The link RAM's clock gate opens on the write request (a buffered entry or an
+incoming write), which is known at the start of the cycle, because the write
+enable itself follows the read decision. A request that is not written always
+meets a read of its word, so the gate never opens for no access.
 
 The uncontended latency from acceptance at ``in_*`` to acceptance at
 ``smp_*`` is eight cycles: A0, A1, A2, A3 with the bank write, D0, D1, D2 and

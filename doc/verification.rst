@@ -351,11 +351,9 @@ not show the state they depend on.
   other traffic only the page boundary at the end of an episode is checked,
   and only for lists whose bucket is known to have lived since a new
   allocation.
-- The idle check at ``smp_*`` runs only in the workload and the weights
-  run. Elsewhere the RTL can leave single idle cycles while a record waits,
-  when ingest writes the link word that a page crossing reads in two
-  consecutive cycles. The interface document allows exactly that case under
-  Drain scheduling, and the check does not excuse it yet.
+- A link read answered from the write buffer, because its page's write is
+  still waiting, comes once in all twelve runs (in ``reset_sensor``). The
+  forwarding of a buffered pointer is therefore exercised very little.
 - The idle check knows when a record entered the block, not when it became
   visible, so its stall exemption counts every cycle with ``in_ready`` low,
   including those that hold no record back. While the block may be
@@ -394,41 +392,43 @@ Sign-off plants two faults of the block's own hazards, each in a copy of the
 project, and passes only if a check that passes on the clean design fails on
 the copy. The patches are kept in ``tests/cases/faults/``.
 
-=========================== ============================================ ================
+=========================== ============================================ ==============================
 Fault                       Patch                                        Caught by
 =========================== ============================================ ==============================
-``link_read_not_held``      The link read is no longer held while a      ``bench``: the register-file
-                            masked write meets its word. The design's    model stops the run on a read
-                            own assertion on that collision is removed   and a write of one address
+``link_write_not_buffered`` A link write goes to the register file even  ``bench``: the register-file
+                            while a crossing reads its word, instead of  model stops the run on a read
+                            waiting in the write buffer. The design's    and a write of one address
+                            own assertion on that collision is removed
                             too, as a netlist has none.
 ``code_request_one_flop``   The code request reaches the core domain     ``crossings``: the first stage
                             through one flop instead of a two-flop       feeds logic, not a second flop
                             synchronizer.
 =========================== ============================================ ==============================
 
-The hold of the link read is reached by eight of the twelve runs. The table
-gives the link reads and the new reads held for a clashing write, counted in
-a copy of the RTL with counters added.
+The link write buffer is reached by nine of the twelve runs. The table gives
+the link reads, the cycles in which a buffered or incoming write met a read
+of its word, the writes that waited in the buffer, and the reads answered from
+the buffer, counted in a copy of the RTL with counters added.
 
-================ ========== ====================
-Run              Link reads Reads held
-================ ========== ====================
-``backpressure`` 2,384      72
-``buckets``      2,112      56
-``spill``        7,934      125
-``throttle``     7,138      138
-``registers``    632        20
-``reset_core``   1,837      27
-``reset_axi``    2,577      26
-``reset_sensor`` 2,485      108
-``workload``     0          0
-``latency``      0          0
-``weights``      1,116      0
-``reset_min``    0          0
-================ ========== ====================
+================ ========== ========= ======= =========
+Run              Link reads Conflicts Waited  Forwarded
+================ ========== ========= ======= =========
+``backpressure`` 2,363      72        79      0
+``buckets``      2,126      68        76      0
+``spill``        8,147      129       153     0
+``throttle``     7,002      170       200     0
+``registers``    628        16        20      0
+``reset_core``   1,837      27        30      0
+``reset_axi``    2,577      26        38      0
+``reset_sensor`` 2,485      110       118     1
+``weights``      2,904      12        32      0
+``workload``     0          0         0       0
+``latency``      0          0         0       0
+``reset_min``    0          0         0       0
+================ ========== ========= ======= =========
 
-With the fault planted the same eight runs stop in the model, and the other
-four pass. The workload run never reads a link, because its lists stay so
+With the fault planted the same nine runs stop in the model, and the other
+three pass. The workload run never reads a link, because its lists stay so
 short that a head leaving its page always lands on the tail page or takes the
 link as it is written. Keep at least one run with backlogged lists if you
 change the bench.
@@ -442,32 +442,10 @@ crossing searches.
 Known failures
 --------------
 
-The idle check fails on the current RTL in three runs. Each gap below is a
-single cycle with ``smp_valid`` low, ``smp_ready`` high and records due,
-with no spill or throttle near it. They are expected until the RTL's drain
-scheduler is fixed, and each stands in ``signoff/pending`` until then. The
-``coverage`` and ``mutants`` checks need every run of both benches to pass
-with no mutant, so they cannot run until then either.
-
-================ ========= ==========================================================
-Run              Cycle     Gap
-================ ========= ==========================================================
-``backpressure`` 5602      between two batches, ``smp_ready`` high for 49 cycles,
-                           texture 0x11c waiting 13 cycles past due
-``buckets``      317       inside a batch of texture 0xe07, while eight textures
-                           stream in at one quad a cycle after a pause of
-                           ``smp_ready``
-``throttle``     1828,     one between batches and three inside batches while
-                 2390,     unthrottled, records up to 414 cycles past due
-                 3170,
-                 3647
-================ ========= ==========================================================
-
-The backlog phase itself drains at 4.000 samples a cycle with no idle cycle
-on the current RTL, also in the parts that stream more records into the
-backlogged textures. The gaps above all come while records are appended to
-lists that the drain is reading, after a pause of ``smp_ready`` or of the
-throttle, and no backlog part reproduces them yet.
+None. Every run passes with the idle check on, and no run leaves an idle
+cycle at ``smp_*`` while a record is due. The backlog phase drains at 4.000
+samples a cycle, also in the parts that stream more records into the
+backlogged textures.
 
 Mutant proofs
 -------------

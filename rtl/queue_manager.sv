@@ -64,13 +64,18 @@ module queue_manager #(
     logic [3:0]                  shown_valid;
     logic [3:0][BUCKET_BITS-1:0] shown_bucket;
 
-    // Link reads in flight and held, two held reads a lane
+    // Link reads in flight
     logic [3:0]                  pending_valid;
     logic [BUCKET_BITS-1:0]      pending_bucket  [4];
     logic [1:0]                  pending_field   [4];
-    logic [3:0][1:0]             held_valid;
-    logic [BUCKET_BITS-1:0]      held_bucket     [4][2];
-    logic [6:0]                  held_page       [4][2];
+    logic [3:0]                  pending_forward;
+    logic [6:0]                  forward_pointer [4];
+
+    // Link write buffer, one entry a lane
+    logic [3:0]                  buffer_valid;
+    logic [4:0]                  buffer_word     [4];
+    logic [3:0]                  buffer_mask     [4];
+    logic [6:0]                  buffer_pointer  [4][4];
 
     // Register-file ports
     logic [3:0]                  bank0_read;
@@ -200,7 +205,6 @@ module queue_manager #(
     logic [3:0]  read_empties;
     logic [3:0]  next_forward;
     logic [3:0]  needs_link;
-    logic [3:0]  word_clash;
     logic [3:0]  lane_ok;
 
     always_comb begin
@@ -209,7 +213,8 @@ module queue_manager #(
             head_offset_now[lane] = read_head_offset[lane];
             crossing[lane] = head_offset_now[lane];
             arriving[lane] = pending_valid[lane] & (pending_bucket[lane] == read_bucket);
-            arriving_page[lane] = link_data[lane][7*pending_field[lane] +: 7];
+            arriving_page[lane] = pending_forward[lane]
+                ? forward_pointer[lane] : link_data[lane][7*pending_field[lane] +: 7];
             next_ready[lane] = read_next_valid[lane] | arriving[lane];
             next_effective[lane] = read_next_valid[lane] ? read_next_page[lane] : arriving_page[lane];
 
@@ -217,11 +222,9 @@ module queue_manager #(
             next_is_tail[lane] = next_effective[lane] == read_tail_page[lane];
             next_forward[lane] = link_write[lane] & (link_page[lane] == next_effective[lane]);
             needs_link[lane] = crossing[lane] & ~next_is_tail[lane] & ~next_forward[lane];
-            word_clash[lane] = link_write[lane]
-                & (link_page[lane][6:2] == next_effective[lane][6:2]);
 
-            // Keep this path short: a lane waits while its link is missing or both held reads are taken
-            lane_ok[lane] = ~read_lanes[lane] | ~crossing[lane] | (next_ready[lane] & ~(&held_valid[lane]));
+            // A crossing waits only while its own link is missing
+            lane_ok[lane] = ~read_lanes[lane] | ~crossing[lane] | next_ready[lane];
 
             // The read takes the last record when the new head meets the tail
             if (crossing[lane]) begin
@@ -243,76 +246,88 @@ module queue_manager #(
         end
     end
 
-    // Link reads: a held read goes first, slot 0 before slot 1, then a new head page.
-    // A new head page whose read cannot go out takes the free slot, so that a read held
-    // for one cycle never stops another list from crossing a page.
-    logic [3:0][1:0] held_ready;
-    logic [3:0][1:0] held_issue;
-    logic [3:0]      held_port;
-    logic [3:0]      new_link_read;
-    logic [3:0]      new_hold;
-    logic [3:0]      hold_slot;
-
+    // Link reads go out at once, because a write of the same word waits in the buffer
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
-            for (int slot = 0; slot < 2; slot++) begin
-                held_ready[lane][slot] = held_valid[lane][slot]
-                    & ~(link_write[lane] & (link_page[lane][6:2] == held_page[lane][slot][6:2]));
-            end
-            held_issue[lane][0] = held_ready[lane][0];
-            held_issue[lane][1] = held_ready[lane][1] & ~held_ready[lane][0];
-            held_port[lane] = |held_ready[lane];
-            new_link_read[lane] = read_fire[lane] & needs_link[lane] & ~word_clash[lane] & ~held_port[lane];
-            new_hold[lane] = read_fire[lane] & needs_link[lane] & (word_clash[lane] | held_port[lane]);
-            hold_slot[lane] = held_valid[lane][0];
-            link_read[lane] = held_port[lane] | new_link_read[lane];
-            if (held_issue[lane][0]) begin
-                link_read_word[lane] = held_page[lane][0][6:2];
-            end else if (held_issue[lane][1]) begin
-                link_read_word[lane] = held_page[lane][1][6:2];
-            end else begin
-                link_read_word[lane] = next_effective[lane][6:2];
-            end
+            link_read[lane] = read_fire[lane] & needs_link[lane];
+            link_read_word[lane] = next_effective[lane][6:2];
         end
     end
 
+    // Compare the buffer at read time, so that only a 2:1 mux follows the RAM output
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pending_valid <= '0;
-            held_valid <= '0;
         end else begin
-            for (int lane = 0; lane < 4; lane++) begin
-                pending_valid[lane] <= link_read[lane];
-                if (held_issue[lane][0]) begin
-                    pending_bucket[lane] <= held_bucket[lane][0];
-                    pending_field[lane] <= held_page[lane][0][1:0];
-                end else if (held_issue[lane][1]) begin
-                    pending_bucket[lane] <= held_bucket[lane][1];
-                    pending_field[lane] <= held_page[lane][1][1:0];
-                end else begin
-                    pending_bucket[lane] <= read_bucket;
-                    pending_field[lane] <= next_effective[lane][1:0];
+            pending_valid <= link_read;
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            pending_bucket[lane] <= read_bucket;
+            pending_field[lane] <= next_effective[lane][1:0];
+            pending_forward[lane] <= buffer_valid[lane]
+                & (buffer_word[lane] == next_effective[lane][6:2])
+                & buffer_mask[lane][next_effective[lane][1:0]];
+            forward_pointer[lane] <= buffer_pointer[lane][next_effective[lane][1:0]];
+        end
+    end
+
+    // Link writes: the buffered entry goes first, then the incoming write, and a write
+    // of the word being read waits. Only one word is read a cycle, so while the entry
+    // waits an incoming write of another word can go, and one of the same word merges
+    // into it. One entry a lane is therefore enough.
+    logic [3:0]  buffer_blocked;
+    logic [3:0]  incoming_blocked;
+    logic [3:0]  write_buffered;
+    logic [3:0]  write_incoming;
+    logic [3:0]  merge_incoming;
+    logic [3:0]  store_incoming;
+    logic [3:0]  ram_write;
+    logic [4:0]  ram_write_word  [4];
+    logic [45:0] link_write_data [4];
+    logic [45:0] link_write_mask [4];
+
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            buffer_blocked[lane] = link_read[lane] & (buffer_word[lane] == link_read_word[lane]);
+            incoming_blocked[lane] = link_read[lane] & (link_page[lane][6:2] == link_read_word[lane]);
+            write_buffered[lane] = buffer_valid[lane] & ~buffer_blocked[lane];
+            write_incoming[lane] = link_write[lane] & ~write_buffered[lane] & ~incoming_blocked[lane];
+            merge_incoming[lane] = link_write[lane] & buffer_valid[lane] & ~write_buffered[lane]
+                & ~write_incoming[lane] & (buffer_word[lane] == link_page[lane][6:2]);
+            store_incoming[lane] = link_write[lane] & ~write_incoming[lane] & ~merge_incoming[lane];
+            ram_write[lane] = write_buffered[lane] | write_incoming[lane];
+            if (write_buffered[lane]) begin
+                ram_write_word[lane] = buffer_word[lane];
+                link_write_data[lane] = {18'd0, buffer_pointer[lane][3], buffer_pointer[lane][2],
+                                         buffer_pointer[lane][1], buffer_pointer[lane][0]};
+                link_write_mask[lane] = '0;
+                for (int slot = 0; slot < 4; slot++) begin
+                    link_write_mask[lane][7*slot +: 7] = {7{buffer_mask[lane][slot]}};
                 end
-                for (int slot = 0; slot < 2; slot++) begin
-                    if (held_issue[lane][slot]) begin
-                        held_valid[lane][slot] <= 1'b0;
-                    end
-                end
-                if (new_hold[lane]) begin
-                    held_valid[lane][hold_slot[lane]] <= 1'b1;
-                end
+            end else begin
+                ram_write_word[lane] = link_page[lane][6:2];
+                link_write_data[lane] = {18'd0, {4{link_pointer[lane]}}};
+                link_write_mask[lane] = 46'(28'h000007f << (7 * link_page[lane][1:0]));
             end
         end
     end
 
-    // Load an empty slot in every cycle, so that the late hold decision drives only the valid flag
+    // Keep the entry, merge into it or load the incoming write
     always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            buffer_valid <= '0;
+        end else begin
+            buffer_valid <= (buffer_valid & ~write_buffered) | store_incoming;
+        end
         for (int lane = 0; lane < 4; lane++) begin
-            for (int slot = 0; slot < 2; slot++) begin
-                if (!held_valid[lane][slot]) begin
-                    held_bucket[lane][slot] <= read_bucket;
-                    held_page[lane][slot] <= next_effective[lane];
-                end
+            if (store_incoming[lane]) begin
+                buffer_word[lane] <= link_page[lane][6:2];
+                buffer_mask[lane] <= 4'b0001 << link_page[lane][1:0];
+            end else if (merge_incoming[lane]) begin
+                buffer_mask[lane][link_page[lane][1:0]] <= 1'b1;
+            end
+            if (store_incoming[lane] | merge_incoming[lane]) begin
+                buffer_pointer[lane][link_page[lane][1:0]] <= link_pointer[lane];
             end
         end
     end
@@ -606,16 +621,6 @@ module queue_manager #(
     // ------------------------------------------------------------------
     // Record banks and link RAMs
 
-    logic [45:0] link_write_data [4];
-    logic [45:0] link_write_mask [4];
-
-    always_comb begin
-        for (int lane = 0; lane < 4; lane++) begin
-            link_write_data[lane] = {18'd0, {4{link_pointer[lane]}}};
-            link_write_mask[lane] = 46'(28'h000007f << (7 * link_page[lane][1:0]));
-        end
-    end
-
     sram_128x64 record_bank_0_0 (
         .clk          (clk),
         .test_enable  (test_enable),
@@ -719,8 +724,9 @@ module queue_manager #(
         .read_enable  (link_read[0]),
         .read_address (link_read_word[0]),
         .read_data    (link_data[0]),
-        .write_enable (link_write[0]),
-        .write_address(link_page[0][6:2]),
+        .write_request(link_write[0] | buffer_valid[0]),
+        .write_enable (ram_write[0]),
+        .write_address(ram_write_word[0]),
         .write_data   (link_write_data[0]),
         .write_mask   (link_write_mask[0])
     );
@@ -732,8 +738,9 @@ module queue_manager #(
         .read_enable  (link_read[1]),
         .read_address (link_read_word[1]),
         .read_data    (link_data[1]),
-        .write_enable (link_write[1]),
-        .write_address(link_page[1][6:2]),
+        .write_request(link_write[1] | buffer_valid[1]),
+        .write_enable (ram_write[1]),
+        .write_address(ram_write_word[1]),
         .write_data   (link_write_data[1]),
         .write_mask   (link_write_mask[1])
     );
@@ -745,8 +752,9 @@ module queue_manager #(
         .read_enable  (link_read[2]),
         .read_address (link_read_word[2]),
         .read_data    (link_data[2]),
-        .write_enable (link_write[2]),
-        .write_address(link_page[2][6:2]),
+        .write_request(link_write[2] | buffer_valid[2]),
+        .write_enable (ram_write[2]),
+        .write_address(ram_write_word[2]),
         .write_data   (link_write_data[2]),
         .write_mask   (link_write_mask[2])
     );
@@ -758,8 +766,9 @@ module queue_manager #(
         .read_enable  (link_read[3]),
         .read_address (link_read_word[3]),
         .read_data    (link_data[3]),
-        .write_enable (link_write[3]),
-        .write_address(link_page[3][6:2]),
+        .write_request(link_write[3] | buffer_valid[3]),
+        .write_enable (ram_write[3]),
+        .write_address(ram_write_word[3]),
         .write_data   (link_write_data[3]),
         .write_mask   (link_write_mask[3])
     );
@@ -813,9 +822,9 @@ module queue_manager #(
                         && !(bank1_read[lane] && write_bank1[lane] && bank_read_page[lane] == write_page[lane]))
                     else $error("queue_manager: lane %0d reads and writes record page %0d together",
                                 lane, bank_read_page[lane]);
-                assert (!(new_hold[lane] && (&held_valid[lane])))
-                    else $error("queue_manager: lane %0d holds a third link read", lane);
-                assert (!(link_read[lane] && link_write[lane] && link_read_word[lane] == link_page[lane][6:2]))
+                assert (!(store_incoming[lane] && buffer_valid[lane] && !write_buffered[lane]))
+                    else $error("queue_manager: lane %0d link write buffer overflows", lane);
+                assert (!(link_read[lane] && ram_write[lane] && link_read_word[lane] == ram_write_word[lane]))
                     else $error("queue_manager: lane %0d reads and writes link word %0d together",
                                 lane, link_read_word[lane]);
             end

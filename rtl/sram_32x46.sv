@@ -7,6 +7,7 @@ module sram_32x46 (
     input  logic        read_enable,
     input  logic [4:0]  read_address,
     output logic [45:0] read_data,
+    input  logic        write_request,
     input  logic        write_enable,
     input  logic [4:0]  write_address,
     input  logic [45:0] write_data,
@@ -16,8 +17,10 @@ module sram_32x46 (
     logic clock_enable;
     logic gated_clk;
 
-    // Open the gate for any access and throughout reset
-    assign clock_enable = read_enable | write_enable | in_reset;
+    // Open the gate for any access and throughout reset. The gate takes the early
+    // write request, a superset of the write enable, because the enable waits for the
+    // read address.
+    assign clock_enable = read_enable | write_request | in_reset;
 
     clock_gate u_clock_gate (
         .clk        (clk),

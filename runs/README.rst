@@ -78,6 +78,9 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      offset on run 25's layout FAIL
 35   M8 and M9 straps 0.48 um  slack, ir FAIL   +15.9     0           +13.9     0           0          60,584 cells, 56%       13
      at 0.08 um spacing
+36   RTL of 274e92d, for       clock tree       +2.07     0           +15.0     \           \          60,199 cells            15
+     comparison
+37   link write buffer         clock tree       +5.03     0           +15.0     \           \          60,981 cells            15
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

@@ -105,10 +105,10 @@ min = 133.92
 max = 133.92
 
 # Faults of the block's own hazards
-# The link-read fault must stop the bench in the register-file model.
+# The link-write fault must stop the bench in the register-file model.
 [[fault]]
-name = "link_read_not_held"
-patch = "tests/cases/faults/link_read_not_held.patch"
+name = "link_write_not_buffered"
+patch = "tests/cases/faults/link_write_not_buffered.patch"
 fails = "bench"
 says = "read and write of address"
 

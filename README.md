@@ -67,10 +67,9 @@ second mutant draw.
 
 Open or listed, in [signoff/pending](signoff/pending) or here:
 
-- The bench's idle check at `smp_*` now runs in every run and fails on the
-  RTL in `throttle`, with one idle cycle while records are due, where a link
-  read is held two cycles by writes of its word. Coverage and mutants cannot
-  run until that is fixed.
+- Link writes now wait in a write buffer while their word is read, so link
+  reads are never held and the idle check at `smp_*` passes in every run
+  ([record](runs/15_link_write_buffer.rst)).
 - Since run 32 the scan chains are reordered on the clock tree and hold
   repair may use the kit's delay cells, which leaves 3,600 hold cells where
   run 25 had 7,393 ([record](runs/11_hold_cells.rst)). The routed
