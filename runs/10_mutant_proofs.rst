@@ -161,3 +161,8 @@ What the proofs assume
   They are not proved against the neighbours' RTL here.
 - The patch of mutant 4 holds every term of the closing-key expression at
   0, because the check names no bucket or bit.
+
+After the link write buffer changed ``sram_32x46``, the bench's probe of the
+register-file clock gates catches mutant 5 of the second draw (a second
+draw on that RTL leaves only mutant 4), so its proof entry and patch were
+removed.
