@@ -198,9 +198,9 @@ check-views: $(VIEWS)/contents.txt scripts/check_lef.py scripts/view_timing.tcl 
 # (x and y in um from the centred array) that gives it the largest drop, and the
 # sensor's pins at the offsets that give them theirs. Run it again after the
 # outline or the top grid changes, and commit both files.
-VDD_BUMP_OFFSET_X ?= 33.8
+VDD_BUMP_OFFSET_X ?= 17.2
 VDD_BUMP_OFFSET_Y ?= 46
-VSS_BUMP_OFFSET_X ?= 8.2
+VSS_BUMP_OFFSET_X ?= 41.7
 VSS_BUMP_OFFSET_Y ?= 21
 SENSOR_VDD_BUMP_OFFSET_X ?= 14.5
 SENSOR_VDD_BUMP_OFFSET_Y ?= 4

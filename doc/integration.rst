@@ -267,17 +267,17 @@ own grid. It expects the engine's bump array over it, one bump per rail every
 50 um with a pad of at least 16 um on those straps. The block's place under
 the array is fixed only at chip level, so the drop was analysed for every
 offset of that array. Each rail was taken at the offset that gives it the
-largest drop, with only eight bumps of its rail in reach: VDD at (33.8, 46)
-um and VSS at (8.2, 21) um from the array centred on the core with a VSS
+largest drop, with only eight bumps of its rail in reach: VDD at (17.2, 46)
+um and VSS at (41.7, 21) um from the array centred on the core with a VSS
 bump at the centre (the worst found, from a search of the whole pitch). A
 bump whose pad crosses the block's edge was counted only where its pad covers
-straps of its rail. At those offsets the block misses 2% by 0.04% on each
-rail, at the port cells between the result banks and the east edge. At the
-centred array it drops 1.41% (VDD) and 1.06% (VSS). Until the block holds at
-every offset, run the analysis for your own offset: ``make power-sources``
-takes it as ``VDD_BUMP_OFFSET_X`` and ``_Y`` and ``VSS_BUMP_OFFSET_X`` and
-``_Y``. A different pitch or pad needs the new figures in
-``scripts/bump_sources.tcl``.
+straps of its rail. At those offsets the block drops 1.64% (VDD) and 1.63%
+(VSS), and with the east column of bumps gone instead (VDD at (33.8, 46),
+VSS at (8.2, 21)) 1.63% and 1.60%. These figures are estimates, from the
+register files' typical-only views. To check your own offset, run
+``make power-sources`` with ``VDD_BUMP_OFFSET_X`` and ``_Y`` and
+``VSS_BUMP_OFFSET_X`` and ``_Y``, then the sign-off IR check. A different
+pitch or pad needs the new figures in ``scripts/bump_sources.tcl``.
 
 The sensor in the middle of the south edge needs its supply within 1% of
 nominal. The straps above it are part of the block's grid, so no extra

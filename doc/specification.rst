@@ -300,6 +300,14 @@ and an M8 and M9 mesh, which carries power only. The M8 and M9 straps are
 1.0 um, so each rail covers 43% of both layers against at most 33% with wide
 straps. Macro grids join the register files' M4 pins and the sensor's M5 pins.
 
+The columns between the outer register-file halos and the east and west core
+edges are about 5.4 um wide, one M5 pitch, and the regular M5 pairs leave only
+one pair in each, at the core edge. The hold and port cells at the banks' pins
+would then draw their current 2 to 4 um along the M1 and M2 rails. Each of
+these columns therefore gets a second M5 pair, midway between the halo and
+the edge pair (x = 6.8 and 202.1 um), so that no cell in them is more than
+about 2 um from an M5 strap.
+
 For IR analysis each rail is fed only at the engine's bumps over the block,
 one per rail every 50 um, each modelled as feed points on the M9 straps under
 its 16 um pad. The block's place under the array is not known, so the limits
@@ -317,13 +325,15 @@ the top one stops just short of the north edge. With the east column gone
 (VDD at (33.8, 46), VSS at (8.2, 21)) the port cells between the result banks
 and the east edge lie about 50 um from the nearest bump, and with the west
 column gone (VDD at (17.2, 46), VSS at (41.7, 21)) the west end of the record
-row does. The sign-off analysis feeds each rail at the first of these, its
-worst, because each rail is analysed alone. There the drop is 2.04% on each
-rail, 0.04% over the limit, which stays open until the grid at the east edge
-is strengthened. The sensor's pins see their
-largest drop when the bottom row of bumps stops just short of the south edge,
-at (14.5, 4) for VDD and (9, 29) for VSS, and the sensor check is run there
-as well.
+row does. Before the second M5 pairs of the edge columns the east case was
+the worse one. With them the drop is 1.63% on VDD and 1.60% on VSS in the east
+case, and 1.64% and 1.63% in the west case (estimates), so the sign-off
+analysis now feeds each rail at the west offsets, because each rail is
+analysed alone. There the worst pins are at a clock buffer under the first
+record bank pair, at (19.6, 85.9) um.
+The sensor's pins see their largest drop when the bottom row of bumps stops
+just short of the south edge, at (14.5, 4) for VDD and (9, 29) for VSS, and
+the sensor check is run there as well.
 
 The register files are estimated at 3 mW (128x64) and 1 mW (32x46), about
 52 mW in the north band, so the grid is densest there. The analysis takes

@@ -16,6 +16,40 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# Add an M5 pair to each edge column.
+# The columns between the outer register-file halos and the core edges are about
+# 5.4 um wide and hold one core M5 pair, at the edge. Without a second pair, the
+# hold and port cells at the banks' pins draw their current 2 to 4 um along the
+# M1 and M2 rails. The new pair sits midway between the halo and the edge pair,
+# on the same M5 track phase as the core pairs, and leaves at least 1.7 um beside
+# the halo for the pins' wires.
+set strap_offset 0.300
+set strap_pitch 5.4
+set pair_width [expr {0.12 + 0.072}]
+lassign [floorplan::core] core_left core_bottom core_right core_top
+set macros_left 1e9
+set macros_right -1e9
+foreach master {fakeregfile_128x64 fakeregfile_32x46} {
+  foreach inst [floorplan::find_instances $master *] {
+    set box [$inst getBBox]
+    set macros_left [expr {min($macros_left, [floorplan::um [$box xMin]] - $floorplan::halo_x)}]
+    set macros_right [expr {max($macros_right, [floorplan::um [$box xMax]] + $floorplan::halo_x)}]
+  }
+}
+set west_pair [expr {$strap_offset + $pair_width / 2}]
+set east_pair [expr {[floorplan::snap [expr {$core_right - $core_left - $pair_width}] \
+                        $strap_offset $strap_pitch] + $pair_width / 2}]
+set edge_pairs [list \
+  [expr {($west_pair + $macros_left - $core_left) / 2}] \
+  [expr {($east_pair + $macros_right - $core_left) / 2}]]
+foreach middle $edge_pairs {
+  set offset [floorplan::snap [expr {$middle - $pair_width / 2}] $strap_offset \
+                $floorplan::track_period]
+  utl::info FLW 720 [format "Edge column M5 pair at x = %.3f um" [expr {$core_left + $offset}]]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+    -offset $offset -number_of_straps 1
+}
+
 # Core grid: mesh above M6
 # M8 and M9 carry power only. Straps just under the 0.5 um wide-metal width need
 # only 0.04 um of spacing, so at 0.08 um each rail covers 43% of the layer, against

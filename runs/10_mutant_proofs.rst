@@ -166,3 +166,12 @@ After the link write buffer changed ``sram_32x46``, the bench's probe of the
 register-file clock gates catches mutant 5 of the second draw (a second
 draw on that RTL leaves only mutant 4), so its proof entry and patch were
 removed.
+
+On the RTL with the link write buffer, ``make mutant-proofs`` with 600 s
+budgets on a loaded machine left every proof undecided (6 or 7 frames clear)
+and gave the bad input its counterexample. Run again with 1800 s, mutant 18
+of the free-list reset was proved equal from reset in 728 s (``dprove``,
+unbounded), and the closing-key mutant of the second draw again gave a
+counterexample of 8 cycles (``bmc3``, 125 s). Its budget is now 1800 s. The
+spill-count mutant (23) and the hit-bucket mutant (106) stay undecided and
+are listed as misses.

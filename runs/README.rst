@@ -81,6 +81,10 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
 36   RTL of 274e92d, for       clock tree       +2.07     0           +15.0     \           \          60,199 cells            15
      comparison
 37   link write buffer         clock tree       +5.03     0           +15.0     \           \          60,981 cells            15
+38   main with the hold-delay  final, ir FAIL   +26.5     0           +15.0     1 edge      0          58,532 cells, 55%       14
+     cells, committed offsets
+39   M5 pair in each edge      final, ir met    +14.5     0           +13.8     0           0          58,470 cells, 55%       14
+     column
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

@@ -17,11 +17,11 @@ passed. Run 26, `make signoff` on commit `57a295b` with the sharper bench
 and the outline goals, gave `SIGNOFF PASS` again with 29 checks passed, its
 figures within 2% of run 25's recorded ones, and every project check passed.
 Later commits change documents and a self-test of the project's own checks,
-and run 35 narrows the M8 and M9 straps to lower the IR drop where the
-engine's bump array leaves a corner farthest from its bumps. At the two
-worst offsets found it still misses 2% by 0.04% (see
-[signoff/pending](signoff/pending)), and it has not yet been through a whole
-`make signoff`.
+and runs 35 and 37 strengthen the power grid where the engine's bump array
+leaves a corner farthest from its bumps: run 35 narrows the M8 and M9 straps,
+and run 39 adds an M5 pair in each column between the outer register files
+and the core edge. At the worst offsets found the drop is then 1.64%, but
+the grid changes have not yet been through a whole `make signoff`.
 
 RTL freeze was declared at commit `0d4d2b0`, the last change to `rtl/`.
 A later RTL change needs a reason from a report, a review or a failing test,
@@ -48,8 +48,8 @@ files rest on their typical-only views and are estimates.
 | Utilization | 56% | 56.43% routed | sign-off `placement`, `make check-floorplan` |
 | Aspect | 1.6:1 | 1.602 (core) | `make check-floorplan` |
 | Signal layers | M1 to M7, M8 and M9 power only | no signal above M7, supply to M9 | sign-off `routing` |
-| Static IR drop | 2% per rail | missed at the worst bump offsets: 2.04% VDD, 2.04% VSS; 1.41% and 1.06% with the array centred (run 35, estimate) | sign-off `ir` |
-| Drop at sensor pins | 1% | 0.118% at the pins' worst offsets (run 35, estimate) | `make check-sensor-drop` |
+| Static IR drop | 2% per rail | 1.64% VDD, 1.63% VSS at the worst bump offsets (run 39, estimate) | sign-off `ir` |
+| Drop at sensor pins | 1% | 0.130% at the pins' worst offsets (run 39, estimate) | `make check-sensor-drop` |
 | SLVT share | at most 32% of cells | 6.32% | `make check-vt` |
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | sign-off `routing`, `drc`, `lvs` |
 | Scan | full scan, eight chains | 8 chains of 55 to 1,645 flops shift through | `make check-scan` |
@@ -76,11 +76,9 @@ Open or listed, in [signoff/pending](signoff/pending) or here:
   utilization on the frozen outline then falls to 54.82%, below the 56% at
   which the outline was frozen. The die is unchanged, and no cell is added
   to reach the old figure.
-- The IR drop misses 2% by 0.04% on each rail at the worst offsets of the
-  engine's bump array, at the port cells between the result banks and the
-  east edge (run 35, in signoff/pending).
-- Run 35's grid change has not been through a whole `make signoff` (DRC,
-  LVS, the views and the project's checks on the rebuilt layout).
+- The grid changes of runs 35 and 37 have not been through a whole
+  `make signoff` (DRC, LVS, the views and the project's checks on the
+  rebuilt layout).
 - The mutant check leaves three survivors in the default draw and two in
   the draw with `--seed 2`. `make mutant-proofs` proves two of them equal to
   the RTL from reset and finds the closing-key mutant of the second draw
