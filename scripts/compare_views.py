@@ -37,6 +37,13 @@ EXPLAINED = [
                   "(u_ingest.u_gate_skid), a clock-gating check that the view gives as a setup arc "
                   "a few ps pessimistic, so the top is the safer side",
     },
+    {
+        "corners": ["slow"], "interfaces": ["tile"], "directions": ["in"], "kinds": ["hold"],
+        "low_ps": -8.0, "high_ps": 0.0,
+        "reason": "tile_ready loads the whole 256-bit output stage (u_reassembly.out_data), and the view "
+                  "gives it one hold arc a few ps more pessimistic than the worst flat path, so the top "
+                  "is the safer side",
+    },
 ]
 
 
@@ -124,6 +131,13 @@ EXPLAINED_SIGNOFF = [
 ]
 
 
+# A gap to the sign-off that the flat timing of the same layout shows as well comes
+# from the two extractions and reference registers, not from the views. It is
+# accepted within these bounds, on either side, and listed.
+SAME_LAYOUT_PS = 1.0
+EXTRACTION_PS = 16.0
+
+
 def explanation(corner, interface, direction, kind, gap, table=None):
     for entry in EXPLAINED if table is None else table:
         if (corner in entry["corners"] and interface in entry["interfaces"] and direction in entry["directions"]
@@ -202,6 +216,11 @@ def compare(args):
                             signoff_gap = top_value - signoff_value
                             if abs(signoff_gap) > LIMIT_PS:
                                 reason = explanation(corner, interface, direction, kind, signoff_gap, EXPLAINED_SIGNOFF)
+                                if (reason is None and gap is not None and abs(gap) <= SAME_LAYOUT_PS
+                                        and abs(signoff_gap) <= EXTRACTION_PS):
+                                    reason = (f"the flat timing of the same layout gives it too (views within "
+                                              f"{abs(gap):.1f} ps of it), so it lies between the flow's extraction "
+                                              "and the sign-off's, not in the views")
                                 if reason is None:
                                     failures.append(f"{corner} {interface} {direction} {kind}: top {top_value:.1f} ps, "
                                                     f"sign-off {signoff_value:.1f} ps, gap {signoff_gap:+.1f} ps")

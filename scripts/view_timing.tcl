@@ -132,13 +132,21 @@ foreach {interface pattern} $interfaces {
     foreach delay {max min} {
       set paths [find_timing_paths $option $ports -path_delay $delay -group_path_count 1]
       set worst "-"
+      set worst_path ""
       foreach path $paths {
         set value [get_property $path slack]
         if {$worst eq "-" || $value < $worst} {
           set worst $value
+          set worst_path $path
         }
       }
       lappend slack [expr {$worst eq "-" ? "-" : [format %.2f $worst]}]
+      if {$worst_path ne ""} {
+        puts [format "view timing: %-7s %-3s %s worst from %s to %s" $interface $direction \
+                [expr {$delay eq "max" ? "setup" : "hold"}] \
+                [get_full_name [get_property $worst_path startpoint]] \
+                [get_full_name [get_property $worst_path endpoint]]]
+      }
     }
     puts $stream [join [list $corner $side $interface $direction {*}$slack [llength $ports]] "\t"]
     puts [format "view timing: %-7s %-3s setup %8s hold %8s ps, %d ports" $interface $direction {*}$slack [llength $ports]]
