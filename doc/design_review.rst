@@ -120,8 +120,9 @@ Findings
      - Feed across each 16 um pad, allow M7 straps, widen M8 and M9 over the
        band, straps over the sensor, size the grid by an IR run at first
        placement.
-     - IR analysis at first placement (run 15); sign-off IR on run 24, 1.57%
-       on VDD and 1.28% on VSS, and the sensor-pin drop script, 0.118%
+     - IR analysis at first placement (run 15); release sign-off IR (run 42)
+       at each rail's worst bump offset, 1.61% on VDD and 1.56% on VSS, and
+       the sensor-pin drop script, 0.13% at the pins' worst offsets
    * - R12
      - Sixteen banks in one row with 5 um channels need about 205 um against a
        190 um core, and each channel must pass about 400 pins and their hold
@@ -130,8 +131,8 @@ Findings
      - Record pairs in one north row, result pairs in two rows in the
        north-east corner, channels of at least 6 um, write masks of the record
        and result banks tied high.
-     - first placement's congestion map and hold-buffer count; run 24 routed
-       with no overflow or router marker and 7,393 hold cells
+     - first placement's congestion map and hold-buffer count; run 40 routed
+       with no overflow or router marker and 3,759 hold cells
    * - R13
      - The tree builder puts the register files on a separate macro tree, so
        their clocks arrive off the registers' and hold repair runs out of
@@ -139,9 +140,10 @@ Findings
      - medium
      - Register-file clock pins hung on the register tree, aimed slightly
        early; ``clk_axi`` balanced to ``clk_core`` at both corners.
-     - clock tree run (skew at both corners, hold-buffer count); run 24:
-       ``clk_axi`` balanced to ``clk_core`` within 7.9 ps (slow) and 5.6 ps
-       (fast), hold met at FF by 14.5 ps with 7,393 hold cells
+     - clock tree run (skew at both corners, hold-buffer count); run 42:
+       mean register arrivals of ``clk_axi`` and ``clk_core`` 11.1 ps (slow)
+       and 9.2 ps (fast) apart, hold met at FF by 13.7 ps with 3,759 hold
+       cells
    * - R14
      - A cell limit of 96,000 with the size check's factor of 1.5 lets
        synthesis reach three times the estimate.

@@ -6,8 +6,9 @@ to chip integration as a set of views. ``make views`` writes them from the
 final database into ``build/flow/views``, and ``make check-views`` reads them
 back as you will: it checks the abstract against the floorplan and times the
 Liberty views in a top that holds the block alone. Unless a figure names
-another run, it comes from run 33, which built the views from the routed
-database of run 25 (run record "Run 33: the hand-off views read back").
+another run, it comes from run 42, the release 1.0 sign-off of the routed
+database built from a clean checkout in run 40 (run record "Runs 40 to 43:
+release 1.0").
 Figures that involve the register files rest on their typical-only views and
 are estimates.
 
@@ -116,8 +117,9 @@ Timing the block at the top
 ---------------------------
 
 You time the block from its Liberty views with these rules, which
-``make check-views`` follows. In run 33 they brought every interface within
-1.3 ps of the flat layout at both corners, with the one exception below.
+``make check-views`` follows. In run 43 they brought every interface within
+1.3 ps of the flat layout at both corners, except the clock-gating and
+sensor cases below.
 
 - Propagate the clocks. With an ideal clock OpenSTA puts the ideal latency in
   place of the block's own clock tree, and the ports then miss the flat
@@ -133,13 +135,19 @@ You time the block from its Liberty views with these rules, which
 
 The worst ingest input path ends on the enable of a clock gate
 (``u_ingest.u_gate_skid``). The Liberty view times that clock-gating check
-5.9 ps more pessimistically than the flat layout at the slow corner.
+up to 6 ps more pessimistically than the flat layout at the slow corner.
+The hold arc of ``tile_ready``, which loads the whole 256-bit tile output
+stage, is 6.1 ps more pessimistic than the worst flat path at the slow
+corner. The sensor-side ports differ by up to 3.1 ps, both ways, because the
+sensor's own Liberty views time them in both sessions.
 
-Against the sign-off's own flat timing the views read up to 9.1 ps lower at
-the slow corner (ingest and sample-out inputs), because the sign-off extracts the wires
-itself and counts the budgets from its own reference register. No interface
-reads better from the views than in sign-off by more than 4.0 ps. The
-whole comparison is in the run record of run 33.
+Against the sign-off's own flat timing the views read up to 10.5 ps lower
+(scan outputs, setup) and up to 6.5 ps higher (``in_ready``, hold) at the slow
+corner, and within 5.1 ps at the fast corner. The flat timing of the same
+layout with the flow's extraction shows the same gaps within 1 ps, so they
+lie between that extraction and the sign-off's, which counts the budgets from
+its own reference register, and not in the views. Allow for them at the top.
+The whole comparison is in the run record of runs 40 to 43.
 
 Clocks
 ------
@@ -157,19 +165,20 @@ The insertion delay of each clock, from the clock port with the
 constraints' driver (``BUFx4_ASAP7_75t_R``) to the block's sinks on a rising
 edge, is given below as the Liberty views give it at the top (earliest and
 latest sink, without on-chip variation) and as the mean arrival at the
-block's registers, which the budgets count from. In run 33 both views agreed
-with the flat layout within 0.8 ps.
+block's registers, which the budgets count from. In run 43 the views agreed
+with the flat layout within 0.2 ps for ``clk_core`` and ``clk_axi`` and 3.7 ps
+for ``clk_sensor``.
 
 ============ ============= =========== ========= ============= =========== =========
 Clock        Slow earliest Slow latest Slow mean Fast earliest Fast latest Fast mean
 ============ ============= =========== ========= ============= =========== =========
-clk_core     137.9         286.7       261.8     82.5          173.3       154.9
-clk_axi      241.4         259.9       250.2     141.4         151.7       146.2
-clk_sensor   75.0          82.0        78.2      42.8          46.9        44.3
+clk_core     137.3         298.1       270.1     83.0          177.0       158.0
+clk_axi      249.9         272.4       260.7     144.9         153.8       149.7
+clk_sensor   65.1          77.6        70.2      36.4          44.8        38.6
 ============ ============= =========== ========= ============= =========== =========
 
 Times are in ps. The earliest ``clk_core`` sinks lie well ahead of the
-registers (250 to 276 ps in the sign-off at the slow corner). They are clock
+registers (256 to 285 ps in the sign-off at the slow corner). They are clock
 pins of the register files, which the tree aims early on purpose, so that
 figure rests on their typical-only views and is an estimate. The top's 5%
 derate does not reach the views' clock tree arcs, so add the on-chip
@@ -179,8 +188,8 @@ variation of your own flow to these figures.
 frequency, with rising edges aligned at the block's pins, because paths
 between the two clocks are timed as synchronous at one core period. Inside
 the block the two trees are balanced to each other at both corners. The
-mean register arrival of ``clk_axi`` is 11.6 ps earlier than that of
-``clk_core`` at the slow corner and 8.7 ps earlier at the fast corner.
+mean register arrival of ``clk_axi`` is 11.1 ps earlier than that of
+``clk_core`` at the slow corner and 9.2 ps earlier at the fast corner.
 Your clock tree must deliver the two clocks to the block's pins with the
 same arrival at both corners. Balance them at the pins and leave the block's
 own insertion out, because the block has already balanced it. Any skew you
@@ -222,24 +231,24 @@ Scan
 The block has full mux scan in eight chains, each inside one clock domain, so
 no lockup latches are needed. The reset synchronizers' flops are the only
 flops outside the chains. Chain lengths are those of the routed netlist of
-run 25:
+run 40:
 
 ====== ============ ================ ================= ====== ==========
 Chain  Clock        Input            Output            Flops  Inverting
 ====== ============ ================ ================= ====== ==========
-0      clk_core     ``scan_in[0]``   ``scan_out[0]``   1,644  no
-1      clk_core     ``scan_in[1]``   ``scan_out[1]``   1,645  yes
-2      clk_core     ``scan_in[2]``   ``scan_out[2]``   1,645  yes
-3      clk_core     ``scan_in[3]``   ``scan_out[3]``   1,644  no
-4      clk_core     ``scan_in[4]``   ``scan_out[4]``   1,645  yes
-5      clk_core     ``scan_in[5]``   ``scan_out[5]``   1,645  yes
+0      clk_core     ``scan_in[0]``   ``scan_out[0]``   1,666  no
+1      clk_core     ``scan_in[1]``   ``scan_out[1]``   1,667  yes
+2      clk_core     ``scan_in[2]``   ``scan_out[2]``   1,667  yes
+3      clk_core     ``scan_in[3]``   ``scan_out[3]``   1,666  no
+4      clk_core     ``scan_in[4]``   ``scan_out[4]``   1,667  yes
+5      clk_core     ``scan_in[5]``   ``scan_out[5]``   1,667  yes
 6      clk_axi      ``scan_in[6]``   ``scan_out[6]``   304    no
 7      clk_sensor   ``scan_in[7]``   ``scan_out[7]``   55     yes
 ====== ============ ================ ================= ====== ==========
 
 ASAP7's scan flop has only an inverted output, so a chain with an odd number
 of flops inverts the pattern. Shift runs at 200 MHz on all three clock
-ports (mode ``shift``), so the longest chain loads in 1,645 cycles, 8.2 us.
+ports (mode ``shift``), so the longest chain loads in 1,667 cycles, 8.3 us.
 While shifting, hold ``scan_en`` and ``test_mode`` at 1 and the three raw
 resets inactive (high). ``test_mode`` at 1 hands every domain the raw reset
 in place of its synchronizer. In operation tie ``scan_en`` and
@@ -253,11 +262,12 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps of its own grid, 0.48 um wide at a pitch of 1.12 um for each rail,
 running north to south over the core, so a bump pad of 16 um always lands
 on both rails. The
-block draws 85.6 mW at the sustained workload at the typical corner (run 25,
-sign-off power check). That figure is an estimate, because it takes the
-register files' power from their typical-only Liberty views, which give 2.97
-to 4.03 mW for each 128x64 and 2.47 mW for each 32x46. The sensor draws its
-0.5 mW from the same supply.
+block draws 84.4 mW at the sustained workload at the typical corner (run 42,
+sign-off power check), 65.3 mW of it in the register files. That figure is
+an estimate, because it takes the register files' power from their
+typical-only Liberty views, which give 2.95 to 3.94 mW for each 128x64 and
+2.47 mW for each 32x46. For the IR analysis each 128x64 counts at least the
+specification's 3 mW. The sensor draws its 0.5 mW from the same supply.
 
 IR drop
 -------
@@ -271,9 +281,10 @@ largest drop, with only eight bumps of its rail in reach: VDD at (17.2, 46)
 um and VSS at (41.7, 21) um from the array centred on the core with a VSS
 bump at the centre (the worst found, from a search of the whole pitch). A
 bump whose pad crosses the block's edge was counted only where its pad covers
-straps of its rail. At those offsets the block drops 1.64% (VDD) and 1.63%
-(VSS), and with the east column of bumps gone instead (VDD at (33.8, 46),
-VSS at (8.2, 21)) 1.63% and 1.60%. These figures are estimates, from the
+straps of its rail. At those offsets the block drops 1.61% (VDD) and 1.56%
+(VSS) in the release sign-off (run 42), and 0.13% at the sensor's pins at
+their own worst offsets. With the east column of bumps gone instead (VDD at
+(33.8, 46), VSS at (8.2, 21)) run 39 gave 1.63% and 1.60%. These figures are estimates, from the
 register files' typical-only views. To check your own offset, run
 ``make power-sources`` with ``VDD_BUMP_OFFSET_X`` and ``_Y`` and
 ``VSS_BUMP_OFFSET_X`` and ``_Y``, then the sign-off IR check. A different

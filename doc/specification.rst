@@ -274,8 +274,9 @@ the pins. Its aspect is 1.602, and the die_area_um2 figure is 28,080.6.
 frozen outline report their own utilization without a bound, because it
 falls whenever repair needs fewer cells. After the scan chains were
 reordered on the clock tree and hold repair was given the kit's delay cells,
-the routed block needs about 3,800 fewer hold cells and fills 54.8% of the
-core (runs 28 to 32). No cell is added to reach the old figure.
+the routed block needs about 3,600 fewer hold cells and fills 54.8% of the
+core (runs 28 to 32), and 55.4% in the release layout with the link write
+buffer (run 40). No cell is added to reach the old figure.
 
 The record banks form a row of four back-to-back pairs along the north edge
 over the west and centre, under the spill and refill pins, with the link RAMs

@@ -8,7 +8,7 @@ otherwise. Hold is the worst hold slack at the fast corner where it was
 timed. Area is the cell count, synthesized up to the placement runs and
 logic cells after routing from run 20 on, and, where given, the standard-cell
 area or the utilization. Runs 3 to 12 and 17 to 20 used the RTL and 32 buckets
-of their day, and runs 13 to 16 and 21 on use 24 buckets. Runs 22 and 24 to 26
+of their day, and runs 13 to 16 and 21 on use 24 buckets. Runs 22, 24 to 26 and 42
 are whole sign-off runs, and runs 28 and 32 ran sign-off's timing checks
 alone, so their slack is sign-off's own. Run 33 took its slack from the
 sign-off's timing on run 25's database. Figures that rest on
@@ -85,6 +85,13 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      cells, committed offsets
 39   M5 pair in each edge      final, ir met    +14.5     0           +13.8     0           0          58,470 cells, 55%       14
      column
+40   make signoff from a clean final            \         \           \         \           \          \                       16
+     checkout of dc2f2d3       (ERROR)
+41   record of run 40's        sign-off, record +16.6     0           +13.7     0           0          59,319 cells, 55.4%     16
+     figures
+42   release 1.0, make signoff sign-off PASS    +16.6     0           +13.7     0           0          59,319 cells, 55.4%     16
+     --release on 4a0bbad      (release)
+43   view check on 9464de9     views            \         \           \         \           \          \                       16
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run
