@@ -125,4 +125,4 @@ equivalence tools, their versions and the step each one runs are listed in
 - [Integration notes](doc/integration.rst)
 - [Verification plan](doc/verification.rst)
 - [Design review](doc/design_review.rst)
-- [Runs](runs/README.rst), with the sign-off report excerpts of [run 25](runs/08_release_signoff.rst)
+- [Runs](runs/README.rst), with the sign-off report excerpts of release 1.0 ([runs 40 to 43](runs/16_release.rst))
