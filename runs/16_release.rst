@@ -120,3 +120,10 @@ Power and IR figures rest on the register files' typical-only views and are
 estimates. Not run: ``make mutant-proofs`` on the release build (it is not a
 sign-off check; on this RTL it proves the free-list reset mutant and leaves
 three survivors as misses, run record 10).
+
+The test command of the README, ``.ci/run`` in a fresh clone of commit
+``3d3f94f`` with an empty build folder and an empty ``HOME``, passed in 12
+minutes: lock, design, bench, coverage and mutants, the flow through global
+placement with both equivalence proofs, the early sign-off, the floorplan
+check on the placed design, the reset-X and random-start checks and every
+self-test.
