@@ -365,3 +365,6 @@ ci-equivalence: place
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Release 1.1, an ECO on the routed database of 1.0
+include eco/eco.mk

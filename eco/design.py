@@ -1,0 +1,35 @@
+#!/usr/bin/env python3
+"""Design description of the ECO's patched sources"""
+
+import argparse
+import json
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--source", required=True, help="folder of the patched rtl/ and tb/, from the project root")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+
+    # Point sources and model at the patched copy
+    def moved(path):
+        if not (path.startswith("rtl/") or path.startswith("tb/")):
+            raise SystemExit(f"eco design: {path} is outside rtl/ and tb/")
+        return f"{args.source}/{path}"
+
+    design["files"] = [moved(path) for path in design["files"]]
+    design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+    design["model"] = moved(design["model"])
+
+    with open(args.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+    print(f"eco design: {len(design['files'])} sources, {len(design['bench']['plusargs'])} bench runs in {args.out}")
+
+
+if __name__ == "__main__":
+    main()
