@@ -1,5 +1,5 @@
 # Sample queue release 1.1 sign-off configuration, an ECO on the routed layout of 1.0
-include = ["signoff/sample_queue.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/sample_queue.limits.toml", "signoff/power_sources.toml", "signoff/sample_queue_eco.frozen.toml"]
 name = "sample_queue-eco"
 design = "$build/eco/src/design.json"
 patience = 3
@@ -14,8 +14,9 @@ build = "build/flow"
 # The patched RTL synthesized again, and the ECO's layout
 [files]
 synth = "$build/eco/synth/sample_queue.v"
-def = "$build/eco/results/6_final.def"
-gds = "$build/eco/results/6_final.gds"
+def = "$build/results/asap7/sample_queue/eco/6_final.def"
+gds = "$build/results/asap7/sample_queue/eco/6_final.gds"
+
 
 # Modes
 [[mode]]

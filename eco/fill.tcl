@@ -1,0 +1,14 @@
+# Fill of the ECO's layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/eco_2_repair.odb
+set block [ord::get_db_block]
+
+# Fill every gap with the flow's fill cells, which are named by position
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+puts "eco fill: [llength [$block getInsts]] cells"

@@ -1,0 +1,576 @@
+#!/usr/bin/env python3
+"""Functional netlist patch"""
+
+# Compares the synthesized netlists of 1.0 and of the patched RTL register by
+# register, and writes the edits that take the changed registers' fan-in cones
+# into 1.0's routed design. Gate and net names differ between the two
+# syntheses, so cones are compared by structure from the registers, ports and
+# macros that bound them, and a gate of the new cone is reused where 1.0's
+# synthesis made the same gate on the same inputs.
+
+import argparse
+import gzip
+import json
+import re
+import sys
+
+SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|SDFL|DFFL|ASYNC)")
+TIE = re.compile(r"^TIE(HI|LO)")
+
+# Gates that synthesis named itself. Any other gate is an instance of the RTL,
+# such as the reset bypass muxes, and is the same cell in both syntheses.
+ANONYMOUS = re.compile(r"(^|\.)_\d+_$")
+SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
+
+
+def log(message):
+    print(f"netlist patch: {message}", flush=True)
+
+
+# Liberty pin directions
+
+def read_directions(paths):
+    directions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        starts = list(re.finditer(r"\bcell\s*\(\s*\"?([\w]+)\"?\s*\)\s*\{", text))
+        for index, match in enumerate(starts):
+            cell = match.group(1)
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            body = text[match.end():end]
+            pins = directions.setdefault(cell, {})
+            for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{(.*?)direction\s*:\s*\"?(\w+)",
+                                   body, re.S):
+                pins[pin.group(2)] = pin.group(4)
+    return directions
+
+
+# Verilog netlists
+
+def clean(token):
+    token = token.strip()
+    if token.startswith("\\"):
+        token = token[1:].strip()
+    return token
+
+
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        self.ports = {}
+        self.cells = {}
+        self.pins = {}
+        for direction, width, names in re.findall(r"\b(input|output|inout)\s*(\[\s*\d+\s*:\s*\d+\s*\])?\s*([^;]+);", text):
+            for name in names.split(","):
+                name = clean(name)
+                if width:
+                    high, low = [int(x) for x in re.findall(r"\d+", width)]
+                    for bit in range(min(high, low), max(high, low) + 1):
+                        self.ports[f"{name}[{bit}]"] = direction
+                else:
+                    self.ports[name] = direction
+        body = text[text.index(");") + 2:]
+        statement = re.compile(r"\s*([A-Za-z_][\w]*)\s+(\\\S+\s|[A-Za-z_][\w\[\]\.$]*)\s*\((.*?)\)\s*;", re.S)
+        for match in statement.finditer(body):
+            cell, name, connections = match.group(1), clean(match.group(2)), match.group(3)
+            if cell in ("input", "output", "inout", "wire", "module", "endmodule", "assign"):
+                continue
+            pins = {}
+            for pin, expression in re.findall(r"\.(\w+)\s*\(\s*((?:\{[^}]*\})|[^()]*?)\s*\)", connections):
+                if expression.startswith("{"):
+                    bits = [clean(bit) for bit in expression[1:-1].split(",")]
+                    bits.reverse()
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{index}]"] = bit
+                elif expression:
+                    pins[pin] = clean(expression)
+            self.cells[name] = cell
+            self.pins[name] = pins
+        if "assign" in re.findall(r"\bassign\b", body):
+            raise SystemExit(f"netlist patch: {path} has assign statements, which this script does not read")
+
+
+# The DEF of the routed design
+
+class Layout:
+    def __init__(self, path):
+        self.cells = {}
+        self.nets = {}
+        self.net_of = {}
+        section = None
+        current = None
+        connections = False
+        with open(path) as handle:
+            for line in handle:
+                stripped = line.strip()
+                if stripped.startswith("COMPONENTS "):
+                    section = "components"
+                    continue
+                if stripped.startswith("NETS "):
+                    section = "nets"
+                    continue
+                if stripped.startswith("END COMPONENTS") or stripped.startswith("END NETS"):
+                    section = None
+                    continue
+                if section == "components" and stripped.startswith("- "):
+                    fields = stripped.split()
+                    self.cells[fields[1]] = fields[2]
+                elif section == "nets":
+                    if stripped.startswith("- "):
+                        current = stripped.split()[1]
+                        self.nets[current] = []
+                        connections = True
+                    if current is None:
+                        continue
+                    if connections:
+                        text = stripped
+                        if stripped.startswith("- "):
+                            text = stripped.split(None, 2)[2] if len(stripped.split()) > 2 else ""
+                        if "+" in text or text.endswith(";"):
+                            connections = False
+                        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0]):
+                            self.nets[current].append((instance, pin))
+                            self.net_of[(instance, pin)] = current
+                    if stripped.endswith(";"):
+                        current = None
+
+
+def def_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def register_name(name):
+    return name.split("$")[0]
+
+
+class Design:
+    """Drivers and loads of a synthesized netlist"""
+
+    def __init__(self, netlist, directions):
+        self.netlist = netlist
+        self.directions = directions
+        self.driver = {}
+        self.loads = {}
+        for port, direction in netlist.ports.items():
+            if direction == "input":
+                self.driver[port] = ("port", port, None)
+        for name, cell in netlist.cells.items():
+            pins = directions.get(cell)
+            if pins is None:
+                raise SystemExit(f"netlist patch: no Liberty cell {cell} for {name}")
+            for pin, net in netlist.pins[name].items():
+                direction = pins.get(pin.split("[")[0]) or pins.get(pin)
+                if direction is None:
+                    raise SystemExit(f"netlist patch: {cell} has no pin {pin}")
+                if direction == "output":
+                    self.driver[net] = ("cell", name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+        self.registers = {}
+        for name, cell in netlist.cells.items():
+            if cell.startswith("DFF") or cell.startswith("SDF"):
+                self.registers[register_name(name)] = name
+
+    def is_leaf(self, name):
+        cell = self.netlist.cells[name]
+        return bool(SEQUENTIAL.match(cell)) or self.is_macro(cell) or not ANONYMOUS.search(name)
+
+    def is_macro(self, cell):
+        return not re.search(r"_ASAP7_75t_(R|L|SL)$", cell)
+
+    def function(self, name):
+        return re.sub(r"x\d+(p\d+)?(f|DC)?_ASAP7_75t_(R|L|SL)$", "", self.netlist.cells[name])
+
+    def canon(self, net):
+        """Source of a net through buffers and inverter pairs"""
+        while True:
+            source = self.driver.get(net)
+            if source is None or source[0] != "cell" or self.is_leaf(source[1]):
+                return net
+            function = self.function(source[1])
+            if function in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+                net = self.netlist.pins[source[1]]["A"]
+                continue
+            if function == "INV":
+                inner = self.driver.get(self.netlist.pins[source[1]]["A"])
+                if inner and inner[0] == "cell" and not self.is_leaf(inner[1]) and self.function(inner[1]) == "INV":
+                    net = self.netlist.pins[inner[1]]["A"]
+                    continue
+            return net
+
+    def inputs(self, name):
+        cell = self.netlist.cells[name]
+        pins = self.directions[cell]
+        return sorted((pin, net) for pin, net in self.netlist.pins[name].items()
+                      if (pins.get(pin.split("[")[0]) or pins.get(pin)) != "output")
+
+
+# Cone signatures
+
+def leaf_key(design, net):
+    if net in ("1'b0", "1'b1"):
+        return ("const", net)
+    source = design.driver.get(net)
+    if source is None:
+        raise SystemExit(f"netlist patch: net {net} has no driver")
+    kind, name, pin = source
+    if kind == "port":
+        return ("port", name)
+    cell = design.netlist.cells[name]
+    if design.is_leaf(name):
+        if cell.startswith("DFF") or cell.startswith("SDF"):
+            return ("register", register_name(name), pin)
+        return ("cell", name, pin)
+    return None
+
+
+def signatures(design):
+    memo = {}
+
+    def signature(net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in memo:
+                stack.pop()
+                continue
+            source = design.canon(top)
+            if source != top:
+                if source in memo:
+                    memo[top] = memo[source]
+                    stack.pop()
+                else:
+                    stack.append(source)
+                continue
+            key = leaf_key(design, top)
+            if key is not None:
+                memo[top] = hash(key)
+                stack.pop()
+                continue
+            _, name, pin = design.driver[top]
+            missing = [inner for _, inner in design.inputs(name) if inner not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            memo[top] = hash((design.function(name), pin,
+                              tuple((inner_pin, memo[inner]) for inner_pin, inner in design.inputs(name))))
+            stack.pop()
+        return memo[net]
+
+    return signature
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="1.0's synthesized netlist")
+    parser.add_argument("--new", required=True, help="the patched RTL's synthesized netlist")
+    parser.add_argument("--def", dest="layout", required=True, help="1.0's routed DEF")
+    parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--registers", required=True, help="registers whose next state the patch changes")
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    directions = read_directions(args.lib)
+    log(f"{len(directions)} Liberty cells")
+    old = Design(Netlist(args.old), directions)
+    new = Design(Netlist(args.new), directions)
+    layout = Layout(args.layout)
+    log(f"1.0 synthesis {len(old.netlist.cells)} cells, patched synthesis {len(new.netlist.cells)}, "
+        f"layout {len(layout.cells)} cells and {len(layout.nets)} nets")
+
+    # Registers whose next state the patch changes, and those it adds
+    with open(args.registers) as handle:
+        changed = [line.split("#")[0].strip() for line in handle]
+    changed = [name for name in changed if name]
+    unknown = [name for name in changed if name not in new.registers or name not in old.registers]
+    if unknown:
+        raise SystemExit(f"netlist patch: listed registers missing from a synthesis: {unknown}")
+    added = sorted(set(new.registers) - set(old.registers))
+    removed = sorted(set(old.registers) - set(new.registers))
+    log(f"{len(changed)} registers with a changed next state, {len(added)} new, {len(removed)} gone")
+    if removed:
+        raise SystemExit(f"netlist patch: registers gone from the patched synthesis: {removed}")
+
+    # Old synthesis gates by cell and inputs, for reuse
+    old_gates = {}
+    for name in old.netlist.cells:
+        if not old.is_leaf(name):
+            key = (old.function(name), tuple((pin, old.canon(net)) for pin, net in old.inputs(name)))
+            old_gates.setdefault(key, name)
+
+    edits = []
+    created_cells = []
+    created_nets = []
+    reused = set()
+    new_to_old = {}
+    new_to_layout = {}
+
+    # Create the new registers as scan flops
+    layout_register = {register_name(name.replace("\\", "")): name for name in layout.cells}
+    for register in added:
+        name = new.registers[register]
+        if new.netlist.cells[name] != "DFFHQNx1_ASAP7_75t_R":
+            raise SystemExit(f"netlist patch: {name} is a {new.netlist.cells[name]}, with no scan twin here")
+        instance = def_name(name)
+        edits.append(f"inst {instance} {SCAN_FLOP}")
+        created_cells.append((instance, SCAN_FLOP, "new register"))
+        net = f"eco_{register.replace('.', '_').replace('[', '_').replace(']', '')}_qn"
+        edits.append(f"net {net}")
+        created_nets.append(net)
+        edits.append(f"connect {instance} QN net {net}")
+        new_to_layout[new.netlist.pins[name]["QN"]] = ("net", net)
+        layout_register[register] = instance
+
+    def layout_pin_net(instance, pin):
+        net = layout.net_of.get((instance, pin))
+        if net is None:
+            raise SystemExit(f"netlist patch: {instance}/{pin} is not connected in the layout")
+        return net
+
+    def old_equivalent(net):
+        """Net of 1.0's synthesis that carries the same function, by structure"""
+        net = new.canon(net)
+        if net in new_to_old:
+            return new_to_old[net]
+        result = None
+        key = leaf_key(new, net)
+        if key is not None:
+            if key[0] == "const":
+                result = net
+            elif key[0] == "port":
+                result = key[1]
+            elif key[0] == "register":
+                old_name = old.registers.get(key[1])
+                result = old.netlist.pins[old_name][key[2]] if old_name else None
+            else:
+                pin_nets = old.netlist.pins.get(key[1])
+                result = pin_nets.get(key[2]) if pin_nets else None
+        else:
+            _, name, pin = new.driver[net]
+            inputs = []
+            for inner_pin, inner in new.inputs(name):
+                equivalent = old_equivalent(inner)
+                if equivalent is None:
+                    break
+                inputs.append((inner_pin, old.canon(equivalent)))
+            else:
+                match = old_gates.get((new.function(name), tuple(inputs)))
+                if match is not None:
+                    result = old.netlist.pins[match][pin]
+        new_to_old[net] = result
+        return result
+
+    sys.setrecursionlimit(100000)
+
+    def layout_source(net):
+        """Where the layout gets a net of the patched synthesis: an existing driver or a new net"""
+        net = new.canon(net)
+        if net in new_to_layout:
+            return new_to_layout[net]
+        key = leaf_key(new, net)
+        result = None
+        if key is not None:
+            if key[0] == "const":
+                tie = "TIEHIx1_ASAP7_75t_R" if net == "1'b1" else "TIELOx1_ASAP7_75t_R"
+                instance = f"eco_tie_{len(created_cells)}"
+                tie_net = f"{instance}_out"
+                edits.append(f"inst {instance} {tie}")
+                edits.append(f"net {tie_net}")
+                pin = "H" if net == "1'b1" else "L"
+                edits.append(f"connect {instance} {pin} net {tie_net}")
+                created_cells.append((instance, tie, "constant"))
+                created_nets.append(tie_net)
+                result = ("net", tie_net)
+            elif key[0] == "port":
+                result = ("port", key[1])
+            elif key[0] == "register":
+                instance = layout_register.get(key[1])
+                if instance is None:
+                    raise SystemExit(f"netlist patch: register {key[1]} is not in the layout")
+                result = ("net", layout_pin_net(instance, key[2]))
+            else:
+                instance = def_name(key[1])
+                if instance not in layout.cells:
+                    raise SystemExit(f"netlist patch: {key[1]} is not in the layout")
+                result = ("net", layout_pin_net(instance, def_name(key[2])))
+        else:
+            equivalent = old_equivalent(net)
+            if equivalent is not None:
+                source = old.driver[equivalent]
+                instance = def_name(source[1])
+                if source[0] == "cell" and instance in layout.cells:
+                    result = ("net", layout_pin_net(instance, source[2]))
+                    reused.add(instance)
+            if result is None:
+                _, name, pin = new.driver[net]
+                instance = f"eco_{name.strip('_')}"
+                cell = new.netlist.cells[name]
+                out_net = f"{instance}_{pin.lower()}"
+                new_to_layout[net] = ("net", out_net)
+                edits.append(f"inst {instance} {cell}")
+                edits.append(f"net {out_net}")
+                edits.append(f"connect {instance} {pin} net {out_net}")
+                created_cells.append((instance, cell, "cone gate"))
+                created_nets.append(out_net)
+                for inner_pin, inner in new.inputs(name):
+                    kind, value = layout_source(inner)
+                    edits.append(f"connect {instance} {inner_pin} {kind} {value}")
+                result = ("net", out_net)
+        new_to_layout[net] = result
+        return result
+
+    # Point every changed register at its new cone
+    rewired = []
+    for register in changed + added:
+        name = new.registers[register]
+        kind, value = layout_source(new.netlist.pins[name]["D"])
+        instance = layout_register[register]
+        current = layout.net_of.get((instance, "D")) if register in changed else None
+        if kind == "net" and value == current:
+            continue
+        if current is not None:
+            edits.append(f"disconnect {instance} D")
+        edits.append(f"connect {instance} D {kind} {value}")
+        rewired.append((register, current))
+
+    # Clock, scan enable and scan chain of the new registers
+    chain_after = {}
+    for register in added:
+        name = new.registers[register]
+        instance = layout_register[register]
+        clock = new.netlist.pins[name]["CLK"]
+        siblings = sorted((other for other, other_name in new.registers.items()
+                           if other not in added and new.netlist.pins[other_name]["CLK"] == clock),
+                          key=lambda other: -len(_common_prefix(other, register)))
+        if not siblings:
+            raise SystemExit(f"netlist patch: {register} shares its clock with no register of 1.0")
+        sibling = layout_register[siblings[0]]
+        for pin in ("CLK", "SE"):
+            edits.append(f"connect {instance} {pin} net {layout_pin_net(sibling, pin)}")
+        chain_after.setdefault(siblings[0], []).append(register)
+    for sibling_register, registers in chain_after.items():
+        sibling = layout_register[sibling_register]
+        scan_net = layout_pin_net(sibling, "QN")
+        followers = [(instance, pin) for instance, pin in layout.nets[scan_net] if pin == "SI"]
+        if len(followers) != 1:
+            raise SystemExit(f"netlist patch: {sibling}/QN drives {len(followers)} scan inputs directly")
+        follower = followers[0][0]
+        previous = ("net", layout_pin_net(follower, "SI"))
+        for register in sorted(registers, key=lambda item: int(re.findall(r"\d+", item.split("[")[-1])[0])):
+            instance = layout_register[register]
+            edits.append(f"connect {instance} SI {previous[0]} {previous[1]}")
+            previous = ("net", layout_pin_net(instance, "QN") if instance in layout.cells else
+                        new_to_layout[new.netlist.pins[new.registers[register]]["QN"]][1])
+        edits.append(f"disconnect {follower} SI")
+        edits.append(f"connect {follower} SI {previous[0]} {previous[1]}")
+        log(f"scan: {len(registers)} new flops after {sibling}, ahead of {follower}")
+
+    # Sweep the gates that drive nothing now
+    loads = {net: [(i, p) for i, p in members if i != "PIN"] for net, members in layout.nets.items()}
+    outputs = {net for net, members in layout.nets.items() if any(i == "PIN" for i, _ in members)}
+    drivers = {}
+    for net, members in layout.nets.items():
+        for instance, pin in members:
+            if instance == "PIN":
+                continue
+            cell = layout.cells[instance]
+            direction = directions.get(cell, {}).get(pin.replace("\\", "").split("[")[0])
+            if direction == "output":
+                drivers[net] = instance
+    for net, members in loads.items():
+        loads[net] = [(i, p) for i, p in members if drivers.get(net) != i]
+    for register, current in rewired:
+        if current is not None:
+            loads[current] = [(i, p) for i, p in loads[current] if not (i == layout_register[register] and p == "D")]
+    for line in edits:
+        fields = line.split(" ")
+        if fields[0] == "connect" and fields[3] == "net" and fields[4] in loads:
+            loads[fields[4]].append((fields[1], fields[2]))
+    dead = []
+    queue = [current for _, current in rewired if current is not None]
+    while queue:
+        net = queue.pop()
+        if loads.get(net) or net in outputs:
+            continue
+        instance = drivers.get(net)
+        if instance is None or instance in dead:
+            continue
+        cell = layout.cells[instance]
+        if SEQUENTIAL.match(cell) or not re.search(r"_ASAP7_75t_(R|L|SL)$", cell):
+            continue
+        if any(loads.get(layout.net_of.get((instance, pin))) for pin in
+               [p for (i, p) in _pins_of(layout, instance) if directions[cell].get(p) == "output"]):
+            continue
+        dead.append(instance)
+        for inner_instance, pin in _pins_of(layout, instance):
+            if directions[cell].get(pin) != "output":
+                inner_net = layout.net_of[(inner_instance, pin)]
+                loads[inner_net] = [(i, p) for i, p in loads.get(inner_net, []) if i != instance]
+                queue.append(inner_net)
+    for instance in dead:
+        edits.append(f"remove {instance}")
+
+    with open(args.edits, "w") as handle:
+        handle.write("\n".join(edits) + "\n")
+    report = {
+        "changed_registers": changed,
+        "new_registers": added,
+        "cells_added": [{"name": n, "master": m, "why": w} for n, m, w in created_cells],
+        "cells_removed": [{"name": n, "master": layout.cells[n]} for n in dead],
+        "gates_reused": sorted(reused),
+        "nets_added": created_nets,
+        "registers_rewired": [r for r, _ in rewired],
+        "cone_gates": sum(1 for c in created_cells if c[2] == "cone gate"),
+        "nets_touched": len(touched_nets(edits, layout)),
+    }
+    with open(args.report, "w") as handle:
+        json.dump(report, handle, indent=1)
+    log(f"{len(created_cells)} cells to add ({sum(1 for c in created_cells if c[2] == 'cone gate')} cone gates), "
+        f"{len(reused)} 1.0 gates reused, {len(dead)} dead cells to remove, {len(edits)} edits in {args.edits}")
+
+
+def touched_nets(edits, layout):
+    """Nets whose pins the edits change: new nets, nets gaining or losing a pin, nets of removed cells"""
+    nets = set()
+    for line in edits:
+        fields = line.split(" ")
+        if fields[0] == "net":
+            nets.add(fields[1])
+        elif fields[0] in ("connect", "disconnect"):
+            current = layout.net_of.get((fields[1], fields[2]))
+            if current is not None:
+                nets.add(current)
+            if fields[0] == "connect":
+                nets.add(fields[4] if fields[3] == "net" else ("port", fields[4]))
+        elif fields[0] == "remove":
+            nets.update(net for (instance, _), net in layout.net_of.items() if instance == fields[1])
+    return nets
+
+
+def _common_prefix(first, second):
+    length = 0
+    for a, b in zip(first, second):
+        if a != b:
+            break
+        length += 1
+    return first[:length]
+
+
+_PIN_INDEX = {}
+
+
+def _pins_of(layout, instance):
+    if not _PIN_INDEX:
+        for (i, p) in layout.net_of:
+            _PIN_INDEX.setdefault(i, []).append((i, p))
+    return _PIN_INDEX.get(instance, [])
+
+
+if __name__ == "__main__":
+    main()
