@@ -22,7 +22,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl \
   $(wildcard flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl)
 
-.PHONY: synth floorplan place cts route final views sensor-views power-sources signoff equivalence ci clean
+.PHONY: synth floorplan place cts route final views sensor-views power-sources signoff signoff-1.0 equivalence ci clean
 
 synth: $(SYNTH_NETLIST_FILES)
 
@@ -230,7 +230,16 @@ SIGNOFF_OUT = $(BUILD_DIR)/signoff
 # figures (then commit runs/signoff.csv)
 SIGNOFF_ARGS ?=
 
-signoff: final views
+# Sign-off of every release: 1.0 from this checkout, then the ECO of release 1.1 on
+# 1.0's routed database. Both always run, and a failure of either fails the target.
+signoff:
+	failed=""; \
+	$(MAKE) --no-print-directory signoff-1.0 || failed="1.0"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed 1.1"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
+	echo "signoff: 1.0 and 1.1 passed"
+
+signoff-1.0: final views
 	failed=""; \
 	$(MAKE) --no-print-directory sensor-ir > $(BUILD_DIR)/sensor_ir.log 2>&1 & sensor_ir=$$!; \
 	signoff run signoff/sample_queue.toml -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \

@@ -73,3 +73,91 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 .PHONY: eco-final
 
 eco-final: $(ECO_RESULTS)/6_final.gds
+
+# Project checks of the ECO
+
+# The check scripts read design.json at their own root, and 1.0's scripts stay as
+# they are, so they run from a copy of the root whose design.json describes the
+# patched sources.
+ECO_CHECK_ROOT = $(ECO_DIR)/root
+ECO_CHECKS_DIR = $(ECO_DIR)/checks
+ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final.v
+
+$(ECO_CHECK_ROOT)/design.json: $(ECO_DESIGN) eco/design.py $(wildcard scripts/*.py tools/*.sh)
+	rm -rf $(ECO_CHECK_ROOT)
+	mkdir -p $(ECO_CHECK_ROOT)
+	cp -r scripts tools $(ECO_CHECK_ROOT)
+	ln -s $(PROJECT_DIR)/macros $(PROJECT_DIR)/tests $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_CHECK_ROOT)
+	python3 eco/design.py --design design.json --source . --out $@
+
+.PHONY: eco-check-scan eco-check-vt eco-check-reset-x eco-check-random-start eco-check-floorplan \
+  eco-check-sensor-drop eco-sensor-ir
+
+eco-check-scan:
+	python3 scripts/scan_shift_tb.py $(ECO_FINAL_NETLIST) --synchronizers $(ECO_SYNTH_DIR)/synchronizers.txt \
+	  --work $(ECO_CHECKS_DIR)/scan
+
+eco-check-vt:
+	python3 scripts/vt_share.py $(ECO_FINAL_NETLIST)
+
+eco-check-reset-x: $(ECO_CHECK_ROOT)/design.json
+	cd $(ECO_CHECK_ROOT) && python3 scripts/reset_x_tb.py --work $(ECO_CHECKS_DIR)/reset_x
+
+eco-check-random-start: $(ECO_CHECK_ROOT)/design.json
+	cd $(ECO_CHECK_ROOT) && python3 scripts/random_start.py --work $(ECO_CHECKS_DIR)/random_start \
+	  --seeds $(RANDOM_START_SEEDS) --jobs $(NUM_CORES)
+
+eco-check-floorplan:
+	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=eco_check_floorplan CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb \
+	  CHECK_JUDGE_UTILIZATION=0
+
+# Power and IR with the bumps at the sensor pins' worst offsets, as for 1.0
+ECO_SENSOR_IR_CONFIG = $(ECO_DIR)/sensor_ir/sample_queue_eco.toml
+ECO_SENSOR_IR_OUT = $(ECO_DIR)/sensor_ir/signoff
+
+eco-sensor-ir:
+	mkdir -p $(dir $(ECO_SENSOR_IR_CONFIG))
+	sed 's#"signoff/power_sources.toml"#"signoff/sensor_sources.toml"#' signoff/sample_queue_eco.toml > $(ECO_SENSOR_IR_CONFIG)
+	grep -q signoff/sensor_sources.toml $(ECO_SENSOR_IR_CONFIG)
+	signoff run $(ECO_SENSOR_IR_CONFIG) -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
+	  --only ir --out $(ECO_SENSOR_IR_OUT) -j 2
+
+eco-check-sensor-drop:
+	python3 scripts/sensor_pin_drop.py $(ECO_SIGNOFF_OUT)
+	python3 scripts/sensor_pin_drop.py $(ECO_SENSOR_IR_OUT)
+
+# Layout picture of the ECO
+ECO_PICTURE = $(BUILD_DIR)/reports/eco_final.png
+
+$(ECO_PICTURE): $(ECO_RESULTS)/6_final.def flow/final.tcl
+	QT_QPA_PLATFORM=offscreen $(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/final.tcl \
+	  RUN_LOG_NAME_STEM=eco_picture PICTURE_FILE=$@ OPENROAD_EXE=$(shell command -v openroad)
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_PICTURE)
+	cp $(ECO_PICTURE) doc/layout_1_1.png
+
+# Sign-off of release 1.1: the ECO from 1.0's routed database, the sign-off command,
+# the views from its parasitics, then the project's checks on the ECO
+ECO_SIGNOFF_OUT = $(ECO_DIR)/signoff
+ECO_SIGNOFF_ARGS ?=
+ECO_SIGNOFF_CHECKS = eco-check-scan eco-check-vt eco-check-reset-x eco-check-random-start eco-check-floorplan \
+  eco-check-sensor-drop eco-check-views
+
+.PHONY: eco-signoff
+
+eco-signoff: eco-final sensor-views
+	failed=""; \
+	$(MAKE) --no-print-directory eco-sensor-ir > $(ECO_DIR)/sensor_ir.log 2>&1 & sensor_ir=$$!; \
+	signoff run signoff/sample_queue_eco.toml -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
+	  --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS) || failed="sign-off"; \
+	wait $$sensor_ir || failed="$$failed sensor-ir"; \
+	tail -n 4 $(ECO_DIR)/sensor_ir.log; \
+	$(MAKE) --no-print-directory eco-views || failed="$$failed views"; \
+	for check in $(ECO_SIGNOFF_CHECKS); do \
+	  echo "eco signoff: make $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco signoff: failed:$$failed"; exit 1; fi; \
+	echo "eco signoff: passed"
