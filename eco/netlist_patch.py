@@ -1,12 +1,10 @@
 #!/usr/bin/env python3
 """Functional netlist patch"""
 
-# Compares the synthesized netlists of 1.0 and of the patched RTL register by
-# register, and writes the edits that take the changed registers' fan-in cones
-# into 1.0's routed design. Gate and net names differ between the two
-# syntheses, so cones are compared by structure from the registers, ports and
-# macros that bound them, and a gate of the new cone is reused where 1.0's
-# synthesis made the same gate on the same inputs.
+# Gate and net names differ between the syntheses of 1.0 and of the patched
+# RTL, so a gate of a changed register's new cone is matched by structure,
+# from the registers, ports, macros and RTL instances that bound the cone,
+# and 1.0's gate is reused where its function and inputs are the same.
 
 import argparse
 import gzip
@@ -15,7 +13,6 @@ import re
 import sys
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|SDFL|DFFL|ASYNC)")
-TIE = re.compile(r"^TIE(HI|LO)")
 
 # Gates that synthesis named itself. Any other gate is an instance of the RTL,
 # such as the reset bypass muxes, and is the same cell in both syntheses.
@@ -210,7 +207,7 @@ class Design:
                       if (pins.get(pin.split("[")[0]) or pins.get(pin)) != "output")
 
 
-# Cone signatures
+# Cone leaves
 
 def leaf_key(design, net):
     if net in ("1'b0", "1'b1"):
@@ -227,42 +224,6 @@ def leaf_key(design, net):
             return ("register", register_name(name), pin)
         return ("cell", name, pin)
     return None
-
-
-def signatures(design):
-    memo = {}
-
-    def signature(net):
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in memo:
-                stack.pop()
-                continue
-            source = design.canon(top)
-            if source != top:
-                if source in memo:
-                    memo[top] = memo[source]
-                    stack.pop()
-                else:
-                    stack.append(source)
-                continue
-            key = leaf_key(design, top)
-            if key is not None:
-                memo[top] = hash(key)
-                stack.pop()
-                continue
-            _, name, pin = design.driver[top]
-            missing = [inner for _, inner in design.inputs(name) if inner not in memo]
-            if missing:
-                stack.extend(missing)
-                continue
-            memo[top] = hash((design.function(name), pin,
-                              tuple((inner_pin, memo[inner]) for inner_pin, inner in design.inputs(name))))
-            stack.pop()
-        return memo[net]
-
-    return signature
 
 
 def main():
