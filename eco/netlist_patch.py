@@ -2,9 +2,11 @@
 """Functional netlist patch"""
 
 # Gate and net names differ between the syntheses of 1.0 and of the patched
-# RTL, so a gate of a changed register's new cone is matched by structure,
-# from the registers, ports, macros and RTL instances that bound the cone,
-# and 1.0's gate is reused where its function and inputs are the same.
+# RTL, so a changed register's new cone is built up from the registers,
+# ports, macros and RTL instances that bound it,
+# and a gate of the routed layout is reused where one with the same function
+# has the same inputs there. Repair renames nets and moves inverters, so a
+# gate's name in the layout says nothing of its function.
 
 import argparse
 import gzip
@@ -99,6 +101,7 @@ class Layout:
         self.cells = {}
         self.nets = {}
         self.net_of = {}
+        self.port_net = {}
         section = None
         current = None
         connections = False
@@ -133,8 +136,53 @@ class Layout:
                         for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0]):
                             self.nets[current].append((instance, pin))
                             self.net_of[(instance, pin)] = current
+                            if instance == "PIN":
+                                self.port_net[pin.replace("\\", "")] = current
                     if stripped.endswith(";"):
                         current = None
+
+
+class LayoutGates:
+    """Gates of the routed design by function and inputs, through buffers and inverter pairs"""
+
+    def __init__(self, layout, directions):
+        self.layout = layout
+        self.driver = {}
+        self.inputs = {}
+        for (instance, pin), net in layout.net_of.items():
+            if instance == "PIN":
+                continue
+            master = layout.cells[instance]
+            direction = directions.get(master, {}).get(pin.replace("\\", "").split("[")[0])
+            if not re.search(r"_ASAP7_75t_(R|L|SL)$", master) or SEQUENTIAL.match(master):
+                continue
+            if direction == "output":
+                self.driver[net] = (instance, pin)
+            else:
+                self.inputs.setdefault(instance, []).append((pin, net))
+        self.index = {}
+        for net, (instance, pin) in self.driver.items():
+            pins = tuple(sorted((inner_pin, self.canon(inner)) for inner_pin, inner in self.inputs.get(instance, [])))
+            self.index.setdefault((self.function(instance), pin, pins), (instance, net))
+
+    def function(self, instance):
+        return re.sub(r"x\d+(p\d+)?(f|DC)?_ASAP7_75t_(R|L|SL)$", "", self.layout.cells[instance])
+
+    def canon(self, net):
+        while net in self.driver:
+            instance, _ = self.driver[net]
+            function = self.function(instance)
+            pins = dict(self.inputs.get(instance, []))
+            if function in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+                net = pins["A"]
+                continue
+            if function == "INV" and pins["A"] in self.driver:
+                inner, _ = self.driver[pins["A"]]
+                if self.function(inner) == "INV":
+                    net = dict(self.inputs[inner])["A"]
+                    continue
+            return net
+        return net
 
 
 def def_name(name):
@@ -242,6 +290,7 @@ def main():
     old = Design(Netlist(args.old), directions)
     new = Design(Netlist(args.new), directions)
     layout = Layout(args.layout)
+    gates = LayoutGates(layout, directions)
     log(f"1.0 synthesis {len(old.netlist.cells)} cells, patched synthesis {len(new.netlist.cells)}, "
         f"layout {len(layout.cells)} cells and {len(layout.nets)} nets")
 
@@ -258,18 +307,10 @@ def main():
     if removed:
         raise SystemExit(f"netlist patch: registers gone from the patched synthesis: {removed}")
 
-    # Old synthesis gates by cell and inputs, for reuse
-    old_gates = {}
-    for name in old.netlist.cells:
-        if not old.is_leaf(name):
-            key = (old.function(name), tuple((pin, old.canon(net)) for pin, net in old.inputs(name)))
-            old_gates.setdefault(key, name)
-
     edits = []
     created_cells = []
     created_nets = []
     reused = set()
-    new_to_old = {}
     new_to_layout = {}
 
     # Create the new registers as scan flops
@@ -294,39 +335,6 @@ def main():
             raise SystemExit(f"netlist patch: {instance}/{pin} is not connected in the layout")
         return net
 
-    def old_equivalent(net):
-        """Net of 1.0's synthesis that carries the same function, by structure"""
-        net = new.canon(net)
-        if net in new_to_old:
-            return new_to_old[net]
-        result = None
-        key = leaf_key(new, net)
-        if key is not None:
-            if key[0] == "const":
-                result = net
-            elif key[0] == "port":
-                result = key[1]
-            elif key[0] == "register":
-                old_name = old.registers.get(key[1])
-                result = old.netlist.pins[old_name][key[2]] if old_name else None
-            else:
-                pin_nets = old.netlist.pins.get(key[1])
-                result = pin_nets.get(key[2]) if pin_nets else None
-        else:
-            _, name, pin = new.driver[net]
-            inputs = []
-            for inner_pin, inner in new.inputs(name):
-                equivalent = old_equivalent(inner)
-                if equivalent is None:
-                    break
-                inputs.append((inner_pin, old.canon(equivalent)))
-            else:
-                match = old_gates.get((new.function(name), tuple(inputs)))
-                if match is not None:
-                    result = old.netlist.pins[match][pin]
-        new_to_old[net] = result
-        return result
-
     sys.setrecursionlimit(100000)
 
     def layout_source(net):
@@ -349,7 +357,9 @@ def main():
                 created_nets.append(tie_net)
                 result = ("net", tie_net)
             elif key[0] == "port":
-                result = ("port", key[1])
+                if key[1] not in layout.port_net:
+                    raise SystemExit(f"netlist patch: port {key[1]} has no net in the layout")
+                result = ("net", layout.port_net[key[1]])
             elif key[0] == "register":
                 instance = layout_register.get(key[1])
                 if instance is None:
@@ -361,27 +371,27 @@ def main():
                     raise SystemExit(f"netlist patch: {key[1]} is not in the layout")
                 result = ("net", layout_pin_net(instance, def_name(key[2])))
         else:
-            equivalent = old_equivalent(net)
-            if equivalent is not None:
-                source = old.driver[equivalent]
-                instance = def_name(source[1])
-                if source[0] == "cell" and instance in layout.cells:
-                    result = ("net", layout_pin_net(instance, source[2]))
-                    reused.add(instance)
-            if result is None:
-                _, name, pin = new.driver[net]
+            _, name, pin = new.driver[net]
+            inputs = []
+            for inner_pin, inner in new.inputs(name):
+                inputs.append((inner_pin, layout_source(inner)[1]))
+            key = (new.function(name), pin, tuple((inner_pin, gates.canon(value)) for inner_pin, value in inputs))
+            match = gates.index.get(key)
+            if match is not None:
+                reused.add(match[0])
+                result = ("net", match[1])
+            else:
                 instance = f"eco_{name.strip('_')}"
                 cell = new.netlist.cells[name]
                 out_net = f"{instance}_{pin.lower()}"
-                new_to_layout[net] = ("net", out_net)
                 edits.append(f"inst {instance} {cell}")
                 edits.append(f"net {out_net}")
                 edits.append(f"connect {instance} {pin} net {out_net}")
+                for inner_pin, value in inputs:
+                    edits.append(f"connect {instance} {inner_pin} net {value}")
                 created_cells.append((instance, cell, "cone gate"))
                 created_nets.append(out_net)
-                for inner_pin, inner in new.inputs(name):
-                    kind, value = layout_source(inner)
-                    edits.append(f"connect {instance} {inner_pin} {kind} {value}")
+                gates.index[key] = (instance, out_net)
                 result = ("net", out_net)
         new_to_layout[net] = result
         return result
