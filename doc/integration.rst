@@ -113,6 +113,39 @@ return every record it took.
 The tile consumer takes finished tiles from ``tile_*`` on the north edge,
 lanes from west to east.
 
+Thermal throttle
+----------------
+
+Above a programmed temperature the drain sends at most two samples a cycle
+instead of four. In release 1.1 the throttle has hysteresis. It starts at a
+valid temperature code above the limit in ``TEMP_LIMIT`` bits 9:0 and ends
+only at a valid code at or below the release temperature in bits 25:16, or
+when the codes become invalid after a core or sensor reset. To get a hold
+band you write a release below the limit. With the release at or above the
+limit, as after reset, the throttle ends at the first code that is not
+above the limit, which is release 1.0's throttle. The rule, its timing and
+the outcome where a ``TEMP_LIMIT`` write meets a new code are given in the
+sample queue interface document, section Thermal throttle.
+
+Release 1.1 is a functional change on the routed layout of release 1.0. Its
+ports are those of release 1.0, with the same names, widths, edges and
+budgets. Only ``TEMP_LIMIT`` changes:
+
+==================== ============================== ==============================
+Field                Release 1.0                    Release 1.1
+==================== ============================== ==============================
+bits 9:0             limit, reset 0x3FF             limit, reset 0x3FF
+bits 25:16           read 0, writes ignored         release, reset 0x3FF
+register reset       0x0000_03FF                    0x03FF_03FF
+==================== ============================== ==============================
+
+Every other register, field and reset value is unchanged. Note that a
+driver written for release 1.0 that writes the whole register with bits
+25:16 at 0 sets the release to 0 in release 1.1. The throttle then holds
+until the temperature code falls to 0 or the codes become invalid. Such a
+driver must write bytes 1:0 alone (``axi_wstrb`` 0011) or put a release at
+or above the limit in bits 25:16.
+
 Timing the block at the top
 ---------------------------
 

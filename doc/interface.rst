@@ -96,7 +96,8 @@ Core reset alone
   read returns 0. An access accepted after the third ``clk_core`` edge that
   follows the release of ``rst_core_n`` completes normally, and one that
   straddles the reset may get either answer. The core copy of the sensor codes is cleared, so
-  ``SENSOR_CODES.valid`` reads 0 after the reset until the next strobe.
+  ``SENSOR_CODES.valid`` reads 0 after the reset until the next strobe, and
+  the throttle is off until a code above the limit arrives.
 
 AXI reset alone
   The AXI slave abandons any access in progress (the master is reset with it)
@@ -112,7 +113,8 @@ Sensor reset alone
   The sensor's ``EN`` and ``TRIM`` pins are driven low while the sensor domain
   is in reset. The core copy of the codes is marked invalid, so throttling
   stops and ``SENSOR_CODES.valid`` reads 0, until a new strobe arrives after
-  the sensor domain leaves reset. On leaving reset the sensor domain asks for
+  the sensor domain leaves reset. The throttle then starts again only on a
+  code above the limit. On leaving reset the sensor domain asks for
   the control word again and drives ``EN`` and ``TRIM`` from it;
   ``STATUS.sensor_busy`` is 1 until that transfer completes. While the sensor
   domain is in reset ``sensor_busy`` reads 0 and a ``SENSOR_CONTROL`` write
@@ -319,7 +321,7 @@ Offset  Name            Kind  Domain  Reset
 0x004   STATUS          RO    core    0
 0x008   WATER_MARKS     RW    AXI     low 16, high 32
 0x00C   AGE_LIMIT       RW    AXI     256
-0x010   TEMP_LIMIT      RW    AXI     0x3FF
+0x010   TEMP_LIMIT      RW    AXI     0x03FF_03FF (limit and release 0x3FF)
 0x014   WEIGHTS_LO      RW    AXI     0 (every weight 1)
 0x018   WEIGHTS_HI      RW    AXI     0 (every weight 1)
 0x01C   SENSOR_CONTROL  RW    AXI     0
@@ -352,8 +354,10 @@ AGE_LIMIT
   changes nothing, because the age limit is never 0.
 
 TEMP_LIMIT
-  Bits 9:0. The block is throttled while the core copy of the temperature
-  code is valid and greater than this value.
+  Bits 9:0 ``limit`` and bits 25:16 ``release``, both temperature codes. A
+  valid code above ``limit`` starts the throttle, and a valid code at or
+  below ``release`` ends it (see Thermal throttle). Release 1.0 has bits 9:0
+  alone, which reset to 0x3FF, and its bits 25:16 read 0 and ignore writes.
 
 WEIGHTS_LO, WEIGHTS_HI
   Sixteen 4-bit fields, entry ``i`` in bits ``4i+3:4i`` of ``WEIGHTS_LO``
@@ -418,6 +422,17 @@ AXI write to a counter that increments in the   The written value is loaded and 
 same cycle
 AXI read and write to one register accepted in  The read returns the value before the write.
 the same cycle
+``TEMP_LIMIT`` write and a new code that reach  The new code is compared with the new ``limit`` and
+the throttle at the same ``clk_core`` edge      ``release``. If one of them arrives an edge earlier,
+                                                the throttle is first evaluated with it and the other's
+                                                old value, and a code between ``release`` and
+                                                ``limit`` then holds that result.
+``TEMP_LIMIT`` write while throttled            The throttle ends if the code is at or below the new
+                                                ``release``, stays on if it is above the new
+                                                ``limit``, and holds (stays on) in between.
+Codes become invalid while throttled (core or   The throttle ends. It starts again only on a valid
+sensor reset)                                   code above ``limit``, so a code between ``release``
+                                                and ``limit`` leaves it off.
 AXI access to a register of a domain in reset   Core registers: ``SLVERR``, read data 0.
                                                 ``SENSOR_CODES`` while only the sensor is in reset:
                                                 ``OKAY`` with ``valid`` 0. ``SENSOR_CONTROL`` while the
@@ -486,6 +501,38 @@ texture unit stops, ingest stalls until ``smp_ready`` returns.
 Thermal throttle
 ----------------
 
-While the temperature code is valid and above ``TEMP_LIMIT``, the drain sets
-at most two lanes in each sample beat, so it sends at most two samples a
-cycle. Batches then take more beats but keep their other rules.
+While the block is throttled, the drain sets at most two lanes in each sample
+beat, the two lowest lanes that the batch still holds, so it sends at most
+two samples a cycle. Batches then take more beats but keep their other
+rules. While it is not throttled, every beat carries the next sample of each
+lane that the batch still holds, so a lane that has left a batch never
+returns to it.
+
+The throttle has hysteresis between the two fields of ``TEMP_LIMIT``. It is
+decided at every ``clk_core`` edge from the core copy of the codes (as in
+``SENSOR_CODES``), both fields and its own value:
+
+================================================ ====================
+Core copy of the codes                           Throttle afterwards
+================================================ ====================
+invalid                                          off
+valid, temperature above ``limit``               on
+valid, temperature at or below ``release``       off
+valid, temperature above ``release``, at or      unchanged
+below ``limit``
+================================================ ====================
+
+A valid code above ``limit`` takes precedence, so with ``release`` at or
+above ``limit`` there is no hold band and the throttle ends at the first
+code that is not above ``limit``. The reset values are such a case. Release
+1.0 has no ``release`` field and always behaves this way.
+
+The throttle changes at the ``clk_core`` edge after the core copy of the
+codes or ``TEMP_LIMIT`` changes. The core copy takes a new code at the third
+``clk_core`` edge after the sensor domain raises its code request, which is
+two ``clk_sensor`` edges after the sensor's strobe. The throttle therefore
+follows a strobe by 23 to 24 core cycles, or one more where the synchronizer
+resolves late. A ``TEMP_LIMIT`` write changes the register at the edge at
+which ``axi_bvalid`` rises, and the throttle follows at the next edge. The
+first sample beat that a change of the throttle limits or frees is offered
+at ``smp_*`` two edges after the throttle changes.

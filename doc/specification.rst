@@ -170,7 +170,18 @@ ports ahead of the drain. The drain serves other buckets while
 beats enter through ingest as ordinary records while every lane's free pages
 are above the high-water mark, which must exceed the low-water mark.
 
-Above the programmed temperature the drain sets at most two lanes in a beat.
+Above the programmed temperature the drain sets at most two lanes in a beat,
+the two lowest that the batch still holds. The throttle is one flop in
+``control_registers`` on ``clk_core``, with hysteresis. A valid temperature
+code above the limit sets it, and a valid code at or below the release
+temperature, or invalid codes, clear it. In between it holds. Limit and
+release are 10-bit fields of the 32-bit ``TEMP_LIMIT`` register (bits 9:0
+and 25:16), each reset to 0x3FF, so the register resets to 0x03FF_03FF.
+They sit in the AXI domain, and the flop reads them across the synchronous
+boundary. A release at or above the limit, as after reset, leaves no hold
+band and gives the throttle of release 1.0, in which ``TEMP_LIMIT`` holds
+the 10-bit limit alone (reset 0x3FF) and the flop is set exactly while a
+valid code is above it.
 
 Reassembly
 ~~~~~~~~~~

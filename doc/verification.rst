@@ -10,6 +10,14 @@ argument, and each run ends with ``BENCH PASS`` or with one or more
 Sign-off takes at most twelve runs, so the backlog drain runs as a phase of
 ``weights``. You can also start it alone with ``+test=backlog``.
 
+Release 1.1 is verified with the same bench, changed by the ECO's bench
+patch, which ``make eco-sources`` applies to a copy of ``tb/`` together with
+the RTL patch. The patch adds the throttle's hysteresis to the model, the
+hysteresis phases to the ``throttle`` run and the release field to the
+``registers`` run. Where this document describes those, it describes
+release 1.1. The release 1.0 bench has the throttle of the 1.0 rule and no
+release field.
+
 Running the bench
 -----------------
 
@@ -33,7 +41,9 @@ period with its rising edges on those of ``clk_core``, and ``clk_sensor`` at
 ten times it, started at an offset that is not a whole number of core periods
 and differs from run to run.
 
-The twelve runs take about 8 seconds together in Verilator on the RTL.
+The twelve runs take about 8 seconds together in Verilator on the RTL of
+release 1.0. On that of release 1.1 they took 9.4 seconds in the sign-off
+bench check of the ECO's copy, 1.8 seconds of it in the ``throttle`` run.
 
 Every run ends with two summary lines, one for the register-file clock
 gates (see Probes) and one for the idle check at ``smp_*``::
@@ -81,7 +91,11 @@ append order. At each ``clk_core`` edge it checks the following.
   Each one that leaves is the oldest of its texture and lane. A refill beat
   accepted in the same cycle as an ingest beat is taken as appended first.
 - Sample beats have at least one lane, at most two while throttled, and the
-  tag sequence of the beat count since the core reset. A batch holds one
+  tag sequence of the beat count since the core reset. In the ``throttle``
+  run, no lane rejoins a batch while the model holds the throttle released,
+  because an unthrottled beat carries every lane that the batch still
+  holds. The first four beats after the throttle settles are skipped, since
+  the drain pipeline decided them before. A batch holds one
   texture, at most 32 samples and at most 8 a lane, and ends with
   ``smp_last``.
 - A spill beat leaves at least one record of its texture and lane behind,
@@ -183,7 +197,11 @@ Register reads are checked against the register values the model holds,
 with unused bits 0. ``STATUS`` and ``SENSOR_CODES`` are checked where a run
 knows their value. A run waits for the temperature code to show in
 ``SENSOR_CODES`` before it expects the throttle to follow it, and counts the
-cycles in between as possibly throttled.
+cycles in between as possibly throttled. The model keeps the throttle's last
+settled value and applies the rule of the interface document (section
+Thermal throttle) to each new code or ``TEMP_LIMIT`` value, so a code
+between the release and the limit leaves the throttle as it was. A core,
+sensor or AXI reset clears the value it keeps.
 
 Runs
 ----
@@ -266,18 +284,34 @@ Runs
      - R6, R10
    * - ``throttle``
      - Full-rate traffic with the temperature code above, at and below
-       ``TEMP_LIMIT`` and the limit moved both ways. Pairs of
-       ``SENSOR_CONTROL`` writes back to back, then the sensor disabled.
-     - At most two lanes a beat while throttled, more again after.
-       ``SENSOR_CODES`` carries the code plus trim and the voltage.
-       ``SENSOR_CONTROL`` reads busy right after a write, also after a
-       ``TEMP_LIMIT`` write that follows it, and the codes hold
+       the limit and the limit moved both ways, with the release at its
+       reset value. Pairs of ``SENSOR_CONTROL`` writes back to back, then the
+       sensor disabled. Then the hysteresis phases: with limit 500 and
+       release 400 the codes 450, 501, 450, 401, 400, 450, 500, 501, 500 and
+       399, one at a time, and releases of 600 and 500. ``TEMP_LIMIT``
+       written while throttled at 450: the release raised to 460 and
+       lowered again by byte strobes, the limit lowered to 420 and 300, then
+       460 with release 400, the release raised to 1023, the limit lowered
+       to 449. A sensor reset and a core reset while held at 450. Last, a
+       write that moves the limit from 500 to 600 placed 2 cycles before
+       to 2 cycles after a code of 520 reaches the throttle, at two sensor
+       clock phases one core cycle apart.
+     - At most two lanes a beat while throttled, a beat of more than two
+       within 100 to 200 cycles of every release. ``STATUS.throttled``
+       after every step. ``SENSOR_CODES`` carries the code plus trim and
+       the voltage. ``SENSOR_CONTROL`` reads busy right after a write, also
+       after a ``TEMP_LIMIT`` write that follows it, and the codes hold
        while the sensor is disabled. ``THROTTLE_CYCLES`` against the model.
+       Codes at 450 after either reset leave the throttle off. A write
+       response at or before the code's edge leaves it off, and one after
+       it leaves it on.
      - R8
    * - ``registers``
      - Reset values, unlisted and read-only addresses, 40 writes with random
        strobes and address bits 1:0, each followed by a read of all six
-       writable registers, water-mark and age-limit edge cases,
+       writable registers, water-mark and age-limit edge cases, the two
+       bytes of the ``TEMP_LIMIT`` release written alone and the limit
+       written without them,
        counter loads with strobes, a counter write during traffic, a read and
        a write of one register together, three corrupted result sequences.
      - Every response and value against the model. A read taken with a
@@ -384,6 +418,23 @@ not show the state they depend on.
   read from ``refill_ready`` with ``HIGH_WATER`` at 127.
 - Sensor codes are compared only after they have reached ``SENSOR_CODES``,
   not within the four ``clk_sensor`` cycles that the interface allows.
+- The edge at which a code reaches the throttle is not visible at the
+  ports. The ``throttle`` run finds it from the drain, which streams
+  four-lane beats from a backlog when the throttle starts. A ``TEMP_LIMIT``
+  write gives the cycles from its response to the first beat of two lanes,
+  which transfers at the fourth edge after the one at which ``axi_bvalid``
+  rises, and a code that starts the throttle gives its edge by the same
+  count. Later codes come every 80 core cycles after it. A write response
+  comes only at a ``clk_axi`` edge, so the run shifts the sensor clock by
+  one core period and measures again to reach the odd offsets.
+- The ``reset_min`` run asks for a stretch of the sensor clock, but the
+  clock generator clears it before it acts, so that run keeps one sensor
+  phase. The ``throttle`` run shifts the phase by lengthening one half
+  period of the sensor clock instead.
+- The check that no lane rejoins a batch runs only in the ``throttle`` run.
+  Other runs enable the sensor and write ``TEMP_LIMIT`` without marking the
+  throttle as possible, so their model may hold it released while the
+  block is throttled.
 
 Planted faults
 --------------
