@@ -362,9 +362,10 @@ picture: $(PICTURE)
 	cp $(PICTURE) doc/layout.png
 
 # Continuous integration: the source checks, the flow through global placement with
-# its checks, the proofs, the early sign-off and the floorplan and scan check
+# its checks, the proofs, the early sign-off and the floorplan and scan check, and
+# the source checks of release 1.1's patched RTL and bench
 ci: function-checks place ci-equivalence early check-floorplan-placed check-reset-x check-random-start \
-  check-self-test
+  check-self-test eco-function-checks eco-check-views-self-test
 
 # A failed proof lets CI pass only while it stands as an open item in signoff/pending
 ci-equivalence: place

@@ -111,6 +111,8 @@ eco-check-floorplan:
 	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=eco_check_floorplan CHECK_DESIGN=$(ECO_RESULTS)/6_final.odb \
 	  CHECK_JUDGE_UTILIZATION=0
 
+ECO_SIGNOFF_OUT = $(ECO_DIR)/signoff
+
 # Power and IR with the bumps at the sensor pins' worst offsets, as for 1.0
 ECO_SENSOR_IR_CONFIG = $(ECO_DIR)/sensor_ir/sample_queue_eco.toml
 ECO_SENSOR_IR_OUT = $(ECO_DIR)/sensor_ir/signoff
@@ -138,9 +140,13 @@ $(ECO_PICTURE): $(ECO_RESULTS)/6_final.def flow/final.tcl
 eco-picture: $(ECO_PICTURE)
 	cp $(ECO_PICTURE) doc/layout_1_1.png
 
+# Hand-off views from the ECO's layout and its sign-off's parasitics
+ECO_SIGNOFF = $(ECO_SIGNOFF_OUT)
+
+include eco/views.mk
+
 # Sign-off of release 1.1: the ECO from 1.0's routed database, the sign-off command,
 # the views from its parasitics, then the project's checks on the ECO
-ECO_SIGNOFF_OUT = $(ECO_DIR)/signoff
 ECO_SIGNOFF_ARGS ?=
 ECO_SIGNOFF_CHECKS = eco-check-scan eco-check-vt eco-check-reset-x eco-check-random-start eco-check-floorplan \
   eco-check-sensor-drop eco-check-views
@@ -161,3 +167,10 @@ eco-signoff: eco-final sensor-views
 	done; \
 	if [ -n "$$failed" ]; then echo "eco signoff: failed:$$failed"; exit 1; fi; \
 	echo "eco signoff: passed"
+
+# Sign-off checks of the patched sources, for continuous integration
+.PHONY: eco-function-checks
+
+eco-function-checks: eco-sources
+	signoff run signoff/sample_queue_eco.toml -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
+	  --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function -j $(NUM_CORES)
