@@ -7,8 +7,11 @@ reference model. Both were written from the sample queue interface document,
 not from the RTL. One build serves twelve runs, each chosen by a ``+test=``
 argument, and each run ends with ``BENCH PASS`` or with one or more
 ``BENCH FAIL`` lines that name the port, the time and what was expected.
-Sign-off takes at most twelve runs, so the backlog drain runs as a phase of
-``weights``. You can also start it alone with ``+test=backlog``.
+Sign-off takes at most twelve runs, so some directed parts run as phases of
+others: the backlog drain in ``weights``, the closing key and the link write
+buffer in ``buckets``, and the spill that wants more pages than its bucket
+holds in ``spill``. You can also start each alone with ``+test=backlog``,
+``+test=close_key``, ``+test=link_buffer`` or ``+test=spill_whole``.
 
 Release 1.1 is verified with the same bench, changed by the ECO's bench
 patch, which ``make eco-sources`` applies to a copy of ``tb/`` together with
@@ -41,14 +44,17 @@ period with its rising edges on those of ``clk_core``, and ``clk_sensor`` at
 ten times it, started at an offset that is not a whole number of core periods
 and differs from run to run.
 
-The twelve runs take about 8 seconds together in Verilator on the RTL of
-release 1.0. On that of release 1.1 they took 9.4 seconds in the sign-off
-bench check of the ECO's copy, 1.8 seconds of it in the ``throttle`` run.
+The twelve runs take about 10 seconds together in Verilator on the RTL of
+release 1.0, 3 of them in ``buckets``. The sign-off bench check of release
+1.1's patched copy, before the ``buckets`` and ``spill`` phases of the link
+write buffer and the closing key were added, took 9.4 seconds, 1.8 of them
+in the ``throttle`` run.
 
-Every run ends with two summary lines, one for the register-file clock
-gates (see Probes) and one for the idle check at ``smp_*``::
+Every run ends with summary lines for the register-file clock gates and the
+link write buffer (see Probes) and one for the idle check at ``smp_*``::
 
     clock gates: 20 register-file clocks checked over 9115 cycles, 29243 pulses each with a read or a write, closed in the other 153057 gate-cycles
+    link buffer: link reads                  1092   1204   1202   1092   (lanes 0 to 3)
     idle check: 2037 cycles with smp_ready high and a record due, 1 of them idle, the first in cycle 317
 
 Files
@@ -67,8 +73,10 @@ File                        Contents
 ``tile_consumer_model.sv``  tile consumer: ``tile_ready``
 ``spill_store_model.sv``    L1 spill store: ``spill_ready``, refill beats
 ``axi_master_model.sv``     AXI4-Lite master with skewed address and data
-``sq_rtl_probes.sv``        checks bound to the register files and to the
-                            bucket match: clock gates, bucket close and free
+``sq_rtl_probes.sv``        checks and counts bound to the register files,
+                            the bucket match, the queue manager and the drain
+                            scheduler: clock gates, bucket close and free,
+                            link write buffer, spill beats
 =========================== ===================================================
 
 Every partner model drives its outputs just after a rising edge and samples
@@ -168,7 +176,8 @@ once more with the total.
 Probes
 ~~~~~~
 
-``sq_rtl_probes.sv`` binds two checkers to modules of the design. Sign-off's
+``sq_rtl_probes.sv`` binds two checkers and two counters to modules of the
+design. Sign-off's
 bench may not reach inside the design, so this file is not part of it.
 Instead the sign-off configuration declares a second bench of the same top,
 with the probes added and ``+probes`` after each of the twelve runs. The
@@ -191,7 +200,37 @@ the mutant runs does not hold. There its bind finds no target and the
 review case below is not traced. In every cycle no two open buckets hold one texture,
 and a freed bucket has no queued record and no record in A1 or A2 that hit
 it. It also traces the review case S1 for the texture that the ``buckets``
-run names (see Runs).
+run names (see Runs), and notes each bucket that is marked closing while a
+beat of the closing-key phase's texture is compared in A1.
+
+``link_buffer_count`` sits in ``queue_manager`` and counts, a lane each, the
+cycles of each way in which a link read meets a link write:
+
+=============================== ===============================================
+Count                           Cycles in which
+=============================== ===============================================
+link reads                      a link read goes out
+read and write of one word      an incoming link write meets a read of its word,
+                                so it is loaded into the buffer or merged
+read of a buffered word         a read goes to the word of the waiting entry,
+                                so the entry waits another cycle
+merged writes                   an incoming write of the waiting entry's word
+                                merges into it
+forwarded                       a read's pointer comes from the buffer instead
+                                of the register file
+forwarded after a merge         the forwarded entry had merged a second write
+taken from the same write       a head moves onto a page in the cycle in which
+                                that page's link is written, and reads no link
+=============================== ===============================================
+
+``spill_empty_count`` sits in ``drain_scheduler`` and notes each bucket that
+a spill beat takes records from, and each one that a spill beat leaves with
+no visible unclaimed record in any lane. A spill keeps the last full page of
+every list, so the second must never happen, and the ``spill`` run fails if
+it does.
+
+Neither counter is found in netlists or the flattened RTL of the mutant runs,
+and a run without them prints that its counts were not taken.
 
 Register reads are checked against the register values the model holds,
 with unused bits 0. ``STATUS`` and ``SENSOR_CODES`` are checked where a run
@@ -264,7 +303,31 @@ Runs
        so no texture has two buckets. On the RTL every pattern at ``t + 8``
        must print that its bucket was marked closing while the texture was
        in A1 and that the texture was in A1 again in the next two cycles.
+       Then the closing-key and link-buffer phases of the next two rows.
      - R1, R2, R3, S1
+   * - ``close_key``
+       (phase of ``buckets``)
+     - Texture ``ffff`` as a lone beat behind 0 to 23 one-beat textures held
+       with ``smp_ready`` low, released one sample at a time until its own
+       waits at ``smp_*``. Seven beats of three other textures fill the drain
+       behind it. ``smp_ready`` is then high for one cycle, in whose edge
+       ``ffff`` is accepted again, and the next beat carries ``ffff`` with
+       one bit cleared in each lane (bits 0 to 15 over four beats) or
+       ``0000``. 120 trials.
+     - No texture of the second beat leaves in a batch of ``ffff``. With
+       the probe bound, the bucket of ``ffff`` is marked closing while
+       ``ffff`` is in A1 in every one of the 24 buckets.
+     - R1
+   * - ``link_buffer``
+       (phase of ``buckets``)
+     - Eight scenarios in each of eleven lane patterns (all lanes, each lane
+       alone, four pairs, two triples): 2 to 7 textures in turn, 12 to 20
+       beats held with ``smp_ready`` low, then 24 or 64 more beats sent while
+       the drain catches up.
+     - With the probe bound, every lane of every pattern must count a read
+       and a write of one word in one cycle, a read of a buffered word, a
+       merge and a forwarded pointer. Each pattern prints its counts.
+     - R3
    * - ``spill``
      - First, three spill episodes sized to two pages, with the fewest free
        pages of any lane found from ``refill_ready`` by a search over
@@ -272,8 +335,9 @@ Runs
        held low with marks 60 and 80. Marks 100 and 112 with ``smp_ready``
        toggling and refills returned at once, then marks 48 and 96. Marks 64
        and 65, so that episodes last a page or two, with ``spill_ready``
-       random. Last, with ``smp_ready`` low and refills held, eight one-quad
-       textures, then 10 and 24 quads of two more, and marks 112 and 127.
+       random. Then the phase of the next row. Last, with ``smp_ready`` low
+       and refills held, eight one-quad textures, then 10 and 24 quads of
+       two more, and marks 112 and 127.
      - Ingest takes all 16 slots without deadlock and spills on the way.
        ``STATUS.spilling`` is 1 while a spill beat waits. Samples go on while
        ``spill_ready`` is low. Every spilled record returns. In the last
@@ -282,6 +346,19 @@ Runs
        moves exactly 4 records a lane, and the 3 left behind leave at
        ``smp_*``.
      - R6, R10
+   * - ``spill_whole``
+       (phase of ``spill``)
+     - 23 rounds with ``smp_ready`` low and refills held: six quads of a
+       texture that holds the drain, 0 to 22 one-quad textures, then six
+       quads of the texture to spill. ``low`` is set one above the fewest
+       free pages of any lane and ``high`` to 127. Then the same marks with
+       only the holding texture and eight one-quad textures in the block.
+     - The episode moves exactly 4 of the 6 records a lane and keeps the
+       last full page. With no bucket to move, no record is spilled. With
+       the probe bound, no spill beat leaves a bucket without an available
+       record, and the run prints the buckets that spill beats took records
+       from.
+     - R6
    * - ``throttle``
      - Full-rate traffic with the temperature code above, at and below
        the limit and the limit moved both ways, with the release at its
@@ -385,9 +462,18 @@ not show the state they depend on.
   other traffic only the page boundary at the end of an episode is checked,
   and only for lists whose bucket is known to have lived since a new
   allocation.
-- A link read answered from the write buffer, because its page's write is
-  still waiting, comes once in all twelve runs (in ``reset_sensor``). The
-  forwarding of a buffered pointer is therefore exercised very little.
+- The link-buffer phase reaches its cases through timing, not by
+  construction. Its scenarios were chosen by a sweep over textures and
+  backlog lengths on this RTL, so a change of the drain's timing can move
+  the collisions out of them, which the probe then reports as a failure.
+  A forwarded pointer from an entry that had merged a second write never
+  occurred, in the phase or in a sweep of about 2,200 scenarios, because it
+  needs three lists to fill and cross onto pages of one link word in three
+  consecutive cycles of one lane.
+- The closing-key phase rests on the resolve model driving its beat in the
+  cycle after the one-cycle ``smp_ready`` pulse is set. The probe confirms
+  the alignment in every bucket on the RTL, and elsewhere it is not
+  confirmed.
 - The idle check knows when a record entered the block, not when it became
   visible, so its stall exemption counts every cycle with ``in_ready`` low,
   including those that hold no record back. While the block may be
@@ -457,29 +543,33 @@ Fault                       Patch                                        Caught 
 =========================== ============================================ ==============================
 
 The link write buffer is reached by nine of the twelve runs. The table gives
-the link reads, the cycles in which a buffered or incoming write met a read
-of its word, the writes that waited in the buffer, and the reads answered from
-the buffer, counted in a copy of the RTL with counters added.
+the counts of the link-buffer probe (see Probes), summed over the four
+lanes, from the Verilator build of the bench with the probes on the RTL
+(seed 1).
 
-================ ========== ========= ======= =========
-Run              Link reads Conflicts Waited  Forwarded
-================ ========== ========= ======= =========
-``backpressure`` 2,363      72        79      0
-``buckets``      2,126      68        76      0
-``spill``        8,147      129       153     0
-``throttle``     7,002      170       200     0
-``registers``    628        16        20      0
-``reset_core``   1,837      27        30      0
-``reset_axi``    2,577      26        38      0
-``reset_sensor`` 2,485      110       118     1
-``weights``      2,904      12        32      0
-``workload``     0          0         0       0
-``latency``      0          0         0       0
-``reset_min``    0          0         0       0
-================ ========== ========= ======= =========
+================ ========== ============= ========== ====== =========
+Run              Link reads Read and      Read of a  Merged Forwarded
+                            write of one  buffered
+                            word          word
+================ ========== ============= ========== ====== =========
+``backpressure`` 2,363      71            1          0      0
+``buckets``      4,590      527           286        66     110
+``spill``        8,437      125           3          0      0
+``throttle``     7,002      168           2          0      0
+``registers``    628        16            0          0      0
+``reset_core``   1,837      27            0          0      0
+``reset_axi``    2,577      26            0          0      0
+``reset_sensor`` 2,485      108           2          0      1
+``weights``      2,904      8             4          0      0
+``workload``     0          0             0          0      0
+``latency``      0          0             0          0      0
+``reset_min``    0          0             0          0      0
+================ ========== ============= ========== ====== =========
 
-With the fault planted the same nine runs stop in the model, and the other
-three pass. The workload run never reads a link, because its lists stay so
+All merges and all forwarded pointers but one come from the link-buffer
+phase of ``buckets``. With the fault planted, the nine runs with link reads
+stopped in the model before this phase was added, and the other three
+passed. The workload run never reads a link, because its lists stay so
 short that a head leaving its page always lands on the tail page or takes the
 link as it is written. Keep at least one run with backlogged lists if you
 change the bench.
@@ -562,6 +652,36 @@ Field             Meaning
                   of the original or ``environment.NAME``
 ``budget_s``      wall-clock budget of the whole proof, in seconds
 ``search_s``      time for the counterexample search (120 s if not given)
+``engine``        ``dprove`` (the default) or ``pdr``, the engine that
+                  follows the search
 ``expect``        ``equivalent``, or ``counterexample`` for a mutant that
                   the bench catches, which shows that the script can fail
 ================= ========================================================
+
+For a longer attempt on one proof you can override the list with
+``--budget SECONDS`` and ``--engine pdr``, for example ``python3
+scripts/mutant_proof.py --budget 2700 --engine pdr
+bucket_match_hit_closing``. Without them every entry runs as listed.
+
+The survivors of both draws and how each stands:
+
+============================ ============ ========================================
+Mutant                       Settled by   Reason
+============================ ============ ========================================
+18, default draw, free-list  proof        Equal from reset (``dprove``).
+reset of lane 1
+23, default draw, spill      none         It shows only where a spill beat takes
+count of bucket 14                        the last available record of a bucket,
+                                          which the spill sizing never does. A
+                                          proof needs the queue manager and the
+                                          drain scheduler in one miter, and the
+                                          unit alone stayed undecided after
+                                          2,700 s of ``pdr``.
+108, default draw, hit       none         It shows only where a lane both hits
+bucket of lane 1                          an open bucket and matches the closing
+                                          key, which needs two open buckets with
+                                          one key. Undecided after 2,700 s of
+                                          ``pdr``.
+4, draw with ``--seed 2``,   directed     The closing-key phase of ``buckets``.
+closing key                  test
+============================ ============ ========================================

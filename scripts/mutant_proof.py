@@ -194,6 +194,10 @@ def main():
     parser.add_argument("--list", default=str(ROOT / "tests" / "cases" / "mutants" / "proofs.toml"))
     parser.add_argument("--work", default=str(ROOT / "build" / "mutant_proofs"))
     parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side")
+    parser.add_argument("--budget", type=float,
+                        help="wall-clock budget of each proof in seconds, in place of the list's")
+    parser.add_argument("--engine", choices=["dprove", "pdr"],
+                        help="engine after the counterexample search, in place of the list's")
     parser.add_argument("names", nargs="*", help="proofs to run, all if none")
     arguments = parser.parse_args()
 
@@ -204,6 +208,11 @@ def main():
         if len(proofs) != len(arguments.names):
             say("mutant proofs: unknown proof name")
             return 1
+    for proof in proofs:
+        if arguments.budget is not None:
+            proof["budget_s"] = arguments.budget
+        if arguments.engine is not None:
+            proof["engine"] = arguments.engine
     work_root = Path(arguments.work).resolve()
     work_root.mkdir(parents=True, exist_ok=True)
 

@@ -1364,6 +1364,110 @@ module sample_queue_tb;
         race_texture = '0;
     endtask
 
+    // Closing key. The sample of a lone beat of texture K waits at smp_* with
+    // smp_ready low while other textures fill the drain pipeline behind it.
+    // smp_ready is then raised for one cycle, and K is sent so that it is
+    // accepted in the edge at which the sample leaves. K's bucket is marked
+    // closing in the next cycle while K is compared, which keeps it open. The
+    // beat after carries in each lane K with one bit cleared, each of which must
+    // get a bucket of its own. Were one to match the closing key, it would join
+    // K's bucket, which the stalled drain picks only once both are visible, and
+    // leave in a batch of K. One-beat textures held ahead of K, one more in
+    // each trial, move K through the buckets.
+    task automatic test_close_key();
+        logic [15:0] key;
+        int slot;
+        int quad;
+        int buckets_seen;
+        key = 16'hFFFF;
+        enter_phase("buckets: a texture one bit off the closing key, in every bucket");
+        release_directed_slot();
+        wait_quiet(10);
+        key_texture = key;
+        key_watch = 1'b1;
+        for (int trial = 0; trial < MIN_BUCKETS; trial++) begin
+            for (int round = 0; round < 5; round++) begin
+                logic [255:0] records;
+
+                // Hold the textures ahead of K, then the lone beat, with smp_ready low
+                wait_quiet(10);
+                texture_unit.ready_policy = READY_HELD_LOW;
+                for (int index = 0; index < trial; index++) begin
+                    claim_quad(slot, quad);
+                    resolve.source.queue_quad(slot, quad, 16'h2B00 + 16'(index), 4'b1111);
+                end
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, key, 4'b1111);
+                while (resolve.busy()) begin
+                    wait_core(1);
+                end
+                wait_core(12);
+
+                // Let samples go one at a time until the lone sample waits at the port
+                for (int step = 0; step <= trial && !(smp_valid === 1'b1 && smp_texture === key); step++) begin
+                    @(negedge clk_core);
+                    texture_unit.ready_policy = READY_ALWAYS;
+                    @(negedge clk_core);
+                    texture_unit.ready_policy = READY_HELD_LOW;
+                    wait_core(4);
+                end
+
+                // Fill the pipeline behind it
+                for (int beat = 0; beat < 7; beat++) begin
+                    claim_quad(slot, quad);
+                    resolve.source.queue_quad(slot, quad, 16'h2A01 + 16'(beat % 3), 4'b1111);
+                end
+                while (resolve.busy()) begin
+                    wait_core(1);
+                end
+                wait_core(12);
+                if (smp_valid !== 1'b1 || smp_texture !== key) begin
+                    fail($sformatf("buckets: the sample of texture %h is not waiting at smp_* (trial %0d)", key, trial));
+                end
+
+                // Let the sample go in the edge that accepts K, then the near textures
+                @(negedge clk_core);
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, key, 4'b1111);
+                claim_quad(slot, quad);
+                records = '0;
+                for (int lane = 0; lane < NUM_LANES; lane++) begin
+                    logic [15:0] near;
+                    near = round < 4 ? key & ~(16'h0001 << (4 * round + lane)) : 16'h0000;
+                    records[64 * lane +: 64] = resolve.source.make_record(near, slot, quad);
+                end
+                resolve.source.queue_beat(4'b1111, records);
+                texture_unit.ready_policy = READY_ALWAYS;
+                @(negedge clk_core);
+                texture_unit.ready_policy = READY_HELD_LOW;
+                while (resolve.busy()) begin
+                    wait_core(1);
+                end
+                wait_core(16);
+                texture_unit.ready_policy = READY_ALWAYS;
+            end
+        end
+        wait_quiet(10);
+        key_watch = 1'b0;
+        if (probe_buckets == 0) begin
+            $display("buckets: closing key trials done, buckets not traced in this build");
+        end else begin
+            string missing;
+            missing = "";
+            buckets_seen = 0;
+            for (int bucket = 0; bucket < MIN_BUCKETS; bucket++) begin
+                buckets_seen += int'(probe_key_closed[bucket]);
+                if (!probe_key_closed[bucket]) begin
+                    missing = {missing, $sformatf(" %0d", bucket)};
+                end
+            end
+            if (missing != "") begin
+                missing = {", not in", missing};
+            end
+            $display("buckets: the closing key met in A1 in %0d of %0d buckets%s", buckets_seen, MIN_BUCKETS, missing);
+        end
+    endtask
+
     // Buckets: all in use, drained while hit, one beat each, long lists
     task automatic test_buckets();
         logic [31:0] status;
@@ -1548,6 +1652,7 @@ module sample_queue_tb;
         end
 
         test_close_race();
+        test_close_key();
 
         // Hold one texture in every bucket, then send each one again in the
         // cycle after its sample leaves, which meets the close of its own
@@ -1625,6 +1730,7 @@ module sample_queue_tb;
         resolve.source.random_lanes = 1'b0;
         resolve.source.tile_limit = 0;
         resolve.source.texture_base = 16'h0100;
+        test_link_buffer();
     endtask
 
     // Spill and refill around the water marks
@@ -1720,6 +1826,7 @@ module sample_queue_tb;
         finish_traffic("spill, short episodes");
         resolve.source.random_lanes = 1'b0;
         reg_write(REG_WATER_MARKS, 32'h0020_0010);
+        test_spill_whole();
         test_spill_episode();
         $display("spill: %0d records spilled and %0d refilled", total_spilled, total_refilled);
     endtask
@@ -1823,6 +1930,124 @@ module sample_queue_tb;
         end
         spill_store.hold_refill = 1'b0;
         finish_traffic("spill, remainders");
+    endtask
+
+    // Episodes that want more pages than their bucket holds, in every bucket.
+    // A texture of three whole pages a lane waits behind a texture that holds
+    // the drain with smp_ready low, and behind one-record textures that take
+    // buckets ahead of it, one more in each round, so that it lands in every
+    // bucket in turn. The marks ask for every page up to 127 free, and the
+    // episode must move two pages a lane and keep the last full one, so no
+    // spill leaves a bucket without an available record.
+    task automatic test_spill_whole();
+        int slot;
+        int quad;
+        longint start;
+        enter_phase("spill: episodes that want more pages than the bucket holds, in every bucket");
+        spill_store.ready_policy = READY_ALWAYS;
+        spill_store.hold_refill = 1'b1;
+        for (int round = 0; round < MIN_BUCKETS - 1; round++) begin
+            logic [15:0] texture;
+            int free_pages;
+            texture = 16'h0B00 + 16'(round);
+            texture_unit.ready_policy = READY_HELD_LOW;
+            for (int index = 0; index < 6; index++) begin
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, 16'h0AF0, 4'b1111);
+            end
+            for (int index = 0; index < round; index++) begin
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, 16'h0AC0 + 16'(index), 4'b1111);
+            end
+            for (int index = 0; index < 6; index++) begin
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, texture, 4'b1111);
+            end
+            while (resolve.busy()) begin
+                wait_core(1);
+            end
+            wait_core(20);
+
+            // Trigger one episode that wants every page up to 127 free
+            measure_free_pages(free_pages);
+            model.spill_tally.delete();
+            reg_write(REG_WATER_MARKS, {8'd0, 8'd127, 8'd0, 8'(free_pages + 1)});
+            start = longint'(core_cycle);
+            while ((model.spill_tally.num() == 0 || model.spill_quiet < 40) && longint'(core_cycle) - start < 1000) begin
+                wait_core(4);
+            end
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                int list;
+                list = int'(texture) * NUM_LANES + lane;
+                if (!model.spill_tally.exists(list) || model.spill_tally[list] != 4) begin
+                    fail($sformatf("spill: texture %0h lane %0d moved %0d records, expected 4 of 6",
+                        texture, lane, model.spill_tally.exists(list) ? model.spill_tally[list] : 0));
+                end
+            end
+
+            // Drain, then let the spilled records return
+            reg_write(REG_WATER_MARKS, 32'h0020_0010);
+            texture_unit.ready_policy = READY_ALWAYS;
+            wait_core(40);
+            spill_store.hold_refill = 1'b0;
+            release_directed_slot();
+            wait_quiet(10);
+            spill_store.hold_refill = 1'b1;
+        end
+        spill_store.hold_refill = 1'b0;
+
+        // Fall below the mark with no bucket to move: the one with whole pages
+        // has a batch open and the others hold one record a lane
+        texture_unit.ready_policy = READY_HELD_LOW;
+        for (int index = 0; index < 14; index++) begin
+            claim_quad(slot, quad);
+            resolve.source.queue_quad(slot, quad, index < 6 ? 16'h0AF0 : 16'h0AC0 + 16'(index), 4'b1111);
+        end
+        while (resolve.busy()) begin
+            wait_core(1);
+        end
+        wait_core(20);
+        begin
+            int free_pages;
+            measure_free_pages(free_pages);
+            model.spill_tally.delete();
+            reg_write(REG_WATER_MARKS, {8'd0, 8'd127, 8'd0, 8'(free_pages + 1)});
+        end
+        wait_core(200);
+        if (model.spill_tally.num() != 0) begin
+            fail("spill: records moved below the mark with no bucket of whole pages free of a batch");
+        end
+        reg_write(REG_WATER_MARKS, 32'h0020_0010);
+        texture_unit.ready_policy = READY_ALWAYS;
+        release_directed_slot();
+        wait_quiet(10);
+
+        if (probe_spill_buckets == 0) begin
+            $display("spill: buckets of the episodes not traced in this build");
+        end else begin
+            int taken;
+            int emptied;
+            string missing;
+            taken = 0;
+            emptied = 0;
+            missing = "";
+            for (int bucket = 0; bucket < MIN_BUCKETS; bucket++) begin
+                taken += int'(probe_spill_taken[bucket]);
+                emptied += int'(probe_spill_emptied[bucket]);
+                if (!probe_spill_taken[bucket]) begin
+                    missing = {missing, $sformatf(" %0d", bucket)};
+                end
+            end
+            if (missing != "") begin
+                missing = {", not in", missing};
+            end
+            $display("spill: spill beats so far in %0d of %0d buckets%s, %0d left without an available record",
+                taken, MIN_BUCKETS, missing, emptied);
+            if (emptied != 0) begin
+                fail($sformatf("spill: %0d buckets left without an available record by a spill", emptied));
+            end
+        end
+        finish_traffic("spill, more pages than the bucket holds");
     endtask
 
     // One episode on a known backlog. Nothing of the two large textures has been
@@ -2674,6 +2899,132 @@ module sample_queue_tb;
         finish_traffic("reset_min");
     endtask
 
+    // Link write buffer phase: pixels taken lane by lane from slots of its own
+    int link_open [$];
+    int link_next_quad [NUM_SLOTS][NUM_LANES];
+
+    task automatic link_pixel(input int lane, output int slot, output int quad);
+        foreach (link_open[index]) begin
+            if (link_next_quad[link_open[index]][lane] < QUADS_PER_TILE) begin
+                slot = link_open[index];
+                quad = link_next_quad[slot][lane];
+                link_next_quad[slot][lane]++;
+                return;
+            end
+        end
+        while (resolve.credits_held() == 0) begin
+            wait_core(4);
+        end
+        slot = resolve.source.take_credit();
+        link_open.push_back(slot);
+        for (int other = 0; other < NUM_LANES; other++) begin
+            link_next_quad[slot][other] = 0;
+        end
+        quad = 0;
+        link_next_quad[slot][lane] = 1;
+    endtask
+
+    // Send the unused pixels of the open slots, so that their tiles complete
+    function automatic void link_release_slots();
+        foreach (link_open[index]) begin
+            resolve.source.queue_rest(link_open[index], filler_texture);
+        end
+        link_open.delete();
+    endfunction
+
+    // Build a backlog of a few textures in turn with smp_ready low, then
+    // stream more beats of them while the drain catches up. Lists then cross
+    // onto pages whose links were written a cycle or two before, in the same
+    // link words as the pages being filled.
+    task automatic link_scenario(input logic [15:0] base, input int textures, input logic [3:0] mask,
+                                 input int backlog, input int streamed);
+        texture_unit.ready_policy = READY_HELD_LOW;
+        for (int beat = 0; beat < backlog + streamed; beat++) begin
+            logic [255:0] records;
+            if (beat == backlog) begin
+                while (resolve.busy()) begin
+                    wait_core(1);
+                end
+                wait_core(2);
+                texture_unit.ready_policy = READY_ALWAYS;
+            end
+            records = '0;
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                if (mask[lane]) begin
+                    int slot;
+                    int quad;
+                    link_pixel(lane, slot, quad);
+                    records[64 * lane +: 64] = resolve.source.make_record(base + 16'(beat % textures), slot, quad);
+                end
+            end
+            resolve.source.queue_beat(mask, records);
+        end
+        wait_quiet(12);
+        if (link_open.size() > 3) begin
+            link_release_slots();
+            wait_quiet(8);
+        end
+    endtask
+
+    // Reads that meet buffered and incoming writes of their word, in
+    // several lane patterns. With the probe bound, every lane of every pattern
+    // must see a read and a write of one word in one cycle, a read of a word
+    // whose write waits in the buffer, a forwarded pointer and a merge.
+    task automatic test_link_buffer();
+        logic [3:0] patterns [11] = '{4'b1111, 4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0011, 4'b1100,
+                                      4'b0101, 4'b1010, 4'b0111, 4'b1110};
+        int settings [8][3] = '{'{2, 12, 64}, '{2, 16, 24}, '{3, 14, 24}, '{3, 16, 24},
+                                '{4, 20, 24}, '{5, 15, 24}, '{6, 16, 24}, '{7, 18, 24}};
+        enter_phase("link buffer: reads meeting buffered and incoming writes of their word");
+        release_directed_slot();
+        wait_quiet(10);
+        foreach (patterns[pattern]) begin
+            longint start_counts [LINK_EVENTS][NUM_LANES];
+            string counts;
+            start_counts = probe_link_count;
+            for (int index = 0; index < 8; index++) begin
+                link_scenario(16'h3000 + 16'(256 * pattern + 16 * index), settings[index][0], patterns[pattern],
+                    settings[index][1], settings[index][2]);
+            end
+            if (probe_links == 0) begin
+                $display("link buffer: lanes %b done, events not counted in this build", patterns[pattern]);
+                continue;
+            end
+
+            // Report the cycles of each case by lane, and require each in every lane used
+            counts = "";
+            foreach (link_required[required]) begin
+                counts = {counts, $sformatf(", %s", link_event_name(link_required[required]))};
+                for (int lane = 0; lane < NUM_LANES; lane++) begin
+                    longint cycles;
+                    cycles = probe_link_count[link_required[required]][lane]
+                        - start_counts[link_required[required]][lane];
+                    counts = {counts, $sformatf(" %0d", cycles)};
+                    if (patterns[pattern][lane] && cycles == 0) begin
+                        fail($sformatf("link buffer: lanes %b, no %s in lane %0d", patterns[pattern],
+                            link_event_name(link_required[required]), lane));
+                    end
+                end
+            end
+            $display("link buffer: lanes %b, cycles by lane%s", patterns[pattern], counts);
+        end
+        link_release_slots();
+        finish_traffic("link buffer");
+    endtask
+
+    // Link write buffer events of the whole run, from the RTL probe
+    function automatic void report_link_buffer();
+        if (probe_links == 0) begin
+            $display("link buffer: no probe in this build, not counted");
+            return;
+        end
+        for (int event_index = 0; event_index < LINK_EVENTS; event_index++) begin
+            $display("link buffer: %-27s %6d %6d %6d %6d (lanes 0 to 3)", link_event_name(event_index),
+                probe_link_count[event_index][0], probe_link_count[event_index][1],
+                probe_link_count[event_index][2], probe_link_count[event_index][3]);
+        end
+    endfunction
+
     // Pick the run from the plusargs
     initial begin
         model = new();
@@ -2711,6 +3062,7 @@ module sample_queue_tb;
             $display("clock gates: %0d register-file clocks checked over %0d cycles, %0d pulses each with a read or a write, closed in the other %0d gate-cycles",
                 probe_gates, probe_gate_cycles, probe_gate_pulses, 64'(probe_gates) * probe_gate_cycles - probe_gate_pulses);
         end
+        report_link_buffer();
         $display("idle check: %0d cycles with smp_ready high and a record due, %0d of them idle, the first in cycle %0d",
             idle_checked, idle_failed, idle_first);
         if (idle_failed > 3) begin
@@ -2729,7 +3081,8 @@ module sample_queue_tb;
     function automatic bit known_test(string name);
         case (name)
             "workload", "latency", "backpressure", "buckets", "spill", "throttle", "registers",
-            "weights", "reset_core", "reset_axi", "reset_sensor", "reset_min", "backlog": return 1'b1;
+            "weights", "reset_core", "reset_axi", "reset_sensor", "reset_min", "backlog", "link_buffer",
+            "close_key", "spill_whole": return 1'b1;
             default: return 1'b0;
         endcase
     endfunction
@@ -2836,6 +3189,32 @@ module sample_queue_tb;
         wait (test_started);
         if (test_name == "backlog") begin
             test_backlog();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "link_buffer") begin
+            test_link_buffer();
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "close_key") begin
+            test_close_key();
+            release_directed_slot();
+            finish_traffic("close key");
+            test_finished = 1'b1;
+        end
+    end
+
+    initial begin
+        wait (test_started);
+        if (test_name == "spill_whole") begin
+            test_spill_whole();
             test_finished = 1'b1;
         end
     end

@@ -88,6 +88,44 @@ package sq_bench_pkg;
     longint      race_cycle = -1;
     int          race_bucket = -1;
 
+    // Buckets marked closing while a beat of the watched key is in A1
+    logic [15:0] key_texture = '0;
+    bit          key_watch = 1'b0;
+    bit          probe_key_closed [64];
+
+    // Buckets that spill beats took records from, and those left with none available
+    int          probe_spill_buckets = 0;
+    bit          probe_spill_taken [64];
+    bit          probe_spill_emptied [64];
+
+    // Link write buffer events counted by the RTL probes, a lane each
+    typedef enum int {
+        LINK_READ,
+        LINK_READ_MEETS_WRITE,
+        LINK_READ_MEETS_BUFFER,
+        LINK_MERGE,
+        LINK_FORWARD,
+        LINK_FORWARD_MERGED,
+        LINK_SAME_WRITE,
+        LINK_EVENTS
+    } link_event_t;
+
+    int          probe_links = 0;
+    longint      probe_link_count [LINK_EVENTS][4];
+    link_event_t link_required [4] = '{LINK_READ_MEETS_WRITE, LINK_READ_MEETS_BUFFER, LINK_MERGE, LINK_FORWARD};
+
+    function automatic string link_event_name(int event_index);
+        case (event_index)
+            LINK_READ:              return "link reads";
+            LINK_READ_MEETS_WRITE:  return "read and write of one word";
+            LINK_READ_MEETS_BUFFER: return "read of a buffered word";
+            LINK_MERGE:             return "merged writes";
+            LINK_FORWARD:           return "forwarded";
+            LINK_FORWARD_MERGED:    return "forwarded after a merge";
+            default:                return "taken from the same write";
+        endcase
+    endfunction
+
     // Report a failed check and stop after a few
     function automatic void fail(string message);
         error_count++;

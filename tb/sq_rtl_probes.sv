@@ -91,6 +91,15 @@ module bucket_close_check
                 end
             end
 
+            // Note each bucket marked closing while the watched key is compared in A1
+            if (key_watch && close_start && bucket_key[close_bucket] == key_texture) begin
+                for (int lane = 0; lane < 4; lane++) begin
+                    if (beat_valid && beat_accept && beat_lane_valid[lane] && beat_texture[lane] == key_texture) begin
+                        probe_key_closed[close_bucket] = 1'b1;
+                    end
+                end
+            end
+
             // Follow the watched texture through a close: marked closing while
             // compared in A1, then compared again in each of the next two cycles
             compared = 1'b0;
@@ -112,6 +121,103 @@ module bucket_close_check
             end
         end else begin
             step = 0;
+        end
+    end
+
+endmodule
+
+// Link write buffer events, counted a lane each
+module link_buffer_count
+    import sq_bench_pkg::*;
+(
+    input logic       clk,
+    input logic       rst_n,
+    input logic [3:0] link_read,
+    input logic [3:0] link_write,
+    input logic [3:0] buffer_valid,
+    input logic [3:0] incoming_blocked,
+    input logic [3:0] buffer_blocked,
+    input logic [3:0] merge_incoming,
+    input logic [3:0] store_incoming,
+    input logic [3:0] pending_valid,
+    input logic [3:0] pending_forward,
+    input logic [3:0] read_fire,
+    input logic [3:0] crossing,
+    input logic [3:0] next_forward
+);
+
+    bit merged [4];
+    bit read_of_merged [4];
+
+    initial begin
+        probe_links++;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n === 1'b1) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                if (pending_valid[lane] && pending_forward[lane]) begin
+                    probe_link_count[LINK_FORWARD][lane]++;
+                    if (read_of_merged[lane]) begin
+                        probe_link_count[LINK_FORWARD_MERGED][lane]++;
+                    end
+                end
+                probe_link_count[LINK_READ][lane] += longint'(link_read[lane]);
+                probe_link_count[LINK_READ_MEETS_WRITE][lane] += longint'(link_write[lane] & incoming_blocked[lane]);
+                probe_link_count[LINK_READ_MEETS_BUFFER][lane] += longint'(buffer_valid[lane] & buffer_blocked[lane]);
+                probe_link_count[LINK_MERGE][lane] += longint'(merge_incoming[lane]);
+                probe_link_count[LINK_SAME_WRITE][lane] += longint'(read_fire[lane] & crossing[lane] & next_forward[lane]);
+
+                // Note whether the entry that a read may take has merged a second write
+                read_of_merged[lane] = link_read[lane] && buffer_valid[lane] && merged[lane];
+                if (store_incoming[lane]) begin
+                    merged[lane] = 1'b0;
+                end else if (merge_incoming[lane]) begin
+                    merged[lane] = 1'b1;
+                end
+            end
+        end else begin
+            merged = '{default: 1'b0};
+            read_of_merged = '{default: 1'b0};
+        end
+    end
+
+endmodule
+
+// Buckets that spill beats take records from, and those left with none available
+module spill_empty_count
+    import sq_bench_pkg::*;
+#(
+    parameter int NUM_BUCKETS = 32,
+    localparam int BUCKET_BITS = $clog2(NUM_BUCKETS)
+) (
+    input logic                        clk,
+    input logic                        rst_n,
+    input logic [3:0]                  spill_taken,
+    input logic [BUCKET_BITS-1:0]      spill_bucket,
+    input logic [NUM_BUCKETS-1:0]      picked,
+    input logic [3:0]                  visible_valid,
+    input logic [3:0][BUCKET_BITS-1:0] visible_bucket,
+    input logic [3:0][7:0]             available [NUM_BUCKETS]
+);
+
+    initial begin
+        probe_spill_buckets++;
+    end
+
+    always @(posedge clk) begin
+        if (rst_n === 1'b1 && spill_taken != 4'b0000 && !picked[spill_bucket]) begin
+            bit left;
+            left = 1'b0;
+            for (int lane = 0; lane < 4; lane++) begin
+                left |= visible_valid[lane] && visible_bucket[lane] == spill_bucket;
+                left |= available[spill_bucket][lane] != 8'd0
+                    && !(spill_taken[lane] && available[spill_bucket][lane] == 8'd1);
+            end
+            probe_spill_taken[spill_bucket] = 1'b1;
+            if (!left) begin
+                probe_spill_emptied[spill_bucket] = 1'b1;
+            end
         end
     end
 
@@ -155,4 +261,33 @@ bind bucket_match bucket_close_check #(.NUM_BUCKETS(NUM_BUCKETS)) u_close_check 
     .closing_bucket (closing_bucket),
     .free_valid     (free_valid),
     .free_bucket    (free_bucket)
+);
+
+// Count link write buffer and spill events, in the RTL as written only
+bind queue_manager link_buffer_count u_link_count (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .link_read       (link_read),
+    .link_write      (link_write),
+    .buffer_valid    (buffer_valid),
+    .incoming_blocked(incoming_blocked),
+    .buffer_blocked  (buffer_blocked),
+    .merge_incoming  (merge_incoming),
+    .store_incoming  (store_incoming),
+    .pending_valid   (pending_valid),
+    .pending_forward (pending_forward),
+    .read_fire       (read_fire),
+    .crossing        (crossing),
+    .next_forward    (next_forward)
+);
+
+bind drain_scheduler spill_empty_count #(.NUM_BUCKETS(NUM_BUCKETS)) u_spill_empty (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .spill_taken   (spill_taken),
+    .spill_bucket  (spill_bucket),
+    .picked        (picked),
+    .visible_valid (visible_valid),
+    .visible_bucket(visible_bucket),
+    .available     (available)
 );
