@@ -1,5 +1,5 @@
 diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
-index 10b931b..f96dc13 100644
+index 8199079..6aa3471 100644
 --- a/tb/sample_queue_tb.sv
 +++ b/tb/sample_queue_tb.sv
 @@ -721,6 +721,7 @@ module sample_queue_tb;
@@ -50,7 +50,7 @@ index 10b931b..f96dc13 100644
          do_reg_expect(REG_WEIGHTS_LO, 32'd0, 32'hFFFF_FFFF);
          do_reg_expect(REG_WEIGHTS_HI, 32'd0, 32'hFFFF_FFFF);
          do_reg_expect(REG_SENSOR_CONTROL, 32'd0, 32'h7FFF_FFFF);
-@@ -1886,10 +1890,11 @@ module sample_queue_tb;
+@@ -2111,10 +2115,11 @@ module sample_queue_tb;
          longint wide_before;
  
          enter_phase("throttle: sensor enabled, traffic at full rate");
@@ -63,7 +63,7 @@ index 10b931b..f96dc13 100644
          settle_codes(1'b1);
          resolve.source.auto_tiles = 1'b1;
          texture_unit.latency_min = 10;
-@@ -1950,9 +1955,288 @@ module sample_queue_tb;
+@@ -2175,9 +2180,288 @@ module sample_queue_tb;
          set_temp_limit(500);
          set_temperature(200);
          wait_core(200);
@@ -352,7 +352,7 @@ index 10b931b..f96dc13 100644
      // Every register, strobes, errors and encodings
      task automatic test_registers();
          logic [31:0] data;
-@@ -2019,6 +2303,15 @@ module sample_queue_tb;
+@@ -2244,6 +2528,15 @@ module sample_queue_tb;
          reg_write(REG_TEMP_LIMIT, 32'h0000_0155);
          reg_write(REG_TEMP_LIMIT, 32'h0000_03FF);
  
@@ -368,7 +368,7 @@ index 10b931b..f96dc13 100644
          enter_phase("registers: counters against traffic");
          resolve.source.auto_tiles = 1'b1;
          resolve.source.tile_limit = resolve.source.tiles_started + 24;
-@@ -2058,7 +2351,7 @@ module sample_queue_tb;
+@@ -2283,7 +2576,7 @@ module sample_queue_tb;
              longint write_last;
              bit aborted;
              old_value = model.temp_limit;
