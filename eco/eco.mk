@@ -130,15 +130,18 @@ eco-check-sensor-drop:
 
 # Layout picture of the ECO
 ECO_PICTURE = $(BUILD_DIR)/reports/eco_final.png
+ECO_PATCH_PICTURE = $(BUILD_DIR)/reports/eco_patch.png
 
-$(ECO_PICTURE): $(ECO_RESULTS)/6_final.def flow/final.tcl
-	QT_QPA_PLATFORM=offscreen $(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/final.tcl \
-	  RUN_LOG_NAME_STEM=eco_picture PICTURE_FILE=$@ OPENROAD_EXE=$(shell command -v openroad)
+$(ECO_PICTURE): $(ECO_RESULTS)/6_final.def eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(ECO_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/eco/picture.tcl \
+	  RUN_LOG_NAME_STEM=eco_picture PICTURE_FILE=$@ PATCH_PICTURE_FILE=$(ECO_PATCH_PICTURE) \
+	  OPENROAD_EXE=$(shell command -v openroad)
 
 .PHONY: eco-picture
 
 eco-picture: $(ECO_PICTURE)
 	cp $(ECO_PICTURE) doc/layout_1_1.png
+	cp $(ECO_PATCH_PICTURE) doc/layout_1_1_patch.png
 
 # Hand-off views from the ECO's layout and its sign-off's parasitics
 ECO_SIGNOFF = $(ECO_SIGNOFF_OUT)
