@@ -17,6 +17,9 @@ def main():
     added = len(report["cells_added"])
     removed = [cell["name"] for cell in report["cells_removed"]]
     touched = report["nets_touched"]
+    kinds = {}
+    for cell in report["cells_added"]:
+        kinds[cell["why"]] = kinds.get(cell["why"], 0) + 1
 
     # Allow one repair buffer for every ten patch cells, and the router half as
     # many neighbours again as the nets that the patch touches
@@ -31,9 +34,7 @@ def main():
         'reason = "gates of 1.0\'s fan-in cones of the changed registers that drive nothing after the patch, '
         'removed by the netlist patch\'s sweep"',
         "",
-        f"# The patch adds {added} cells: {report['cone_gates']} cone gates of the patched synthesis that",
-        f"# 1.0 has no gate for, {len(report['new_registers'])} scan flops of the new field and "
-        f"{added - report['cone_gates'] - len(report['new_registers'])} tie cells.",
+        f"# The patch adds {added} cells: " + ", ".join(f"{count} {why}s" for why, count in kinds.items()) + ".",
         "[[goal]]",
         'figure = "cells_added"',
         f"max = {added + math.ceil(added / 10)}",

@@ -21,6 +21,12 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|SDFL|DFFL|ASYNC)")
 ANONYMOUS = re.compile(r"(^|\.)_\d+_$")
 SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
 
+# New loads, at least this many on one net whose driver lies at least this far
+# (DEF units) from them, get a buffer of their own
+TAP_LOADS = 3
+TAP_DISTANCE = 10000
+TAP_BUFFER = "BUFx2_ASAP7_75t_R"
+
 
 def log(message):
     print(f"netlist patch: {message}", flush=True)
@@ -102,6 +108,7 @@ class Layout:
         self.nets = {}
         self.net_of = {}
         self.port_net = {}
+        self.location = {}
         section = None
         current = None
         connections = False
@@ -120,6 +127,9 @@ class Layout:
                 if section == "components" and stripped.startswith("- "):
                     fields = stripped.split()
                     self.cells[fields[1]] = fields[2]
+                    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", stripped)
+                    if place:
+                        self.location[fields[1]] = (int(place.group(1)), int(place.group(2)))
                 elif section == "nets":
                     if stripped.startswith("- "):
                         current = stripped.split()[1]
@@ -161,6 +171,11 @@ class LayoutGates:
             else:
                 self.inputs.setdefault(instance, []).append((pin, net))
         self.index = {}
+        self.members = {}
+        for net in self.driver:
+            root, inverted, delayed = self.trace(net)
+            if not delayed:
+                self.members.setdefault((root, inverted), []).append(net)
         for net, (instance, pin) in self.driver.items():
             pins = tuple(sorted((inner_pin, self.canon(inner)) for inner_pin, inner in self.inputs.get(instance, [])))
             self.index.setdefault((self.function(instance), pin, pins), (instance, net))
@@ -168,21 +183,36 @@ class LayoutGates:
     def function(self, instance):
         return re.sub(r"x\d+(p\d+)?(f|DC)?_ASAP7_75t_(R|L|SL)$", "", self.layout.cells[instance])
 
-    def canon(self, net):
+    def trace(self, net):
+        """Source of a net through buffers and inverters, its polarity there, and whether a hold-delay cell lies on the way"""
+        inverted = False
+        delayed = False
         while net in self.driver:
             instance, _ = self.driver[net]
             function = self.function(instance)
-            pins = dict(self.inputs.get(instance, []))
-            if function in ("BUF", "HB1", "HB2", "HB3", "HB4"):
-                net = pins["A"]
+            if function not in ("BUF", "INV", "HB1", "HB2", "HB3", "HB4"):
+                break
+            inverted ^= function == "INV"
+            delayed |= function.startswith("HB")
+            net = dict(self.inputs.get(instance, []))["A"]
+        return net, inverted, delayed
+
+    def canon(self, net):
+        root, inverted, _ = self.trace(net)
+        return (root, inverted)
+
+    def tap(self, net, target):
+        """The copy of a net, through buffers and inverters but no hold delay, driven nearest the target"""
+        best, distance = net, None
+        for member in self.members.get(self.canon(net), [net]):
+            driver = self.driver.get(member)
+            place = self.layout.location.get(driver[0]) if driver else None
+            if place is None:
                 continue
-            if function == "INV" and pins["A"] in self.driver:
-                inner, _ = self.driver[pins["A"]]
-                if self.function(inner) == "INV":
-                    net = dict(self.inputs[inner])["A"]
-                    continue
-            return net
-        return net
+            gap = abs(place[0] - target[0]) + abs(place[1] - target[1])
+            if distance is None or gap < distance:
+                best, distance = member, gap
+        return best
 
 
 def def_name(name):
@@ -337,6 +367,20 @@ def main():
 
     sys.setrecursionlimit(100000)
 
+    def sibling_of(register):
+        """The register of 1.0 on a new register's clock whose name is nearest"""
+        clock = new.netlist.pins[new.registers[register]]["CLK"]
+        siblings = sorted((other for other, other_name in new.registers.items()
+                           if other not in added and new.netlist.pins[other_name]["CLK"] == clock),
+                          key=lambda other: -len(_common_prefix(other, register)))
+        if not siblings:
+            raise SystemExit(f"netlist patch: {register} shares its clock with no register of 1.0")
+        return siblings[0]
+
+    # Cone gates tap existing nets nearest the register whose cone they build
+    target = [None]
+    placed_near = {}
+
     def layout_source(net):
         """Where the layout gets a net of the patched synthesis: an existing driver or a new net"""
         net = new.canon(net)
@@ -359,17 +403,17 @@ def main():
             elif key[0] == "port":
                 if key[1] not in layout.port_net:
                     raise SystemExit(f"netlist patch: port {key[1]} has no net in the layout")
-                result = ("net", layout.port_net[key[1]])
+                result = ("net", gates.tap(layout.port_net[key[1]], target[0]))
             elif key[0] == "register":
                 instance = layout_register.get(key[1])
                 if instance is None:
                     raise SystemExit(f"netlist patch: register {key[1]} is not in the layout")
-                result = ("net", layout_pin_net(instance, key[2]))
+                result = ("net", gates.tap(layout_pin_net(instance, key[2]), target[0]))
             else:
                 instance = def_name(key[1])
                 if instance not in layout.cells:
                     raise SystemExit(f"netlist patch: {key[1]} is not in the layout")
-                result = ("net", layout_pin_net(instance, def_name(key[2])))
+                result = ("net", gates.tap(layout_pin_net(instance, def_name(key[2])), target[0]))
         else:
             _, name, pin = new.driver[net]
             inputs = []
@@ -379,7 +423,7 @@ def main():
             match = gates.index.get(key)
             if match is not None:
                 reused.add(match[0])
-                result = ("net", match[1])
+                result = ("net", gates.tap(match[1], target[0]))
             else:
                 instance = f"eco_{name.strip('_')}"
                 cell = new.netlist.cells[name]
@@ -387,6 +431,7 @@ def main():
                 edits.append(f"inst {instance} {cell}")
                 edits.append(f"net {out_net}")
                 edits.append(f"connect {instance} {pin} net {out_net}")
+                placed_near[instance] = target[0]
                 for inner_pin, value in inputs:
                     edits.append(f"connect {instance} {inner_pin} net {value}")
                 created_cells.append((instance, cell, "cone gate"))
@@ -400,6 +445,8 @@ def main():
     rewired = []
     for register in changed + added:
         name = new.registers[register]
+        anchor = layout_register[register] if register in changed else layout_register[sibling_of(register)]
+        target[0] = layout.location[anchor]
         kind, value = layout_source(new.netlist.pins[name]["D"])
         instance = layout_register[register]
         current = layout.net_of.get((instance, "D")) if register in changed else None
@@ -415,16 +462,11 @@ def main():
     for register in added:
         name = new.registers[register]
         instance = layout_register[register]
-        clock = new.netlist.pins[name]["CLK"]
-        siblings = sorted((other for other, other_name in new.registers.items()
-                           if other not in added and new.netlist.pins[other_name]["CLK"] == clock),
-                          key=lambda other: -len(_common_prefix(other, register)))
-        if not siblings:
-            raise SystemExit(f"netlist patch: {register} shares its clock with no register of 1.0")
-        sibling = layout_register[siblings[0]]
+        sibling_register = sibling_of(register)
+        sibling = layout_register[sibling_register]
         for pin in ("CLK", "SE"):
             edits.append(f"connect {instance} {pin} net {layout_pin_net(sibling, pin)}")
-        chain_after.setdefault(siblings[0], []).append(register)
+        chain_after.setdefault(sibling_register, []).append(register)
     for sibling_register, registers in chain_after.items():
         sibling = layout_register[sibling_register]
         scan_net = layout_pin_net(sibling, "QN")
@@ -441,6 +483,35 @@ def main():
         edits.append(f"disconnect {follower} SI")
         edits.append(f"connect {follower} SI {previous[0]} {previous[1]}")
         log(f"scan: {len(registers)} new flops after {sibling}, ahead of {follower}")
+
+    # Feed the new loads of a distant driver through a buffer of their own, so
+    # that the driver's existing loads see one pin more and not the wire to the patch
+    distant = {}
+    taps = []
+    for index, line in enumerate(edits):
+        fields = line.split(" ")
+        if fields[0] == "connect" and fields[1] in placed_near and fields[3] == "net" and fields[4] in layout.nets:
+            distant.setdefault(fields[4], []).append(index)
+    for net, indices in sorted(distant.items()):
+        driver = gates.driver.get(net)
+        place = layout.location.get(driver[0]) if driver else None
+        loads = [placed_near[edits[index].split(" ")[1]] for index in indices]
+        centre = (sum(x for x, _ in loads) // len(loads), sum(y for _, y in loads) // len(loads))
+        if len(indices) < TAP_LOADS or place is None or \
+                abs(place[0] - centre[0]) + abs(place[1] - centre[1]) < TAP_DISTANCE:
+            continue
+        instance = f"eco_tap_{len(created_cells)}"
+        tap_net = f"{instance}_y"
+        for index in indices:
+            fields = edits[index].split(" ")
+            edits[index] = f"connect {fields[1]} {fields[2]} net {tap_net}"
+        taps.extend([f"inst {instance} {TAP_BUFFER}", f"net {tap_net}", f"connect {instance} Y net {tap_net}",
+                     f"connect {instance} A net {net}"])
+        created_cells.append((instance, TAP_BUFFER, "tap buffer"))
+        created_nets.append(tap_net)
+        placed_near[instance] = centre
+        log(f"tap: {len(indices)} new loads of {net} through {instance}")
+    edits[:0] = taps
 
     # Sweep the gates that drive nothing now
     loads = {net: [(i, p) for i, p in members if i != "PIN"] for net, members in layout.nets.items()}
