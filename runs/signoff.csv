@@ -16,3 +16,20 @@ sample_queue,setup_slack_ns,0.016592
 sample_queue,synth_cells,48465
 sample_queue,timed_endpoints,47196
 sample_queue,wire_length_um,488313
+sample_queue-eco,bench_backlog_samples_per_cycle,4
+sample_queue-eco,bench_drain_samples_per_cycle,4
+sample_queue-eco,bench_ingest_records_per_cycle,4
+sample_queue-eco,bench_latency_cycles,8
+sample_queue-eco,cell_area_um2,8654.09
+sample_queue-eco,core_area_um2,25363
+sample_queue-eco,die_area_um2,28080.6
+sample_queue-eco,excepted_endpoints,130
+sample_queue-eco,exceptions,9
+sample_queue-eco,hold_slack_ns,0.014269
+sample_queue-eco,max_delays_ns,1
+sample_queue-eco,period_ns,1
+sample_queue-eco,power_mw,84.4216
+sample_queue-eco,setup_slack_ns,0.018274
+sample_queue-eco,synth_cells,48773
+sample_queue-eco,timed_endpoints,47236
+sample_queue-eco,wire_length_um,490883
