@@ -2,13 +2,16 @@ Integration notes
 =================
 
 ``sample_queue`` is hardened flat on a die of 209.682 by 133.920 um and handed
-to chip integration as a set of views. ``make views`` writes them from the
-final database into ``build/flow/views``, and ``make check-views`` reads them
-back as you will: it checks the abstract against the floorplan and times the
-Liberty views in a top that holds the block alone. Unless a figure names
-another run, it comes from run 42, the release 1.0 sign-off of the routed
-database built from a clean checkout in run 40 (run record "Runs 40 to 43:
-release 1.0").
+to chip integration as a set of views. For release 1.1, ``make eco-views``
+writes them from the ECO's final database and from the parasitics of the
+ECO's own sign-off run into ``build/flow/eco/views``, and ``make
+eco-check-views`` reads them back as you will: it checks the abstract against
+the floorplan and times the Liberty views in a top that holds the block
+alone. ``make views`` and ``make check-views`` do the same for release 1.0,
+from the flow's own extraction, into ``build/flow/views``. Figures of 1.1
+come from run 50, the sign-off of both releases from a clean checkout (run
+record "Runs 47 to 50: release 1.1"), and figures of 1.0 from run 42 (run
+record "Runs 40 to 43: release 1.0"), unless a figure names another run.
 Figures that involve the register files rest on their typical-only views and
 are estimates.
 
@@ -24,11 +27,13 @@ File                                            Contents
 ``sample_queue.v``                              routed netlist
 ``sample_queue.def``                            routed layout
 ``sample_queue_slow.lib``, ``_fast.lib``        timing models of the mode ``func``, one corner each
-``sample_queue_slow.spef``, ``_fast.spef``      extracted parasitics (ASAP7 has one set of RC rules,
-                                                so the two are the same wires)
+``sample_queue_slow.spef``, ``_fast.spef``      the sign-off's own parasitics of its slow and fast
+                                                corner (1.0: the flow's extraction). ASAP7 has one
+                                                set of RC rules, so the two are the same wires
 ``sample_queue_func.sdc``, ``_shift.sdc``       constraints of each mode as resolved on the layout,
                                                 each budget tied to a reference register
-``sample_queue_slow_clocks.txt``, ``_fast``     clock arrival that the port budgets count from
+``sample_queue_slow_clocks.txt``, ``_fast``     clock arrival that the port budgets count from, at
+                                                the sign-off's own reference register
 ``sensor/``                                     the sensor's LEF, Liberty (slow, typical, fast) and
                                                 Verilog model
 =============================================== =====================================================
@@ -78,7 +83,8 @@ A budget is the external delay at both inputs and outputs, counted from the
 mean clock arrival at the block's registers, not from the clock pin. At the
 block's pins an input therefore sees its budget plus that arrival, and an
 output its budget minus it. The arrival is given in the clock tables below,
-and the reference register that the views take for it is in
+and the reference register, the same one that the sign-off's timing counts
+from, is in
 ``sample_queue_CORNER_clocks.txt``. Setup counts from its late arrival and
 hold from its early one.
 
@@ -150,9 +156,9 @@ Timing the block at the top
 ---------------------------
 
 You time the block from its Liberty views with these rules, which
-``make check-views`` follows. In run 43 they brought every interface within
-1.3 ps of the flat layout at both corners, except the clock-gating and
-sensor cases below.
+``make eco-check-views`` follows. In run 50 they brought every interface of
+release 1.1 within 4.3 ps of the flat layout at both corners, except the
+hold of ``tile_ready`` below.
 
 - Propagate the clocks. With an ideal clock OpenSTA puts the ideal latency in
   place of the block's own clock tree, and the ports then miss the flat
@@ -166,21 +172,22 @@ sensor cases below.
   late arrival for setup and its early one for hold. The arrival is measured
   from the clock port with the constraints' driver on it.
 
-The worst ingest input path ends on the enable of a clock gate
-(``u_ingest.u_gate_skid``). The Liberty view times that clock-gating check
-up to 6 ps more pessimistically than the flat layout at the slow corner.
-The hold arc of ``tile_ready``, which loads the whole 256-bit tile output
-stage, is 6.1 ps more pessimistic than the worst flat path at the slow
-corner. The sensor-side ports differ by up to 3.1 ps, both ways, because the
-sensor's own Liberty views time them in both sessions.
+The views carry the sign-off's parasitics and count the budgets from the
+sign-off's reference registers, so the flat layout timed from them gives the
+sign-off's port slack within 0.1 ps. The Liberty views read within 4.3 ps of
+the sign-off at both corners. The hold of ``tile_ready``, which loads the
+whole 256-bit tile output stage, is 6.2 ps lower (safer) than the sign-off
+at the slow corner, because the router's timer, which writes the view, times
+that path lower than the sign-off's timer, in the flat layout as well. The
+sensor-side ports differ by up to 4.3 ps, both ways, because the sensor's own
+Liberty views time them in both sessions. No allowance for a difference in
+extraction is needed.
 
-Against the sign-off's own flat timing the views read up to 10.5 ps lower
-(scan outputs, setup) and up to 6.5 ps higher (``in_ready``, hold) at the slow
-corner, and within 5.1 ps at the fast corner. The flat timing of the same
-layout with the flow's extraction shows the same gaps within 1 ps, so they
-lie between that extraction and the sign-off's, which counts the budgets from
-its own reference register, and not in the views. Allow for them at the top.
-The whole comparison is in the run record of runs 40 to 43.
+The views of release 1.0 were timed from the flow's own extraction, which
+gives about 10% more wire capacitance than the sign-off's. Against the
+sign-off they read up to 10.5 ps lower (scan outputs, setup) and up to 6.5
+ps higher (``in_ready``, hold) at the slow corner, and within 5.1 ps at the
+fast corner (run 43). Allow for that if you integrate release 1.0.
 
 Clocks
 ------
@@ -198,16 +205,16 @@ The insertion delay of each clock, from the clock port with the
 constraints' driver (``BUFx4_ASAP7_75t_R``) to the block's sinks on a rising
 edge, is given below as the Liberty views give it at the top (earliest and
 latest sink, without on-chip variation) and as the mean arrival at the
-block's registers, which the budgets count from. In run 43 the views agreed
-with the flat layout within 0.2 ps for ``clk_core`` and ``clk_axi`` and 3.7 ps
-for ``clk_sensor``.
+block's registers, which the budgets count from. In run 50 the views of release
+1.1 agreed with the flat layout within 0.3 ps for ``clk_core`` and ``clk_axi``
+and 4.0 ps for ``clk_sensor``.
 
 ============ ============= =========== ========= ============= =========== =========
 Clock        Slow earliest Slow latest Slow mean Fast earliest Fast latest Fast mean
 ============ ============= =========== ========= ============= =========== =========
-clk_core     137.3         298.1       270.1     83.0          177.0       158.0
-clk_axi      249.9         272.4       260.7     144.9         153.8       149.7
-clk_sensor   65.1          77.6        70.2      36.4          44.8        38.6
+clk_core     138.1         297.0       269.7     83.8          177.4       158.1
+clk_axi      248.5         274.5       259.6     144.4         155.9       149.3
+clk_sensor   65.9          78.0        70.5      36.9          45.1        38.8
 ============ ============= =========== ========= ============= =========== =========
 
 Times are in ps. The earliest ``clk_core`` sinks lie well ahead of the

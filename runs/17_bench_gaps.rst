@@ -1,4 +1,4 @@
-Runs NN to NN: bench gaps of release 1.0
+Runs 44 to 46: bench gaps of release 1.0
 ========================================
 
 Release 1.0 left three gaps in the bench: the link write buffer forwarded a
@@ -26,7 +26,7 @@ the shape that does it: a few textures in turn, a backlog of 12 to 20 beats
 built with ``smp_ready`` low, then more beats while the drain catches up.
 Eight such scenarios, in each of eleven lane patterns, form the link-buffer
 phase of ``buckets``. With the probe bound, every lane of every pattern must
-count each case, or the run fails. Run NN, ``+test=buckets +probes``:
+count each case, or the run fails. Run 45, ``+test=buckets +probes``:
 
 .. code-block:: text
 
@@ -78,7 +78,7 @@ bucket 9 and bit 6 at 0. Both fail ``buckets``:
    BENCH FAIL t=6260000 smp: texture 0 inside a batch of texture ffff
    BENCH FAIL t=6849000 smp: texture ffbf inside a batch of texture ffff
 
-The sign-off mutant check with ``--seed 2`` after the change (run NN)
+The sign-off mutant check with ``--seed 2`` after the change (run 45)
 reports the mutant caught. Its proof entry and patch are removed from the
 proof list.
 
@@ -115,7 +115,7 @@ show the mutant while that holds.
 ``scripts/mutant_proof.py`` takes ``--budget`` and ``--engine`` to override
 the proof list for a longer attempt, and runs as before without them. Both
 proofs ran side by side with ABC's ``pdr`` and a budget of 2,700 s each
-(runs NN and NN):
+(run 46):
 
 ============================= =========== ===================================
 Proof                         Result      Depth, time
@@ -148,20 +148,20 @@ export of the release commit.
 
 .. code-block:: text
 
-   before, default draw (run NN)
+   before, default draw (run 44)
    PASS  mutants      2 of 2 items passed, 346 s
          note: survivor 18 (all): rtl/queue_manager.sv:564: u_queue_manager.g_pages[1].next_free_q[2] stuck at 0 ...
          note: survivor 23 (all): rtl/drain_scheduler.sv:179: '|left_if_not' stuck at 1, in the logic of u_drain_scheduler.g_available[14].nonzero_q
          note: survivor 107 (control): rtl/bucket_match.sv:176: u_bucket_match.a1_hit[1] stuck at 0 ...
-   before, --seed 2 (run NN)
+   before, --seed 2 (run 44)
    PASS  mutants      2 of 2 items passed, 563 s
          note: survivor 4 (all): rtl/bucket_match.sv:357: 'close_first[bucket] & bucket_key[bucket][position]' stuck at 0, in the logic of u_bucket_match.close_key
-   after, default draw (run NN)
+   after, default draw (run 45)
    PASS  mutants      2 of 2 items passed, 754 s
          note: survivor 18 (all): rtl/queue_manager.sv:564: u_queue_manager.g_pages[1].next_free_q[2] stuck at 0 ...
          note: survivor 23 (all): rtl/drain_scheduler.sv:179: '|left_if_not' stuck at 1, in the logic of u_drain_scheduler.g_available[14].nonzero_q
          note: survivor 108 (control): rtl/bucket_match.sv:176: u_bucket_match.a1_hit[1] stuck at 0 ...
-   after, --seed 2 (run NN)
+   after, --seed 2 (run 45)
    PASS  mutants      2 of 2 items passed, 579 s
          note: all: 96.7% by the design's own bench alone, which is what binds at a release
    all      100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
@@ -200,7 +200,7 @@ some run had reached only by chance. The last part of the new spill phase
 now reaches it on purpose, and the mutant runs after the change were run
 again on that bench. The first pair of runs after the change, on the bench
 without that part, had given the same counts in both draws. The bench and
-coverage check after the change (run NN, ``--only bench,coverage``,
+coverage check after the change (run 45, ``--only bench,coverage``,
 ``-j 2``):
 
 .. code-block:: text
@@ -210,14 +210,14 @@ coverage check after the change (run NN, ``--only bench,coverage``,
    lines 99.496 % (at least 90), 1381 of 1388 covered
    branches 98.431 % (at least 90), 502 of 510 covered
 
-The same check on the release commit gave 99.352 % and 98.235 % (run NN).
+The same check on the release commit gave 99.352 % and 98.235 % (run 44).
 The merge of an incoming link write (``queue_manager.sv`` line 326), never
 reached before, is now covered.
 
 The bench times are the sums of the twelve runs, four at a time, on one
 build of each bench without the probes' checks. ``make check-random-start
 RANDOM_START_SEEDS="1 2 3" NUM_CORES=4`` ran every run in the four-state
-simulator from three random starts of the design (run NN):
+simulator from three random starts of the design (run 45):
 
 .. code-block:: text
 

@@ -11,7 +11,8 @@ area or the utilization. Runs 3 to 12 and 17 to 20 used the RTL and 32 buckets
 of their day, and runs 13 to 16 and 21 on use 24 buckets. Runs 22, 24 to 26 and 42
 are whole sign-off runs, and runs 28 and 32 ran sign-off's timing checks
 alone, so their slack is sign-off's own. Run 33 took its slack from the
-sign-off's timing on run 25's database. Figures that rest on
+sign-off's timing on run 25's database. Runs 47 to 51 are release 1.1's
+ECO, whose slack is the sign-off's own. Figures that rest on
 the register files' typical-only timing are estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
@@ -92,6 +93,21 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
 42   release 1.0, make signoff sign-off PASS    +16.6     0           +13.7     0           0          59,319 cells, 55.4%     16
      --release on 4a0bbad      (release)
 43   view check on 9464de9     views            \         \           \         \           \          \                       16
+44   bench gaps: mutants and   mutants,         \         \           \         \           \          \                       17
+     coverage on the release   coverage
+     commit
+45   link-buffer and closing-  mutants,         \         \           \         \           \          \                       17
+     key phases                coverage,
+                               random start
+46   pdr proofs of mutants 23  proofs           \         \           \         \           \          \                       17
+     and 107, 2,700 s each     undecided
+47   1.1 ECO, gates reused by  sign-off equiv   \         \           \         \           \          \                       18
+     synthesis name            FAIL
+48   1.1 ECO, gates matched in sign-off, record +17.3     0           +14.1     0           0          59,489 cells, 55.5%     18
+     the layout                missing
+49   1.1 ECO with tap buffers  sign-off slack   +18.3     0           +14.3     0           0          \                       18
+50   make signoff of 7ee76dc,  sign-off PASS,   +18.3     0           +14.3     0           0          59,510 cells, 55.5%     18
+     1.0 and 1.1, 1.1 recorded both
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run
