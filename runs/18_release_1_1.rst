@@ -137,8 +137,21 @@ and every own check passed:
    eco signoff: passed
 
 ``lock`` was not applicable because that checkout had no copy of the
-locked files beside it. Run 51 is the release run of the ECO's
-configuration on the commit that adds run 50's record.
+locked files beside it. Commit ``629b813`` adds run 50's record and
+``1121490`` the documents. Run 51, ``make eco-signoff
+ECO_SIGNOFF_ARGS=--release`` on ``1121490`` in run 50's build, with the
+locked files beside it, applied the release bars:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  frozen       5 of 5 items passed, 339 s
+   PASS  goals        13 of 13 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sample_queue-eco: 31 passed; not applicable: antenna, levels, faults
+   eco views: PASS: flat within 1 ps of the sign-off, the views within 5 ps of both or explained
+   eco signoff: passed
 
 =============================== =============== ===============
 Figure                          1.0 (run 42)    1.1 (run 50)

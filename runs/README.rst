@@ -108,6 +108,8 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
 49   1.1 ECO with tap buffers  sign-off slack   +18.3     0           +14.3     0           0          \                       18
 50   make signoff of 7ee76dc,  sign-off PASS,   +18.3     0           +14.3     0           0          59,510 cells, 55.5%     18
      1.0 and 1.1, 1.1 recorded both
+51   release 1.1, --release    sign-off PASS    +18.3     0           +14.3     0           0          59,510 cells, 55.5%     18
+     on 1121490                (release)
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

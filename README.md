@@ -36,16 +36,19 @@ again, repairs hold and fills ([record](runs/18_release_1_1.rst)).
 
 ## Closed and open
 
-**Release 1.1 signs off; its release run is next.** Run 50, `make signoff
-ECO_SIGNOFF_ARGS=--record` from a clean checkout of commit `7ee76dc` with an
-empty build folder, built 1.0 and the ECO and gave `SIGNOFF PASS` on both
-configurations (`signoff/sample_queue.toml`: 30 passed; and
-`signoff/sample_queue_eco.toml`: 29 passed, with the record written, not
-compared), with every project check passing on both. The checkout had no
-copy of the locked files beside it, so `lock` was not applicable there; CI
-checks the lock on every landing. The release run of 1.1 (`make eco-signoff
-ECO_SIGNOFF_ARGS=--release`), which compares with the record committed
-here, has not run yet. The pending list is empty.
+**Release 1.1 signs off.** Run 50, `make signoff ECO_SIGNOFF_ARGS=--record`
+from a clean checkout of commit `7ee76dc` with an empty build folder, built
+1.0 and the ECO and gave `SIGNOFF PASS` on both configurations
+(`signoff/sample_queue.toml`: 30 passed; `signoff/sample_queue_eco.toml`:
+29 passed, with the record written, not compared), with every project check
+passing on both. That checkout had no copy of the locked files beside it, so
+`lock` was not applicable there. Run 51, `make eco-signoff
+ECO_SIGNOFF_ARGS=--release` on commit `1121490` in run 50's build, with the
+locked files beside it, gave `SIGNOFF PASS` with the release bars (31
+passed, record 19 of 19 within 2%, antenna, levels and faults not
+applicable), and every project check of the ECO passed. `1121490` differs
+from `7ee76dc` in `runs/signoff.csv`, which run 50 recorded, and in
+documents only. The pending list is empty.
 
 **Release 1.0** was signed off in run 42 on commit `4a0bbad`
 ([record](runs/16_release.rst)), and again in run 50 with the bench phases
