@@ -596,7 +596,10 @@ bench, and it names each mutant that no run catches. A survivor is settled in
 one of two ways: a directed test that catches it, or a proof that the mutant
 changes no output of its unit in any cycle after reset. ``make
 mutant-proofs`` runs every proof listed in ``tests/cases/mutants/proofs.toml``
-and fails unless each one gives the result that the list expects.
+and fails unless each one gives the result that the list expects. ``make
+eco-mutant-proofs`` runs the free-list proof and its bad input on release
+1.1's patched RTL (``--source``), because that mutant survives in 1.1's draw
+as well.
 
 Each survivor is written as a patch of the RTL in ``tests/cases/mutants/``.
 The head of the patch quotes the check's description of the mutant and says
@@ -668,8 +671,10 @@ The survivors of both draws and how each stands:
 ============================ ============ ========================================
 Mutant                       Settled by   Reason
 ============================ ============ ========================================
-18, default draw, free-list  proof        Equal from reset (``dprove``).
-reset of lane 1
+18, default draw, free-list  proof        Equal from reset (``dprove``), on the
+reset of lane 1                           RTL of 1.0 (``make mutant-proofs``)
+                                          and on 1.1's patched RTL (``make
+                                          eco-mutant-proofs``).
 23, default draw, spill      none         It shows only where a spill beat takes
 count of bucket 14                        the last available record of a bucket,
                                           which the spill sizing never does. A

@@ -177,3 +177,11 @@ eco-signoff: eco-final sensor-views
 eco-function-checks: eco-sources
 	signoff run signoff/sample_queue_eco.toml -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
 	  --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function -j $(NUM_CORES)
+
+# Mutant proofs on the patched RTL. Only the free-list proof is run, because its
+# mutant survives in 1.1's draw too, with the bench-caught mutant as the bad input.
+.PHONY: eco-mutant-proofs
+
+eco-mutant-proofs: eco-sources
+	python3 scripts/mutant_proof.py --jobs 2 --source $(ECO_SRC) --work $(ECO_DIR)/mutant_proofs \
+	  queue_manager_next_free_reset queue_manager_take_inverted

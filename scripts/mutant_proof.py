@@ -70,7 +70,7 @@ def write_trace(witness, map_file, trace_file, reset_cycles):
     return len(frames)
 
 
-def run_proof(proof, folder, work_root):
+def run_proof(proof, folder, work_root, source):
     name = proof["name"]
     work = work_root / name
     shutil.rmtree(work, ignore_errors=True)
@@ -88,7 +88,7 @@ def run_proof(proof, folder, work_root):
         for path in files:
             target = work / side / path
             target.parent.mkdir(parents=True, exist_ok=True)
-            shutil.copy(ROOT / path, target)
+            shutil.copy(source / path, target)
     apply_patch(folder / proof["patch"], work / "gate")
     changed = [path for path in files if (work / "gold" / path).read_bytes() != (work / "gate" / path).read_bytes()]
     if not changed:
@@ -198,6 +198,8 @@ def main():
                         help="wall-clock budget of each proof in seconds, in place of the list's")
     parser.add_argument("--engine", choices=["dprove", "pdr"],
                         help="engine after the counterexample search, in place of the list's")
+    parser.add_argument("--source", default=str(ROOT),
+                        help="folder that holds the RTL files of design.json, such as a patched copy")
     parser.add_argument("names", nargs="*", help="proofs to run, all if none")
     arguments = parser.parse_args()
 
@@ -213,12 +215,14 @@ def main():
             proof["budget_s"] = arguments.budget
         if arguments.engine is not None:
             proof["engine"] = arguments.engine
+    source = Path(arguments.source).resolve()
+    say(f"mutant proofs: RTL from {source}")
     work_root = Path(arguments.work).resolve()
     work_root.mkdir(parents=True, exist_ok=True)
 
     def attempt(proof):
         try:
-            record = run_proof(proof, listing.parent, work_root)
+            record = run_proof(proof, listing.parent, work_root, source)
         except (RuntimeError, OSError) as error:
             say(f"mutant proof {proof['name']}: {error}")
             record = {"name": proof["name"], "expect": proof["expect"], "engine": proof.get("engine", "dprove"),
