@@ -378,3 +378,6 @@ clean:
 
 # Release 1.1, an ECO on the routed database of 1.0
 include eco/eco.mk
+
+# Timing survey of a routed layout at the speed grade's clocks
+include speed_grade/survey.mk
