@@ -381,3 +381,6 @@ include eco/eco.mk
 
 # Timing survey of a routed layout at the speed grade's clocks
 include speed_grade/survey.mk
+
+# Placed trial of the patched sources at the speed grade's clocks
+include speed_grade/trial.mk

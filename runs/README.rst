@@ -12,7 +12,10 @@ of their day, and runs 13 to 16 and 21 on use 24 buckets. Runs 22, 24 to 26 and 
 are whole sign-off runs, and runs 28 and 32 ran sign-off's timing checks
 alone, so their slack is sign-off's own. Run 33 took its slack from the
 sign-off's timing on run 25's database. Runs 47 to 51 are release 1.1's
-ECO, whose slack is the sign-off's own. Figures that rest on
+ECO, whose slack is the sign-off's own. Runs 52 and 53 are at the speed
+grade's clocks (0.909 ns core, 1.818 ns AXI): run 52 times the released
+layouts with the sign-off's parasitics, and run 53 is a trial in a build of
+its own. Figures that rest on
 the register files' typical-only timing are estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
@@ -110,6 +113,10 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      1.0 and 1.1, 1.1 recorded both
 51   release 1.1, --release    sign-off PASS    +18.3     0           +14.3     0           0          59,510 cells, 55.5%     18
      on 1121490                (release)
+52   1.0 and 1.1 layouts timed survey, sign-off -74.4     -27,382     +13.7     \           \          1,179 failing ends      20
+     at 0.909 ns               parasitics                                                              (1.1: 1,158)
+53   trial of 1.1's function   global route     -100.6    -4,292      +14.8     5 edges     \          60,182 cells, 56%       21
+     at 0.909 ns, 14.7% SLVT
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run
