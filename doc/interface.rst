@@ -67,20 +67,26 @@ domain is in reset, so no port accepts or offers a transfer while the logic
 behind it is in reset. Transfers in the two or three cycles before the domain
 enters reset may be accepted and are then lost by the reset.
 
-Each reset must be held low for at least its minimum length:
+Each reset must be held low for at least its minimum length, which follows
+from one rule. A reset is held for 8 rising edges of its own clock: 3 for the
+synchronizer, 2 for the clock gates to open, 1 for the reset itself and 2 of
+margin. A reset that another domain must also see is held in addition for 3
+edges of that domain's clock and 2 ns for the crossing. Only the core reset is
+of this kind, because the sensor domain must see it to drop a code that it
+holds. The sensor reset is seen by the core and AXI domains too, but their
+clocks are faster, so they see it well within its own 8 edges. The sum is
+rounded up to whole cycles of the reset's own clock.
 
-============= ==================== =================================================
-Reset         Minimum              Made of
-============= ==================== =================================================
-rst_core_n    40 clk_core cycles   3 synchronizer edges, 2 edges for the clock gates
-                                   to open, 1 reset edge, and three clk_sensor edges
-                                   (30 ns) for the sensor domain to see the core
-                                   reset and drop a code it holds, with margin
-rst_axi_n     8 clk_axi cycles     3 synchronizer edges, 2 gate edges, 1 reset edge,
-                                   with margin
-rst_sensor_n  8 clk_sensor cycles  3 synchronizer edges, 2 gate edges, 1 reset edge,
-                                   with margin
-============= ==================== =================================================
+============ =========================== ===============================
+Reset        1.0, 2.0 and 10.0 ns clocks 0.909, 1.818 and 10.0 ns clocks
+============ =========================== ===============================
+rst_core_n   40 clk_core cycles (40 ns)  44 clk_core cycles (40.0 ns)
+rst_axi_n    8 clk_axi cycles (16 ns)    8 clk_axi cycles (14.5 ns)
+rst_sensor_n 8 clk_sensor cycles (80 ns) 8 clk_sensor cycles (80 ns)
+============ =========================== ===============================
+
+At a 0.909 ns core clock the core reset needs 7.27 + 30 + 2 = 39.27 ns, which
+is 43.2 cycles, so 44.
 
 The clocks run throughout a reset. At power-up all three resets are asserted
 together for at least their minimum lengths. The block's state before a reset

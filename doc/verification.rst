@@ -9,8 +9,9 @@ argument, and each run ends with ``BENCH PASS`` or with one or more
 ``BENCH FAIL`` lines that name the port, the time and what was expected.
 Sign-off takes at most twelve runs, so some directed parts run as phases of
 others: the backlog drain in ``weights``, the closing key and the link write
-buffer in ``buckets``, and the spill that wants more pages than its bucket
-holds in ``spill``. You can also start each alone with ``+test=backlog``,
+buffer in ``buckets``, the spill that wants more pages than its bucket
+holds and the refill and ingest beats taken together in ``spill``, and the
+slot credits of tiles whose last beats wait in ``backpressure``. You can also start each alone with ``+test=backlog``,
 ``+test=close_key``, ``+test=link_buffer`` or ``+test=spill_whole``.
 
 Release 1.1 is verified with the same bench, changed by the ECO's bench
@@ -40,9 +41,31 @@ any start and must stay silent. Its self-test removes that guard from the
 bucket-count assertion of ``control_registers``, which then fires.
 
 ``+period_ns`` sets the ``clk_core`` period. ``clk_axi`` runs at twice that
-period with its rising edges on those of ``clk_core``, and ``clk_sensor`` at
-ten times it, started at an offset that is not a whole number of core periods
-and differs from run to run.
+period with its rising edges on those of ``clk_core``. ``+sensor_period_ns``
+sets the ``clk_sensor`` period (10.0 ns if not given), which is independent
+of the core period. The sensor clock starts at an offset that differs from
+run to run and is given, like every delay and stretch of the sensor domain,
+in fractions of the sensor period, so that a run at 1.0 ns against 10.0 ns
+behaves as it did when the sensor period was ten core periods. Waits for the
+sensor codes to hold still are counted in sensor periods and rounded up to
+core cycles.
+
+Every reset that the bench applies for its minimum length takes the count
+that the rule of the interface document (Clocks and resets) gives for the
+run's clocks, so ``reset_min`` tests 40, 8 and 8 cycles at a 1.0 ns core
+clock and 44, 8 and 8 at 0.909 ns. The run prints the counts it uses.
+
+To run the bench of release 1.1 at the 1.1 GHz speed grade's clocks (0.909,
+1.818 and 10.0 ns), use ``make eco-bench-speed-grade``. It writes a design
+description with those periods into a build folder of its own and runs the
+sign-off bench check on it, so the clock items check the stated periods.
+The simulator places edges on a 1 ps grid, so the bench places every core
+edge from time 0 rather than from the edge before. The core clock then runs
+at a mean of 0.909 ns (the check measures 0.90899 ns) and keeps its exact
+ratio to the sensor clock, where half periods of 0.455 ns would make it
+0.910 ns. The register-file models compare the times of a read and a write
+in real time for the same reason, since at 0.909 ns two edges can fall in
+one nanosecond.
 
 The twelve runs take about 10 seconds together in Verilator on the RTL of
 release 1.0, 3 of them in ``buckets``. The sign-off bench check of release
@@ -165,9 +188,18 @@ Core reset, up to the fourth edge   Records are lost and no port transfers
 after it ends
 =================================== =================================================
 
+The block counts as possibly throttled from the start of every wait for
+sensor codes that should throttle, because a code throttles in the cycle in
+which it arrives, before the register read that sees it.
+
 No other gap is allowed. In particular there is none for the cycles after
 ``smp_ready`` rises, for a batch that crosses a page, or between two batches
-of one bucket. The first three idle cycles of a run are reported as
+of one bucket, nor for a spill episode that moves no record. Releases 1.0
+and 1.1 have such a gap: an episode that starts on a lane below the low mark,
+which has refilled above the high mark by the time the bucket is chosen,
+still measures the bucket and holds it away from D0 for about six cycles,
+and the drain can idle for up to five. The ``backpressure`` run at 0.909 ns
+meets it (run 58) and fails, as it should. The first three idle cycles of a run are reported as
 ``BENCH FAIL`` lines with the cycle, the phase, how long ``smp_ready`` has
 been high, whether a batch was open and the oldest waiting record. Up to 17
 more are printed as ``idle:`` lines, and a run with more than three fails
@@ -272,8 +304,16 @@ Runs
        gaps on ``in_valid``, ``tex_valid`` and ``refill_valid``.
        ``smp_ready``, ``tile_ready`` and ``spill_ready`` random, toggling and
        held low in turn. Four tiles finished by one result beat, one in each
-       lane.
-     - Spills occur. The four tiles leave in ascending slot order.
+       lane. Then the tile credit phase: eight tiles one at a time, with
+       ``tile_ready`` low for one or two cycles while quad 12, 13, 14 or 15
+       is offered, then seven tiles back to back with ``tile_ready``
+       toggling.
+     - Spills occur. The four tiles leave in ascending slot order. In the
+       tile credit phase every one of quads 12 to 15 waits for
+       ``tile_ready`` in some tile, a last beat transfers after a cycle with
+       ``tile_ready`` low, and 15 credits arrive. The model checks
+       ``in_credit_valid`` and ``in_credit_slot`` in every cycle of every
+       run, so a credit in any cycle but the one after the last beat fails.
      - S4
    * - ``buckets``
      - Eight textures in turn, one quad a cycle from power-up, so that pages
@@ -335,16 +375,28 @@ Runs
        held low with marks 60 and 80. Marks 100 and 112 with ``smp_ready``
        toggling and refills returned at once, then marks 48 and 96. Marks 64
        and 65, so that episodes last a page or two, with ``spill_ready``
-       random. Then the phase of the next row. Last, with ``smp_ready`` low
+       random. Then the phase of the next row. Then, with ``smp_ready`` low
        and refills held, eight one-quad textures, then 10 and 24 quads of
-       two more, and marks 112 and 127.
+       two more, and marks 112 and 127. Last, the refill and ingest phase:
+       six quads of a texture that holds the drain and 32 of another, which
+       spills at marks 112 and 127 with the refill held. At marks 16 and 32
+       the refill is released as resolve sends 32 more quads of the spilled
+       texture, with one to three idle cycles after some of them and gaps
+       on ``refill_valid``, in rounds that alternate random and whole lane
+       groups on refill, until the coverage below is reached (at most four).
      - Ingest takes all 16 slots without deadlock and spills on the way.
        ``STATUS.spilling`` is 1 while a spill beat waits. Samples go on while
        ``spill_ready`` is low. Every spilled record returns. In the last
        part the texture of 24 quads spills first, and every texture moves
        the same even number of records in each lane. An episode of two pages
        moves exactly 4 records a lane, and the 3 left behind leave at
-       ``smp_*``.
+       ``smp_*``. In the last phase, in every lane, a refill beat and an
+       ingest beat of the spilled texture are accepted in one cycle, with
+       ``in_valid``, ``in_ready``, ``refill_valid`` and ``refill_ready`` each
+       low in the cycle before some such pair, and each but ``in_ready`` low
+       in the cycle after. The model appends the refill record first, and
+       an ingest record that leaves ahead of the refill record of its cycle
+       fails the run.
      - R6, R10
    * - ``spill_whole``
        (phase of ``spill``)
@@ -420,23 +472,23 @@ Runs
        backlog_samples_per_cycle``, at least 3.98.
      -
    * - ``reset_core``
-     - Traffic on every port with backpressure, three core resets of 40 to 66
-       cycles at different phases, one of them while ingest is stalled with a
+     - Traffic on every port with backpressure, three core resets of the
+       minimum and 13 and 26 cycles more at different phases, one of them while ingest is stalled with a
        beat waiting, accesses to core registers in reset, the last reset with
        the sensor disabled.
      - ``SLVERR`` and 0 in reset, AXI registers kept, ``SENSOR_CODES`` 0
        after the reset, a beat in the first cycle after, every credit back.
      - R9, S3
    * - ``reset_axi``
-     - Traffic and throttle, three AXI resets of 8 to 18 cycles during a
-       skewed write, a read in the first cycle after.
+     - Traffic and throttle, three AXI resets of the minimum and 5 and 10
+       cycles more during a skewed write, a read in the first cycle after.
      - AXI registers at reset values, throttle released, ``sensor_busy`` 1
        right after the reset, then 0, and the codes held with the sensor
        disabled again. Core traffic unbroken.
      - R8, S3
    * - ``reset_sensor``
      - Throttled traffic, six sensor resets of 8 to 25 cycles started 0 to
-       37 ns into a control transfer, a control write during each. Then two
+       3.65 sensor periods into a control transfer, a control write during each. Then two
        sensor resets with no control write.
      - ``sensor_busy`` 0 and the write accepted at once in reset, codes
        invalid and throttle released, the new trim in the codes after.
@@ -444,9 +496,9 @@ Runs
        which only the request on leaving reset can bring back.
      - R8
    * - ``reset_min``
-     - Power-up and 32 resets at the minimum lengths (40 core, 8 AXI, 8
-       sensor cycles), each domain alone and all together, started 0 to 45
-       ns into a control transfer, the sensor clock phase shifted.
+     - Power-up and 32 resets at the minimum lengths of the run's clocks,
+       each domain alone and all together, started 0 to 4.5 sensor periods
+       into a control transfer, the sensor clock phase shifted.
      - Recovery of the control word, the codes and the throttle, a beat and a
        read in the first cycle after, tiles complete.
      - R7, R8, R9, S3
@@ -510,9 +562,16 @@ not show the state they depend on.
   write gives the cycles from its response to the first beat of two lanes,
   which transfers at the fourth edge after the one at which ``axi_bvalid``
   rises, and a code that starts the throttle gives its edge by the same
-  count. Later codes come every 80 core cycles after it. A write response
-  comes only at a ``clk_axi`` edge, so the run shifts the sensor clock by
-  one core period and measures again to reach the odd offsets.
+  count. Later codes come every eight sensor periods after it. The run
+  counts the core edges from the last sensor edge before the measured code
+  to each later code's edge, which gives 80 cycles a code at 1.0 ns and 88
+  or 89 at 0.909 ns (88.0088 on average), depending on the phase. That
+  sensor edge is not the code's own, which lies a few sensor periods
+  earlier. At 0.909 ns the phase drifts by 1 ps a sensor period, so the
+  count can be a cycle off only where a code's edge lies within a few
+  picoseconds of a core edge. A write response comes only at a ``clk_axi`` edge, so the run
+  shifts the sensor clock by one core period and measures again to reach
+  the odd offsets.
 - The ``reset_min`` run asks for a stretch of the sensor clock, but the
   clock generator clears it before it acts, so that run keeps one sensor
   phase. The ``throttle`` run shifts the phase by lengthening one half
@@ -525,7 +584,7 @@ not show the state they depend on.
 Planted faults
 --------------
 
-Sign-off plants two faults of the block's own hazards, each in a copy of the
+Sign-off plants four faults of the block's own hazards, each in a copy of the
 project, and passes only if a check that passes on the clean design fails on
 the copy. The patches are kept in ``tests/cases/faults/``.
 
@@ -540,6 +599,13 @@ Fault                       Patch                                        Caught 
 ``code_request_one_flop``   The code request reaches the core domain     ``crossings``: the first stage
                             through one flop instead of a two-flop       feeds logic, not a second flop
                             synchronizer.
+``refill_after_ingest``     When a refill beat and an ingest beat are    ``bench``: the model sees the
+                            accepted in one cycle and the ingest beat    ingest record leave ahead of
+                            can go straight to the head of the merge,    the refill record of its cycle
+                            the ingest beat is appended first.
+``credit_one_cycle_late``   The slot credit leaves two cycles after the  ``bench``: the model sees the
+                            last tile beat instead of one.               credit 2 cycles after the last
+                                                                         beat of its tile
 =========================== ============================================ ==============================
 
 The link write buffer is reached by nine of the twelve runs. The table gives

@@ -10,6 +10,8 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--source", required=True, help="folder of the patched rtl/ and tb/, from the project root")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                        help="run a clock at another period in simulation, its target kept")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -25,10 +27,19 @@ def main():
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
 
+    # Set the simulated periods
+    clocks = {clock["port"]: clock for clock in design["clocks"]}
+    for setting in args.period:
+        port, _, period = setting.partition("=")
+        if port not in clocks:
+            raise SystemExit(f"eco design: no clock {port}")
+        clocks[port]["period_ns"] = float(period)
+
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"eco design: {len(design['files'])} sources, {len(design['bench']['plusargs'])} bench runs in {args.out}")
+    periods = ", ".join(f"{clock['port']} {clock['period_ns']} ns" for clock in design["clocks"])
+    print(f"eco design: {len(design['files'])} sources, {len(design['bench']['plusargs'])} bench runs, {periods} in {args.out}")
 
 
 if __name__ == "__main__":

@@ -171,6 +171,21 @@ eco-signoff: eco-final sensor-views
 	if [ -n "$$failed" ]; then echo "eco signoff: failed:$$failed"; exit 1; fi; \
 	echo "eco signoff: passed"
 
+# Bench of the patched sources at the speed grade's clocks, in simulation only.
+# Sign-off finds the design description under the build folder, so the
+# description at these periods goes to a build folder of its own.
+ECO_SPEED_GRADE_BUILD = $(ECO_DIR)/speed_grade_bench
+ECO_SPEED_GRADE_PERIODS = --period clk_core=0.909 --period clk_axi=1.818 --period clk_sensor=10.0
+
+.PHONY: eco-bench-speed-grade
+
+eco-bench-speed-grade: eco-sources
+	mkdir -p $(ECO_SPEED_GRADE_BUILD)/eco/src
+	python3 eco/design.py --design design.json --source $(patsubst $(PROJECT_DIR)/%,%,$(ECO_SRC)) \
+	  $(ECO_SPEED_GRADE_PERIODS) --out $(ECO_SPEED_GRADE_BUILD)/eco/src/design.json
+	signoff run signoff/sample_queue_eco.toml -D build=$(patsubst $(PROJECT_DIR)/%,%,$(ECO_SPEED_GRADE_BUILD)) \
+	  --only bench --out build/signoff/eco_bench_speed_grade -j $(NUM_CORES)
+
 # Sign-off checks of the patched sources, for continuous integration
 .PHONY: eco-function-checks
 

@@ -1,8 +1,7 @@
 diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
-index 8199079..6aa3471 100644
 --- a/tb/sample_queue_tb.sv
 +++ b/tb/sample_queue_tb.sv
-@@ -721,6 +721,7 @@ module sample_queue_tb;
+@@ -729,6 +729,7 @@ module sample_queue_tb;
      always @(posedge clk_sensor) begin
          if (!rst_sensor_n) begin
              sensor_high_edges = 0;
@@ -10,7 +9,7 @@ index 8199079..6aa3471 100644
          end else if (sensor_high_edges < 1000000) begin
              sensor_high_edges++;
          end
-@@ -905,7 +906,8 @@ module sample_queue_tb;
+@@ -941,7 +942,8 @@ module sample_queue_tb;
              fail($sformatf("SENSOR_CODES stayed %h, expected valid %0d with temperature %0d", codes, expect_valid, sensor_temperature()));
          end
          wait_core(12);
@@ -20,7 +19,7 @@ index 8199079..6aa3471 100644
          model.throttle_possible = model.throttle_required;
          do_reg_expect(REG_STATUS, {28'd0, expect_valid, 2'b00, model.throttle_required}, 32'h0000_0009);
      endtask
-@@ -921,15 +923,17 @@ module sample_queue_tb;
+@@ -957,15 +959,17 @@ module sample_queue_tb;
          model.throttle_required = 1'b0;
          sensor_stimulus_pkg::temp_code = 10'(temperature) - {4'd0, model.sensor_control[6:1]};
          do_settle_codes(1'b1);
@@ -41,7 +40,7 @@ index 8199079..6aa3471 100644
      endtask
  
      // Write the sensor control word and wait for the sensor domain to take it
-@@ -1001,7 +1005,7 @@ module sample_queue_tb;
+@@ -1037,7 +1041,7 @@ module sample_queue_tb;
          do_reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
          do_reg_expect(REG_WATER_MARKS, 32'h0020_0010, 32'hFFFF_FFFF);
          do_reg_expect(REG_AGE_LIMIT, 32'd256, 32'hFFFF_FFFF);
@@ -50,7 +49,7 @@ index 8199079..6aa3471 100644
          do_reg_expect(REG_WEIGHTS_LO, 32'd0, 32'hFFFF_FFFF);
          do_reg_expect(REG_WEIGHTS_HI, 32'd0, 32'hFFFF_FFFF);
          do_reg_expect(REG_SENSOR_CONTROL, 32'd0, 32'h7FFF_FFFF);
-@@ -2111,10 +2115,11 @@ module sample_queue_tb;
+@@ -2371,10 +2375,11 @@ module sample_queue_tb;
          longint wide_before;
  
          enter_phase("throttle: sensor enabled, traffic at full rate");
@@ -63,7 +62,7 @@ index 8199079..6aa3471 100644
          settle_codes(1'b1);
          resolve.source.auto_tiles = 1'b1;
          texture_unit.latency_min = 10;
-@@ -2175,9 +2180,288 @@ module sample_queue_tb;
+@@ -2435,9 +2440,324 @@ module sample_queue_tb;
          set_temp_limit(500);
          set_temperature(200);
          wait_core(200);
@@ -207,6 +206,22 @@ index 8199079..6aa3471 100644
 +        resolve.source.auto_tiles = 1'b1;
 +    endtask
 +
++    // Rising edges of the sensor clock, kept for the code-arrival phase
++    real sensor_rise_ns [$];
++
++    always @(posedge clk_sensor) begin
++        sensor_rise_ns.push_back($realtime);
++        if (sensor_rise_ns.size() > 1024) begin
++            void'(sensor_rise_ns.pop_front());
++        end
++    end
++
++    // Count the core edges in (from_ns, to_ns]. Cycle c is sampled at the edge
++    // at (c + 0.5) core periods, because the generator places every edge from time 0.
++    function automatic longint core_edges_between(real from_ns, real to_ns);
++        return longint'($floor(to_ns / period_ns - 0.5)) - longint'($floor(from_ns / period_ns - 0.5));
++    endfunction
++
 +    // A code above the limit and a write that moves the limit above it, the
 +    // response placed at an offset from the code's edge. The new limit is
 +    // applied to the new code when both arrive together, so only a code that
@@ -215,12 +230,30 @@ index 8199079..6aa3471 100644
 +        longint next;
 +        longint asked;
 +        int seen;
++        int strobes;
++        real code_ns;
 +        set_temperature(450);
 +        set_temp_limits(500, 460);
 +        set_temp_limits(500, 300);
++
++        // Codes come every eight sensor periods, which need not be whole core
++        // cycles. Count the core edges from the last sensor edge before the
++        // measured code, which has the phase of the code's own edge to within
++        // a few picoseconds, to each later code.
++        code_ns = -1.0;
++        foreach (sensor_rise_ns[index]) begin
++            if (sensor_rise_ns[index] < (real'(arrival) + 0.5) * period_ns) begin
++                code_ns = sensor_rise_ns[index];
++            end
++        end
++        if (code_ns < 0.0) begin
++            fail($sformatf("throttle: no sensor edge kept from before cycle %0d", arrival));
++        end
 +        next = arrival;
++        strobes = 0;
 +        while (next - longint'(core_cycle) < 100) begin
-+            next += 80;
++            strobes++;
++            next = arrival + core_edges_between(code_ns, code_ns + 8.0 * real'(strobes) * sensor_period_ns);
 +        end
 +        asked = next + offset - write_latency;
 +        if (asked % 2 != axi_parity) begin
@@ -319,7 +352,7 @@ index 8199079..6aa3471 100644
 +        set_temperature(450);
 +        model.throttle_possible = 1'b1;
 +        model.throttle_required = 1'b0;
-+        pulse_reset("core", 40);
++        pulse_reset("core", core_reset_cycles);
 +        while (!core_live) begin
 +            @(posedge clk_core);
 +        end
@@ -333,14 +366,16 @@ index 8199079..6aa3471 100644
 +        $display("throttle: first beat of two lanes %0d cycles after a TEMP_LIMIT write response, response %0d cycles after the write was asked for",
 +            delay, write_latency);
 +        for (int phase = 0; phase < 2; phase++) begin
-+            // Lengthen one half period of the sensor clock. The generator
-+            // takes the period when a half period starts, so it is set back
-+            // at the next edge.
++            // Lengthen one half period of the sensor clock by a core period.
++            // The generator takes the period when a half period starts, so it
++            // is set back at the next edge.
 +            if (phase == 1) begin
++                real sensor_nominal_ns;
++                sensor_nominal_ns = sensor_period_ns;
 +                @(posedge clk_sensor);
-+                sensor_period_ns = 12.0 * period_ns;
++                sensor_period_ns = sensor_nominal_ns + 2.0 * period_ns;
 +                @(negedge clk_sensor);
-+                sensor_period_ns = 10.0 * period_ns;
++                sensor_period_ns = sensor_nominal_ns;
 +            end
 +            measure_code_arrival(delay, arrival);
 +            for (int offset = -2; offset <= 2; offset++) begin
@@ -352,7 +387,7 @@ index 8199079..6aa3471 100644
      // Every register, strobes, errors and encodings
      task automatic test_registers();
          logic [31:0] data;
-@@ -2244,6 +2528,15 @@ module sample_queue_tb;
+@@ -2504,6 +2824,15 @@ module sample_queue_tb;
          reg_write(REG_TEMP_LIMIT, 32'h0000_0155);
          reg_write(REG_TEMP_LIMIT, 32'h0000_03FF);
  
@@ -368,7 +403,7 @@ index 8199079..6aa3471 100644
          enter_phase("registers: counters against traffic");
          resolve.source.auto_tiles = 1'b1;
          resolve.source.tile_limit = resolve.source.tiles_started + 24;
-@@ -2283,7 +2576,7 @@ module sample_queue_tb;
+@@ -2543,7 +2872,7 @@ module sample_queue_tb;
              longint write_last;
              bit aborted;
              old_value = model.temp_limit;
@@ -378,10 +413,9 @@ index 8199079..6aa3471 100644
              axi.response_delay_max = 0;
              fork
 diff --git a/tb/sq_reference_pkg.sv b/tb/sq_reference_pkg.sv
-index 5555748..63cd1a3 100644
 --- a/tb/sq_reference_pkg.sv
 +++ b/tb/sq_reference_pkg.sv
-@@ -71,6 +71,11 @@ package sq_reference_pkg;
+@@ -73,6 +73,11 @@ package sq_reference_pkg;
          // Throttle and spill expectations set by the test
          bit           throttle_required;
          bit           throttle_possible;
@@ -393,7 +427,7 @@ index 5555748..63cd1a3 100644
          bit           spill_justified;
          int           spill_quiet;
          int           spill_tally [int];
-@@ -109,6 +114,7 @@ package sq_reference_pkg;
+@@ -111,6 +116,7 @@ package sq_reference_pkg;
              log_batches = 1'b0;
              throttle_required = 1'b0;
              throttle_possible = 1'b0;
@@ -401,7 +435,7 @@ index 5555748..63cd1a3 100644
              reset_axi_registers();
              reset_core();
          endfunction
-@@ -134,6 +140,8 @@ package sq_reference_pkg;
+@@ -136,6 +142,8 @@ package sq_reference_pkg;
              end
              sample_sequence = 0;
              result_sequence = 0;
@@ -410,7 +444,7 @@ index 5555748..63cd1a3 100644
              batch_open = 1'b0;
              batch_texture = '0;
              batch_samples = 0;
-@@ -177,12 +185,28 @@ package sq_reference_pkg;
+@@ -181,12 +189,28 @@ package sq_reference_pkg;
          function void reset_axi_registers();
              set_water_marks(32'h0020_0010);
              age_limit = 32'd256;
@@ -440,7 +474,7 @@ index 5555748..63cd1a3 100644
          function void set_water_marks(logic [31:0] value);
              water_marks_pending = 1'b0;
              earlier_water_marks = water_marks;
-@@ -459,6 +483,19 @@ package sq_reference_pkg;
+@@ -468,6 +492,19 @@ package sq_reference_pkg;
              if (throttle_required && count > 2) begin
                  fail($sformatf("smp: %0d lanes in a beat while throttled", count));
              end
@@ -460,7 +494,7 @@ index 5555748..63cd1a3 100644
              if (!batch_open) begin
                  batch_open = 1'b1;
                  batch_texture = texture;
-@@ -752,7 +789,7 @@ package sq_reference_pkg;
+@@ -766,7 +803,7 @@ package sq_reference_pkg;
                          age_limit = merged;
                      end
                  end

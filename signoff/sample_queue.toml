@@ -112,6 +112,21 @@ patch = "tests/cases/faults/link_write_not_buffered.patch"
 fails = "bench"
 says = "read and write of address"
 
+# A refill beat appended behind the ingest beat of its cycle must fail the
+# model's order check at smp_*.
+[[fault]]
+name = "refill_after_ingest"
+patch = "tests/cases/faults/refill_after_ingest.patch"
+fails = "bench"
+says = "left ahead of the refill record"
+
+# A slot credit one cycle late must fail the model's credit check.
+[[fault]]
+name = "credit_one_cycle_late"
+patch = "tests/cases/faults/credit_one_cycle_late.patch"
+fails = "bench"
+says = "2 cycles after the last beat of tile"
+
 # The crossing fault needs no layout, so its copy is synthesized again and the
 # unplaced netlist replaces the final DEF there. The options of an outer make
 # are cleared, because a BUILD_DIR among them would send the copy's synthesis

@@ -11,6 +11,9 @@ module sample_queue_tb;
     real   sensor_period_ns = 10.0;
     real   sensor_offset_ns = 3.37;
     real   sensor_stretch_ns = 0.0;
+    int    core_reset_cycles = 40;
+    int    axi_reset_cycles = 8;
+    int    sensor_reset_cycles = 8;
     int    seed = 1;
     bit    probes_bound = 1'b0;
     longint timeout_cycles = 200000;
@@ -85,10 +88,15 @@ module sample_queue_tb;
     bit test_started = 1'b0;
     bit test_finished = 1'b0;
 
-    // Generate the core and AXI clocks with aligned rising edges
+    // Generate the core and AXI clocks with aligned rising edges. Each edge is
+    // placed from time 0 rather than from the edge before, so a period that is
+    // no whole number of picoseconds (0.909 ns) keeps its mean and the ratio to
+    // the sensor clock stays exact.
     initial begin
+        longint half_periods = 0;
         forever begin
-            #(period_ns / 2.0);
+            half_periods++;
+            #(real'(half_periods) * period_ns / 2.0 - $realtime);
             clk_core = !clk_core;
             if (clk_core) begin
                 clk_axi = !clk_axi;
@@ -732,6 +740,28 @@ module sample_queue_tb;
         repeat (cycles) @(posedge clk_core);
     endtask
 
+    // Core cycles that cover a time, rounded up
+    function automatic int core_cycles_in(real time_ns);
+        return int'($ceil(time_ns / period_ns - 1.0e-6));
+    endfunction
+
+    // Wait a number of sensor periods, counted in core cycles
+    task automatic wait_sensor(int periods);
+        wait_core(core_cycles_in(real'(periods) * sensor_period_ns));
+    endtask
+
+    // Minimum reset length in cycles of the reset's own clock: 8 own edges
+    // (3 synchronizer, 2 clock-gate, 1 reset and 2 of margin), and for a reset
+    // that the sensor domain must see, 3 sensor edges and 2 ns of crossing
+    function automatic int reset_cycles(real own_ns, real seen_ns);
+        real hold_ns;
+        hold_ns = 8.0 * own_ns;
+        if (seen_ns > 0.0) begin
+            hold_ns += 3.0 * seen_ns + 2.0;
+        end
+        return int'($ceil(hold_ns / own_ns - 1.0e-6));
+    endfunction
+
     // An access taken after the core left reset sees it running
     function automatic domain_state_t access_state(domain_state_t entry_state, longint first_cycle);
         if (core_domain_state() == entry_state) begin
@@ -892,6 +922,12 @@ module sample_queue_tb;
     task automatic do_settle_codes(bit expect_valid);
         logic [31:0] codes;
         int tries;
+
+        // A code above the limit throttles in the cycle it arrives, which can
+        // come before the read that sees it, so allow the throttle meanwhile
+        if (expect_valid && int'(sensor_temperature()) > int'(model.temp_limit[9:0])) begin
+            model.throttle_possible = 1'b1;
+        end
         for (tries = 0; tries < 300; tries++) begin
             do_reg_read(REG_SENSOR_CODES, codes);
             if (expect_valid ? (codes[31] === 1'b1 && codes[9:0] == sensor_temperature()
@@ -1276,6 +1312,96 @@ module sample_queue_tb;
             resolve.source.queue_beat(4'b1111, records);
         end
         finish_traffic("backpressure, tiles together");
+        test_tile_credit();
+    endtask
+
+    // Tile ends, for the slot credit cases
+    bit          tile_watch = 1'b0;
+    logic [15:0] tile_waits = '0;
+    int          tile_wait_cases [QUADS_PER_TILE];
+    int          tile_toggle_cases = 0;
+    int          tile_credits_seen = 0;
+    logic        tile_ready_before = 1'b0;
+
+    // Note the quads of each tile offered with tile_ready low, and whether
+    // the last beat has tile_ready low in the cycle before it
+    always @(posedge clk_core) begin
+        if (tile_watch && core_live) begin
+            if (in_credit_valid === 1'b1) begin
+                tile_credits_seen++;
+            end
+            if (tile_valid === 1'b1 && tile_ready !== 1'b1) begin
+                tile_waits[tile_quad] = 1'b1;
+            end
+            if (tile_valid === 1'b1 && tile_ready === 1'b1 && tile_quad === 4'd15) begin
+                for (int quad = 0; quad < QUADS_PER_TILE; quad++) begin
+                    tile_wait_cases[quad] += int'(tile_waits[quad]);
+                end
+                if (tile_ready_before !== 1'b1 && tile_consumer.ready_policy == READY_TOGGLE) begin
+                    tile_toggle_cases++;
+                end
+                tile_waits = '0;
+            end
+        end
+        tile_ready_before = tile_ready;
+    end
+
+    // Send whole tiles of one texture each and wait until they have left
+    task automatic send_tiles(int tiles, logic [15:0] texture);
+        int taken;
+        longint start;
+        taken = tile_consumer.tiles_taken;
+        for (int tile = 0; tile < tiles; tile++) begin
+            resolve.source.queue_rest(resolve.source.take_credit(), texture + 16'(tile));
+        end
+        start = longint'(core_cycle);
+        while (tile_consumer.tiles_taken < taken + tiles && longint'(core_cycle) - start < 2000) begin
+            wait_core(1);
+        end
+        if (tile_consumer.tiles_taken < taken + tiles) begin
+            fail($sformatf("tile credit: %0d of %0d tiles left", tile_consumer.tiles_taken - taken, tiles));
+        end
+        wait_core(4);
+    endtask
+
+    // Slot credits after tiles whose last beats wait for tile_ready. The
+    // model checks in_credit_* in every cycle, so a credit one cycle early or
+    // late fails at once.
+    task automatic test_tile_credit();
+        enter_phase("backpressure: tile_ready low in one of the last four beats of a tile");
+        tile_watch = 1'b1;
+        tile_credits_seen = 0;
+        for (int quad = QUADS_PER_TILE - 4; quad < QUADS_PER_TILE; quad++) begin
+            for (int cycles = 1; cycles <= 2; cycles++) begin
+                tile_consumer.drop_quad = quad;
+                tile_consumer.drop_cycles = cycles;
+                send_tiles(1, 16'h0E60 + 16'(quad));
+            end
+        end
+        tile_consumer.drop_quad = -1;
+
+        enter_phase("backpressure: tile_ready toggling over tiles back to back");
+        tile_consumer.ready_policy = READY_TOGGLE;
+        send_tiles(3, 16'h0E70);
+        send_tiles(4, 16'h0E78);
+        tile_consumer.ready_policy = READY_ALWAYS;
+        tile_watch = 1'b0;
+
+        $display("tile credit: last beats offered with tile_ready low, quads 12 to 15: %0d %0d %0d %0d, toggling %0d, %0d credits",
+            tile_wait_cases[12], tile_wait_cases[13], tile_wait_cases[14], tile_wait_cases[15], tile_toggle_cases,
+            tile_credits_seen);
+        for (int quad = QUADS_PER_TILE - 4; quad < QUADS_PER_TILE; quad++) begin
+            if (tile_wait_cases[quad] == 0) begin
+                fail($sformatf("tile credit: no tile whose quad %0d waited for tile_ready", quad));
+            end
+        end
+        if (tile_toggle_cases == 0) begin
+            fail("tile credit: no last beat with tile_ready toggling");
+        end
+        if (tile_credits_seen != 15) begin
+            fail($sformatf("tile credit: %0d credits for 15 tiles", tile_credits_seen));
+        end
+        finish_traffic("backpressure, tile credits");
     endtask
 
     // Review case S1. A lone beat of a texture leaves at edge t+8, which
@@ -1828,7 +1954,141 @@ module sample_queue_tb;
         reg_write(REG_WATER_MARKS, 32'h0020_0010);
         test_spill_whole();
         test_spill_episode();
+        test_refill_meets_ingest();
         $display("spill: %0d records spilled and %0d refilled", total_spilled, total_refilled);
+    endtask
+
+    // Refill and ingest beats taken in one cycle, for the merge cases. The
+    // flags hold, in bits 3:0, the handshakes low in the cycle before a pair
+    // and in bits 7:4 those low in the cycle after it, each as in_valid,
+    // in_ready, refill_valid and refill_ready from bit 3 down. in_ready can
+    // fall right after a pair only if the merge stalls in the pair's cycle
+    // (every bucket in use, or a lane at its page reserve), which this phase
+    // does not set up, so it is not asked for.
+    localparam logic [7:0] pair_unreachable = 8'b0100_0000;
+    bit         pair_watch = 1'b0;
+    int         pair_cases [NUM_LANES];
+    logic [7:0] pair_flags [NUM_LANES];
+    logic [3:0] pair_lanes_before = '0;
+    logic [3:0] handshake_before = '1;
+
+    always @(posedge clk_core) begin
+        logic [3:0] handshake;
+        logic [3:0] lanes;
+        handshake = {in_valid === 1'b1, in_ready === 1'b1, refill_valid === 1'b1, refill_ready === 1'b1};
+        lanes = '0;
+        if (pair_watch && core_live) begin
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                if (pair_lanes_before[lane]) begin
+                    pair_flags[lane][7:4] |= ~handshake;
+                end
+            end
+            if (handshake == 4'b1111) begin
+                for (int lane = 0; lane < NUM_LANES; lane++) begin
+                    if (in_lane_valid[lane] && refill_lane_valid[lane]
+                            && in_record[64 * lane + 48 +: 16] == refill_record[64 * lane + 48 +: 16]) begin
+                        lanes[lane] = 1'b1;
+                        pair_cases[lane]++;
+                        pair_flags[lane][3:0] |= ~handshake_before;
+                    end
+                end
+            end
+        end
+        pair_lanes_before = lanes;
+        handshake_before = handshake;
+    end
+
+    // Spill one texture with the refill held back, then let its records
+    // return while resolve sends more of it, so that refill and ingest beats
+    // of one texture and lane are taken together. The model appends the
+    // refill beat first and checks the order at smp_*.
+    task automatic test_refill_meets_ingest();
+        int slot;
+        int quad;
+        longint start;
+        bit covered;
+        enter_phase("spill: refill and ingest beats of one texture and lane taken in one cycle");
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+            pair_cases[lane] = 0;
+            pair_flags[lane] = '0;
+        end
+        resolve.source.auto_tiles = 1'b0;
+        spill_store.ready_policy = READY_ALWAYS;
+        spill_store.residency = 1;
+        covered = 1'b0;
+        for (int round = 0; round < 4 && !covered; round++) begin
+            logic [15:0] texture;
+            texture = 16'h0E50 + 16'(round);
+
+            // Hold the drain on one texture and queue whole pages of another
+            texture_unit.ready_policy = READY_HELD_LOW;
+            spill_store.hold_refill = 1'b1;
+            for (int index = 0; index < 6; index++) begin
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, 16'h0E4F, 4'b1111);
+            end
+            for (int index = 0; index < 32; index++) begin
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, texture, 4'b1111);
+            end
+            while (resolve.busy()) begin
+                wait_core(1);
+            end
+            wait_core(20);
+
+            // Spill it and keep the records in L1
+            model.spill_tally.delete();
+            reg_write(REG_WATER_MARKS, 32'h007F_0070);
+            start = longint'(core_cycle);
+            while ((model.spill_tally.num() == 0 || model.spill_quiet < 40) && longint'(core_cycle) - start < 2000) begin
+                wait_core(4);
+            end
+            if (model.spill_tally.num() == 0) begin
+                fail($sformatf("spill: texture %0h was not spilled", texture));
+            end
+            reg_write(REG_WATER_MARKS, 32'h0020_0010);
+            texture_unit.ready_policy = round % 2 == 0 ? READY_RANDOM : READY_TOGGLE;
+            texture_unit.ready_percent = 60;
+            while (refill_ready !== 1'b1) begin
+                wait_core(1);
+            end
+
+            // Release the refill as resolve starts on the same texture, with
+            // gaps on both sides
+            @(negedge clk_core);
+            spill_store.gap_percent = 40 - 5 * round;
+            spill_store.random_grouping = round % 2 == 0;
+            pair_watch = 1'b1;
+            for (int index = 0; index < 32; index++) begin
+                claim_quad(slot, quad);
+                resolve.source.queue_quad(slot, quad, texture, 4'b1111);
+                if ($urandom_range(99) < 20 + 10 * round) begin
+                    resolve.source.queue_idle($urandom_range(1, 3));
+                end
+            end
+            spill_store.hold_refill = 1'b0;
+            while (spill_store.records_held() != 0 || resolve.busy()) begin
+                wait_core(1);
+            end
+            pair_watch = 1'b0;
+            spill_store.gap_percent = 0;
+            spill_store.random_grouping = 1'b1;
+            release_directed_slot();
+            wait_quiet(10);
+
+            covered = 1'b1;
+            for (int lane = 0; lane < NUM_LANES; lane++) begin
+                $display("spill: round %0d lane %0d, %0d refill and ingest pairs, handshakes low before %b and after %b",
+                    round, lane, pair_cases[lane], pair_flags[lane][3:0], pair_flags[lane][7:4]);
+                if ((pair_flags[lane] | pair_unreachable) != 8'hFF) begin
+                    covered = 1'b0;
+                end
+            end
+        end
+        if (!covered) begin
+            fail("spill: refill and ingest pairs did not see every handshake low before and after in every lane");
+        end
+        finish_traffic("spill, refill with ingest");
     endtask
 
     // Find the fewest free pages of any lane from refill_ready, which is high
@@ -2169,7 +2429,7 @@ module sample_queue_tb;
         enter_phase("throttle: codes held while the sensor is disabled");
         sensor_control(7'b0000100);
         sensor_stimulus_pkg::temp_code = 10'd100;
-        wait_core(400);
+        wait_sensor(40);
         reg_expect(REG_SENSOR_CODES, 32'h8000_0000 | (32'(sensor_stimulus_pkg::volt_code) << 10) | 32'd900, 32'hFFFF_FFFF);
         sensor_control(7'b0000101);
         set_temp_limit(500);
@@ -2683,7 +2943,7 @@ module sample_queue_tb;
                 end
             end
             #(period_ns * (0.15 + 0.2 * round));
-            length = round == 0 ? 40 : 40 + 13 * round;
+            length = core_reset_cycles + 13 * round;
             $display("reset_core: core reset for %0d cycles at cycle %0d, %0d records in flight",
                 length, core_cycle, model.records_queued() + model.records_spilled() + model.records_at_texture_unit());
             model.throttle_possible = 1'b1;
@@ -2742,7 +3002,7 @@ module sample_queue_tb;
             sensor_control(7'b1010101);
             settle_codes(1'b1);
             wait_core(300);
-            length = round == 0 ? 8 : 8 + 5 * round;
+            length = axi_reset_cycles + 5 * round;
             $display("reset_axi: AXI reset for %0d cycles at cycle %0d", length, core_cycle);
             model.throttle_possible = 1'b1;
             model.throttle_required = 1'b0;
@@ -2769,7 +3029,7 @@ module sample_queue_tb;
                 logic [31:0] held_codes;
                 reg_read(REG_SENSOR_CODES, held_codes);
                 sensor_stimulus_pkg::temp_code = sensor_stimulus_pkg::temp_code + 10'd3;
-                wait_core(250);
+                wait_sensor(25);
                 reg_expect(REG_SENSOR_CODES, held_codes, 32'hFFFF_FFFF);
             end
         end
@@ -2794,8 +3054,8 @@ module sample_queue_tb;
             logic [6:0] word;
             wait_core(250);
             word = 7'h31 + 7'(2 * round);
-            length = round == 0 ? 8 : 10 + 3 * round;
-            delay = 7.3 * real'(round) * period_ns;
+            length = round == 0 ? sensor_reset_cycles : sensor_reset_cycles + 2 + 3 * round;
+            delay = sensor_period_ns / 10.0 * 7.3 * real'(round);
             $display("reset_sensor: sensor reset for %0d sensor cycles, %.1f ns into a control transfer, at cycle %0d",
                 length, delay, core_cycle);
             model.throttle_possible = 1'b1;
@@ -2837,7 +3097,7 @@ module sample_queue_tb;
             settle_codes(1'b1);
             model.throttle_possible = 1'b1;
             model.throttle_required = 1'b0;
-            pulse_reset("sensor", 8 + 3 * round);
+            pulse_reset("sensor", sensor_reset_cycles + 3 * round);
             while (!sensor_live) begin
                 @(posedge clk_core);
             end
@@ -2861,10 +3121,10 @@ module sample_queue_tb;
             real delay;
             logic [6:0] word;
             kind = kinds[step % 4];
-            delay = 1.45 * real'(step) * period_ns;
+            delay = sensor_period_ns / 10.0 * 1.45 * real'(step);
             word = 7'(step * 2 + 1);
             if (step % 5 == 2) begin
-                sensor_stretch_ns = 0.37 * period_ns * real'(step % 7);
+                sensor_stretch_ns = sensor_period_ns / 10.0 * 0.37 * real'(step % 7);
             end
             model.throttle_possible = 1'b1;
             model.throttle_required = 1'b0;
@@ -2873,9 +3133,9 @@ module sample_queue_tb;
                 begin
                     #(delay);
                     fork
-                        if (kind == "core" || kind == "all") pulse_reset("core", 40);
-                        if (kind == "axi" || kind == "all") pulse_reset("axi", 8);
-                        if (kind == "sensor" || kind == "all") pulse_reset("sensor", 8);
+                        if (kind == "core" || kind == "all") pulse_reset("core", core_reset_cycles);
+                        if (kind == "axi" || kind == "all") pulse_reset("axi", axi_reset_cycles);
+                        if (kind == "sensor" || kind == "all") pulse_reset("sensor", sensor_reset_cycles);
                         if (kind == "core" || kind == "all") first_beat_after_core_reset();
                         if (kind == "axi" || kind == "all") first_read_after_axi_reset();
                     join
@@ -3030,17 +3290,22 @@ module sample_queue_tb;
         model = new();
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("period_ns=%f", period_ns));
+        void'($value$plusargs("sensor_period_ns=%f", sensor_period_ns));
         void'($value$plusargs("seed=%d", seed));
         probes_bound = $test$plusargs("probes");
         void'($urandom(seed));
-        sensor_period_ns = 10.0 * period_ns;
-        sensor_offset_ns = period_ns * (0.37 + real'(test_name.len() % 9) + 0.11 * real'(seed % 7));
+        sensor_offset_ns = sensor_period_ns / 10.0 * (0.37 + real'(test_name.len() % 9) + 0.11 * real'(seed % 7));
+        core_reset_cycles = reset_cycles(period_ns, sensor_period_ns);
+        axi_reset_cycles = reset_cycles(2.0 * period_ns, 0.0);
+        sensor_reset_cycles = reset_cycles(sensor_period_ns, 0.0);
         sensor_stimulus_pkg::temp_code = 10'd300;
         sensor_stimulus_pkg::volt_code = 8'd150;
         $display("test %s: clk_core %.2f ns, clk_axi %.2f ns, clk_sensor %.2f ns from %.2f ns, seed %0d",
             test_name, period_ns, 2.0 * period_ns, sensor_period_ns, sensor_offset_ns, seed);
         if (test_name == "reset_min") begin
-            power_up(40, 8, 8);
+            $display("reset_min: minimum lengths %0d clk_core, %0d clk_axi and %0d clk_sensor cycles",
+                core_reset_cycles, axi_reset_cycles, sensor_reset_cycles);
+            power_up(core_reset_cycles, axi_reset_cycles, sensor_reset_cycles);
         end else begin
             power_up(44, 10, 9);
         end

@@ -67,6 +67,8 @@ package sq_reference_pkg;
         int           credit_slot;
         int           credit_pending_slot;
         bit           credit_pending;
+        longint       last_tile_cycle;
+        int           last_tile_slot;
 
         // Throttle and spill expectations set by the test
         bit           throttle_required;
@@ -151,6 +153,8 @@ package sq_reference_pkg;
             credit_slot = 0;
             credit_pending = 1'b0;
             credit_pending_slot = 0;
+            last_tile_cycle = -1;
+            last_tile_slot = 0;
             spill_justified = 1'b0;
             spill_quiet = 0;
             removed.delete();
@@ -399,9 +403,14 @@ package sq_reference_pkg;
             if (position != 0 && !(refilled[key] && appended_at[key] - appended_at[order[list][0]] <= 3)) begin
                 int unsigned head;
                 head = order[list][0];
-                fail($sformatf("%s: texture %0h lane %0d out of order, slot %0d quad %0d (%s at cycle %0d) overtook %0d older records, the oldest slot %0d quad %0d (%s at cycle %0d)",
-                    port, texture, lane, key / 64, (key / 4) % 16, refilled[key] ? "refill" : "ingest", appended_at[key],
-                    position, head / 64, (head / 4) % 16, refilled[head] ? "refill" : "ingest", appended_at[head]));
+                if (!refilled[key] && refilled[head] && appended_at[head] == appended_at[key]) begin
+                    fail($sformatf("%s: texture %0h lane %0d, ingest record slot %0d quad %0d left ahead of the refill record slot %0d quad %0d accepted in the same cycle %0d",
+                        port, texture, lane, key / 64, (key / 4) % 16, head / 64, (head / 4) % 16, appended_at[key]));
+                end else begin
+                    fail($sformatf("%s: texture %0h lane %0d out of order, slot %0d quad %0d (%s at cycle %0d) overtook %0d older records, the oldest slot %0d quad %0d (%s at cycle %0d)",
+                        port, texture, lane, key / 64, (key / 4) % 16, refilled[key] ? "refill" : "ingest", appended_at[key],
+                        position, head / 64, (head / 4) % 16, refilled[head] ? "refill" : "ingest", appended_at[head]));
+                end
             end
             removed[list] = removed.exists(list) ? removed[list] + 1 : 1;
             last_removal[int'(texture)] = cycle;
@@ -646,12 +655,17 @@ package sq_reference_pkg;
                 increment[CNT_TILES_OUT]++;
                 credit_pending = 1'b1;
                 credit_pending_slot = expected_slot;
+                last_tile_cycle = cycle;
+                last_tile_slot = expected_slot;
             end
         endfunction
 
         // Credit returns in the cycle after the last tile beat
         function void credit(logic valid, logic [3:0] slot);
-            if (valid !== credit_due) begin
+            if (valid === 1'b1 && !credit_due && last_tile_cycle >= 0) begin
+                fail($sformatf("in_credit_valid 1, expected 0, %0d cycles after the last beat of tile slot %0d",
+                    cycle - last_tile_cycle, last_tile_slot));
+            end else if (valid !== credit_due) begin
                 fail($sformatf("in_credit_valid %b, expected %b", valid, credit_due));
             end else if (credit_due && int'(slot) != credit_slot) begin
                 fail($sformatf("in_credit_slot %0d, expected %0d", slot, credit_slot));
