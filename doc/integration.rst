@@ -360,3 +360,24 @@ is signed off with those views derated by 10%, so every path through a
 register file, the power and the IR drop are estimates. The port paths start
 and end at flops, so the port timing above does not rest on them, but the
 earliest ``clk_core`` insertion does.
+
+Speed grade at 1.1 GHz (planned)
+--------------------------------
+
+A later release 2.0 runs the block at 1.1 GHz in the same slot, with the
+same ports, pin order, outline, registers and cycle behaviour. The
+specification's section "Speed grade at 1.1 GHz (planned)" gives the plan.
+For integration two things change besides the timing views:
+
+- ``clk_core`` runs at 0.909 ns and ``clk_axi`` at 1.818 ns (550 MHz), still
+  the core clock divided by two with rising edges aligned at the block's
+  pins. A 500 MHz AXI clock against a 1.1 GHz core has no fixed phase, so
+  your AXI4-Lite fabric for this engine must run at 550 MHz. ``clk_sensor``
+  stays the sensor's 100 MHz reference, and scan shift stays at 200 MHz.
+- The core reset's minimum length rises to 44 ``clk_core`` cycles, because
+  the sensor domain must still see it for three of its own 10 ns edges. The
+  AXI and sensor resets keep 8 cycles of their own clocks. The rule is in the
+  interface document (section Clocks and resets).
+
+The port budgets keep their values in ns, so the delays that your
+neighbours and wires may take are the same as for releases 1.0 and 1.1.

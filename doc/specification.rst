@@ -377,3 +377,240 @@ wire and setup, and an output has the same from clock to pin. Timing is
 signed off at SS, 0.63 V and 100 C with 5% on-chip variation, and hold also
 at FF. The register files have a typical view only, so they are derated by a
 further 10%, and every register-file input needs about 50 ps of hold.
+
+Speed grade at 1.1 GHz (planned)
+--------------------------------
+
+Release 2.0 is this block at 1.1 GHz, for the same slot in the chip. It is
+planned and not yet built. It keeps release 1.1's function, register map and
+``ID`` value, its ports, pin order and outline, and its cycle behaviour at
+every port: eight cycles of uncontended latency, four records in and four
+samples out a cycle, the same order of records, the same slot-credit timing
+and the same handshakes. The throttle hysteresis, an ECO in 1.1, becomes part
+of the RTL. Releases 1.0 and 1.1 stay buildable from their release commits.
+Its bench is release 1.1's, with the sensor clock and the reset minimums
+taken from the run's clocks, and it is locked before the RTL work starts.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+============ ========= ============================================================
+Clock        Period    Relation
+============ ========= ============================================================
+clk_core     0.909 ns  main clock
+clk_axi      1.818 ns  synchronous 1:2, rising edges aligned with clk_core (550 MHz)
+clk_sensor   10.0 ns   asynchronous to both, unchanged
+============ ========= ============================================================
+
+The AXI clock stays the core clock divided by two. An AXI clock kept at
+500 MHz against a 1.1 GHz core would have no fixed phase, and every path
+between the configuration registers and the core would become an
+unsynchronized crossing. The chip must therefore supply 550 MHz on
+``clk_axi``, and the integration notes say so. Scan shift stays at 5.0 ns on
+every clock, and the uncertainties stay at 30, 60 and 300 ps for setup and
+8 ps for hold. The crossings to and from the sensor domain are bounded by
+one core period, 0.909 ns, and paths between the core and AXI domains are
+timed at one core period as before.
+
+The delays outside the block are set by its neighbours and by wire, so every
+port budget keeps its value in ns. What is left inside the block at the slow
+corner, after the external delay and the setup uncertainty:
+
+=============================== ======== =========== ===========
+Interface                       Outside  Inside at   Inside at
+                                         1.0 GHz     1.1 GHz
+=============================== ======== =========== ===========
+in_* (ingest, slot credit)      400 ps   570 ps      479 ps
+smp_*, tex_*                    450 ps   520 ps      429 ps
+tile_*                          500 ps   470 ps      379 ps
+spill_*, refill_*               550 ps   420 ps      329 ps
+axi_* (on clk_axi)              1,000 ps 940 ps      758 ps
+=============================== ======== =========== ===========
+
+Register paths inside one clock lose 91 ps (core) and 182 ps (AXI).
+
+Where 1.0 stands
+~~~~~~~~~~~~~~~~
+
+Two measurements give the work list. Run 52 timed the routed layouts of
+1.0 and 1.1 with the constraints at 0.909 ns, with the sign-off's own
+parasitics, at both corners, in both modes and on every clock. Only
+``clk_core`` setup at the slow corner fails: 1,179 ends on 1.0 (WNS
+-74.4 ps) and 1,158 on 1.1, which are exactly the ends that had less than
+91 ps at 1.0 GHz. No ``clk_axi`` end fails (+29.1 ps), nothing fails at the
+fast corner or in shift mode, and hold does not move. Run 53 took 1.1's
+function through synthesis, placement, the clock tree and global route at
+0.909 ns with only the clock periods changed. After the tree's timing repair
+five ends failed, and all five are clock-gate enables that a port drives in
+the cycle it arrives. On global-route wires those misses stopped the repair
+early, and 243 ends failed (WNS -100.6 ps), most of them link register-file
+writes that had +10.9 ps after the tree. The SLVT share was 14.7%.
+
+So the logic inside the units closes with the flow's own repair at 0.909 ns,
+and what needs the RTL is the ports. No port may drive a clock gate's enable
+or a wide register enable in the cycle it arrives: a gate takes its clock
+about 135 ps after the edge, 180 ps ahead of the port registers from which
+the budgets count, which leaves a port about 100 ps to reach the enable.
+
+Work list
+~~~~~~~~~
+
+============================ ================= ============================================
+Path                         Slack at 0.909 ns Change
+============================ ================= ============================================
+``refill_valid``,            -89 ps (run 53)   The refill port register's gate opens on
+``refill_lane_valid`` to the                   ``refill_ready`` as registered, and the beat
+refill gate                                    flag takes the port's valid
+``spill_ready`` to the spill -101 ps (run 53)  Two-entry output stage
+skid and output gates
+``smp_ready`` to the sample  -4 ps (run 53)    Two-entry output stage
+skid and output gates
+``tile_ready`` to the 256-   -54 ps (run 52)   Two-entry output stage, with the credit
+bit tile output stage                          taken straight from ``tile_ready``
+``in_valid``,                +25 ps (run 53)   As refill, because the rule on ports holds
+``in_lane_valid`` to the                       though the trial meets
+ingest gates
+Spill episode that needs no  bench, run 58     Ends at the choice
+page at its choice
+``spill_left`` to the link   -33 ps (run 53)   Repair first, then a registered per-lane
+register files' writes                         nonzero flag if needed
+Event counters, 32 bits      +8 ps (run 53)    Split at bit 16 with a registered carry
+Core reset fan-out to the    +13 ps (run 53)   A copy of the fan-out stage for the north
+north port valids                              ports, if extraction takes the margin
+============================ ================= ============================================
+
+Refill and ingest ports
+  Today the port register of each side loads on its own acceptance
+  (``refill_valid`` and ``refill_ready`` and a lane set), so the port signal
+  drives the gate's enable. In 2.0 the gate opens whenever the side's ready
+  is high, which follows from registered state known at the start of the
+  cycle, and
+  the register takes the record and lane mask in every such cycle. A one-bit
+  flag takes the acceptance from the port. Only that flag and the handshake
+  logic see the port in its arrival cycle: one AND of three inputs to one
+  flop, against 329 ps (refill) and 479 ps (ingest) inside the block. The
+  merge still takes the beat from the port register in the next cycle, so a
+  refill beat and an ingest beat accepted in one cycle are appended refill
+  first, as now, and every acceptance happens in the same cycle as in 1.1.
+  No register is put between a pin and the merge, because a refill beat
+  delayed by a cycle could be appended after an ingest beat of its cycle.
+  The port registers clock in idle cycles while their ready is high, which
+  adds some clock power but no activity on the data.
+
+Spill, sample and tile outputs
+  Today each output has a port register and a skid register, and the ready
+  signal decides in its arrival cycle which of them loads, so it drives the
+  enables of about 260 flops (tile, spill) or 230 (sample) and their clock gates.
+  In 2.0 each becomes two equal entries with a write pointer, a read pointer
+  and a valid flag each. A beat from inside the block is written into the
+  entry that the write pointer names, a decision taken from registered
+  state, so the gates' enables no longer see the port. The ready signal
+  moves only the read pointer and clears one valid flag. The port is a 2:1
+  multiplexer from the two entries, selected by the registered read
+  pointer, which costs about 20 ps of the output budget (329, 379 and
+  429 ps inside). Two entries hold exactly what the port and skid registers
+  hold now, so the beats offered in every cycle are the same, and the spill
+  side keeps its rule of two beats in three cycles.
+
+  The slot credit must still follow the last tile beat by exactly one
+  cycle. The credit flop takes ``tile_ready`` with the head entry's valid
+  and last-quad flags, two registered signals, so the path is the pin, one
+  AND gate and the flop, placed at the tile pins in the north-east. The
+  credit then crosses the die to the west edge as an output, within the
+  479 ps of the ingest budget, about 200 um of upper-layer wire.
+
+Spill episode that needs no page
+  The bench at 0.909 ns found an episode that starts on a lane below the
+  low mark while refills bring that lane above the high mark before the
+  bucket is chosen. Releases 1.0 and 1.1 still measure the bucket, which
+  holds it away from D0 for about six cycles, and then move nothing, so the
+  drain can idle although records are due, which the interface does not
+  allow. In 2.0 the choice state compares the triggering lane's free pages
+  with the high mark and ends the episode there when no page is needed, so
+  the bucket is never held. Its cycle at the ports then follows the
+  interface, and the locked bench's ``backpressure`` run at 0.909 ns checks
+  it.
+
+Link writes from the spill read
+  The spill's read of a head page drives the link register files' write
+  port through 22 levels from ``spill_left``. It closed after the tree in
+  run 53 and was left by the early stop at global route. Once the port paths
+  are gone it is repaired first. If a miss remains, a per-lane flag that
+  ``spill_left`` is nonzero is kept as a register from its next value, which
+  removes the 8-bit compare at the head of the path and changes no value in
+  any cycle.
+
+Event counters
+  The eight 32-bit counters close with 8 ps, which extraction can take. If
+  they miss, each is split at bit 16. The low half counts as now and
+  registers its carry, and the high half adds it a cycle later. An AXI read
+  returns the high half plus a pending carry, so every read gives the value
+  that a single 32-bit counter would hold in that cycle, and a counter write
+  clears the pending carry.
+
+Tail update
+  The loop from the A1 match and allocation to the A3 tail append must take
+  one bucket's records on back-to-back cycles, so it gets no stage. It
+  failed by 35 ps on 1.0's routed layout at 0.909 ns and closed with the
+  flow's repair in run 53. Its registers (``a1_hit``, ``a1_closing``, the
+  descriptors' ``tail_*``, ``head_offset_q`` and ``empty_q``) are watched at
+  every stage, and if they miss, the match is shortened in place, for
+  example by comparing each lane's key with the open buckets before A1 and
+  keeping only the selection in A1.
+
+None of these changes adds a cycle at a port or in the tail-update loop, so
+the latency stays eight cycles (A0 to A3, D0 to D3), four records enter and
+four samples leave a cycle, the refill order and the credit cycle are kept,
+and the counters read the same values.
+
+Reset minimum lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The rule of the interface document (Clocks and resets) gives 44
+``clk_core`` cycles (40.0 ns), 8 ``clk_axi`` cycles (14.5 ns) and 8
+``clk_sensor`` cycles (80 ns) at the speed grade's clocks. The core reset is
+set by the sensor domain, which must see it for three of its own edges, so
+in ns it does not change. Kept at 40 core cycles it would last 36.4 ns and
+leave 0.9 ns over the 35.5 ns that the sensor's three edges and the core's
+own six need, against 4 ns at 1.0 GHz, so the count rises to 44.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock. For IR analysis the register files are
+taken at 3.3 mW (128x64) and 1.1 mW (32x46), the 1.0 GHz estimates scaled to
+1.1 GHz, so about 57 mW goes into the north band against 52 mW. The limits
+stay 2% per rail and 1% at the sensor's pins, within the same outline and
+grid. Release 1.1 drops 1.61% and 1.56% with the bumps at the worst offset
+(run 50). Scaled by the 10% more current of the register files and the logic,
+that is about 1.8%, an estimate that rests on the typical-only register-file
+models. The grid stays as it is unless the first routed layout of 2.0
+shows otherwise, and the analysis takes each register file at the larger of
+its Liberty power at the workload and the scaled estimate.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Flops, clock gates and clock buffers stay LVT. Repair may use SLVT up to
+the limit of 32% of cells. Release 1.1 uses 7.3% and the trial 14.7% at
+global route, so the limit leaves room. Leakage at the slow corner rises
+with every SLVT cell, so a flop or gate is never swapped to SLVT to close a
+path that the RTL changes above would remove.
+
+Clock tree
+~~~~~~~~~~
+
+At 1.0 GHz the ``clk_core`` tree's insertion delay ran from 130 to 313 ps at
+the slow corner (175 to 310 ps in the trial). The early end is the clock
+gates and the register files, which the tree aims early on purpose, and
+both sides of the worst paths sit there: run 52's worst queue-manager path
+(``spill_left`` to a link register file's write address) loses 99 ps to a
+capture clock that arrives early at the register file. The tree for 2.0
+keeps 1.0's structure (the register files on the register tree, the wire
+setting and the buffers) and changes two things. The link register files
+and the drain scheduler's spill registers are clocked within 50 ps of each
+other, by moving the register files' clock pins to a leaf near those
+registers after the tree is built. Once no port drives a gate, the gates may
+stay early, because every path into their enables then starts at a
+register. ``clk_axi`` is again balanced to ``clk_core`` at both corners,
+because the paths between them are timed at one core period.
