@@ -1,7 +1,7 @@
 diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
 --- a/tb/sample_queue_tb.sv
 +++ b/tb/sample_queue_tb.sv
-@@ -729,6 +729,7 @@ module sample_queue_tb;
+@@ -751,6 +751,7 @@ module sample_queue_tb;
      always @(posedge clk_sensor) begin
          if (!rst_sensor_n) begin
              sensor_high_edges = 0;
@@ -9,7 +9,7 @@ diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
          end else if (sensor_high_edges < 1000000) begin
              sensor_high_edges++;
          end
-@@ -941,7 +942,8 @@ module sample_queue_tb;
+@@ -963,7 +964,8 @@ module sample_queue_tb;
              fail($sformatf("SENSOR_CODES stayed %h, expected valid %0d with temperature %0d", codes, expect_valid, sensor_temperature()));
          end
          wait_core(12);
@@ -19,7 +19,7 @@ diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
          model.throttle_possible = model.throttle_required;
          do_reg_expect(REG_STATUS, {28'd0, expect_valid, 2'b00, model.throttle_required}, 32'h0000_0009);
      endtask
-@@ -957,15 +959,17 @@ module sample_queue_tb;
+@@ -979,15 +981,17 @@ module sample_queue_tb;
          model.throttle_required = 1'b0;
          sensor_stimulus_pkg::temp_code = 10'(temperature) - {4'd0, model.sensor_control[6:1]};
          do_settle_codes(1'b1);
@@ -40,7 +40,7 @@ diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
      endtask
  
      // Write the sensor control word and wait for the sensor domain to take it
-@@ -1037,7 +1041,7 @@ module sample_queue_tb;
+@@ -1059,7 +1063,7 @@ module sample_queue_tb;
          do_reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
          do_reg_expect(REG_WATER_MARKS, 32'h0020_0010, 32'hFFFF_FFFF);
          do_reg_expect(REG_AGE_LIMIT, 32'd256, 32'hFFFF_FFFF);
@@ -49,7 +49,7 @@ diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
          do_reg_expect(REG_WEIGHTS_LO, 32'd0, 32'hFFFF_FFFF);
          do_reg_expect(REG_WEIGHTS_HI, 32'd0, 32'hFFFF_FFFF);
          do_reg_expect(REG_SENSOR_CONTROL, 32'd0, 32'h7FFF_FFFF);
-@@ -2371,10 +2375,11 @@ module sample_queue_tb;
+@@ -2393,10 +2397,11 @@ module sample_queue_tb;
          longint wide_before;
  
          enter_phase("throttle: sensor enabled, traffic at full rate");
@@ -62,7 +62,7 @@ diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
          settle_codes(1'b1);
          resolve.source.auto_tiles = 1'b1;
          texture_unit.latency_min = 10;
-@@ -2435,9 +2440,324 @@ module sample_queue_tb;
+@@ -2457,9 +2462,324 @@ module sample_queue_tb;
          set_temp_limit(500);
          set_temperature(200);
          wait_core(200);
@@ -387,7 +387,7 @@ diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
      // Every register, strobes, errors and encodings
      task automatic test_registers();
          logic [31:0] data;
-@@ -2504,6 +2824,15 @@ module sample_queue_tb;
+@@ -2526,6 +2846,15 @@ module sample_queue_tb;
          reg_write(REG_TEMP_LIMIT, 32'h0000_0155);
          reg_write(REG_TEMP_LIMIT, 32'h0000_03FF);
  
@@ -403,7 +403,7 @@ diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
          enter_phase("registers: counters against traffic");
          resolve.source.auto_tiles = 1'b1;
          resolve.source.tile_limit = resolve.source.tiles_started + 24;
-@@ -2543,7 +2872,7 @@ module sample_queue_tb;
+@@ -2565,7 +2894,7 @@ module sample_queue_tb;
              longint write_last;
              bit aborted;
              old_value = model.temp_limit;

@@ -127,6 +127,28 @@ patch = "tests/cases/faults/credit_one_cycle_late.patch"
 fails = "bench"
 says = "2 cycles after the last beat of tile"
 
+# A spill beat a third cycle in a row and refill beats in two cycles in a row
+# must fail the bench's rate checks.
+[[fault]]
+name = "spill_third_beat"
+patch = "tests/cases/faults/spill_third_beat.patch"
+fails = "bench"
+says = "a third beat transfers within three cycles"
+
+[[fault]]
+name = "refill_back_to_back"
+patch = "tests/cases/faults/refill_back_to_back.patch"
+fails = "bench"
+says = "beats taken in two cycles in a row"
+
+# An ingest port register that loads on ready alone loses a waiting beat,
+# which the scoreboard must see.
+[[fault]]
+name = "ingest_port_loads_on_ready"
+patch = "tests/cases/faults/ingest_port_loads_on_ready.patch"
+fails = "bench"
+says = "out of order"
+
 # The crossing fault needs no layout, so its copy is synthesized again and the
 # unplaced netlist replaces the final DEF there. The options of an outer make
 # are cleared, because a BUILD_DIR among them would send the copy's synthesis

@@ -498,11 +498,17 @@ module sample_queue_tb;
         $display("%s", name);
     endfunction
 
+    // Spill and refill transfers of the last cycles, for their rate rules
+    logic [1:0] spill_transfers_before = '0;
+    logic       refill_transfer_before = 1'b0;
+
     // Watch every core-domain port at each core edge
     always @(posedge clk_core) begin
         logic in_taken;
         logic refill_taken;
         logic [255:0] smp_tag_bits;
+        logic spill_transfer_now;
+        logic refill_transfer_now;
 
         if (!rst_core_n) begin
             core_low_edges++;
@@ -533,6 +539,10 @@ module sample_queue_tb;
             end
         end
 
+        if (!core_live) begin
+            spill_transfers_before = '0;
+            refill_transfer_before = 1'b0;
+        end
         if (core_live) begin
             if ($isunknown({in_ready, in_credit_valid, smp_valid, tex_ready, tile_valid, spill_valid, refill_ready})) begin
                 fail("unknown control output of the core domain");
@@ -556,6 +566,18 @@ module sample_queue_tb;
             end
             check_holds();
             check_idle_drain();
+
+            // Check the spill rate of two beats in three cycles and the refill rate of one in two
+            spill_transfer_now = spill_valid === 1'b1 && spill_ready === 1'b1;
+            refill_transfer_now = refill_valid === 1'b1 && refill_ready === 1'b1;
+            if (spill_transfer_now && (&spill_transfers_before)) begin
+                fail("spill: a third beat transfers within three cycles");
+            end
+            if (refill_transfer_now && refill_transfer_before) begin
+                fail("refill: beats taken in two cycles in a row");
+            end
+            spill_transfers_before = {spill_transfers_before[0], spill_transfer_now};
+            refill_transfer_before = refill_transfer_now;
 
             model.credit(in_credit_valid, in_credit_slot);
             model.spill_watch(spill_valid);
