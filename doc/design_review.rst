@@ -272,6 +272,163 @@ describes, which replaced the slots.
      - medium
      - As L1 and L3. The backlog phase drains at 4.000 samples a cycle.
 
+Review of the 1.1 GHz speed grade
+---------------------------------
+
+The speed grade's plan (the specification's section "Speed grade at 1.1
+GHz (planned)") was reviewed twice. The first review (G1 to G4) read the
+requirements, the plan's first draft, the draft limits at 1.1 GHz and the
+bench of release 1.1 that was to be locked. The second (P1 to P10) read only
+the requirements, the specification with the new section and the interface
+document, and worked cases through them. The bench, the survey and the plan
+were changed before anything is locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Sign-off adds the first clock's ``+period_ns`` to every bench run, and
+       the bench set the sensor period to ten core periods. At 0.909 ns the
+       sensor ran at 9.09 ns, 9.1% off its stated 10.0 ns, so the bench
+       check's sensor clock item fails and no run sees the true 11:1 ratio.
+       The core reset then has more margin in the bench than in the chip.
+     - high
+     - The sensor period comes from ``+sensor_period_ns`` (10.0 ns), every
+       sensor-domain delay is counted in sensor periods, and the reset
+       minimums follow one rule and are taken from the run's clocks. Core
+       edges are placed from time 0, so the mean period is exact.
+     - runs 54 to 56 (every run as before at 1.0 against 10.0 ns), run 58
+       (clock items pass at 0.909 ns, ``reset_min`` at 44, 8 and 8 cycles)
+   * - G2
+     - A register placed ahead of the refill merge lets an ingest beat
+       accepted with a refill beat of the same texture and lane in one cycle
+       be appended first. A register on ``tile_ready`` ahead of the
+       last-beat decision moves ``in_credit_valid`` a cycle late.
+     - medium
+     - Only the valid that drives the refill gate is taken from registered
+       state, the merge takes the beat from the port register, and
+       ``tile_ready`` keeps a path of one gate to the credit flop. The bench
+       gains a directed case for each.
+     - ``spill`` and ``backpressure`` runs, faults ``refill_after_ingest``
+       and ``credit_one_cycle_late`` (run 59)
+   * - G3
+     - The first survey counted only ``clk_core`` ends under 91 ps with the
+       flow's extraction. AXI paths lose 182 ps, so an AXI end with 150 ps
+       at 1.0 GHz would fail by 32 ps and be on no list.
+     - medium
+     - Time 1.0's and 1.1's routed layouts at 0.909 ns with the sign-off's
+       parasitics at both corners, modes and clocks, and place a trial at
+       0.909 ns. No AXI end fails (+29.1 ps), and the work list comes from
+       both.
+     - runs 52 and 53
+   * - G4
+     - The requirements give AXI at 500 MHz, synchronous 1:2. Kept at
+       500 MHz against 1.1 GHz, the ratio is 2.2 with no fixed phase, and
+       every register path becomes an unsynchronized crossing.
+     - medium
+     - The AXI clock stays the core clock divided by two, 550 MHz, stated
+       for integration. See P2.
+     - integration notes (section Speed grade at 1.1 GHz), run 52 (``clk_axi``
+       at 1.818 ns)
+   * - P1
+     - The ingest port register, loading whenever ``in_ready`` is high,
+       takes the pins of a cycle without ``in_valid`` while a beat accepted
+       in the stall's first cycle waits in it, and that beat is lost.
+     - high
+     - Each ingest register loads only when a beat would enter it, decided
+       from registered state and the stall, and a waiting beat moves to the
+       skid register first.
+     - fault ``ingest_port_loads_on_ready`` (caught by ``backpressure``)
+   * - P2
+     - A 550 MHz AXI clock for the same slot departs from the requirements'
+       500 MHz and changes the chip's AXI fabric.
+     - high
+     - None in the design, because 500 MHz and 1:2 cannot both hold at
+       1.1 GHz. The plan states the departure, and it needs the customer's
+       agreement before the RTL work. If 500 MHz must stay, the registers
+       cross through synchronized copies and snapshots.
+     - specification (Clocks and budgets), integration notes
+   * - P3
+     - Two output entries, both full, send with ``spill_ready`` high in two
+       cycles in a row, so with a beat written at once behind them the spill
+       could send three beats in three cycles.
+     - medium
+     - None in the change: the reservation of two spill beats and the read's
+       latency keep a third beat three cycles behind the first, as now. The
+       plan states why, and the bench now checks the rate.
+     - spill rate check in every run, fault ``spill_third_beat``
+   * - P4
+     - A counter split at bit 16 with a pending carry, written in byte 0
+       alone, loses the carry (0x0003_0000 in place of 0x0004_0000).
+     - medium
+     - On a write the high half takes the written bytes and the others from
+       the high half plus the carry, and the low half's carry of that cycle
+       is dropped with its increment, as the interface drops it.
+     - none yet: the ``registers`` run loads counters with byte strobes, but
+       no run places a write in the cycle after a carry out of bit 15
+   * - P5
+     - The stated cause of the zero-page episode (refills) cannot occur,
+       because refill needs every lane above the high mark. An episode that
+       moves pages also holds its bucket for about six cycles before its
+       first beat.
+     - medium
+     - The cause is the drain, which frees pages during the scan, and the
+       text says so. Episodes that move pages keep their hold, which lies
+       within the bench's window around a spill beat.
+     - ``backpressure`` at 0.909 ns (run 58)
+   * - P6
+     - The throttle follows a strobe by 23 to 24 core cycles at 1.0 GHz, but
+       by 25 to 26 at 0.909 ns, and the interface gave only the first.
+     - medium
+     - The interface gives the latency in sensor periods and core edges,
+       with the counts at both clock sets. The bench derives it from the
+       clocks.
+     - ``throttle`` run at 0.909 ns (run 58)
+   * - P7
+     - The plan's reset paragraph counted the margin without the rule's 2 ns
+       and two edges, so 40 cycles looked enough at 1.1 GHz.
+     - low
+     - The count is derived from the rule alone: 39.27 ns, 44 cycles. 40
+       cycles would fall 2.9 ns short.
+     - ``reset_min`` at 0.909 ns (run 58)
+   * - P8
+     - One read pointer selecting 230 to 265 multiplexers along a pin row
+       costs a buffer tree, not 20 ps.
+     - low
+     - One copy of the pointer for each group of 8 to 16 bits.
+     - placed layout of 2.0
+   * - P9
+     - Clocking the link register files later to save the spill write path
+       costs their read path and their input hold as much.
+     - low
+     - The registered nonzero flag comes first, and the clocks move only if
+       the read setup and input hold at both corners leave room.
+     - placed layout of 2.0
+   * - P10
+     - The sensor-pin drop at 1.1 GHz, the slot register of the credit, and
+       the test-mode path of a copied reset stage were left undecided.
+     - low
+     - About 0.14% at the sensor's pins. The slot register loads every cycle
+       without an enable. The copy sits behind the test-mode bypass.
+     - specification (Power and IR drop, Clock tree)
+
+The review also worked cases that held: the budgets inside the block (479,
+429, 379 and 329 ps, and 758 ps on AXI), the reset counts at both clock
+sets, the core reset's handshake with the sensor domain, the AXI reset's
+32-cycle wait at 1.818 ns, a refill beat and an ingest beat accepted in one
+cycle, the two-entry stages against the port and skid registers with ready
+toggling, the tile credit with ``tile_ready`` low in the last beat, the
+credit's crossing from the north-east to the west pins in 479 ps, a counter
+read in its carry cycle, the crossings bounded at 0.909 ns, the paths between
+the core and AXI domains at one core period, 57.2 mW of register files for IR
+and a drop of about 1.8%, and the SLVT share of the trial.
+
 Cases that held
 ---------------
 

@@ -537,8 +537,9 @@ The throttle changes at the ``clk_core`` edge after the core copy of the
 codes or ``TEMP_LIMIT`` changes. The core copy takes a new code at the third
 ``clk_core`` edge after the sensor domain raises its code request, which is
 two ``clk_sensor`` edges after the sensor's strobe. The throttle therefore
-follows a strobe by 23 to 24 core cycles, or one more where the synchronizer
-resolves late. A ``TEMP_LIMIT`` write changes the register at the edge at
+follows a strobe by two sensor periods and three or four ``clk_core``
+edges: 23 to 24 core cycles at a 1.0 ns core clock and 25 to 26 at 0.909 ns,
+or one more where the synchronizer resolves late. A ``TEMP_LIMIT`` write changes the register at the edge at
 which ``axi_bvalid`` rises, and the throttle follows at the next edge. The
 first sample beat that a change of the throttle limits or frees is offered
 at ``smp_*`` two edges after the throttle changes.

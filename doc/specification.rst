@@ -406,7 +406,14 @@ The AXI clock stays the core clock divided by two. An AXI clock kept at
 500 MHz against a 1.1 GHz core would have no fixed phase, and every path
 between the configuration registers and the core would become an
 unsynchronized crossing. The chip must therefore supply 550 MHz on
-``clk_axi``, and the integration notes say so. Scan shift stays at 5.0 ns on
+``clk_axi``, and the integration notes say so. The requirements give the
+AXI clock as 500 MHz and as synchronous 1:2, and at a 1.1 GHz core only one
+of the two can hold. The plan keeps the ratio, which is a change to the
+customer's text and needs the customer's agreement before the RTL work. If
+500 MHz must stay, the configuration registers and counters cross between
+the domains through synchronized copies and held snapshots, and the
+interface's rules for a ``TEMP_LIMIT`` write at a code's edge and for reads
+of counters are stated again. Scan shift stays at 5.0 ns on
 every clock, and the uncertainties stay at 30, 60 and 300 ps for setup and
 8 ps for hold. The crossings to and from the sensor domain are bounded by
 one core period, 0.909 ns, and paths between the core and AXI domains are
@@ -482,19 +489,31 @@ north port valids                              ports, if extraction takes the ma
 Refill and ingest ports
   Today the port register of each side loads on its own acceptance
   (``refill_valid`` and ``refill_ready`` and a lane set), so the port signal
-  drives the gate's enable. In 2.0 the gate opens whenever the side's ready
-  is high, which follows from registered state known at the start of the
-  cycle, and
-  the register takes the record and lane mask in every such cycle. A one-bit
+  drives the gate's enable. In 2.0 each register loads the pins in every
+  cycle in which a beat would enter it, a decision taken from registered
+  state and the pipeline's own stall, never from the port's valid. A one-bit
   flag takes the acceptance from the port. Only that flag and the handshake
   logic see the port in its arrival cycle: one AND of three inputs to one
-  flop, against 329 ps (refill) and 479 ps (ingest) inside the block. The
-  merge still takes the beat from the port register in the next cycle, so a
-  refill beat and an ingest beat accepted in one cycle are appended refill
-  first, as now, and every acceptance happens in the same cycle as in 1.1.
-  No register is put between a pin and the merge, because a refill beat
-  delayed by a cycle could be appended after an ingest beat of its cycle.
-  The port registers clock in idle cycles while their ready is high, which
+  flop, against 329 ps (refill) and 479 ps (ingest) inside the block.
+
+  On the refill side ``refill_ready`` is low while the port register holds
+  a beat, so the register loads whenever ``refill_ready`` is high. The
+  ingest side has a skid register behind its port register, because
+  ``in_ready`` is registered and a beat can arrive while the pipeline
+  stalls. A beat that waits in the port register moves to the skid register
+  in the cycle in which a new beat would load, and the port register loads
+  the pins only when it is empty, taken by the merge, or moving to the skid
+  register. The rule that loads it whenever ``in_ready`` is high would
+  overwrite a waiting beat with the pins of a cycle without ``in_valid``,
+  and the planted fault ``ingest_port_loads_on_ready`` shows the bench
+  catching that (``backpressure``).
+
+  The merge still takes the beat from the port register in the next cycle,
+  so a refill beat and an ingest beat accepted in one cycle are appended
+  refill first, as now, and every acceptance happens in the same cycle as in
+  1.1. No register is put between a pin and the merge, because a refill
+  beat delayed by a cycle could be appended after an ingest beat of its
+  cycle. The port registers clock in idle cycles while they may load, which
   adds some clock power but no activity on the data.
 
 Spill, sample and tile outputs
@@ -506,30 +525,48 @@ Spill, sample and tile outputs
   entry that the write pointer names, a decision taken from registered
   state, so the gates' enables no longer see the port. The ready signal
   moves only the read pointer and clears one valid flag. The port is a 2:1
-  multiplexer from the two entries, selected by the registered read
-  pointer, which costs about 20 ps of the output budget (329, 379 and
-  429 ps inside). Two entries hold exactly what the port and skid registers
-  hold now, so the beats offered in every cycle are the same, and the spill
-  side keeps its rule of two beats in three cycles.
+  multiplexer from the two entries. The read pointer is kept in one copy
+  for each group of 8 to 16 bits, each loaded with the same next value, so
+  that no select net spans the pin row. The multiplexer then costs about
+  20 ps of the output budget (329, 379 and 429 ps inside) and the select
+  copies a register's clock-to-output. Two entries hold exactly what the port
+  and skid registers hold now, so the beats offered in every cycle are the
+  same.
+
+  The spill side keeps its rule of two beats in three cycles, which the two
+  entries alone would not give: with both full and ``spill_ready`` high,
+  they leave in two cycles in a row. The rule comes from the reservation
+  that lets at most two spill beats be read and not yet sent, and from the
+  read's latency, as now. A beat that frees an entry lets the next read
+  start a cycle later, and that beat reaches the port two cycles after its
+  read, so a third beat is offered at the earliest three cycles after the
+  first. The bench checks the rate in every cycle, and the planted fault
+  ``spill_third_beat`` shows it failing.
 
   The slot credit must still follow the last tile beat by exactly one
   cycle. The credit flop takes ``tile_ready`` with the head entry's valid
   and last-quad flags, two registered signals, so the path is the pin, one
   AND gate and the flop, placed at the tile pins in the north-east. The
+  credit's slot register loads the head entry's slot in every cycle,
+  without an enable, so ``tile_ready`` drives no enable there either. The
   credit then crosses the die to the west edge as an output, within the
   479 ps of the ingest budget, about 200 um of upper-layer wire.
 
 Spill episode that needs no page
   The bench at 0.909 ns found an episode that starts on a lane below the
-  low mark while refills bring that lane above the high mark before the
-  bucket is chosen. Releases 1.0 and 1.1 still measure the bucket, which
-  holds it away from D0 for about six cycles, and then move nothing, so the
-  drain can idle although records are due, which the interface does not
-  allow. In 2.0 the choice state compares the triggering lane's free pages
-  with the high mark and ends the episode there when no page is needed, so
-  the bucket is never held. Its cycle at the ports then follows the
-  interface, and the locked bench's ``backpressure`` run at 0.909 ns checks
-  it.
+  low mark, while the drain frees pages of that lane during the scan (one
+  cycle a bucket), so that by the choice the lane has more free pages than
+  the high mark. Releases 1.0 and 1.1 still measure the bucket, which holds
+  it away from D0 for about six cycles, and then move nothing, so the drain
+  can idle although records are due, with no spill beat near. The interface
+  allows idle cycles only around spill beats and the throttle, and the bench
+  counts the cycles from 16 before a spill beat to 8 after it as around one.
+  In 2.0 the choice compares the triggering lane's free pages with the high
+  mark and ends the episode there when no page is needed, so the bucket is
+  never held. An episode that moves pages holds its bucket for the same six
+  cycles before its first beat, which lies within that window, so it is
+  not changed. The locked bench's ``backpressure`` run at 0.909 ns checks
+  the change.
 
 Link writes from the spill read
   The spill's read of a head page drives the link register files' write
@@ -545,8 +582,14 @@ Event counters
   they miss, each is split at bit 16. The low half counts as now and
   registers its carry, and the high half adds it a cycle later. An AXI read
   returns the high half plus a pending carry, so every read gives the value
-  that a single 32-bit counter would hold in that cycle, and a counter write
-  clears the pending carry.
+  that a single 32-bit counter would hold in that cycle. A counter write
+  honours its byte enables. In its cycle the high half takes the written
+  bytes, and the bytes not written from the high half plus the pending
+  carry, the pending carry is cleared, and the low half's carry of that
+  cycle is dropped with its increment, because the interface drops the
+  increment of the cycle in which a counter is written. A write of byte 0
+  alone to a counter at 0x0003_FFFF plus four events then gives
+  0x0004_0000, as the single counter does.
 
 Tail update
   The loop from the A1 match and allocation to the A3 tail append must take
@@ -570,9 +613,10 @@ The rule of the interface document (Clocks and resets) gives 44
 ``clk_core`` cycles (40.0 ns), 8 ``clk_axi`` cycles (14.5 ns) and 8
 ``clk_sensor`` cycles (80 ns) at the speed grade's clocks. The core reset is
 set by the sensor domain, which must see it for three of its own edges, so
-in ns it does not change. Kept at 40 core cycles it would last 36.4 ns and
-leave 0.9 ns over the 35.5 ns that the sensor's three edges and the core's
-own six need, against 4 ns at 1.0 GHz, so the count rises to 44.
+in ns it hardly changes: 8 core periods, 30 ns and 2 ns make 39.27 ns, or
+43.2 cycles. At 1.0 GHz the same rule gives exactly 40 ns, which is why the
+count there is 40. Kept at 40 cycles, the core reset would last 36.4 ns at
+1.1 GHz and fall 2.9 ns short of the rule.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -584,7 +628,9 @@ stay 2% per rail and 1% at the sensor's pins, within the same outline and
 grid. Release 1.1 drops 1.61% and 1.56% with the bumps at the worst offset
 (run 50). Scaled by the 10% more current of the register files and the logic,
 that is about 1.8%, an estimate that rests on the typical-only register-file
-models. The grid stays as it is unless the first routed layout of 2.0
+models. At the sensor's pins 1.1 drops 0.087% at the rails' worst offsets
+and 0.126% at the pins' own (run 50), so about 0.14% at 1.1 GHz against
+the 1% limit. The grid stays as it is unless the first routed layout of 2.0
 shows otherwise, and the analysis takes each register file at the larger of
 its Liberty power at the workload and the scaled estimate.
 
@@ -606,11 +652,20 @@ gates and the register files, which the tree aims early on purpose, and
 both sides of the worst paths sit there: run 52's worst queue-manager path
 (``spill_left`` to a link register file's write address) loses 99 ps to a
 capture clock that arrives early at the register file. The tree for 2.0
-keeps 1.0's structure (the register files on the register tree, the wire
-setting and the buffers) and changes two things. The link register files
-and the drain scheduler's spill registers are clocked within 50 ps of each
-other, by moving the register files' clock pins to a leaf near those
-registers after the tree is built. Once no port drives a gate, the gates may
-stay early, because every path into their enables then starts at a
-register. ``clk_axi`` is again balanced to ``clk_core`` at both corners,
-because the paths between them are timed at one core period.
+keeps 1.0's structure: the register files on the register tree, the wire
+setting and the buffers. Clocking the link register files later would cost
+their read paths (the link read back in the next cycle, through the
+buffer's multiplexer, into D1's head move) as much as it gains on the
+write, and every register-file input needs about 50 ps of hold more at the
+fast corner. So the registered nonzero flag of the work list comes first.
+The register files' clocks move only if the setup of their read paths and
+the hold of their inputs at both corners show the room for it. Once no port
+drives a gate, the gates may stay early, because every path into their
+enables then starts at a register. ``clk_axi`` is again balanced to
+``clk_core`` at both corners, because the paths between them are timed at
+one core period.
+
+The copy of the core reset's fan-out stage for the north ports, if it is
+needed, sits behind the test-mode bypass multiplexer like the stage itself,
+so that the ports' gating does not depend on an unscanned flop in test
+mode.
