@@ -370,8 +370,8 @@ were changed before anything is locked.
      - On a write the high half takes the written bytes and the others from
        the high half plus the carry, and the low half's carry of that cycle
        is dropped with its increment, as the interface drops it.
-     - none yet: the ``registers`` run loads counters with byte strobes, but
-       no run places a write in the cycle after a carry out of bit 15
+     - ``registers`` run (24 writes of byte 0 placed across a carry out of
+       bit 15), fault ``counter_split_loses_carry``
    * - P5
      - The stated cause of the zero-page episode (refills) cannot occur,
        because refill needs every lane above the high mark. An episode that

@@ -442,9 +442,13 @@ Runs
        bytes of the ``TEMP_LIMIT`` release written alone and the limit
        written without them,
        counter loads with strobes, a counter write during traffic, a read and
-       a write of one register together, three corrupted result sequences.
+       a write of one register together, three corrupted result sequences,
+       and 24 writes of byte 0 of ``RECORDS_IN`` placed one cycle apart
+       across a carry out of bit 15 while four records enter a cycle.
      - Every response and value against the model. A read taken with a
-       write in the same cycle returns the old value.
+       write in the same cycle returns the old value. A counter read after a
+       write with byte strobes lies between the masked counts at the write's
+       first cycle and at its response, widened by the events in between.
      - R5
    * - ``weights``
      - Two backlogged buckets of weights 1 and 8, then 1 and 16 with

@@ -494,7 +494,7 @@ diff --git a/tb/sq_reference_pkg.sv b/tb/sq_reference_pkg.sv
              if (!batch_open) begin
                  batch_open = 1'b1;
                  batch_texture = texture;
-@@ -766,7 +803,7 @@ package sq_reference_pkg;
+@@ -788,7 +825,7 @@ package sq_reference_pkg;
                          age_limit = merged;
                      end
                  end

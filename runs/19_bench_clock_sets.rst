@@ -1,4 +1,4 @@
-Runs 54 to 59: bench at both clock sets
+Runs 54 to 62: bench at both clock sets
 =======================================
 
 The bench of release 1.1 is to be locked for the 1.1 GHz speed grade. It set
@@ -173,6 +173,76 @@ whose triggering lane no longer needs pages at the choice ends there, before
 it holds the bucket. The check stays as it is, so the locked bench fails on
 1.1's RTL at 0.909 ns until that change is made.
 
+Rate checks and three more faults
+---------------------------------
+
+The interface limits spill to two beats in three cycles and refill to one
+beat in two, and the bench did not check either. A two-entry output stage
+or a refill port register gated by ready alone, as the speed grade plans,
+could break them, so the bench now checks both in every cycle. Three more
+planted faults each fail the bench with their own text: a third spill read
+in flight (``spill_third_beat``, caught in ``spill``), ``refill_ready`` kept
+high after an accepted beat (``refill_back_to_back``, caught in ``spill``
+and ``backpressure``), and an ingest port register that loads on
+``in_ready`` alone (``ingest_port_loads_on_ready``), which loses a beat that
+waits there during a stall. The last one is caught only by the random
+traffic of ``backpressure``, because the resolve model holds the last
+record on the pins in idle cycles of the directed phases, so a reload there
+changes nothing. Every run still passes on both releases at 1.0 ns, and the
+same 11 of 12 at 0.909 ns.
+
+Counter writes across a carry
+-----------------------------
+
+A counter kept in two 16-bit halves, as the speed grade may need, must give
+the same value as one 32-bit counter when a byte is written in the cycle
+after its low half carries. The ``registers`` run now ends with 24 writes of
+byte 0 of ``RECORDS_IN``, placed one core cycle apart across the carry from
+0x0000_FFFF while ingest streams four records a cycle. The model bounded a
+counter after a write with byte strobes by the masked count of the cycle in
+which the model saw the response. Where the count crossed a byte boundary
+during the write, that gave a low bound above the high bound, and the check
+then passed any value. It now bounds the result by the masked counts at the
+write's first cycle and at the response, widened by the events in between,
+and keeps a full-word write exact. The planted fault
+``counter_split_loses_carry`` splits every counter with a registered carry
+that a write drops, and the run reports it:
+
+.. code-block:: text
+
+   BENCH FAIL t=8175000 axi: RECORDS_IN read 124, expected 65376 to 65696
+
+Coverage, mutants and random start
+----------------------------------
+
+Run 60 ran the sign-off's coverage and mutant checks on both releases with
+the bench of commit ``3c9f086`` (before the rate checks), at five threads
+each side by side. Run 62, the sign-off of both releases from a clean
+checkout, repeats them with the final bench together with the random start.
+
+======================= ========================= ========================= =========================
+Figure                  Before (run 50)           After (run 60)            After (run 62)
+======================= ========================= ========================= =========================
+Lines, 1.0              99.50%                    99.5%                     RUN62_COV10
+Branches, 1.0           98.43%                    98.4%                     RUN62_BR10
+Lines, 1.1              99.50%                    99.5%                     RUN62_COV11
+Branches, 1.1           98.44%                    98.4%                     RUN62_BR11
+Mutants, 1.0            28 of 30, 19 of 20        28 of 30, 19 of 20        RUN62_MUT10
+Mutants, 1.1            28 of 30, 19 of 20        28 of 30, 19 of 20        RUN62_MUT11
+Random start            passed, both releases     not run                   RUN62_RS
+======================= ========================= ========================= =========================
+
+In run 60 the survivors were 18, 23 and 107 in both configurations. Mutant
+18 (lane 1's reserved page cleared in reset) is settled by the sign-off's
+own proof only when that proof ends within its minute: it did so in 1.0's
+configuration in run 50, and in neither in run 60, under the load of two
+mutant runs and a fault run at once. The project's own proof shows it equal
+from reset on the RTL of 1.0 (``make mutant-proofs``) and on 1.1's patched
+RTL (``make eco-mutant-proofs``, equivalent by ``dprove`` in 391 s). The
+control draw's survivor is numbered 107 here and 108 in run 50, after a
+different mutant was set aside and redrawn; it is the same hit-bucket
+mutant. No new survivor appeared, so no new test was needed.
+
 Unchecked
 ---------
 
@@ -182,3 +252,4 @@ Unchecked
   phase drifts 1 ps a sensor period, so the prediction can be a cycle off
   only where the code's edge lies within a few picoseconds of a core edge.
 - The ``backpressure`` failure at 0.909 ns stands as a fault of 1.0 and 1.1.
+- The ingest port fault is caught by random traffic alone.

@@ -149,6 +149,14 @@ patch = "tests/cases/faults/ingest_port_loads_on_ready.patch"
 fails = "bench"
 says = "out of order"
 
+# A counter split in two halves whose write drops a pending carry must fail
+# the counter check of the registers run.
+[[fault]]
+name = "counter_split_loses_carry"
+patch = "tests/cases/faults/counter_split_loses_carry.patch"
+fails = "bench"
+says = "RECORDS_IN read"
+
 # The crossing fault needs no layout, so its copy is synthesized again and the
 # unplaced netlist replaces the final DEF there. The options of an outer make
 # are cleared, because a BUILD_DIR among them would send the copy's synthesis

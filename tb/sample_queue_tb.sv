@@ -2587,6 +2587,36 @@ module sample_queue_tb;
         reg_write(REG_TEMP_LIMIT, 32'h3FF);
         axi.skew_max = 0;
         axi.response_delay_max = 0;
+
+        // Write byte 0 of RECORDS_IN in each cycle around a carry out of bit
+        // 15, which a counter kept in two halves must not lose
+        enter_phase("registers: counter writes around a carry out of bit 15");
+        texture_unit.ready_policy = READY_ALWAYS;
+        for (int round = 0; round < 24; round++) begin
+            int slot;
+            int quad;
+            logic [31:0] data;
+            reg_write(REG_RECORDS_IN, 32'h0000_FF80);
+            wait_core(2);
+            fork
+                begin
+                    if (round % 2 == 1) begin
+                        resolve.source.queue_idle(1);
+                    end
+                    for (int index = 0; index < 64; index++) begin
+                        claim_quad(slot, quad);
+                        resolve.source.queue_quad(slot, quad, 16'h2000 + 16'(round), 4'b1111);
+                    end
+                end
+                begin
+                    wait_core(14 + round);
+                    reg_write(REG_RECORDS_IN, 32'h0000_0000, 4'b0001);
+                end
+            join
+            wait_quiet(10);
+            reg_read(REG_RECORDS_IN, data);
+        end
+        $display("registers: 24 writes of byte 0 placed across a carry out of bit 15 of RECORDS_IN");
     endtask
 
     // Fill two buckets with smp_ready low, then drain them with the batches logged

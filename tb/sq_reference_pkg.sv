@@ -707,6 +707,11 @@ package sq_reference_pkg;
         function void counter_write(int index, logic [31:0] data, logic [3:0] strobe, longint first_cycle);
             logic [31:0] mask;
             logic [31:0] recent;
+            logic [31:0] earliest;
+            logic [31:0] early;
+            logic [31:0] late;
+            longint spread;
+            longint lowest;
             for (int byte_index = 0; byte_index < 4; byte_index++) begin
                 mask[8 * byte_index +: 8] = {8{strobe[byte_index]}};
             end
@@ -716,8 +721,25 @@ package sq_reference_pkg;
                     recent += increment_history[age % 32][index];
                 end
             end
-            count_low[index] = (count_low[index] & ~mask) | (data & mask);
-            count_high[index] = ((count_high[index] & ~mask) | (data & mask)) + recent;
+            if (mask == 32'hFFFF_FFFF) begin
+                count_low[index] = data;
+                count_high[index] = data + recent;
+            end else begin
+                // The write lands between its first cycle and now, and the bytes
+                // that it keeps come from the count of that cycle, which may lie
+                // on either side of a carry between bytes. Bound the result by
+                // the masked counts at both ends and the events in between.
+                earliest = counter_low_at(index, first_cycle - 6);
+                early = (earliest & ~mask) | (data & mask);
+                late = (count_high[index] & ~mask) | (data & mask);
+                spread = longint'(count_high[index] - earliest);
+                lowest = longint'(late) - spread;
+                if (longint'(early) < lowest) begin
+                    lowest = longint'(early);
+                end
+                count_low[index] = lowest < 0 ? 32'd0 : 32'(lowest);
+                count_high[index] = (early > late ? early : late) + 32'(spread);
+            end
             low_frozen[index] = 4;
         endfunction
 
