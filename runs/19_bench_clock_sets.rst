@@ -110,6 +110,11 @@ fails every run that completes a tile (0 of 12 runs pass):
    BENCH FAIL t=202000 in_credit_valid 0, expected 1
    BENCH FAIL t=203000 in_credit_valid 1, expected 0, 2 cycles after the last beat of tile slot 0
 
+Run 59, the sign-off's fault check with these two and the two faults of
+release 1.0, passed 4 of 4 in 833 s. Run 61, with the three faults of the
+next section added, passed 7 of 7 in 1,176 s, most of it the crossing
+fault's synthesis.
+
 Speed grade clocks
 ------------------
 

@@ -117,6 +117,22 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      at 0.909 ns               parasitics                                                              (1.1: 1,158)
 53   trial of 1.1's function   global route     -100.6    -4,292      +14.8     5 edges     \          60,182 cells, 56%       21
      at 0.909 ns, 14.7% SLVT
+54   bench before the clock    sign-off bench   \         \           \         \           \          \                       19
+     sets, both releases       PASS
+55   sensor period and reset   sign-off bench   \         \           \         \           \          \                       19
+     rule, 1.0 against 10.0 ns PASS, as run 54
+56   directed cases, bench     sign-off bench   \         \           \         \           \          \                       19
+     fixes, both releases      PASS
+57   1.1's bench at 0.909 ns   bench FAIL,      \         \           \         \           \          \                       19
+                               4 of 12 runs
+58   with the bench fixes      bench FAIL,      \         \           \         \           \          \                       19
+                               11 of 12 runs
+59   planted faults, 4         sign-off faults  \         \           \         \           \          \                       19
+                               PASS
+60   coverage and mutants,     sign-off PASS    \         \           \         \           \          \                       19
+     both releases, new bench
+61   planted faults, 7         sign-off faults  \         \           \         \           \          \                       19
+                               PASS, 7 of 7
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run
