@@ -25,7 +25,7 @@ link to the checkout, except ``constraints/``, which holds the written
 copies. This catches the recipes that name ``constraints/func.sdc`` and
 ``shift.sdc`` directly, and the SDC variables point at the same copies. It
 then reports each stage with the flow's stage report, a survey of the ends
-by unit and port interface in each mode (``speed_grade/stage_report.tcl``) and the
+by unit and port interface in each mode (``speed_grade/unit_report.tcl``) and the
 SLVT count. The second target runs the same reports on copies of 1.0's stage
 databases with 1.0's constraints. Release 1.1 has no stage databases of its
 own, because it is an ECO on 1.0's routed layout, so 1.0's stages are the

@@ -101,14 +101,14 @@ $(BUILD_DIR)/reports/3_place.txt: $(RESULTS)/3_place.odb $(REPORT_SCRIPTS)
 # Failing ends by unit and interface, and each unit's worst paths. Setup ends up to
 # the margin in ps are listed too, because routing and extraction can still take that.
 SPEED_TRIAL_MARGIN ?= 30
-STAGE_REPORT = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/speed_grade/stage_report.tcl SURVEY_SDC=$(PROJECT_DIR)/constraints/func.sdc
+UNIT_REPORT = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/speed_grade/unit_report.tcl SURVEY_SDC=$(PROJECT_DIR)/constraints/func.sdc
 
-$(BUILD_DIR)/reports/%_survey.txt: $(BUILD_DIR)/reports/%.txt speed_grade/stage_report.tcl
-	$(STAGE_REPORT) RUN_LOG_NAME_STEM=$*_survey SURVEY_DATABASE=$(RESULTS)/$(patsubst 5_grt,5_1_grt,$*).odb \
+$(BUILD_DIR)/reports/%_survey.txt: $(BUILD_DIR)/reports/%.txt speed_grade/unit_report.tcl
+	$(UNIT_REPORT) RUN_LOG_NAME_STEM=$*_survey SURVEY_DATABASE=$(RESULTS)/$(patsubst 5_grt,5_1_grt,$*).odb \
 	  SURVEY_FILE=$@ SURVEY_MARGIN=$(SPEED_TRIAL_MARGIN)
 
-$(BUILD_DIR)/reports/%_shift_survey.txt: $(BUILD_DIR)/reports/%.txt speed_grade/stage_report.tcl
-	$(STAGE_REPORT) RUN_LOG_NAME_STEM=$*_shift_survey SURVEY_DATABASE=$(RESULTS)/$(patsubst 5_grt,5_1_grt,$*).odb \
+$(BUILD_DIR)/reports/%_shift_survey.txt: $(BUILD_DIR)/reports/%.txt speed_grade/unit_report.tcl
+	$(UNIT_REPORT) RUN_LOG_NAME_STEM=$*_shift_survey SURVEY_DATABASE=$(RESULTS)/$(patsubst 5_grt,5_1_grt,$*).odb \
 	  SURVEY_FILE=$@ SURVEY_SDC=$(PROJECT_DIR)/constraints/shift.sdc
 
 # SLVT share of a stage's netlist. A share over the limit is a result of the trial
@@ -142,7 +142,7 @@ speed-trial-reference:
 	  name=$${stage%%:*}; database=$${stage##*:}.odb; \
 	  $(STAGE_REPORT) $(SPEED_TRIAL_REFERENCE_RUN) RUN_LOG_NAME_STEM=$${name}_report REPORT_DATABASE=$$database \
 	    STAGE_REPORT_FILE=$(SPEED_TRIAL_REFERENCE_DIR)/$$name.txt || exit 1; \
-	  $(STAGE_REPORT) $(SPEED_TRIAL_REFERENCE_RUN) RUN_LOG_NAME_STEM=$${name}_survey \
+	  $(UNIT_REPORT) $(SPEED_TRIAL_REFERENCE_RUN) RUN_LOG_NAME_STEM=$${name}_survey \
 	    SURVEY_DATABASE=$(SPEED_TRIAL_REFERENCE_DIR)/results/$(SPEED_TRIAL_STAGE_PATH)/$$database \
 	    SURVEY_FILE=$(SPEED_TRIAL_REFERENCE_DIR)/$${name}_survey.txt SURVEY_MARGIN=$(SPEED_TRIAL_REFERENCE_MARGIN) || exit 1; \
 	  $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/write_netlist.tcl $(SPEED_TRIAL_REFERENCE_RUN) \
