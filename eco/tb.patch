@@ -49,7 +49,7 @@ diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
          do_reg_expect(REG_WEIGHTS_LO, 32'd0, 32'hFFFF_FFFF);
          do_reg_expect(REG_WEIGHTS_HI, 32'd0, 32'hFFFF_FFFF);
          do_reg_expect(REG_SENSOR_CONTROL, 32'd0, 32'h7FFF_FFFF);
-@@ -2393,10 +2397,11 @@ module sample_queue_tb;
+@@ -2401,10 +2405,11 @@ module sample_queue_tb;
          longint wide_before;
  
          enter_phase("throttle: sensor enabled, traffic at full rate");
@@ -62,7 +62,7 @@ diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
          settle_codes(1'b1);
          resolve.source.auto_tiles = 1'b1;
          texture_unit.latency_min = 10;
-@@ -2457,9 +2462,324 @@ module sample_queue_tb;
+@@ -2465,9 +2470,324 @@ module sample_queue_tb;
          set_temp_limit(500);
          set_temperature(200);
          wait_core(200);
@@ -387,7 +387,7 @@ diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
      // Every register, strobes, errors and encodings
      task automatic test_registers();
          logic [31:0] data;
-@@ -2526,6 +2846,15 @@ module sample_queue_tb;
+@@ -2534,6 +2854,15 @@ module sample_queue_tb;
          reg_write(REG_TEMP_LIMIT, 32'h0000_0155);
          reg_write(REG_TEMP_LIMIT, 32'h0000_03FF);
  
@@ -403,7 +403,7 @@ diff --git a/tb/sample_queue_tb.sv b/tb/sample_queue_tb.sv
          enter_phase("registers: counters against traffic");
          resolve.source.auto_tiles = 1'b1;
          resolve.source.tile_limit = resolve.source.tiles_started + 24;
-@@ -2565,7 +2894,7 @@ module sample_queue_tb;
+@@ -2573,7 +2902,7 @@ module sample_queue_tb;
              longint write_last;
              bit aborted;
              old_value = model.temp_limit;

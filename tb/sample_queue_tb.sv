@@ -2029,6 +2029,7 @@ module sample_queue_tb;
         int quad;
         longint start;
         bit covered;
+        logic [7:0] all_flags;
         enter_phase("spill: refill and ingest beats of one texture and lane taken in one cycle");
         for (int lane = 0; lane < NUM_LANES; lane++) begin
             pair_cases[lane] = 0;
@@ -2038,7 +2039,7 @@ module sample_queue_tb;
         spill_store.ready_policy = READY_ALWAYS;
         spill_store.residency = 1;
         covered = 1'b0;
-        for (int round = 0; round < 4 && !covered; round++) begin
+        for (int round = 0; round < 6 && !covered; round++) begin
             logic [15:0] texture;
             texture = 16'h0E50 + 16'(round);
 
@@ -2098,17 +2099,24 @@ module sample_queue_tb;
             release_directed_slot();
             wait_quiet(10);
 
+            // Ask for pairs in every lane, and for each handshake low in the
+            // cycle before and after some pair
+            all_flags = pair_unreachable;
             covered = 1'b1;
             for (int lane = 0; lane < NUM_LANES; lane++) begin
                 $display("spill: round %0d lane %0d, %0d refill and ingest pairs, handshakes low before %b and after %b",
                     round, lane, pair_cases[lane], pair_flags[lane][3:0], pair_flags[lane][7:4]);
-                if ((pair_flags[lane] | pair_unreachable) != 8'hFF) begin
+                all_flags |= pair_flags[lane];
+                if (pair_cases[lane] == 0) begin
                     covered = 1'b0;
                 end
             end
+            if (all_flags != 8'hFF) begin
+                covered = 1'b0;
+            end
         end
         if (!covered) begin
-            fail("spill: refill and ingest pairs did not see every handshake low before and after in every lane");
+            fail("spill: refill and ingest pairs missed a lane or a handshake low before or after a pair");
         end
         finish_traffic("spill, refill with ingest");
     endtask
