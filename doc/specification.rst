@@ -454,7 +454,8 @@ early, and 243 ends failed (WNS -100.6 ps), most of them link register-file
 writes that had +10.9 ps after the tree. The SLVT share was 14.7%.
 
 So the logic inside the units closes with the flow's own repair at 0.909 ns,
-and what needs the RTL is the ports. No port may drive a clock gate's enable
+on the trial's estimates from placement and global-route wires, and what
+needs the RTL is the ports. No port may drive a clock gate's enable
 or a wide register enable in the cycle it arrives: a gate takes its clock
 about 135 ps after the edge, 180 ps ahead of the port registers from which
 the budgets count, which leaves a port about 100 ps to reach the enable.

@@ -15,7 +15,8 @@ sign-off's timing on run 25's database. Runs 47 to 51 are release 1.1's
 ECO, whose slack is the sign-off's own. Runs 52 and 53 are at the speed
 grade's clocks (0.909 ns core, 1.818 ns AXI): run 52 times the released
 layouts with the sign-off's parasitics, and run 53 is a trial in a build of
-its own. Figures that rest on
+its own. Runs 54 to 61 check the bench and its faults, and runs 62 to 64
+are ``make signoff`` of both releases with it. Figures that rest on
 the register files' typical-only timing are estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
@@ -133,6 +134,14 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      both releases, new bench
 61   planted faults, 7         sign-off faults  \         \           \         \           \          \                       19
                                PASS, 7 of 7
+62   make signoff of b0fc320   1.0 final report \         \           \         \           \          \                       19
+                               FAIL
+63   make signoff of ed0e1e1   1.0 sign-off     +16.6     0           +13.7     0           0          \                       19
+                               PASS, random
+                               start FAIL
+64   make signoff of 19b2596,  sign-off PASS,   +16.6     0           +13.7     0           0          59,319 cells, 55.4%     19
+     both releases; 1.1 at     both
+     +18.3, +14.3, 59,510
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

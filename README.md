@@ -9,6 +9,10 @@ and droop sensor macro.
 
 ![The routed block of release 1.1 (run 50) on the frozen 209.682 x 133.920 um die: record banks along the north edge, result banks in the north-east corner, the sensor in the middle of the south edge](doc/layout_1_1.png)
 
+A faster speed grade of the same block at 1.1 GHz is planned. Its bench is
+ready to be locked, and where the released layouts stand at 1.1 GHz and
+what the RTL must change are measured and planned (see below).
+
 RTL freeze was declared at commit `0d4d2b0`. Four later RTL changes each name
 their reason in the commit: the reset bypass mux built from kit cells, the
 assertions guarded until their domain's first reset, and the two drain fixes
@@ -36,57 +40,101 @@ again, repairs hold and fills ([record](runs/18_release_1_1.rst)).
 
 ## Closed and open
 
-**Release 1.1 signs off.** Run 50, `make signoff ECO_SIGNOFF_ARGS=--record`
-from a clean checkout of commit `7ee76dc` with an empty build folder, built
-1.0 and the ECO and gave `SIGNOFF PASS` on both configurations
-(`signoff/sample_queue.toml`: 30 passed; `signoff/sample_queue_eco.toml`:
-29 passed, with the record written, not compared), with every project check
-passing on both. That checkout had no copy of the locked files beside it, so
-`lock` was not applicable there. Run 51, `make eco-signoff
-ECO_SIGNOFF_ARGS=--release` on commit `1121490` in run 50's build, with the
-locked files beside it, gave `SIGNOFF PASS` with the release bars (31
-passed, record 19 of 19 within 2%, antenna, levels and faults not
-applicable), and every project check of the ECO passed. `1121490` differs
-from `7ee76dc` in `runs/signoff.csv`, which run 50 recorded, and in
-documents only. The pending list is empty.
+**Both releases sign off with the bench that is to be locked for the speed
+grade.** Run 64, `make signoff` from a clean
+checkout of commit `19b2596` with an empty build folder and the locked
+files beside it, built 1.0 and the ECO and gave `SIGNOFF PASS` on both
+configurations (`signoff/sample_queue.toml`: 31 passed, with 8 of 8 planted
+faults caught and the record 19 of 19 within 2%; `signoff/sample_queue_eco.toml`:
+31 passed, record 19 of 19), and every project check passed on both (scan,
+Vt, reset X, random start, floorplan, sensor drop, views). The bench also
+runs on the synthesized and final netlists there. The layout figures equal
+those of runs 42 and 50 (setup +16.6 and +18.3 ps at SS, hold +13.7 and
++14.3 ps at FF). Later commits change documents only.
 
-**Release 1.0** was signed off in run 42 on commit `4a0bbad`
-([record](runs/16_release.rst)), and again in run 50 with the bench phases
-below, from the same RTL, constraints and flow.
+**Release 1.1** was released in run 51 on commit `1121490`
+([record](runs/18_release_1_1.rst)), and **release 1.0** in run 42 on commit
+`4a0bbad` ([record](runs/16_release.rst)). Their RTL, constraints and
+layout scripts are unchanged since, so both layouts rebuild as released.
+What changed is the bench, the register files' simulation models, the
+planted faults of the sign-off configuration and new make targets, and run
+64 signs both off again with them. The pending list is empty.
 
-Closed since release 1.0:
+### The bench to be locked for the 1.1 GHz speed grade
 
-- Hysteresis on the thermal throttle, as an ECO on the routed layout of
-  1.0: 277 cells added (243 cone gates, the 10 flops of the field, 21
-  buffers that give the new loads of distant drivers their own net, and 3
-  hold buffers), 86 removed, none moved or resized, 760 nets
-  rerouted, every figure within the goals that the patch sets.
-- The hand-off views of 1.1 are timed from the sign-off's own parasitics.
-  The flat layout then gives the sign-off's port slack within 0.1 ps, so the
-  extraction gaps of 1.0's views and their explanations are gone.
-- The link write buffer's forwarding, merges and read-write collisions now
-  fire in every lane of eleven lane patterns, in a phase of `buckets`
-  ([record](runs/17_bench_gaps.rst)).
-- The closing-key mutant of the second draw is caught by a directed phase
-  of `buckets` (30 of 30 in that draw).
+The speed grade (release 2.0, 0.909 ns core, 1.818 ns AXI) will be judged by
+release 1.1's bench: `tb/` with `eco/tb.patch` applied, except
+`tb/sq_rtl_probes.sv`, as of commit `19b2596`
+([record](runs/19_bench_clock_sets.rst)). What changed in it:
 
-Open or listed:
+- The sensor clock takes its own period from `+sensor_period_ns` (10.0 ns
+  by default) and every sensor-domain delay is counted in sensor periods,
+  so a run at 0.909 ns sees the true 11:1 ratio. Core edges are placed from
+  time 0, so the mean period is exact to the picosecond.
+- Each reset's minimum follows one rule of the interface document, and the
+  bench takes the counts from the run's clocks: 40, 8 and 8 cycles at
+  1.0 ns, 44, 8 and 8 at 0.909 ns.
+- New directed cases: a refill beat and an ingest beat of one texture and
+  lane accepted in one cycle in every lane (`spill`), the slot credit with
+  `tile_ready` low in each of a tile's last four beats (`backpressure`), and
+  24 writes of a counter's low byte across a carry out of bit 15
+  (`registers`). The spill rate (two beats in three cycles) and the refill
+  rate (one in two) are checked in every cycle.
+- Six planted faults fail the bench with their own text: refill appended
+  after ingest, the credit a cycle late, a third spill beat in flight,
+  refill beats back to back, an ingest port register loaded on ready alone,
+  and a counter split in halves that loses a carry.
+- Bench faults that showed only at 0.909 ns are mended: the register-file
+  models compare edges in real time, the throttle phase counts core edges
+  between sensor edges, the throttle counter's window opens while a
+  throttling code is awaited, and a strobed counter write is bounded by the
+  counts at both ends of the write (its old bound could pass any value).
+- At 1.0 ns against 10.0 ns every run gives its earlier figures on both
+  releases, and `make eco-bench-speed-grade` runs 1.1's bench at 0.909,
+  1.818 and 10.0 ns through the sign-off's bench check: 11 of 12 runs pass.
 
-- Two mutants of the default draw survive in both releases. The spill-count
-  mutant (23) and the hit-bucket mutant (108) differ only in states that
-  the design never reaches (a spill that empties a bucket, two open buckets
-  with one key), and neither proof closed in 45 minutes with ABC's `pdr`.
+### Where the speed grade starts
+
+- Run 52 timed the routed layouts at 0.909 ns with the sign-off's own
+  parasitics at both corners, in both modes and on every clock
+  ([record](runs/20_speed_grade_survey.rst)). Only `clk_core` setup at SS
+  fails: 1,179 ends on 1.0 (WNS -74.4 ps), 1,158 on 1.1 (-72.7 ps). No AXI
+  end fails (+29.1 ps).
+- Run 53, a placed trial of 1.1's function at 0.909 ns with only the clock
+  periods changed ([record](runs/21_speed_grade_trial.rst)), closed every
+  path inside the units after the clock tree. The five that failed are
+  clock-gate enables driven by ports in their arrival cycle, and at global
+  route they stopped the repair early (-100.6 ps). SLVT 14.7%.
+- The specification's section "Speed grade at 1.1 GHz (planned)" holds the
+  plan and its work list, and the design review holds its review (G1 to G4,
+  P1 to P10).
+
+### Open or listed
+
+- 1.1's `backpressure` run fails at 0.909 ns on a fault of 1.0 and 1.1: a
+  spill episode whose lane has recovered by the choice still holds its
+  bucket for about six cycles, and the drain idles up to five cycles with
+  records due. The check stays. The speed grade's plan ends such an episode
+  at the choice.
+- The speed grade's AXI clock of 550 MHz (the core clock divided by two)
+  departs from the requirements' 500 MHz, because both values cannot hold
+  at 1.1 GHz. It needs the customer's agreement (finding P2).
+- Mutants: 18, 23 and 107 survive in the default draws. Mutant 18 is set
+  aside only when the sign-off's one-minute proof ends in time, which
+  happened in 1.0's configuration in run 50 and in neither in runs 60 and 64; the
+  project's own proof shows it equal from reset on both RTLs (`make
+  mutant-proofs`, `make eco-mutant-proofs`). 23 and 107 need states that
+  the design never reaches, and 45-minute proofs stayed undecided.
+- The ingest-port fault is caught by the random traffic of `backpressure`
+  alone, and `in_ready` low right after a refill and ingest pair is never
+  reached.
 - The Liberty views of 1.1 read the hold of `tile_ready` at the slow corner
-  6.2 ps lower than the sign-off, because the router's timer, which writes
-  the view, times that path lower than the sign-off's timer. The view check
-  lists that cause.
+  6.2 ps lower than the sign-off (the router's timer); the view check lists
+  that cause.
 - A driver written for 1.0 that writes all of `TEMP_LIMIT` with bits 25:16
   at 0 sets the release to 0 in 1.1, as the integration notes state.
 - The routed utilization is 55.51% on the outline frozen at 56% (55.43% in
-  1.0), because hold repair needs fewer cells than were planned for. No
-  cell is added to reach the old figure.
-- Setup at SS closes by 18.3 ps in 1.1 (16.6 ps in 1.0), on the clock-gate
-  enable of the refill skid register, and hold at FF by 14.3 ps (13.7 ps).
+  1.0). No cell is added to reach the old figure.
 
 ## Targets and results
 
@@ -115,8 +163,8 @@ files rest on their typical-only views and are estimates.
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | the same | sign-off `routing`, `drc`, `lvs` |
 | Scan | full scan, eight chains | 8 chains of 55 to 1,667 flops shift through | the same, the AXI chain 314 flops with the new field | `make check-scan`, `make eco-check-scan` |
 | Reset | no unknown control output | 16 control outputs known after reset | the same | `make check-reset-x`, `make eco-check-reset-x` |
-| Coverage | 90% of lines and branches | 99.35% lines, 98.24% branches | 99.50% lines, 98.44% branches (1.0 on its new bench: 99.50%, 98.43%) | sign-off `coverage` |
-| Mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 (1.0 on its new bench: the same) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.35% lines, 98.24% branches | 99.50% lines, 98.44% branches; both unchanged on the bench of run 64 | sign-off `coverage` |
+| Mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; the same in both releases on the bench of run 64 | sign-off `mutants` |
 | Equivalence | final netlist equal to the RTL | final netlist proved equal to the synthesized one; equal to the RTL by proof for 10,381 of 10,388 register next states and 64 random runs of 20,000 cycles for the 7 bits of `buckets_in_use` | the same against the patched synthesis and RTL (10,398 registers, the same 7 bits by random runs) | sign-off `equiv`, `rtl` |
 | Power | (for IR: 3 mW a 128x64, 1 mW a 32x46) | 84.4 mW at the workload, 65.3 mW of it in the register files | 84.4 mW, 65.3 mW | sign-off `power` |
 
@@ -145,6 +193,10 @@ equivalence tools, their versions and the step each one runs are listed in
 | `make eco-picture` | the pictures of release 1.1 in `doc/` |
 | `make power-sources` | bump feed points for the IR analysis, after a change of the outline or the top grid |
 | `make mutant-proofs` | proves the listed survivors of the mutant check equal to the RTL from reset, and shows the proof failing on a mutant that the bench catches |
+| `make eco-mutant-proofs` | the free-list mutant's proof and its bad input on release 1.1's patched RTL |
+| `make eco-bench-speed-grade` | release 1.1's bench at the speed grade's clocks (0.909, 1.818 and 10.0 ns) through the sign-off's bench check |
+| `make speed-survey` | times a routed layout at the speed grade's clocks with the sign-off's parasitics (`SURVEY_LAYOUT`, `SURVEY_SPEF_DIR`, `SURVEY_REFERENCE_DIR`, `SURVEY_OUT_DIR`) |
+| `make speed-trial` | the placed trial of 1.1's function at 0.909 ns, in `build/speed_trial` |
 
 `build/` holds every output. Make it a link to a folder on a large disk.
 
@@ -155,4 +207,4 @@ equivalence tools, their versions and the step each one runs are listed in
 - [Integration notes](doc/integration.rst)
 - [Verification plan](doc/verification.rst)
 - [Design review](doc/design_review.rst)
-- [Runs](runs/README.rst), with the sign-off report excerpts of release 1.0 ([runs 40 to 43](runs/16_release.rst)), the bench gaps closed after it ([runs 44 to 46](runs/17_bench_gaps.rst)) and release 1.1 ([runs 47 to 51](runs/18_release_1_1.rst))
+- [Runs](runs/README.rst), with the sign-off report excerpts of release 1.0 ([runs 40 to 43](runs/16_release.rst)), the bench gaps closed after it ([runs 44 to 46](runs/17_bench_gaps.rst)), release 1.1 ([runs 47 to 51](runs/18_release_1_1.rst)), the bench at both clock sets ([runs 54 to 63](runs/19_bench_clock_sets.rst)), and the speed grade's survey ([run 52](runs/20_speed_grade_survey.rst)) and trial ([run 53](runs/21_speed_grade_trial.rst))
