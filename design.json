@@ -19,13 +19,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.909,
+      "target_ns": 0.909
     },
     {
       "port": "clk_axi",
-      "period_ns": 2.0,
-      "target_ns": 2.0
+      "period_ns": 1.818,
+      "target_ns": 1.818
     },
     {
       "port": "clk_sensor",

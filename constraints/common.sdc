@@ -25,11 +25,11 @@ set_load 10 [all_outputs]
 
 # Sensor codes reach the core and AXI domains only as held data behind a four-phase
 # handshake whose request passes a two-flop synchronizer, so one core period bounds them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_sensor] -to [get_clocks {clk_core clk_axi}]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_sensor] -to [get_clocks {clk_core clk_axi}]
 # Hold is meaningless between asynchronous clocks, because the data is held until acknowledged.
 set_false_path -hold -from [get_clocks clk_sensor] -to [get_clocks {clk_core clk_axi}]
 # Enable, trim and acknowledge enter the sensor domain the same way, held and synchronized.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks {clk_core clk_axi}] -to [get_clocks clk_sensor]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks {clk_core clk_axi}] -to [get_clocks clk_sensor]
 # No hold check into the sensor domain, for the same reason.
 set_false_path -hold -from [get_clocks {clk_core clk_axi}] -to [get_clocks clk_sensor]
 

@@ -1,8 +1,8 @@
 # Functional timing with the test ports free
 
 # Clocks
-create_clock -name clk_core -period 1000 [get_ports clk_core]
-create_clock -name clk_axi -period 2000 [get_ports clk_axi]
+create_clock -name clk_core -period 909 [get_ports clk_core]
+create_clock -name clk_axi -period 1818 [get_ports clk_axi]
 create_clock -name clk_sensor -period 10000 [get_ports clk_sensor]
 
 source [file join [file dirname [info script]] common.sdc]

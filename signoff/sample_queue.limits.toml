@@ -1,4 +1,6 @@
-# Sample queue, flat block: the specification's limits
+# Sample queue, flat block: the specification's limits for the 1.1 GHz
+# speed grade. Port budgets keep their delays outside the block in ns, so the
+# share of the period left inside it shrinks.
 kind = "block"
 kit = "asap7"
 
@@ -15,19 +17,19 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 0.909
 
-# Functional clocks
+# Functional clocks: core at 1.1 GHz, AXI synchronous at half of it
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "clk_axi"
 modes = ["func"]
-period_ns = 2.0
+period_ns = 1.818
 uncertainty_ns = [0.008, 0.060]
 
 [[timing.clock]]
@@ -57,7 +59,7 @@ uncertainty_ns = [0.008, 0.300]
 
 [[timing.clock]]
 name = "*"
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 # Functional port budgets, by interface
@@ -151,7 +153,8 @@ max = 10
 
 # Outline fixed at RTL freeze: 56% utilization of the routed cell area at an
 # aspect of 1.6:1 gives a die of 209.682 x 133.920 um (the specification's
-# Floorplan section)
+# Floorplan section). The speed grade keeps this outline, so it fits the same
+# slot.
 [[goal]]
 figure = "die_area_um2"
 max = 28081

@@ -73,6 +73,11 @@ package sq_reference_pkg;
         // Throttle and spill expectations set by the test
         bit           throttle_required;
         bit           throttle_possible;
+        bit           throttle_state;
+        bit           check_released_batches;
+        int           released_beats;
+        bit           batch_released;
+        logic [3:0]   batch_mask;
         bit           spill_justified;
         int           spill_quiet;
         int           spill_tally [int];
@@ -111,6 +116,7 @@ package sq_reference_pkg;
             log_batches = 1'b0;
             throttle_required = 1'b0;
             throttle_possible = 1'b0;
+            check_released_batches = 1'b0;
             reset_axi_registers();
             reset_core();
         endfunction
@@ -136,6 +142,8 @@ package sq_reference_pkg;
             end
             sample_sequence = 0;
             result_sequence = 0;
+            throttle_state = 1'b0;
+            released_beats = 0;
             batch_open = 1'b0;
             batch_texture = '0;
             batch_samples = 0;
@@ -181,10 +189,26 @@ package sq_reference_pkg;
         function void reset_axi_registers();
             set_water_marks(32'h0020_0010);
             age_limit = 32'd256;
-            temp_limit = 32'h3FF;
+            temp_limit = 32'h03FF_03FF;
+            throttle_state = 1'b0;
             weights_lo = '0;
             weights_hi = '0;
             sensor_control = '0;
+        endfunction
+
+        // Throttle once a code and TEMP_LIMIT have settled. Between the limit
+        // and the release the throttle holds what it was.
+        function bit throttle_after(bit valid, logic [9:0] temperature);
+            if (!valid) begin
+                return 1'b0;
+            end
+            if (temperature > temp_limit[9:0]) begin
+                return 1'b1;
+            end
+            if (temperature <= temp_limit[25:16]) begin
+                return 1'b0;
+            end
+            return throttle_state;
         endfunction
 
         function void set_water_marks(logic [31:0] value);
@@ -468,6 +492,19 @@ package sq_reference_pkg;
             if (throttle_required && count > 2) begin
                 fail($sformatf("smp: %0d lanes in a beat while throttled", count));
             end
+
+            // Unthrottled, a beat takes every lane that the batch still holds,
+            // so no lane rejoins a batch. Skip the beats already in the drain
+            // pipeline when the throttle settled. Runs that leave the throttle
+            // unmarked while codes arrive do not ask for this check.
+            released_beats = (throttle_possible || throttle_required) ? 0 : released_beats + 1;
+            if (check_released_batches && batch_open && batch_released && released_beats > 0
+                    && (mask & ~batch_mask) != 0) begin
+                fail($sformatf("smp: lanes %b rejoin a batch of texture %0h after a beat of lanes %b, as if throttled",
+                    mask, texture, batch_mask));
+            end
+            batch_released = (batch_open ? batch_released : released_beats > 4) && released_beats > 0;
+            batch_mask = mask;
             if (!batch_open) begin
                 batch_open = 1'b1;
                 batch_texture = texture;
@@ -788,7 +825,7 @@ package sq_reference_pkg;
                         age_limit = merged;
                     end
                 end
-                REG_TEMP_LIMIT: temp_limit = ((temp_limit & ~mask) | (data & mask)) & 32'h0000_03FF;
+                REG_TEMP_LIMIT: temp_limit = ((temp_limit & ~mask) | (data & mask)) & 32'h03FF_03FF;
                 REG_WEIGHTS_LO: weights_lo = (weights_lo & ~mask) | (data & mask);
                 REG_WEIGHTS_HI: weights_hi = (weights_hi & ~mask) | (data & mask);
                 REG_SENSOR_CONTROL: sensor_control = ((sensor_control & ~mask) | (data & mask)) & 32'h0000_007F;
