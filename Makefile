@@ -4,7 +4,7 @@ SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := place
 
-NUM_CORES ?= 8
+NUM_CORES ?= 4
 
 include flow/config.mk
 
@@ -22,7 +22,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl \
   $(wildcard flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl)
 
-.PHONY: synth floorplan place cts route final views sensor-views power-sources signoff signoff-1.0 equivalence ci clean
+.PHONY: synth floorplan place cts route final views sensor-views power-sources signoff equivalence ci clean
 
 synth: $(SYNTH_NETLIST_FILES)
 
@@ -230,16 +230,7 @@ SIGNOFF_OUT = $(BUILD_DIR)/signoff
 # figures (then commit runs/signoff.csv)
 SIGNOFF_ARGS ?=
 
-# Sign-off of every release: 1.0 from this checkout, then the ECO of release 1.1 on
-# 1.0's routed database. Both always run, and a failure of either fails the target.
-signoff:
-	failed=""; \
-	$(MAKE) --no-print-directory signoff-1.0 || failed="1.0"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed 1.1"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
-	echo "signoff: 1.0 and 1.1 passed"
-
-signoff-1.0: final views
+signoff: final views
 	failed=""; \
 	$(MAKE) --no-print-directory sensor-ir > $(BUILD_DIR)/sensor_ir.log 2>&1 & sensor_ir=$$!; \
 	signoff run signoff/sample_queue.toml -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
@@ -362,25 +353,15 @@ picture: $(PICTURE)
 	cp $(PICTURE) doc/layout.png
 
 # Continuous integration: the source checks, the flow through global placement with
-# its checks, the proofs, the early sign-off and the floorplan and scan check, and
-# the source checks of release 1.1's patched RTL and bench
+# its checks, the proofs, the early sign-off and the floorplan and scan check
 ci: function-checks place ci-equivalence early check-floorplan-placed check-reset-x check-random-start \
-  check-self-test eco-function-checks eco-check-views-self-test
+  check-self-test
 
-# A failed proof lets CI pass only while it stands as an open item in signoff/pending
+# A failed proof lets CI pass only while it stands as an open item in tb/pending
 ci-equivalence: place
 	$(MAKE) --no-print-directory equivalence || { \
-	  grep -q '^equivalence ' signoff/pending && \
-	  echo "ci: equivalence failed and is listed as open in signoff/pending"; }
+	  grep -q '^equivalence ' tb/pending && \
+	  echo "ci: equivalence failed and is listed as open in tb/pending"; }
 
 clean:
 	rm -rf $(BUILD_DIR)
-
-# Release 1.1, an ECO on the routed database of 1.0
-include eco/eco.mk
-
-# Timing survey of a routed layout at the speed grade's clocks
-include speed_grade/survey.mk
-
-# Placed trial of the patched sources at the speed grade's clocks
-include speed_grade/trial.mk

@@ -1,21 +1,25 @@
-# Timing repair of the ECO on extracted wires
+# Timing repair on the routed layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/eco_1_route.odb
+read_db $::env(RESULTS_DIR)/$::env(ROUTED_REPAIR_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
+set output [file rootname $::env(ROUTED_REPAIR_OUTPUT)]
+
+# Take the fill out, so that new cells find free sites
+remove_fillers
 
 # Route settings of the flow, for the rounds that add cells
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_repair_drc.rpt -droute_end_iter 64 -verbose 1 \
+set route_args [list -output_drc $::env(REPORTS_DIR)/${output}_drc.rpt -droute_end_iter 64 -verbose 1 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 
 # Time both corners on extracted wires, with the constraints of the built tree
 define_process_corner -ext_model_index 0 X
-set spef $::env(RESULTS_DIR)/eco_2_repair.spef
+set spef $::env(RESULTS_DIR)/$output.spef
 proc extract_and_time {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -45,7 +49,7 @@ for {set round 1} {$round <= 2} {incr round} {
   repair_timing -setup -setup_margin 0 -verbose
   repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -verbose
   set added [expr {[llength [$block getInsts]] - $count_before}]
-  puts "eco repair: round $round added $added cells"
+  puts "routed repair: round $round added $added cells"
   if {$added == 0} {
     global_route -end_incremental
     break
@@ -75,7 +79,7 @@ for {set round 1} {$round <= 2} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco repair: [dict size $touched] nets to route again"
+  puts "routed repair: [dict size $touched] nets to route again"
   global_route -end_incremental
   detailed_route {*}$route_args
   extract_and_time $spef
@@ -87,5 +91,5 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 
-orfs_write_db $::env(RESULTS_DIR)/eco_2_repair.odb
-puts "eco repair: [llength [$block getInsts]] cells"
+orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTED_REPAIR_OUTPUT)
+puts "routed repair: [llength [$block getInsts]] cells"

@@ -1,8 +1,8 @@
-# Fill of the ECO's layout
+# Fill of a repaired layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/eco_2_repair.odb
+read_db $::env(RESULTS_DIR)/$::env(ROUTED_FILL_INPUT)
 set block [ord::get_db_block]
 
 # Fill every gap with the flow's fill cells, which are named by position
@@ -10,5 +10,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-puts "eco fill: [llength [$block getInsts]] cells"
+orfs_write_db $::env(RESULTS_DIR)/$::env(ROUTED_FILL_OUTPUT)
+puts "routed fill: [llength [$block getInsts]] cells"

@@ -1,126 +1,0 @@
-# Sample queue release 1.1 sign-off configuration, an ECO on the routed layout of 1.0
-include = ["signoff/sample_queue.limits.toml", "signoff/power_sources.toml", "signoff/sample_queue_eco.frozen.toml"]
-name = "sample_queue-eco"
-design = "$build/eco/src/design.json"
-patience = 3
-
-# The AXI clock is the core clock divided by two, with aligned rising edges
-related_clocks = [["clk_core", "clk_axi"]]
-
-# The build folder; make passes its own with -D build=...
-[vars]
-build = "build/flow"
-
-# The patched RTL synthesized again, and the ECO's layout
-[files]
-synth = "$build/eco/synth/sample_queue.v"
-def = "$build/results/asap7/sample_queue/eco/6_final.def"
-gds = "$build/results/asap7/sample_queue/eco/6_final.gds"
-
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# Register files: the kit's LEF and typical-only Liberty, with own models
-[[macro]]
-name = "fakeregfile_128x64"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
-model = ["macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
-lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
-model = ["macros/fakeregfile_32x46.v"]
-
-# Thermal and droop sensor, a black box with views written from its figures
-[[macro]]
-name = "thermal_droop_sensor"
-lef = "macros/thermal_droop_sensor.lef"
-lib = { slow = "macros/thermal_droop_sensor_slow.lib", typical = "macros/thermal_droop_sensor_typical.lib", fast = "macros/thermal_droop_sensor_fast.lib" }
-model = ["macros/sensor_stimulus_pkg.sv", "macros/thermal_droop_sensor.v"]
-
-# Registers are whole words, and the byte enables select bytes
-[[allow]]
-what = "unread_input"
-names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
-reason = "address bits 1:0 are ignored, as the interface document states, because every register is a 32-bit word"
-
-# Clock-domain crossings, all between the sensor domain and the others
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_sensor_interface.code_request", "u_sensor_interface.code_ack", "u_sensor_interface.control_request", "u_sensor_interface.control_ack", "u_sensor_interface.word_wanted"]
-reason = "requests and acknowledges of the four-phase handshakes, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_reset_sync_core.fanout_stage", "u_reset_sync_sensor.fanout_stage"]
-reason = "a domain's synchronized reset tells the other side of each handshake that it is in reset, through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sensor_interface.code_held_temperature", "u_sensor_interface.code_held_voltage", "u_sensor_interface.code_held_valid"]
-reason = "sensor codes held in the sensor domain until acknowledged, taken by the core domain once the synchronized code request is seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_sensor_interface.control_held"]
-reason = "enable and trim held in the AXI domain until acknowledged, taken by the sensor domain once the synchronized control request is seen"
-
-# Scan is stitched in the layout
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped after the floorplan and chains stitched after global placement"
-
-# Power for IR analysis
-# Each register file is taken at the larger of its Liberty power at the workload
-# and the specification's estimate (3 mW for a 128x64, 1 mW for a 32x46). The
-# addition applies to every instance of a master, so 0.051 mW is the least that
-# lifts the lowest 128x64 (a result bank at 2.950 mW) to 3 mW. It over-counts
-# the record banks, already 3.68 to 4.00 mW, and the result banks above 2.950 mW,
-# by 0.60 mW in all (0.82 mW added). The 32x46 banks draw 2.45 mW, over their
-# estimate, and the sensor's 0.5 mW is leakage in its own view, so nothing is
-# added to either. The power check's instances.tsv lists Liberty power alone.
-[power]
-mode = "func"
-macro_mw.fakeregfile_128x64 = 0.051
-
-# The outline frozen at RTL freeze at 56% utilization, from the specification's
-# Floorplan section. Later layouts on it report their utilization, which falls
-# as repair needs fewer cells, so it is not bounded here.
-[[goal]]
-figure = "die_width_um"
-min = 209.682
-max = 209.682
-
-[[goal]]
-figure = "die_height_um"
-min = 133.92
-max = 133.92
-
-# Sensor views against a fresh run of their generator (make sensor-views)
-[[rebuilt]]
-committed = "macros/thermal_droop_sensor.lef"
-built = "$build/sensor_views/thermal_droop_sensor.lef"
-
-[[rebuilt]]
-committed = "macros/thermal_droop_sensor_*.lib"
-built = "$build/sensor_views/thermal_droop_sensor_*.lib"
-
-# The bench again with probes bound to the register files and the bucket
-# match. The bench itself may not reach inside the design, so the probes run
-# as a second bench, in the coverage and mutant runs.
-[[extra_bench]]
-top = "sample_queue_tb"
-files = ["$build/eco/src/tb/sq_bench_pkg.sv", "$build/eco/src/tb/sq_reference_pkg.sv", "$build/eco/src/tb/resolve_source_pkg.sv", "$build/eco/src/tb/resolve_model.sv", "$build/eco/src/tb/texture_unit_model.sv", "$build/eco/src/tb/tile_consumer_model.sv", "$build/eco/src/tb/spill_store_model.sv", "$build/eco/src/tb/axi_master_model.sv", "$build/eco/src/tb/sq_rtl_probes.sv", "$build/eco/src/tb/sample_queue_tb.sv"]
-plusargs = ["+test=workload +probes", "+test=latency +probes", "+test=backpressure +probes", "+test=buckets +probes", "+test=spill +probes", "+test=throttle +probes", "+test=registers +probes", "+test=weights +probes", "+test=reset_core +probes", "+test=reset_axi +probes", "+test=reset_sensor +probes", "+test=reset_min +probes"]
-timescale = "1ns/1ps"
