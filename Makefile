@@ -365,3 +365,36 @@ ci-equivalence: place
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Releases 1.0 and 1.1, built by their own Makefile in a detached worktree of their
+# release commit: 1.0 to GDS and views, 1.1 as the ECO on 1.0's routed database.
+# The variables that this Makefile exports are cleared, because the release's
+# settings would otherwise take them from the environment.
+#
+# 1.1's views are written from its sign-off's parasitics and timing, so the target
+# runs only the slack group of 1.1's configuration there, which takes minutes. To
+# sign both releases off, run make signoff in that worktree (about an hour and
+# 30 GB). Its lock check finds no folder of locked files beside the worktree and
+# reports itself not applicable, so the locked files are not compared there.
+RELEASE_COMMIT = 19b2596
+RELEASE_TREE = $(PROJECT_DIR)/build/releases/$(RELEASE_COMMIT)
+RELEASE_RESULTS = $(RELEASE_TREE)/build/flow/results/$(PLATFORM)/$(DESIGN_NICKNAME)
+RELEASE_ECO_SIGNOFF = build/flow/eco/signoff
+RELEASE_EXPORTS = $(shell sed -n 's/^ *export \([A-Za-z0-9_]*\).*/\1/p' flow/*.mk tools/*.mk)
+RELEASE_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(RELEASE_EXPORTS)) \
+  $(MAKE) --no-print-directory -C $(RELEASE_TREE) NUM_CORES=$(NUM_CORES)
+
+.PHONY: releases-1.x
+
+releases-1.x:
+	@echo "releases: $(RELEASE_COMMIT) in $(RELEASE_TREE), started $$(date -u '+%F %T')"
+	test -e $(RELEASE_TREE)/.git || git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT)
+	test "$$(git -C $(RELEASE_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_COMMIT)^{commit})"
+	test -z "$$(git -C $(RELEASE_TREE) status --porcelain --untracked-files=no)"
+	$(RELEASE_MAKE) final views eco-final
+	test -s $(RELEASE_TREE)/$(RELEASE_ECO_SIGNOFF)/parasitics/SS.spef || \
+	  { cd $(RELEASE_TREE) && signoff run signoff/sample_queue_eco.toml --only slack \
+	      --out $(RELEASE_ECO_SIGNOFF) -j $(NUM_CORES); }
+	$(RELEASE_MAKE) eco-views
+	ls -l $(RELEASE_RESULTS)/base/6_final.gds $(RELEASE_RESULTS)/eco/6_final.gds
+	@echo "releases: 1.0 and 1.1 built, finished $$(date -u '+%F %T')"
