@@ -222,8 +222,8 @@ power-sources: $(RESULTS)/6_final.odb scripts/bump_sources.tcl
 
 # Sign-off: the flow to GDS and the views from this checkout, the sign-off command,
 # then the project's own checks. Every check runs, and any failure fails the target.
-SIGNOFF_CHECKS = check-scan check-vt check-reset-x check-random-start check-floorplan check-sensor-drop \
-  check-views
+SIGNOFF_CHECKS = check-scan check-vt check-reset-x check-random-start check-floorplan check-pins \
+  check-sensor-drop check-views
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 
 # Extra sign-off options, such as --record after a change that moves the main
@@ -269,7 +269,8 @@ FLOORPLAN_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.
   CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_SCAN=1 CHECK_OUTLINE="$(FROZEN_OUTLINE)"
 
 .PHONY: check-scan check-vt check-reset-x check-random-start check-floorplan check-floorplan-placed \
-  check-sensor-drop check-views check-self-test function-checks early picture ci-equivalence mutant-proofs
+  check-pins check-pins-placed pin-reference check-sensor-drop check-views check-self-test function-checks \
+  early picture ci-equivalence mutant-proofs
 
 check-scan:
 	python3 scripts/scan_shift_tb.py $(FINAL_NETLIST) --synchronizers $(SCAN_SYNCHRONIZERS) --work $(CHECKS_DIR)/scan
@@ -295,6 +296,21 @@ check-floorplan:
 check-floorplan-placed: $(BUILD_DIR)/place_check.txt
 	$(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=3_check_floorplan CHECK_DESIGN=$(RESULTS)/3_3_place_gp.odb \
 	  CHECK_JUDGE_UTILIZATION=0
+
+# Hold the pins to release 1.1's: name, direction, layer, edge, place and order
+PIN_REFERENCE = signoff/sample_queue.pins.tsv
+PIN_CHECK = python3 scripts/check_pins.py --reference $(PIN_REFERENCE)
+
+check-pins:
+	$(PIN_CHECK) --def $(RESULTS)/6_final.def --table $(CHECKS_DIR)/pins/final.tsv
+
+check-pins-placed: $(BUILD_DIR)/placed.def
+	$(PIN_CHECK) --def $< --table $(CHECKS_DIR)/pins/placed.tsv
+
+# Write the reference from release 1.1's final DEF, then commit it
+pin-reference: releases-1.x
+	$(PIN_CHECK) --def $(RELEASE_RESULTS)/eco/6_final.def --write-reference "make pin-reference"
+	$(PIN_CHECK) --def $(RELEASE_RESULTS)/eco/6_final.def
 
 # Power and IR with the bumps at the offsets that give the sensor's pins their
 # largest drop, from a copy of the configuration that takes signoff/sensor_sources.toml
@@ -329,6 +345,7 @@ check-self-test:
 	if python3 scripts/sensor_pin_drop.py tests/cases/sensor_drop; then \
 	  echo "sensor drop: self-test FAIL: a 1.43% drop at the sensor passed"; exit 1; \
 	else echo "sensor drop: self-test PASS: the bad case fails"; fi
+	$(PIN_CHECK) --self-test --work $(CHECKS_DIR)/pins_self_test
 
 # Prove the mutants listed in tests/cases/mutants equal to the RTL from reset. The
 # last entry is a mutant that the bench catches, and it must give a counterexample.
@@ -353,9 +370,9 @@ picture: $(PICTURE)
 	cp $(PICTURE) doc/layout.png
 
 # Continuous integration: the source checks, the flow through global placement with
-# its checks, the proofs, the early sign-off and the floorplan and scan check
-ci: function-checks place ci-equivalence early check-floorplan-placed check-reset-x check-random-start \
-  check-self-test
+# its checks, the proofs, the early sign-off, and the floorplan, pin and scan checks
+ci: function-checks place ci-equivalence early check-floorplan-placed check-pins-placed check-reset-x \
+  check-random-start check-self-test
 
 # A failed proof lets CI pass only while it stands as an open item in tb/pending
 ci-equivalence: place
