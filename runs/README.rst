@@ -16,8 +16,10 @@ ECO, whose slack is the sign-off's own. Runs 52 and 53 are at the speed
 grade's clocks (0.909 ns core, 1.818 ns AXI): run 52 times the released
 layouts with the sign-off's parasitics, and run 53 is a trial in a build of
 its own. Runs 54 to 61 check the bench and its faults, and runs 62 to 64
-are ``make signoff`` of both releases with it. Figures that rest on
-the register files' typical-only timing are estimates.
+are ``make signoff`` of both releases with it. Run 65 rebuilds both releases
+from their release commit, and its slack is that of 1.1's sign-off timing
+alone. Figures that rest on the register files' typical-only timing are
+estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) Overflow    DRC        Area                    Record
@@ -142,6 +144,8 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
 64   make signoff of 19b2596,  sign-off PASS,   +16.6     0           +13.7     0           0          59,319 cells, 55.4%     19
      both releases; 1.1 at     both
      +18.3, +14.3, 59,510
+65   releases 1.0 and 1.1      final, views;    +18.3     0           +14.3     0           0          59,319 cells (1.0),     22
+     rebuilt from 19b2596      1.1 slack PASS                                                          277 added in 1.1
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run
