@@ -24,8 +24,9 @@ specification's Floorplan section.
 
 | Release | What it is | Built by | Signed off by |
 |---|---|---|---|
-| 1.0 | the block as frozen, from `rtl/`, `tb/`, `constraints/` and `flow/` | `make final views` | `make signoff-1.0` |
-| 1.1 | 1.0 with hysteresis on the thermal throttle (`TEMP_LIMIT` bits 25:16 hold the release temperature), a functional ECO on 1.0's routed database | `make eco-final eco-views` | `make eco-signoff` |
+| 1.0 | the block as frozen at 1.0 GHz, from commit `19b2596` | `make releases-1.x`, which runs that commit's `make final views` in `build/releases/19b2596` | `make signoff` in `build/releases/19b2596`, for both releases (about an hour and 30 GB); its lock check has no locked files to compare there and is not applicable |
+| 1.1 | 1.0 with hysteresis on the thermal throttle (`TEMP_LIMIT` bits 25:16 hold the release temperature), a functional ECO on 1.0's routed database, from commit `19b2596` | `make releases-1.x`, which runs that commit's `make eco-final eco-views` there after the slack group of its sign-off | the same `make signoff` |
+| 2.0 | the block at 1.1 GHz (0.909 ns core, 1.818 ns AXI), from head | `make final views` | `make signoff` |
 
 `make signoff` runs both from a clean build. Release 1.1 changes no port
 and adds one register field. Its RTL and bench changes are the patches
@@ -179,24 +180,18 @@ equivalence tools, their versions and the step each one runs are listed in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the lock, design, bench, coverage and mutants of both releases, the flow through global placement with its checks, equivalence of that netlist with the RTL, the early sign-off on the placed design, and the floorplan and scan check |
+| `make ci` | the test command: sign-off checks of the lock, design, bench, coverage and mutants, the flow through global placement with its checks, equivalence of that netlist with the RTL, the early sign-off on the placed design, and the floorplan, pin and scan checks |
 | `make place` | synthesis, floorplan with scan flops, global placement with scan chains |
 | `make final` | clock trees, routing, hold repair on extracted wires, fill and GDS |
 | `make views` | the hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, and the sensor's views, which it also regenerates for the sign-off comparison |
 | `make check-random-start` | every bench run on the RTL from three random starts, with every assertion enabled |
 | `make check-views` | the abstract against the floorplan, and the Liberty views timed in a top against the flat layout at both corners |
-| `make signoff` | both releases from a clean build: `signoff-1.0`, then `eco-signoff` |
-| `make signoff-1.0` | release 1.0 to GDS and views, then `signoff` on `signoff/sample_queue.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews its rows of `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars, which compare with the committed record, so a release records first in a run of its own |
-| `make eco-final` | release 1.1: the patched sources and their synthesis, the netlist patch, and the ECO stages on 1.0's routed database to GDS |
-| `make eco-signoff` | release 1.1: `signoff` on `signoff/sample_queue_eco.toml`, the views from its parasitics, and the project's checks on the ECO (`eco-check-*`); `ECO_SIGNOFF_ARGS` works as `SIGNOFF_ARGS` does for 1.0 |
-| `make eco-views`, `make eco-check-views` | release 1.1's hand-off views, written from the sign-off's parasitics, and their check against the sign-off |
-| `make eco-picture` | the pictures of release 1.1 in `doc/` |
+| `make signoff` | the block to GDS and views, then `signoff` on `signoff/sample_queue.toml` and the project's own checks; `SIGNOFF_ARGS=--record` renews its rows of `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars, which compare with the committed record, so a release records first in a run of its own |
+| `make check-pins`, `make check-pins-placed` | the pins of the final or the placed DEF against release 1.1's (`signoff/sample_queue.pins.tsv`): name, direction, layer, edge, place and order |
+| `make pin-reference` | writes that table again from release 1.1's final DEF, built by `make releases-1.x` |
+| `make releases-1.x` | releases 1.0 and 1.1 to GDS and views from their release commit, in a worktree of their own under `build/releases/` |
 | `make power-sources` | bump feed points for the IR analysis, after a change of the outline or the top grid |
 | `make mutant-proofs` | proves the listed survivors of the mutant check equal to the RTL from reset, and shows the proof failing on a mutant that the bench catches |
-| `make eco-mutant-proofs` | the free-list mutant's proof and its bad input on release 1.1's patched RTL |
-| `make eco-bench-speed-grade` | release 1.1's bench at the speed grade's clocks (0.909, 1.818 and 10.0 ns) through the sign-off's bench check |
-| `make speed-survey` | times a routed layout at the speed grade's clocks with the sign-off's parasitics (`SURVEY_LAYOUT`, `SURVEY_SPEF_DIR`, `SURVEY_REFERENCE_DIR`, `SURVEY_OUT_DIR`) |
-| `make speed-trial` | the placed trial of 1.1's function at 0.909 ns, in `build/speed_trial` |
 
 `build/` holds every output. Make it a link to a folder on a large disk.
 
