@@ -4,7 +4,7 @@ SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := place
 
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 include flow/config.mk
 
@@ -123,8 +123,22 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_STAMP)
 
 final: $(BUILD_DIR)/reports/6_final.txt $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(FINAL_STAMP)
-	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+# Last violations: setup and hold repair on the routed layout with extracted wires,
+# in rounds that place, route and time the new cells again. It adds nothing to a
+# layout without violations.
+REPAIR_STAMP := $(call stage_stamp,repair,flow/routed_repair.tcl flow/parasitics.tcl $(wildcard constraints/*.sdc), \
+  ROUTE_ECO_HOLD_MARGIN)
+
+$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_route.odb $(REPAIR_STAMP)
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/routed_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+	  ROUTED_REPAIR_INPUT=5_route.odb ROUTED_REPAIR_OUTPUT=5_4_repair.odb
+
+# Fill the repaired layout again, in place of the flow's own fill step
+$(RESULTS)/6_final.def: $(RESULTS)/5_4_repair.odb flow/routed_fill.tcl $(FINAL_STAMP)
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/routed_fill.tcl RUN_LOG_NAME_STEM=6_1_fill \
+	  ROUTED_FILL_INPUT=5_4_repair.odb ROUTED_FILL_OUTPUT=6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(FLOW) do-6_final.sdc do-6_report
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
 	$(FLOW) do-gds
@@ -223,7 +237,7 @@ power-sources: $(RESULTS)/6_final.odb scripts/bump_sources.tcl
 # Sign-off: the flow to GDS and the views from this checkout, the sign-off command,
 # then the project's own checks. Every check runs, and any failure fails the target.
 SIGNOFF_CHECKS = check-scan check-vt check-reset-x check-random-start check-floorplan check-pins \
-  check-sensor-drop check-views
+  check-sensor-drop check-views clock-report
 SIGNOFF_OUT = $(BUILD_DIR)/signoff
 
 # Extra sign-off options, such as --record after a change that moves the main
@@ -269,7 +283,7 @@ FLOORPLAN_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.
   CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_SCAN=1 CHECK_OUTLINE="$(FROZEN_OUTLINE)"
 
 .PHONY: check-scan check-vt check-reset-x check-random-start check-floorplan check-floorplan-placed \
-  check-pins check-pins-placed pin-reference check-sensor-drop check-views check-self-test function-checks \
+  clock-report bench-1ghz check-pins check-pins-placed pin-reference check-sensor-drop check-views check-self-test function-checks \
   early picture ci-equivalence mutant-proofs
 
 check-scan:
@@ -303,6 +317,33 @@ PIN_CHECK = python3 scripts/check_pins.py --reference $(PIN_REFERENCE)
 
 check-pins:
 	$(PIN_CHECK) --def $(RESULTS)/6_final.def --table $(CHECKS_DIR)/pins/final.tsv
+
+# Insertion delay and skew of every clock at both corners, in both modes, on the
+# final layout with its extracted wires
+CLOCK_REPORT_DIR = $(BUILD_DIR)/clock_trees
+
+clock-report: scripts/clock_trees.tcl
+	mkdir -p $(CLOCK_REPORT_DIR)
+	for mode in func shift; do \
+	  $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_trees.tcl RUN_LOG_NAME_STEM=7_clock_trees_$$mode \
+	    CLOCK_REPORT_DATABASE=6_final.odb CLOCK_REPORT_SPEF=$(RESULTS)/6_final.spef \
+	    CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc \
+	    CLOCK_REPORT_FILE=$(CLOCK_REPORT_DIR)/$$mode.txt || exit 1; \
+	done
+	cat $(CLOCK_REPORT_DIR)/func.txt $(CLOCK_REPORT_DIR)/shift.txt > $(CLOCK_REPORT_DIR)/clock_trees.txt
+
+# The bench of 2.0 at the 1.0 GHz grade's clocks (1.0, 2.0 and 10.0 ns), through the
+# sign-off's bench check, from a copy of the design description with those periods
+BENCH_1GHZ_DIR = $(BUILD_DIR)/bench_1ghz
+
+bench-1ghz:
+	mkdir -p $(BENCH_1GHZ_DIR)
+	python3 scripts/design_clocks.py --design design.json --out $(BENCH_1GHZ_DIR)/design.json \
+	  --period clk_core=1.0 --period clk_axi=2.0 --period clk_sensor=10.0
+	sed 's#^design = "design.json"#design = "$(patsubst $(PROJECT_DIR)/%,%,$(BENCH_1GHZ_DIR))/design.json"#' \
+	  signoff/sample_queue.toml > $(BENCH_1GHZ_DIR)/sample_queue.toml
+	grep -q '^design = "$(patsubst $(PROJECT_DIR)/%,%,$(BENCH_1GHZ_DIR))/design.json"' $(BENCH_1GHZ_DIR)/sample_queue.toml
+	signoff run $(BENCH_1GHZ_DIR)/sample_queue.toml --only bench --out build/signoff/bench_1ghz -j $(NUM_CORES)
 
 check-pins-placed: $(BUILD_DIR)/placed.def
 	$(PIN_CHECK) --def $< --table $(CHECKS_DIR)/pins/placed.tsv
