@@ -55,6 +55,8 @@ module ingest #(
     logic         pop;
     logic         pop_in;
     logic         pop_refill;
+    logic         port_taken;
+    logic         port_load;
     logic         skid_load;
     logic         port_valid_next;
     logic         skid_valid_next;
@@ -111,8 +113,12 @@ module ingest #(
         end
     end
 
-    // Move an unread port beat to the skid when a new beat arrives
-    assign skid_load = in_load & port_valid & ~skid_valid & ~pop_in;
+    // Port and skid enables
+    // A waiting beat moves to the skid in every cycle with in_ready_q high,
+    // whether a beat arrives or not, so that neither enable sees the pins.
+    assign port_taken = pop_in & ~skid_valid;
+    assign skid_load = in_ready_q & port_valid & ~skid_valid & ~pop_in;
+    assign port_load = in_ready_q & (~port_valid | port_taken | skid_load);
 
     always_comb begin
         skid_valid_next = skid_valid;
@@ -126,6 +132,7 @@ module ingest #(
         end
         if (skid_load) begin
             skid_valid_next = 1'b1;
+            port_valid_next = 1'b0;
         end
         if (in_load) begin
             port_valid_next = 1'b1;
@@ -154,7 +161,7 @@ module ingest #(
     // Port registers
     clock_gate u_gate_port (
         .clk        (clk),
-        .enable     (in_load | ~rst_n),
+        .enable     (port_load | ~rst_n),
         .test_enable(test_enable),
         .gated_clk  (port_clk)
     );
@@ -176,9 +183,10 @@ module ingest #(
         skid_record <= port_record;
     end
 
+    // The refill register is empty while refill_ready is high, so it loads in every such cycle
     clock_gate u_gate_refill (
         .clk        (clk),
-        .enable     (refill_load | ~rst_n),
+        .enable     (refill_ready_q | ~rst_n),
         .test_enable(test_enable),
         .gated_clk  (refill_clk)
     );
@@ -235,6 +243,12 @@ module ingest #(
             else $error("ingest: refill_* handshake while the core is in reset");
         assert (!(reset_seen && in_load && skid_valid && port_valid))
             else $error("ingest: beat accepted with both port registers full");
+        assert (!(reset_seen && rst_n && in_load && !port_load))
+            else $error("ingest: beat accepted while the port register is closed");
+        assert (!(reset_seen && rst_n && in_ready_q && port_valid && skid_valid))
+            else $error("ingest: in_ready high with both port registers full");
+        assert (!(reset_seen && rst_n && refill_ready_q && refill_port_valid))
+            else $error("ingest: refill port register open while it holds a beat");
     end
 `endif
 
