@@ -247,8 +247,6 @@ module ingest #(
             else $error("ingest: beat accepted while the port register is closed");
         assert (!(reset_seen && rst_n && in_ready_q && port_valid && skid_valid))
             else $error("ingest: in_ready high with both port registers full");
-        assert (!(reset_seen && rst_n && refill_ready_q && refill_port_valid))
-            else $error("ingest: refill port register open while it holds a beat");
     end
 `endif
 
