@@ -86,16 +86,20 @@ module reassembly (
     logic [3:0]         held_quad;
     logic [255:0]       held_data;
     logic               held_taken;
-    logic               skid_valid;
-    logic [3:0]         skid_slot;
-    logic [3:0]         skid_quad;
-    logic [255:0]       skid_data;
-    logic               skid_load;
-    logic               out_valid;
-    logic [3:0]         out_slot;
-    logic [3:0]         out_quad;
-    logic [255:0]       out_data;
-    logic               out_load;
+    logic [1:0]         entry_valid;
+    logic [1:0][3:0]    entry_slot;
+    logic [1:0][3:0]    entry_quad;
+    logic [1:0][255:0]  entry_data;
+    logic [1:0]         entry_write;
+    logic [1:0]         entry_next_valid;
+    logic [1:0][3:0]    entry_next_quad;
+    logic               write_pointer;
+    logic               read_pointer;
+    logic               read_pointer_next;
+    logic [16:0]        read_select;
+    logic               head_valid;
+    logic               head_last;
+    logic               head_taken;
     logic               credit_valid;
     logic [3:0]         credit_slot;
 
@@ -273,7 +277,7 @@ module reassembly (
     // Tile reads
 
     // Read a quad whenever the held word can move on in this cycle
-    assign read_issue = reading && (!held_valid || !skid_valid);
+    assign read_issue = reading && (!held_valid || !entry_valid[write_pointer]);
     assign read_last = read_issue && read_quad == 4'd15;
 
     always_ff @(posedge clk) begin
@@ -407,18 +411,19 @@ module reassembly (
     // Tile output
 
     // The bank outputs hold the last word read and act as the first of three
-    // stages, with a skid register and the port register behind them. Reads
-    // are issued from registered state only, so the skid register absorbs the
-    // beat that is in flight when tile_ready falls.
+    // stages, with two output entries behind them. Reads are issued from
+    // registered state only, so an entry is free for the beat in flight when
+    // tile_ready falls.
     always_comb begin
         for (int lane = 0; lane < 4; lane++) begin
             held_data[64*lane +: 64] = held_slot[3] ? bank_read_data[lane][1] : bank_read_data[lane][0];
         end
     end
 
-    assign out_load = !out_valid || tile_ready;
-    assign held_taken = held_valid && (out_load || !skid_valid);
-    assign skid_load = held_valid && (skid_valid ? out_load : !out_load);
+    // Move the held word only into an entry that was free at the start of the
+    // cycle, so that tile_ready reaches no enable. An entry that tile_ready
+    // frees is filled a cycle later, which the read issue allows for.
+    assign held_taken = held_valid && !entry_valid[write_pointer];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -434,67 +439,100 @@ module reassembly (
         end
     end
 
+    // Write side
+    always_comb begin
+        for (int entry = 0; entry < 2; entry++) begin
+            entry_write[entry] = held_taken && write_pointer == entry[0];
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            skid_valid <= 1'b0;
-            skid_slot <= '0;
-            skid_quad <= '0;
+            write_pointer <= 1'b0;
+        end else if (held_taken) begin
+            write_pointer <= !write_pointer;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int entry = 0; entry < 2; entry++) begin
+            if (!rst_n) begin
+                entry_slot[entry] <= '0;
+                entry_quad[entry] <= '0;
+            end else if (entry_write[entry]) begin
+                entry_slot[entry] <= held_slot;
+                entry_quad[entry] <= held_quad;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int entry = 0; entry < 2; entry++) begin
+            if (entry_write[entry]) begin
+                entry_data[entry] <= held_data;
+            end
+        end
+    end
+
+    // Read side
+    assign head_taken = head_valid && tile_ready;
+    assign read_pointer_next = read_pointer ^ head_taken;
+
+    always_comb begin
+        for (int entry = 0; entry < 2; entry++) begin
+            entry_next_valid[entry] = entry_write[entry] || (entry_valid[entry] && !(head_taken && read_pointer == entry[0]));
+            entry_next_quad[entry] = entry_write[entry] ? held_quad : entry_quad[entry];
+        end
+    end
+
+    // Keep the head's valid and last-quad flags in registers of their own,
+    // so that tile_ready reaches the credit through one gate.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            entry_valid <= '0;
+            read_pointer <= 1'b0;
+            head_valid <= 1'b0;
+            head_last <= 1'b0;
         end else begin
-            if (skid_valid) begin
-                if (out_load) begin
-                    skid_valid <= held_valid;
-                end
+            entry_valid <= entry_next_valid;
+            read_pointer <= read_pointer_next;
+            head_valid <= entry_next_valid[read_pointer_next];
+            head_last <= entry_next_quad[read_pointer_next] == 4'd15;
+        end
+    end
+
+    // Keep a copy of the read pointer for every 16 bits of the port, to avoid
+    // a select net that spans the pin row. Synthesis keeps the copies apart.
+    always_ff @(posedge clk) begin
+        for (int group = 0; group < 17; group++) begin
+            if (!rst_n) begin
+                read_select[group] <= 1'b0;
             end else begin
-                skid_valid <= held_valid && !out_load;
-            end
-            if (skid_load) begin
-                skid_slot <= held_slot;
-                skid_quad <= held_quad;
+                read_select[group] <= read_pointer_next;
             end
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (skid_load) begin
-            skid_data <= held_data;
-        end
+    // Port multiplexer
+    for (genvar group = 0; group < 16; group++) begin : g_tile_data
+        assign tile_data[16*group +: 16] = read_select[group] ? entry_data[1][16*group +: 16] : entry_data[0][16*group +: 16];
     end
 
-    // Take the oldest beat into the port register
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            out_valid <= 1'b0;
-            out_slot <= '0;
-            out_quad <= '0;
-        end else if (out_load) begin
-            out_valid <= skid_valid || held_valid;
-            out_slot <= skid_valid ? skid_slot : held_slot;
-            out_quad <= skid_valid ? skid_quad : held_quad;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (out_load) begin
-            out_data <= skid_valid ? skid_data : held_data;
-        end
-    end
-
-    assign tile_valid = out_valid & rst_n;
-    assign tile_slot = out_slot;
-    assign tile_quad = out_quad;
-    assign tile_data = out_data;
+    assign tile_slot = read_select[16] ? entry_slot[1] : entry_slot[0];
+    assign tile_quad = read_select[16] ? entry_quad[1] : entry_quad[0];
+    assign tile_valid = head_valid & rst_n;
 
     // Return the credit in the cycle after the last beat transfers
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             credit_valid <= 1'b0;
-            credit_slot <= '0;
         end else begin
-            credit_valid <= out_valid && tile_ready && out_quad == 4'd15;
-            if (out_valid && out_quad == 4'd15) begin
-                credit_slot <= out_slot;
-            end
+            credit_valid <= tile_ready && head_valid && head_last;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        credit_slot <= tile_slot;
     end
 
     assign in_credit_valid = credit_valid & rst_n;
@@ -525,6 +563,10 @@ module reassembly (
             end
             assert (queue_count + 5'(pushed_count) <= 5'd16)
                 else $error("full-tile queue overflow");
+            assert (head_valid == entry_valid[read_pointer] && head_last == (entry_quad[read_pointer] == 4'd15))
+                else $error("tile head flags differ from the head entry");
+            assert (read_select == {17{read_pointer}})
+                else $error("tile read pointer copies differ");
         end
     end
 `endif
