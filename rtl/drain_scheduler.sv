@@ -852,6 +852,13 @@ module drain_scheduler #(
     assign scan_usable = probe_valid & ~probe_busy & ~scan_size[8] & (scan_size[7:1] != 7'd0)
         & (~best_valid | (scan_size > best_size));
 
+    // Free pages of the triggering lane at the choice
+    logic [7:0] scan_free;
+    logic       lane_recovered;
+
+    assign scan_free = free_pages[8*scan_lane +: 8];
+    assign lane_recovered = scan_free >= high_mark;
+
     // Sizing values of the chosen bucket
     logic [3:0][8:0] size_total;
     logic [3:0]      size_head_offset;
@@ -908,17 +915,22 @@ module drain_scheduler #(
                         probe_valid <= 1'b0;
                     end
                 end
-                // Choose a cycle after the scan, so that D0 has stopped picking the bucket
+                // Choose a cycle after the scan, so that D0 has stopped picking the bucket.
+                // End here if the drain has meanwhile brought the lane up to the high mark,
+                // because measuring a bucket that moves nothing would keep D0 off it.
                 SPILL_CHOOSE: begin
                     scan_index <= '0;
                     best_valid <= 1'b0;
                     if (best_valid && !best_busy) begin
-                        spill_state <= SPILL_MEASURE;
-                        spill_bucket <= best_bucket;
-                        scan_index <= best_bucket;
-                        scan_lane <= 2'd0;
-                        need_pages <= (high_mark > free_pages[8*scan_lane +: 8])
-                            ? high_mark - free_pages[8*scan_lane +: 8] : 8'd0;
+                        if (lane_recovered) begin
+                            spill_state <= SPILL_IDLE;
+                        end else begin
+                            spill_state <= SPILL_MEASURE;
+                            spill_bucket <= best_bucket;
+                            scan_index <= best_bucket;
+                            scan_lane <= 2'd0;
+                            need_pages <= high_mark - scan_free;
+                        end
                     end else if (|low_lanes) begin
                         spill_state <= SPILL_SCAN;
                         scan_lane <= low_lane;
