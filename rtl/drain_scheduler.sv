@@ -572,12 +572,13 @@ module drain_scheduler #(
         landing_bucket <= read_bucket;
     end
 
-    // Sample beat as held in the skid: lanes, last, texture and bits 47:0 of each record
-    localparam int SAMPLE_BITS = 4 + 1 + 16 + 192;
-
-    logic [SAMPLE_BITS-1:0] landing_sample;
-    logic [15:0]            landing_texture;
-    logic                   sample_land;
+    // Sample beat fields as they land
+    logic [15:0] landing_texture;
+    logic [63:0] landing_u;
+    logic [63:0] landing_v;
+    logic [31:0] landing_lod;
+    logic [31:0] landing_place;
+    logic        sample_land;
 
     always_comb begin
         landing_texture = read_data[63:48];
@@ -586,177 +587,244 @@ module drain_scheduler #(
                 landing_texture = read_data[64*lane+48 +: 16];
             end
         end
-        landing_sample[SAMPLE_BITS-1 -: 4] = landing_lanes;
-        landing_sample[SAMPLE_BITS-5] = landing_last;
-        landing_sample[192 +: 16] = landing_texture;
         for (int lane = 0; lane < 4; lane++) begin
-            landing_sample[48*lane +: 48] = read_data[64*lane +: 48];
+            landing_u[16*lane +: 16] = read_data[64*lane +: 16];
+            landing_v[16*lane +: 16] = read_data[64*lane+16 +: 16];
+            landing_place[8*lane +: 8] = read_data[64*lane+32 +: 8];
+            landing_lod[8*lane +: 8] = read_data[64*lane+40 +: 8];
         end
     end
 
     assign sample_land = landing_valid & ~landing_spill;
 
-    // Sample skid, two beats
-    logic                   sample_out_valid;
-    logic                   sample_transfer;
-    logic                   sample_load;
-    logic [1:0]             skid_count;
-    logic                   skid_head;
-    logic [SAMPLE_BITS-1:0] skid_entry [2];
-    logic [BUCKET_BITS-1:0] skid_bucket [2];
-    logic [BUCKET_BITS-1:0] sample_bucket;
-    logic [SAMPLE_BITS-1:0] sample_next;
-    logic                   skid_push;
-    logic                   skid_pop;
-    logic [3:0]             sequence_number;
+    // ------------------------------------------------------------------
+    // D3: sample output stage
 
-    assign smp_valid = sample_out_valid & rst_n;
+    // Write each beat at the write pointer, so that smp_ready reaches no entry's gate
+    // enable. Three entries take every beat that the reservation lets in flight. Keep a
+    // read-pointer copy for each group of 8 to 16 pins, so that no select net spans the
+    // pin row.
+    localparam int SAMPLE_ENTRIES = 3;
+    localparam int SAMPLE_GROUPS = 18;
+    localparam int SAMPLE_TEXTURE_GROUP = 16;
+
+    logic [SAMPLE_ENTRIES-1:0] sample_full;
+    logic [SAMPLE_ENTRIES-1:0] sample_write;
+    logic [SAMPLE_ENTRIES-1:0] sample_head;
+    logic [SAMPLE_ENTRIES-1:0] sample_head_next;
+    logic [SAMPLE_GROUPS-1:0][SAMPLE_ENTRIES-1:0] sample_read;
+    logic                      sample_transfer;
+    logic [3:0]                sequence_number;
+    logic [2:0]                sample_reserved_kept;
+    logic [2:0]                sample_reserved_sent;
+
+    logic [3:0]             sample_entry_lanes [SAMPLE_ENTRIES];
+    logic                   sample_entry_last [SAMPLE_ENTRIES];
+    logic [15:0]            sample_entry_texture [SAMPLE_ENTRIES];
+    logic [63:0]            sample_entry_u [SAMPLE_ENTRIES];
+    logic [63:0]            sample_entry_v [SAMPLE_ENTRIES];
+    logic [31:0]            sample_entry_lod [SAMPLE_ENTRIES];
+    logic [47:0]            sample_entry_tag [SAMPLE_ENTRIES];
+    logic [BUCKET_BITS-1:0] sample_entry_bucket [SAMPLE_ENTRIES];
+
+    assign smp_valid = (|sample_full) & rst_n;
     assign sample_transfer = smp_valid & smp_ready;
-    assign sample_load = (~sample_out_valid | sample_transfer) & ((skid_count != 2'd0) | sample_land);
-    assign skid_pop = (~sample_out_valid | sample_transfer) & (skid_count != 2'd0);
-    assign skid_push = sample_land & ~(sample_load & (skid_count == 2'd0));
-    assign sample_next = (skid_count != 2'd0) ? skid_entry[skid_head] : landing_sample;
+    assign sample_head_next = sample_transfer ? {sample_head[SAMPLE_ENTRIES-2:0], sample_head[SAMPLE_ENTRIES-1]}
+        : sample_head;
+
+    // Count reservations both ways, so that smp_ready only selects
+    assign sample_reserved_kept = sample_reserved + 3'(drain_fire);
+    assign sample_reserved_sent = sample_reserved_kept - 3'd1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            sample_out_valid <= 1'b0;
-            skid_count <= '0;
-            skid_head <= 1'b0;
+            sample_full <= '0;
+            sample_write <= SAMPLE_ENTRIES'(1);
+            sample_head <= SAMPLE_ENTRIES'(1);
+            sample_read <= {SAMPLE_GROUPS{SAMPLE_ENTRIES'(1)}};
             sequence_number <= '0;
             sample_reserved <= '0;
         end else begin
-            if (sample_load) begin
-                sample_out_valid <= 1'b1;
+            sample_full <= (sample_full & ~(sample_head & {SAMPLE_ENTRIES{sample_transfer}}))
+                | (sample_write & {SAMPLE_ENTRIES{sample_land}});
+            if (sample_land) begin
+                sample_write <= {sample_write[SAMPLE_ENTRIES-2:0], sample_write[SAMPLE_ENTRIES-1]};
                 sequence_number <= sequence_number + 4'd1;
-            end else if (sample_transfer) begin
-                sample_out_valid <= 1'b0;
             end
-            skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
-            if (skid_pop) begin
-                skid_head <= ~skid_head;
+            sample_head <= sample_head_next;
+            sample_read <= {SAMPLE_GROUPS{sample_head_next}};
+            sample_reserved <= sample_transfer ? sample_reserved_sent : sample_reserved_kept;
+        end
+    end
+
+    for (genvar entry = 0; entry < SAMPLE_ENTRIES; entry++) begin : g_sample_entry
+        logic [3:0]             lanes;
+        logic                   last;
+        logic [15:0]            texture;
+        logic [63:0]            u;
+        logic [63:0]            v;
+        logic [31:0]            lod;
+        logic [47:0]            tag;
+        logic [BUCKET_BITS-1:0] bucket;
+        logic                   entry_clk;
+
+        clock_gate u_gate_entry (
+            .clk        (clk),
+            .enable     ((sample_land & sample_write[entry]) | ~rst_n),
+            .test_enable(test_enable),
+            .gated_clk  (entry_clk)
+        );
+
+        // Reset the lane mask and last flag, which qualify the beat, so that no control
+        // output of the port is unknown after reset
+        always_ff @(posedge entry_clk) begin
+            if (!rst_n) begin
+                lanes <= 4'b0000;
+                last <= 1'b0;
+            end else begin
+                lanes <= landing_lanes;
+                last <= landing_last;
             end
-            sample_reserved <= sample_reserved + 3'(drain_fire) - 3'(sample_transfer);
+        end
+
+        always_ff @(posedge entry_clk) begin
+            texture <= landing_texture;
+            u <= landing_u;
+            v <= landing_v;
+            lod <= landing_lod;
+            for (int lane = 0; lane < 4; lane++) begin
+                tag[12*lane +: 12] <= {sequence_number, landing_place[8*lane +: 8]};
+            end
+            bucket <= landing_bucket;
+        end
+
+        assign sample_entry_lanes[entry] = lanes;
+        assign sample_entry_last[entry] = last;
+        assign sample_entry_texture[entry] = texture;
+        assign sample_entry_u[entry] = u;
+        assign sample_entry_v[entry] = v;
+        assign sample_entry_lod[entry] = lod;
+        assign sample_entry_tag[entry] = tag;
+        assign sample_entry_bucket[entry] = bucket;
+    end
+
+    // Select the head entry by group: u, v, tag, and LOD with the lane bit in each lane,
+    // then the texture in two halves
+    always_comb begin
+        smp_lane_valid = '0;
+        smp_last = 1'b0;
+        smp_texture = '0;
+        smp_u = '0;
+        smp_v = '0;
+        smp_lod = '0;
+        smp_tag = '0;
+        for (int entry = 0; entry < SAMPLE_ENTRIES; entry++) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                smp_u[16*lane +: 16] |= sample_entry_u[entry][16*lane +: 16] & {16{sample_read[4*lane][entry]}};
+                smp_v[16*lane +: 16] |= sample_entry_v[entry][16*lane +: 16] & {16{sample_read[4*lane+1][entry]}};
+                smp_tag[12*lane +: 12] |= sample_entry_tag[entry][12*lane +: 12] & {12{sample_read[4*lane+2][entry]}};
+                smp_lod[8*lane +: 8] |= sample_entry_lod[entry][8*lane +: 8] & {8{sample_read[4*lane+3][entry]}};
+                smp_lane_valid[lane] |= sample_entry_lanes[entry][lane] & sample_read[4*lane+3][entry];
+            end
+            smp_texture[7:0] |= sample_entry_texture[entry][7:0] & {8{sample_read[SAMPLE_TEXTURE_GROUP][entry]}};
+            smp_last |= sample_entry_last[entry] & sample_read[SAMPLE_TEXTURE_GROUP][entry];
+            smp_texture[15:8] |= sample_entry_texture[entry][15:8] & {8{sample_read[SAMPLE_TEXTURE_GROUP+1][entry]}};
         end
     end
 
-    logic skid_clk;
+    // ------------------------------------------------------------------
+    // Spill output stage
 
-    clock_gate u_gate_sample_skid (
-        .clk        (clk),
-        .enable     (skid_push | ~rst_n),
-        .test_enable(test_enable),
-        .gated_clk  (skid_clk)
-    );
+    // Two full entries can leave in two cycles in a row. The reservation and the read's
+    // latency keep a third beat at least three cycles behind the first.
+    localparam int SPILL_ENTRIES = 2;
+    localparam int SPILL_PARTS = 5;
+    localparam int SPILL_PART_BITS = 13;
 
-    always_ff @(posedge skid_clk) begin
-        if (skid_push) begin
-            skid_entry[skid_head ^ skid_count[0]] <= landing_sample;
-            skid_bucket[skid_head ^ skid_count[0]] <= landing_bucket;
-        end
-    end
+    logic [SPILL_ENTRIES-1:0] spill_full;
+    logic [SPILL_ENTRIES-1:0] spill_write;
+    logic [SPILL_ENTRIES-1:0] spill_head;
+    logic [SPILL_ENTRIES-1:0] spill_head_next;
+    logic [3:0][SPILL_PARTS-1:0][SPILL_ENTRIES-1:0] spill_read;
+    logic                     spill_land;
+    logic                     spill_transfer;
+    logic [1:0]               spill_reserved_kept;
+    logic [1:0]               spill_reserved_sent;
 
-    // Sample port registers
-    logic sample_clk;
-
-    clock_gate u_gate_sample (
-        .clk        (clk),
-        .enable     (sample_load | ~rst_n),
-        .test_enable(test_enable),
-        .gated_clk  (sample_clk)
-    );
-
-    // Reset the lane mask and last flag, which qualify the beat, so that no control
-    // output of the port is unknown after reset
-    always_ff @(posedge sample_clk) begin
-        if (!rst_n) begin
-            smp_lane_valid <= 4'b0000;
-            smp_last <= 1'b0;
-        end else begin
-            smp_lane_valid <= sample_next[SAMPLE_BITS-1 -: 4];
-            smp_last <= sample_next[SAMPLE_BITS-5];
-        end
-    end
-
-    always_ff @(posedge sample_clk) begin
-        sample_bucket <= (skid_count != 2'd0) ? skid_bucket[skid_head] : landing_bucket;
-        smp_texture <= sample_next[192 +: 16];
-        for (int lane = 0; lane < 4; lane++) begin
-            smp_u[16*lane +: 16] <= sample_next[48*lane +: 16];
-            smp_v[16*lane +: 16] <= sample_next[48*lane+16 +: 16];
-            smp_tag[12*lane +: 12] <= {sequence_number, sample_next[48*lane+32 +: 8]};
-            smp_lod[8*lane +: 8] <= sample_next[48*lane+40 +: 8];
-        end
-    end
-
-    // Spill port with a one-beat skid
-    logic         spill_out_valid;
-    logic         spill_transfer;
-    logic         spill_load;
-    logic         spill_land;
-    logic         spill_skid_valid;
-    logic [3:0]   spill_skid_lanes;
-    logic [255:0] spill_skid_record;
-    logic         spill_skid_push;
+    logic [3:0]   spill_entry_lanes [SPILL_ENTRIES];
+    logic [255:0] spill_entry_record [SPILL_ENTRIES];
 
     assign spill_land = landing_valid & landing_spill;
-    assign spill_valid = spill_out_valid & rst_n;
+    assign spill_valid = (|spill_full) & rst_n;
     assign spill_transfer = spill_valid & spill_ready;
-    assign spill_load = (~spill_out_valid | spill_transfer) & (spill_skid_valid | spill_land);
-    assign spill_skid_push = spill_land & ~(spill_load & ~spill_skid_valid);
+    assign spill_head_next = spill_transfer ? {spill_head[0], spill_head[1]} : spill_head;
+
+    // Count reservations both ways, so that spill_ready only selects
+    assign spill_reserved_kept = spill_reserved + 2'(spill_fire);
+    assign spill_reserved_sent = spill_reserved_kept - 2'd1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            spill_out_valid <= 1'b0;
-            spill_skid_valid <= 1'b0;
+            spill_full <= '0;
+            spill_write <= SPILL_ENTRIES'(1);
+            spill_head <= SPILL_ENTRIES'(1);
+            spill_read <= {(4 * SPILL_PARTS){SPILL_ENTRIES'(1)}};
             spill_reserved <= '0;
         end else begin
-            if (spill_load) begin
-                spill_out_valid <= 1'b1;
-            end else if (spill_transfer) begin
-                spill_out_valid <= 1'b0;
+            spill_full <= (spill_full & ~(spill_head & {SPILL_ENTRIES{spill_transfer}}))
+                | (spill_write & {SPILL_ENTRIES{spill_land}});
+            if (spill_land) begin
+                spill_write <= {spill_write[0], spill_write[1]};
             end
-            spill_skid_valid <= spill_skid_push | (spill_skid_valid & ~spill_load);
-            spill_reserved <= spill_reserved + 2'(spill_fire) - 2'(spill_transfer);
+            spill_head <= spill_head_next;
+            spill_read <= {(4 * SPILL_PARTS){spill_head_next}};
+            spill_reserved <= spill_transfer ? spill_reserved_sent : spill_reserved_kept;
         end
     end
 
-    logic spill_skid_clk;
-    logic spill_out_clk;
+    for (genvar entry = 0; entry < SPILL_ENTRIES; entry++) begin : g_spill_entry
+        logic [3:0]   lanes;
+        logic [255:0] record;
+        logic         entry_clk;
 
-    clock_gate u_gate_spill_skid (
-        .clk        (clk),
-        .enable     (spill_skid_push | ~rst_n),
-        .test_enable(test_enable),
-        .gated_clk  (spill_skid_clk)
-    );
+        clock_gate u_gate_entry (
+            .clk        (clk),
+            .enable     ((spill_land & spill_write[entry]) | ~rst_n),
+            .test_enable(test_enable),
+            .gated_clk  (entry_clk)
+        );
 
-    always_ff @(posedge spill_skid_clk) begin
-        spill_skid_lanes <= landing_lanes;
-        spill_skid_record <= read_data;
-    end
-
-    clock_gate u_gate_spill_out (
-        .clk        (clk),
-        .enable     (spill_load | ~rst_n),
-        .test_enable(test_enable),
-        .gated_clk  (spill_out_clk)
-    );
-
-    always_ff @(posedge spill_out_clk) begin
-        if (!rst_n) begin
-            spill_lane_valid <= 4'b0000;
-        end else if (spill_skid_valid) begin
-            spill_lane_valid <= spill_skid_lanes;
-        end else begin
-            spill_lane_valid <= landing_lanes;
+        always_ff @(posedge entry_clk) begin
+            if (!rst_n) begin
+                lanes <= 4'b0000;
+            end else begin
+                lanes <= landing_lanes;
+            end
         end
+
+        always_ff @(posedge entry_clk) begin
+            record <= read_data;
+        end
+
+        assign spill_entry_lanes[entry] = lanes;
+        assign spill_entry_record[entry] = record;
     end
 
-    always_ff @(posedge spill_out_clk) begin
-        if (spill_skid_valid) begin
-            spill_record <= spill_skid_record;
-        end else begin
-            spill_record <= read_data;
+    // Select the head entry in five parts a lane, the lane bit in the last
+    always_comb begin
+        for (int lane = 0; lane < 4; lane++) begin
+            logic [64:0] held;
+            logic [64:0] chosen;
+            chosen = '0;
+            for (int entry = 0; entry < SPILL_ENTRIES; entry++) begin
+                held = {spill_entry_lanes[entry][lane], spill_entry_record[entry][64*lane +: 64]};
+                for (int part = 0; part < SPILL_PARTS; part++) begin
+                    chosen[SPILL_PART_BITS*part +: SPILL_PART_BITS] |= held[SPILL_PART_BITS*part +: SPILL_PART_BITS]
+                        & {SPILL_PART_BITS{spill_read[lane][part][entry]}};
+                end
+            end
+            spill_record[64*lane +: 64] = chosen[63:0];
+            spill_lane_valid[lane] = chosen[64];
         end
     end
 
@@ -768,10 +836,10 @@ module drain_scheduler #(
             bucket_busy[bucket] = (queue_valid[0] & (queue_bucket[0] == BUCKET_BITS'(bucket)))
                 | (queue_valid[1] & (queue_bucket[1] == BUCKET_BITS'(bucket)))
                 | (sample_land & (landing_bucket == BUCKET_BITS'(bucket)))
-                | (sample_out_valid & (sample_bucket == BUCKET_BITS'(bucket)))
-                | ((skid_count != 2'd0) & (skid_bucket[skid_head] == BUCKET_BITS'(bucket)))
-                | ((skid_count == 2'd2) & (skid_bucket[~skid_head] == BUCKET_BITS'(bucket)))
                 | (spilling & (spill_bucket == BUCKET_BITS'(bucket)));
+            for (int entry = 0; entry < SAMPLE_ENTRIES; entry++) begin
+                bucket_busy[bucket] |= sample_full[entry] & (sample_entry_bucket[entry] == BUCKET_BITS'(bucket));
+            end
         end
     end
 
@@ -1046,8 +1114,10 @@ module drain_scheduler #(
                 else $error("drain_scheduler: bucket %0d freed with records available", free_bucket);
             assert (!(spill_fire && spill_state != SPILL_ACTIVE))
                 else $error("drain_scheduler: spill beat outside an episode");
-            assert (sample_reserved <= 3'd3 && skid_count <= 2'd2)
-                else $error("drain_scheduler: sample skid overflow");
+            assert (sample_reserved <= 3'd3 && !(sample_land && (sample_full & sample_write) != '0))
+                else $error("drain_scheduler: sample beat lands on a full entry");
+            assert (!(spill_land && (spill_full & spill_write) != '0))
+                else $error("drain_scheduler: spill beat lands on a full entry");
         end
         if (!rst_n) begin
             assert (!(smp_valid && smp_ready) && !(spill_valid && spill_ready))
