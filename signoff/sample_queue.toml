@@ -80,16 +80,16 @@ reason = "scan flops are swapped after the floorplan and chains stitched after g
 
 # Power for IR analysis
 # Each register file is taken at the larger of its Liberty power at the workload
-# and the specification's estimate (3 mW for a 128x64, 1 mW for a 32x46). The
-# addition applies to every instance of a master, so 0.051 mW is the least that
-# lifts the lowest 128x64 (a result bank at 2.950 mW) to 3 mW. It over-counts
-# the record banks, already 3.68 to 4.00 mW, and the result banks above 2.950 mW,
-# by 0.60 mW in all (0.82 mW added). The 32x46 banks draw 2.45 mW, over their
-# estimate, and the sensor's 0.5 mW is leakage in its own view, so nothing is
-# added to either. The power check's instances.tsv lists Liberty power alone.
+# and the specification's estimate at 1.1 GHz (3.3 mW for a 128x64, 1.1 mW for a
+# 32x46). The addition applies to every instance of a master, so 0.078 mW is the
+# least that lifts the lowest 128x64 (a result bank at 3.222 mW in run 66) to
+# 3.3 mW. It over-counts the other banks, which already draw 3.22 to 4.33 mW.
+# The 32x46 banks draw 2.69 mW, over their estimate, and the sensor's 0.5 mW is
+# leakage in its own view, so nothing is added to either. The power check's
+# instances.tsv lists Liberty power alone.
 [power]
 mode = "func"
-macro_mw.fakeregfile_128x64 = 0.051
+macro_mw.fakeregfile_128x64 = 0.078
 
 # The outline frozen at RTL freeze at 56% utilization, from the specification's
 # Floorplan section. Later layouts on it report their utilization, which falls
