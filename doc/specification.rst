@@ -8,20 +8,23 @@ four samples a cycle, and writes the returned colours into 8x8-pixel tiles
 that leave toward the render back end. Sorting by texture lets the texture
 unit work on one texture at a time, which is the point of deferred texturing.
 
-The block is one flat level, ``sample_queue``, in ASAP7 at 1.0 GHz. It holds
-20 two-port register files and one thermal and droop sensor from the analog
-team. What is seen at its ports and registers is specified in the sample
-queue interface document, which is the reference for verification. This
-document gives the plan behind it: units, pipelines, memories, clocking,
-floorplan, power grid and budgets.
+The block is one flat level, ``sample_queue``, in ASAP7. This document
+describes release 2.0, which runs the core at 1.1 GHz (0.909 ns). Releases
+1.0 and 1.1 are the same function at 1.0 GHz and are built from their release
+commit. The block holds 20 two-port register files and one thermal and droop
+sensor from the analog team. What you see at its ports and registers is
+specified in the sample queue interface document, which is the reference for
+verification. This document gives the design behind it: units, pipelines,
+memories, clocking, floorplan, power grid and budgets.
 
 Sizing
 ------
 
 The core clock is set by throughput. Resolve delivers 4 Gpixel/s to each
-engine, so at four records a cycle the core runs at 1.0 GHz. The texture
-unit takes four samples a cycle, and the tile port sends one quad (four
-pixels) a cycle, so every stage is sized for four a cycle.
+engine, so at four records a cycle the core needs 1.0 GHz. Release 2.0 is a
+faster grade of the same block for the same slot in the chip, at 1.1 GHz. The
+texture unit takes four samples a cycle, and the tile port sends one quad
+(four pixels) a cycle, so every stage is sized for four a cycle.
 
 The record store holds every pixel of the tiles in flight. Resolve holds 16
 slot credits, and a tile is 64 pixels, so at most 1,024 records are
@@ -62,9 +65,10 @@ bucket_match       four lookups a cycle against every open bucket, grouping of
 queue_manager      descriptors, free-page bitmaps, per-lane tail append, head
                    advance, page free, link writes, record banks and link RAMs
 drain_scheduler    weighted round robin with aging, batches, record reads,
-                   spill episodes, thermal throttle, ``smp_*`` and ``spill_*``
+                   spill episodes, thermal throttle, the ``smp_*`` and
+                   ``spill_*`` output stages
 reassembly         result writes, per-tile counts, full-tile queue, tile reads,
-                   slot credits, result banks
+                   the ``tile_*`` output stage, slot credits, result banks
 control_registers  AXI4-Lite slave, configuration, counters, status
 sensor_interface   sensor macro, sensor-domain capture and drive, crossings
 wrappers           ``sram_128x64``, ``sram_32x46``, ``clock_gate``,
@@ -84,6 +88,26 @@ bucket and lane on consecutive cycles follow each other with no bubble. Each
 lane keeps its next free page ready one cycle ahead, so a page that fills
 takes a new page at once, and its link is written by mask.
 
+A0 holds one port register for refill and two for ingest, a port register
+and a skid register behind it, because ``in_ready`` is registered and a beat
+can arrive while the pipeline stalls. The merge takes refill first, then the
+skid register, then the port register, so a refill beat and an ingest beat
+accepted in one cycle are appended refill first. No pin reaches a clock-gate
+enable in the cycle it arrives. Each register loads the pins in every cycle in
+which a beat could enter it, a decision taken from registered state (the
+registered ready and the registers' own valid flags), and a one-bit flag takes
+the acceptance (valid, ready and a lane set). Only that flag and the
+handshake logic see the pins in their arrival cycle.
+
+The refill register is empty while ``refill_ready`` is high, so it loads in
+every such cycle. The ingest port register loads while ``in_ready`` is high
+and it is empty, taken by the merge or moving its beat to the skid register. A
+beat that waits in the port register moves to the skid register in every cycle
+with ``in_ready`` high in which the merge takes nothing from ingest, so that
+the pins of a cycle without ``in_valid`` never overwrite it. The registers
+clock in idle cycles while they may load, which adds some clock power but no
+activity on the data.
+
 A bucket is freed in two steps because the A1 hit is computed within the
 cycle. An empty bucket with no claimed records is first marked closing, which
 stops new matches. One cycle later it is freed if no record in A1 to A3
@@ -97,11 +121,12 @@ Drain pipeline
 
 The drain path has four stages. D0 picks a bucket among those whose visible
 records exceed their claimed records and claims up to 8 records a lane. D1
-reads the per-lane heads and starts the record-bank reads. D2 registers the
-bank data. D3 drives ``smp_*``. A record becomes visible to D0 in the cycle
-after its bank write. D0 picks ahead, so the next batch follows with no idle
-cycle, and because it claims at pick time it never picks records that D1 is
-still reading.
+reads the per-lane heads and starts the record-bank reads. D2 writes the bank
+data into an entry of the sample output stage (see Output stages), which
+drives ``smp_*`` in D3. A record becomes visible to D0 in the cycle after its
+bank write. D0 picks ahead, so the next batch follows with no idle cycle, and
+because it claims at pick time it never picks records that D1 is still
+reading.
 
 The link of page ``p`` is read only after ``p``'s second record is visible.
 Its pointer is then in the link RAM, or still in the write buffer described
@@ -160,15 +185,21 @@ next. Aged buckets enter a queue one a cycle, lowest number first, so buckets
 that age within a few cycles of each other leave in bucket order rather than
 strictly by age. The age limit is never 0.
 
-A spill episode is bounded and fixed at its start, so it can always finish.
-It starts when a lane's free pages fall below the low-water mark, takes the
+A spill episode is bounded and fixed at its start, so it can always finish. It
+starts when a lane's free pages fall below the low-water mark, takes the
 bucket with the most whole pages in that lane (skipping any bucket with a
 batch open in D0 to D3), and moves whole pages from the head only, never a
-tail page that an append can reach. Spill beats take the record-bank read
-ports ahead of the drain. The drain serves other buckets while
-``spill_ready`` is low, so a stalled L1 never stops sample traffic. Refill
-beats enter through ingest as ordinary records while every lane's free pages
-are above the high-water mark, which must exceed the low-water mark.
+tail page that an append can reach. The bucket is chosen after a scan that
+takes one cycle a bucket, and the drain can free pages of the lane meanwhile.
+At the choice the triggering lane's free pages are compared with the
+high-water mark. If they have reached it, the episode ends there and the
+bucket is never held from D0. Otherwise the episode measures and sizes the
+bucket, which holds it from D0 for about six cycles before its first beat.
+Spill beats take the record-bank read ports ahead of the drain. The drain
+serves other buckets while ``spill_ready`` is low, so a stalled L1 never stops
+sample traffic. Refill beats enter through ingest as ordinary records while
+every lane's free pages are above the high-water mark, which must exceed the
+low-water mark.
 
 Above the programmed temperature the drain sets at most two lanes in a beat,
 the two lowest that the batch still holds. The throttle is one flop in
@@ -193,16 +224,76 @@ cycle; all are queued in that cycle, in ascending slot order. Full tiles
 leave in order, one quad a beat, and the slot credit returns in the cycle
 after the last beat.
 
+Output stages
+~~~~~~~~~~~~~
+
+The sample, spill and tile outputs are built alike, so that a port's ready
+reaches no clock-gate enable and no wide register enable. Each output stage
+has equal entries with a valid flag each, a write pointer and a read pointer.
+A beat from inside the block is written into the entry that the write pointer
+names, a decision taken from registered state. The ready moves only the read
+pointer and clears the valid flag of the head entry. The port is a
+multiplexer of the entries, selected by the read pointer. The read pointer is
+kept in several copies, one for each group of 8 to 16 output bits, all
+loaded with the same next value, to avoid a select net that spans the pin
+row.
+
+=========== ======= ============================================================
+Output      Entries Read-pointer copies
+=========== ======= ============================================================
+``smp_*``   3       18: u, v, tag, and LOD with the lane bit, in each lane, and
+                    the texture in two halves (``smp_last`` with the low half)
+``spill_*`` 2       20: five groups of 13 bits in each lane, the lane bit in
+                    the last
+``tile_*``  2       17: one for each 16 bits of ``tile_data``, one for
+                    ``tile_slot`` and ``tile_quad``
+=========== ======= ============================================================
+
+The entries hold exactly the beats that release 1.1's port and skid registers
+held, so every port offers the same beats in the same cycles. The sample stage
+needs three entries, because the reservation lets up to three sample beats be
+read and not yet sent. The reservation counts of the sample and spill sides
+are computed both ways ahead of the edge, so that the ready only selects
+between them.
+
+Spill sends at most two beats in three cycles. Two full entries alone would
+let two beats leave in consecutive cycles, so the rule comes from the read
+side. At most two spill beats may be read and not yet sent, and a beat reaches
+the port two cycles after its read. A beat that frees an entry lets the next
+read start a cycle later, so a third beat is offered three cycles after the
+first at the earliest.
+
+A tile entry is written only when it was free at the start of the cycle. An
+entry that ``tile_ready`` frees is filled a cycle later, which the read issue
+rule allows for. The slot credit must follow the last tile beat by exactly
+one cycle. The head entry's valid and last-quad flags are kept in registers
+of their own, loaded from the next read pointer, and the credit flop takes
+``tile_ready`` with both flags, one gate from the pin. The credit's slot
+register loads ``tile_slot`` in every cycle, without an enable, so
+``in_credit_slot`` changes while ``in_credit_valid`` is low, which the
+interface allows.
+
 Clocks, modes and resets
 ------------------------
 
-============ ======= ============================================================
-Clock        Period  Relation
-============ ======= ============================================================
-clk_core     1.0 ns  main clock
-clk_axi      2.0 ns  synchronous 1:2, rising edges aligned with clk_core
-clk_sensor   10.0 ns asynchronous to both
-============ ======= ============================================================
+============ ======== ============================================================
+Clock        Period   Relation
+============ ======== ============================================================
+clk_core     0.909 ns main clock, 1.1 GHz
+clk_axi      1.818 ns synchronous 1:2, rising edges aligned with clk_core (550 MHz)
+clk_sensor   10.0 ns  asynchronous to both
+============ ======== ============================================================
+
+The requirements fix the AXI clock as synchronous 1:2 to the core, so at a
+1.1 GHz core it runs at 550 MHz. This is a clock requirement of the speed
+grade on the chip, and the integration notes state it. An AXI clock kept at
+500 MHz would have no fixed phase to the core, and every path between the
+configuration registers and the core would become an unsynchronized
+crossing.
+
+You can also run release 2.0 at the 1.0 GHz grade's clocks (1.0, 2.0 and
+10.0 ns). With aligned edges every setup relation gains there and no hold
+relation moves, so a layout that meets 1.1 GHz meets 1.0 GHz as well.
 
 Paths between ``clk_core`` and ``clk_axi`` are timed as synchronous at one
 core period. The configuration registers live in the AXI domain and the
@@ -210,7 +301,9 @@ counters in the core domain, and each side reads the other directly. The
 clock tree builder balances each clock alone, so the clock script balances
 the ``clk_axi`` tree to the ``clk_core`` tree at the slow and the fast
 corner. The sensor domain meets the others only through two-flop
-synchronizers and four-phase handshakes with held data.
+synchronizers and four-phase handshakes with held data. The crossings are
+bounded by one core period (a maximum delay of 0.909 ns), and their hold is
+not timed, because the data is held until it is acknowledged.
 
 The two modes are ``func`` and ``shift``. In ``shift`` every clock port runs
 at 5.0 ns, ``scan_en`` and ``test_mode`` are 1, and the scan chains are the
@@ -287,7 +380,8 @@ falls whenever repair needs fewer cells. After the scan chains were
 reordered on the clock tree and hold repair was given the kit's delay cells,
 the routed block needs about 3,600 fewer hold cells and fills 54.8% of the
 core (runs 28 to 32), and 55.4% in the release layout with the link write
-buffer (run 40). No cell is added to reach the old figure.
+buffer (run 40). No cell is added to reach the old figure. Release 2.0 keeps
+the outline and release 1.1's pins, their places and their order.
 
 The record banks form a row of four back-to-back pairs along the north edge
 over the west and centre, under the spill and refill pins, with the link RAMs
@@ -347,14 +441,15 @@ The sensor's pins see their largest drop when the bottom row of bumps stops
 just short of the south edge, at (14.5, 4) for VDD and (9, 29) for VSS, and
 the sensor check is run there as well.
 
-The register files are estimated at 3 mW (128x64) and 1 mW (32x46), about
-52 mW in the north band, so the grid is densest there. The analysis takes
-each register file at the larger of its Liberty power at the sustained
-workload and that estimate. The Liberty views give 2.95 to 4.00 mW for each
-128x64, 2.45 mW for each 32x46 and 0.5 mW for the sensor, so every 128x64 has
-0.051 mW added, the least that lifts the lowest result bank to 3 mW. The
-limit is 2% per rail, and 1% at the sensor's supply pins, which the project's
-own script checks.
+At 1.0 GHz the register files are estimated at 3 mW (128x64) and 1 mW
+(32x46), about 52 mW in the north band, so the grid is densest there. The
+analysis takes each register file at the larger of its Liberty power at the
+sustained workload and that estimate. In release 1.0 the Liberty views give
+2.95 to 4.00 mW for each 128x64, 2.45 mW for each 32x46 and 0.5 mW for the
+sensor, so every 128x64 has 0.051 mW added, the least that lifts the lowest
+result bank to 3 mW. The limit is 2% per rail, and 1% at the sensor's supply
+pins, which the project's own script checks. The estimates at 1.1 GHz are
+given under Release 2.0.
 
 Timing budgets
 --------------
@@ -367,306 +462,226 @@ smp_*, tex_*    450 ps      texture unit beside the block
 tile_*          500 ps
 spill_*,        550 ps      L1 is two blocks away
 refill_*
-axi_*           1.0 ns      on the 2.0 ns AXI clock
+axi_*           1.0 ns      on the 1.818 ns AXI clock
 =============== =========== ========================================================
 
 A budget is the external delay on inputs and outputs, counted from the mean
-clock arrival at the port registers. Every port of a budgeted interface has a
-register next to its pin, so at 1.0 GHz an input has 600 ps or more for its
-wire and setup, and an output has the same from clock to pin. Timing is
-signed off at SS, 0.63 V and 100 C with 5% on-chip variation, and hold also
-at FF. The register files have a typical view only, so they are derated by a
-further 10%, and every register-file input needs about 50 ps of hold.
-
-Speed grade at 1.1 GHz (planned)
---------------------------------
-
-Release 2.0 is this block at 1.1 GHz, for the same slot in the chip. It is
-planned and not yet built. It keeps release 1.1's function, register map and
-``ID`` value, its ports, pin order and outline, and its cycle behaviour at
-every port: eight cycles of uncontended latency, four records in and four
-samples out a cycle, the same order of records, the same slot-credit timing
-and the same handshakes. The throttle hysteresis, an ECO in 1.1, becomes part
-of the RTL. Releases 1.0 and 1.1 stay buildable from their release commits.
-Its bench is release 1.1's, with the sensor clock and the reset minimums
-taken from the run's clocks, and it is locked before the RTL work starts.
-
-Clocks and budgets
-~~~~~~~~~~~~~~~~~~
-
-============ ========= ============================================================
-Clock        Period    Relation
-============ ========= ============================================================
-clk_core     0.909 ns  main clock
-clk_axi      1.818 ns  synchronous 1:2, rising edges aligned with clk_core (550 MHz)
-clk_sensor   10.0 ns   asynchronous to both, unchanged
-============ ========= ============================================================
-
-The AXI clock stays the core clock divided by two. An AXI clock kept at
-500 MHz against a 1.1 GHz core would have no fixed phase, and every path
-between the configuration registers and the core would become an
-unsynchronized crossing. The chip must therefore supply 550 MHz on
-``clk_axi``, and the integration notes say so. The requirements give the
-AXI clock as 500 MHz and as synchronous 1:2, and at a 1.1 GHz core only one
-of the two can hold. The plan keeps the ratio, which is a change to the
-customer's text and needs the customer's agreement before the RTL work. If
-500 MHz must stay, the configuration registers and counters cross between
-the domains through synchronized copies and held snapshots, and the
-interface's rules for a ``TEMP_LIMIT`` write at a code's edge and for reads
-of counters are stated again. Scan shift stays at 5.0 ns on
-every clock, and the uncertainties stay at 30, 60 and 300 ps for setup and
-8 ps for hold. The crossings to and from the sensor domain are bounded by
-one core period, 0.909 ns, and paths between the core and AXI domains are
-timed at one core period as before.
+clock arrival at the port registers. Every input goes to a register next to
+its pin, and every output comes from a register or from the multiplexer of
+an output stage. Timing is signed off at SS, 0.63 V and 100 C with 5% on-chip
+variation, and hold also at FF. The register files have a typical view only,
+so they are derated by a further 10%, and every register-file input needs
+about 50 ps of hold.
 
 The delays outside the block are set by its neighbours and by wire, so every
-port budget keeps its value in ns. What is left inside the block at the slow
-corner, after the external delay and the setup uncertainty:
+budget keeps its value in ns at both grades, and the share left inside the
+block shrinks with the period. What is left at the slow corner, after the
+external delay and the setup uncertainty:
 
 =============================== ======== =========== ===========
 Interface                       Outside  Inside at   Inside at
-                                         1.0 GHz     1.1 GHz
+                                         1.1 GHz     1.0 GHz
 =============================== ======== =========== ===========
-in_* (ingest, slot credit)      400 ps   570 ps      479 ps
-smp_*, tex_*                    450 ps   520 ps      429 ps
-tile_*                          500 ps   470 ps      379 ps
-spill_*, refill_*               550 ps   420 ps      329 ps
-axi_* (on clk_axi)              1,000 ps 940 ps      758 ps
+in_* (ingest, slot credit)      400 ps   479 ps      570 ps
+smp_*, tex_*                    450 ps   429 ps      520 ps
+tile_*                          500 ps   379 ps      470 ps
+spill_*, refill_*               550 ps   329 ps      420 ps
+axi_* (on clk_axi)              1,000 ps 758 ps      940 ps
 =============================== ======== =========== ===========
 
-Register paths inside one clock lose 91 ps (core) and 182 ps (AXI).
+Register paths inside one clock have 91 ps (core) and 182 ps (AXI) less at
+1.1 GHz than at 1.0 GHz.
 
-Where 1.0 stands
-~~~~~~~~~~~~~~~~
+Release 2.0
+-----------
 
-Two measurements give the work list. Run 52 timed the routed layouts of
-1.0 and 1.1 with the constraints at 0.909 ns, with the sign-off's own
-parasitics, at both corners, in both modes and on every clock. Only
-``clk_core`` setup at the slow corner fails: 1,179 ends on 1.0 (WNS
--74.4 ps) and 1,158 on 1.1, which are exactly the ends that had less than
-91 ps at 1.0 GHz. No ``clk_axi`` end fails (+29.1 ps), nothing fails at the
-fast corner or in shift mode, and hold does not move. Run 53 took 1.1's
-function through synthesis, placement, the clock tree and global route at
-0.909 ns with only the clock periods changed. After the tree's timing repair
-five ends failed, and all five are clock-gate enables that a port drives in
-the cycle it arrives. On global-route wires those misses stopped the repair
-early, and 243 ends failed (WNS -100.6 ps), most of them link register-file
-writes that had +10.9 ps after the tree. The SLVT share was 14.7%.
+Release 2.0 is the block at 1.1 GHz. It keeps release 1.1's function,
+register map and ``ID`` value, its ports, pin order and outline, and its cycle
+behaviour at every port: eight cycles of uncontended latency, four records in
+and four samples out a cycle, the same order of records, the same slot-credit
+timing and the same handshakes. The one exception is the spill episode that
+needs no page at its choice, which no longer holds its bucket and so removes
+idle cycles at ``smp_*`` that the interface does not allow. The throttle
+hysteresis, an ECO on 1.0's layout in release 1.1, is part of the RTL.
 
-So the logic inside the units closes with the flow's own repair at 0.909 ns,
-on the trial's estimates from placement and global-route wires, and what
-needs the RTL is the ports. No port may drive a clock gate's enable
-or a wide register enable in the cycle it arrives: a gate takes its clock
-about 135 ps after the edge, 180 ps ahead of the port registers from which
-the budgets count, which leaves a port about 100 ps to reach the enable.
+What changed
+~~~~~~~~~~~~
 
-Work list
-~~~~~~~~~
+At 1.1 GHz no port may drive a clock gate's enable or a wide register enable
+in the cycle it arrives. A gate takes its clock about 135 ps after the edge,
+180 ps ahead of the port registers from which the budgets count, which leaves
+a port about 100 ps to reach the enable. In release 1.1 the ports below drove
+such enables. Each change answers one of them, adds no cycle at a port or in
+the tail-update loop, and is described with its unit above. Slacks are at the
+slow corner, from the runs named. Those of run 67 come from the flow's own
+extraction after routing.
 
-============================ ================= ============================================
-Path                         Slack at 0.909 ns Change
-============================ ================= ============================================
-``refill_valid``,            -89 ps (run 53)   The refill port register's gate opens on
-``refill_lane_valid`` to the                   ``refill_ready`` as registered, and the beat
-refill gate                                    flag takes the port's valid
-``spill_ready`` to the spill -101 ps (run 53)  Two-entry output stage
-skid and output gates
-``smp_ready`` to the sample  -4 ps (run 53)    Two-entry output stage
-skid and output gates
-``tile_ready`` to the 256-   -54 ps (run 52)   Two-entry output stage, with the credit
-bit tile output stage                          taken straight from ``tile_ready``
-``in_valid``,                +25 ps (run 53)   As refill, because the rule on ports holds
-``in_lane_valid`` to the                       though the trial meets
-ingest gates
-Spill episode that needs no  bench, run 58     Ends at the choice
-page at its choice
-``spill_left`` to the link   -33 ps (run 53)   Repair first, then a registered per-lane
-register files' writes                         nonzero flag if needed
-Event counters, 32 bits      +8 ps (run 53)    Split at bit 16 with a registered carry
-Core reset fan-out to the    +13 ps (run 53)   A copy of the fan-out stage for the north
-north port valids                              ports, if extraction takes the margin
-============================ ================= ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 18 18
 
-Refill and ingest ports
-  Today the port register of each side loads on its own acceptance
-  (``refill_valid`` and ``refill_ready`` and a lane set), so the port signal
-  drives the gate's enable. In 2.0 each register loads the pins in every
-  cycle in which a beat would enter it, a decision taken from registered
-  state and the pipeline's own stall, never from the port's valid. A one-bit
-  flag takes the acceptance from the port. Only that flag and the handshake
-  logic see the port in its arrival cycle: one AND of three inputs to one
-  flop, against 329 ps (refill) and 479 ps (ingest) inside the block.
+   * - Change
+     - Path
+     - Before
+     - Run 67
+   * - Refill port register loads whenever the registered ``refill_ready`` is
+       high
+     - ``refill_valid`` and ``refill_lane_valid`` to the refill gate's enable,
+       now to ``refill_ready_q`` only
+     - -89 to -102 ps (run 53)
+     - +40.8 ps
+   * - Ingest port and skid registers load from registered state
+     - ``in_valid`` to the ingest gates, now to ``in_ready_q`` only
+     - +25 ps (run 53)
+     - +128.6 ps
+   * - Spill output stage of two entries
+     - ``spill_ready`` to the spill gates, now to the read-pointer copies
+     - -101 to -115 ps (run 53)
+     - +33.8 ps
+   * - Sample output stage of three entries
+     - ``smp_ready`` to the sample gates, now to the read-pointer copies
+     - -3 to -4 ps (run 53)
+     - +106.3 ps
+   * - Tile output stage of two entries, credit from the head flags
+     - ``tile_ready`` to the 256-bit tile stage, now to ``head_valid``
+     - -54 ps (run 52)
+     - +44.2 ps
+   * -
+     - ``tile_ready`` to the credit flop
+     -
+     - +77.9 ps
+   * -
+     - ``in_credit_valid`` at the west edge
+     -
+     - +138.5 ps
 
-  On the refill side ``refill_ready`` is low while the port register holds
-  a beat, so the register loads whenever ``refill_ready`` is high. The
-  ingest side has a skid register behind its port register, because
-  ``in_ready`` is registered and a beat can arrive while the pipeline
-  stalls. A beat that waits in the port register moves to the skid register
-  in the cycle in which a new beat would load, and the port register loads
-  the pins only when it is empty, taken by the merge, or moving to the skid
-  register. The rule that loads it whenever ``in_ready`` is high would
-  overwrite a waiting beat with the pins of a cycle without ``in_valid``,
-  and the planted fault ``ingest_port_loads_on_ready`` shows the bench
-  catching that (``backpressure``).
+The ingest change was made although run 53 met, because the rule on ports
+holds for every port.
 
-  The merge still takes the beat from the port register in the next cycle,
-  so a refill beat and an ingest beat accepted in one cycle are appended
-  refill first, as now, and every acceptance happens in the same cycle as in
-  1.1. No register is put between a pin and the merge, because a refill
-  beat delayed by a cycle could be appended after an ingest beat of its
-  cycle. The port registers clock in idle cycles while they may load, which
-  adds some clock power but no activity on the data.
+The spill episode answers the locked testbench, not a path. At 0.909 ns its
+``backpressure`` run failed on release 1.1 (run 58), with no sample beat in
+cycle 4021 while a record of texture 115 was due. An episode had started on a
+lane below the low mark, the drain had freed pages of that lane during the
+scan, and by the choice the lane had more free pages than the high mark.
+Release 1.1 still measured the bucket, which held it from D0 for about six
+cycles, and then moved nothing. Release 2.0 ends such an episode at the
+choice (see Scheduling, spill and throttle). An episode that moves pages is
+not changed. The run passes on release 2.0 (run 67).
 
-Spill, sample and tile outputs
-  Today each output has a port register and a skid register, and the ready
-  signal decides in its arrival cycle which of them loads, so it drives the
-  enables of about 260 flops (tile, spill) or 230 (sample) and their clock gates.
-  In 2.0 each becomes two equal entries with a write pointer, a read pointer
-  and a valid flag each. A beat from inside the block is written into the
-  entry that the write pointer names, a decision taken from registered
-  state, so the gates' enables no longer see the port. The ready signal
-  moves only the read pointer and clears one valid flag. The port is a 2:1
-  multiplexer from the two entries. The read pointer is kept in one copy
-  for each group of 8 to 16 bits, each loaded with the same next value, so
-  that no select net spans the pin row. The multiplexer then costs about
-  20 ps of the output budget (329, 379 and 429 ps inside) and the select
-  copies a register's clock-to-output. Two entries hold exactly what the port
-  and skid registers hold now, so the beats offered in every cycle are the
-  same.
+What was not needed
+~~~~~~~~~~~~~~~~~~~
 
-  The spill side keeps its rule of two beats in three cycles, which the two
-  entries alone would not give: with both full and ``spill_ready`` high,
-  they leave in two cycles in a row. The rule comes from the reservation
-  that lets at most two spill beats be read and not yet sent, and from the
-  read's latency, as now. A beat that frees an entry lets the next read
-  start a cycle later, and that beat reaches the port two cycles after its
-  read, so a third beat is offered at the earliest three cycles after the
-  first. The bench checks the rate in every cycle, and the planted fault
-  ``spill_third_beat`` shows it failing.
+The layout closed without the other items planned for release 2.0, so
+none of them was made. None of them would change a value at any port, so each
+can still be made if the sign-off's extraction takes the margin.
 
-  The slot credit must still follow the last tile beat by exactly one
-  cycle. The credit flop takes ``tile_ready`` with the head entry's valid
-  and last-quad flags, two registered signals, so the path is the pin, one
-  AND gate and the flop, placed at the tile pins in the north-east. The
-  credit's slot register loads the head entry's slot in every cycle,
-  without an enable, so ``tile_ready`` drives no enable there either. The
-  credit then crosses the die to the west edge as an output, within the
-  479 ps of the ingest budget, about 200 um of upper-layer wire.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
 
-Spill episode that needs no page
-  The bench at 0.909 ns found an episode that starts on a lane below the
-  low mark, while the drain frees pages of that lane during the scan (one
-  cycle a bucket), so that by the choice the lane has more free pages than
-  the high mark. Releases 1.0 and 1.1 still measure the bucket, which holds
-  it away from D0 for about six cycles, and then move nothing, so the drain
-  can idle although records are due, with no spill beat near. The interface
-  allows idle cycles only around spill beats and the throttle, and the bench
-  counts the cycles from 16 before a spill beat to 8 after it as around one.
-  In 2.0 the choice compares the triggering lane's free pages with the high
-  mark and ends the episode there when no page is needed, so the bucket is
-  never held. An episode that moves pages holds its bucket for the same six
-  cycles before its first beat, which lies within that window, so it is
-  not changed. The locked bench's ``backpressure`` run at 0.909 ns checks
-  the change.
+   * - Item
+     - Path
+     - Run 67
+   * - Registered per-lane flag that ``spill_left`` is nonzero
+     - ``spill_left`` to the link register files' write mask, the block's
+       worst path
+     - +15.5 ps
+   * - Event counters split at bit 16 with a registered carry
+     - worst counter bit
+     - +22.2 ps
+   * - Shorter A1 match in the tail update
+     - ``tail_release_page``, ``head_offset_q``, ``a1_hit_bucket``
+     - +68.9, +68.4 and +86.9 ps
+   * - Copy of the core reset's fan-out stage for the north ports
+     - ``spill_valid``
+     - +28.5 ps
+   * - Later clocks for the register files
+     - see Clock tree
+     -
 
-Link writes from the spill read
-  The spill's read of a head page drives the link register files' write
-  port through 22 levels from ``spill_left``. It closed after the tree in
-  run 53 and was left by the early stop at global route. Once the port paths
-  are gone it is repaired first. If a miss remains, a per-lane flag that
-  ``spill_left`` is nonzero is kept as a register from its next value, which
-  removes the 8-bit compare at the head of the path and changes no value in
-  any cycle.
+Run 67
+~~~~~~
 
-Event counters
-  The eight 32-bit counters close with 8 ps, which extraction can take. If
-  they miss, each is split at bit 16. The low half counts as now and
-  registers its carry, and the high half adds it a cycle later. An AXI read
-  returns the high half plus a pending carry, so every read gives the value
-  that a single 32-bit counter would hold in that cycle. A counter write
-  honours its byte enables. In its cycle the high half takes the written
-  bytes, and the bytes not written from the high half plus the pending
-  carry, the pending carry is cleared, and the low half's carry of that
-  cycle is dropped with its increment, because the interface drops the
-  increment of the cycle in which a counter is written. A write of byte 0
-  alone to a counter at 0x0003_FFFF plus four events then gives
-  0x0004_0000, as the single counter does.
+Run 67 is the first routed layout of release 2.0. Its figures come from the
+flow's own extraction and will be replaced by those of the sign-off, which
+has not yet been run on this layout.
 
-Tail update
-  The loop from the A1 match and allocation to the A3 tail append must take
-  one bucket's records on back-to-back cycles, so it gets no stage. It
-  failed by 35 ps on 1.0's routed layout at 0.909 ns and closed with the
-  flow's repair in run 53. Its registers (``a1_hit``, ``a1_closing``, the
-  descriptors' ``tail_*``, ``head_offset_q`` and ``empty_q``) are watched at
-  every stage, and if they miss, the match is shortened in place, for
-  example by comparing each lane's key with the open buckets before A1 and
-  keeping only the selection in A1.
-
-None of these changes adds a cycle at a port or in the tail-update loop, so
-the latency stays eight cycles (A0 to A3, D0 to D3), four records enter and
-four samples leave a cycle, the refill order and the credit cycle are kept,
-and the counters read the same values.
+============================================================ =====================
+Figure                                                       Run 67
+============================================================ =====================
+Setup, ``clk_core`` at SS                                    +15.5 ps
+Setup, ``clk_axi`` at SS                                     +160.8 ps
+Hold at FF                                                   +14.8 ps
+Logic cells after routing                                    60,372
+Hold cells among them                                        3,730
+SLVT share of cells                                          14.06%
+WNS at global placement (ideal clocks, before any repair)    -179.6 ps, 74 ends
+WNS after the clock tree and its repair                      +2.0 ps
+WNS after global route                                       +3.2 ps
+============================================================ =====================
 
 Reset minimum lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-The rule of the interface document (Clocks and resets) gives 44
-``clk_core`` cycles (40.0 ns), 8 ``clk_axi`` cycles (14.5 ns) and 8
-``clk_sensor`` cycles (80 ns) at the speed grade's clocks. The core reset is
-set by the sensor domain, which must see it for three of its own edges, so
-in ns it hardly changes: 8 core periods, 30 ns and 2 ns make 39.27 ns, or
-43.2 cycles. At 1.0 GHz the same rule gives exactly 40 ns, which is why the
-count there is 40. Kept at 40 cycles, the core reset would last 36.4 ns at
-1.1 GHz and fall 2.9 ns short of the rule.
+The rule of the interface document (Clocks and resets) gives each reset's
+minimum at the clocks in use. The core reset is set by the sensor domain,
+which must see it for three of its own edges, so in ns it hardly changes and
+its count in core cycles rises at 1.1 GHz. The AXI and sensor resets keep
+their counts. The testbench takes the counts from the run's clocks.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Dynamic power rises with the clock. For IR analysis the register files are
-taken at 3.3 mW (128x64) and 1.1 mW (32x46), the 1.0 GHz estimates scaled to
-1.1 GHz, so about 57 mW goes into the north band against 52 mW. The limits
-stay 2% per rail and 1% at the sensor's pins, within the same outline and
-grid. Release 1.1 drops 1.61% and 1.56% with the bumps at the worst offset
-(run 50). Scaled by the 10% more current of the register files and the logic,
-that is about 1.8%, an estimate that rests on the typical-only register-file
-models. At the sensor's pins 1.1 drops 0.087% at the rails' worst offsets
-and 0.126% at the pins' own (run 50), so about 0.14% at 1.1 GHz against
-the 1% limit. The grid stays as it is unless the first routed layout of 2.0
-shows otherwise, and the analysis takes each register file at the larger of
-its Liberty power at the workload and the scaled estimate.
+Dynamic power rises with the clock. For IR analysis each register file is
+taken at the larger of its Liberty power at the workload and the 1.0 GHz
+estimate scaled to 1.1 GHz, 3.3 mW for a 128x64 and 1.1 mW for a 32x46. Run
+66, release 1.1's RTL routed at 0.909 ns, gives these figures:
+
+========================================== ==============
+Figure                                     Run 66
+========================================== ==============
+Lowest 128x64 at the workload              3.222 mW
+32x46 at the workload                      2.686 mW
+Total power                                92.5 mW
+Static IR drop, VDD                        1.71%
+Static IR drop, VSS                        1.78%
+========================================== ==============
+
+The limit is 2% per rail. These figures rest on the register files'
+typical-only views and are estimates. Release 2.0's own figures come from its
+sign-off. The grid is that of release 1.0.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
-Flops, clock gates and clock buffers stay LVT. Repair may use SLVT up to
-the limit of 32% of cells. Release 1.1 uses 7.3% and the trial 14.7% at
-global route, so the limit leaves room. Leakage at the slow corner rises
-with every SLVT cell, so a flop or gate is never swapped to SLVT to close a
-path that the RTL changes above would remove.
+Flops, clock gates and clock buffers stay LVT. Repair may use SLVT up to the
+limit of 32% of cells. Run 67 uses 14.06%.
+Leakage at the slow corner rises with every SLVT cell, so no flop or gate is
+swapped to SLVT to close a path that a change of the RTL can remove.
 
 Clock tree
 ~~~~~~~~~~
 
-At 1.0 GHz the ``clk_core`` tree's insertion delay ran from 130 to 313 ps at
-the slow corner (175 to 310 ps in the trial). The early end is the clock
-gates and the register files, which the tree aims early on purpose, and
-both sides of the worst paths sit there: run 52's worst queue-manager path
-(``spill_left`` to a link register file's write address) loses 99 ps to a
-capture clock that arrives early at the register file. The tree for 2.0
-keeps 1.0's structure: the register files on the register tree, the wire
-setting and the buffers. Clocking the link register files later would cost
-their read paths (the link read back in the next cycle, through the
-buffer's multiplexer, into D1's head move) as much as it gains on the
-write, and every register-file input needs about 50 ps of hold more at the
-fast corner. So the registered nonzero flag of the work list comes first.
-The register files' clocks move only if the setup of their read paths and
-the hold of their inputs at both corners show the room for it. Once no port
-drives a gate, the gates may stay early, because every path into their
-enables then starts at a register. ``clk_axi`` is again balanced to
+The ``clk_core`` tree keeps release 1.0's structure: the register files on
+the register tree, the wire setting and the buffers. The register files are
+aimed about 40 ps ahead of the registers at the slow corner. In run 67 they
+arrive about 100 ps ahead instead, because the registers' arrival rises after
+the taps are placed. The early capture clock is why the write paths into the
+link register files are the block's worst paths. ``make clock-report``
+measured the insertion delay on runs 66 and 67:
+
+==================== ====================== ========
+Sinks                Insertion delay at SS  Runs
+==================== ====================== ========
+Registers            277.8 to 307.1 ps      66, 67
+Register files       159.2 to 224.4 ps      66
+==================== ====================== ========
+
+The register files' clocks were not moved. A later clock would cost their
+read paths (the link read back in the next cycle, through the write buffer's
+multiplexer, into D1's head move) about as much as it gains on the writes,
+and every register-file input would need more hold at the fast corner. The
+clock gates may stay early, because no port drives a gate's enable and
+every path into the enables starts at a register. ``clk_axi`` is balanced to
 ``clk_core`` at both corners, because the paths between them are timed at
 one core period.
-
-The copy of the core reset's fan-out stage for the north ports, if it is
-needed, sits behind the test-mode bypass multiplexer like the stage itself,
-so that the ports' gating does not depend on an unscanned flop in test
-mode.
