@@ -47,17 +47,23 @@ A tile holds 16 quads, so 64 pixels.
 Clocks and resets
 -----------------
 
-============= ======= ===========================================================
-Port          Period  Notes
-============= ======= ===========================================================
-clk_core      1.0 ns  every data interface
-clk_axi       2.0 ns  AXI4-Lite, synchronous 1:2, rising edges aligned with clk_core
-clk_sensor    10.0 ns sensor reference, asynchronous to both
-rst_core_n    \       core reset, active low, shared with resolve, the texture
-                      unit and L1's spill store
-rst_axi_n     \       AXI reset, active low, local
-rst_sensor_n  \       sensor reset, active low, local
-============= ======= ===========================================================
+============= ======== ===========================================================
+Port          Period   Notes
+============= ======== ===========================================================
+clk_core      0.909 ns every data interface, 1.1 GHz
+clk_axi       1.818 ns AXI4-Lite, synchronous 1:2, rising edges aligned with
+                       clk_core (550 MHz)
+clk_sensor    10.0 ns  sensor reference, asynchronous to both
+rst_core_n    \        core reset, active low, shared with resolve, the texture
+                       unit and L1's spill store
+rst_axi_n     \        AXI reset, active low, local
+rst_sensor_n  \        sensor reset, active low, local
+============= ======== ===========================================================
+
+These are the clocks of release 2.0. The block also runs at the 1.0 GHz
+grade's clocks (``clk_core`` 1.0 ns, ``clk_axi`` 2.0 ns, ``clk_sensor``
+10.0 ns). Where a count in core cycles depends on the clocks, as for the
+reset minimums and the throttle's delay after a strobe, both are given.
 
 Each reset is synchronized to its own clock, on assertion and on release,
 through three flops. The domain's logic is therefore in reset from the third
@@ -77,16 +83,17 @@ holds. The sensor reset is seen by the core and AXI domains too, but their
 clocks are faster, so they see it well within its own 8 edges. The sum is
 rounded up to whole cycles of the reset's own clock.
 
-============ =========================== ===============================
-Reset        1.0, 2.0 and 10.0 ns clocks 0.909, 1.818 and 10.0 ns clocks
-============ =========================== ===============================
-rst_core_n   40 clk_core cycles (40 ns)  44 clk_core cycles (40.0 ns)
-rst_axi_n    8 clk_axi cycles (16 ns)    8 clk_axi cycles (14.5 ns)
-rst_sensor_n 8 clk_sensor cycles (80 ns) 8 clk_sensor cycles (80 ns)
-============ =========================== ===============================
+============ =============================== ===========================
+Reset        0.909, 1.818 and 10.0 ns clocks 1.0, 2.0 and 10.0 ns clocks
+============ =============================== ===========================
+rst_core_n   44 clk_core cycles (40.0 ns)    40 clk_core cycles (40 ns)
+rst_axi_n    8 clk_axi cycles (14.5 ns)      8 clk_axi cycles (16 ns)
+rst_sensor_n 8 clk_sensor cycles (80 ns)     8 clk_sensor cycles (80 ns)
+============ =============================== ===========================
 
 At a 0.909 ns core clock the core reset needs 7.27 + 30 + 2 = 39.27 ns, which
-is 43.2 cycles, so 44.
+is 43.2 cycles, so 44. At 1.0 ns it needs 8 + 30 + 2 = 40 ns, exactly 40
+cycles.
 
 The clocks run throughout a reset. At power-up all three resets are asserted
 together for at least their minimum lengths. The block's state before a reset
@@ -148,7 +155,8 @@ exactly one record for every pixel of a slot for which it holds a credit, in
 any order and any lane mask, and no record for a slot it does not hold.
 ``in_credit_valid`` has no ready: resolve takes every credit. It is high for
 one cycle, in the cycle after the last beat of that slot's tile transfers at
-``tile_*``.
+``tile_*``. ``in_credit_slot`` is valid only while ``in_credit_valid`` is
+high, and it can change in any cycle in which ``in_credit_valid`` is low.
 
 ``in_ready`` can be low for these reasons: the domain is in reset, a refill
 beat takes the ingest pipeline in this cycle (refill wins), the pipeline is
@@ -202,8 +210,7 @@ Latency
   The specification requires at most 10. Counted by edge: ``t`` loads the A0
   port register, ``t+1`` A1, ``t+2`` A2, ``t+3`` A3, ``t+4`` the record-bank
   write, ``t+5`` the D0 pick, ``t+6`` the D1 head and bank read, ``t+7`` the
-  D2 data into the ``smp_*`` port registers, and at ``t+8`` the beat
-  transfers.
+  D2 data into the sample output stage, and at ``t+8`` the beat transfers.
 
 Texture return (east, 450 ps budget)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -496,6 +503,13 @@ not. The episode ends when they have moved, and a new one can then start.
 Choosing the bucket takes up to ``NUM_BUCKETS`` cycles, so a spill beat can
 follow the fall below ``low`` by that much. Refill beats are taken only while
 every lane has more free pages than ``high``.
+
+The drain can free pages of the triggering lane while the bucket is chosen. If
+that lane's free pages have reached ``high`` by the choice, the episode ends
+at the choice. No bucket is held from the drain and nothing moves, and the
+drain goes on as if no episode had started. Releases 1.0 and 1.1 still
+measured the chosen bucket in this case and held it from the drain for about
+six cycles. This is the one change at the ports from release 1.1.
 
 Because a bucket with an open batch is never spilled and order within a
 bucket and lane is kept across both ports, the block can take every record of
