@@ -14,22 +14,22 @@ holds and the refill and ingest beats taken together in ``spill``, and the
 slot credits of tiles whose last beats wait in ``backpressure``. You can also start each alone with ``+test=backlog``,
 ``+test=close_key``, ``+test=link_buffer`` or ``+test=spill_whole``.
 
-Release 1.1 is verified with the same bench, changed by the ECO's bench
-patch, which ``make eco-sources`` applies to a copy of ``tb/`` together with
-the RTL patch. The patch adds the throttle's hysteresis to the model, the
-hysteresis phases to the ``throttle`` run and the release field to the
-``registers`` run. Where this document describes those, it describes
-release 1.1. The release 1.0 bench has the throttle of the 1.0 rule and no
-release field.
+This document describes the verification of release 2.0 at 1.1 GHz. The
+bench in ``tb/``, all but the probes file, is locked for 2.0 together with the
+specification's limits. It holds the throttle's hysteresis, the release field
+of ``TEMP_LIMIT``, the sensor clock's own period, the reset minimums of the
+run's clocks and the directed cases of the speed grade. Releases 1.0 and 1.1
+are verified at their release commit with the bench as it stood there.
 
 Running the bench
 -----------------
 
 Sign-off builds the bench with Verilator (``--binary --timing``) and runs it
 from the project root once for each entry of the bench's plusargs in
-``design.json``, with ``+period_ns=1`` added last. For your own runs, build
-the same files with ``--timescale 1ns/1ps`` and a model of the ICG cell, then
-start the binary with, for example, ``+test=spill +period_ns=1``. An optional
+``design.json``, with the core period of the design description added last
+(``+period_ns=0.909``). For your own runs, build the same files with
+``--timescale 1ns/1ps`` and a model of the ICG cell, then start the binary
+with, for example, ``+test=spill +period_ns=0.909``. An optional
 ``+seed=N`` changes the random stream. The bench also runs in the project's
 four-state simulator (see ``tools/``), where an unknown control output after
 reset fails the run.
@@ -52,26 +52,22 @@ core cycles.
 
 Every reset that the bench applies for its minimum length takes the count
 that the rule of the interface document (Clocks and resets) gives for the
-run's clocks, so ``reset_min`` tests 40, 8 and 8 cycles at a 1.0 ns core
-clock and 44, 8 and 8 at 0.909 ns. The run prints the counts it uses.
+run's clocks, so ``reset_min`` tests the minimums of the clock set it runs
+at. The run prints the counts it uses.
 
-To run the bench of release 1.1 at the 1.1 GHz speed grade's clocks (0.909,
-1.818 and 10.0 ns), use ``make eco-bench-speed-grade``. It writes a design
-description with those periods into a build folder of its own and runs the
-sign-off bench check on it, so the clock items check the stated periods.
+``make bench-1ghz`` runs the bench at the 1.0 GHz grade's clocks (1.0, 2.0
+and 10.0 ns). It writes a copy of the design description with those periods
+into a build folder of its own and runs the sign-off bench check on it, so
+the clock items check the stated periods there too.
+
 The simulator places edges on a 1 ps grid, so the bench places every core
 edge from time 0 rather than from the edge before. The core clock then runs
 at a mean of 0.909 ns (the check measures 0.90899 ns) and keeps its exact
 ratio to the sensor clock, where half periods of 0.455 ns would make it
 0.910 ns. The register-file models compare the times of a read and a write
 in real time for the same reason, since at 0.909 ns two edges can fall in
-one nanosecond.
-
-The twelve runs take about 10 seconds together in Verilator on the RTL of
-release 1.0, 3 of them in ``buckets``. The sign-off bench check of release
-1.1's patched copy, before the ``buckets`` and ``spill`` phases of the link
-write buffer and the closing key were added, took 9.4 seconds, 1.8 of them
-in the ``throttle`` run.
+one nanosecond. The sign-off check allows 40 seconds for the twelve runs
+together.
 
 Every run ends with summary lines for the register-file clock gates and the
 link write buffer (see Probes) and one for the idle check at ``smp_*``::
@@ -99,7 +95,7 @@ File                        Contents
 ``sq_rtl_probes.sv``        checks and counts bound to the register files,
                             the bucket match, the queue manager and the drain
                             scheduler: clock gates, bucket close and free,
-                            link write buffer, spill beats
+                            link write buffer, spill beats (not locked)
 =========================== ===================================================
 
 Every partner model drives its outputs just after a rising edge and samples
@@ -194,28 +190,29 @@ which it arrives, before the register read that sees it.
 
 No other gap is allowed. In particular there is none for the cycles after
 ``smp_ready`` rises, for a batch that crosses a page, or between two batches
-of one bucket, nor for a spill episode that moves no record. Releases 1.0
-and 1.1 have such a gap: an episode that starts on a lane below the low mark,
-which has refilled above the high mark by the time the bucket is chosen,
-still measures the bucket and holds it away from D0 for about six cycles,
-and the drain can idle for up to five. The ``backpressure`` run at 0.909 ns
-meets it (run 58) and fails, as it should. The first three idle cycles of a run are reported as
-``BENCH FAIL`` lines with the cycle, the phase, how long ``smp_ready`` has
-been high, whether a batch was open and the oldest waiting record. Up to 17
-more are printed as ``idle:`` lines, and a run with more than three fails
-once more with the total.
+of one bucket, nor for a spill episode that moves no record. Releases 1.0 and
+1.1 have such a gap. An episode that starts on a lane below the low mark,
+which has refilled above the high mark by the time the bucket is chosen, still
+measures the bucket and holds it away from D0 for about six cycles, and the
+drain can idle for up to five. The ``backpressure`` run at 0.909 ns meets it
+on release 1.1 and fails (run 58). Release 2.0 ends such an episode at its
+choice, and the run passes (run 67). The first three idle cycles of a run are
+reported as ``BENCH FAIL`` lines with the cycle, the phase, how long
+``smp_ready`` has been high, whether a batch was open and the oldest waiting
+record. Up to 17 more are printed as ``idle:`` lines, and a run with more than
+three fails once more with the total.
 
 Probes
 ~~~~~~
 
 ``sq_rtl_probes.sv`` binds two checkers and two counters to modules of the
-design. Sign-off's
-bench may not reach inside the design, so this file is not part of it.
-Instead the sign-off configuration declares a second bench of the same top,
-with the probes added and ``+probes`` after each of the twelve runs. The
-coverage and mutant checks run both benches, and with ``+probes`` a run
-fails unless it finds all 20 register files. For your own runs, add the
-file to the build and ``+probes`` to the arguments.
+design. Sign-off's bench may not reach inside the design, so this file is not
+part of it, and it is not locked with the bench. Instead the sign-off
+configuration declares a second bench of the same top, with the probes added
+and ``+probes`` after each of the twelve runs. The coverage and mutant checks
+run both benches, and with ``+probes`` a run fails unless it finds all 20
+register files. For your own runs, add the file to the build and ``+probes``
+to the arguments.
 
 ``regfile_clock_check`` sits in each of the 20 register-file models, which
 every build holds, the flattened RTL of the mutant runs included. From the
@@ -588,34 +585,70 @@ not show the state they depend on.
 Planted faults
 --------------
 
-Sign-off plants four faults of the block's own hazards, each in a copy of the
-project, and passes only if a check that passes on the clean design fails on
-the copy. The patches are kept in ``tests/cases/faults/``.
+Sign-off plants eight faults of the block's own hazards, each in a copy of
+the project, and passes only if the check that the fault's entry names passes
+on the clean design and fails on the copy. The patches are kept in
+``tests/cases/faults/`` and apply to release 2.0's RTL. The ingest faults and
+the late credit were rebased onto the port registers that load from
+registered state and onto the two-entry tile output.
 
-=========================== ============================================ ==============================
-Fault                       Patch                                        Caught by
-=========================== ============================================ ==============================
-``link_write_not_buffered`` A link write goes to the register file even  ``bench``: the register-file
-                            while a crossing reads its word, instead of  model stops the run on a read
-                            waiting in the write buffer. The design's    and a write of one address
-                            own assertion on that collision is removed
-                            too, as a netlist has none.
-``code_request_one_flop``   The code request reaches the core domain     ``crossings``: the first stage
-                            through one flop instead of a two-flop       feeds logic, not a second flop
-                            synchronizer.
-``refill_after_ingest``     When a refill beat and an ingest beat are    ``bench``: the model sees the
-                            accepted in one cycle and the ingest beat    ingest record leave ahead of
-                            can go straight to the head of the merge,    the refill record of its cycle
-                            the ingest beat is appended first.
-``credit_one_cycle_late``   The slot credit leaves two cycles after the  ``bench``: the model sees the
-                            last tile beat instead of one.               credit 2 cycles after the last
-                                                                         beat of its tile
-=========================== ============================================ ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Fault
+     - Patch
+     - Caught by
+   * - ``link_write_not_buffered``
+     - A link write goes to the register file even while a crossing reads its
+       word, instead of waiting in the write buffer. The design's own
+       assertion on that collision is removed too, as a netlist has none.
+     - ``bench``: the register-file model stops the run on a read and a
+       write of one address
+   * - ``code_request_one_flop``
+     - The code request reaches the core domain through one flop instead of
+       a two-flop synchronizer.
+     - ``crossings``: the first stage feeds logic, not a second flop
+   * - ``refill_after_ingest``
+     - When a refill beat and an ingest beat are accepted in one cycle and
+       the ingest beat is the only one waiting on the ingest side, in the
+       port or the skid register, the ingest beat is appended first.
+     - ``bench``: the model sees the ingest record leave ahead of the refill
+       record of its cycle
+   * - ``credit_one_cycle_late``
+     - The last-beat decision of the tile output (``tile_ready`` with the
+       head's valid and last-quad flags) is registered once more, so the slot
+       credit leaves two cycles after the last tile beat.
+     - ``bench``: the model sees the credit 2 cycles after the last beat of
+       its tile
+   * - ``spill_third_beat``
+     - The spill reads a third beat while two are reserved, so spill beats
+       can leave in three cycles in a row.
+     - ``bench``: the rate check sees a third beat within three cycles
+   * - ``refill_back_to_back``
+     - ``refill_ready`` stays high in the cycle after an accepted beat.
+     - ``bench``: the rate check sees refill beats in two cycles in a row
+   * - ``ingest_port_loads_on_ready``
+     - The ingest port register loads the pins whenever ``in_ready`` is high,
+       while a waiting beat moves to the skid register only when a new beat
+       arrives, as in release 1.1. A waiting beat is then overwritten by the
+       pins of a cycle that brings no record.
+     - ``bench``: the scoreboard sees a record out of order. Whether the
+       locked bench still catches it at 0.909 ns is not yet known.
+   * - ``counter_split_loses_carry``
+     - Each counter is kept in two 16-bit halves with a registered carry, and
+       a write clears a pending carry without adding it.
+     - ``bench``: the ``registers`` run's read of ``RECORDS_IN`` after a
+       write of byte 0 across a carry
+
+On the two-entry tile output the late-credit fault fails every run of the
+bench, each with the credit two cycles after the last beat. The sign-off's
+fault check on release 2.0 runs with its sign-off, which is pending.
 
 The link write buffer is reached by nine of the twelve runs. The table gives
 the counts of the link-buffer probe (see Probes), summed over the four
-lanes, from the Verilator build of the bench with the probes on the RTL
-(seed 1).
+lanes, from the Verilator build of the bench with the probes on release
+1.0's RTL at 1.0 ns (seed 1). They have not been taken again on 2.0's RTL.
 
 ================ ========== ============= ========== ====== =========
 Run              Link reads Read and      Read of a  Merged Forwarded
@@ -646,17 +679,15 @@ change the bench.
 
 A crossing needs no layout, so the crossing fault synthesizes its copy again
 and writes the unplaced netlist as that copy's final DEF (``make
-netlist-def``). The fault check took 8 minutes with two jobs, and 28 minutes
-on a heavily loaded machine, most of it in the two bench builds and the two
-crossing searches.
+netlist-def``).
 
 Known failures
 --------------
 
-None. Every run passes with the idle check on, and no run leaves an idle
-cycle at ``smp_*`` while a record is due. The backlog phase drains at 4.000
-samples a cycle, also in the parts that stream more records into the
-backlogged textures.
+None on release 2.0's RTL. In run 67 all 17 items of the sign-off's bench
+check pass at 0.909 ns, with the idle check on in every run. The
+``backpressure`` run, which failed on release 1.1 at 0.909 ns (run 58),
+passes there.
 
 Mutant proofs
 -------------
@@ -666,10 +697,8 @@ bench, and it names each mutant that no run catches. A survivor is settled in
 one of two ways: a directed test that catches it, or a proof that the mutant
 changes no output of its unit in any cycle after reset. ``make
 mutant-proofs`` runs every proof listed in ``tests/cases/mutants/proofs.toml``
-and fails unless each one gives the result that the list expects. ``make
-eco-mutant-proofs`` runs the free-list proof and its bad input on release
-1.1's patched RTL (``--source``), because that mutant survives in 1.1's draw
-as well.
+on the RTL of the checkout and fails unless each one gives the result that
+the list expects.
 
 Each survivor is written as a patch of the RTL in ``tests/cases/mutants/``.
 The head of the patch quotes the check's description of the mutant and says
@@ -736,15 +765,16 @@ For a longer attempt on one proof you can override the list with
 scripts/mutant_proof.py --budget 2700 --engine pdr
 bucket_match_hit_closing``. Without them every entry runs as listed.
 
-The survivors of both draws and how each stands:
+The survivors of both draws on release 1.0's RTL and how each stands are
+listed below. Release 2.0 changes ``ingest``, ``drain_scheduler`` and
+``reassembly``, so its draws can differ, and they are taken by its
+sign-off.
 
 ============================ ============ ========================================
 Mutant                       Settled by   Reason
 ============================ ============ ========================================
 18, default draw, free-list  proof        Equal from reset (``dprove``), on the
-reset of lane 1                           RTL of 1.0 (``make mutant-proofs``)
-                                          and on 1.1's patched RTL (``make
-                                          eco-mutant-proofs``).
+reset of lane 1                           RTL of releases 1.0 and 1.1.
 23, default draw, spill      none         It shows only where a spill beat takes
 count of bucket 14                        the last available record of a bucket,
                                           which the spill sizing never does. A
@@ -760,3 +790,76 @@ bucket of lane 1                          an open bucket and matches the closing
 4, draw with ``--seed 2``,   directed     The closing-key phase of ``buckets``.
 closing key                  test
 ============================ ============ ========================================
+
+Own checks
+----------
+
+The project's own scripts cover what the sign-off command does not measure,
+and each fails on a miss. ``make check-self-test`` in CI shows the scan, Vt,
+view, reset X, random-start, sensor-drop and pin checks failing on bad inputs
+of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Target
+     - Check
+     - Runs in
+   * - ``check-scan``
+     - a shift simulation through every scan chain of the final netlist
+     - ``make signoff``
+   * - ``check-reset-x``
+     - a short four-state simulation in which no control output is unknown
+       after reset
+     - CI, ``make signoff``
+   * - ``check-random-start``
+     - every bench run on the RTL from three random two-state starts, with
+       every assertion enabled
+     - CI, ``make signoff``
+   * - ``check-floorplan``
+     - the frozen outline, macro placement and orientation, the register
+       files' channels, the sensor's place, halo and blockage, pin edges and
+       lane order, signal layers and scan chains, with the utilization
+       reported
+     - ``make signoff``, and on the placed design in CI
+       (``check-floorplan-placed``)
+   * - ``check-pins``
+     - every signal pin against release 1.1's table: name, direction, layer,
+       edge, place and order
+     - ``make signoff``, and on the placed design in CI
+       (``check-pins-placed``)
+   * - ``check-sensor-drop``
+     - the static drop at the sensor's supply pins within 1%, at the rails'
+       worst bump offsets and at the pins' own
+     - ``make signoff``
+   * - ``check-vt``
+     - the SLVT share of the standard cells in the final netlist, at most
+       32%
+     - ``make signoff``
+   * - ``check-views``
+     - the LEF abstract against the layout, and the Liberty views in a top
+       that holds the block alone against the flat layout at each corner
+     - ``make signoff``
+   * - ``clock-report``
+     - insertion delay and skew of every clock at both corners in ``func``
+       and ``shift`` mode, from the final layout with its extracted wires,
+       failing where a clock has no timed register or no skew report
+     - ``make signoff``
+
+Not yet run
+-----------
+
+The sign-off of release 2.0's layout has not been run. Run 67 gives the
+routed layout with the flow's own figures and the bench at 0.909 ns, but
+none of the following yet stands for 2.0:
+
+- ``make signoff``, with the bench on the synthesized and final netlists,
+  coverage, mutants, the planted faults, timing with the sign-off's
+  parasitics, IR drop and the own checks above,
+- ``make bench-1ghz``, which has no recorded run on 2.0's RTL yet,
+- the link-buffer counts and the mutant survivors of this document, which
+  come from release 1.0's RTL.
+
+Whether the locked bench at 0.909 ns still catches the planted fault
+``ingest_port_loads_on_ready`` is not yet known.
