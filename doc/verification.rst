@@ -633,8 +633,10 @@ registered state and onto the two-entry tile output.
        while a waiting beat moves to the skid register only when a new beat
        arrives, as in release 1.1. A waiting beat is then overwritten by the
        pins of a cycle that brings no record.
-     - ``bench``: the scoreboard sees a record out of order. Whether the
-       locked bench still catches it at 0.909 ns is not yet known.
+     - ``bench``: the scoreboard sees a record out of order. Only the
+       random traffic of ``backpressure`` reaches the case. At 0.909 ns it
+       did not on release 1.1's RTL, and it does on 2.0's (run 67's
+       fault check, at 1,832 ns).
    * - ``counter_split_loses_carry``
      - Each counter is kept in two 16-bit halves with a registered carry, and
        a write clears a pending carry without adding it.
@@ -861,5 +863,3 @@ none of the following yet stands for 2.0:
 - the link-buffer counts and the mutant survivors of this document, which
   come from release 1.0's RTL.
 
-Whether the locked bench at 0.909 ns still catches the planted fault
-``ingest_port_loads_on_ready`` is not yet known.
