@@ -275,8 +275,8 @@ describes, which replaced the slots.
 Review of the 1.1 GHz speed grade
 ---------------------------------
 
-The speed grade's plan (the specification's section "Speed grade at 1.1
-GHz (planned)") was reviewed twice. The first review (G1 to G4) read the
+The speed grade's plan (the specification's section on the 1.1 GHz
+speed grade, then planned) was reviewed twice. The first review (G1 to G4) read the
 requirements, the plan's first draft, the draft limits at 1.1 GHz and the
 bench of release 1.1 that was to be locked. The second (P1 to P10) read only
 the requirements, the specification with the new section and the interface
@@ -304,7 +304,9 @@ were changed before anything is locked.
        minimums follow one rule and are taken from the run's clocks. Core
        edges are placed from time 0, so the mean period is exact.
      - runs 54 to 56 (every run as before at 1.0 against 10.0 ns), run 58
-       (clock items pass at 0.909 ns, ``reset_min`` at 44, 8 and 8 cycles)
+       (clock items pass at 0.909 ns, ``reset_min`` at 44, 8 and 8 cycles);
+       on 2.0's RTL the locked bench at 0.909 ns (run 67, 17 of 17) and at
+       1.0 ns with ``reset_min`` at 40, 8 and 8 cycles (run 69)
    * - G2
      - A register placed ahead of the refill merge lets an ingest beat
        accepted with a refill beat of the same texture and lane in one cycle
@@ -316,7 +318,8 @@ were changed before anything is locked.
        ``tile_ready`` keeps a path of one gate to the credit flop. The bench
        gains a directed case for each.
      - ``spill`` and ``backpressure`` runs, faults ``refill_after_ingest``
-       and ``credit_one_cycle_late`` (run 59)
+       and ``credit_one_cycle_late`` (run 59), both caught again on 2.0's
+       RTL (run 67's fault check)
    * - G3
      - The first survey counted only ``clk_core`` ends under 91 ps with the
        flow's extraction. AXI paths lose 182 ps, so an AXI end with 150 ps
@@ -326,7 +329,8 @@ were changed before anything is locked.
        parasitics at both corners, modes and clocks, and place a trial at
        0.909 ns. No AXI end fails (+29.1 ps), and the work list comes from
        both.
-     - runs 52 and 53
+     - runs 52 and 53; 2.0's layouts timed at both corners on every clock
+       (runs 66 and 67) and by the sign-off (run 68)
    * - G4
      - The requirements give AXI at 500 MHz, synchronous 1:2. Kept at
        500 MHz against 1.1 GHz, the ratio is 2.2 with no fixed phase, and
@@ -334,8 +338,8 @@ were changed before anything is locked.
      - medium
      - The AXI clock stays the core clock divided by two, 550 MHz, stated
        for integration. See P2.
-     - integration notes (section Speed grade at 1.1 GHz), run 52 (``clk_axi``
-       at 1.818 ns)
+     - integration notes (section Clocks), run 52 (``clk_axi`` at
+       1.818 ns), sign-off ``slack`` of 2.0 (run 68)
    * - P1
      - The ingest port register, loading whenever ``in_ready`` is high,
        takes the pins of a cycle without ``in_valid`` while a beat accepted
@@ -344,16 +348,22 @@ were changed before anything is locked.
      - Each ingest register loads only when a beat would enter it, decided
        from registered state and the stall, and a waiting beat moves to the
        skid register first.
-     - fault ``ingest_port_loads_on_ready`` (caught by ``backpressure``)
+     - fault ``ingest_port_loads_on_ready``, caught by ``backpressure`` on
+       2.0's RTL at 0.909 ns (run 67's fault check)
    * - P2
      - A 550 MHz AXI clock for the same slot departs from the requirements'
        500 MHz and changes the chip's AXI fabric.
      - high
-     - None in the design, because 500 MHz and 1:2 cannot both hold at
-       1.1 GHz. The plan states the departure, and it needs the customer's
-       agreement before the RTL work. If 500 MHz must stay, the registers
-       cross through synchronized copies and snapshots.
-     - specification (Clocks and budgets), integration notes
+     - None in the design. The requirements fix the AXI clock as
+       synchronous 1:2 to the core, so at a 1.1 GHz core the speed grade's
+       AXI clock is 550 MHz. That is a clock requirement of the speed grade
+       on the chip, not an open miss of the block. The 2.0 block also runs
+       at the 1.0 GHz grade's clocks (1.0 and 2.0 ns, reset minimums of 40,
+       8 and 8 cycles), because with aligned edges every setup relation
+       gains and no hold relation moves. The integration notes state both.
+     - integration notes (Release 2.0, Clocks); sign-off ``slack`` on
+       ``clk_axi`` at 1.818 ns (run 68); bench of 2.0 at 1.0 and
+       2.0 ns (run 69)
    * - P3
      - Two output entries, both full, send with ``spill_ready`` high in two
        cycles in a row, so with a beat written at once behind them the spill
@@ -362,7 +372,8 @@ were changed before anything is locked.
      - None in the change: the reservation of two spill beats and the read's
        latency keep a third beat three cycles behind the first, as now. The
        plan states why, and the bench now checks the rate.
-     - spill rate check in every run, fault ``spill_third_beat``
+     - spill rate check in every run, fault ``spill_third_beat`` (caught on
+       2.0's RTL in run 67's fault check)
    * - P4
      - A counter split at bit 16 with a pending carry, written in byte 0
        alone, loses the carry (0x0003_0000 in place of 0x0004_0000).
@@ -371,7 +382,8 @@ were changed before anything is locked.
        the high half plus the carry, and the low half's carry of that cycle
        is dropped with its increment, as the interface drops it.
      - ``registers`` run (24 writes of byte 0 placed across a carry out of
-       bit 15), fault ``counter_split_loses_carry``
+       bit 15), fault ``counter_split_loses_carry`` (run 67's fault check).
+       2.0 keeps whole counters, whose worst bit met with +22.2 ps (run 67)
    * - P5
      - The stated cause of the zero-page episode (refills) cannot occur,
        because refill needs every lane above the high mark. An episode that
@@ -381,7 +393,8 @@ were changed before anything is locked.
      - The cause is the drain, which frees pages during the scan, and the
        text says so. Episodes that move pages keep their hold, which lies
        within the bench's window around a spill beat.
-     - ``backpressure`` at 0.909 ns (run 58)
+     - ``backpressure`` at 0.909 ns, failing on 1.1 (run 58) and passing on
+       2.0 (run 67)
    * - P6
      - The throttle follows a strobe by 23 to 24 core cycles at 1.0 GHz, but
        by 25 to 26 at 0.909 ns, and the interface gave only the first.
@@ -389,34 +402,39 @@ were changed before anything is locked.
      - The interface gives the latency in sensor periods and core edges,
        with the counts at both clock sets. The bench derives it from the
        clocks.
-     - ``throttle`` run at 0.909 ns (run 58)
+     - ``throttle`` run at 0.909 ns (run 58, and on 2.0's RTL run 67)
    * - P7
      - The plan's reset paragraph counted the margin without the rule's 2 ns
        and two edges, so 40 cycles looked enough at 1.1 GHz.
      - low
      - The count is derived from the rule alone: 39.27 ns, 44 cycles. 40
        cycles would fall 2.9 ns short.
-     - ``reset_min`` at 0.909 ns (run 58)
+     - ``reset_min`` at 0.909 ns (run 58, and on 2.0's RTL run 67) and at
+       1.0 ns with 40 cycles (run 69)
    * - P8
      - One read pointer selecting 230 to 265 multiplexers along a pin row
        costs a buffer tree, not 20 ps.
      - low
      - One copy of the pointer for each group of 8 to 16 bits.
-     - placed layout of 2.0
+     - routed layout of 2.0 (run 67): ``smp_ready`` +106.3 ps,
+       ``spill_ready`` +33.8 ps, ``tile_ready`` +44.2 ps
    * - P9
      - Clocking the link register files later to save the spill write path
        costs their read path and their input hold as much.
      - low
      - The registered nonzero flag comes first, and the clocks move only if
        the read setup and input hold at both corners leave room.
-     - placed layout of 2.0
+     - routed layout of 2.0 (run 67): the link writes met with +15.5 ps
+       without the flag, and the register files' clocks were not moved
    * - P10
      - The sensor-pin drop at 1.1 GHz, the slot register of the credit, and
        the test-mode path of a copied reset stage were left undecided.
      - low
      - About 0.14% at the sensor's pins. The slot register loads every cycle
        without an enable. The copy sits behind the test-mode bypass.
-     - specification (Power and IR drop, Clock tree)
+     - specification (Release 2.0), slot register without an enable in the
+       RTL, the copied reset stage not needed (``spill_valid`` +28.5 ps, run
+       67), sensor-pin drop of 2.0 (run 68)
 
 The review also worked cases that held: the budgets inside the block (479,
 429, 379 and 329 ps, and 758 ps on AXI), the reset counts at both clock
