@@ -223,6 +223,52 @@ module spill_empty_count
 
 endmodule
 
+// Lane masks and last flag at their reset value from a core reset to the first beat
+module port_reset_check
+    import sq_bench_pkg::*;
+(
+    input logic       clk,
+    input logic       rst_n,
+    input logic       smp_valid,
+    input logic [3:0] smp_lane_valid,
+    input logic       smp_last,
+    input logic       spill_valid,
+    input logic [3:0] spill_lane_valid
+);
+
+    int low_edges = 0;
+    bit sample_quiet = 1'b0;
+    bit spill_quiet = 1'b0;
+
+    always @(posedge clk) begin
+
+        // Check the outputs left by the reset while no beat has been offered
+        if (sample_quiet && smp_valid !== 1'b1 && (smp_lane_valid !== 4'b0000 || smp_last !== 1'b0)) begin
+            fail($sformatf("smp_lane_valid %b and smp_last %b after a core reset, before the first beat, in cycle %0d",
+                smp_lane_valid, smp_last, bench_cycle));
+        end
+        if (spill_quiet && spill_valid !== 1'b1 && spill_lane_valid !== 4'b0000) begin
+            fail($sformatf("spill_lane_valid %b after a core reset, before the first beat, in cycle %0d",
+                spill_lane_valid, bench_cycle));
+        end
+
+        // Watch from the sixth low edge, by which the synchronizer, the clock gates and
+        // the reset itself have acted, and not while a reset is only starting
+        low_edges = (rst_n === 1'b0) ? low_edges + 1 : 0;
+        if (rst_n === 1'b0) begin
+            sample_quiet = low_edges >= 6;
+            spill_quiet = low_edges >= 6;
+        end
+        if (smp_valid === 1'b1) begin
+            sample_quiet = 1'b0;
+        end
+        if (spill_valid === 1'b1) begin
+            spill_quiet = 1'b0;
+        end
+    end
+
+endmodule
+
 // Check the register-file clocks at the macro pins, which every build holds
 bind fakeregfile_128x64 regfile_clock_check u_clock_check (
     .rclk  (rclk),
@@ -290,4 +336,15 @@ bind drain_scheduler spill_empty_count #(.NUM_BUCKETS(NUM_BUCKETS)) u_spill_empt
     .visible_valid (visible_valid),
     .visible_bucket(visible_bucket),
     .available     (available)
+);
+
+// The top stays a module in the flattened RTL of the mutant runs too
+bind sample_queue port_reset_check u_port_reset_check (
+    .clk             (clk_core),
+    .rst_n           (rst_core_n),
+    .smp_valid       (smp_valid),
+    .smp_lane_valid  (smp_lane_valid),
+    .smp_last        (smp_last),
+    .spill_valid     (spill_valid),
+    .spill_lane_valid(spill_lane_valid)
 );
