@@ -408,7 +408,7 @@ early: $(BUILD_DIR)/placed.def
 
 # Layout picture of the routed design for the README
 picture: $(PICTURE)
-	cp $(PICTURE) doc/layout.png
+	cp $(PICTURE) doc/layout_2_0.png
 
 # Continuous integration: the source checks, the flow through global placement with
 # its checks, the proofs, the early sign-off, and the floorplan, pin and scan checks
