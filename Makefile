@@ -156,23 +156,38 @@ $(PICTURE): $(RESULTS)/6_final.def flow/final.tcl
 
 final: $(PICTURE)
 
-# Hand-off views. Each corner is written in a session of its own, from constraints
-# without set_driving_cell, because a timing model counts the clock port's driving
-# cell into every arc and a session with both corners gives the fast view slow times.
+# Hand-off views, from the sign-off's own parasitics and reference registers, so
+# that they time the block as it was signed off. Each corner is written in a
+# session of its own, from constraints without set_driving_cell, because a timing
+# model counts the clock port's driving cell into every arc and a session with both
+# corners gives the fast view slow times. ASAP7 has one set of RC rules, so the two
+# SPEF files hold the same wires.
 VIEWS = $(BUILD_DIR)/views
 VIEW_SDC_DIR = $(VIEWS)/constraints
+SIGNOFF_OUT = $(BUILD_DIR)/signoff
+SIGNOFF_SLOW_SPEF = $(SIGNOFF_OUT)/parasitics/SS.spef
+SIGNOFF_FAST_SPEF = $(SIGNOFF_OUT)/parasitics/FF.spef
+SIGNOFF_SLOW_TIMING = $(SIGNOFF_OUT)/timing/func/SS/sta.tsv
+SIGNOFF_FAST_TIMING = $(SIGNOFF_OUT)/timing/func/FF/sta.tsv
 VIEW_RUN = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl VIEWS_DIR=$(VIEWS) VIEW_SDC_DIR=$(VIEW_SDC_DIR) \
-  VIEW_DRIVER_SDC=$(PROJECT_DIR)/constraints/common.sdc
+  VIEW_DRIVER_SDC=$(PROJECT_DIR)/constraints/common.sdc VIEW_DATABASE=$(RESULTS)/6_final.odb
 
 views: $(VIEWS)/contents.txt sensor-views
 
-$(VIEWS)/contents.txt: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def flow/views.tcl $(wildcard constraints/*.sdc)
+$(SIGNOFF_SLOW_SPEF) $(SIGNOFF_FAST_SPEF) $(SIGNOFF_SLOW_TIMING) $(SIGNOFF_FAST_TIMING):
+	@echo "views: $@ is missing, so run the sign-off (at least its slack group) on the final DEF first"
+	@exit 1
+
+$(VIEWS)/contents.txt: $(addprefix $(RESULTS)/6_final.,odb def gds v) $(SIGNOFF_SLOW_SPEF) $(SIGNOFF_FAST_SPEF) \
+  $(SIGNOFF_SLOW_TIMING) $(SIGNOFF_FAST_TIMING) flow/views.tcl $(wildcard constraints/*.sdc)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEW_SDC_DIR)
 	for sdc in constraints/*.sdc; do grep -v '^ *set_driving_cell' $$sdc > $(VIEW_SDC_DIR)/$$(basename $$sdc); done
-	$(VIEW_RUN) CORNERS=slow VIEW_MODE=func RUN_LOG_NAME_STEM=7_views_slow
-	$(VIEW_RUN) CORNERS=fast VIEW_MODE=func RUN_LOG_NAME_STEM=7_views_fast
-	$(VIEW_RUN) CORNERS=slow VIEW_MODE=shift RUN_LOG_NAME_STEM=7_views_shift
+	$(VIEW_RUN) CORNERS=slow VIEW_MODE=func VIEW_SPEF=$(SIGNOFF_SLOW_SPEF) \
+	  VIEW_REFERENCES=$(SIGNOFF_SLOW_TIMING) RUN_LOG_NAME_STEM=7_views_slow
+	$(VIEW_RUN) CORNERS=fast VIEW_MODE=func VIEW_SPEF=$(SIGNOFF_FAST_SPEF) \
+	  VIEW_REFERENCES=$(SIGNOFF_FAST_TIMING) RUN_LOG_NAME_STEM=7_views_fast
+	$(VIEW_RUN) CORNERS=slow VIEW_MODE=shift VIEW_SPEF=$(SIGNOFF_SLOW_SPEF) RUN_LOG_NAME_STEM=7_views_shift
 	cp $(RESULTS)/6_final.gds $(VIEWS)/$(DESIGN_NAME).gds
 	cp $(RESULTS)/6_final.def $(VIEWS)/$(DESIGN_NAME).def
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
@@ -190,12 +205,14 @@ sensor-views:
 
 # Read the views as chip integration does: the abstract against the floorplan, and the
 # Liberty views in a top that holds the block alone, against the flat layout at each
-# corner. One session a corner and side.
+# corner, both on the sign-off's parasitics, and both held to the sign-off's own
+# timing. One session a corner and side.
 VIEW_CHECK_DIR = $(BUILD_DIR)/view_check
 VIEW_TIMING = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/view_timing.tcl VIEWS_DIR=$(VIEWS) \
   VIEW_TIMING_SDC=$(PROJECT_DIR)/constraints/func.sdc OPENROAD_EXE=$(shell command -v openroad)
 
-check-views: $(VIEWS)/contents.txt scripts/check_lef.py scripts/view_timing.tcl scripts/compare_views.py
+check-views: $(VIEWS)/contents.txt scripts/check_lef.py scripts/view_timing.tcl scripts/compare_views.py \
+  scripts/signoff_views.py
 	python3 scripts/check_lef.py --lef $(VIEWS)/$(DESIGN_NAME).lef --def $(VIEWS)/$(DESIGN_NAME).def
 	rm -rf $(VIEW_CHECK_DIR)
 	for corner in slow fast; do \
@@ -204,7 +221,7 @@ check-views: $(VIEWS)/contents.txt scripts/check_lef.py scripts/view_timing.tcl 
 	      VIEW_TIMING_FILE=$(VIEW_CHECK_DIR)/$${side}_$$corner.tsv || exit 1; \
 	  done; \
 	done
-	python3 scripts/compare_views.py --views $(VIEWS) --timing $(VIEW_CHECK_DIR) --signoff $(SIGNOFF_OUT) \
+	python3 scripts/signoff_views.py --views $(VIEWS) --timing $(VIEW_CHECK_DIR) --signoff $(SIGNOFF_OUT) \
 	  --table $(VIEW_CHECK_DIR)/comparison.rst
 
 # Bump feed points for the sign-off IR analysis. The block's place under the
@@ -234,17 +251,17 @@ power-sources: $(RESULTS)/6_final.odb scripts/bump_sources.tcl
 	cp $(BUILD_DIR)/bumps/power_sources.toml signoff/power_sources.toml
 	cp $(BUILD_DIR)/bumps_sensor/power_sources.toml signoff/sensor_sources.toml
 
-# Sign-off: the flow to GDS and the views from this checkout, the sign-off command,
-# then the project's own checks. Every check runs, and any failure fails the target.
-SIGNOFF_CHECKS = check-scan check-vt check-reset-x check-random-start check-floorplan check-pins \
+# Sign-off: the flow to GDS from this checkout, the sign-off command, the hand-off
+# views from its parasitics, then the project's own checks. Every check runs, and
+# any failure fails the target.
+SIGNOFF_CHECKS = views check-scan check-vt check-reset-x check-random-start check-floorplan check-pins \
   check-sensor-drop check-views clock-report
-SIGNOFF_OUT = $(BUILD_DIR)/signoff
 
 # Extra sign-off options, such as --record after a change that moves the main
 # figures (then commit runs/signoff.csv)
 SIGNOFF_ARGS ?=
 
-signoff: final views
+signoff: final sensor-views
 	failed=""; \
 	$(MAKE) --no-print-directory sensor-ir > $(BUILD_DIR)/sensor_ir.log 2>&1 & sensor_ir=$$!; \
 	signoff run signoff/sample_queue.toml -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
@@ -380,6 +397,7 @@ check-self-test:
 	python3 scripts/vt_share.py --self-test
 	python3 scripts/check_lef.py --self-test
 	python3 scripts/compare_views.py --self-test
+	python3 scripts/signoff_views.py --self-test
 	python3 scripts/reset_x_tb.py --self-test --work $(CHECKS_DIR)/reset_x_self_test
 	python3 scripts/random_start.py --self-test --work $(CHECKS_DIR)/random_start_self_test \
 	  --seeds 1 --tests latency

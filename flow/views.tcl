@@ -1,28 +1,73 @@
-# Hand-off views of one corner
+# Hand-off views of one corner from signed-off parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-source $::env(LAYER_PARASITICS_FILE)
+read_db $::env(VIEW_DATABASE)
 
 set corner $::env(CORNERS)
 set mode $::env(VIEW_MODE)
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
+set parasitics $::env(VIEW_SPEF)
 if {[llength $corner] != 1} {
   error "views: one corner a session, not '$corner'"
 }
-puts "views: $mode mode at the $corner corner"
+puts "views: $mode mode at the $corner corner, parasitics from $parasitics"
+
+# Check that the parasitics belong to this design and use its name separators
+set stream [open $parasitics]
+set header [read $stream 2000]
+close $stream
+if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> spef_design] || $spef_design ne $design} {
+  error "views: $parasitics is not a SPEF of $design"
+}
+foreach {keyword expected} {DIVIDER / DELIMITER : BUS_DELIMITER {[]}} {
+  set found ""
+  regexp -line "^\\*$keyword\\s+(\\S+)" $header -> found
+  if {$found ne $expected} {
+    error "views: $parasitics has *$keyword '$found', not '$expected'"
+  }
+}
 
 # Read the mode's constraints as the built tree gives them, without the driving cells
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC_DIR)/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires and write them for this corner
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${design}_$corner.spef
-read_spef $views/${design}_$corner.spef
+# Annotate the signed-off wires. A net that the file misses would be timed as
+# an ideal wire without a word, so every driver with a load must come out
+# annotated. Drivers without a load (unused register-file outputs, the unread
+# AXI address bits) have no wire and are left out of the SPEF.
+read_spef $parasitics
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "views: no annotation count in\n$annotation"
+}
+set missing {}
+set unloaded 0
+foreach line [split $annotation "\n"] {
+  if {![regexp {^\s+(\S+)\s*$} $line -> name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports $name]
+  }
+  set net [get_nets -of_objects $driver]
+  set loads [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+  if {$loads > 0} {
+    lappend missing $name
+  } else {
+    incr unloaded
+  }
+}
+puts "views: $unannotated drivers without parasitics ($unloaded of them without a load), $partial in part"
+if {[llength $missing] > 0 || $partial > 0} {
+  puts $annotation
+  error "views: $parasitics misses [llength $missing] loaded drivers, such as [lrange $missing 0 4]"
+}
+file copy -force $parasitics $views/${design}_$corner.spef
 
 # Write the resolved constraints of the mode
 write_sdc -no_timestamp $views/${design}_$mode.sdc
@@ -123,17 +168,37 @@ if {$mode eq "func" && $corner eq "slow"} {
 }
 
 # Write the clock arrival that the port budgets count from, with the constraints'
-# own drivers on the ports, as in the flat timing. Each clock's reference register is
-# the one that the constraints pick nearest the mean arrival of the clock's registers,
-# and its early and late arrival differ by the on-chip variation.
+# own drivers on the ports, as in the flat timing. The parasitics are read again
+# after the drivers, because a load set later is timed wrongly until then.
 if {$mode eq "func"} {
   source $::env(VIEW_DRIVER_SDC)
-  read_spef $views/${design}_$corner.spef
+  read_spef $parasitics
+
+  # Take each clock's reference register from the sign-off's timing. This session's
+  # mean differs from the sign-off's by a few tenths of a ps, which is enough to make
+  # another register the nearest, and the early and late arrival of registers with
+  # the same mean differ by a few ps.
+  set stream [open $::env(VIEW_REFERENCES)]
+  foreach line [split [read $stream] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] eq "reference"} {
+      set signoff_reference([lindex $fields 1]) [lindex $fields 2]
+      set signoff_mean([lindex $fields 1]) [expr {[lindex $fields 3] * 1000.0}]
+    }
+  }
+  close $stream
+
   set stream [open $views/${design}_${corner}_clocks.txt w]
   puts $stream "# clock, reference register, its early and late arrival and the mean arrival in ps"
   puts $stream "# from the clock source with the constraints' port drivers, $corner corner"
   foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
-    set reference [lindex [at_mean_arrival $clock] end]
+    if {![info exists signoff_reference($clock)]} {
+      error "views: the sign-off's timing in $::env(VIEW_REFERENCES) gives no reference register of $clock"
+    }
+    set reference [get_pins -quiet $signoff_reference($clock)]
+    if {[llength $reference] != 1} {
+      error "views: the sign-off's reference register $signoff_reference($clock) of $clock is not in the layout"
+    }
     with_output_to_variable text [list report_arrival -digits 3 $reference]
     set start [string first "($clock ^) r " $text]
     if {$start < 0 || [scan [string range $text [expr {$start + [string length "($clock ^) r "]}] end] \
@@ -142,8 +207,8 @@ if {$mode eq "func"} {
     }
     set mean [mean_clock_arrival $clock]
     puts $stream [format "%s %s %.3f %.3f %.3f" $clock [get_full_name $reference] $early $late $mean]
-    puts [format "views: %s arrives at %s %.1f to %.1f ps, mean %.1f ps" \
-            $clock [get_full_name $reference] $early $late $mean]
+    puts [format "views: %s arrives at %s %.1f to %.1f ps, mean %.1f ps (sign-off %.1f ps)" \
+            $clock [get_full_name $reference] $early $late $mean $signoff_mean($clock)]
   }
   close $stream
 }
