@@ -2,18 +2,18 @@ Integration notes
 =================
 
 ``sample_queue`` is hardened flat on a die of 209.682 by 133.920 um and handed
-to chip integration as a set of views. For release 1.1, ``make eco-views``
-writes them from the ECO's final database and from the parasitics of the
-ECO's own sign-off run into ``build/flow/eco/views``, and ``make
-eco-check-views`` reads them back as you will: it checks the abstract against
-the floorplan and times the Liberty views in a top that holds the block
-alone. ``make views`` and ``make check-views`` do the same for release 1.0,
-from the flow's own extraction, into ``build/flow/views``. Figures of 1.1
-come from run 50, the sign-off of both releases from a clean checkout (run
-record "Runs 47 to 50: release 1.1"), and figures of 1.0 from run 42 (run
-record "Runs 40 to 43: release 1.0"), unless a figure names another run.
-Figures that involve the register files rest on their typical-only views and
-are estimates.
+to chip integration as a set of views. These notes describe release 2.0, the
+block at 1.1 GHz. ``make views`` writes its views from the final database and
+from the parasitics and reference registers of the sign-off run into
+``build/flow/views``, and ``make check-views`` reads them back as you will:
+it checks the abstract against the floorplan and times the Liberty views in a
+top that holds the block alone, against the flat layout and the sign-off.
+Figures come from run 70, the sign-off of 2.0 from a clean checkout (run
+record "Runs 68 to 71: sign-off and release of 2.0"), unless a figure names
+another run. Releases 1.0 and 1.1 are built with ``make releases-1.x`` from
+their release commit, whose own integration notes describe them. Figures
+that involve the register files rest on their typical-only views and are
+estimates.
 
 Views
 -----
@@ -28,8 +28,8 @@ File                                            Contents
 ``sample_queue.def``                            routed layout
 ``sample_queue_slow.lib``, ``_fast.lib``        timing models of the mode ``func``, one corner each
 ``sample_queue_slow.spef``, ``_fast.spef``      the sign-off's own parasitics of its slow and fast
-                                                corner (1.0: the flow's extraction). ASAP7 has one
-                                                set of RC rules, so the two are the same wires
+                                                corner. ASAP7 has one set of RC rules, so the two
+                                                are the same wires
 ``sample_queue_func.sdc``, ``_shift.sdc``       constraints of each mode as resolved on the layout,
                                                 each budget tied to a reference register
 ``sample_queue_slow_clocks.txt``, ``_fast``     clock arrival that the port budgets count from, at
@@ -88,7 +88,7 @@ from, is in
 ``sample_queue_CORNER_clocks.txt``. Setup counts from its late arrival and
 hold from its early one.
 
-The table below is generated from the Liberty views by
+The table below is generated from the Liberty views of run 70 by
 ``scripts/port_table.py``. It gives, for each bus, the worst setup and hold
 at the block's pin against its clock pin, and the clock-to-output delay,
 latest at the slow corner and earliest at the fast corner. It reads the
@@ -123,7 +123,7 @@ Thermal throttle
 ----------------
 
 Above a programmed temperature the drain sends at most two samples a cycle
-instead of four. In release 1.1 the throttle has hysteresis. It starts at a
+instead of four. Since release 1.1 the throttle has hysteresis. It starts at a
 valid temperature code above the limit in ``TEMP_LIMIT`` bits 9:0 and ends
 only at a valid code at or below the release temperature in bits 25:16, or
 when the codes become invalid after a core or sensor reset. To get a hold
@@ -133,12 +133,11 @@ above the limit, which is release 1.0's throttle. The rule, its timing and
 the outcome where a ``TEMP_LIMIT`` write meets a new code are given in the
 sample queue interface document, section Thermal throttle.
 
-Release 1.1 is a functional change on the routed layout of release 1.0. Its
-ports are those of release 1.0, with the same names, widths, edges and
-budgets. Only ``TEMP_LIMIT`` changes:
+Releases 1.1 and 2.0 have the ports of release 1.0, with the same names,
+widths, edges and budgets. Only ``TEMP_LIMIT`` differs from 1.0:
 
 ==================== ============================== ==============================
-Field                Release 1.0                    Release 1.1
+Field                Release 1.0                    Releases 1.1 and 2.0
 ==================== ============================== ==============================
 bits 9:0             limit, reset 0x3FF             limit, reset 0x3FF
 bits 25:16           read 0, writes ignored         release, reset 0x3FF
@@ -147,7 +146,7 @@ register reset       0x0000_03FF                    0x03FF_03FF
 
 Every other register, field and reset value is unchanged. Note that a
 driver written for release 1.0 that writes the whole register with bits
-25:16 at 0 sets the release to 0 in release 1.1. The throttle then holds
+25:16 at 0 sets the release to 0 in releases 1.1 and 2.0. The throttle then holds
 until the temperature code falls to 0 or the codes become invalid. Such a
 driver must write bytes 1:0 alone (``axi_wstrb`` 0011) or put a release at
 or above the limit in bits 25:16.
@@ -156,9 +155,9 @@ Timing the block at the top
 ---------------------------
 
 You time the block from its Liberty views with these rules, which
-``make eco-check-views`` follows. In run 50 they brought every interface of
-release 1.1 within 4.3 ps of the flat layout at both corners, except the
-hold of ``tile_ready`` below.
+``make check-views`` follows. In run 70 they brought every interface within
+4.6 ps of the flat layout at both corners, except two input holds at the
+slow corner described below.
 
 - Propagate the clocks. With an ideal clock OpenSTA puts the ideal latency in
   place of the block's own clock tree, and the ports then miss the flat
@@ -174,51 +173,56 @@ hold of ``tile_ready`` below.
 
 The views carry the sign-off's parasitics and count the budgets from the
 sign-off's reference registers, so the flat layout timed from them gives the
-sign-off's port slack within 0.1 ps. The Liberty views read within 4.3 ps of
-the sign-off at both corners. The hold of ``tile_ready``, which loads the
-whole 256-bit tile output stage, is 6.2 ps lower (safer) than the sign-off
-at the slow corner, because the router's timer, which writes the view, times
-that path lower than the sign-off's timer, in the flat layout as well. The
-sensor-side ports differ by up to 4.3 ps, both ways, because the sensor's own
-Liberty views time them in both sessions. No allowance for a difference in
-extraction is needed.
-
-The views of release 1.0 were timed from the flow's own extraction, which
-gives about 10% more wire capacitance than the sign-off's. Against the
-sign-off they read up to 10.5 ps lower (scan outputs, setup) and up to 6.5
-ps higher (``in_ready``, hold) at the slow corner, and within 5.1 ps at the
-fast corner (run 43). Allow for that if you integrate release 1.0.
+sign-off's port slack within 0.1 ps. Two input holds read lower (safer) in
+the Liberty views than in the sign-off at the slow corner: ``in_lane_valid``
+into ``u_ingest.port_valid`` by 12.9 ps (63.6 against 76.5 ps) and
+``smp_ready`` into the sample output stage's head flags by 7.5 ps (36.3
+against 43.8 ps). The router's timer, which writes the views, times both
+paths that low in the flat layout as well. The sensor-side ports differ by
+up to 1.1 ps, both ways, because the sensor's own Liberty views time them in
+both sessions. No allowance for a difference in extraction is needed. The
+hold of ``tile_ready``, which read 6.2 ps low in the views of release 1.1,
+now agrees within 0.5 ps, because ``tile_ready`` no longer loads the whole
+tile output stage.
 
 Clocks
 ------
 
-============ ======== ================= ==========================
-Clock        Period   Reference edge    Relation
-============ ======== ================= ==========================
-clk_core     1.0 ns   rising            main clock
-clk_axi      2.0 ns   rising            synchronous 1:2, rising
-                                        edges aligned with clk_core
-clk_sensor   10.0 ns  rising            asynchronous to both
-============ ======== ================= ==========================
+============ ========= ================= ==========================
+Clock        Period    Reference edge    Relation
+============ ========= ================= ==========================
+clk_core     0.909 ns  rising            main clock, 1.1 GHz
+clk_axi      1.818 ns  rising            synchronous 1:2, rising
+                                         edges aligned with
+                                         clk_core, 550 MHz
+clk_sensor   10.0 ns   rising            asynchronous to both
+============ ========= ================= ==========================
+
+The AXI clock is the core clock divided by two, so at a 1.1 GHz core it runs
+at 550 MHz, and your AXI4-Lite fabric for this engine must run at that rate.
+A 500 MHz AXI clock against a 1.1 GHz core would have no fixed phase. The
+block also runs at the 1.0 GHz grade's clocks (1.0 and 2.0 ns), because with
+aligned edges every setup relation gains and no hold relation moves. The
+bench passes there too (``make bench-1ghz``, run 69).
 
 The insertion delay of each clock, from the clock port with the
 constraints' driver (``BUFx4_ASAP7_75t_R``) to the block's sinks on a rising
 edge, is given below as the Liberty views give it at the top (earliest and
 latest sink, without on-chip variation) and as the mean arrival at the
-block's registers, which the budgets count from. In run 50 the views of release
-1.1 agreed with the flat layout within 0.3 ps for ``clk_core`` and ``clk_axi``
-and 4.0 ps for ``clk_sensor``.
+block's registers, which the budgets count from. In run 70 the views agreed
+with the flat layout within 0.2 ps for ``clk_core`` and ``clk_axi`` and
+1.1 ps for ``clk_sensor``.
 
 ============ ============= =========== ========= ============= =========== =========
 Clock        Slow earliest Slow latest Slow mean Fast earliest Fast latest Fast mean
 ============ ============= =========== ========= ============= =========== =========
-clk_core     138.1         297.0       269.7     83.8          177.4       158.1
-clk_axi      248.5         274.5       259.6     144.4         155.9       149.3
-clk_sensor   65.9          78.0        70.5      36.9          45.1        38.8
+clk_core     143.3         293.5       265.9     86.2          177.8       159.0
+clk_axi      241.3         262.0       252.7     141.2         153.0       147.2
+clk_sensor   76.0          84.1        78.6      43.2          48.0        44.4
 ============ ============= =========== ========= ============= =========== =========
 
 Times are in ps. The earliest ``clk_core`` sinks lie well ahead of the
-registers (256 to 285 ps in the sign-off at the slow corner). They are clock
+registers (255.9 to 282.3 ps in the sign-off at the slow corner). They are clock
 pins of the register files, which the tree aims early on purpose, so that
 figure rests on their typical-only views and is an estimate. The top's 5%
 derate does not reach the views' clock tree arcs, so add the on-chip
@@ -228,8 +232,8 @@ variation of your own flow to these figures.
 frequency, with rising edges aligned at the block's pins, because paths
 between the two clocks are timed as synchronous at one core period. Inside
 the block the two trees are balanced to each other at both corners. The
-mean register arrival of ``clk_axi`` is 11.1 ps earlier than that of
-``clk_core`` at the slow corner and 9.2 ps earlier at the fast corner.
+mean register arrival of ``clk_axi`` is 13.2 ps earlier than that of
+``clk_core`` at the slow corner and 12.1 ps earlier at the fast corner.
 Your clock tree must deliver the two clocks to the block's pins with the
 same arrival at both corners. Balance them at the pins and leave the block's
 own insertion out, because the block has already balanced it. Any skew you
@@ -246,7 +250,7 @@ domain, on assertion and on release, so it can be driven from any clock.
 ============= ==================== ==========================================================
 Reset         Minimum length       Alone, it does this
 ============= ==================== ==========================================================
-rst_core_n    40 clk_core cycles   drops every record, bucket, batch, result and full tile,
+rst_core_n    44 clk_core cycles   drops every record, bucket, batch, result and full tile,
                                    and the block owns no slot credits afterwards. It must be
                                    the engine's core reset, shared with resolve, the texture
                                    unit and L1's spill store. AXI accesses to core registers
@@ -259,6 +263,10 @@ rst_sensor_n  8 clk_sensor cycles  drives the sensor's ``EN`` and ``TRIM`` low a
                                    accesses go on.
 ============= ==================== ==========================================================
 
+The minimums are those at 1.1 GHz. At the 1.0 GHz grade's clocks the core
+reset needs 40 ``clk_core`` cycles, and the AXI and sensor resets keep 8 of
+their own. The core reset is set by the sensor domain, which must see it for
+three of its own 10 ns edges, so in ns it hardly changes between the grades.
 At power-up assert all three together for at least their minimum lengths,
 with the clocks running. Every ready and valid of a domain is low while it is
 in reset. The interface document (section Clocks and resets) gives the
@@ -271,24 +279,24 @@ Scan
 The block has full mux scan in eight chains, each inside one clock domain, so
 no lockup latches are needed. The reset synchronizers' flops are the only
 flops outside the chains. Chain lengths are those of the routed netlist of
-run 40:
+run 70:
 
 ====== ============ ================ ================= ====== ==========
 Chain  Clock        Input            Output            Flops  Inverting
 ====== ============ ================ ================= ====== ==========
-0      clk_core     ``scan_in[0]``   ``scan_out[0]``   1,666  no
-1      clk_core     ``scan_in[1]``   ``scan_out[1]``   1,667  yes
-2      clk_core     ``scan_in[2]``   ``scan_out[2]``   1,667  yes
-3      clk_core     ``scan_in[3]``   ``scan_out[3]``   1,666  no
-4      clk_core     ``scan_in[4]``   ``scan_out[4]``   1,667  yes
-5      clk_core     ``scan_in[5]``   ``scan_out[5]``   1,667  yes
-6      clk_axi      ``scan_in[6]``   ``scan_out[6]``   304    no
+0      clk_core     ``scan_in[0]``   ``scan_out[0]``   1,692  no
+1      clk_core     ``scan_in[1]``   ``scan_out[1]``   1,693  yes
+2      clk_core     ``scan_in[2]``   ``scan_out[2]``   1,693  yes
+3      clk_core     ``scan_in[3]``   ``scan_out[3]``   1,692  no
+4      clk_core     ``scan_in[4]``   ``scan_out[4]``   1,693  yes
+5      clk_core     ``scan_in[5]``   ``scan_out[5]``   1,693  yes
+6      clk_axi      ``scan_in[6]``   ``scan_out[6]``   314    no
 7      clk_sensor   ``scan_in[7]``   ``scan_out[7]``   55     yes
 ====== ============ ================ ================= ====== ==========
 
 ASAP7's scan flop has only an inverted output, so a chain with an odd number
 of flops inverts the pattern. Shift runs at 200 MHz on all three clock
-ports (mode ``shift``), so the longest chain loads in 1,667 cycles, 8.3 us.
+ports (mode ``shift``), so the longest chain loads in 1,693 cycles, 8.5 us.
 While shifting, hold ``scan_en`` and ``test_mode`` at 1 and the three raw
 resets inactive (high). ``test_mode`` at 1 hands every domain the raw reset
 in place of its synchronizer. In operation tie ``scan_en`` and
@@ -301,13 +309,14 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps of its own grid, 0.48 um wide at a pitch of 1.12 um for each rail,
 running north to south over the core, so a bump pad of 16 um always lands
-on both rails. The
-block draws 84.4 mW at the sustained workload at the typical corner (run 42,
-sign-off power check), 65.3 mW of it in the register files. That figure is
+on both rails. At 1.1 GHz the
+block draws 95.1 mW at the sustained workload at the typical corner (run 70,
+sign-off power check), 71.9 mW of it in the register files. That figure is
 an estimate, because it takes the register files' power from their
-typical-only Liberty views, which give 2.95 to 3.94 mW for each 128x64 and
-2.47 mW for each 32x46. For the IR analysis each 128x64 counts at least the
-specification's 3 mW. The sensor draws its 0.5 mW from the same supply.
+typical-only Liberty views, which give 3.22 to 4.35 mW for each 128x64 and
+2.69 mW for each 32x46. For the IR analysis each 128x64 counts at least the
+specification's 3.3 mW at 1.1 GHz. The sensor draws its 0.5 mW from the same
+supply.
 
 IR drop
 -------
@@ -321,11 +330,11 @@ largest drop, with only eight bumps of its rail in reach: VDD at (17.2, 46)
 um and VSS at (41.7, 21) um from the array centred on the core with a VSS
 bump at the centre (the worst found, from a search of the whole pitch). A
 bump whose pad crosses the block's edge was counted only where its pad covers
-straps of its rail. At those offsets the block drops 1.61% (VDD) and 1.56%
-(VSS) in the release sign-off (run 42), and 0.13% at the sensor's pins at
-their own worst offsets. With the east column of bumps gone instead (VDD at
-(33.8, 46), VSS at (8.2, 21)) run 39 gave 1.63% and 1.60%. These figures are estimates, from the
-register files' typical-only views. To check your own offset, run
+straps of its rail. At those offsets the block drops 1.95% (VDD) and 1.87%
+(VSS) at 1.1 GHz (run 70), against the limit of 2%, and 0.12% at the
+sensor's pins at their own worst offsets. Release 1.0 dropped 1.61% and
+1.56% at 1.0 GHz (run 42). These figures are estimates, from the register
+files' typical-only views. To check your own offset, run
 ``make power-sources`` with ``VDD_BUMP_OFFSET_X`` and ``_Y`` and
 ``VSS_BUMP_OFFSET_X`` and ``_Y``, then the sign-off IR check. A different
 pitch or pad needs the new figures in ``scripts/bump_sources.tcl``.
@@ -361,23 +370,25 @@ register file, the power and the IR drop are estimates. The port paths start
 and end at flops, so the port timing above does not rest on them, but the
 earliest ``clk_core`` insertion does.
 
-Speed grade at 1.1 GHz (planned)
---------------------------------
+Moving from release 1.1 to 2.0
+------------------------------
 
-A later release 2.0 runs the block at 1.1 GHz in the same slot, with the
-same ports, pin order, outline, registers and cycle behaviour. The
-specification's section "Speed grade at 1.1 GHz (planned)" gives the plan.
-For integration two things change besides the timing views:
+Release 2.0 fits the slot of release 1.1 with the same ports, pin order and
+places, outline, register map, ``ID`` value and cycle behaviour at every port,
+so the chip's performance model and its bench carry over. What changes:
 
-- ``clk_core`` runs at 0.909 ns and ``clk_axi`` at 1.818 ns (550 MHz), still
-  the core clock divided by two with rising edges aligned at the block's
-  pins. A 500 MHz AXI clock against a 1.1 GHz core has no fixed phase, so
-  your AXI4-Lite fabric for this engine must run at 550 MHz. ``clk_sensor``
-  stays the sensor's 100 MHz reference, and scan shift stays at 200 MHz.
-- The core reset's minimum length rises to 44 ``clk_core`` cycles, because
-  the sensor domain must still see it for three of its own 10 ns edges. The
-  AXI and sensor resets keep 8 cycles of their own clocks. The rule is in the
-  interface document (section Clocks and resets).
+- The clocks: ``clk_core`` at 0.909 ns and ``clk_axi`` at 1.818 ns (550 MHz),
+  as in the clock table above, or the 1.0 GHz grade's clocks.
+- The core reset's minimum of 44 ``clk_core`` cycles at 1.1 GHz (40 at
+  1.0 GHz).
+- The timing views, power and IR figures of this document.
+- One behaviour at the sample port. A spill episode whose lane has reached
+  the high-water mark by the time its bucket is chosen now ends there, holds
+  no bucket and moves nothing. Release 1.1 held that bucket for about six
+  cycles, during which the drain could idle with records due. The interface
+  document (section Spill and refill) gives the rule.
+- ``in_credit_slot`` can change while ``in_credit_valid`` is low. It carries
+  the slot only with the credit, as before.
 
 The port budgets keep their values in ns, so the delays that your
 neighbours and wires may take are the same as for releases 1.0 and 1.1.
