@@ -18,7 +18,9 @@ layouts with the sign-off's parasitics, and run 53 is a trial in a build of
 its own. Runs 54 to 61 check the bench and its faults, and runs 62 to 64
 are ``make signoff`` of both releases with it. Run 65 rebuilds both releases
 from their release commit, and its slack is that of 1.1's sign-off timing
-alone. Figures that rest on the register files' typical-only timing are
+alone. From run 66 on, head is release 2.0 at the speed grade's clocks:
+runs 66 and 67 give the flow's own extraction after routing, and runs 68 on
+are sign-off runs whose slack is the sign-off's own. Figures that rest on the register files' typical-only timing are
 estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
@@ -146,6 +148,14 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      +18.3, +14.3, 59,510
 65   releases 1.0 and 1.1      final, views;    +18.3     0           +14.3     0           0          59,319 cells (1.0),     22
      rebuilt from 19b2596      1.1 slack PASS                                                          277 added in 1.1
+66   1.1's function routed at  final, power, ir -81.9     -1,033      +14.4     5 edges     0          60,216 cells, 56%       23
+     0.909 ns on head
+67   2.0's RTL changes         final, bench,    +15.5     0           +14.8     1 edge      0          60,372 cells, 56%       23
+                               faults PASS
+68   make signoff of head      sign-off FAIL    +22.9     0           +14.6     1 edge      0          60,372 cells, 56.16%    24
+     (4d75edd), not recorded   (record), views
+                               FAIL
+69   2.0's bench at 1.0 GHz    bench PASS       \         \           \         \           \          \                       24
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run
