@@ -654,10 +654,16 @@ sign-off. The grid is that of release 1.0.
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
-Flops, clock gates and clock buffers stay LVT. Repair may use SLVT up to the
-limit of 32% of cells. Run 67 uses 14.06%.
-Leakage at the slow corner rises with every SLVT cell, so no flop or gate is
-swapped to SLVT to close a path that a change of the RTL can remove.
+Repair may use SLVT up to the limit of 32% of cells, and run 67 uses 14.06%.
+The clock-tree buffers are LVT, from the tree's own buffer list, and so are
+the 20 clock gates of the register files. Synthesis maps the flops and the
+other clock gates mostly to RVT cells, as in releases 1.0 and 1.1: in run 67,
+9,686 of the 10,525 scan flops and 485 of the 505 clock gates are RVT.
+Repair then resizes flops like any other cell, so 320 scan flops are SLVT
+and 519 LVT (release 1.0 had 99 SLVT flops). The plan to keep flops and
+gates off SLVT, because leakage at the slow corner rises with every SLVT
+cell, is not yet carried into the flow's lists of barred cells, and is
+listed as open.
 
 Clock tree
 ~~~~~~~~~~
