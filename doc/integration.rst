@@ -9,7 +9,7 @@ from the parasitics and reference registers of the sign-off run into
 it checks the abstract against the floorplan and times the Liberty views in a
 top that holds the block alone, against the flat layout and the sign-off.
 Figures come from run 70, the sign-off of 2.0 from a clean checkout (run
-record "Runs 68 to 71: sign-off and release of 2.0"), unless a figure names
+record "Runs 68 to 72: sign-off and release of 2.0"), unless a figure names
 another run. Releases 1.0 and 1.1 are built with ``make releases-1.x`` from
 their release commit, whose own integration notes describe them. Figures
 that involve the register files rest on their typical-only views and are

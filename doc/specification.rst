@@ -599,26 +599,25 @@ can still be made if the sign-off's extraction takes the margin.
      - see Clock tree
      -
 
-Run 67
-~~~~~~
+Layout figures
+~~~~~~~~~~~~~~
 
-Run 67 is the first routed layout of release 2.0. Its figures come from the
-flow's own extraction and will be replaced by those of the sign-off, which
-has not yet been run on this layout.
+Run 67 is the first routed layout of release 2.0, with the flow's own
+extraction. Run 70 is the sign-off of the same layout from a clean checkout.
 
-============================================================ =====================
-Figure                                                       Run 67
-============================================================ =====================
-Setup, ``clk_core`` at SS                                    +15.5 ps
-Setup, ``clk_axi`` at SS                                     +160.8 ps
-Hold at FF                                                   +14.8 ps
-Logic cells after routing                                    60,372
+============================================================ ================= =================
+Figure                                                       Run 67 (flow)     Run 70 (sign-off)
+============================================================ ================= =================
+Setup, ``clk_core`` at SS                                    +15.5 ps          +22.9 ps
+Setup, ``clk_axi`` at SS                                     +160.8 ps         met
+Hold at FF                                                   +14.8 ps          +14.6 ps
+Logic cells after routing                                    60,372            60,372
 Hold cells among them                                        3,730
-SLVT share of cells                                          14.06%
+SLVT share of cells                                          14.06%            14.06%
 WNS at global placement (ideal clocks, before any repair)    -179.6 ps, 74 ends
 WNS after the clock tree and its repair                      +2.0 ps
 WNS after global route                                       +3.2 ps
-============================================================ =====================
+============================================================ ================= =================
 
 Reset minimum lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -647,9 +646,13 @@ Static IR drop, VDD                        1.71%
 Static IR drop, VSS                        1.78%
 ========================================== ==============
 
-The limit is 2% per rail. These figures rest on the register files'
-typical-only views and are estimates. Release 2.0's own figures come from its
-sign-off. The grid is that of release 1.0.
+On release 2.0's layout the sign-off gives 95.1 mW at the workload, 71.9 mW
+of it in the register files (3.22 to 4.35 mW a 128x64, 2.69 mW a 32x46), and
+a drop of 1.954% on VDD and 1.871% on VSS at each rail's worst bump offset
+(run 70). That leaves 0.05% of the 2% limit on VDD. At the sensor's pins the
+drop is 0.085% at the rails' worst offsets and 0.121% at the pins' own. These
+figures rest on the register files' typical-only views and are estimates.
+The grid is that of release 1.0.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -663,7 +666,8 @@ Repair then resizes flops like any other cell, so 320 scan flops are SLVT
 and 519 LVT (release 1.0 had 99 SLVT flops). The plan to keep flops and
 gates off SLVT, because leakage at the slow corner rises with every SLVT
 cell, is not yet carried into the flow's lists of barred cells, and is
-listed as open.
+listed as open. With the SLVT flops barred, run 71 met timing in the flow
+with +2.7 ps at SS, against +15.5 ps in run 67.
 
 Clock tree
 ~~~~~~~~~~

@@ -1,4 +1,4 @@
-Runs 68 to 71: sign-off and release of 2.0
+Runs 68 to 72: sign-off and release of 2.0
 ==========================================
 
 Run 68: the first sign-off of 2.0
@@ -91,3 +91,31 @@ passed, with the reset minimums taken as 40, 8 and 8 cycles:
 
    reset_min: minimum lengths 40 clk_core, 8 clk_axi and 8 clk_sensor cycles
    PASS  bench        17 of 17 items passed, 119 s
+
+Run 71: a layout with the SLVT flops barred
+-------------------------------------------
+
+The plan had the flops and clock gates stay off SLVT, because leakage at the
+slow corner rises with every SLVT cell, and run 67's repair had moved 320
+scan flops to SLVT. Run 71 took commit ``454a5f6`` through ``make final`` in
+a build of its own, on six threads, with ``SDFH*`` and ``DFFH*`` of the
+SLVT library added to the flow's barred cells on the command line. The
+clock gates were already barred from repair. It closed, with less margin:
+
+==============================  ==================  ===================
+Figure (flow extraction)        Run 67              Run 71, SLVT flops
+                                                    barred
+==============================  ==================  ===================
+Setup, ``clk_core`` at SS       +15.5 ps            +2.7 ps
+Hold at FF                      +14.8 ps            +14.7 ps
+SLVT scan flops                 320                 0
+LVT and RVT scan flops          519 and 9,686       947 and 9,578
+SLVT share of cells             14.06%              14.70%
+Logic cells after routing       60,372              59,091
+Hold cells                      3,730               3,408
+Router violations               0                   0
+==============================  ==================  ===================
+
+The setting was not taken into the release, because the release's sign-off
+(run 70) had already started on run 67's layout, and a second sign-off and
+release run would not have ended in the session. Run 71 was not signed off.
