@@ -768,9 +768,15 @@ scripts/mutant_proof.py --budget 2700 --engine pdr
 bucket_match_hit_closing``. Without them every entry runs as listed.
 
 The survivors of both draws on release 1.0's RTL and how each stands are
-listed below. Release 2.0 changes ``ingest``, ``drain_scheduler`` and
-``reassembly``, so its draws can differ, and they are taken by its
-sign-off.
+listed below. On release 2.0's RTL the sign-off's default draw (runs 68 and
+70) leaves the same three under new numbers: 19 (the free-list reset, the
+former 18), 23 and 106 (the hit bucket, the former 108). ``make
+mutant-proofs`` on 2.0's RTL proved 19 equal from reset again (``dprove``,
+475 s) and gave the bench-caught mutant its counterexample, and the proofs
+of 23 and 106 stayed undecided within their 600 s, so the target ends with
+a failure (run 68). A draw with ``--seed 2`` on 2.0's RTL left mutant 93,
+a lost reset of the sample stage's last flag, which the probes bench now
+catches in ``reset_core``.
 
 ============================ ============ ========================================
 Mutant                       Settled by   Reason
@@ -849,17 +855,14 @@ of their own.
        failing where a clock has no timed register or no skew report
      - ``make signoff``
 
-Not yet run
------------
+What was run on 2.0
+-------------------
 
-The sign-off of release 2.0's layout has not been run. Run 67 gives the
-routed layout with the flow's own figures and the bench at 0.909 ns, but
-none of the following yet stands for 2.0:
-
-- ``make signoff``, with the bench on the synthesized and final netlists,
-  coverage, mutants, the planted faults, timing with the sign-off's
-  parasitics, IR drop and the own checks above,
-- ``make bench-1ghz``, which has no recorded run on 2.0's RTL yet,
-- the link-buffer counts and the mutant survivors of this document, which
-  come from release 1.0's RTL.
+``make signoff`` of release 2.0 ran from a clean checkout in run 70 and
+gave SIGNOFF PASS, with the bench on the synthesized and final netlists,
+coverage, mutants, the planted faults, timing with the sign-off's
+parasitics, IR drop and every own check above passing. ``make bench-1ghz``
+passed in run 69. The link-buffer counts of this document still come from
+release 1.0's RTL and were not taken again on 2.0. Formal proofs of the two
+undecided survivors were not attempted beyond 600 s on 2.0's RTL.
 

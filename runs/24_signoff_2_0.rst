@@ -92,6 +92,48 @@ passed, with the reset minimums taken as 40, 8 and 8 cycles:
    reset_min: minimum lengths 40 clk_core, 8 clk_axi and 8 clk_sensor cycles
    PASS  bench        17 of 17 items passed, 119 s
 
+Run 70: make signoff from a clean checkout
+------------------------------------------
+
+Run 70 was ``make signoff SIGNOFF_ARGS=--record`` in a fresh checkout of
+commit ``4e4156f`` with an empty build folder and the locked files beside
+it, on eight threads. It built the block to GDS, ran the sign-off, wrote the
+hand-off views from the sign-off's parasitics and ran every project check.
+The final DEF is byte for byte that of runs 67 and 68, so every layout and
+sign-off figure equals run 68's, and the record took them:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed, 1423 s
+   PASS  faults       8 of 8 items passed, 468 s
+   SIGNOFF PASS sample_queue: 30 passed; not applicable: frozen, antenna, levels, record
+   views: PASS: flat within 1 ps of the sign-off, the views within 5 ps of both or explained
+   pins: PASS: every pin equals signoff/sample_queue.pins.tsv in layer, edge, place and order
+   PASS: sensor pin drop 0.085% is within 1.0%
+   PASS: sensor pin drop 0.121% is within 1.0%
+   signoff: passed
+
+The project checks that passed: scan shift through the eight chains (1,692
+to 1,693 flops on ``clk_core``, 314 on ``clk_axi``, 55 on ``clk_sensor``),
+Vt (14.06% SLVT), reset X (16 control outputs known), random start (every
+run from three starts), floorplan (aspect 1.602, utilization 56.16%
+reported), pins, sensor drop, views and the clock report:
+
+.. code-block:: text
+
+   clock       corner sinks      count  earliest    latest      mean    spread
+   clk_core    slow  register   10159     280.0     309.2     292.2      29.2
+   clk_core    slow  macro         20     159.2     222.3     188.1      63.1
+   clk_core    fast  register   10159     160.9     186.4     172.6      25.5
+   clk_axi     slow  register     317     267.7     276.8     273.5       9.1
+   clk_axi     fast  register     317     155.0     160.8     158.1       5.9
+
+Shift mode gives the same insertion, because the tree is the same. The
+flow took six minutes to GDS, the sign-off 63 minutes, and the views and
+checks eight minutes more. CI (``.ci/run`` with an empty home) passed
+on the same commit in 24 minutes beside it, on four threads.
+
 Run 71: a layout with the SLVT flops barred
 -------------------------------------------
 
