@@ -161,3 +161,23 @@ Router violations               0                   0
 The setting was not taken into the release, because the release's sign-off
 (run 70) had already started on run 67's layout, and a second sign-off and
 release run would not have ended in the session. Run 71 was not signed off.
+
+Run 72: the release run
+-----------------------
+
+With run 70's record committed (``1c11f06``), the checkout of run 70 was
+moved to commit ``296a0f2``, which differs from ``4e4156f`` in documents and
+the record only, and ``signoff run signoff/sample_queue.toml --release`` ran
+on run 70's build into a folder of its own. The release bars count the
+mutants by the design's own bench alone and compare every main figure with
+the record:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 978 s
+         note: all: 93.3% by the design's own bench alone, which is what binds at a release
+   PASS  faults       8 of 8 items passed, 462 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sample_queue: 31 passed; not applicable: frozen, antenna, levels
+
+It took 64 minutes. Release 2.0 is signed off on this run.

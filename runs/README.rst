@@ -19,8 +19,8 @@ its own. Runs 54 to 61 check the bench and its faults, and runs 62 to 64
 are ``make signoff`` of both releases with it. Run 65 rebuilds both releases
 from their release commit, and its slack is that of 1.1's sign-off timing
 alone. From run 66 on, head is release 2.0 at the speed grade's clocks:
-runs 66 and 67 give the flow's own extraction after routing, and runs 68 on
-are sign-off runs whose slack is the sign-off's own. Figures that rest on the register files' typical-only timing are
+runs 66, 67 and 71 give the flow's own extraction after routing, and runs
+68, 70 and 72 are sign-off runs whose slack is the sign-off's own. Figures that rest on the register files' typical-only timing are
 estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
@@ -156,6 +156,12 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      (4d75edd), not recorded   (record), views
                                FAIL
 69   2.0's bench at 1.0 GHz    bench PASS       \         \           \         \           \          \                       24
+70   make signoff of 4e4156f   sign-off PASS,   +22.9     0           +14.6     1 edge      0          60,372 cells, 56.16%    24
+     from a clean checkout,    own checks PASS
+     recorded
+71   SLVT flops barred         final            +2.7      0           +14.7     1 edge      0          59,091 cells, 56%       24
+72   release run on run 70's   sign-off PASS    +22.9     0           +14.6     1 edge      0          60,372 cells, 56.16%    24
+     build at 296a0f2          (release)
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run
