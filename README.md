@@ -110,6 +110,12 @@ Open or listed:
 - The Liberty views give two input holds at SS lower (safer) than the
   sign-off, `in_lane_valid` by 12.9 ps and `smp_ready` by 7.5 ps, because
   the tool that writes them times those paths so in the flat layout too.
+- The locked bench draws some of its random readies in an order that
+  depends on the simulator's process order, not only on the design. With
+  2.0's RTL several runs draw other `tile_ready` and `spill_ready` values in
+  idle cycles than with 1.1's, although every port matched cycle for cycle
+  up to there in side-by-side runs of both RTLs, so their logs differ from
+  1.1's.
 - The routed utilization is 56.16% on the outline frozen at 56%.
 - A driver written for 1.0 that writes all of `TEMP_LIMIT` with bits 25:16
   at 0 sets the release temperature to 0, as the integration notes state.
