@@ -43,8 +43,12 @@ export GDS_ALLOW_EMPTY = fakeregfile.*|thermal_droop_sensor
 # buffers HB1xp67 to HB4xp67, which the flow's repair may use.
 FRACTIONAL_CELLS = A*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* N*xp*_ASAP7* \
   O*xp*_ASAP7* X*xp*_ASAP7*
+
+# Flops stay off SLVT, the threshold voltage with the most leakage. Repair may
+# still move them to LVT.
+SLVT_FLOPS = DFFH*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL
 BARRED_CELLS = *x1p*_ASAP7* $(FRACTIONAL_CELLS) ICG* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* \
-  DFFASR* DHL* DLL* SDFL*
+  DFFASR* DHL* DLL* SDFL* $(SLVT_FLOPS)
 
 # Synthesis keeps off the hold-delay cells and the scan flops too
 SYNTH_BARRED_CELLS = $(BARRED_CELLS) HB*xp*_ASAP7* SDFH*

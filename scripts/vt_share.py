@@ -14,7 +14,11 @@ import gate_netlist as gates  # noqa: E402
 
 ROOT = gates.ROOT
 BAD_CASE = ROOT / "tests/cases/vt_share/slvt_heavy.def"
+FLOP_CASE = ROOT / "tests/cases/vt_share/slvt_flop.def"
 LIMIT_PERCENT = 32.0
+
+# Flops, scan flops and clock gates, which stay off SLVT for their leakage
+SEQUENTIAL_PREFIXES = ("DFF", "SDF", "ICG", "DHL", "DLL")
 
 
 class CheckError(Exception):
@@ -22,6 +26,10 @@ class CheckError(Exception):
 
 
 class ShareError(CheckError):
+    pass
+
+
+class FlopError(CheckError):
     pass
 
 
@@ -143,9 +151,18 @@ def check(path, args):
     print(f"  macros: {macro_count}, not counted")
 
     share = 100.0 * counted["SL"] / total
+    slvt_sequential = Counter()
+    for cell, number in cells.items():
+        if gates.cell_vt(cell) == "SL" and gates.cell_base(cell).startswith(SEQUENTIAL_PREFIXES):
+            slvt_sequential[cell] += number
+    say(f"SLVT flops and clock gates: {sum(slvt_sequential.values())}")
+    for cell, number in sorted(slvt_sequential.items()):
+        print(f"  {cell:<28} {number:>6}")
     if share > args.limit:
         raise ShareError(f"SLVT share {share:.2f}% is above the limit of {args.limit:.2f}%")
-    say(f"PASS: SLVT share {share:.2f}%, limit {args.limit:.2f}%")
+    if slvt_sequential:
+        raise FlopError(f"{sum(slvt_sequential.values())} flops or clock gates are SLVT, where none may be")
+    say(f"PASS: SLVT share {share:.2f}%, limit {args.limit:.2f}%, no SLVT flop or clock gate")
 
 
 def main():
@@ -160,17 +177,21 @@ def main():
     args = parser.parse_args()
 
     if args.self_test:
-        say(f"self-test: {BAD_CASE}")
-        try:
-            check(BAD_CASE, args)
-        except ShareError as error:
-            say(f"self-test PASS: the bad case fails on its share ({error})")
-            return 0
-        except (CheckError, gates.NetlistError, OSError, ValueError) as error:
-            say(f"self-test FAIL: the bad case could not be checked ({error})")
-            return 1
-        say("self-test FAIL: the bad case passed")
-        return 1
+        failed = 0
+        for case, expected in ((BAD_CASE, ShareError), (FLOP_CASE, FlopError)):
+            say(f"self-test: {case}")
+            try:
+                check(case, args)
+            except expected as error:
+                say(f"self-test PASS: the bad case fails as it should ({error})")
+                continue
+            except (CheckError, gates.NetlistError, OSError, ValueError) as error:
+                say(f"self-test FAIL: the bad case could not be checked or failed otherwise ({error})")
+                failed += 1
+                continue
+            say("self-test FAIL: the bad case passed")
+            failed += 1
+        return 1 if failed else 0
 
     if args.input is None:
         parser.error("an input netlist or DEF is needed")
