@@ -20,7 +20,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS="$(BARRED_CELLS)" \
   $(FLOW_TOOLS) $(FLOW_ARGS)
 FLOORPLAN_SCRIPTS = flow/config.mk flow/dont_use.tcl flow/scan_swap.tcl \
-  $(wildcard flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl)
+  $(wildcard flow/floorplan.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/spares.tcl flow/pdn.tcl)
 
 .PHONY: synth floorplan place cts route final views sensor-views power-sources signoff equivalence ci clean
 
@@ -147,12 +147,14 @@ $(BUILD_DIR)/reports/6_final.txt: $(RESULTS)/6_final.def $(REPORT_SCRIPTS)
 	$(STAGE_REPORT) RUN_LOG_NAME_STEM=6_timing REPORT_DATABASE=6_final.odb \
 	  REPORT_SPEF=$(RESULTS)/6_final.spef STAGE_REPORT_FILE=$@
 
-# Layout picture, drawn from the DEF
+# Layout pictures, drawn from the DEF: the routed block, and its spare cells
 PICTURE = $(BUILD_DIR)/reports/6_final.png
+SPARE_PICTURE = $(BUILD_DIR)/reports/6_final_spares.png
 
 $(PICTURE): $(RESULTS)/6_final.def flow/final.tcl
 	QT_QPA_PLATFORM=offscreen $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/final.tcl \
-	  RUN_LOG_NAME_STEM=6_picture PICTURE_FILE=$@ OPENROAD_EXE=$(shell command -v openroad)
+	  RUN_LOG_NAME_STEM=6_picture PICTURE_FILE=$@ SPARE_PICTURE_FILE=$(SPARE_PICTURE) \
+	  OPENROAD_EXE=$(shell command -v openroad)
 
 final: $(PICTURE)
 
@@ -254,8 +256,8 @@ power-sources: $(RESULTS)/6_final.odb scripts/bump_sources.tcl
 # Sign-off: the flow to GDS from this checkout, the sign-off command, the hand-off
 # views from its parasitics, then the project's own checks. Every check runs, and
 # any failure fails the target.
-SIGNOFF_CHECKS = views check-scan check-vt check-reset-x check-random-start check-floorplan check-pins \
-  check-sensor-drop check-views clock-report
+SIGNOFF_CHECKS = views check-scan check-vt check-spares check-reset-x check-random-start check-floorplan \
+  check-pins check-sensor-drop check-views clock-report
 
 # Extra sign-off options, such as --record after a change that moves the main
 # figures (then commit runs/signoff.csv)
@@ -299,7 +301,7 @@ FROZEN_OUTLINE = 209.682 133.920 201.582 125.820
 FLOORPLAN_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl \
   CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_SCAN=1 CHECK_OUTLINE="$(FROZEN_OUTLINE)"
 
-.PHONY: check-scan check-vt check-reset-x check-random-start check-floorplan check-floorplan-placed \
+.PHONY: check-scan check-vt check-spares check-spares-placed check-reset-x check-random-start check-floorplan check-floorplan-placed \
   clock-report bench-1ghz check-pins check-pins-placed pin-reference check-sensor-drop check-views check-self-test function-checks \
   early picture ci-equivalence mutant-proofs
 
@@ -308,6 +310,16 @@ check-scan:
 
 check-vt:
 	python3 scripts/vt_share.py $(FINAL_NETLIST)
+
+# The spare cells of the final or the placed DEF against the spare plan: count by
+# kind, share of the standard-cell area, utilization with and without them, the
+# largest distance from a logic cell to each kind, and the spares beside the
+# TEMP_LIMIT register and the throttle comparator
+check-spares:
+	python3 scripts/check_spares.py $(RESULTS)/6_final.def
+
+check-spares-placed: $(BUILD_DIR)/placed.def
+	python3 scripts/check_spares.py $<
 
 check-reset-x:
 	python3 scripts/reset_x_tb.py --work $(CHECKS_DIR)/reset_x
@@ -391,8 +403,18 @@ check-sensor-drop:
 	python3 scripts/sensor_pin_drop.py $(SIGNOFF_OUT)
 	python3 scripts/sensor_pin_drop.py $(SENSOR_IR_OUT)
 
-# Show each own check failing on its bad input
-check-self-test:
+# Show each own check failing on its bad input. The spare check's bad input is the
+# placed DEF with one grid cluster left out.
+check-self-test: $(BUILD_DIR)/placed.def
+	python3 scripts/check_spares.py --self-test $(BUILD_DIR)/placed.def
+	if $(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=3_check_floorplan_broken CHECK_DESIGN=$(RESULTS)/3_3_place_gp.odb \
+	    CHECK_JUDGE_UTILIZATION=0 CHECK_MODIFY=$(PROJECT_DIR)/tests/cases/spares_broken/break.tcl \
+	    > $(CHECKS_DIR)/floorplan_broken.log 2>&1; then \
+	  echo "floorplan: self-test FAIL: broken spares passed"; exit 1; fi
+	test "$$(grep -c '^MISS  spare' $(CHECKS_DIR)/floorplan_broken.log)" -ge 4 || \
+	  { echo "floorplan: self-test FAIL: the broken spares gave too few misses"; exit 1; }
+	grep '^MISS' $(CHECKS_DIR)/floorplan_broken.log
+	echo "floorplan: self-test PASS: the broken spares fail"
 	python3 scripts/scan_shift_tb.py --self-test --work $(CHECKS_DIR)/scan_self_test
 	python3 scripts/vt_share.py --self-test
 	python3 scripts/check_lef.py --self-test
@@ -426,12 +448,13 @@ early: $(BUILD_DIR)/placed.def
 
 # Layout picture of the routed design for the README
 picture: $(PICTURE)
-	cp $(PICTURE) doc/layout_2_0.png
+	cp $(PICTURE) doc/layout_2_1.png
+	cp $(SPARE_PICTURE) doc/spares_2_1.png
 
 # Continuous integration: the source checks, the flow through global placement with
 # its checks, the proofs, the early sign-off, and the floorplan, pin and scan checks
-ci: function-checks place ci-equivalence early check-floorplan-placed check-pins-placed check-reset-x \
-  check-random-start check-self-test
+ci: function-checks place ci-equivalence early check-floorplan-placed check-pins-placed check-spares-placed \
+  check-reset-x check-random-start check-self-test
 
 # A failed proof lets CI pass only while it stands as an open item in tb/pending
 ci-equivalence: place
@@ -474,3 +497,32 @@ releases-1.x:
 	$(RELEASE_MAKE) eco-views
 	ls -l $(RELEASE_RESULTS)/base/6_final.gds $(RELEASE_RESULTS)/eco/6_final.gds
 	@echo "releases: 1.0 and 1.1 built, finished $$(date -u '+%F %T')"
+
+# Release 2.0, built by its own Makefile in a detached worktree of its release
+# commit, to GDS and views. Its views are written from its sign-off's parasitics,
+# so the slack group of its configuration runs there first. The final DEF is
+# compared with that of the release's sign-off (run 70), whose SHA-256 is given here.
+RELEASE_2_0_COMMIT = 296a0f2
+RELEASE_2_0_TREE = $(PROJECT_DIR)/build/releases/$(RELEASE_2_0_COMMIT)
+RELEASE_2_0_RESULTS = $(RELEASE_2_0_TREE)/build/flow/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+RELEASE_2_0_DEF_SHA256 = 45a620fdaa01d25056d1dbc963f9a3c2f84c4c0bdfb369b57d143b05694206f6
+RELEASE_2_0_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(addprefix -u ,$(RELEASE_EXPORTS)) \
+  $(MAKE) --no-print-directory -C $(RELEASE_2_0_TREE) NUM_CORES=$(NUM_CORES)
+
+.PHONY: release-2.0
+
+release-2.0:
+	@echo "releases: $(RELEASE_2_0_COMMIT) in $(RELEASE_2_0_TREE), started $$(date -u '+%F %T')"
+	test -e $(RELEASE_2_0_TREE)/.git || git worktree add --detach $(RELEASE_2_0_TREE) $(RELEASE_2_0_COMMIT)
+	test "$$(git -C $(RELEASE_2_0_TREE) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_2_0_COMMIT)^{commit})"
+	test -z "$$(git -C $(RELEASE_2_0_TREE) status --porcelain --untracked-files=no)"
+	$(RELEASE_2_0_MAKE) final sensor-views
+	test -s $(RELEASE_2_0_TREE)/build/flow/signoff/parasitics/SS.spef || \
+	  { cd $(RELEASE_2_0_TREE) && signoff run signoff/sample_queue.toml -D build=build/flow --only slack \
+	      --out build/flow/signoff -j $(NUM_CORES); }
+	$(RELEASE_2_0_MAKE) views
+	@if [ "$$(sha256sum < $(RELEASE_2_0_RESULTS)/6_final.def | cut -d' ' -f1)" = "$(RELEASE_2_0_DEF_SHA256)" ]; then \
+	  echo "releases: 2.0's final DEF equals the signed-off one (run 70)"; \
+	else echo "releases: 2.0's final DEF differs from the signed-off one (run 70)"; exit 1; fi
+	ls -l $(RELEASE_2_0_RESULTS)/6_final.gds $(RELEASE_2_0_TREE)/build/views/contents.txt
+	@echo "releases: 2.0 built, finished $$(date -u '+%F %T')"

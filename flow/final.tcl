@@ -15,10 +15,19 @@ proc draw_picture {} {
     gui::set_display_controls $control visible false
   }
   save_image -width 1200 $::env(PICTURE_FILE)
+
+  # Draw the spare cells alone over the placement
+  foreach control {Nets/Signal Nets/Clock Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7} {
+    gui::set_display_controls $control visible false
+  }
+  select -type Inst -name spare_* -highlight 0
+  save_image -width 1200 $::env(SPARE_PICTURE_FILE)
 }
-file delete $::env(PICTURE_FILE)
+file delete $::env(PICTURE_FILE) $::env(SPARE_PICTURE_FILE)
 gui::show draw_picture false
-if {![file exists $::env(PICTURE_FILE)]} {
-  error "picture: no image written"
+foreach picture [list $::env(PICTURE_FILE) $::env(SPARE_PICTURE_FILE)] {
+  if {![file exists $picture]} {
+    error "picture: no image written to $picture"
+  }
+  puts "picture: wrote $picture"
 }
-puts "picture: wrote $::env(PICTURE_FILE)"

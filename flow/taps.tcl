@@ -42,3 +42,6 @@ foreach row [[floorplan::block] getRows] {
   $inst setPlacementStatus LOCKED
 }
 utl::info FLW 730 "Added $added taps to rows without one."
+
+# Place the spare cells once the taps stand
+source [file join [file dirname [info script]] spares.tcl]

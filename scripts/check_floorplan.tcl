@@ -47,6 +47,13 @@ if {[file extension $design] eq ".odb"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Apply a bad-input case of the self-test to the loaded design
+set modify [setting CHECK_MODIFY]
+if {$modify ne ""} {
+  puts "applying $modify"
+  source $modify
+}
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -444,6 +451,90 @@ if {$min_layer eq "M2" && $max_layer eq "M7"} {
   pass "signal routing layers M2 to M7"
 } else {
   miss "signal routing layers '$min_layer' to '$max_layer' in the flow settings, expected M2 to M7"
+}
+
+# Spare cells: fixed, of the plan's kinds at RVT, outside every halo and keep-out,
+# inputs on their cluster's tie cell, the flop on the core clock, outputs open
+set spare_kinds {INVx1 NAND2x1 NOR2x1 AOI22x1 XOR2x1 DFFHQNx1 TIELOx1}
+set spare_count [dict create]
+set spare_faults 0
+set keep_out {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    lappend keep_out [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lappend keep_out [list [$inst getName] [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  }
+}
+proc spare_fault {message} {
+  incr ::spare_faults
+  if {$::spare_faults <= 20} {
+    miss $message
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^(\w+)_ASAP7_75t_R$} $master_name -> kind] || $kind ni $spare_kinds} {
+    spare_fault "spare $name is a $master_name, not one of the plan's kinds at RVT"
+    continue
+  }
+  dict incr spare_count $kind
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    spare_fault "spare $name is [$inst getPlacementStatus], not fixed"
+  }
+  set box [$inst getBBox]
+  foreach area $keep_out {
+    lassign $area macro x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      spare_fault "spare $name lies inside the halo or keep-out of $macro"
+    }
+  }
+  set cluster [string range $name 0 [expr {[string last _ $name] - 1}]]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set net_name [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
+    if {[$iterm isOutputSignal]} {
+      if {$kind eq "TIELOx1"} {
+        if {$net_name ne "${cluster}_tie"} {
+          spare_fault "tie cell $name drives $net_name, not ${cluster}_tie"
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        spare_fault "spare output $name/$pin drives $net_name"
+      }
+    } elseif {$pin eq "CLK"} {
+      if {$net_name ne "clk_core" && ![string match clknet_* $net_name]} {
+        spare_fault "spare flop $name is clocked from $net_name, not from the clk_core tree"
+      }
+    } elseif {$net_name ne "${cluster}_tie"} {
+      spare_fault "spare input $name/$pin is on $net_name, not on its tie net"
+    }
+  }
+}
+if {[dict size $spare_count] == 0} {
+  miss "no spare cell"
+} else {
+  foreach kind $spare_kinds {
+    if {![dict exists $spare_count $kind]} {
+      miss "no spare $kind"
+    }
+  }
+  set counts [lmap {kind count} $spare_count {format "%s %d" $kind $count}]
+  if {$spare_faults == 0} {
+    pass "spare cells fixed, tied and open: [join $counts {, }]"
+  } else {
+    miss "$spare_faults faults in the spare cells"
+  }
 }
 
 # Scan chains on a stitched design

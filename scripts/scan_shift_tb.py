@@ -17,6 +17,7 @@ import gate_netlist as gates  # noqa: E402
 
 ROOT = gates.ROOT
 CASES = ROOT / "tests/cases/scan_chain"
+SPARE_PREFIX = "spare_"
 BAD_CASES = {
     "si_moved": "chains",
     "chain_broken": "chains",
@@ -215,12 +216,16 @@ def find_chains(design, prefixes, scan_in, scan_out):
         if bit not in reached and not any(bit in error for error in errors):
             errors.append(f"{bit} is reached by no chain")
 
-    unscanned = [name for name in storage if name not in placed and name not in excluded]
+    # Spare flops stay off the chains, so that a metal-only fix can take them
+    spares = {name for name in storage if name.startswith(SPARE_PREFIX)}
+    for name in sorted(spares & set(placed)):
+        errors.append(f"spare flop {name} is on chain {placed[name]}")
+    unscanned = [name for name in storage if name not in placed and name not in excluded and name not in spares]
     if unscanned:
         shown = ", ".join(unscanned[:8])
         more = f" and {len(unscanned) - 8} more" if len(unscanned) > 8 else ""
         errors.append(f"{len(unscanned)} flops are on no chain: {shown}{more}")
-    return chains, excluded, errors
+    return chains, excluded, spares, errors
 
 
 # Write the testbench
@@ -387,8 +392,8 @@ def check(netlist, synchronizers, folder, args):
     design = gates.Design(netlist, args.top, library)
     say(f"{len(design.cells)} instances, {len(design.inputs) + len(design.outputs)} port bits")
 
-    chains, excluded, errors = find_chains(design, prefixes, args.scan_in, args.scan_out)
-    say(f"{len(excluded)} reset synchronizer flops left out of the chains")
+    chains, excluded, spares, errors = find_chains(design, prefixes, args.scan_in, args.scan_out)
+    say(f"{len(excluded)} reset synchronizer flops and {len(spares)} spare flops left out of the chains")
     print(f"  {'chain':>5}  {'in':<12} {'out':<12} {'flops':>6}  {'parity':<8} clock")
     for chain in chains:
         parity = "inverts" if chain["invert"] else "keeps"

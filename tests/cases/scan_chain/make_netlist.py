@@ -132,6 +132,13 @@ def build(variant):
     # Functional output
     writer.cell("INVx1_ASAP7_75t_R", "ready_inverter", {"Y": "in_ready", "A": ready_source})
 
+    # Spare cluster off the chains, inputs tied low and the flop on the core clock
+    spare_tie = writer.net("spare_tie")
+    writer.cell("TIELOx1_ASAP7_75t_R", "spare_r00_c00_tielo", {"L": spare_tie})
+    writer.cell("DFFHQNx1_ASAP7_75t_R", "spare_r00_c00_dff0", {"QN": writer.net("spare_open"), "CLK": "clk_core",
+                                                              "D": spare_tie})
+    writer.cell("INVx1_ASAP7_75t_R", "spare_r00_c00_inv0", {"Y": writer.net("spare_open"), "A": spare_tie})
+
     # Plain flop that scan replacement missed
     if variant == "flop_unscanned":
         stray = writer.net("stray")
