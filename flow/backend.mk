@@ -20,9 +20,11 @@ export REGISTER_FILE_MASTERS = fakeregfile_128x64 fakeregfile_32x46
 # Cell of the register files' clock gates, which drive two clock pins of 25 fF each
 export REGISTER_FILE_GATE = ICGx8DC_ASAP7_75t_L
 
-# The register files take their clock this much ahead of the registers, in ps, to
-# spare hold buffers on their inputs.
-export REGISTER_FILE_CLOCK_LEAD = 40
+# The register files take their clock about 40 ps ahead of the registers at the
+# slow corner, to spare hold buffers on their inputs. The tree step aims 30 ps on
+# the placement estimate, because the extraction reads the long tap wires to the
+# register-file gates faster and puts the register files about 10 ps earlier still.
+export REGISTER_FILE_CLOCK_LEAD = 30
 
 # Hold is repaired at both corners with this margin in ps
 export HOLD_SLACK_MARGIN = 15

@@ -55,6 +55,7 @@ foreach entry $::register_file_clocks {
     set gated [odb::dbNet_create $block "${gate_name}_gclk"]
     [$gate findITerm GCLK] connect $gated
   }
+  $gated setSigType CLOCK
   [[$block findInst $name] findITerm $pin] connect $gated
   if {$gate_name ni $gates} {
     lappend gates $gate_name
@@ -95,7 +96,10 @@ foreach gate_name $gates {
 
   # Try a tap on each
   set tap [odb::dbInst_create $block $tap_master "clkbuf_regfile_tap_$gate_name"]
+  # Mark the new nets as clock nets, or the estimate prices them as signal wires and
+  # reads the register files about 30 ps later than the extraction does
   set tapped [odb::dbNet_create $block "clknet_regfile_tap_$gate_name"]
+  $tapped setSigType CLOCK
   [$tap findITerm Y] connect $tapped
   $clock_input disconnect
   $clock_input connect $tapped
@@ -135,6 +139,50 @@ foreach gate_name $gates {
     $chosen_arrival $arrivals]
 }
 estimate_parasitics -placement
+
+# Aim again now that the taps load the upper nets, which moves the registers' own
+# arrival, and hold each early register file back with buffers beside its gate
+# while that brings it nearer the aim.
+set aim [expr {[register_arrival clk_core slow] - $lead}]
+puts [format "cts: registers of clk_core now at %.1f ps, register files aimed at %.1f ps" \
+  [expr {$aim + $lead}] $aim]
+set delay_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+foreach gate_name $gates {
+  set gate [$block findInst $gate_name]
+  set entry [lsearch -inline -index 2 $::register_file_clocks $gate_name]
+  set sink [sta::find_pin "[lindex $entry 0]/[lindex $entry 1]"]
+  set arrival [rise_arrival $sink slow]
+  set before $arrival
+  set added 0
+  while {$added < 8 && $arrival < $aim} {
+    set clock_input [$gate findITerm CLK]
+    set upstream [$clock_input getNet]
+    set buffer [odb::dbInst_create $block $delay_master "clkbuf_regfile_delay_${gate_name}_$added"]
+    set delayed [odb::dbNet_create $block "clknet_regfile_delay_${gate_name}_$added"]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $delayed
+    $clock_input disconnect
+    $clock_input connect $delayed
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set next [rise_arrival $sink slow]
+
+    # Take the buffer out again if it passes the aim by more than it was short
+    if {abs($next - $aim) >= abs($arrival - $aim)} {
+      $clock_input disconnect
+      $clock_input connect $upstream
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+      estimate_parasitics -placement
+      break
+    }
+    set arrival $next
+    incr added
+  }
+  puts [format "cts: %s at %.1f ps with %d delay buffers (%.1f ps before)" $gate_name $arrival $added $before]
+}
 puts [format "cts: registers of clk_core now at %.1f ps" [register_arrival clk_core slow]]
 
 # Balance clk_axi to clk_core. The two are timed as synchronous, and the tree builder

@@ -44,6 +44,7 @@ puts $report [format "%-11s %-5s %-9s %6s %9s %9s %9s %9s %9s %9s" \
   clock corner sinks count earliest latest mean spread setup_skew hold_skew]
 
 set failures 0
+set lead_lines {}
 foreach clock {clk_core clk_axi clk_sensor} {
   set pins [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins]
   foreach scene {slow fast} {
@@ -93,7 +94,22 @@ foreach clock {clk_core clk_axi clk_sensor} {
       puts $report $line
       puts "clock trees: $line"
     }
+
+    # Lead of the register files on the registers, from the mean register arrival
+    set registers [dict get $arrivals register]
+    set macros [dict get $arrivals macro]
+    if {[llength $registers] > 0 && [llength $macros] > 0} {
+      set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+      set leads [lsort -real [lmap value $macros {expr {$register_mean - $value}}]]
+      set line [format "%-11s %-5s register files lead the mean register by %.1f ps (%.1f to %.1f ps)" \
+        $clock $scene [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] [lindex $leads 0] [lindex $leads end]]
+      lappend lead_lines "# $line"
+      puts "clock trees: $line"
+    }
   }
+}
+foreach line $lead_lines {
+  puts $report $line
 }
 close $report
 
