@@ -524,5 +524,5 @@ release-2.0:
 	@if [ "$$(sha256sum < $(RELEASE_2_0_RESULTS)/6_final.def | cut -d' ' -f1)" = "$(RELEASE_2_0_DEF_SHA256)" ]; then \
 	  echo "releases: 2.0's final DEF equals the signed-off one (run 70)"; \
 	else echo "releases: 2.0's final DEF differs from the signed-off one (run 70)"; exit 1; fi
-	ls -l $(RELEASE_2_0_RESULTS)/6_final.gds $(RELEASE_2_0_TREE)/build/views/contents.txt
+	ls -l $(RELEASE_2_0_RESULTS)/6_final.gds $(RELEASE_2_0_TREE)/build/flow/views/contents.txt
 	@echo "releases: 2.0 built, finished $$(date -u '+%F %T')"
