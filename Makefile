@@ -319,7 +319,7 @@ check-spares:
 	python3 scripts/check_spares.py $(RESULTS)/6_final.def
 
 check-spares-placed: $(BUILD_DIR)/placed.def
-	python3 scripts/check_spares.py $<
+	python3 scripts/check_spares.py --placed $<
 
 check-reset-x:
 	python3 scripts/reset_x_tb.py --work $(CHECKS_DIR)/reset_x
@@ -406,7 +406,7 @@ check-sensor-drop:
 # Show each own check failing on its bad input. The spare check's bad input is the
 # placed DEF with one grid cluster left out.
 check-self-test: $(BUILD_DIR)/placed.def
-	python3 scripts/check_spares.py --self-test $(BUILD_DIR)/placed.def
+	python3 scripts/check_spares.py --placed --self-test $(BUILD_DIR)/placed.def
 	if $(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=3_check_floorplan_broken CHECK_DESIGN=$(RESULTS)/3_3_place_gp.odb \
 	    CHECK_JUDGE_UTILIZATION=0 CHECK_MODIFY=$(PROJECT_DIR)/tests/cases/spares_broken/break.tcl \
 	    > $(CHECKS_DIR)/floorplan_broken.log 2>&1; then \

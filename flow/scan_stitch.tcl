@@ -129,6 +129,11 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+
+  # Leave the spare flops off the chains until a fix takes one
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   set root [clock_root [$inst findITerm CLK]]
   if {![dict exists $domain_chains $root]} {
     error "scan: [$inst getName] is clocked from '$root', which has no chain"

@@ -9,7 +9,7 @@ namespace eval spares {
 
   # Cells of a grid cluster, by cell row from the bottom, west to east
   variable grid_rows {
-    {dff0 DFFHQNx1 inv0 INVx1 inv1 INVx1}
+    {dff0 SDFHx1 inv0 INVx1 inv1 INVx1}
     {aoi0 AOI22x1 xor0 XOR2x1 nand0 NAND2x1 nor0 NOR2x1 tielo TIELOx1}
   }
 
@@ -193,7 +193,8 @@ proc spares::nearest_fit {centre_x centre_y reach_x reach_y widths rows spans} {
 }
 
 # Create a cluster at x, y (dbu), fixed, with every input on its own tie cell and
-# the flop on the core clock
+# the flop on the core clock. The flop is a scan flop, so that a fix that takes it
+# can stitch it into a chain in metal, but its scan enable and input stay tied.
 proc spares::create {name cell_rows x y rows spans_name} {
   upvar 1 $spans_name spans
   variable clock_port

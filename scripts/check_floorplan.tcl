@@ -455,7 +455,7 @@ if {$min_layer eq "M2" && $max_layer eq "M7"} {
 
 # Spare cells: fixed, of the plan's kinds at RVT, outside every halo and keep-out,
 # inputs on their cluster's tie cell, the flop on the core clock, outputs open
-set spare_kinds {INVx1 NAND2x1 NOR2x1 AOI22x1 XOR2x1 DFFHQNx1 TIELOx1}
+set spare_kinds {INVx1 NAND2x1 NOR2x1 AOI22x1 XOR2x1 SDFHx1 TIELOx1}
 set spare_count [dict create]
 set spare_faults 0
 set keep_out {}

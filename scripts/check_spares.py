@@ -21,7 +21,7 @@ KINDS = {
     "NOR2x1": "nor",
     "AOI22x1": "aoi",
     "XOR2x1": "xor",
-    "DFFHQNx1": "dff",
+    "SDFHx1": "dff",
     "TIELOx1": "tie",
 }
 GATE_KINDS = ["inv", "nand", "nor", "aoi", "xor", "dff"]
@@ -134,8 +134,18 @@ def read_def(path, masters, removed=()):
             raise CheckError(f"{path}: {name} is not placed")
         if any(name.startswith(prefix) for prefix in removed):
             continue
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", statement)
         components[name] = {"master": master, "status": placed.group(1),
-                            "x": int(placed.group(2)) / scale, "y": int(placed.group(3)) / scale}
+                            "x": int(placed.group(2)) / scale, "y": int(placed.group(3)) / scale,
+                            "halo": [int(value) / scale for value in halo.groups()] if halo else [0, 0, 0, 0]}
+
+    # Placement blockages
+    blockages = []
+    start = text.find("\nBLOCKAGES ")
+    if start >= 0:
+        section = text[start:text.find("\nEND BLOCKAGES", start)]
+        for match in re.finditer(r"- PLACEMENT[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section):
+            blockages.append([int(value) / scale for value in match.groups()])
 
     # Connections of each net, by instance and pin
     start = text.find("\nNETS ")
@@ -156,7 +166,7 @@ def read_def(path, masters, removed=()):
         nets[net] = kept
         for inst, pin in kept:
             pins[(inst, pin)] = net
-    return core, components, nets, pins
+    return core, components, nets, pins, blockages
 
 
 def base_name(master):
@@ -225,11 +235,23 @@ def nearest(points, targets):
     return best
 
 
-def check(path, removed=()):
+# Macro bodies with their halos and the placement blockages, as x0 y0 x1 y1 in um
+def keep_outs(components, masters, blockages):
+    boxes = list(blockages)
+    for component in components.values():
+        master = masters[component["master"]]
+        if master["block"]:
+            left, bottom, right, top = component["halo"]
+            boxes.append([component["x"] - left, component["y"] - bottom,
+                          component["x"] + master["width"] + right, component["y"] + master["height"] + top])
+    return boxes
+
+
+def check(path, removed=(), placed=False):
     misses = []
     masters = read_lefs()
     say(f"reading {path}")
-    core, components, nets, pins = read_def(path, masters, removed)
+    core, components, nets, pins, blockages = read_def(path, masters, removed)
     if removed:
         say(f"left out: {', '.join(removed)}")
 
@@ -324,9 +346,29 @@ def check(path, removed=()):
     print(f"FIGURE spare_share_pct {share:.2f}")
     print(f"FIGURE utilization_pct {with_spares:.2f}")
     print(f"FIGURE utilization_without_spares_pct {without:.2f}")
-    if not SHARE_PERCENT[0] <= share <= SHARE_PERCENT[1]:
+    if placed:
+        say("the share is judged on the final DEF, after the tree and repair add their cells")
+    elif not SHARE_PERCENT[0] <= share <= SHARE_PERCENT[1]:
         misses.append(f"spares take {share:.2f}% of the standard-cell area, outside "
                       f"{SHARE_PERCENT[0]} to {SHARE_PERCENT[1]}%")
+
+    # Cells that global placement left outside the core or over a keep-out are not
+    # legal yet, so a placed DEF leaves them out. In a final DEF none may be there.
+    boxes = keep_outs(components, masters, blockages)
+    illegal = []
+    for name in logic:
+        x, y = centre(components[name], masters)
+        if not (core[0] <= x <= core[2] and core[1] <= y <= core[3]) or \
+                any(x0 < x < x1 and y0 < y < y1 for x0, y0, x1, y1 in boxes):
+            illegal.append(name)
+    if illegal:
+        if placed:
+            say(f"{len(illegal)} logic cells lie outside the core or over a keep-out before legalization, "
+                f"and are left out of the distances (first {illegal[0]})")
+        else:
+            misses.append(f"{len(illegal)} logic cells lie outside the core or over a keep-out (first {illegal[0]})")
+        illegal_set = set(illegal)
+        logic = [name for name in logic if name not in illegal_set]
 
     # Largest distance from a logic cell to the nearest spare of each kind
     points = numpy.array([centre(components[name], masters) for name in logic])
@@ -371,6 +413,8 @@ def check(path, removed=()):
 def main():
     parser = argparse.ArgumentParser(description="Check the spare cells of a placed or routed DEF against the spare plan.")
     parser.add_argument("def_file", type=Path)
+    parser.add_argument("--placed", action="store_true",
+                        help="a DEF of global placement, whose cells over keep-outs are not legal yet")
     parser.add_argument("--self-test", action="store_true",
                         help="leave out the grid cluster nearest the core's middle, and expect a miss")
     args = parser.parse_args()
@@ -379,7 +423,7 @@ def main():
         removed = ()
         if args.self_test:
             masters = read_lefs()
-            core, components, _, _ = read_def(args.def_file, masters)
+            core, components, _, _, _ = read_def(args.def_file, masters)
             middle = ((core[0] + core[2]) / 2.0, (core[1] + core[3]) / 2.0)
             grid = sorted({cluster_of(name) for name in components
                            if name.startswith("spare_r") and KINDS.get(base_name(components[name]["master"])[0])})
@@ -389,7 +433,7 @@ def main():
                 math.dist(centre(components[name], masters), middle)
                 for name in components if name.startswith(cluster + "_")))
             removed = (closest + "_",)
-        misses = check(args.def_file, removed)
+        misses = check(args.def_file, removed, args.placed)
     except (CheckError, OSError, ValueError) as error:
         say(f"FAIL: {error}")
         return 1

@@ -23,6 +23,7 @@ BAD_CASES = {
     "chain_broken": "chains",
     "domain_mixed": "chains",
     "flop_unscanned": "chains",
+    "spare_unscanned": "chains",
     "scan_enable_low": "shift",
 }
 
@@ -127,6 +128,15 @@ def scan_successors(design, net, scan_out):
     return found
 
 
+def driven_loads(design, name):
+    loads = []
+    for pin in ("Q", "QN"):
+        net = design.pin_net(name, pin)
+        if net is not None:
+            loads += design.loads.get(net, []) + design.output_nets.get(net, [])
+    return loads
+
+
 def bit_index(bit):
     return int(bit[bit.index("[") + 1:-1])
 
@@ -216,8 +226,9 @@ def find_chains(design, prefixes, scan_in, scan_out):
         if bit not in reached and not any(bit in error for error in errors):
             errors.append(f"{bit} is reached by no chain")
 
-    # Spare flops stay off the chains, so that a metal-only fix can take them
-    spares = {name for name in storage if name.startswith(SPARE_PREFIX)}
+    # Unused spare flops stay off the chains. One that a fix has taken drives a
+    # load and must be on a chain like any other flop.
+    spares = {name for name in storage if name.startswith(SPARE_PREFIX) and not driven_loads(design, name)}
     for name in sorted(spares & set(placed)):
         errors.append(f"spare flop {name} is on chain {placed[name]}")
     unscanned = [name for name in storage if name not in placed and name not in excluded and name not in spares]

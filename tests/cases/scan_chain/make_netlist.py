@@ -27,6 +27,7 @@ VARIANTS = {
     "chain_broken": "chain 5, flop 3 has its scan input tied low",
     "domain_mixed": "chain 7, flop 5 is clocked by clk_axi",
     "flop_unscanned": "a plain flop outside the reset synchronizers",
+    "spare_unscanned": "a spare flop whose output a fix uses, off the chains",
     "scan_enable_low": "chain 3, flop 2 has its scan enable tied low",
 }
 
@@ -134,10 +135,15 @@ def build(variant):
 
     # Spare cluster off the chains, inputs tied low and the flop on the core clock
     spare_tie = writer.net("spare_tie")
+    spare_output = writer.net("spare_output")
     writer.cell("TIELOx1_ASAP7_75t_R", "spare_r00_c00_tielo", {"L": spare_tie})
-    writer.cell("DFFHQNx1_ASAP7_75t_R", "spare_r00_c00_dff0", {"QN": writer.net("spare_open"), "CLK": "clk_core",
-                                                              "D": spare_tie})
+    writer.cell("SDFHx1_ASAP7_75t_R", "spare_r00_c00_dff0",
+                {"QN": spare_output, "CLK": "clk_core", "D": spare_tie, "SE": spare_tie, "SI": spare_tie})
     writer.cell("INVx1_ASAP7_75t_R", "spare_r00_c00_inv0", {"Y": writer.net("spare_open"), "A": spare_tie})
+
+    # A spare flop taken by a fix but left off the chains
+    if variant == "spare_unscanned":
+        writer.cell("INVx1_ASAP7_75t_R", "spare_r00_c00_inv1", {"Y": writer.net("spare_used"), "A": spare_output})
 
     # Plain flop that scan replacement missed
     if variant == "flop_unscanned":
