@@ -50,6 +50,65 @@ foreach middle $edge_pairs {
     -offset $offset -number_of_straps 1
 }
 
+# Add a third M5 pair to the west edge column.
+# The clock and port cells at the first record bank's pins draw most of this
+# column's current within 2.4 um of the halo, and at the west bump offsets the
+# column lies farthest from a bump. The east column gets none, because its M5
+# tracks beside the halo are nearly full.
+set second_offset [floorplan::snap [expr {[lindex $edge_pairs 0] - $pair_width / 2}] \
+                     $strap_offset $floorplan::track_period]
+set third_middle [expr {($second_offset + $pair_width / 2 + $macros_left - $core_left) / 2}]
+set offset [floorplan::snap [expr {$third_middle - $pair_width / 2}] $strap_offset \
+              $floorplan::track_period]
+utl::info FLW 722 [format "West column third M5 pair at x = %.3f um" [expr {$core_left + $offset}]]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+  -offset $offset -number_of_straps 1
+
+# Add an M5 pair beside halos far from a core pair.
+# Where a halo stands more than 4 um from the nearest core strap, the cells beside
+# it draw their current along the M1 and M2 rails, and these are often a register
+# file's clock gate at about 24 uW. The pair goes midway between the halo and the
+# core pair.
+set reach 4.0
+set strap_half_span [expr {$pair_width / 2 + 0.06}]
+set halo_spans {}
+foreach master {fakeregfile_128x64 fakeregfile_32x46} {
+  foreach inst [floorplan::find_instances $master *] {
+    set box [$inst getBBox]
+    lappend halo_spans [list [expr {[floorplan::um [$box xMin]] - $floorplan::halo_x}] \
+                          [expr {[floorplan::um [$box xMax]] + $floorplan::halo_x}]]
+  }
+}
+set channel_offsets {}
+foreach span $halo_spans {
+  foreach {edge side} [list [lindex $span 0] -1 [lindex $span 1] 1] {
+    set open [expr {$edge > $macros_left && $edge < $macros_right}]
+    foreach other $halo_spans {
+      if {$edge > [lindex $other 0] && $edge < [lindex $other 1]} {
+        set open 0
+      }
+    }
+    if {!$open} {
+      continue
+    }
+
+    # Find the first core pair clear of the halo on the open side
+    set steps [expr {($edge - $core_left - $west_pair + $side * $strap_half_span) / $strap_pitch}]
+    set steps [expr {$side > 0 ? ceil($steps) : floor($steps)}]
+    set pair [expr {$core_left + $west_pair + $steps * $strap_pitch}]
+    set stretch [expr {abs($pair - $edge) - $strap_half_span}]
+    if {$stretch > $reach} {
+      lappend channel_offsets [floorplan::snap \
+        [expr {($pair + $edge) / 2 - $core_left - $pair_width / 2}] $strap_offset $floorplan::track_period]
+    }
+  }
+}
+foreach offset [lsort -real -unique $channel_offsets] {
+  utl::info FLW 721 [format "Channel M5 pair at x = %.3f um" [expr {$core_left + $offset}]]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+    -offset $offset -number_of_straps 1
+}
+
 # Core grid: mesh above M6
 # M8 and M9 carry power only. Straps just under the 0.5 um wide-metal width need
 # only 0.04 um of spacing, so at 0.08 um each rail covers 43% of the layer, against
