@@ -223,6 +223,108 @@ module spill_empty_count
 
 endmodule
 
+// Ingest beats into A1 in the order accepted, each with its lanes and records
+module ingest_order_check
+    import sq_bench_pkg::*;
+(
+    input logic         clk,
+    input logic         rst_n,
+    input logic         in_load,
+    input logic [3:0]   in_lane_valid,
+    input logic [255:0] in_record,
+    input logic         refill_load,
+    input logic [3:0]   refill_lane_valid,
+    input logic [255:0] refill_record,
+    input logic         pop_in,
+    input logic         pop_refill,
+    input logic [3:0]   beat_lane_valid,
+    input logic [255:0] beat_record,
+    input logic         in_ready,
+    input logic         port_valid,
+    input logic [3:0]   port_lanes,
+    input logic [255:0] port_record,
+    input logic         skid_valid,
+    input logic [3:0]   skid_lanes,
+    input logic [255:0] skid_record
+);
+
+    typedef struct {
+        logic [3:0]   lanes;
+        logic [255:0] record;
+        longint       cycle;
+    } beat_t;
+
+    beat_t  ingest_beats [$];
+    beat_t  refill_beats [$];
+    beat_t  waiting;
+    bit     moving = 1'b0;
+    longint waits = 0;
+
+    // Compare the lanes and the records of the valid lanes with the oldest beat of the port
+    function automatic void check_pop(string port, ref beat_t beats [$]);
+        beat_t expected;
+        if (beats.size() == 0) begin
+            fail($sformatf("ingest: a %s beat with lanes %b entered A1 in cycle %0d, but none was accepted",
+                port, beat_lane_valid, bench_cycle));
+            return;
+        end
+        expected = beats.pop_front();
+        if (beat_lane_valid != expected.lanes) begin
+            fail($sformatf("ingest: the %s beat accepted in cycle %0d with lanes %b entered A1 in cycle %0d with lanes %b",
+                port, expected.cycle, expected.lanes, bench_cycle, beat_lane_valid));
+            return;
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+            if (expected.lanes[lane] && beat_record[64*lane +: 64] !== expected.record[64*lane +: 64]) begin
+                fail($sformatf("ingest: lane %0d of the %s beat accepted in cycle %0d entered A1 in cycle %0d as %h, not %h",
+                    lane, port, expected.cycle, bench_cycle, beat_record[64*lane +: 64],
+                    expected.record[64*lane +: 64]));
+            end
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (rst_n === 1'b1) begin
+            if (pop_in) begin
+                check_pop("in_*", ingest_beats);
+            end
+            if (pop_refill) begin
+                check_pop("refill_*", refill_beats);
+            end
+            if (in_load) begin
+                ingest_beats.push_back('{in_lane_valid, in_record, bench_cycle});
+            end
+            if (refill_load) begin
+                refill_beats.push_back('{refill_lane_valid, refill_record, bench_cycle});
+            end
+
+            // Check that a beat that waited with in_ready high is now in the skid register.
+            // A port register that loads on ready alone keeps it there and overwrites it
+            // with the pins of a cycle that brings no beat.
+            if (moving && (skid_valid !== 1'b1 || skid_lanes !== waiting.lanes || skid_record !== waiting.record)) begin
+                fail($sformatf("ingest: the beat with lanes %b that waited in the port register in cycle %0d did not move to the skid register",
+                    waiting.lanes, waiting.cycle));
+            end
+            moving = port_valid && !skid_valid && !pop_in && in_ready;
+            if (moving) begin
+                waiting = '{port_lanes, port_record, bench_cycle};
+                if (!in_load) begin
+                    waits++;
+                    if (waits == 1) begin
+                        $display("ingest check: a beat waits in the port register with in_ready high and no beat arriving, first in cycle %0d",
+                            bench_cycle);
+                    end
+                end
+            end
+        end else begin
+            ingest_beats.delete();
+            refill_beats.delete();
+            moving = 1'b0;
+        end
+    end
+
+endmodule
+
 // Lane masks and last flag at their reset value from a core reset to the first beat
 module port_reset_check
     import sq_bench_pkg::*;
@@ -325,6 +427,28 @@ bind queue_manager link_buffer_count u_link_count (
     .read_fire       (read_fire),
     .crossing        (crossing),
     .next_forward    (next_forward)
+);
+
+bind ingest ingest_order_check u_order_check (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .in_load          (in_load),
+    .in_lane_valid    (in_lane_valid),
+    .in_record        (in_record),
+    .refill_load      (refill_load),
+    .refill_lane_valid(refill_lane_valid),
+    .refill_record    (refill_record),
+    .pop_in           (pop_in),
+    .pop_refill       (pop_refill),
+    .beat_lane_valid  (beat_lane_valid),
+    .beat_record      (beat_record),
+    .in_ready         (in_ready),
+    .port_valid       (port_valid),
+    .port_lanes       (port_lanes),
+    .port_record      (port_record),
+    .skid_valid       (skid_valid),
+    .skid_lanes       (skid_lanes),
+    .skid_record      (skid_record)
 );
 
 bind drain_scheduler spill_empty_count #(.NUM_BUCKETS(NUM_BUCKETS)) u_spill_empty (
