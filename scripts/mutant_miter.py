@@ -156,7 +156,11 @@ def cut_register_files(module, root):
 unit = job["unit"]
 parameters = " ".join(f"-G {name}={value}" for name, value in job["parameters"].items())
 
-for side in ("gold", "gate"):
+# An invariant check needs the original copy alone
+checking_invariants = job.get("mode", "miter") == "invariants"
+sides = ("gold",) if checking_invariants else ("gold", "gate")
+
+for side in sides:
     print(f"mutant miter: reading the {side} copy of {unit}", flush=True)
     run("design -reset")
     run(f"read_verilog -lib {job['boxes']}")
@@ -183,11 +187,16 @@ if job["environment"]:
     run(f"hierarchy -top {job['environment_top']}")
     run("proc; flatten; opt_clean")
 
+# Invariants of the original copy, each a module with an output holds
+for invariant in job.get("invariants", []):
+    run(f"read_slang -D SYNTHESIS {parameters} --top {invariant['top']} {invariant['file']}")
+    run(f"proc; opt_clean")
+
 # Ports of the copies
-run(f"read_rtlil {job['work']}/gold.il")
-run(f"read_rtlil {job['work']}/gate.il")
+for side in sides:
+    run(f"read_rtlil {job['work']}/{side}.il")
 gold = design.module(ident("gold_unit"))
-gate = design.module(ident("gate_unit"))
+gate = design.module(ident(f"{sides[-1]}_unit"))
 
 
 def ports(module):
@@ -241,7 +250,7 @@ lines += [
     f"  (* keep *) reg first_cycle = 1'b1;",
     f"  always @(posedge {clock}) first_cycle <= 1'b0;",
 ]
-for side in ("gold", "gate"):
+for side in sides:
     for name, width in outputs:
         lines.append(f"  wire [{width - 1}:0] {side}_{name};")
     connections = [f".{clock}({clock})", f".{reset}(unit_reset)"]
@@ -267,14 +276,60 @@ if job["environment"]:
     lines.append(f"  {job['environment_top']} environment (" + ", ".join(connections) + ");")
 else:
     lines.append("  wire environment_ok = 1'b1;")
+
+# Invariants: an input named in the entry's signals takes that signal of the
+# original copy (or environment.NAME), any other input the unit's port or the
+# original's signal of its name. Signals are connected after flattening.
+probes = []
+holds_terms = ["1'b1"]
+for index, invariant in enumerate(job.get("invariants", [])):
+    module = design.module(ident(invariant["top"]))
+    if module is None or "holds" not in ports(module):
+        fail(f"invariant {invariant['top']} has no output holds")
+    connections = [f".holds(invariant_{index}_holds)"]
+    lines.append(f"  wire invariant_{index}_holds;")
+    for name, (width, direction) in sorted(ports(module).items()):
+        if name == "holds":
+            continue
+        if direction != "input":
+            fail(f"invariant {invariant['top']}: port {name} is not an input")
+        signal = invariant.get("signals", {}).get(name)
+        if signal is None and name in (clock, reset):
+            connections.append(f".{name}({'unit_reset' if name == reset else clock})")
+        elif signal is None and name in gold_ports:
+            connections.append(f".{name}({'gold_' + name if gold_ports[name][1] == 'output' else name})")
+        else:
+            lines.append(f"  wire [{width - 1}:0] invariant_{index}_{name};")
+            connections.append(f".{name}(invariant_{index}_{name})")
+            probes.append((f"invariant_{index}_{name}", signal or name, width))
+    lines.append(f"  {invariant['top']} invariant_{index} (" + ", ".join(connections) + ");")
+    holds_terms.append(f"invariant_{index}_holds")
+lines.append("  wire invariants_hold = " + " & ".join(holds_terms) + ";")
+
 lines += [
     f"  reg assumptions_held = 1'b1;",
     f"  always @(posedge {clock}) assumptions_held <= assumptions_held & environment_ok;",
-    "  wire mismatch = 1'b0" + "".join(f"\n    | (gold_{name} != gate_{name})" for name, width in outputs) + ";",
-    "  (* keep *) wire watched = started & assumptions_held & environment_ok;",
-    "  assign bad = watched & mismatch;",
-    "endmodule",
 ]
+if checking_invariants:
+    # The start flag is part of the property, so that induction never starts from a
+    # state that shows the free start values after reset
+    lines += [
+        "  (* keep *) wire watched = started & assumptions_held & environment_ok;",
+        "  assign bad = (watched & ~invariants_hold) | (started & first_cycle);",
+    ]
+else:
+    # The invariants have been proved on the original copy, so they are assumed here,
+    # folded into watched and as a constraint output that the induction can use
+    lines += [
+        "  wire mismatch = 1'b0" + "".join(f"\n    | (gold_{name} != gate_{name})" for name, width in outputs) + ";",
+        "  (* keep *) wire watched = started & assumptions_held & environment_ok & invariants_hold;",
+        "  assign bad = watched & mismatch;",
+    ]
+    if job.get("invariants"):
+        header = lines.index("  output bad);")
+        lines[header] = "  output bad, output zz_constraint);"
+        lines.append("  assign zz_constraint = started & ~(environment_ok & invariants_hold);")
+lines.append("endmodule")
 top_file = f"{job['work']}/mutant_miter.v"
 open(top_file, "w").write("\n".join(lines) + "\n")
 print(f"mutant miter: {len(inputs)} inputs shared, {len(outputs)} outputs compared", flush=True)
@@ -283,6 +338,24 @@ run(f"read_verilog {top_file}")
 run("hierarchy -top mutant_miter")
 run("proc")
 run("flatten")
+
+# Connect the invariants' probes to the original copy and the environment before
+# the cleanup, which would drop logic that only the probes read. A list of
+# signals fills the probe from its lowest bits.
+top = design.top_module()
+for probe, signal, width in probes:
+    source = ys.SigSpec()
+    for name in ([signal] if isinstance(signal, str) else signal):
+        wire = top.wire(ident(name if name.startswith("environment.") else f"gold.{name}"))
+        if wire is None:
+            fail(f"invariant probe {probe}: no signal {name}")
+        source.append(ys.SigSpec(wire))
+    if source.size() != width:
+        fail(f"invariant probe {probe}: {source.size()} bits for a port of {width}")
+    top.connect(ys.SigSpec(top.wire(ident(probe))), source)
+if probes:
+    print(f"mutant miter: {len(probes)} invariant probes connected", flush=True)
+
 run("opt_clean")
 top = design.top_module()
 if any(cell.type.str()[0] == "\\" for cell in top.cells_.values()):
@@ -336,7 +409,7 @@ print(f"mutant miter: {len(flops)} flops, {len(shared)} start bits shared by nam
 # copies. Each lemma is a second property, and its masked values give induction
 # the relation it needs where a register differs only in cycles that nothing reads.
 lemma_terms = []
-for index, lemma in enumerate(job["lemmas"]):
+for index, lemma in enumerate([] if checking_invariants else job["lemmas"]):
     masked = []
     for side in ("gold", "gate"):
         signal = top.wire(ident(f"{side}.{lemma['signal']}"))
@@ -368,6 +441,9 @@ clock_key = key(ys.SigSpec(top.wire(ident(clock))))
 for cell in top.cells_.values():
     if cell.is_builtin_ff() and cell.hasPort(ident("CLK")) and key(cell.getPort(ident("CLK"))) != clock_key:
         fail(f"flop {cell.name.str()} is not on {clock}")
+
+# Word-level miter, for reading a trace by signal name
+run(f"write_rtlil {job['work']}/miter.il")
 
 # Bit-level miter
 run("setundef -zero")

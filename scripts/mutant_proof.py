@@ -36,14 +36,19 @@ def read_inputs(map_file):
     return inputs
 
 
-def failed_output(text, map_file):
-    found = re.findall(r"Output (\d+) of miter", text)
-    index = int(found[-1]) if found else 0
+def output_names(map_file):
+    names = {}
     for line in open(map_file):
         fields = line.split()
-        if fields and fields[0] == "output" and int(fields[1]) == index:
-            return fields[3]
-    return "bad"
+        if fields and fields[0] == "output":
+            names[int(fields[1])] = fields[3]
+    return [names[index] for index in sorted(names)]
+
+
+def failed_output(text, names):
+    found = re.findall(r"Output (\d+) of miter", text)
+    index = int(found[-1]) if found else 0
+    return names[index] if index < len(names) else "bad"
 
 
 # Turn the engine's witness (the start state, then the inputs of each cycle)
@@ -68,6 +73,64 @@ def write_trace(witness, map_file, trace_file, reset_cycles):
         rows.append(f"cycle {cycle:3d} {note:12s} " + " ".join(fields))
     open(trace_file, "w").write("\n".join(rows) + "\n")
     return len(frames)
+
+
+def build(job, work, remaining):
+    (work / "job.json").write_text(json.dumps(job, indent=2))
+    with open(work / "miter.log", "w") as log:
+        try:
+            status = subprocess.run(["yosys", "-q", "-l", str(work / "yosys.log"), "-y",
+                                     str(ROOT / "scripts" / "mutant_miter.py")],
+                                    env=dict(os.environ, MUTANT_MITER_JOB=str(work / "job.json")),
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=max(1, remaining()))
+        except subprocess.TimeoutExpired:
+            return None
+    for line in open(work / "miter.log"):
+        if line.startswith("mutant miter:"):
+            say(f"  {line.rstrip()}")
+    return status.returncode == 0 and (work / "miter.aig").exists()
+
+
+def abc(script, log_file, remaining):
+    with open(log_file, "w") as log:
+        try:
+            subprocess.run(["stdbuf", "-oL", "yosys-abc", "-c", script], stdout=log,
+                           stderr=subprocess.STDOUT, timeout=max(1, remaining()))
+        except subprocess.TimeoutExpired:
+            log.write("\nmutant proof: wall-clock budget spent\n")
+    return log_file.read_text()
+
+
+# Prove the entry's invariants on the original unit alone, under the same
+# environment and reset, before the miter assumes them
+def prove_invariants(proof, job, work, remaining):
+    name = proof["name"]
+    folder = work / "invariants"
+    folder.mkdir()
+    check = dict(job, mode="invariants", work=str(folder), lemmas=[])
+    say(f"mutant proof {name}: building the invariant check of {proof['unit']}")
+    built = build(check, folder, remaining)
+    if not built:
+        say(f"mutant proof {name}: the invariant check was not built, see {folder / 'miter.log'}")
+        return "invariants not built"
+    # The invariants are written to be inductive: check the first frames after
+    # reset, then the inductive step over up to four frames
+    depth = int(proof.get("invariant_frames", 4))
+    say(f"mutant proof {name}: bounded check of the invariants over {2 * depth} frames, "
+        f"then induction over up to {depth}")
+    text = abc(f"read_aiger {folder / 'miter.aig'}; print_stats; bmc3 -F {2 * depth} -v; "
+               f"write_cex -a {folder / 'counterexample.aiw'}", folder / "base.log", remaining)
+    if not re.search(r"was asserted in frame", text):
+        text += abc(f"read_aiger {folder / 'miter.aig'}; ind -F {depth} -v", folder / "step.log", remaining)
+        if re.search(rf"No output asserted in {2 * depth} frames", text) and "Networks are equivalent" in text:
+            say(f"mutant proof {name}: invariants hold from reset")
+            return None
+    if re.search(r"was asserted in frame", text) and (folder / "counterexample.aiw").exists():
+        length = write_trace(folder / "counterexample.aiw", folder / "miter.map", folder / "trace.txt",
+                             job["reset_cycles"])
+        say(f"mutant proof {name}: an invariant fails, trace of {length} cycles in {folder / 'trace.txt'}")
+        return f"invariant fails at {length} cycles"
+    return "invariants undecided"
 
 
 def run_proof(proof, folder, work_root, source):
@@ -108,55 +171,67 @@ def run_proof(proof, folder, work_root, source):
         "environment": str(folder / environment) if environment else "",
         "environment_top": proof.get("environment_top", ""),
         "lemmas": proof.get("lemma", []),
+        "invariants": [{"file": str(folder / invariant["file"]), "top": invariant["top"],
+                        "signals": invariant.get("signals", {})} for invariant in proof.get("invariant", [])],
         "work": str(work),
     }
-    (work / "job.json").write_text(json.dumps(job, indent=2))
+
+    # Prove the invariants first, since the miter assumes them
+    if job["invariants"]:
+        failure = prove_invariants(proof, job, work, remaining)
+        if failure is not None:
+            record["result"] = "undecided"
+            record["depth"] = failure
+            record["seconds"] = time.monotonic() - began
+            return record
 
     # Build the miter
     say(f"mutant proof {name}: building the miter of {proof['unit']}")
-    with open(work / "miter.log", "w") as log:
-        try:
-            status = subprocess.run(["yosys", "-q", "-l", str(work / "yosys.log"), "-y",
-                                     str(ROOT / "scripts" / "mutant_miter.py")],
-                                    env=dict(os.environ, MUTANT_MITER_JOB=str(work / "job.json")),
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=max(1, remaining()))
-        except subprocess.TimeoutExpired:
-            record["result"] = "undecided"
-            record["depth"] = "miter not built"
-            return record
-    for line in open(work / "miter.log"):
-        if line.startswith("mutant miter:"):
-            say(f"  {line.rstrip()}")
-    if status.returncode != 0 or not (work / "miter.aig").exists():
+    built = build(job, work, remaining)
+    if built is None:
+        record["result"] = "undecided"
+        record["depth"] = "miter not built"
+        return record
+    if not built:
         say(f"mutant proof {name}: the miter build failed, see {work / 'miter.log'}")
         return record
 
-    # Look for a short counterexample first, then prove. Merge the registers that
-    # induction shows equal in both copies before each step, which leaves the
-    # engines only the logic that the mutant reaches.
+    # Merge the registers that induction shows equal in both copies, which leaves
+    # the engines only the logic that the mutant reaches. Then look for a short
+    # counterexample, then prove.
     engine = record["engine"]
     reduce = f"read_aiger {work / 'miter.aig'}; print_stats; &get; &scorr -F 2 -v; &put; print_stats"
-    search = min(int(proof.get("search_s", 120)), max(1, int(remaining() / 4)))
-    steps = [("bmc3", f"{reduce}; bmc3 -v -T {search}; write_cex -a {work / 'counterexample.aiw'}")]
-    if engine == "dprove":
-        steps.append(("dprove", f"{reduce}; dprove -v -T {{limit}}; write_cex -a {work / 'counterexample.aiw'}"))
-    elif engine == "pdr":
-        steps.append(("pdr", f"{reduce}; pdr -v -T {{limit}}; write_cex -a {work / 'counterexample.aiw'}"))
-    else:
+    names = output_names(work / "miter.map")
+    if job["invariants"]:
+        # Move the constraint that the invariants and the environment hold to the last
+        # output, where the engine takes it as a constraint, and let induction use it
+        swaps = []
+        for index in (names.index("zz_constraint"), len(names) - 1):
+            if index != 0:
+                swaps.append(f"swappos -N {index}")
+                names[0], names[index] = names[index], names[0]
+        names.pop()
+        reduce = (f"read_aiger {work / 'miter.aig'}; print_stats; {'; '.join(swaps + [''])}constr -N 1; "
+                  f"scorr -c -F 2 -v; fold; print_stats")
+    if engine not in ("dprove", "pdr"):
         raise RuntimeError(f"unknown engine {engine}")
+    say(f"mutant proof {name}: merging equal registers with {int(remaining())} s left of {budget:.0f} s")
+    text = abc(f"{reduce}; write_aiger {work / 'reduced.aig'}", work / "reduce.log", remaining)
+    if not (work / "reduced.aig").exists():
+        record["result"] = "undecided"
+        record["depth"] = "registers not merged"
+        record["seconds"] = time.monotonic() - began
+        return record
+    read = f"read_aiger {work / 'reduced.aig'}; print_stats"
+    search = min(int(proof.get("search_s", 120)), max(1, int(remaining() / 4)))
+    steps = [("bmc3", f"{read}; bmc3 -v -T {search}; write_cex -a {work / 'counterexample.aiw'}"),
+             (engine, f"{read}; {engine} -v -T {{limit}}; write_cex -a {work / 'counterexample.aiw'}")]
 
-    text = ""
     for step, script in steps:
         limit = max(1, int(remaining()) - 5)
         say(f"mutant proof {name}: {step} with {limit} s left of {budget:.0f} s")
         (work / "counterexample.aiw").unlink(missing_ok=True)
-        with open(work / f"{step}.log", "w") as log:
-            try:
-                subprocess.run(["stdbuf", "-oL", "yosys-abc", "-c", script.format(limit=limit)], stdout=log,
-                               stderr=subprocess.STDOUT, timeout=max(1, remaining()))
-            except subprocess.TimeoutExpired:
-                log.write("\nmutant proof: wall-clock budget spent\n")
-        text += (work / f"{step}.log").read_text()
+        text += abc(script.format(limit=limit), work / f"{step}.log", remaining)
         record["engine"] = step
         if re.search(r"was asserted in frame", text) or remaining() < 10:
             break
@@ -173,7 +248,7 @@ def run_proof(proof, folder, work_root, source):
                    r"Counter-example", text) and (work / "counterexample.aiw").exists():
         length = write_trace(work / "counterexample.aiw", work / "miter.map", work / "trace.txt",
                              job["reset_cycles"])
-        output = failed_output(text, work / "miter.map")
+        output = failed_output(text, names)
         if output == "bad":
             record["result"] = "counterexample"
             record["depth"] = f"{length} cycles"
