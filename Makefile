@@ -407,6 +407,7 @@ check-sensor-drop:
 # placed DEF with one grid cluster left out.
 check-self-test: $(BUILD_DIR)/placed.def
 	python3 scripts/check_spares.py --placed --self-test $(BUILD_DIR)/placed.def
+	mkdir -p $(CHECKS_DIR)
 	if $(FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=3_check_floorplan_broken CHECK_DESIGN=$(RESULTS)/3_3_place_gp.odb \
 	    CHECK_JUDGE_UTILIZATION=0 CHECK_MODIFY=$(PROJECT_DIR)/tests/cases/spares_broken/break.tcl \
 	    > $(CHECKS_DIR)/floorplan_broken.log 2>&1; then \
@@ -452,7 +453,8 @@ picture: $(PICTURE)
 	cp $(SPARE_PICTURE) doc/spares_2_1.png
 
 # Continuous integration: the source checks, the flow through global placement with
-# its checks, the proofs, the early sign-off, and the floorplan, pin and scan checks
+# its checks, the proofs, the early sign-off, and the floorplan, pin, spare and scan
+# checks
 ci: function-checks place ci-equivalence early check-floorplan-placed check-pins-placed check-spares-placed \
   check-reset-x check-random-start check-self-test
 

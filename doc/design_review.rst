@@ -447,6 +447,86 @@ read in its carry cycle, the crossings bounded at 0.909 ns, the paths between
 the core and AXI domains at one core period, 57.2 mW of register files for IR
 and a drop of about 1.8%, and the SLVT share of the trial.
 
+Review of the spare plan (release 2.1)
+--------------------------------------
+
+The plan of release 2.1 (the specification's section Release 2.1, in its
+first draft) was read by one reviewer against the requirements alone, who
+worked the spare clusters, the grid, the expected ``TEMP_LIMIT`` fix and the
+metal-only procedure through it. Four findings changed the plan and the
+flow before the sign-off layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The ``TEMP_LIMIT`` fix mapped onto the throttle set with a
+       combinational select misses setup. Timed at SS on the sign-off
+       parasitics of run 76 with the spares rewired in a scratch session, the
+       path from ``temp_release`` through the zero detect, an ``INVx1``
+       driving 11 pins and the multiplexers to ``throttled`` ends at
+       -199.3 ps (-88.3 ps with the select split over four inverters).
+     - high
+     - The fix registers "release code is 0" in a spare flop, which gave
+       +87.3 ps in the same trial. ``TEMP_LIMIT`` changes only by an AXI
+       write, so the throttle takes a new release code one core cycle later.
+     - the scratch timing trial of the review (not a committed check); the
+       fix's own metal-only stage and sign-off when it is made
+   * - S2
+     - A fix that takes the spare flop, a ``DFFHQNx1``, adds a working flop
+       outside every chain, and the scan check, which skipped every spare,
+       would pass it.
+     - medium
+     - The spare flop is an ``SDFHx1`` with its scan enable and input tied
+       low, which a fix stitches into a chain in metal. The scan check fails
+       on a spare flop whose output is used but that is on no chain.
+     - ``make check-scan`` and its bad case ``spare_unscanned``
+   * - S3
+     - The spares and their tie nets are dont-touch, so the metal-only stage
+       cannot disconnect or connect their pins (ODB-0369, ODB-0370).
+     - medium
+     - The stage clears dont-touch on the mapped spares and their tie nets
+       only, and the ``[frozen]`` check shows that nothing else changed.
+     - the metal-only trial and its ``frozen`` check
+   * - S4
+     - CI's spare check ran on the DEF of global placement, where cells still
+       lie over the sensor's keep-out and below the core, and failed with six
+       misses (``u_reset_sync_axi.u_bypass_invert`` 19.8 um from every kind).
+     - medium
+     - On a placed DEF the check leaves such cells out and does not judge the
+       share. The final DEF is held to both, and a cell over a keep-out there
+       is a miss.
+     - ``make check-spares-placed`` in CI, ``make check-spares``
+   * - S5
+     - The metal-only stage starts from the database that ``make final``
+       rebuilds, and nothing shows that the rebuild is the released layout.
+     - low
+     - The stage compares the rebuilt final DEF with the released one by its
+       SHA-256 and stops on a difference.
+     - the metal-only stage's base check
+   * - S6
+     - The integration notes did not say how a metal-only fix is made and
+       signed off.
+     - low
+     - The integration notes have a section on release 2.1 with the
+       procedure.
+     - integration notes, Release 2.1
+
+The review also worked cases that held: the cluster's 3.40 um of row, 1,132
+spare cells and 1.47% of the standard-cell area in run 75, 136 grid clusters
+and 14 empty grid cells, the staggered grid's 8.38 um to the farthest point,
+the worst free row site 9.97 um from an ``AOI22x1`` at the corner of the
+sensor's keep-out, the fix's counts against the throttle set (12, 16, 8 and 4
+against 10, 12, 6 and 3) and against the spares within 20 um (19, 30, 15 and
+11), the tie cells' 13 and 22 loads, the spares fixed, tied and open in the
+final DEF, and the equivalence check of the layout with spares.
+
 Cases that held
 ---------------
 

@@ -205,7 +205,7 @@ three fails once more with the total.
 Probes
 ~~~~~~
 
-``sq_rtl_probes.sv`` binds two checkers and two counters to modules of the
+``sq_rtl_probes.sv`` binds three checkers and two counters to modules of the
 design. Sign-off's bench may not reach inside the design, so this file is not
 part of it, and it is not locked with the bench. Instead the sign-off
 configuration declares a second bench of the same top, with the probes added
@@ -231,6 +231,15 @@ and a freed bucket has no queued record and no record in A1 or A2 that hit
 it. It also traces the review case S1 for the texture that the ``buckets``
 run names (see Runs), and notes each bucket that is marked closing while a
 beat of the closing-key phase's texture is compared in A1.
+
+``ingest_order_check`` sits in ``ingest``. Every beat accepted at ``in_*``
+or ``refill_*`` must enter A1 once, in the order of its port, with its lanes
+and the records of its valid lanes unchanged. A beat that waits in the port
+register while ``in_ready`` is high must be in the skid register at the next
+edge, whatever the pins carry then. The second rule catches a port register
+that loads on ready alone in a fixed place: the ``buckets`` run fails in its
+every-bucket-in-use phase, in cycle 1288, where such a register overwrites
+the waiting beat with the pins of a cycle that brings none.
 
 ``link_buffer_count`` sits in ``queue_manager`` and counts, a lane each, the
 cycles of each way in which a link read meets a link write:
@@ -633,10 +642,14 @@ registered state and onto the two-entry tile output.
        while a waiting beat moves to the skid register only when a new beat
        arrives, as in release 1.1. A waiting beat is then overwritten by the
        pins of a cycle that brings no record.
-     - ``bench``: the scoreboard sees a record out of order. Only the
-       random traffic of ``backpressure`` reaches the case. At 0.909 ns it
-       did not on release 1.1's RTL, and it does on 2.0's (run 67's
-       fault check, at 1,832 ns).
+     - ``bench``: the scoreboard sees a record out of order. In the bench
+       only the random traffic of ``backpressure`` reaches the case. At
+       0.909 ns it did not on release 1.1's RTL, and it does on 2.0's (run
+       67's fault check, at 1,832 ns). The probes bench catches it in a
+       fixed place, in ``buckets`` at cycle 1288 (``ingest_order_check``),
+       and in ``backpressure``, ``spill`` and ``reset_axi``. The sign-off's
+       fault check runs the bench alone, so it still rests on
+       ``backpressure``.
    * - ``counter_split_loses_carry``
      - Each counter is kept in two 16-bit halves with a registered carry, and
        a write clears a pending carry without adding it.
@@ -724,6 +737,12 @@ patch to a copy of the RTL and builds a miter with Yosys (``read_slang``) and
 - Properties of the unit's neighbours are written as small environment
   modules that drive the unit's inputs (an output ``drive_NAME`` feeds the
   input ``NAME``). The functional-mode module holds ``test_enable`` at 0.
+- An invariant is a property of the original unit alone, written as a
+  module that reads the unit's signals and drives ``holds``. It is proved
+  first, by induction from reset with ABC (``ind``, after a check of the
+  first ``invariant_frames`` cycles from reset), and is then assumed in the
+  miter. A bad input shows that this step can fail: on an RTL copy that
+  miscounts, the invariant of mutant 23 fails with a trace of four cycles.
 - A lemma states that a signal is equal in both copies wherever one of its
   qualifiers is high. It is proved with the outputs, as a second property,
   and it gives induction the relation that it needs where a register differs
@@ -754,6 +773,9 @@ Field             Meaning
                   ``environment_top`` names
 ``lemma``         a ``signal`` and its qualifiers ``when``, each a signal
                   of the original or ``environment.NAME``
+``invariant``     a module over the original unit's signals, proved first
+                  and then assumed
+``invariant_frames`` cycles from reset checked before the induction step
 ``budget_s``      wall-clock budget of the whole proof, in seconds
 ``search_s``      time for the counterexample search (120 s if not given)
 ``engine``        ``dprove`` (the default) or ``pdr``, the engine that
@@ -778,23 +800,39 @@ a failure (run 68). A draw with ``--seed 2`` on 2.0's RTL left mutant 93,
 a lost reset of the sample stage's last flag, which the probes bench now
 catches in ``reset_core``.
 
+For release 2.1 both undecided survivors were worked again. Neither shows at
+the ports, so no test can catch them. Mutant 23 (``|left_if_not`` of
+``g_available[14].nonzero_q`` stuck at 1, ``drain_scheduler.sv`` line 179)
+matters only where a spill takes the last available record of bucket 14
+while the bucket is not picked. Its old proof could not end, because the
+scheduler alone with free inputs lets the 8-bit count of available records
+wrap after 255 visible records, a true counterexample too long for the
+search. The environment now assumes that one list never holds more than 254
+records (a lane has 128 pages and ingest stops below ten free pages), and an
+invariant that counts every visible record of bucket 14 once, keeps the
+bucket blocked and its aged head one-hot during an episode and leaves a
+record behind every spill, is proved first. With it the mutant is proved
+equal (482 s). Mutant 106 (``a1_hit[1]`` stuck at 0 as the condition of
+``resolved_bucket``, ``bucket_match.sv`` line 176) needs two open buckets
+with one texture. An invariant that says so holds for eight cycles from
+reset, but its induction step stayed undecided after 20 minutes each of
+ABC's ``ind``, ``yosys-smtbmc`` with z3 and Yosys ``sat``, so ``make
+mutant-proofs`` still fails on it and says "invariants undecided".
+
 ============================ ============ ========================================
 Mutant                       Settled by   Reason
 ============================ ============ ========================================
 18, default draw, free-list  proof        Equal from reset (``dprove``), on the
 reset of lane 1                           RTL of releases 1.0 and 1.1.
-23, default draw, spill      none         It shows only where a spill beat takes
-count of bucket 14                        the last available record of a bucket,
-                                          which the spill sizing never does. A
-                                          proof needs the queue manager and the
-                                          drain scheduler in one miter, and the
-                                          unit alone stayed undecided after
-                                          2,700 s of ``pdr``.
-108, default draw, hit       none         It shows only where a lane both hits
-bucket of lane 1                          an open bucket and matches the closing
-                                          key, which needs two open buckets with
-                                          one key. Undecided after 2,700 s of
-                                          ``pdr``.
+23, default draw, spill      proof        Equal from reset on 2.0's RTL, with
+count of bucket 14                        an invariant proved first and the
+                                          assumption that no list holds 254
+                                          records, which nothing proves.
+108 (106 on 2.0's RTL),      none         It shows only where a lane both hits
+default draw, hit bucket                  an open bucket and matches the closing
+of lane 1                                 key, which needs two open buckets with
+                                          one key. Its invariant's induction
+                                          step is undecided.
 4, draw with ``--seed 2``,   directed     The closing-key phase of ``buckets``.
 closing key                  test
 ============================ ============ ========================================
@@ -804,8 +842,10 @@ Own checks
 
 The project's own scripts cover what the sign-off command does not measure,
 and each fails on a miss. ``make check-self-test`` in CI shows the scan, Vt,
-view, reset X, random-start, sensor-drop and pin checks failing on bad inputs
-of their own.
+view, reset X, random-start, sensor-drop, pin and spare checks failing on bad
+inputs of their own. The spare check's bad input is the placed DEF with the
+grid cluster nearest the core's middle left out, and the floorplan check's
+is the placed design with four spares broken (``tests/cases/spares_broken``).
 
 .. list-table::
    :header-rows: 1
@@ -828,8 +868,9 @@ of their own.
    * - ``check-floorplan``
      - the frozen outline, macro placement and orientation, the register
        files' channels, the sensor's place, halo and blockage, pin edges and
-       lane order, signal layers and scan chains, with the utilization
-       reported
+       lane order, signal layers and scan chains, and every spare cell fixed,
+       of its kind at RVT, outside the halos and keep-outs, tied and open,
+       with the utilization reported
      - ``make signoff``, and on the placed design in CI
        (``check-floorplan-placed``)
    * - ``check-pins``
@@ -843,8 +884,16 @@ of their own.
      - ``make signoff``
    * - ``check-vt``
      - the SLVT share of the standard cells in the final netlist, at most
-       32%
+       32%, and no SLVT flop or clock gate
      - ``make signoff``
+   * - ``check-spares``
+     - the spare cells of the final DEF against the spare plan: the cells of
+       each cluster, the share of the standard-cell area, the utilization
+       with and without them, the largest distance from a logic cell to
+       each kind, and the spares within 20 um of the ``TEMP_LIMIT`` register
+       and the throttle comparator against the expected fix's needs
+     - ``make signoff``, and on the placed design in CI
+       (``check-spares-placed``)
    * - ``check-views``
      - the LEF abstract against the layout, and the Liberty views in a top
        that holds the block alone against the flat layout at each corner
