@@ -9,7 +9,7 @@ that leave toward the render back end. Sorting by texture lets the texture
 unit work on one texture at a time, which is the point of deferred texturing.
 
 The block is one flat level, ``sample_queue``, in ASAP7. This document
-describes release 2.0, which runs the core at 1.1 GHz (0.909 ns). Releases
+describes release 2.1, the 1.1 GHz block (0.909 ns) with spare cells. Releases
 1.0 and 1.1 are the same function at 1.0 GHz and are built from their release
 commit. The block holds 20 two-port register files and one thermal and droop
 sensor from the analog team. What you see at its ports and registers is
@@ -695,3 +695,174 @@ clock gates may stay early, because no port drives a gate's enable and
 every path into the enables starts at a register. ``clk_axi`` is balanced to
 ``clk_core`` at both corners, because the paths between them are timed at
 one core period.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 made ready for changes after tape-out. Its layout
+holds spare cells, so that a later functional fix can be made in the metal
+layers alone. The RTL, the testbench, the limits, the ports and pins with
+their order, the outline and the macro placement are those of release 2.0,
+so nothing changes at the ports. The layout also closes three items that 2.0
+left open: the flops stay off SLVT, the register files get their planned
+clock lead, and the grid is strengthened where the IR drop peaks.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stand in clusters on a regular grid over the standard-cell area.
+A cluster holds the gates that a small fix needs, all RVT and of drive x1:
+
+====================== ====== =====================================================
+Cell                   Count  Use in a fix
+====================== ====== =====================================================
+``INVx1``              2      inversion, the select of a multiplexer
+``NAND2x1``            1      AND and OR terms
+``NOR2x1``             1      AND and OR terms, zero detects
+``AOI22x1``            1      a 2:1 multiplexer with an inverter on its select
+``XOR2x1``             1      comparisons, parity, a toggle
+``SDFHx1``             1      one bit of state, a scan flop
+``TIELOx1``            1      holds the inputs of the cluster low
+====================== ====== =====================================================
+
+The cells of a cluster take 3.67 um of row, laid out in two rows of 1.67
+and 2.00 um, which is 0.991 um2. The spares are to take about 1.5% of the
+standard-cell area. Release 2.0 routed 8,817 um2 of standard cells (run 70),
+so 1.5% is 132 um2, or about 134 clusters. Spread over the core of 25,363
+um2, that is one cluster for every 189 um2, a pitch of about 13.8 um.
+
+The grid is staggered, each other grid row shifted by half a pitch, which
+covers the area with fewer clusters than a square grid. With a pitch of
+14.04 um (260 sites) along the rows and 12.96 um (48 rows) across them, a
+grid cell is 182 um2, the core holds 150 of them, and the point farthest
+from any cluster centre lies 8.4 um away. A spare of a given kind sits up to
+1.0 um from its cluster's centre, and clusters next to a macro move into the
+channel beside it, so every logic cell must lie within 10 um of a spare of
+each kind. That is the limit that ``make check-spares`` applies.
+
+Each grid cell gets one cluster at the free place nearest its centre, searched
+within the cell in steps of four sites and two rows. Free means inside a row,
+clear of the taps and end caps, and outside every register-file halo and the
+sensor's keep-out. A centre that falls on a macro moves into the nearest
+channel within its own cell, so the channels between the register files get
+clusters too. A cell with no room keeps no cluster. On the frozen outline the
+grid gives 136 clusters, and 14 grid cells have no room.
+
+The first fix that is expected lies in ``TEMP_LIMIT``. A driver written for
+release 1.0 writes bits 25:16 as 0, which sets the release temperature to 0,
+so the throttle never ends. The fix takes a release code of 0 as the limit
+itself, which is release 1.0's behaviour. It needs ten 2:1 multiplexers (ten
+``AOI22x1`` with ten output inverters and one inverter for the select) and a
+ten-input zero detect (five ``NOR2x1`` on pairs of bits, then two ``NAND2x1``,
+one ``NOR2x1``, one ``NAND2x1`` and one inverter). That is 10 ``AOI22x1``, 12
+inverters, 6 ``NOR2x1`` and 3 ``NAND2x1``. The zero detect's output is
+registered in a spare flop, which then drives the multiplexers' select. Built
+from gates alone, the path from the release code through the zero detect and
+the multiplexers to the comparator misses 0.909 ns by about 200 ps at the slow
+corner, and registered it meets with about 90 ps (a trial mapping of the fix
+in the design review, S1). The release code changes only by an AXI write, so
+the throttle takes a new one a core cycle later. A second set of four clusters
+stands beside the register and the throttle comparator for it. Each holds
+three ``AOI22x1``, four inverters, one ``NAND2x1``, two ``NOR2x1`` and a tie
+cell, which is also 0.919 um2, so the set alone holds 12, 16, 8 and 4 of
+them.
+
+The placer puts ``TEMP_LIMIT`` between the AXI read-data and write-data pins
+that it drives and loads, and the comparator beside it. The set is therefore
+centred on the mean place of the pins ``axi_wdata[9:0]``, ``axi_wdata[25:16]``,
+``axi_rdata[9:0]`` and ``axi_rdata[25:16]``, half a grid pitch above the south
+edge of the core, with its four clusters 7.02 um apart along the row and
+6.48 um apart across it. ``make check-spares`` counts the spares that lie
+within 20 um both of a bit of the register and of a cell of the comparator,
+which it takes as the logic cone that ends at the ``throttled`` register, and
+fails if any kind falls short of the fix's need.
+
+The grid and the set together hold 140 clusters and 1,132 cells, 138.5 um2,
+which is 1.59% of the standard-cell area of run 78. The check fails outside
+1.3 to 1.7%.
+
+Spares and the flow
+~~~~~~~~~~~~~~~~~~~
+
+The spares are placed by ``flow/spares.tcl`` in the floorplan stage, once the
+taps stand and before global placement, so that the logic flows around them.
+They are named ``spare_<cluster>_<cell>``, with grid clusters named by grid
+row and column (``spare_r04_c07``) and the second set ``spare_throttle_0`` to
+``_3``. Every spare is fixed and marked dont-touch, and so is the net of each
+tie cell. Repair, resizing, buffer removal and detailed placement then leave
+them as placed. The scan flops are swapped in before the spares exist, and the
+chains are stitched from the scan flops alone, so the spare flops stay off the
+chains. The scan check leaves them out and fails if one is found on a chain.
+
+The inputs of a cluster are tied low by its tie cell, and its outputs are left
+open. The flop is the exception. Its data, scan enable and scan inputs are
+tied low, but its clock is on the ``clk_core`` tree. With its clock tied as
+well, the timer counts it as an unclocked register (136 of them in the flow's
+placement check of run 73), which the sign-off's ``constrained`` check does
+not accept, because ``check_setup`` must be clean. A spare flop on the clock
+tree is the usual form in a production block. It is timed like any other
+register, and a fix that takes it needs no clock connection. It costs 136
+clock sinks of 10,295. The flop is a scan flop, so that the block stays full
+scan after a fix: the fix stitches it into the nearest ``clk_core`` chain in
+metal, and the scan check fails on a spare flop whose output is used but
+that is on no chain.
+
+The spares stay in the netlist, the GDS and the LVS netlist, and their
+leakage is counted in the sign-off's power figure. Utilization is reported
+with and without them on the frozen outline.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+The flops and clock gates stay off SLVT, because SLVT leaks the most. The
+flow bars the SLVT ``DFFH`` and ``SDFH`` cells in synthesis and in every
+repair step, and the clock gates were already barred from repair, so repair
+may move a flop to LVT but no further. ``make check-vt`` fails on any SLVT
+flop or clock gate and still reports the share of SLVT cells, 13.6% in run
+75 against 14.06% in release 2.0.
+
+Register-file clock lead
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register files are clocked about 40 ps ahead of the registers at the
+slow corner. The tree step first taps each register file's gate from the net
+that brings it nearest the aim, then measures the registers again, because
+the taps load the upper nets and move the registers' own arrival, and holds
+each early register file back with buffers beside its gate. The new tap and
+gate nets are clock nets, so the estimate prices them as clock wires. The
+step aims 30 ps on the placement estimate, because the extraction reads the
+long tap wires from the root to the link register files faster still. Run 75
+gives 46.3 ps on extracted wires at SS (31.3 to 96.6 ps) and 26.7 ps at FF,
+against about 104 ps in release 2.0, so the link register files' writes have
++30.8 ps in the flow where they had +17.3 ps, and the reads through a
+register file's outputs keep +142 ps. ``make clock-report`` gives the lead at
+both corners.
+
+Power grid
+~~~~~~~~~~
+
+Release 2.0's drop peaked on VDD in the channel between record banks 1_1
+and 2_0, whose core M5 pair falls inside a halo, so the cells beside the
+west halo drew their current about 5 um along the M1 and M2 rails, and on
+VSS in the west edge column, where the cells at record bank 0_0's pins draw
+most of the column's current. Release 2.1 adds an M5 pair midway between a
+halo and its nearest core pair wherever that stretch exceeds 4 um (x = 55.6
+and 104.7 um), and a third pair in the west column (x = 7.95 um). M5 there
+was 13 to 49% used, and the result-bank channel and the east column, whose
+M5 beside the halo is 53 to 89% used, get none. M6 to M9 are unchanged, so
+the bump feed points of release 2.0 still apply. On release 2.0's layout the
+change takes the drop from 1.954% to 1.722% on VDD and from 1.871% to 1.660%
+on VSS (run 80, estimates).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change is a stage on the routed database of its release, which
+``make final`` rebuilds from the release commit. It takes a netlist change
+that is mapped onto named spares, reconnects their pins, removes the wires of
+the nets it touched, routes those nets globally and in detail, fills, and
+writes the GDS and the views. No cell is added, removed or moved, so the base
+layers stay as they are. Its sign-off configuration holds the change to the
+release's database with a ``[frozen]`` table that keeps the base layers, the
+pins and the outline, and uses the same limits. The integration notes describe
+how a fix is made and signed off.
