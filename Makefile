@@ -467,6 +467,9 @@ ci-equivalence: place
 clean:
 	rm -rf $(BUILD_DIR)
 
+# Metal-only change on a copy of the routed layout
+include flow/metal.mk
+
 # Releases 1.0 and 1.1, built by their own Makefile in a detached worktree of their
 # release commit: 1.0 to GDS and views, 1.1 as the ECO on 1.0's routed database.
 # The variables that this Makefile exports are cleared, because the release's

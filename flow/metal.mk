@@ -1,0 +1,100 @@
+# Metal-only change on the release's routed layout
+
+# The change is a table in eco/ with a line for each pin that moves: the pin as
+# INSTANCE/PIN and its new net, which is created if the layout lacks it. The stage
+# works on a copy of the release's final database in a flow variant of its own,
+# so the release's results stay as they are.
+METAL_CHANGE ?= eco/trial_inverter_pair.txt
+METAL_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/metal
+METAL_FLOW = $(FLOW) FLOW_VARIANT=metal
+METAL_STAMP := $(call stage_stamp,metal,flow/metal_change.tcl flow/route.tcl $(METAL_CHANGE), \
+  METAL_CHANGE DETAILED_ROUTE_END_ITERATION)
+
+# SHA-256 of the released final DEF of release 2.1. The stage starts only from
+# that layout. Give another value on the command line for a trial on another build.
+METAL_BASE_DEF_SHA256 ?= 7eec53ddce6aa808d76cf37ced3d95c0300dd36df6d4d7ae1f645b0024e9c807
+
+.PHONY: metal-route metal-final metal-views metal-signoff
+
+# Reconnect the spares, then route the touched nets globally and in detail
+metal-route: $(METAL_RESULTS)/metal_1_route.odb
+
+$(METAL_RESULTS)/metal_1_route.odb: $(RESULTS)/6_final.def $(METAL_STAMP)
+	@if [ -z "$(METAL_BASE_DEF_SHA256)" ]; then \
+	  echo "metal: METAL_BASE_DEF_SHA256 is not set, so the released layout is not known"; exit 1; fi
+	@if [ "$$(sha256sum < $(RESULTS)/6_final.def | cut -d' ' -f1)" != "$(METAL_BASE_DEF_SHA256)" ]; then \
+	  echo "metal: $(RESULTS)/6_final.def is not the released layout (SHA-256 $(METAL_BASE_DEF_SHA256))"; exit 1; fi
+	@echo "metal: starting from the released layout, SHA-256 $(METAL_BASE_DEF_SHA256)"
+	$(METAL_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/metal_change.tcl RUN_LOG_NAME_STEM=metal_1_route \
+	  METAL_START_DATABASE=$(RESULTS)/6_final.odb METAL_CHANGE=$(abspath $(METAL_CHANGE)) \
+	  METAL_OUTPUT=metal_1_route.odb METAL_REPORT_SDC=$(PROJECT_DIR)/constraints/func.sdc
+
+# Fill as the release does, and take the release's constraints. No cell has moved,
+# so the fill step finds no gap.
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_RESULTS)/metal_1_route.odb flow/routed_fill.tcl
+	$(METAL_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/routed_fill.tcl RUN_LOG_NAME_STEM=metal_2_fill \
+	  ROUTED_FILL_INPUT=metal_1_route.odb ROUTED_FILL_OUTPUT=6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(METAL_RESULTS)/6_1_fill.sdc
+
+# Final database, DEF, netlist, parasitics and GDS of the variant
+$(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/6_1_fill.odb $(FINAL_STAMP)
+	$(METAL_FLOW) do-6_final.sdc do-6_report
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def
+	$(METAL_FLOW) do-gds
+
+metal-final: $(METAL_RESULTS)/6_final.gds
+	@echo "metal: $(METAL_CHANGE) applied, final layout in $(METAL_RESULTS)"
+
+# Sign-off of the change, a group of checks at a time, each in a folder of its
+# own because a run empties its folder. A fix that is to be released runs the
+# whole configuration instead.
+METAL_SIGNOFF_CONFIG = signoff/sample_queue_metal.toml
+METAL_SIGNOFF_DIR = $(PROJECT_DIR)/build/signoff_metal
+METAL_SIGNOFF_GROUPS ?= frozen,routing drc lvs equiv slack
+
+metal-signoff: metal-final sensor-views
+	failed=""; \
+	for group in $(METAL_SIGNOFF_GROUPS); do \
+	  echo "metal signoff: $$group"; \
+	  signoff run $(METAL_SIGNOFF_CONFIG) -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) --only $$group \
+	    --out $(patsubst $(PROJECT_DIR)/%,%,$(METAL_SIGNOFF_DIR))/$${group%%,*} -j $(NUM_CORES) || failed="$$failed $$group"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "metal signoff: failed:$$failed"; exit 1; fi; \
+	echo "metal signoff: passed"
+
+# Hand-off views of the change, written as the release's are, from the parasitics
+# and reference registers of the change's own slack run
+METAL_VIEWS = $(BUILD_DIR)/metal/views
+METAL_VIEW_SDC_DIR = $(METAL_VIEWS)/constraints
+METAL_SLACK_OUT = $(METAL_SIGNOFF_DIR)/slack
+METAL_SIGNOFF_FILES = $(addprefix $(METAL_SLACK_OUT)/,parasitics/SS.spef parasitics/FF.spef \
+  timing/func/SS/sta.tsv timing/func/FF/sta.tsv)
+METAL_VIEW_RUN = $(METAL_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/views.tcl VIEWS_DIR=$(METAL_VIEWS) \
+  VIEW_SDC_DIR=$(METAL_VIEW_SDC_DIR) VIEW_DRIVER_SDC=$(PROJECT_DIR)/constraints/common.sdc \
+  VIEW_DATABASE=$(METAL_RESULTS)/6_final.odb
+
+metal-views: $(METAL_VIEWS)/contents.txt sensor-views
+
+$(METAL_SIGNOFF_FILES):
+	@echo "metal-views: $@ is missing, so run the change's slack group (make metal-signoff) first"
+	@exit 1
+
+$(METAL_VIEWS)/contents.txt: $(addprefix $(METAL_RESULTS)/6_final.,odb def gds v) $(METAL_SIGNOFF_FILES) \
+  flow/views.tcl $(wildcard constraints/*.sdc)
+	rm -rf $(METAL_VIEWS)
+	mkdir -p $(METAL_VIEW_SDC_DIR)
+	for sdc in constraints/*.sdc; do grep -v '^ *set_driving_cell' $$sdc > $(METAL_VIEW_SDC_DIR)/$$(basename $$sdc); done
+	$(METAL_VIEW_RUN) CORNERS=slow VIEW_MODE=func VIEW_SPEF=$(METAL_SLACK_OUT)/parasitics/SS.spef \
+	  VIEW_REFERENCES=$(METAL_SLACK_OUT)/timing/func/SS/sta.tsv RUN_LOG_NAME_STEM=metal_views_slow
+	$(METAL_VIEW_RUN) CORNERS=fast VIEW_MODE=func VIEW_SPEF=$(METAL_SLACK_OUT)/parasitics/FF.spef \
+	  VIEW_REFERENCES=$(METAL_SLACK_OUT)/timing/func/FF/sta.tsv RUN_LOG_NAME_STEM=metal_views_fast
+	$(METAL_VIEW_RUN) CORNERS=slow VIEW_MODE=shift VIEW_SPEF=$(METAL_SLACK_OUT)/parasitics/SS.spef \
+	  RUN_LOG_NAME_STEM=metal_views_shift
+	cp $(METAL_RESULTS)/6_final.gds $(METAL_VIEWS)/$(DESIGN_NAME).gds
+	cp $(METAL_RESULTS)/6_final.def $(METAL_VIEWS)/$(DESIGN_NAME).def
+	cp $(METAL_RESULTS)/6_final.v $(METAL_VIEWS)/$(DESIGN_NAME).v
+	mkdir -p $(METAL_VIEWS)/sensor
+	cp macros/thermal_droop_sensor.lef macros/thermal_droop_sensor.v macros/thermal_droop_sensor_*.lib $(METAL_VIEWS)/sensor
+	cd $(METAL_VIEWS) && ls -l $(DESIGN_NAME)* sensor > contents.txt
