@@ -302,7 +302,7 @@ FLOORPLAN_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.
   CHECK_CONFIG=$(PROJECT_DIR)/flow/config.mk CHECK_SCAN=1 CHECK_OUTLINE="$(FROZEN_OUTLINE)"
 
 .PHONY: check-scan check-vt check-spares check-spares-placed check-reset-x check-random-start check-floorplan check-floorplan-placed \
-  clock-report bench-1ghz check-pins check-pins-placed pin-reference check-sensor-drop check-views check-self-test function-checks \
+  clock-report bench-1ghz bench-seeds check-pins check-pins-placed pin-reference check-sensor-drop check-views check-self-test function-checks \
   early picture ci-equivalence mutant-proofs
 
 check-scan:
@@ -373,6 +373,41 @@ bench-1ghz:
 	  signoff/sample_queue.toml > $(BENCH_1GHZ_DIR)/sample_queue.toml
 	grep -q '^design = "$(patsubst $(PROJECT_DIR)/%,%,$(BENCH_1GHZ_DIR))/design.json"' $(BENCH_1GHZ_DIR)/sample_queue.toml
 	signoff run $(BENCH_1GHZ_DIR)/sample_queue.toml --only bench --out build/signoff/bench_1ghz -j $(NUM_CORES)
+
+# Bench runs at other seeds that fail on the RTL, which stand as known failures
+# (verification plan, Known failures). They were found in the sign-off's coverage
+# build of the bench, whose instrumented model draws the bench's random readies in
+# another order than the plain build, where they pass. The sign-off's coverage
+# check builds that model and stops at the first failing run, so each run is then
+# repeated in it alone. The target fails while any of them fails.
+BENCH_SEEDS_DIR = $(BUILD_DIR)/bench_seeds
+BENCH_SEEDS_OUT = build/signoff/bench_seeds
+BENCH_SEEDS_RUNS = tests/cases/bench_seeds/failing_runs.txt
+BENCH_SEEDS_MODEL = $(BENCH_SEEDS_OUT)/coverage/line0/obj/bench
+
+bench-seeds:
+	mkdir -p $(BENCH_SEEDS_DIR)
+	python3 scripts/design_clocks.py --design design.json --out $(BENCH_SEEDS_DIR)/design.json --runs $(BENCH_SEEDS_RUNS)
+	sed 's#^design = "design.json"#design = "$(patsubst $(PROJECT_DIR)/%,%,$(BENCH_SEEDS_DIR))/design.json"#' \
+	  signoff/sample_queue.toml > $(BENCH_SEEDS_DIR)/sample_queue.toml
+	grep -q '^design = "$(patsubst $(PROJECT_DIR)/%,%,$(BENCH_SEEDS_DIR))/design.json"' $(BENCH_SEEDS_DIR)/sample_queue.toml
+	signoff run $(BENCH_SEEDS_DIR)/sample_queue.toml --only coverage --out $(BENCH_SEEDS_OUT) -j $(NUM_CORES) || true
+	test -x $(BENCH_SEEDS_MODEL)
+	failed=0; total=0; \
+	while read -r line; do \
+	  case "$$line" in ""|"#"*) continue;; esac; \
+	  total=$$((total + 1)); \
+	  log=$(BENCH_SEEDS_DIR)/run_$$total.log; \
+	  $(BENCH_SEEDS_MODEL) $$line +period_ns=0.909 +verilator+coverage+file+$(BENCH_SEEDS_DIR)/run_$$total.dat > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "bench seeds: pass  $$line"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "bench seeds: FAIL  $$line: $$(grep -m 1 'BENCH FAIL' $$log | cut -c1-160)"; \
+	  fi; \
+	done < $(BENCH_SEEDS_RUNS); \
+	echo "bench seeds: $$failed of $$total runs fail"; \
+	test $$failed -eq 0
 
 check-pins-placed: $(BUILD_DIR)/placed.def
 	$(PIN_CHECK) --def $< --table $(CHECKS_DIR)/pins/placed.tsv

@@ -392,3 +392,69 @@ so the chip's performance model and its bench carry over. What changes:
 
 The port budgets keep their values in ns, so the delays that your
 neighbours and wires may take are the same as for releases 1.0 and 1.1.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells in its layout, for fixes after
+tape-out that change the metal layers alone. Nothing changes at the ports:
+the RTL, function, register map, ``ID`` value, clocks, reset minimums, pins,
+pin order and outline are those of release 2.0, and the views have the same
+pins. What changes inside the block:
+
+- Spare cells. 136 clusters on a staggered grid of 14.04 by 12.96 um and four
+  more beside the ``TEMP_LIMIT`` register and the throttle comparator, 1,132
+  cells named ``spare_*``, all RVT. Their inputs are tied low and their
+  outputs are open, and each spare flop is a scan flop on the ``clk_core``
+  tree, off the chains. They are in the netlist, the LEF's area, the GDS and
+  the LVS netlist, and their leakage is in the power figure.
+- No flop or clock gate is SLVT. Repair may still move flops to LVT.
+- The register files take their clock about 40 ps ahead of the registers at
+  the slow corner, against about 100 ps in release 2.0, which gives the link
+  register files' writes more setup margin.
+- The grid has five more M5 strap pairs, beside the register-file channels
+  and in the west edge column where the drop was highest. M6 to M9 and the
+  supply pins on M9 are unchanged.
+
+The timing views, power and IR figures of this document apply to 2.1 where
+they name its runs.
+
+Making a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix is made on 2.1's own routed database, which ``make final`` rebuilds from
+the release commit, and signed off against it:
+
+1. Write the fix in the RTL and the testbench, and show that the bench
+   passes and catches the fault that the fix removes.
+2. Map the change onto named spares: which spare pins connect to which nets,
+   and which loads move to a spare's output. Pick spares near the logic
+   (``make check-spares`` lists those beside ``TEMP_LIMIT``). A spare flop
+   that the fix takes goes into the nearest ``clk_core`` chain.
+3. Write the mapping as a table in ``eco/``, one line for each pin that
+   moves, ``INSTANCE/PIN NET`` (``eco/trial_inverter_pair.txt`` is an
+   example). A net that the layout lacks is created. Only spares may drive a
+   net of the change.
+4. Run ``make metal-final METAL_CHANGE=eco/NAME.txt``. It stops unless the
+   rebuilt ``6_final.def`` has the SHA-256 of the released one
+   (``METAL_BASE_DEF_SHA256`` in ``flow/metal.mk``), clears dont-touch on the
+   spares that the change takes and on their tie nets only, reconnects the
+   pins, removes the wires of the touched nets, routes them globally
+   (incremental) and in detail, fails if any cell moved or changed, fills,
+   and writes the database, DEF, netlist, SPEF and GDS under
+   ``results/asap7/sample_queue/metal``. The release's results stay as they
+   are.
+5. Sign off with ``signoff/sample_queue_metal.toml``. It takes the locked
+   limits and the release's settings, and its ``[frozen]`` table fails on any
+   change of the base layers, pins, pin order or outline against the
+   release's DEF. ``make metal-signoff`` runs the frozen, routing, DRC, LVS,
+   equivalence and slack checks a group at a time. A fix to be released runs
+   the whole configuration, with ``[files] synth`` and the design description
+   pointing at the resynthesized RTL of the fix.
+6. ``make metal-views`` writes the change's views from its own slack run.
+
+The stage was tried once on a copy of 2.1's database with a spare inverter
+pair put into one net of the AXI domain (run 82): no cell was added, removed,
+resized or moved, four nets were rerouted, and the frozen, routing, DRC, LVS,
+equivalence and slack checks passed.
+
