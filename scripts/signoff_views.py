@@ -41,6 +41,16 @@ EXPLAINED = [
                   "u_drain_scheduler.sample_head lower than the sign-off's timer, flat as well, so the top is the "
                   "safer side",
     },
+    # Release 2.1 (run 84): tile_ready into u_reassembly.head_valid has 37.8 ps of
+    # hold at the slow corner in the sign-off and 39.9 ps timed flat in the
+    # place-and-route tool on the sign-off's parasitics, but 32.5 ps in the model.
+    {
+        "corners": ["slow"], "interfaces": ["tile"], "directions": ["in"], "kinds": ["hold"],
+        "low_ps": -10.0, "high_ps": 0.0,
+        "reason": "the timing model that the place-and-route tool writes gives the hold of tile_ready into "
+                  "u_reassembly.head_valid about 5 ps lower than the flat layout in that tool and in the "
+                  "sign-off, so the top is the safer side",
+    },
 ]
 
 
