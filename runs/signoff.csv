@@ -3,19 +3,19 @@ sample_queue,bench_backlog_samples_per_cycle,4
 sample_queue,bench_drain_samples_per_cycle,4
 sample_queue,bench_ingest_records_per_cycle,4
 sample_queue,bench_latency_cycles,8
-sample_queue,cell_area_um2,8816.74
+sample_queue,cell_area_um2,8857.67
 sample_queue,core_area_um2,25363
 sample_queue,die_area_um2,28080.6
 sample_queue,excepted_endpoints,130
 sample_queue,exceptions,9
-sample_queue,hold_slack_ns,0.014606
+sample_queue,hold_slack_ns,0.01174
 sample_queue,max_delays_ns,0.909
 sample_queue,period_ns,0.909
-sample_queue,power_mw,95.1453
-sample_queue,setup_slack_ns,0.022938
-sample_queue,synth_cells,47944
+sample_queue,power_mw,95.1243
+sample_queue,setup_slack_ns,0.03048
+sample_queue,synth_cells,47884
 sample_queue,timed_endpoints,47862
-sample_queue,wire_length_um,493888
+sample_queue,wire_length_um,492773
 sample_queue-eco,bench_backlog_samples_per_cycle,4
 sample_queue-eco,bench_drain_samples_per_cycle,4
 sample_queue-eco,bench_ingest_records_per_cycle,4
