@@ -2,14 +2,14 @@ Integration notes
 =================
 
 ``sample_queue`` is hardened flat on a die of 209.682 by 133.920 um and handed
-to chip integration as a set of views. These notes describe release 2.0, the
-block at 1.1 GHz. ``make views`` writes its views from the final database and
+to chip integration as a set of views. These notes describe release 2.1, the
+block at 1.1 GHz of release 2.0 with spare cells for metal-only fixes. ``make views`` writes its views from the final database and
 from the parasitics and reference registers of the sign-off run into
 ``build/flow/views``, and ``make check-views`` reads them back as you will:
 it checks the abstract against the floorplan and times the Liberty views in a
 top that holds the block alone, against the flat layout and the sign-off.
-Figures come from run 70, the sign-off of 2.0 from a clean checkout (run
-record "Runs 68 to 72: sign-off and release of 2.0"), unless a figure names
+Figures come from run 81, the sign-off of 2.1 from a clean checkout (run
+record "Runs 81 to 86: sign-off and release of 2.1"), unless a figure names
 another run. Releases 1.0 and 1.1 are built with ``make releases-1.x`` from
 their release commit, whose own integration notes describe them. Figures
 that involve the register files rest on their typical-only views and are
@@ -209,20 +209,21 @@ The insertion delay of each clock, from the clock port with the
 constraints' driver (``BUFx4_ASAP7_75t_R``) to the block's sinks on a rising
 edge, is given below as the Liberty views give it at the top (earliest and
 latest sink, without on-chip variation) and as the mean arrival at the
-block's registers, which the budgets count from. In run 70 the views agreed
+block's registers, which the budgets count from. In run 81 the views agreed
 with the flat layout within 0.2 ps for ``clk_core`` and ``clk_axi`` and
-1.1 ps for ``clk_sensor``.
+0.9 ps for ``clk_sensor``.
 
 ============ ============= =========== ========= ============= =========== =========
 Clock        Slow earliest Slow latest Slow mean Fast earliest Fast latest Fast mean
 ============ ============= =========== ========= ============= =========== =========
-clk_core     143.3         293.5       265.9     86.2          177.8       159.0
-clk_axi      241.3         262.0       252.7     141.2         153.0       147.2
-clk_sensor   76.0          84.1        78.6      43.2          48.0        44.4
+clk_core     189.2         292.9       266.4     123.2         176.5       157.3
+clk_axi      260.9         278.4       269.5     152.5         162.9       157.2
+clk_sensor   71.6          78.6        75.2      40.5          45.0        42.5
 ============ ============= =========== ========= ============= =========== =========
 
 Times are in ps. The earliest ``clk_core`` sinks lie well ahead of the
-registers (255.9 to 282.3 ps in the sign-off at the slow corner). They are clock
+registers (252.1 to 281.4 ps at the port registers in the sign-off at the
+slow corner). They are clock
 pins of the register files, which the tree aims early on purpose, so that
 figure rests on their typical-only views and is an estimate. The top's 5%
 derate does not reach the views' clock tree arcs, so add the on-chip
@@ -232,8 +233,9 @@ variation of your own flow to these figures.
 frequency, with rising edges aligned at the block's pins, because paths
 between the two clocks are timed as synchronous at one core period. Inside
 the block the two trees are balanced to each other at both corners. The
-mean register arrival of ``clk_axi`` is 13.2 ps earlier than that of
-``clk_core`` at the slow corner and 12.1 ps earlier at the fast corner.
+mean register arrival of ``clk_axi`` is 1.7 ps earlier than that of
+``clk_core`` at the slow corner and 2.3 ps earlier at the fast corner
+(``make clock-report``).
 Your clock tree must deliver the two clocks to the block's pins with the
 same arrival at both corners. Balance them at the pins and leave the block's
 own insertion out, because the block has already balanced it. Any skew you
@@ -310,8 +312,9 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps of its own grid, 0.48 um wide at a pitch of 1.12 um for each rail,
 running north to south over the core, so a bump pad of 16 um always lands
 on both rails. At 1.1 GHz the
-block draws 95.1 mW at the sustained workload at the typical corner (run 70,
-sign-off power check), 71.9 mW of it in the register files. That figure is
+block draws 95.1 mW at the sustained workload at the typical corner (run 81,
+sign-off power check), 71.7 mW of it in the register files and 3.2 mW of
+leakage, the spares' included. That figure is
 an estimate, because it takes the register files' power from their
 typical-only Liberty views, which give 3.22 to 4.35 mW for each 128x64 and
 2.69 mW for each 32x46. For the IR analysis each 128x64 counts at least the
@@ -328,11 +331,13 @@ the array is fixed only at chip level, so the drop was analysed for every
 offset of that array. Each rail was taken at the offset that gives it the
 largest drop, with only eight bumps of its rail in reach: VDD at (17.2, 46)
 um and VSS at (41.7, 21) um from the array centred on the core with a VSS
-bump at the centre (the worst found, from a search of the whole pitch). A
+bump at the centre (the worst found, from a search of the whole pitch for
+release 2.0, whose M6 to M9 grid release 2.1 keeps). A
 bump whose pad crosses the block's edge was counted only where its pad covers
-straps of its rail. At those offsets the block drops 1.95% (VDD) and 1.87%
-(VSS) at 1.1 GHz (run 70), against the limit of 2%, and 0.12% at the
-sensor's pins at their own worst offsets. Release 1.0 dropped 1.61% and
+straps of its rail. At those offsets the block drops 1.886% (VDD) and 1.781%
+(VSS) at 1.1 GHz (run 81), against the limit of 2%, and 0.124% at the
+sensor's pins at their own worst offsets. Release 2.0 dropped 1.954% and
+1.871% (run 70). Release 1.0 dropped 1.61% and
 1.56% at 1.0 GHz (run 42). These figures are estimates, from the register
 files' typical-only views. To check your own offset, run
 ``make power-sources`` with ``VDD_BUMP_OFFSET_X`` and ``_Y`` and

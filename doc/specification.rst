@@ -614,7 +614,7 @@ Hold at FF                                                   +14.8 ps          +
 Logic cells after routing                                    60,372            60,372
 Hold cells among them                                        3,730
 SLVT share of cells                                          14.06%            14.06%
-WNS at global placement (ideal clocks, before any repair)    -179.6 ps, 74 ends
+WNS at global placement, 74 ends (ideal clocks, no repair)   -179.6 ps
 WNS after the clock tree and its repair                      +2.0 ps
 WNS after global route                                       +3.2 ps
 ============================================================ ================= =================

@@ -699,10 +699,50 @@ netlist-def``).
 Known failures
 --------------
 
-None on release 2.0's RTL. In run 67 all 17 items of the sign-off's bench
-check pass at 0.909 ns, with the idle check on in every run. The
-``backpressure`` run, which failed on release 1.1 at 0.909 ns (run 58),
-passes there.
+Every run of the sign-off's bench and probes bench passes on release 2.0's
+RTL, which release 2.1 keeps: all 17 items of the bench check at 0.909 ns,
+with the idle check on in every run (runs 67 and 81).
+
+Other seeds fail. A sweep of 6,105 runs of the probes bench's coverage build
+(run 83) with ``+seed=N`` and the simulator's seed set alike, over seeds 2
+to 201 for every run and up to 685 for the six runs with spill traffic,
+found 18 runs that fail the bench's own checks. ``make bench-seeds`` keeps
+them in ``tests/cases/bench_seeds/failing_runs.txt``, repeats them in the
+sign-off's coverage build and fails while any of them fails. All 18 fail
+now. In the plain build that the sign-off's bench check uses they pass,
+because the instrumented model draws the bench's random readies in another
+order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Runs
+     - Check that fails
+     - Cause
+   * - ``backpressure`` 68, 109, 267, 658; ``spill`` 163
+     - samples out of order; an episode that ends inside a page
+     - The last bucket scanned becomes the spill's best at the edge that
+       enters the choice, and the drain picks it in that cycle, before the
+       block takes effect. The episode then measures and moves pages of a
+       bucket whose batch is in D1 to D3 (design review, R10). A checker in
+       a scratch copy of the probes bench saw this 9 times in the sweep and
+       never lost or doubled a record, because the batch's records leave the
+       count before the spill measures it.
+   * - ``backpressure`` 77, 153, 264, 579
+     - no sample beat in a cycle between batches with records due
+     - not diagnosed; no spill had a batch open in these runs
+   * - ``spill`` 170, 313, 451, 512, 584, 593, 648, 650
+     - refill and ingest pairs missed a lane or a handshake
+     - not diagnosed
+   * - ``spill`` 222
+     - an episode that ends inside a page
+     - not diagnosed; no spill had a batch open in this run
+
+Release 2.1 changes no RTL by plan, so these stand for the next release. A
+two-line change that blocks the bucket that becomes best in the same cycle
+removed the race in 800 scratch runs, but brought one new failure of the
+spill check that was not diagnosed, so it is not validated.
 
 Mutant proofs
 -------------
@@ -762,27 +802,27 @@ run ``python3 scripts/mutant_proof.py NAME``, which runs that entry alone.
 When a directed test catches a survivor, you remove its entry. The fields of
 an entry are these:
 
-================= ========================================================
-Field             Meaning
-================= ========================================================
-``name``          folder of the proof under ``build/mutant_proofs``
-``patch``         the mutant in source form
-``unit``          the module that the miter compares
-``parameters``    parameter values of the unit, as the top sets them
-``environment``   file of the neighbours' module, which
-                  ``environment_top`` names
-``lemma``         a ``signal`` and its qualifiers ``when``, each a signal
-                  of the original or ``environment.NAME``
-``invariant``     a module over the original unit's signals, proved first
-                  and then assumed
+==================== ========================================================
+Field                Meaning
+==================== ========================================================
+``name``             folder of the proof under ``build/mutant_proofs``
+``patch``            the mutant in source form
+``unit``             the module that the miter compares
+``parameters``       parameter values of the unit, as the top sets them
+``environment``      file of the neighbours' module, which
+                     ``environment_top`` names
+``lemma``            a ``signal`` and its qualifiers ``when``, each a signal
+                     of the original or ``environment.NAME``
+``invariant``        a module over the original unit's signals, proved first
+                     and then assumed
 ``invariant_frames`` cycles from reset checked before the induction step
-``budget_s``      wall-clock budget of the whole proof, in seconds
-``search_s``      time for the counterexample search (120 s if not given)
-``engine``        ``dprove`` (the default) or ``pdr``, the engine that
-                  follows the search
-``expect``        ``equivalent``, or ``counterexample`` for a mutant that
-                  the bench catches, which shows that the script can fail
-================= ========================================================
+``budget_s``         wall-clock budget of the whole proof, in seconds
+``search_s``         time for the counterexample search (120 s if not given)
+``engine``           ``dprove`` (the default) or ``pdr``, the engine that
+                     follows the search
+``expect``           ``equivalent``, or ``counterexample`` for a mutant that
+                     the bench catches, which shows that the script can fail
+==================== ========================================================
 
 For a longer attempt on one proof you can override the list with
 ``--budget SECONDS`` and ``--engine pdr``, for example ``python3
@@ -903,6 +943,22 @@ is the placed design with four spares broken (``tests/cases/spares_broken``).
        and ``shift`` mode, from the final layout with its extracted wires,
        failing where a clock has no timed register or no skew report
      - ``make signoff``
+
+What was run on 2.1
+-------------------
+
+``make signoff`` of release 2.1 ran from a clean checkout in run 81 and
+gave SIGNOFF PASS, with the bench on the synthesized and final netlists,
+coverage, mutants, the planted faults, equivalence with the spares in,
+timing with the sign-off's parasitics, IR drop, DRC and LVS. Of its own
+checks, scan, Vt, spares, reset X, random start, floorplan, pins, sensor
+drop and the clock report passed, and ``check-views`` failed on a timing
+model gap of 5.3 ps at ``tile_ready``, which was then explained and passed
+on the same build (run 84). The release run passed on that build (run 85).
+``make mutant-proofs`` proved mutants 19 and 23 and gave the bench-caught
+mutant its counterexample, and failed on 106. ``make bench-seeds`` fails on
+its 18 runs, as listed above. The metal-only stage's checks were run once on
+a trial change (run 82).
 
 What was run on 2.0
 -------------------

@@ -20,8 +20,11 @@ are ``make signoff`` of both releases with it. Run 65 rebuilds both releases
 from their release commit, and its slack is that of 1.1's sign-off timing
 alone. From run 66 on, head is release 2.0 at the speed grade's clocks:
 runs 66, 67 and 71 give the flow's own extraction after routing, and runs
-68, 70 and 72 are sign-off runs whose slack is the sign-off's own. Figures that rest on the register files' typical-only timing are
-estimates.
+68, 70 and 72 are sign-off runs whose slack is the sign-off's own. From run 73
+on, head is release 2.1 with spare cells: runs 73 to 75, 78 and 79 give the
+flow's own extraction, run 80 is 2.0's layout with 2.1's grid, and runs 76,
+77, 81, 82 and 85 give the sign-off's own slack. Figures that rest on the
+register files' typical-only timing are estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) Overflow    DRC        Area                    Record
@@ -162,6 +165,30 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
 71   SLVT flops barred         final            +2.7      0           +14.7     1 edge      0          59,091 cells, 56%       24
 72   release run on run 70's   sign-off PASS    +22.9     0           +14.6     1 edge      0          60,372 cells, 56.16%    24
      build at 296a0f2          (release)
+73   spares, SLVT flops        final            +8.5      0           +14.9     \           0          \                       25
+     barred, second aim
+74   tap nets as clock nets    final            +23.3     0           +13.4     \           0          60,619 cells, 56%       25
+75   lead aimed 30 ps on the   final            +15.9     0           +14.6     \           0          61,195 cells, 56%       25
+     estimate
+76   sign-off checks on run 75 sign-off PARTIAL +30.5     0           +11.7     \           0          \                       25
+                               (27 passed)
+77   release 2.0 rebuilt       final, views     +22.9     0           +14.6     1 edge      0          60,372 cells, 56.16%    25
+     (make release-2.0)
+78   spare flop a scan flop    final            +16.6     0           +14.8     1 edge      0          \                       25
+79   M5 pairs at the IR peaks  final            +23.5     0           +14.2     1 edge      0          60,701 cells, 56.32%    25
+80   M5 pairs on 2.0's layout  power, ir        +9.4      0           +14.9     1 edge      0          \                       25
+81   make signoff of cfd51f2   sign-off PASS,   +30.5     0           +11.7     1 edge      0          60,701 cells, 56.32%    26
+     from a clean checkout,    own checks but
+     recorded                  check-views
+82   metal-only trial on 2.1   frozen, routing, +30.5     0           +11.7     \           0          60,701 cells, 0 moved   26
+                               drc, lvs, equiv,
+                               slack PASS
+83   seed sweep of the bench   6,105 runs, 18   \         \           \         \           \          \                       26
+                               fail
+84   view gap explained,       check-views      \         \           \         \           \          \                       26
+     check-views on run 81     PASS
+85   release run on run 81's   sign-off PASS    +30.5     0           +11.7     1 edge      0          60,701 cells, 56.32%    26
+     build at 993c026          (release)
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run
