@@ -92,8 +92,8 @@ Every sign-off check except coverage, mutants, faults and record ran on run
 75's layout, with the spares in, and passed (27 passed; frozen, antenna and
 levels not applicable), among them equivalence (``equiv`` and ``rtl``), LVS,
 structure, crossings, power, IR, DRC and the gate-level bench. The spares
-needed no entry in the configuration. The equivalence check with eqcheck of
-the placed netlist also passed with the spares in.
+needed no entry in the configuration. ``make equivalence``, the project's
+proof of the placed netlist against the RTL, also passed with the spares in.
 
 Spare scan flop (run 78)
 ------------------------
