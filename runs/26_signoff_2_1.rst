@@ -126,3 +126,19 @@ its configuration, ``make bench-seeds`` and its list, and the ``--runs``
 option of ``scripts/design_clocks.py``. Then ``signoff run
 signoff/sample_queue.toml -D build=build/flow --release`` ran on run 81's
 build into a folder of its own.
+It passed under the release bars in 85 minutes, beside other runs:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1295 s
+   PASS  faults       8 of 8 items passed, 331 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sample_queue: 31 passed; not applicable: frozen, antenna, levels
+
+The mutant bars count the design's own bench alone, which leaves survivors
+19 and 23 (both proved equal by ``make mutant-proofs``) and 28 of 30 and 19
+of 20 caught, and every main figure lies within 2% of run 81's record.
+
+CI (``.ci/run`` with an empty home, four cores) passed on ``993c026`` in 26
+minutes, beside runs 85 and 86.
+

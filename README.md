@@ -21,7 +21,8 @@ every project check passed there but `check-views`, which failed on an
 unexplained 5.3 ps hold gap of the timing model. Its cause was found and
 listed (run 84), and `make check-views` then passed on run 81's build at
 commit `993c026`. `signoff run signoff/sample_queue.toml --release` on that
-build at `993c026` gave SIGNOFF PASS (run 85). The pending list is empty.
+build at `993c026` gave SIGNOFF PASS under the release bars, 31 checks
+passed (run 85). The pending list is empty.
 Known failures outside the sign-off are listed under Closed and open.
 
 ## Releases
