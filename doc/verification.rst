@@ -954,7 +954,9 @@ timing with the sign-off's parasitics, IR drop, DRC and LVS. Of its own
 checks, scan, Vt, spares, reset X, random start, floorplan, pins, sensor
 drop and the clock report passed, and ``check-views`` failed on a timing
 model gap of 5.3 ps at ``tile_ready``, which was then explained and passed
-on the same build (run 84). The release run passed on that build (run 85).
+on the same build (run 84). The release run passed on that build (run 85),
+and a second ``make signoff`` from a clean checkout of the release commit
+passed with every own check (run 86).
 ``make mutant-proofs`` proved mutants 19 and 23 and gave the bench-caught
 mutant its counterexample, and failed on 106. ``make bench-seeds`` fails on
 its 18 runs, as listed above. The metal-only stage's checks were run once on

@@ -142,3 +142,21 @@ of 20 caught, and every main figure lies within 2% of run 81's record.
 CI (``.ci/run`` with an empty home, four cores) passed on ``993c026`` in 26
 minutes, beside runs 85 and 86.
 
+Run 86: make signoff of the release commit
+------------------------------------------
+
+Because run 81's own checks had passed only after ``check-views`` was run
+again alone, ``make signoff`` ran once more from a fresh clone of
+``993c026``, with an empty build folder, the locked files beside it, and
+``SIGNOFF_ARGS="-j 6"``, beside runs 85 and CI. Its final DEF has run 81's
+SHA-256 (``7eec53dd...``). The sign-off compared its figures with run 81's
+record and passed, and every own check passed:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sample_queue: 31 passed; not applicable: frozen, antenna, levels
+   vt: PASS: SLVT share 12.80%, limit 32.00%, no SLVT flop or clock gate
+   views: PASS: flat within 1 ps of the sign-off, the views within 5 ps of both or explained
+   signoff: passed
+

@@ -23,7 +23,7 @@ runs 66, 67 and 71 give the flow's own extraction after routing, and runs
 68, 70 and 72 are sign-off runs whose slack is the sign-off's own. From run 73
 on, head is release 2.1 with spare cells: runs 73 to 75, 78 and 79 give the
 flow's own extraction, run 80 is 2.0's layout with 2.1's grid, and runs 76,
-77, 81, 82 and 85 give the sign-off's own slack. Figures that rest on the
+77, 81, 82, 85 and 86 give the sign-off's own slack. Figures that rest on the
 register files' typical-only timing are estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
@@ -189,6 +189,8 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      check-views on run 81     PASS
 85   release run on run 81's   sign-off PASS    +30.5     0           +11.7     1 edge      0          60,701 cells, 56.32%    26
      build at 993c026          (release)
+86   make signoff of 993c026   sign-off PASS,   +30.5     0           +11.7     1 edge      0          60,701 cells, 56.32%    26
+     from a clean checkout     own checks PASS
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

@@ -22,7 +22,9 @@ unexplained 5.3 ps hold gap of the timing model. Its cause was found and
 listed (run 84), and `make check-views` then passed on run 81's build at
 commit `993c026`. `signoff run signoff/sample_queue.toml --release` on that
 build at `993c026` gave SIGNOFF PASS under the release bars, 31 checks
-passed (run 85). The pending list is empty.
+passed (run 85). A second `make signoff` from a clean checkout of `993c026`
+gave SIGNOFF PASS with the record compared and every project check passing,
+on the same final DEF (run 86). Later commits change documents only. The pending list is empty.
 Known failures outside the sign-off are listed under Closed and open.
 
 ## Releases
