@@ -744,6 +744,35 @@ two-line change that blocks the bucket that becomes best in the same cycle
 removed the race in 800 scratch runs, but brought one new failure of the
 spill check that was not diagnosed, so it is not validated.
 
+Held-out seeds
+--------------
+
+The seeds of the final sweep are fixed here, ahead of any change of the RTL
+that corrects the known failures, and no run uses them until the RTL that the
+metal-only change implements is final. Every seed of run 83 and of any sweep
+made while the faults are diagnosed lies below 100,000, so the two sets never
+meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Runs
+     - Seeds
+     - Count
+   * - ``backpressure``, ``buckets``, ``reset_axi``, ``reset_core``,
+       ``spill``, ``spill_whole`` (spill traffic)
+     - 1,000,001 to 1,002,100
+     - 2,100 each
+   * - ``workload``, ``latency``, ``throttle``, ``registers``, ``weights``,
+       ``reset_sensor``, ``reset_min``, ``backlog``, ``link_buffer``,
+       ``close_key``
+     - 1,000,001 to 1,001,000
+     - 1,000 each
+
+A fault that run 83 saw once in 684 ``spill`` seeds is expected three times
+in 2,100, and is missed with a chance of about 5%.
+
 Mutant proofs
 -------------
 
