@@ -8,7 +8,8 @@ NUM_CORES ?= 8
 
 include flow/config.mk
 
-DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
@@ -504,6 +505,25 @@ clean:
 
 # Metal-only change on a copy of the routed layout
 include flow/metal.mk
+
+# Patched copies of the RTL and bench for release 2.2, whose changes are patches
+# in eco/. The first copy is 2.1's RTL under the bench whose models draw from
+# generators of their own. The second is the fixed RTL under the whole patched
+# bench, with one more patch given by ECO_FAULT for a planted fault.
+ECO_COPIES = build/eco
+ECO_BENCH_2_1 = $(ECO_COPIES)/bench_2_1
+ECO_FIXED = $(ECO_COPIES)/fixed
+ECO_GENERATORS = eco/bench/01_model_generators.patch
+ECO_FAULT ?=
+
+.PHONY: eco-bench-2.1 eco-fixed
+
+eco-bench-2.1:
+	python3 scripts/eco_copy.py --out $(ECO_BENCH_2_1) --patch $(ECO_GENERATORS)
+
+eco-fixed:
+	python3 scripts/eco_copy.py --out $(ECO_FIXED) --bench eco/bench --rtl eco/rtl \
+	  $(if $(ECO_FAULT),--patch $(ECO_FAULT))
 
 # Releases 1.0 and 1.1, built by their own Makefile in a detached worktree of their
 # release commit: 1.0 to GDS and views, 1.1 as the ECO on 1.0's routed database.

@@ -17,6 +17,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gate_netlist as gates  # noqa: E402
 
 ROOT = gates.ROOT
+DESIGN = ROOT / "design.json"
 BAD_PATCH = ROOT / "tests/cases/random_start/unguarded_bucket_assertion.patch"
 BAD_PATCH_MESSAGE = "more buckets in use than exist"
 
@@ -26,7 +27,7 @@ def say(message):
 
 
 def bench_files(root, folder):
-    settings = json.loads((ROOT / "design.json").read_text())
+    settings = json.loads(DESIGN.read_text())
     bench = settings["bench"]
     design = [root / path for path in settings["files"]]
     testbench = [ROOT / path for path in bench["files"]]
@@ -91,7 +92,7 @@ def self_test(args):
     say(f"self-test: copying the RTL to {copy} and applying {BAD_PATCH.name}")
     if copy.exists():
         shutil.rmtree(copy)
-    settings = json.loads((ROOT / "design.json").read_text())
+    settings = json.loads(DESIGN.read_text())
     for path in settings["files"]:
         target = copy / path
         target.parent.mkdir(parents=True, exist_ok=True)
@@ -111,6 +112,7 @@ def self_test(args):
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser(description="Run the bench on the RTL from random starts")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
@@ -119,7 +121,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--run-script", type=Path, default=ROOT / "tools/random_start.sh")
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--design", type=Path, default=DESIGN, help="design description, for a patched copy")
     args = parser.parse_args()
+    DESIGN = args.design.resolve()
     if not args.run_script.is_file():
         say(f"FAIL: simulation script {args.run_script} is missing")
         return 1

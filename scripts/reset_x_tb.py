@@ -17,6 +17,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gate_netlist as gates  # noqa: E402
 
 ROOT = gates.ROOT
+DESIGN = ROOT / "design.json"
 BAD_PATCH = ROOT / "tests/cases/reset_x/bvalid_without_reset.patch"
 BAD_PATCH_OUTPUT = "axi_bvalid"
 
@@ -59,7 +60,7 @@ def say(message):
 
 
 def design_settings():
-    path = ROOT / "design.json"
+    path = DESIGN
     if not path.is_file():
         raise CheckError(f"{path} is missing")
     return json.loads(path.read_text())
@@ -328,13 +329,16 @@ def self_test(args):
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser(description="Simulate the resets from an unknown state and check the control outputs.")
     parser.add_argument("--netlist", type=Path, help="gate-level netlist instead of the RTL")
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/reset_x")
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds")
     parser.add_argument("--run-script", type=Path, default=ROOT / "tools/reset_x.sh")
     parser.add_argument("--self-test", action="store_true", help="expect a failure on the RTL with one reset removed")
+    parser.add_argument("--design", type=Path, default=DESIGN, help="design description, for a patched copy")
     args = parser.parse_args()
+    DESIGN = args.design.resolve()
 
     if not args.run_script.is_file():
         say(f"FAIL: simulation script {args.run_script} is missing")

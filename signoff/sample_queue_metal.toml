@@ -1,15 +1,17 @@
 # Sample queue sign-off configuration for a metal-only change on the routed layout
 include = ["signoff/sample_queue.limits.toml", "signoff/power_sources.toml"]
 name = "sample_queue-metal"
-design = "design.json"
+design = "$eco/design.json"
 patience = 3
 
 # The AXI clock is the core clock divided by two, with aligned rising edges
 related_clocks = [["clk_core", "clk_axi"]]
 
-# The build folder; make passes its own with -D build=...
+# The build folder, and the patched copy of the RTL and bench that the change
+# implements (make eco-fixed); make passes its own with -D build=...
 [vars]
 build = "build/flow"
+eco = "build/eco/fixed"
 
 # The trial keeps the release's function, so its netlist is compared with the
 # release's synthesis. A functional fix points design at its patched sources and
@@ -214,6 +216,6 @@ built = "$build/sensor_views/thermal_droop_sensor_*.lib"
 # as a second bench, in the coverage and mutant runs.
 [[extra_bench]]
 top = "sample_queue_tb"
-files = ["tb/sq_bench_pkg.sv", "tb/sq_reference_pkg.sv", "tb/resolve_source_pkg.sv", "tb/resolve_model.sv", "tb/texture_unit_model.sv", "tb/tile_consumer_model.sv", "tb/spill_store_model.sv", "tb/axi_master_model.sv", "tb/sq_rtl_probes.sv", "tb/sample_queue_tb.sv"]
+files = ["$eco/tb/sq_bench_pkg.sv", "$eco/tb/sq_reference_pkg.sv", "$eco/tb/resolve_source_pkg.sv", "$eco/tb/resolve_model.sv", "$eco/tb/texture_unit_model.sv", "$eco/tb/tile_consumer_model.sv", "$eco/tb/spill_store_model.sv", "$eco/tb/axi_master_model.sv", "$eco/tb/sq_rtl_probes.sv", "$eco/tb/sample_queue_tb.sv"]
 plusargs = ["+test=workload +probes", "+test=latency +probes", "+test=backpressure +probes", "+test=buckets +probes", "+test=spill +probes", "+test=throttle +probes", "+test=registers +probes", "+test=weights +probes", "+test=reset_core +probes", "+test=reset_axi +probes", "+test=reset_sensor +probes", "+test=reset_min +probes"]
 timescale = "1ns/1ps"
