@@ -36,8 +36,9 @@ def main():
     args = parser.parse_args()
 
     root = Path.cwd()
+    # Keep paths inside the project relative, so that the sign-off's copies of it resolve
     out = Path(args.out)
-    if out.is_absolute():
+    if out.is_absolute() and out.is_relative_to(root):
         out = out.relative_to(root)
 
     # Fresh copy of the sources
