@@ -254,29 +254,77 @@ power-sources: $(RESULTS)/6_final.odb scripts/bump_sources.tcl
 	cp $(BUILD_DIR)/bumps/power_sources.toml signoff/power_sources.toml
 	cp $(BUILD_DIR)/bumps_sensor/power_sources.toml signoff/sensor_sources.toml
 
-# Sign-off: the flow to GDS from this checkout, the sign-off command, the hand-off
-# views from its parasitics, then the project's own checks. Every check runs, and
-# any failure fails the target.
+# Sign-off: the flow to GDS from this checkout, then release 2.1's sign-off and
+# release 2.2's metal-only change with its sign-off, side by side. Each runs the
+# sign-off command, writes the hand-off views from its parasitics and runs the
+# project's own checks. Every check runs, and any failure fails the target.
 SIGNOFF_CHECKS = views check-scan check-vt check-spares check-reset-x check-random-start check-floorplan \
   check-pins check-sensor-drop check-views clock-report
 
 # Extra sign-off options, such as --record after a change that moves the main
 # figures (then commit runs/signoff.csv)
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 7
+SIGNOFF_CONFIG ?= signoff/sample_queue.toml
+
+# The two halves leave the sensor views to the whole target, which writes them once
+.PHONY: signoff-2.1 signoff-2.2
 
 signoff: final sensor-views
 	failed=""; \
+	echo "signoff: 2.1 in the background, log $(BUILD_DIR)/signoff_2_1.log"; \
+	$(MAKE) --no-print-directory signoff-2.1 > $(BUILD_DIR)/signoff_2_1.log 2>&1 & release_2_1=$$!; \
+	$(MAKE) --no-print-directory signoff-2.2 || failed="2.2"; \
+	wait $$release_2_1 || failed="$$failed 2.1"; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|signoff:)' $(BUILD_DIR)/signoff_2_1.log; \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
+	echo "signoff: 2.1 and 2.2 passed"
+
+signoff-2.1: final
+	failed=""; \
 	$(MAKE) --no-print-directory sensor-ir > $(BUILD_DIR)/sensor_ir.log 2>&1 & sensor_ir=$$!; \
 	signoff run signoff/sample_queue.toml -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
-	  --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="sign-off"; \
+	  --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="sign-off"; \
 	wait $$sensor_ir || failed="$$failed sensor-ir"; \
 	tail -n 4 $(BUILD_DIR)/sensor_ir.log; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  echo "signoff: make $$check"; \
+	  echo "signoff: 2.1: make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: passed"
+	if [ -n "$$failed" ]; then echo "signoff: 2.1 failed:$$failed"; exit 1; fi; \
+	echo "signoff: 2.1 passed"
+
+# Release 2.2: the fixed copy, the metal-only change on 2.1's routed layout, its
+# sign-off and views, and the own checks on its database, each in folders of its
+# own. The own checks take the change's results through these settings.
+METAL_SIGNOFF_OUT = $(BUILD_DIR)/signoff_metal
+METAL_SENSOR_IR = $(BUILD_DIR)/sensor_ir_metal
+METAL_CHECK_SETTINGS = RESULTS=$(METAL_RESULTS) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) VIEWS=$(METAL_VIEWS) \
+  SIGNOFF_CONFIG=$(METAL_SIGNOFF_CONFIG) SENSOR_IR_CONFIG=$(METAL_SENSOR_IR)/sample_queue.toml \
+  SENSOR_IR_OUT=$(METAL_SENSOR_IR)/signoff CHECKS_DIR=$(PROJECT_DIR)/build/checks_metal \
+  CLOCK_REPORT_DIR=$(BUILD_DIR)/clock_trees_metal VIEW_CHECK_DIR=$(BUILD_DIR)/view_check_metal \
+  CHECK_DESIGN_JSON=$(ECO_FIXED)/design.json FLOW_ARGS=FLOW_VARIANT=metal
+METAL_OWN_CHECKS = check-scan check-vt check-spares check-reset-x check-random-start check-floorplan \
+  check-pins check-sensor-drop check-views clock-report
+
+signoff-2.2: final
+	$(MAKE) --no-print-directory eco-fixed
+	$(MAKE) --no-print-directory metal-final
+	failed=""; \
+	$(MAKE) --no-print-directory sensor-ir $(METAL_CHECK_SETTINGS) > $(BUILD_DIR)/sensor_ir_metal.log 2>&1 & sensor_ir=$$!; \
+	signoff run $(METAL_SIGNOFF_CONFIG) -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
+	  --out $(METAL_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="sign-off"; \
+	wait $$sensor_ir || failed="$$failed sensor-ir"; \
+	tail -n 4 $(BUILD_DIR)/sensor_ir_metal.log; \
+	$(MAKE) --no-print-directory metal-views METAL_SLACK_OUT=$(METAL_SIGNOFF_OUT) || failed="$$failed metal-views"; \
+	for check in $(METAL_OWN_CHECKS); do \
+	  echo "signoff: 2.2: make $$check"; \
+	  $(MAKE) --no-print-directory $$check $(METAL_CHECK_SETTINGS) || failed="$$failed $$check"; \
+	done; \
+	echo "signoff: 2.2: make bench-seeds"; \
+	$(MAKE) --no-print-directory bench-seeds || failed="$$failed bench-seeds"; \
+	if [ -n "$$failed" ]; then echo "signoff: 2.2 failed:$$failed"; exit 1; fi; \
+	echo "signoff: 2.2 passed"
 
 # Fresh synthesis and an unplaced DEF of its netlist. Sign-off's crossing faults
 # run this in their own copy of the build, with NETLIST_DEF naming the final DEF
@@ -322,14 +370,17 @@ check-spares:
 check-spares-placed: $(BUILD_DIR)/placed.def
 	python3 scripts/check_spares.py --placed $<
 
+CHECK_DESIGN_JSON ?= design.json
+
 check-reset-x:
-	python3 scripts/reset_x_tb.py --work $(CHECKS_DIR)/reset_x
+	python3 scripts/reset_x_tb.py --design $(CHECK_DESIGN_JSON) --work $(CHECKS_DIR)/reset_x
 
 # Run the bench on the RTL from random starts, so that every assertion is seen enabled
 RANDOM_START_SEEDS ?= 1 2 3
 
 check-random-start:
-	python3 scripts/random_start.py --work $(CHECKS_DIR)/random_start --seeds $(RANDOM_START_SEEDS) \
+	python3 scripts/random_start.py --design $(CHECK_DESIGN_JSON) --work $(CHECKS_DIR)/random_start \
+	  --seeds $(RANDOM_START_SEEDS) \
 	  --jobs $(NUM_CORES)
 
 # The outline is frozen, so later layouts report their utilization rather than judge it
@@ -375,40 +426,79 @@ bench-1ghz:
 	grep -q '^design = "$(patsubst $(PROJECT_DIR)/%,%,$(BENCH_1GHZ_DIR))/design.json"' $(BENCH_1GHZ_DIR)/sample_queue.toml
 	signoff run $(BENCH_1GHZ_DIR)/sample_queue.toml --only bench --out build/signoff/bench_1ghz -j $(NUM_CORES)
 
-# Bench runs at other seeds that fail on the RTL, which stand as known failures
-# (verification plan, Known failures). They were found in the sign-off's coverage
-# build of the bench, whose instrumented model draws the bench's random readies in
-# another order than the plain build, where they pass. The sign-off's coverage
-# check builds that model and stops at the first failing run, so each run is then
-# repeated in it alone. The target fails while any of them fails.
-BENCH_SEEDS_DIR = $(BUILD_DIR)/bench_seeds
-BENCH_SEEDS_OUT = build/signoff/bench_seeds
-BENCH_SEEDS_RUNS = tests/cases/bench_seeds/failing_runs.txt
-BENCH_SEEDS_MODEL = $(BENCH_SEEDS_OUT)/coverage/line0/obj/bench
+# Bench models of a patched copy: the sign-off's coverage build of the bench
+# (line0) and of the probes bench (line1), made by its coverage check on the
+# release 2.2 configuration pointed at the copy. The check's own verdict does not
+# matter here, because the models are only used for the runs that follow.
+BENCH_MODEL_COPY ?= $(ECO_FIXED)
+BENCH_MODEL_OUT ?= build/signoff/bench_model_fixed
+BENCH_MODEL = $(BENCH_MODEL_OUT)/coverage/line0/obj/bench
+PROBES_MODEL = $(BENCH_MODEL_OUT)/coverage/line1/obj/bench
 
-bench-seeds:
-	mkdir -p $(BENCH_SEEDS_DIR)
-	python3 scripts/design_clocks.py --design design.json --out $(BENCH_SEEDS_DIR)/design.json --runs $(BENCH_SEEDS_RUNS)
-	sed 's#^design = "design.json"#design = "$(patsubst $(PROJECT_DIR)/%,%,$(BENCH_SEEDS_DIR))/design.json"#' \
-	  signoff/sample_queue.toml > $(BENCH_SEEDS_DIR)/sample_queue.toml
-	grep -q '^design = "$(patsubst $(PROJECT_DIR)/%,%,$(BENCH_SEEDS_DIR))/design.json"' $(BENCH_SEEDS_DIR)/sample_queue.toml
-	signoff run $(BENCH_SEEDS_DIR)/sample_queue.toml --only coverage --out $(BENCH_SEEDS_OUT) -j $(NUM_CORES) || true
-	test -x $(BENCH_SEEDS_MODEL)
+.PHONY: bench-model bench-seeds bench-seeds-2.1 bench-sweep-ci bench-sweep-held-out
+
+bench-model:
+	signoff run $(METAL_SIGNOFF_CONFIG) -D eco=$(BENCH_MODEL_COPY) --only coverage \
+	  --out $(BENCH_MODEL_OUT) -j $(NUM_CORES) || true
+	test -x $(BENCH_MODEL)
+	test -x $(PROBES_MODEL)
+
+# Bench runs at other seeds that fail on release 2.1's RTL (verification plan,
+# Known failures), with the bench whose models draw from streams of their own.
+# bench-seeds runs them on the fixed copy and fails if any fails. bench-seeds-2.1
+# runs them on 2.1's RTL, where they still fail, and fails while any of them does.
+BENCH_SEEDS_RUNS = tests/cases/bench_seeds/failing_runs_2_1.txt
+BENCH_SEEDS_DIR = $(BUILD_DIR)/bench_seeds
+
+define bench_seeds
+	mkdir -p $(BENCH_SEEDS_DIR)/$(1)
 	failed=0; total=0; \
 	while read -r line; do \
 	  case "$$line" in ""|"#"*) continue;; esac; \
 	  total=$$((total + 1)); \
-	  log=$(BENCH_SEEDS_DIR)/run_$$total.log; \
-	  $(BENCH_SEEDS_MODEL) $$line +period_ns=0.909 +verilator+coverage+file+$(BENCH_SEEDS_DIR)/run_$$total.dat > $$log 2>&1; \
+	  log=$(BENCH_SEEDS_DIR)/$(1)/run_$$total.log; \
+	  $(2) $$line +period_ns=0.909 +verilator+coverage+file+$(BENCH_SEEDS_DIR)/$(1)/run_$$total.dat > $$log 2>&1; \
 	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
-	    echo "bench seeds: pass  $$line"; \
+	    echo "bench seeds: $(1): pass  $$line"; \
 	  else \
 	    failed=$$((failed + 1)); \
-	    echo "bench seeds: FAIL  $$line: $$(grep -m 1 'BENCH FAIL' $$log | cut -c1-160)"; \
+	    echo "bench seeds: $(1): FAIL  $$line: $$(grep -m 1 'BENCH FAIL' $$log | cut -c1-160)"; \
 	  fi; \
 	done < $(BENCH_SEEDS_RUNS); \
-	echo "bench seeds: $$failed of $$total runs fail"; \
+	echo "bench seeds: $(1): $$failed of $$total runs fail"; \
 	test $$failed -eq 0
+endef
+
+bench-seeds:
+	$(MAKE) --no-print-directory eco-fixed
+	$(MAKE) --no-print-directory bench-model
+	$(call bench_seeds,fixed,$(BENCH_MODEL))
+
+bench-seeds-2.1:
+	$(MAKE) --no-print-directory eco-bench-2.1
+	$(MAKE) --no-print-directory bench-model BENCH_MODEL_COPY=$(ECO_BENCH_2_1) BENCH_MODEL_OUT=build/signoff/bench_model_2_1
+	$(call bench_seeds,2.1,build/signoff/bench_model_2_1/coverage/line0/obj/bench)
+
+# Seeded sweeps of the probes bench on the fixed copy. The six runs with spill
+# traffic come first in each list. The held-out seeds are those of the
+# verification plan (Held-out seeds), and CI runs a short slice below them.
+SWEEP_SPILL_RUNS = backpressure buckets reset_axi reset_core spill spill_whole
+SWEEP_OTHER_RUNS = workload latency throttle registers weights reset_sensor reset_min backlog link_buffer \
+  close_key
+SWEEP_JOBS ?= $(NUM_CORES)
+SWEEP = python3 scripts/bench_sweep.py --bench $(PROBES_MODEL) --extra '+probes +period_ns=0.909' \
+  --jobs $(SWEEP_JOBS)
+
+bench-sweep-ci:
+	$(MAKE) --no-print-directory eco-fixed
+	$(MAKE) --no-print-directory bench-model
+	$(SWEEP) --tests $(SWEEP_SPILL_RUNS) $(SWEEP_OTHER_RUNS) --seeds 90001-90012 --out $(BUILD_DIR)/sweep_ci
+
+bench-sweep-held-out:
+	$(MAKE) --no-print-directory eco-fixed
+	$(MAKE) --no-print-directory bench-model
+	$(SWEEP) --tests $(addsuffix :1000001-1002100,$(SWEEP_SPILL_RUNS)) $(SWEEP_OTHER_RUNS) \
+	  --seeds 1000001-1001000 --out $(BUILD_DIR)/sweep_held_out
 
 check-pins-placed: $(BUILD_DIR)/placed.def
 	$(PIN_CHECK) --def $< --table $(CHECKS_DIR)/pins/placed.tsv
@@ -421,14 +511,14 @@ pin-reference: releases-1.x
 # Power and IR with the bumps at the offsets that give the sensor's pins their
 # largest drop, from a copy of the configuration that takes signoff/sensor_sources.toml
 # instead. make signoff runs it beside the sign-off run.
-SENSOR_IR_CONFIG = $(BUILD_DIR)/sensor_ir/sample_queue.toml
-SENSOR_IR_OUT = $(BUILD_DIR)/sensor_ir/signoff
+SENSOR_IR_CONFIG ?= $(BUILD_DIR)/sensor_ir/sample_queue.toml
+SENSOR_IR_OUT ?= $(BUILD_DIR)/sensor_ir/signoff
 
 .PHONY: sensor-ir
 
 sensor-ir:
 	mkdir -p $(dir $(SENSOR_IR_CONFIG))
-	sed 's#"signoff/power_sources.toml"#"signoff/sensor_sources.toml"#' signoff/sample_queue.toml > $(SENSOR_IR_CONFIG)
+	sed 's#"signoff/power_sources.toml"#"signoff/sensor_sources.toml"#' $(SIGNOFF_CONFIG) > $(SENSOR_IR_CONFIG)
 	grep -q signoff/sensor_sources.toml $(SENSOR_IR_CONFIG)
 	signoff run $(SENSOR_IR_CONFIG) -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
 	  --only ir --out $(SENSOR_IR_OUT) -j 2
