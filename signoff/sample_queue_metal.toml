@@ -139,11 +139,12 @@ figure = "die_height_um"
 min = 133.92
 max = 133.92
 
-# Faults of the block's own hazards
+# Faults of the block's own hazards, rebased onto the fixed RTL. Each build step
+# makes the fixed copy again with the fault's patch applied last.
 # The link-write fault must stop the bench in the register-file model.
 [[fault]]
 name = "link_write_not_buffered"
-patch = "tests/cases/faults/link_write_not_buffered.patch"
+build = "env -u MAKEFLAGS -u MFLAGS make eco-fixed ECO_FAULT=eco/faults/link_write_not_buffered.patch"
 fails = "bench"
 says = "read and write of address"
 
@@ -151,14 +152,14 @@ says = "read and write of address"
 # model's order check at smp_*.
 [[fault]]
 name = "refill_after_ingest"
-patch = "tests/cases/faults/refill_after_ingest.patch"
+build = "env -u MAKEFLAGS -u MFLAGS make eco-fixed ECO_FAULT=eco/faults/refill_after_ingest.patch"
 fails = "bench"
 says = "left ahead of the refill record"
 
 # A slot credit one cycle late must fail the model's credit check.
 [[fault]]
 name = "credit_one_cycle_late"
-patch = "tests/cases/faults/credit_one_cycle_late.patch"
+build = "env -u MAKEFLAGS -u MFLAGS make eco-fixed ECO_FAULT=eco/faults/credit_one_cycle_late.patch"
 fails = "bench"
 says = "2 cycles after the last beat of tile"
 
@@ -166,13 +167,13 @@ says = "2 cycles after the last beat of tile"
 # must fail the bench's rate checks.
 [[fault]]
 name = "spill_third_beat"
-patch = "tests/cases/faults/spill_third_beat.patch"
+build = "env -u MAKEFLAGS -u MFLAGS make eco-fixed ECO_FAULT=eco/faults/spill_third_beat.patch"
 fails = "bench"
 says = "a third beat transfers within three cycles"
 
 [[fault]]
 name = "refill_back_to_back"
-patch = "tests/cases/faults/refill_back_to_back.patch"
+build = "env -u MAKEFLAGS -u MFLAGS make eco-fixed ECO_FAULT=eco/faults/refill_back_to_back.patch"
 fails = "bench"
 says = "beats taken in two cycles in a row"
 
@@ -180,7 +181,7 @@ says = "beats taken in two cycles in a row"
 # which the scoreboard must see.
 [[fault]]
 name = "ingest_port_loads_on_ready"
-patch = "tests/cases/faults/ingest_port_loads_on_ready.patch"
+build = "env -u MAKEFLAGS -u MFLAGS make eco-fixed ECO_FAULT=eco/faults/ingest_port_loads_on_ready.patch"
 fails = "bench"
 says = "out of order"
 
@@ -188,7 +189,7 @@ says = "out of order"
 # the counter check of the registers run.
 [[fault]]
 name = "counter_split_loses_carry"
-patch = "tests/cases/faults/counter_split_loses_carry.patch"
+build = "env -u MAKEFLAGS -u MFLAGS make eco-fixed ECO_FAULT=eco/faults/counter_split_loses_carry.patch"
 fails = "bench"
 says = "RECORDS_IN read"
 
@@ -198,8 +199,7 @@ says = "RECORDS_IN read"
 # synthesis into the real build folder.
 [[fault]]
 name = "code_request_one_flop"
-patch = "tests/cases/faults/code_request_one_flop.patch"
-build = "env -u MAKEFLAGS -u MFLAGS make netlist-def NUM_CORES=1 NETLIST_DEF=build/flow/results/asap7/sample_queue/metal/6_final.def"
+build = "env -u MAKEFLAGS -u MFLAGS make eco-fixed ECO_FAULT=eco/faults/code_request_one_flop.patch && env -u MAKEFLAGS -u MFLAGS make netlist-def NUM_CORES=1 DESIGN_JSON=build/eco/fixed/design.json NETLIST_DEF=build/flow/results/asap7/sample_queue/metal/6_final.def"
 fails = "crossings:synchroniser/u_sensor_interface.code_request"
 
 # Sensor views against a fresh run of their generator (make sensor-views)
