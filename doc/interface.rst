@@ -330,7 +330,7 @@ nothing.
 ======= =============== ===== ======= ===========================================
 Offset  Name            Kind  Domain  Reset
 ======= =============== ===== ======= ===========================================
-0x000   ID              RO    AXI     0x5351_0001
+0x000   ID              RO    AXI     0x5351_0002 (0x5351_0001 in 2.0 and 2.1)
 0x004   STATUS          RO    core    0
 0x008   WATER_MARKS     RW    AXI     low 16, high 32
 0x00C   AGE_LIMIT       RW    AXI     256
@@ -348,6 +348,11 @@ Offset  Name            Kind  Domain  Reset
 0x058   THROTTLE_CYCLES RW    core    0
 0x05C   TAG_ERRORS      RW    core    0
 ======= =============== ===== ======= ===========================================
+
+ID
+  Reads 0x5351_0002 in release 2.2, which takes a ``TEMP_LIMIT`` release of 0
+  as the limit, and 0x5351_0001 in releases 2.0 and 2.1. Software can tell
+  from ``ID`` how a release of 0 is handled.
 
 STATUS
   Bit 0 ``throttled``: the drain is limited to two samples a cycle. Bit 1
@@ -369,8 +374,12 @@ AGE_LIMIT
 TEMP_LIMIT
   Bits 9:0 ``limit`` and bits 25:16 ``release``, both temperature codes. A
   valid code above ``limit`` starts the throttle, and a valid code at or
-  below ``release`` ends it (see Thermal throttle). Release 1.0 has bits 9:0
-  alone, which reset to 0x3FF, and its bits 25:16 read 0 and ignore writes.
+  below the effective release ends it (see Thermal throttle). The effective
+  release is ``release``, except that in release 2.2 a ``release`` of 0 is
+  taken as ``limit``. A driver written for release 1.0, which writes bits
+  25:16 as 0, then gets the throttle of release 1.0. Reads return the
+  written fields, 0 included. Release 1.0 has bits 9:0 alone, which reset to
+  0x3FF, and its bits 25:16 read 0 and ignore writes.
 
 WEIGHTS_LO, WEIGHTS_HI
   Sixteen 4-bit fields, entry ``i`` in bits ``4i+3:4i`` of ``WEIGHTS_LO``
@@ -436,13 +445,18 @@ same cycle
 AXI read and write to one register accepted in  The read returns the value before the write.
 the same cycle
 ``TEMP_LIMIT`` write and a new code that reach  The new code is compared with the new ``limit`` and
-the throttle at the same ``clk_core`` edge      ``release``. If one of them arrives an edge earlier,
-                                                the throttle is first evaluated with it and the other's
-                                                old value, and a code between ``release`` and
-                                                ``limit`` then holds that result.
+the throttle at the same ``clk_core`` edge      effective release. If one of them arrives an edge
+                                                earlier, the throttle is first evaluated with it and
+                                                the other's old value, and a code between the
+                                                effective release and ``limit`` then holds that
+                                                result. In release 2.2 a write that moves
+                                                ``release`` to or from 0 holds the throttle for one
+                                                edge, so the code is compared an edge later.
 ``TEMP_LIMIT`` write while throttled            The throttle ends if the code is at or below the new
-                                                ``release``, stays on if it is above the new
-                                                ``limit``, and holds (stays on) in between.
+                                                effective release, stays on if it is above the new
+                                                ``limit``, and holds (stays on) in between. In
+                                                release 2.2 a write of ``release`` 0 ends it at any
+                                                code not above ``limit``.
 Codes become invalid while throttled (core or   The throttle ends. It starts again only on a valid
 sensor reset)                                   code above ``limit``, so a code between ``release``
                                                 and ``limit`` leaves it off.
@@ -500,16 +514,26 @@ its one remaining record, so an episode ends on a page boundary. When several
 lanes are below the mark, the lowest-numbered one triggers the episode. Pages move from the head, one
 record a lane a beat. A spill never moves the last page of a list, full or
 not. The episode ends when they have moved, and a new one can then start.
-Choosing the bucket takes up to ``NUM_BUCKETS`` cycles, so a spill beat can
-follow the fall below ``low`` by that much. Refill beats are taken only while
+Choosing the bucket takes up to ``NUM_BUCKETS`` cycles of scan and, in
+release 2.2, one more cycle before the choice, so a spill beat can follow
+the fall below ``low`` by that much and the fixed stages after it. Refill beats are taken only while
 every lane has more free pages than ``high``.
 
 The drain can free pages of the triggering lane while the bucket is chosen. If
 that lane's free pages have reached ``high`` by the choice, the episode ends
-at the choice. No bucket is held from the drain and nothing moves, and the
-drain goes on as if no episode had started. Releases 1.0 and 1.1 still
-measured the chosen bucket in this case and held it from the drain for about
-six cycles. This is the one change at the ports from release 1.1.
+at the choice. Nothing moves, and the drain goes on as if no episode had
+started. Releases 1.0 and 1.1 still measured the chosen bucket in this case
+and held it from the drain for about six cycles. This is the one change at
+the ports from release 1.1.
+
+While the bucket is chosen, the drain may pick every bucket. In release 2.2
+the best bucket so far is held from the drain only from the cycle before the
+choice until the episode ends, and a bucket whose batch is open in D0 to D3
+at the choice starts the scan again. Releases 2.0 and 2.1 hold the best
+bucket so far through the whole scan, which leaves ``smp_*`` idle with
+records due when that bucket is the only one with records, and can choose
+the last bucket scanned in the cycle in which D0 picks it (see the
+integration notes, Errata of release 2.1).
 
 Because a bucket with an open batch is never spilled and order within a
 bucket and lane is kept across both ports, the block can take every record of
@@ -530,22 +554,24 @@ returns to it.
 
 The throttle has hysteresis between the two fields of ``TEMP_LIMIT``. It is
 decided at every ``clk_core`` edge from the core copy of the codes (as in
-``SENSOR_CODES``), both fields and its own value:
+``SENSOR_CODES``), ``limit``, the effective release and its own value. The
+effective release is ``release``, or ``limit`` while ``release`` is 0
+(release 2.2; in 2.0 and 2.1 it is always ``release``).
 
-================================================ ====================
-Core copy of the codes                           Throttle afterwards
-================================================ ====================
-invalid                                          off
-valid, temperature above ``limit``               on
-valid, temperature at or below ``release``       off
-valid, temperature above ``release``, at or      unchanged
-below ``limit``
-================================================ ====================
+========================================================== ====================
+Core copy of the codes                                     Throttle afterwards
+========================================================== ====================
+invalid                                                    off
+valid, temperature above ``limit``                         on
+valid, at or below the effective release                   off
+valid, above the effective release, at or below ``limit``  unchanged
+========================================================== ====================
 
-A valid code above ``limit`` takes precedence, so with ``release`` at or
-above ``limit`` there is no hold band and the throttle ends at the first
-code that is not above ``limit``. The reset values are such a case. Release
-1.0 has no ``release`` field and always behaves this way.
+A valid code above ``limit`` takes precedence, so with the effective release
+at or above ``limit`` there is no hold band and the throttle ends at the
+first code that is not above ``limit``. The reset values and, in release
+2.2, a ``release`` of 0 are such cases. Release 1.0 has no ``release`` field
+and always behaves this way.
 
 The throttle changes at the ``clk_core`` edge after the core copy of the
 codes or ``TEMP_LIMIT`` changes. The core copy takes a new code at the third
@@ -554,6 +580,11 @@ two ``clk_sensor`` edges after the sensor's strobe. The throttle therefore
 follows a strobe by two sensor periods and three or four ``clk_core``
 edges: 23 to 24 core cycles at a 1.0 ns core clock and 25 to 26 at 0.909 ns,
 or one more where the synchronizer resolves late. A ``TEMP_LIMIT`` write changes the register at the edge at
-which ``axi_bvalid`` rises, and the throttle follows at the next edge. The
+which ``axi_bvalid`` rises, and the throttle follows at the next edge. In
+release 2.2 a write that changes ``release`` from 0 to another value, or
+to 0 from another value, is the exception. The throttle keeps its value at
+the next edge, whatever the codes, and follows the new fields at the edge
+after, because the block registers "``release`` is 0" for timing and holds
+the throttle in the cycle in which that register still gives the old answer. The
 first sample beat that a change of the throttle limits or frees is offered
 at ``smp_*`` two edges after the throttle changes.
