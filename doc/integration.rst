@@ -463,3 +463,70 @@ pair put into one net of the AXI domain (run 82): no cell was added, removed,
 resized or moved, four nets were rerouted, and the frozen, routing, DRC, LVS,
 equivalence and slack checks passed.
 
+
+Errata of release 2.1
+---------------------
+
+Release 2.1 has the RTL of release 2.0, so these faults stand in both. They
+were found by the testbench run at other seeds (verification plan, Known
+failures) and are corrected in release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 30 25
+
+   * - Fault
+     - Trigger
+     - Symptom at the ports
+     - Avoided by software
+   * - Spill chosen on a bucket that D0 picks in the same cycle
+     - A spill scan whose last bucket (bucket 23) becomes the best as the scan
+       ends, in the cycle in which the drain picks that bucket. Seen in about
+       one run of the ``backpressure`` and ``reset_core`` runs in 300.
+     - Samples of one texture and lane leave ``smp_*`` out of order against
+       records that the episode spills and refills, and the episode can end
+       inside a page, so ``spill_*`` carries one record of a two-record page.
+       No record is lost or doubled.
+     - No. An episode starts at the reserve of 10 free pages whatever
+       ``WATER_MARKS`` holds. A lower ``low`` makes episodes rarer.
+   * - Idle beats at ``smp_*`` while a spill scans
+     - A spill scan in which the best bucket so far is the only bucket with
+       records, for example with ingest stopped by tile credits and the drain
+       emptying the other buckets. Seen in 7 of 1,000 ``backpressure`` runs.
+     - ``smp_valid`` is low for one to three cycles with ``smp_ready`` high
+       and records due. Rate only, no data is affected.
+     - No.
+   * - A ``TEMP_LIMIT`` release of 0 never ends the throttle
+     - A driver written for release 1.0 writes ``TEMP_LIMIT`` bits 25:16 as 0.
+     - Once throttled, the drain stays at two samples a cycle until a code of
+       0 arrives.
+     - Yes. Write ``release`` equal to ``limit``, or any code above 0.
+
+Release 2.2
+-----------
+
+Release 2.2 corrects the three faults above as a metal-only change on 2.1's
+routed database. The base layers, the pins, the pin order, the outline and
+every cell's place are 2.1's, and the LEF is 2.1's. The netlist differs in
+the spare cells that the change connects, so take the netlist, GDS, SPEF and
+Liberty views of 2.2.
+
+What changes at the ports and registers:
+
+======================= ======================================================
+Item                    Release 2.2
+======================= ======================================================
+``ID``                  Reads 0x5351_0002, against 0x5351_0001 in 2.0 and 2.1.
+``TEMP_LIMIT``          A ``release`` of 0 is taken as ``limit``. A write that
+                        moves ``release`` to or from 0 holds the throttle for
+                        one ``clk_core`` edge.
+Spill choice            One more cycle between the end of the scan and the
+                        choice, so a spill beat can come one cycle later.
+Hold from the drain     Only from the cycle before the choice until the
+                        episode ends, not through the scan. A bucket picked by
+                        the drain during the scan and still open at the
+                        choice makes the scan start again.
+======================= ======================================================
+
+A driver can tell the releases apart by ``ID``. The interface document gives
+the behaviour of each release where they differ.
