@@ -527,6 +527,86 @@ against 10, 12, 6 and 3) and against the spares within 20 um (19, 30, 15 and
 11), the tie cells' 13 and 22 loads, the spares fixed, tied and open in the
 final DEF, and the equivalence check of the layout with spares.
 
+Review of the functional fixes in metal (release 2.2)
+-----------------------------------------------------
+
+The plan of release 2.2 (the specification's section Release 2.2, in its
+first draft) was read by one reviewer with the requirements and 2.1's
+documents, RTL, metal-only stage and configuration. Five findings changed
+the plan before any fix was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With ``limit`` 500 and ``release`` 0 the throttle is on at code 520. A
+       write of ``limit`` 550 and ``release`` 400 meets the registered select
+       that still says "release is 0" for one core cycle, so the effective
+       release is the new limit, the throttle clears at 520 and stays off
+       until the code passes 550, instead of holding until 400.
+     - high
+     - In any cycle in which the registered select differs from the zero
+       detect, the throttle keeps its state.
+     - ``throttle`` run, case of a non-zero release written while throttled
+       under release 0; it fails on the fix without the hold
+   * - M2
+     - The held-out seeds are spent before the gate form of a fix is known,
+       and a fix that misses timing at D0's pick (2.1's least-slack
+       endpoints) then changes to a registered form that no held-out run has
+       seen. An erratum left in the idle check fails about 5 of 830
+       ``backpressure`` runs, so "no failure" can't hold.
+     - high
+     - Each fix is mapped and timed on 2.1's database before its RTL is
+       final. The held-out sweep runs last, on the RTL that the change table
+       implements, with any erratum listed by seed and trigger.
+     - trial timing of each fix and the held-out sweep (run records)
+   * - M3
+     - ``equiv`` of the metal configuration compares the final netlist with a
+       fresh synthesis of the fixed RTL. The seven points of
+       ``buckets_in_use`` were never proved between 2.1's netlist and the
+       RTL, and against a separately mapped structure they stay undecided,
+       which fails.
+     - medium
+     - The reference keeps 2.1's synthesized netlist where the RTL did not
+       change, with the change's gates in the changed cones, and is itself
+       checked against the fixed RTL.
+     - sign-off ``equiv`` and ``rtl`` of the metal configuration
+   * - M4
+     - The planted faults patch ``rtl/``, while 2.2's design is a patched
+       copy built from ``eco/``. Seven faults have no build step, so the bench
+       runs the copy without the fault and the faults check fails.
+     - medium
+     - The faults are patches of the fixed RTL in ``eco/faults/``, each with a
+       build step that makes its own patched copy.
+     - sign-off ``faults`` of the metal configuration
+   * - M5
+     - Run 83 saw an episode end inside a page once in 684 ``spill`` seeds. A
+       held-out sweep of 10,000 runs over twelve runs gives about 833
+       ``spill`` runs and 1.2 expected hits, so an unfixed fault that rare
+       passes about 30% of the time.
+     - medium
+     - The six runs with spill traffic get at least 2,100 seeds each (three
+       expected hits, a 5% chance of missing one), every other run at least
+       1,000.
+     - held-out sweep (verification plan, Held-out seeds)
+
+The review also worked cases that held: the race window is exactly the
+choice state, and a registered form with one wait state on a free state
+code exists; a release change from a non-zero code to 0 only delays the
+release by a cycle; an AXI reset alone gives the same throttle with either
+select, because both codes reset to 0x3FF; the path from the AXI register
+into the select flop has about 350 ps at 0.909 ns; the fix and the ``ID``
+change fit the throttle set; a renamed register is accepted by ``equiv``;
+the scan check traces chains from the netlist, so a stitched spare flop is
+found; and RTL and bench changes made as patches leave the locked files in
+place.
+
 Cases that held
 ---------------
 
