@@ -191,9 +191,12 @@ bucket with the most whole pages in that lane (skipping any bucket with a
 batch open in D0 to D3), and moves whole pages from the head only, never a
 tail page that an append can reach. The bucket is chosen after a scan that
 takes one cycle a bucket, and the drain can free pages of the lane meanwhile.
-At the choice the triggering lane's free pages are compared with the
-high-water mark. If they have reached it, the episode ends there and the
-bucket is never held from D0. Otherwise the episode measures and sizes the
+The scan ends one cycle before the choice, and the best bucket so far is
+held from D0 from that cycle on, so that the block has acted by the choice
+(release 2.2). A bucket that D0 picked during the scan and whose batch is
+still open at the choice starts the scan again. At the choice the triggering
+lane's free pages are compared with the high-water mark. If they have reached
+it, the episode ends there. Otherwise the episode measures and sizes the
 bucket, which holds it from D0 for about six cycles before its first beat.
 Spill beats take the record-bank read ports ahead of the drain. The drain
 serves other buckets while ``spill_ready`` is low, so a stalled L1 never stops

@@ -1,5 +1,10 @@
 The reference model no longer assumes that a texture keeps its bucket when its older records leave
 while newer ones are still on their way in, because the bucket can then be freed and a new one started.
+The sample queue interface allows this (Drain scheduling, Spill and refill, and Where requests meet: a
+bucket that drains empty is freed, and a record of its texture that arrives later opens a new bucket,
+whose first page starts on a page boundary). The model counted the texture's removals across both
+buckets and reported an episode that ended inside a page where the design moved whole pages (spill 222
+of run 83).
 
 --- a/tb/sq_reference_pkg.sv
 +++ b/tb/sq_reference_pkg.sv

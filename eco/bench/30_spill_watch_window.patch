@@ -1,5 +1,10 @@
 Let a spill beat follow the fall of a lane below the low mark by up to 64 cycles even after the spill port
 was idle that long, because an episode is fixed at its start and its first beat can come after the lane recovers.
+The sample queue specification (Scheduling, spill and throttle) fixes an episode at its start and lets the
+scan, the choice, the measure and the size run before the first beat, and the interface (Spill and refill)
+lets a beat follow the fall below the low mark by the time of the choice. The model cleared its
+justification 64 cycles after the spill port went idle, before such a beat (spill 111, a plain build of run
+83's sweep).
 
 --- a/tb/sq_reference_pkg.sv
 +++ b/tb/sq_reference_pkg.sv
