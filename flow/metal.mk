@@ -4,7 +4,7 @@
 # INSTANCE/PIN and its new net, which is created if the layout lacks it. The stage
 # works on a copy of the release's final database in a flow variant of its own,
 # so the release's results stay as they are.
-METAL_CHANGE ?= eco/trial_inverter_pair.txt
+METAL_CHANGE ?= eco/change_2_2.txt
 METAL_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/metal
 METAL_FLOW = $(FLOW) FLOW_VARIANT=metal
 METAL_STAMP := $(call stage_stamp,metal,flow/metal_change.tcl flow/route.tcl $(METAL_CHANGE), \
@@ -14,7 +14,7 @@ METAL_STAMP := $(call stage_stamp,metal,flow/metal_change.tcl flow/route.tcl $(M
 # that layout. Give another value on the command line for a trial on another build.
 METAL_BASE_DEF_SHA256 ?= 7eec53ddce6aa808d76cf37ced3d95c0300dd36df6d4d7ae1f645b0024e9c807
 
-.PHONY: metal-route metal-final metal-views metal-signoff
+.PHONY: metal-map metal-route metal-final metal-views metal-signoff metal-reference metal-equivalence
 
 # Reconnect the spares, then route the touched nets globally and in detail
 metal-route: $(METAL_RESULTS)/metal_1_route.odb
@@ -47,14 +47,41 @@ $(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def
 metal-final: $(METAL_RESULTS)/6_final.gds
 	@echo "metal: $(METAL_CHANGE) applied, final layout in $(METAL_RESULTS)"
 
+# Map the gate netlists in eco/gates onto free spares of the release's layout,
+# nearest first, and write the change table. Commit the table with the gates.
+METAL_GATES = $(wildcard eco/gates/*.v)
+METAL_TABLE = eco/change_2_2.txt
+
+metal-map: $(RESULTS)/6_final.v $(RESULTS)/6_final.def
+	python3 scripts/eco_map.py --gates eco/gates --netlist $(RESULTS)/6_final.v \
+	  --def $(RESULTS)/6_final.def --out $(METAL_TABLE)
+
+# Reference for the change's equivalence: the release's synthesized netlist with
+# the same gates on the same spares, so that it keeps the release's structure
+# where the RTL did not change. It is proved against the fixed RTL, in a copy of
+# rtl/ with the patches of eco/rtl alone, so that the proof waits on no bench patch.
+METAL_REFERENCE = $(BUILD_DIR)/metal/reference.v
+METAL_FIXED_RTL = $(BUILD_DIR)/metal/fixed_rtl
+METAL_FIXED_FILES = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))'
+
+metal-reference: $(METAL_REFERENCE)
+
+$(METAL_REFERENCE): $(SYNTH_NETLIST_FILES) $(METAL_GATES) $(METAL_TABLE) scripts/eco_netlist.py scripts/eco_map.py
+	python3 scripts/eco_netlist.py --synth $(SYNTH_NETLIST_FILES) --gates eco/gates --change $(METAL_TABLE) --out $@
+
+metal-equivalence: $(METAL_REFERENCE)
+	python3 scripts/eco_copy.py --out $(METAL_FIXED_RTL) --rtl eco/rtl
+	$(EQUIVALENCE_RUN) --work $(BUILD_DIR)/metal/equivalence --netlist $(METAL_REFERENCE) \
+	  --files $$($(METAL_FIXED_FILES) $(METAL_FIXED_RTL)/design.json)
+
 # Sign-off of the change, a group of checks at a time, each in a folder of its
 # own because a run empties its folder. A fix that is to be released runs the
 # whole configuration instead.
-METAL_SIGNOFF_CONFIG = signoff/sample_queue_metal.toml
+METAL_SIGNOFF_CONFIG ?= signoff/sample_queue_metal.toml
 METAL_SIGNOFF_DIR = $(PROJECT_DIR)/build/signoff_metal
 METAL_SIGNOFF_GROUPS ?= frozen,routing drc lvs equiv slack
 
-metal-signoff: metal-final sensor-views
+metal-signoff: metal-final sensor-views $(METAL_REFERENCE)
 	failed=""; \
 	for group in $(METAL_SIGNOFF_GROUPS); do \
 	  echo "metal signoff: $$group"; \

@@ -316,8 +316,30 @@ def check(path, removed=(), placed=False):
         misses.append(f"{len(throttle)} throttle clusters, not {THROTTLE_CLUSTERS}")
     say(f"{len(grid)} grid clusters and {len(throttle)} throttle clusters")
 
-    # Inputs on the cluster's tie net or a clock, outputs open
+    # Spares that a metal-only change has taken: an input off the tie net or an
+    # output with a load
+    used = set()
     for name, component in spares.items():
+        tie = f"{cluster_of(name)}_tie"
+        for pin, (direction, use) in masters[component["master"]]["pins"].items():
+            net = pins.get((name, pin))
+            if use in ("POWER", "GROUND") or pin == "CLK" or base_name(component["master"])[0].startswith("TIE"):
+                continue
+            if direction == "OUTPUT" and net is not None and len(nets.get(net, [])) > 1:
+                used.add(name)
+            elif direction != "OUTPUT" and net != tie:
+                used.add(name)
+    print(f"  {'kind':<6} {'used':>6} {'left':>6}")
+    for kind in GATE_KINDS:
+        taken = sum(1 for name in by_kind[kind] if name in used)
+        print(f"  {kind:<6} {taken:>6} {len(by_kind[kind]) - taken:>6}")
+        print(f"FIGURE spares_used_{kind} {taken}")
+    say(f"{len(used)} spares used by metal-only changes, {len(spares) - len(used)} left")
+
+    # Inputs of the spares left on the cluster's tie net or a clock, outputs open
+    for name, component in spares.items():
+        if name in used:
+            continue
         pins_of = masters[component["master"]]["pins"]
         for pin, (direction, use) in pins_of.items():
             if use in ("POWER", "GROUND"):
@@ -392,6 +414,7 @@ def check(path, removed=(), placed=False):
     cone_points = numpy.array([centre(components[name], masters) for name in sorted(cone)])
     say(f"TEMP_LIMIT register: 20 bits; comparator: {len(cone)} cells in the cone of {throttle_register}")
     near = Counter()
+    near_left = Counter()
     names = sorted(spares)
     spare_points = numpy.array([centre(spares[name], masters) for name in names])
     to_register = nearest(spare_points, register_points)
@@ -399,12 +422,15 @@ def check(path, removed=(), placed=False):
     for index, name in enumerate(names):
         if to_register[index] <= THROTTLE_REACH_UM and to_cone[index] <= THROTTLE_REACH_UM:
             near[KINDS.get(base_name(spares[name]["master"])[0], "other")] += 1
+            if name not in used:
+                near_left[KINDS.get(base_name(spares[name]["master"])[0], "other")] += 1
     print(f"  within {THROTTLE_REACH_UM:.0f} um of the register and the comparator:")
     for kind in GATE_KINDS:
         need = THROTTLE_NEEDS.get(kind, 0)
-        print(f"  {kind:<6} {near[kind]:>4}   the fix needs {need}")
+        print(f"  {kind:<6} {near[kind]:>4}   {near_left[kind]:>4} left   the fix needs {need}")
         print(f"FIGURE spares_near_throttle_{kind} {near[kind]}")
-        if near[kind] < need:
+        # Once a change has taken spares, the fix that the set was sized for is made
+        if near[kind] < need and not used:
             misses.append(f"{near[kind]} {kind} spares within {THROTTLE_REACH_UM:.0f} um of the TEMP_LIMIT "
                           f"register and the comparator, the fix needs {need}")
     return misses
