@@ -309,7 +309,7 @@ METAL_OWN_CHECKS = check-scan check-vt check-spares check-reset-x check-random-s
 
 signoff-2.2: final
 	$(MAKE) --no-print-directory eco-fixed
-	$(MAKE) --no-print-directory metal-final
+	$(MAKE) --no-print-directory metal-final metal-reference
 	failed=""; \
 	$(MAKE) --no-print-directory sensor-ir $(METAL_CHECK_SETTINGS) > $(BUILD_DIR)/sensor_ir_metal.log 2>&1 & sensor_ir=$$!; \
 	signoff run $(METAL_SIGNOFF_CONFIG) -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
