@@ -696,6 +696,79 @@ A crossing needs no layout, so the crossing fault synthesizes its copy again
 and writes the unplaced netlist as that copy's final DEF (``make
 netlist-def``).
 
+Release 2.2's bench
+-------------------
+
+The bench of ``tb/`` is locked, so release 2.2's changes to it are patches in
+``eco/bench``. ``make eco-fixed`` copies ``rtl/`` and ``tb/`` into
+``build/eco/fixed``, applies the bench patches and then the RTL fixes of
+``eco/rtl``, and writes a design description that points at the copy. The
+sign-off configuration of release 2.2 runs its bench, coverage, mutants and
+faults on that copy. ``make eco-bench-2.1`` makes the copy of 2.1's RTL under
+the first patch alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Patch
+     - Change
+   * - ``01_model_generators``
+     - Every model draws from a random stream of its own (splitmix64), seeded
+       from ``+seed`` and the model's name, so a seed gives the same traffic
+       in the plain build and in the coverage build. ``+port_trace`` prints a
+       line for each cycle with a transfer at the ports, with a hash of the
+       payload.
+   * - ``30_spill_race_check``
+     - A probe fails when D0 picks the bucket that the spill chooses in the
+       same cycle, or a bucket with a batch open in D0 to D3 is chosen, and
+       when an episode's first beat comes more than 48 cycles after a lane was
+       last below the low mark.
+   * - ``30_spill_new_bucket_head``
+     - The reference model counts a texture's removals per bucket, because a
+       bucket can drain empty and be freed while a newer record of its
+       texture is on its way in, which then opens a new bucket on a page
+       boundary (interface, Drain scheduling and Spill and refill).
+   * - ``30_spill_watch_window``
+     - A spill beat may follow a lane's fall below the low mark by 64 cycles
+       even after the spill port was idle that long, because an episode is
+       fixed at its start (specification, Scheduling, spill and throttle).
+   * - ``40_scan_hold_check``
+     - A probe fails when a bucket is held from D0 while the spill scan runs.
+   * - ``50_refill_pair_after_stall``
+     - The last round of the spill run's refill and ingest phase paces L1 at
+       two idle cycles after each refill beat, so that the pairs check's case
+       of a pair right after ``in_ready`` low is made by construction. The
+       check and the other rounds are unchanged.
+   * - ``60_throttle_release_zero``
+     - The reference model takes a ``release`` of 0 as ``limit``. The
+       ``throttle`` run writes release 0 and crosses the limit both ways, and
+       writes limit 550 and release 400 while throttled under release 0 at
+       code 520, where the throttle must stay on until 400 (design review,
+       M1).
+   * - ``61_id_revision``
+     - ``ID`` reads 0x5351_0002 in the ``registers``, ``reset_axi`` and
+       ``reset_min`` runs.
+
+The two model changes are the only checks that changed, each where its run
+showed it wrong against the cited section. On 2.1's RTL the probes of
+``30_spill_race_check`` and ``40_scan_hold_check`` fail and the ``throttle``
+and ``registers`` runs fail at the new cases and the new ``ID``; on the fixed
+RTL every run passes.
+
+With the first patch, port traces of seeds 2 to 101 of all 16 runs (1,600
+runs) were equal between the plain build and the coverage build of the
+probes bench (run 87), where 2.1's bench gave no equal trace.
+
+``scripts/bench_sweep.py`` runs a bench model over runs and seed ranges in
+parallel and fails if any run fails or gives no verdict. ``make
+bench-sweep-ci`` runs seeds 90,001 to 90,012 of all 16 runs of the probes
+bench on the fixed copy, in CI. ``make bench-sweep-held-out`` runs the
+held-out seeds below. ``make bench-seeds`` runs the runs that fail on 2.1's
+RTL (``tests/cases/bench_seeds/failing_runs_2_1.txt``) on the fixed copy and
+fails if any of them fails, and ``make bench-seeds-2.1`` runs them on 2.1's
+RTL, where all 20 fail, and fails.
+
 Known failures
 --------------
 
