@@ -352,7 +352,7 @@ FLOORPLAN_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.
 
 .PHONY: check-scan check-vt check-spares check-spares-placed check-reset-x check-random-start check-floorplan check-floorplan-placed \
   clock-report bench-1ghz bench-seeds check-pins check-pins-placed pin-reference check-sensor-drop check-views check-self-test function-checks \
-  early picture ci-equivalence mutant-proofs
+  early picture ci-equivalence mutant-proofs function-checks-2.2
 
 check-scan:
 	python3 scripts/scan_shift_tb.py $(FINAL_NETLIST) --synchronizers $(SCAN_SYNCHRONIZERS) --work $(CHECKS_DIR)/scan
@@ -560,6 +560,11 @@ check-self-test: $(BUILD_DIR)/placed.def
 mutant-proofs:
 	python3 scripts/mutant_proof.py --jobs 3 --work $(PROJECT_DIR)/build/mutant_proofs
 
+# Release 2.2's design description and bench on the fixed copy
+function-checks-2.2:
+	$(MAKE) --no-print-directory eco-fixed
+	signoff run $(METAL_SIGNOFF_CONFIG) --only design,bench --out build/signoff/ci_function_2_2 -j $(NUM_CORES)
+
 # Sign-off checks of the sources: lock, design description, bench, coverage and mutants
 function-checks:
 	signoff run signoff/sample_queue.toml --only lock,design,bench,coverage,mutants \
@@ -578,11 +583,12 @@ picture: $(PICTURE)
 	cp $(PICTURE) doc/layout_2_1.png
 	cp $(SPARE_PICTURE) doc/spares_2_1.png
 
-# Continuous integration: the source checks, the flow through global placement with
-# its checks, the proofs, the early sign-off, and the floorplan, pin, spare and scan
+# Continuous integration: the source checks of 2.1 and of 2.2's fixed copy, a short
+# seeded sweep of the fixed copy, the flow through global placement with its
+# checks, the proofs, the early sign-off, and the floorplan, pin, spare and scan
 # checks
-ci: function-checks place ci-equivalence early check-floorplan-placed check-pins-placed check-spares-placed \
-  check-reset-x check-random-start check-self-test
+ci: function-checks function-checks-2.2 bench-sweep-ci place ci-equivalence early check-floorplan-placed \
+  check-pins-placed check-spares-placed check-reset-x check-random-start check-self-test
 
 # A failed proof lets CI pass only while it stands as an open item in tb/pending
 ci-equivalence: place
