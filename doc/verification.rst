@@ -772,50 +772,52 @@ RTL, where all 20 fail, and fails.
 Known failures
 --------------
 
-Every run of the sign-off's bench and probes bench passes on release 2.0's
-RTL, which release 2.1 keeps: all 17 items of the bench check at 0.909 ns,
-with the idle check on in every run (runs 67 and 81).
-
-Other seeds fail. A sweep of 6,105 runs of the probes bench's coverage build
-(run 83) with ``+seed=N`` and the simulator's seed set alike, over seeds 2
-to 201 for every run and up to 685 for the six runs with spill traffic,
-found 18 runs that fail the bench's own checks. ``make bench-seeds`` keeps
-them in ``tests/cases/bench_seeds/failing_runs.txt``, repeats them in the
-sign-off's coverage build and fails while any of them fails. All 18 fail
-now. In the plain build that the sign-off's bench check uses they pass,
-because the instrumented model draws the bench's random readies in another
-order.
+Every run of the sign-off's bench and probes bench passes on release 2.1's
+RTL at the default seeds (runs 81 and 86). Other seeds fail. Run 83 swept
+6,105 seeded runs of the probes bench's coverage build with 2.1's bench and
+found 18 failing runs, which failed only in that build because the bench's
+models shared the simulator's random stream. With the models on streams of
+their own, run 87 repeated the sweep on 2.1's RTL in both builds: the same 20
+runs failed in each, at the same cycles. Run 88 traced every failing run of
+both sweeps to one of four causes, two in the design and two in the bench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 30 22 30 18
 
-   * - Runs
+   * - Runs (run 87 seeds)
      - Check that fails
      - Cause
-   * - ``backpressure`` 68, 109, 267, 658; ``spill`` 163
+     - Removed by
+   * - ``backpressure`` 510, 672; ``reset_core`` 180
      - samples out of order; an episode that ends inside a page
-     - The last bucket scanned becomes the spill's best at the edge that
-       enters the choice, and the drain picks it in that cycle, before the
-       block takes effect. The episode then measures and moves pages of a
-       bucket whose batch is in D1 to D3 (design review, R10). A checker in
-       a scratch copy of the probes bench saw this 9 times in the sweep and
-       never lost or doubled a record, because the batch's records leave the
-       count before the spill measures it.
-   * - ``backpressure`` 77, 153, 264, 579
-     - no sample beat in a cycle between batches with records due
-     - not diagnosed; no spill had a batch open in these runs
-   * - ``spill`` 170, 313, 451, 512, 584, 593, 648, 650
-     - refill and ingest pairs missed a lane or a handshake
-     - not diagnosed
-   * - ``spill`` 222
+     - design: the last bucket scanned becomes the spill's best at the edge
+       that enters the choice, and D0 picks it in that cycle, before its
+       block acts (design review, R10)
+     - ``eco/rtl/10_spill_choice_settle``
+   * - ``backpressure`` 357, 619
+     - no sample beat in a cycle with records due
+     - design: the scan holds its best bucket from D0 while it is the only
+       bucket with records, in an episode that then ends at the choice
+     - ``eco/rtl/20_scan_hold_release``
+   * - ``spill`` 59, 115, 137, 158, 164, 214, 274, 308, 329, 467, 525, 671
+     - refill and ingest pairs missed a handshake low before a pair
+     - bench: the L1 model's random gaps never leave two idle cycles after a
+       refill beat, which the case needs; the order check passed throughout
+     - ``eco/bench/50_refill_pair_after_stall``
+   * - ``spill`` 205, 229, 669
      - an episode that ends inside a page
-     - not diagnosed; no spill had a batch open in this run
+     - bench: the reference model counted a texture's removals across a
+       bucket that was freed and a new one that its next record opened
+     - ``eco/bench/30_spill_new_bucket_head``
 
-Release 2.1 changes no RTL by plan, so these stand for the next release. A
-two-line change that blocks the bucket that becomes best in the same cycle
-removed the race in 800 scratch runs, but brought one new failure of the
-spill check that was not diagnosed, so it is not validated.
+Run 83's failing runs fall into the same groups, and a plain build of that
+sweep failed one more model check (``spill`` 111), which
+``eco/bench/30_spill_watch_window`` corrects. ``make bench-seeds-2.1`` runs
+the 20 runs of run 87 on 2.1's RTL with the repeatable bench, where all 20
+fail, and ``make bench-seeds`` runs them on the fixed copy, where all pass.
+Release 2.1 keeps the faults of the design. Its errata are listed in the
+integration notes.
 
 Held-out seeds
 --------------
