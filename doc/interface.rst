@@ -184,8 +184,10 @@ smp_last          out   1     last beat of a batch
 A sample is a record sent to the texture unit. Lane ``L`` of a sample beat
 carries a record that entered on lane ``L``. A batch is a run of beats of one
 texture (one bucket), ending with ``smp_last``, holding at most 32 samples and
-at most 8 in any lane. Every beat has at least one lane set. While the block
-is throttled (see Thermal throttle) a beat has at most two lanes set.
+at most 8 in any lane. Every beat has at least one lane set. A beat read
+while the block is throttled (see Thermal throttle) has at most two lanes
+set. Up to three beats read before the throttle came on can still be offered
+with more, because an offered beat holds until it transfers.
 
 The tag of a sample is ``{sequence[3:0], slot[3:0], quad[3:0]}``. ``sequence``
 is the sample beat's number modulo 16: the first beat after a core reset is
