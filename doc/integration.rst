@@ -530,3 +530,23 @@ Hold from the drain     Only from the cycle before the choice until the
 
 A driver can tell the releases apart by ``ID``. The interface document gives
 the behaviour of each release where they differ.
+
+Errata of release 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 30 25
+
+   * - Fault
+     - Trigger
+     - Symptom at the ports
+     - Avoided by software
+   * - One idle beat after a spill choice that ends its episode
+     - A choice that ends the episode (best bucket busy or lane recovered)
+       while the best bucket is the only bucket with records, with at most a
+       one-beat batch queued. Seen once in 4,100 ``backpressure`` runs
+       (seed 1,000,660 of the held-out sweep).
+     - ``smp_valid`` low for one cycle with ``smp_ready`` high and records
+       due. Rate only, no data is affected.
+     - No.

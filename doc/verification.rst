@@ -848,6 +848,13 @@ meet.
 A fault that run 83 saw once in 684 ``spill`` seeds is expected three times
 in 2,100, and is missed with a chance of about 5%.
 
+The sweep ran once, as run 90, on the RTL of the metal-only change, and
+failed 2 of its 22,600 runs. ``backpressure`` 1,000,660 idles ``smp_*`` for
+one cycle after a choice that ends its episode, which stands as an erratum
+of release 2.2 (integration notes). ``reset_core`` 1,000,781 was a fault of
+the reference model's two-lane check while throttled, corrected afterwards
+by ``eco/bench/70_throttle_queued_beats``.
+
 Mutant proofs
 -------------
 
