@@ -33,3 +33,20 @@ sample_queue-eco,setup_slack_ns,0.018274
 sample_queue-eco,synth_cells,48773
 sample_queue-eco,timed_endpoints,47236
 sample_queue-eco,wire_length_um,490883
+sample_queue-metal,bench_backlog_samples_per_cycle,4
+sample_queue-metal,bench_drain_samples_per_cycle,4
+sample_queue-metal,bench_ingest_records_per_cycle,4
+sample_queue-metal,bench_latency_cycles,8
+sample_queue-metal,cell_area_um2,8857.67
+sample_queue-metal,core_area_um2,25363
+sample_queue-metal,die_area_um2,28080.6
+sample_queue-metal,excepted_endpoints,130
+sample_queue-metal,exceptions,9
+sample_queue-metal,hold_slack_ns,0.01174
+sample_queue-metal,max_delays_ns,0.909
+sample_queue-metal,period_ns,0.909
+sample_queue-metal,power_mw,95.2489
+sample_queue-metal,setup_slack_ns,0.03048
+sample_queue-metal,synth_cells,47926
+sample_queue-metal,timed_endpoints,47866
+sample_queue-metal,wire_length_um,493368
