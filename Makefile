@@ -305,7 +305,13 @@ METAL_CHECK_SETTINGS = RESULTS=$(METAL_RESULTS) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT)
   CLOCK_REPORT_DIR=$(BUILD_DIR)/clock_trees_metal VIEW_CHECK_DIR=$(BUILD_DIR)/view_check_metal \
   CHECK_DESIGN_JSON=$(ECO_FIXED)/design.json FLOW_ARGS=FLOW_VARIANT=metal
 METAL_OWN_CHECKS = check-scan check-vt check-spares check-reset-x check-random-start check-floorplan \
-  check-pins check-sensor-drop check-views clock-report
+  check-pins check-sensor-drop clock-report
+
+# The view check reads the change's views with 2.1's results left in place,
+# because with the results pointed at the change, make would take the release's
+# stage rules for the change's final files and rebuild the layout there.
+METAL_VIEW_CHECK_SETTINGS = VIEWS=$(METAL_VIEWS) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) METAL_SLACK_OUT=$(METAL_SIGNOFF_OUT) \
+  VIEW_CHECK_DIR=$(BUILD_DIR)/view_check_metal FLOW_ARGS=FLOW_VARIANT=metal
 
 signoff-2.2: final
 	$(MAKE) --no-print-directory eco-fixed
@@ -321,6 +327,8 @@ signoff-2.2: final
 	  echo "signoff: 2.2: make $$check"; \
 	  $(MAKE) --no-print-directory $$check $(METAL_CHECK_SETTINGS) || failed="$$failed $$check"; \
 	done; \
+	echo "signoff: 2.2: make check-views"; \
+	$(MAKE) --no-print-directory check-views $(METAL_VIEW_CHECK_SETTINGS) || failed="$$failed check-views"; \
 	echo "signoff: 2.2: make bench-seeds"; \
 	$(MAKE) --no-print-directory bench-seeds || failed="$$failed bench-seeds"; \
 	if [ -n "$$failed" ]; then echo "signoff: 2.2 failed:$$failed"; exit 1; fi; \

@@ -457,6 +457,7 @@ if {$min_layer eq "M2" && $max_layer eq "M7"} {
 # inputs on their cluster's tie cell, the flop on the core clock, outputs open
 set spare_kinds {INVx1 NAND2x1 NOR2x1 AOI22x1 XOR2x1 SDFHx1 TIELOx1}
 set spare_count [dict create]
+set spare_used [dict create]
 set spare_faults 0
 set keep_out {}
 foreach inst $macros {
@@ -497,6 +498,37 @@ foreach inst [$block getInsts] {
     }
   }
   set cluster [string range $name 0 [expr {[string last _ $name] - 1}]]
+
+  # Take a spare whose output drives loads as used by a metal-only change, whose
+  # equivalence and sign-off judge its connections, and check only its place
+  set used 0
+  if {$kind ne "TIELOx1"} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set used 1
+      }
+    }
+  }
+  if {$used} {
+    dict incr spare_used $kind
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set drivers [llength [lsearch -all -inline [lmap other [$net getITerms] {$other isOutputSignal}] 1]]
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          incr drivers
+        }
+      }
+      if {$drivers > 1} {
+        spare_fault "spare output $name/[[$iterm getMTerm] getName] drives [$net getName], which has another driver"
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
@@ -530,8 +562,12 @@ if {[dict size $spare_count] == 0} {
     }
   }
   set counts [lmap {kind count} $spare_count {format "%s %d" $kind $count}]
+  if {[dict size $spare_used] > 0} {
+    set used_counts [lmap {kind count} $spare_used {format "%s %d" $kind $count}]
+    puts "spare cells used by metal-only changes: [join $used_counts {, }]"
+  }
   if {$spare_faults == 0} {
-    pass "spare cells fixed, tied and open: [join $counts {, }]"
+    pass "spare cells fixed, the unused ones tied and open: [join $counts {, }]"
   } else {
     miss "$spare_faults faults in the spare cells"
   }
