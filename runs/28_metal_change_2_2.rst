@@ -23,7 +23,7 @@ total               8     8      11    13     1     1
 The change table moves 179 pins and creates 42 nets, and the frozen check
 counted 110 nets rerouted, with no cell added, removed, resized or moved.
 1,090 spares are left. The spare flop holds "release is 0" and sits ahead of
-``g_counter[4].count[2]`` on chain 1, which now has 1,694 flops and no longer
+``g_counter[4].count[2]`` on chain 1, which now has 1,693 flops (run 91) and no longer
 inverts. ``make check-scan`` passed on the change (8 chains, 30,226 bits) and
 ``make check-spares`` counted the used and the free spares.
 
