@@ -23,7 +23,9 @@ runs 66, 67 and 71 give the flow's own extraction after routing, and runs
 68, 70 and 72 are sign-off runs whose slack is the sign-off's own. From run 73
 on, head is release 2.1 with spare cells: runs 73 to 75, 78 and 79 give the
 flow's own extraction, run 80 is 2.0's layout with 2.1's grid, and runs 76,
-77, 81, 82, 85 and 86 give the sign-off's own slack. Figures that rest on the
+77, 81, 82, 85 and 86 give the sign-off's own slack. From run 87 on, head is
+release 2.2, the metal-only change on 2.1's layout: runs 87, 88 and 90 are
+bench sweeps, and runs 89, 91 and 92 give the sign-off's own slack. Figures that rest on the
 register files' typical-only timing are estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
@@ -191,6 +193,19 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      build at 993c026          (release)
 86   make signoff of 993c026   sign-off PASS,   +30.5     0           +11.7     1 edge      0          60,701 cells, 56.32%    26
      from a clean checkout     own checks PASS
+87   bench models on streams   6,104 runs in    \         \           \         \           \          \                       27
+     of their own; 2.1 swept   each build, 20
+                               fail in both
+88   causes of every failing   4 causes, 2 in   \         \           \         \           \          \                       27
+     run                       the design
+89   fixes mapped onto spares  frozen, routing, +30.5     0           +11.7     \           0          60,701 cells, 42 spares 28
+     on 2.1's layout           drc, lvs, equiv,                                                        used
+                               rtl, slack PASS
+90   held-out sweep of 2.2's   22,600 runs, 2   \         \           \         \           \          \                       29
+     RTL                       fail
+91   make signoff of 64e7a31   2.2 PASS; 2.1    +30.5     0           +11.7     \           0          60,701 cells, 56.32%    30
+     from a clean checkout     faults ERROR
+                               (disk full)
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

@@ -20,15 +20,18 @@ register near the south edge, are drawn in
 **Status.** `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
 commit `64e7a31` (run 91) rebuilt 2.1's layout to the released final DEF,
 made the metal-only change on it and signed off both side by side. Release
-2.2 gave SIGNOFF PASS, 31 checks passed. Release 2.1's run passed 29 checks
-and failed `faults`, because the disk filled while three sign-off runs
-copied the project, and the crossing fault's synthesis stopped with "No
-space left on device"; that check passed when it was run again alone on the
-same build. So run 91 is not the clean `make signoff` with both releases
-passing that the release asks for, and it stays open. The release run of
-2.2 (`signoff run signoff/sample_queue_metal.toml --release`, run 92) is
-described under Closed and open. Figures come from commit `8e65a18` and
-the runs named. Later commits change documents only.
+2.2's sign-off gave SIGNOFF PASS, 31 checks passed. Release 2.1's passed 29
+checks and failed `faults`, because the disk filled while three sign-off
+runs copied the project and the crossing fault's synthesis could not write
+its netlist. Of the own checks, all of 2.1's passed, and two of 2.2's failed
+on faults of the project's scripts (the floorplan check took the used spares
+as misses, and the view check's make call began to rebuild the layout); both
+were corrected in `5c399e8` and passed when run again on run 91's build.
+Run 91 is therefore not yet the clean `make signoff` with every check
+passing for both releases, and that stays open. The release run of 2.2
+(run 92) and the rerun of 2.1's faults check (run 93) are given under Closed
+and open. Figures come from run 91 at `64e7a31`; the record is committed in
+`8e65a18`.
 
 ## Releases
 
