@@ -963,7 +963,20 @@ records (a lane has 128 pages and ingest stops below ten free pages), and an
 invariant that counts every visible record of bucket 14 once, keeps the
 bucket blocked and its aged head one-hot during an episode and leaves a
 record behind every spill, is proved first. With it the mutant is proved
-equal (482 s). Mutant 106 (``a1_hit[1]`` stuck at 0 as the condition of
+equal (482 s). The assumption is itself proved for release 2.2 as four
+lemmas, one a lane (``list_bound_lane_0`` to ``_3``), which the proof runner
+checks before mutant 23's proof (``requires``). Over ingest, bucket match
+and the queue manager together, an invariant keeps a count of each list's
+pages, holds each list to "records + 2 + head slot - tail slot = twice its
+pages" and the lane's pages and free count to 128, and keeps at least one
+free page and ten while ingest or refill is allowed, so a list holds at most
+127 pages and 253 records. It assumes two properties of the neighbours that
+the bench checks in every run and the lemma does not prove: the scheduler
+reads only records it has seen, and bucket match frees a bucket only when
+its list is empty. Each lemma took 386 to 506 s, and mutant 23 then 667 s.
+With the free count not lowered at an allocation the lemma gives a
+counterexample at 8 cycles, and with the ingest stop removed its induction
+fails. Mutant 106 (``a1_hit[1]`` stuck at 0 as the condition of
 ``resolved_bucket``, ``bucket_match.sv`` line 176) needs two open buckets
 with one texture. An invariant that says so holds for eight cycles from
 reset, but its induction step stayed undecided after 20 minutes each of
@@ -977,8 +990,8 @@ Mutant                       Settled by   Reason
 reset of lane 1                           RTL of releases 1.0 and 1.1.
 23, default draw, spill      proof        Equal from reset on 2.0's RTL, with
 count of bucket 14                        an invariant proved first and the
-                                          assumption that no list holds 254
-                                          records, which nothing proves.
+                                          bound of 254 records a list proved
+                                          as four lemmas.
 108 (106 on 2.0's RTL),      none         It shows only where a lane both hits
 default draw, hit bucket                  an open bucket and matches the closing
 of lane 1                                 key, which needs two open buckets with

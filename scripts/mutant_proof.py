@@ -144,27 +144,32 @@ def run_proof(proof, folder, work_root, source):
     record = {"name": name, "expect": proof["expect"], "engine": proof.get("engine", "dprove"),
               "result": "failed", "depth": "", "seconds": 0.0}
 
-    # Copies of the RTL, one with the mutant patched in
+    # Copies of the RTL, one with the mutant patched in. An entry without a patch
+    # is a lemma: its invariants are proved on the original copy alone.
     design = json.load(open(ROOT / "design.json"))
     files = [path for path in design["files"] if not path.endswith("clock_gate.sv")]
-    for side in ("gold", "gate"):
+    lemma = "patch" not in proof
+    for side in ("gold",) if lemma else ("gold", "gate"):
         for path in files:
             target = work / side / path
             target.parent.mkdir(parents=True, exist_ok=True)
             shutil.copy(source / path, target)
-    apply_patch(folder / proof["patch"], work / "gate")
-    changed = [path for path in files if (work / "gold" / path).read_bytes() != (work / "gate" / path).read_bytes()]
-    if not changed:
-        raise RuntimeError(f"{proof['patch']} changes nothing")
-    say(f"mutant proof {name}: {proof['patch']} changes {', '.join(changed)}")
+    if not lemma:
+        apply_patch(folder / proof["patch"], work / "gate")
+        changed = [path for path in files
+                   if (work / "gold" / path).read_bytes() != (work / "gate" / path).read_bytes()]
+        if not changed:
+            raise RuntimeError(f"{proof['patch']} changes nothing")
+        say(f"mutant proof {name}: {proof['patch']} changes {', '.join(changed)}")
+    sources = [str(folder / path) for path in proof.get("sources", [])]
 
     environment = proof.get("environment")
     job = {
         "unit": proof["unit"],
         "parameters": proof.get("parameters", {}),
         "boxes": str(ROOT / "scripts" / "mutant_boxes.v"),
-        "gold": [str(work / "gold" / path) for path in files],
-        "gate": [str(work / "gate" / path) for path in files],
+        "gold": [str(work / "gold" / path) for path in files] + sources,
+        "gate": [str(work / "gate" / path) for path in files] + sources,
         "clock": proof.get("clock", "clk"),
         "reset": proof.get("reset", "rst_n"),
         "reset_cycles": int(proof.get("reset_cycles", 2)),
@@ -177,8 +182,17 @@ def run_proof(proof, folder, work_root, source):
     }
 
     # Prove the invariants first, since the miter assumes them
+    if lemma and not job["invariants"]:
+        raise RuntimeError("an entry without a patch needs an invariant")
     if job["invariants"]:
         failure = prove_invariants(proof, job, work, remaining)
+        if lemma:
+            record["result"] = ("holds" if failure is None
+                                else "counterexample" if failure.startswith("invariant fails") else "undecided")
+            record["engine"] = "bmc3" if record["result"] == "counterexample" else "ind"
+            record["depth"] = "unbounded" if failure is None else failure
+            record["seconds"] = time.monotonic() - began
+            return record
         if failure is not None:
             record["result"] = "undecided"
             record["depth"] = failure
@@ -281,10 +295,15 @@ def main():
     listing = Path(arguments.list).resolve()
     proofs = tomllib.load(open(listing, "rb"))["proof"]
     if arguments.names:
-        proofs = [proof for proof in proofs if proof["name"] in arguments.names]
-        if len(proofs) != len(arguments.names):
+        wanted = set(arguments.names)
+        for proof in proofs:
+            if proof["name"] in arguments.names:
+                wanted.update(proof.get("requires", []))
+        selected = [proof for proof in proofs if proof["name"] in wanted]
+        if len(selected) != len(wanted):
             say("mutant proofs: unknown proof name")
             return 1
+        proofs = selected
     for proof in proofs:
         if arguments.budget is not None:
             proof["budget_s"] = arguments.budget
@@ -308,8 +327,25 @@ def main():
             f"{'PASS' if record['passed'] else 'FAIL'}")
         return record
 
+    # Run the entries that require lemmas after the others, and fail one whose
+    # lemma does not hold
+    passed_names = set()
+
+    def attempt_after_lemmas(proof):
+        missing = [name for name in proof.get("requires", []) if name not in passed_names]
+        if missing:
+            say(f"mutant proof {proof['name']}: lemma {', '.join(missing)} not proved")
+            record = {"name": proof["name"], "expect": proof["expect"], "engine": proof.get("engine", "dprove"),
+                      "result": "failed", "depth": f"lemma {', '.join(missing)} not proved",
+                      "seconds": 0.0, "passed": False}
+            say(f"mutant proof {record['name']}: FAILED, expected {record['expect']}: FAIL")
+            return record
+        return attempt(proof)
+
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        records = list(pool.map(attempt, proofs))
+        records = list(pool.map(attempt, [proof for proof in proofs if not proof.get("requires")]))
+        passed_names.update(record["name"] for record in records if record["passed"])
+        records += list(pool.map(attempt_after_lemmas, [proof for proof in proofs if proof.get("requires")]))
 
     (work_root / "summary.json").write_text(json.dumps(records, indent=2))
     say("")
