@@ -111,8 +111,10 @@ Closed in 2.2:
 - The metal-only change: 42 spares, 110 nets rerouted, no cell added,
   removed, resized or moved, the spare flop stitched into chain 1; the
   planted faults rebased onto the fixed RTL; its sign-off passed (run 91).
-- Mutant 23's assumption that no list holds 254 records: see the
-  verification plan, Mutant proofs.
+- Mutant 23's assumption that no list holds 254 records is proved as four
+  lemmas that its proof now requires (a list holds at most 253 records),
+  with two properties of the neighbouring units assumed that the bench
+  checks (verification plan, Mutant proofs).
 
 Open or listed:
 
