@@ -2,18 +2,21 @@ Integration notes
 =================
 
 ``sample_queue`` is hardened flat on a die of 209.682 by 133.920 um and handed
-to chip integration as a set of views. These notes describe release 2.1, the
-block at 1.1 GHz of release 2.0 with spare cells for metal-only fixes. ``make views`` writes its views from the final database and
-from the parasitics and reference registers of the sign-off run into
-``build/flow/views``, and ``make check-views`` reads them back as you will:
-it checks the abstract against the floorplan and times the Liberty views in a
-top that holds the block alone, against the flat layout and the sign-off.
-Figures come from run 81, the sign-off of 2.1 from a clean checkout (run
-record "Runs 81 to 86: sign-off and release of 2.1"), unless a figure names
-another run. Releases 1.0 and 1.1 are built with ``make releases-1.x`` from
-their release commit, whose own integration notes describe them. Figures
-that involve the register files rest on their typical-only views and are
-estimates.
+to chip integration as a set of views. These notes describe release 2.2, the
+block of release 2.1 with the faults of its function and the ``TEMP_LIMIT``
+fix corrected in the metal layers alone (see Release 2.2 below). ``make
+views`` writes 2.1's views from its final database and from the parasitics
+and reference registers of its sign-off run into ``build/flow/views``, and
+``make metal-views`` writes 2.2's the same way into ``build/flow/metal/views``.
+``make check-views`` reads them back as you will: it checks the abstract
+against the floorplan and times the Liberty views in a top that holds the
+block alone, against the flat layout and the sign-off. 2.2's LEF is 2.1's,
+byte for byte (run 91). Figures come from run 91, the sign-off of both
+releases from a clean checkout (run record "Runs 91 to 93"), unless a figure
+names another run; where 2.2 and 2.1 differ the figure is 2.2's. Releases 1.0
+and 1.1 are built with ``make releases-1.x`` from their release commit, whose
+own integration notes describe them. Figures that involve the register files
+rest on their typical-only views and are estimates.
 
 Views
 -----

@@ -48,6 +48,10 @@ on faults of the project's own scripts:
   leaves the results alone (commit ``5c399e8``), and run again on run 91's
   views of 2.2 it passed, with the same explained gaps as 2.1.
 
+``make metal-views`` wrote 2.2's hand-off views from its sign-off's
+parasitics: GDS, netlist, SPEF and Liberty by corner, and a LEF equal to
+2.1's byte for byte.
+
 So run 91 is not a clean ``make signoff`` with every check passing for both
 releases. The own checks that failed passed when run again on its build, but
 a second clean run has not been made.
