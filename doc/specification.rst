@@ -869,3 +869,64 @@ layers stay as they are. Its sign-off configuration holds the change to the
 release's database with a ``[frozen]`` table that keeps the base layers, the
 pins and the outline, and uses the same limits. The integration notes describe
 how a fix is made and signed off.
+
+Release 2.2
+-----------
+
+Release 2.2 corrects the faults of 2.1's function that the bench showed at
+other seeds, and adds the ``TEMP_LIMIT`` fix that the spares were sized for,
+as a metal-only change on 2.1's routed database. The RTL, the bench and the
+flow of 2.1 stay as they are, so that make rebuilds 2.1's layout. Each change
+of the RTL or the bench is a patch in ``eco/``, which ``make eco-fixed``
+applies to a copy, and the change of the layout is a table of spare
+connections.
+
+Fixes
+~~~~~
+
+=========================== ==================================================
+Fix                         Change of the RTL
+=========================== ==================================================
+Spill-choice race           One state, ``SPILL_SETTLE`` on the free code 6,
+                            between the end of the scan and the choice. The
+                            best bucket is blocked there, so a pick of the
+                            last bucket scanned is busy at the choice.
+Hold of the scan            The best bucket is blocked from the settle cycle
+                            to the choice, not through the scan.
+``TEMP_LIMIT`` release of 0 "Release is 0" is registered in a flop without
+                            reset. The comparator takes ``limit`` while it is
+                            set, and the throttle holds in a cycle in which
+                            the flop differs from the zero detect.
+``ID``                      Reads 0x5351_0002.
+=========================== ==================================================
+
+Each fix was chosen in its same-cycle form where timing allowed, after it
+was mapped and timed on 2.1's layout (run 89). The settle cycle adds one
+cycle to a spill's choice, and the choice's block acts one cycle later, so a
+choice that ends its episode still holds the bucket from the drain for one
+cycle after it. That cycle leaves ``smp_*`` idle where the bucket is the only
+one with records, which stands as an erratum (integration notes).
+
+Mapping onto spares
+~~~~~~~~~~~~~~~~~~~
+
+Each fix is written as a gate netlist of the spare kinds in ``eco/gates``,
+whose inputs and outputs name the pins and nets of 2.1's final netlist that
+they join. ``make metal-map`` assigns to each gate the nearest free spare of
+its kind and improves the assignment while the wire estimate falls, stitches
+the spare flop into the nearest ``clk_core`` chain, and writes
+``eco/change_2_2.txt``. The change takes 42 spares: 13 ``AOI22x1``, 11
+``NOR2x1``, 8 ``NAND2x1``, 8 inverters, one ``XOR2x1`` and the flop.
+
+The ``TEMP_LIMIT`` multiplexers OR the release code into the limit instead of
+selecting it, which needs one polarity of the select. They differ from a true
+selection only where the flop is set and the release code is not 0, a cycle
+in which the throttle holds, so the next state is the RTL's. The select is
+driven by two inverters, one for each group of five multiplexers, because
+one x1 inverter for all ten missed setup by about 80 ps.
+
+For equivalence, ``make metal-reference`` applies the same gates to 2.1's
+synthesized netlist. The reference keeps 2.1's structure wherever the RTL did
+not change, so the change's final netlist is proved equal to it, and the
+reference is proved equal to the fixed RTL (``make metal-equivalence``), as
+the sign-off's ``rtl`` check proves the final netlist.
