@@ -435,14 +435,17 @@ the release commit, and signed off against it:
 
 1. Write the fix in the RTL and the testbench, and show that the bench
    passes and catches the fault that the fix removes.
-2. Map the change onto named spares: which spare pins connect to which nets,
-   and which loads move to a spare's output. Pick spares near the logic
-   (``make check-spares`` lists those beside ``TEMP_LIMIT``). A spare flop
-   that the fix takes goes into the nearest ``clk_core`` chain.
-3. Write the mapping as a table in ``eco/``, one line for each pin that
-   moves, ``INSTANCE/PIN NET`` (``eco/trial_inverter_pair.txt`` is an
-   example). A net that the layout lacks is created. Only spares may drive a
-   net of the change.
+2. Write the logic of the fix as a gate netlist of spare kinds in
+   ``eco/gates``, whose inputs and outputs name the pins and nets of the
+   release's final netlist that they join (``eco/gates/*.v`` of 2.2 are
+   examples).
+3. Run ``make metal-map``. It assigns the nearest free spares, stitches a
+   spare flop that the fix takes into the nearest ``clk_core`` chain, and
+   writes the table ``eco/change_2_2.txt``, one line for each pin that moves,
+   ``INSTANCE/PIN NET``. A net that the layout lacks is created. Only spares
+   may drive a net of the change. ``make metal-reference`` builds the
+   reference netlist for equivalence, and ``make metal-equivalence`` proves
+   it equal to the fixed RTL.
 4. Run ``make metal-final METAL_CHANGE=eco/NAME.txt``. It stops unless the
    rebuilt ``6_final.def`` has the SHA-256 of the released one
    (``METAL_BASE_DEF_SHA256`` in ``flow/metal.mk``), clears dont-touch on the
@@ -457,8 +460,8 @@ the release commit, and signed off against it:
    change of the base layers, pins, pin order or outline against the
    release's DEF. ``make metal-signoff`` runs the frozen, routing, DRC, LVS,
    equivalence and slack checks a group at a time. A fix to be released runs
-   the whole configuration, with ``[files] synth`` and the design description
-   pointing at the resynthesized RTL of the fix.
+   the whole configuration, with ``[files] synth`` at the reference and the
+   design description at the fixed copy of ``make eco-fixed``, as 2.2's does.
 6. ``make metal-views`` writes the change's views from its own slack run.
 
 The stage was tried once on a copy of 2.1's database with a spare inverter
