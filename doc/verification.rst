@@ -1068,6 +1068,25 @@ is the placed design with four spares broken (``tests/cases/spares_broken``).
        failing where a clock has no timed register or no skew report
      - ``make signoff``
 
+What was run on 2.2
+-------------------
+
+``make signoff`` from a clean checkout (run 91) signed release 2.2 off with
+SIGNOFF PASS: the bench and coverage on the fixed copy, mutants on the fixed
+RTL (28 of 30, 19 of 20), the eight faults rebased onto it, the bench on the
+reference and the final netlists, equivalence with the reference and the
+fixed RTL, timing, IR, DRC and LVS. Its own checks passed there but the
+floorplan and view checks, which failed on faults of the project's scripts
+and passed on the same build once corrected. 2.1's half of the run failed
+its faults check on a full disk, which passed alone on the same build (run
+93). ``make bench-seeds`` passed (0 of 20 fail), and ``make bench-seeds-2.1``
+failed on all 20, as it must. The held-out sweep ran once, on the final RTL
+(run 90). ``make mutant-proofs`` proved the four list-bound lemmas and
+mutants 19 and 23, gave the bench-caught mutant its counterexample, and
+failed on mutant 106, undecided as before. ``make function-checks-2.2`` and
+``make bench-sweep-ci`` passed (1.5 and 4.6 minutes on 4 cores). A second
+clean ``make signoff`` was not run.
+
 What was run on 2.1
 -------------------
 
