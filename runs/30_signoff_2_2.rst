@@ -64,3 +64,23 @@ With run 91's record committed (``8e65a18``), run 91's build was copied and
 ran on it at ``8e65a18``, after ``make eco-fixed``. That commit adds to
 ``64e7a31`` the bench patch ``70_throttle_queued_beats`` and CI targets,
 besides documents and the record.
+It passed under the release bars in 77 minutes, beside CI:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1677 s
+   PASS  faults       8 of 8 items passed, 588 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS sample_queue-metal: 32 passed; not applicable: antenna, levels
+
+The mutant bars leave survivors 19 and 23, both proved equal to the RTL by
+``make mutant-proofs`` (23 with the list-bound lemmas), and every main figure
+lies within 2% of run 91's record.
+
+Run 93: 2.1's faults again
+--------------------------
+
+``signoff run signoff/sample_queue.toml -D build=build/flow --only faults``
+on run 91's build, with the disk cleared, passed 8 of 8 in 1,608 s (three
+jobs, beside run 92). With it, every check of 2.1's configuration has passed
+on run 91's build, but not in one run.

@@ -206,6 +206,10 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
 91   make signoff of 64e7a31   2.2 PASS; 2.1    +30.5     0           +11.7     \           0          60,701 cells, 56.32%    30
      from a clean checkout     faults ERROR
                                (disk full)
+92   release run of 2.2 on     sign-off PASS    +30.5     0           +11.7     \           0          60,701 cells, 56.32%    30
+     run 91's build, 8e65a18   (release)
+93   2.1's faults again on     faults PASS      \         \           \         \           \          \                       30
+     run 91's build
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run

@@ -27,11 +27,16 @@ its netlist. Of the own checks, all of 2.1's passed, and two of 2.2's failed
 on faults of the project's scripts (the floorplan check took the used spares
 as misses, and the view check's make call began to rebuild the layout); both
 were corrected in `5c399e8` and passed when run again on run 91's build.
-Run 91 is therefore not yet the clean `make signoff` with every check
-passing for both releases, and that stays open. The release run of 2.2
-(run 92) and the rerun of 2.1's faults check (run 93) are given under Closed
-and open. Figures come from run 91 at `64e7a31`; the record is committed in
-`8e65a18`.
+`signoff run signoff/sample_queue_metal.toml --release` on run 91's build
+at commit `8e65a18` gave SIGNOFF PASS under the release bars, 32 checks
+passed with the record compared (run 92), and 2.1's faults check passed
+8 of 8 alone on the same build (run 93). Release 2.2 is signed off and
+released. Run 91 is still not the one clean `make signoff` with every check
+passing for both releases, and that stays open. Figures come from run 91 at
+`64e7a31`, whose record is committed in `8e65a18`. Later commits change
+documents, the floorplan check and the 2.2 half of `make signoff`
+(`5c399e8`) and the mutant proofs (`5b2a6f8`), none of which the sign-off
+command reads. The pending list is empty.
 
 ## Releases
 
@@ -41,7 +46,7 @@ and open. Figures come from run 91 at `64e7a31`; the record is committed in
 | 1.1 | 1.0 with hysteresis on the thermal throttle, an ECO on 1.0's routed database | `19b2596` (released on `1121490`, run 51) | `make releases-1.x`, which runs that commit's `make eco-final eco-views` there after the slack group of its sign-off | the same `make signoff` |
 | 2.0 | the block at 1.1 GHz with 1.1's function, ports, pin order, outline and register map | `296a0f2`, built from `4e4156f` (runs 70 and 72) | `make release-2.0`, which runs that commit's `make final`, the slack group of its sign-off and `make views` in `build/releases/296a0f2` and compares the final DEF with run 70's (equal in run 77) | `make signoff` there |
 | 2.1 | 2.0 with spare cells, no SLVT flop, the register files' clock lead and a stronger grid | `993c026`, built from `cfd51f2` (runs 81 and 85) | `make final`, then `make views` after the sign-off; rebuilt by head to the same final DEF (run 91) | `make signoff` at `993c026`; at head, `make signoff-2.1` |
-| 2.2 | 2.1 with the spill-choice race, the scan's hold and the `TEMP_LIMIT` release of 0 fixed in metal, and `ID` 0x5351_0002 | `8e65a18`, signed off on `64e7a31` (runs 91 and 92) | `make metal-final` on 2.1's layout, with the patched copy of `make eco-fixed`, then `make metal-views` after the sign-off | `make signoff` (both releases), or `make signoff-2.2` |
+| 2.2 | 2.1 with the spill-choice race, the scan's hold and the `TEMP_LIMIT` release of 0 fixed in metal, and `ID` 0x5351_0002 | `8e65a18` (release run 92), signed off on `64e7a31` (run 91) | `make metal-final` on 2.1's layout, with the patched copy of `make eco-fixed`, then `make metal-views` after the sign-off | `make signoff` (both releases), or `make signoff-2.2` |
 
 Release 2.2 keeps 2.1's ports, pins, pin order, outline, cell places and
 LEF. At the registers `ID` reads 0x5351_0002 and a `TEMP_LIMIT` release of 0
@@ -118,9 +123,12 @@ Closed in 2.2:
 
 Open or listed:
 
-- **Run 91 is not yet the clean `make signoff` with both releases passing.**
-  2.2 passed, and 2.1 failed its `faults` check on a full disk. The check
-  passed alone on the same build. A second clean run is the next step.
+- **Run 91 is not yet the clean `make signoff` with every check passing for
+  both releases.** 2.2's sign-off passed, and passed again under the release
+  bars (run 92). 2.1's failed its `faults` check on a full disk, which passed
+  alone on the same build (run 93), and two own checks of 2.2 failed on
+  faults of the project's scripts, which passed once corrected on the same
+  build. A second clean run is the next step.
 - **Erratum of 2.2**: one idle cycle at `smp_*` after a spill choice that
   ends its episode while the held bucket is the only one with records (one
   in 4,100 `backpressure` runs, held-out seed 1,000,660). A fix of three
