@@ -36,7 +36,9 @@ passing for both releases, and that stays open. Figures come from run 91 at
 `64e7a31`, whose record is committed in `8e65a18`. Later commits change
 documents, the floorplan check and the 2.2 half of `make signoff`
 (`5c399e8`) and the mutant proofs (`5b2a6f8`), none of which the sign-off
-command reads. The pending list is empty.
+command reads. The pending list is empty. CI (`.ci/run`, empty HOME, 4
+cores) passed on `3fa0ee4` in 27 minutes, beside run 92, over its
+20-minute aim by the 2.2 checks and the seeded slice that it now runs.
 
 ## Releases
 
