@@ -125,3 +125,57 @@ $(METAL_VIEWS)/contents.txt: $(addprefix $(METAL_RESULTS)/6_final.,odb def gds v
 	mkdir -p $(METAL_VIEWS)/sensor
 	cp macros/thermal_droop_sensor.lef macros/thermal_droop_sensor.v macros/thermal_droop_sensor_*.lib $(METAL_VIEWS)/sensor
 	cd $(METAL_VIEWS) && ls -l $(DESIGN_NAME)* sensor > contents.txt
+# Release 2.3: a second metal-only change, on 2.2's routed layout, in a flow
+# variant of its own. It starts only from 2.2's final DEF as released.
+METAL_2_3_CHANGE ?= eco/change_2_3.txt
+METAL_2_3_RESULTS = $(BUILD_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/metal_2_3
+METAL_2_3_FLOW = $(FLOW) FLOW_VARIANT=metal_2_3
+METAL_2_3_STAMP := $(call stage_stamp,metal_2_3,flow/metal_change.tcl flow/route.tcl $(METAL_2_3_CHANGE), \
+  METAL_2_3_CHANGE DETAILED_ROUTE_END_ITERATION)
+METAL_2_3_BASE_DEF_SHA256 ?= e8062990868b68da73763cfa9f46c66a99a30dc63980f0fa21c46dff69a4f202
+
+.PHONY: metal-2.3-map metal-2.3-final metal-2.3-reference metal-2.3-equivalence
+
+$(METAL_2_3_RESULTS)/metal_1_route.odb: $(METAL_RESULTS)/6_final.def $(METAL_2_3_STAMP)
+	@if [ "$$(sha256sum < $(METAL_RESULTS)/6_final.def | cut -d' ' -f1)" != "$(METAL_2_3_BASE_DEF_SHA256)" ]; then \
+	  echo "metal 2.3: $(METAL_RESULTS)/6_final.def is not 2.2's layout (SHA-256 $(METAL_2_3_BASE_DEF_SHA256))"; exit 1; fi
+	@echo "metal 2.3: starting from 2.2's layout, SHA-256 $(METAL_2_3_BASE_DEF_SHA256)"
+	$(METAL_2_3_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/metal_change.tcl RUN_LOG_NAME_STEM=metal_1_route \
+	  METAL_START_DATABASE=$(METAL_RESULTS)/6_final.odb METAL_CHANGE=$(abspath $(METAL_2_3_CHANGE)) \
+	  METAL_OUTPUT=metal_1_route.odb METAL_REPORT_SDC=$(PROJECT_DIR)/constraints/func.sdc
+
+$(METAL_2_3_RESULTS)/6_1_fill.odb: $(METAL_2_3_RESULTS)/metal_1_route.odb flow/routed_fill.tcl
+	$(METAL_2_3_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/routed_fill.tcl RUN_LOG_NAME_STEM=metal_2_fill \
+	  ROUTED_FILL_INPUT=metal_1_route.odb ROUTED_FILL_OUTPUT=6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(METAL_2_3_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_route.sdc $(METAL_2_3_RESULTS)/6_1_fill.sdc
+
+$(METAL_2_3_RESULTS)/6_final.def: $(METAL_2_3_RESULTS)/6_1_fill.odb $(FINAL_STAMP)
+	$(METAL_2_3_FLOW) do-6_final.sdc do-6_report
+
+$(METAL_2_3_RESULTS)/6_final.gds: $(METAL_2_3_RESULTS)/6_final.def
+	$(METAL_2_3_FLOW) do-gds
+
+metal-2.3-final: $(METAL_2_3_RESULTS)/6_final.gds
+	@echo "metal 2.3: $(METAL_2_3_CHANGE) applied, final layout in $(METAL_2_3_RESULTS)"
+
+# Map the gate netlists of eco/gates_2_3 onto the spares that 2.2 left free
+METAL_2_3_GATES = $(wildcard eco/gates_2_3/*.v)
+
+metal-2.3-map: $(METAL_RESULTS)/6_final.def
+	python3 scripts/eco_map.py --gates eco/gates_2_3 --netlist $(METAL_RESULTS)/6_final.v \
+	  --def $(METAL_RESULTS)/6_final.def --out $(METAL_2_3_CHANGE) --title "Release 2.3: the spill hold on 2.2's spare cells"
+
+# Reference: 2.2's reference with the same gates on the same spares, proved
+# against the fixed RTL, which holds every patch of eco/rtl
+METAL_2_3_REFERENCE = $(BUILD_DIR)/metal_2_3/reference.v
+
+metal-2.3-reference: $(METAL_2_3_REFERENCE)
+
+$(METAL_2_3_REFERENCE): $(METAL_REFERENCE) $(METAL_2_3_GATES) $(METAL_2_3_CHANGE) scripts/eco_netlist.py scripts/eco_map.py
+	python3 scripts/eco_netlist.py --synth $(METAL_REFERENCE) --gates eco/gates_2_3 --change $(METAL_2_3_CHANGE) --out $@
+
+metal-2.3-equivalence: $(METAL_2_3_REFERENCE)
+	python3 scripts/eco_copy.py --out $(METAL_FIXED_RTL) --rtl eco/rtl
+	$(EQUIVALENCE_RUN) --work $(BUILD_DIR)/metal_2_3/equivalence --netlist $(METAL_2_3_REFERENCE) \
+	  --files $$($(METAL_FIXED_FILES) $(METAL_FIXED_RTL)/design.json)

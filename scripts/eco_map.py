@@ -124,9 +124,11 @@ class Netlist:
 # A gate netlist is one module of spare kinds. Each input names where it taps the
 # release's netlist: INSTANCE/PIN for the net on that pin, !INSTANCE/PIN for the
 # output of an existing inverter on that net, or a port. Each output names the
-# pin that it drives: an input pin moves onto it, and for an output pin its loads
-# do, those inside the fan-in of the cone pin alone if one is given. %i stands for
-# the bit of a bus. A flop's SE and SI are stitched into a scan chain here.
+# pins that it drives, separated by spaces: an input pin moves onto it, and for an
+# output pin its loads do, those inside the fan-in of the cone pin alone if one is
+# given. An output assigned from an input moves its pins onto the tapped net, with
+# no gate. %i stands for the bit of a bus. A flop's SE and SI are stitched into a
+# scan chain here.
 
 class Gate:
     def __init__(self, module, name, master, pins):
@@ -146,6 +148,7 @@ class GateModule:
     ATTRIBUTE = re.compile(r"(\w+)\s*=\s*\"([^\"]*)\"")
     INSTANCE = re.compile(r"^\s*(\w+)\s+(\w+)\s*\((.*?)\)\s*;", re.S | re.M)
     CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+    ASSIGN = re.compile(r"^\s*assign\s+(\w+(?:\[\d+\])?)\s*=\s*(\w+(?:\[\d+\])?)\s*;", re.M)
 
     def __init__(self, path):
         self.path = Path(path)
@@ -172,10 +175,16 @@ class GateModule:
                     if "drives" not in values:
                         raise MapError(f"{path}: output {bit} drives nothing")
                     self.outputs[bit] = values
+        self.aliases = {}
+        for output, source in self.ASSIGN.findall(body):
+            if output not in self.outputs or source not in self.inputs:
+                raise MapError(f"{path}: assign {output} = {source} must join an output to an input")
+            self.aliases[output] = source
+        body = self.ASSIGN.sub("", body)
         self.gates = []
         for instance in self.INSTANCE.finditer(body):
             master, name, connections = instance.groups()
-            if master in ("wire", "input", "output"):
+            if master in ("wire", "input", "output", "assign"):
                 continue
             if master not in SPARE_KINDS:
                 raise MapError(f"{path}: {name} is a {master}, which is no spare kind")
@@ -185,6 +194,12 @@ class GateModule:
 
     def signal_net(self, signal):
         return net_name(self.name, signal)
+
+    # Net that the loads of an output move onto
+    def output_net(self, signal, taps):
+        if signal in self.aliases:
+            return taps[self.aliases[signal]]
+        return self.signal_net(signal)
 
 
 def read_gate_modules(folder):
@@ -214,6 +229,11 @@ def resolve_tap(netlist, tap):
 
 
 def resolve_loads(netlist, drives, cone):
+    if len(drives.split()) > 1:
+        loads = [load for item in drives.split() for load in resolve_loads(netlist, item, cone)]
+        if len(set(loads)) != len(loads):
+            raise MapError(f"{drives} names a pin twice")
+        return sorted(loads)
     name, _, pin = drives.rpartition("/")
     master = netlist.cells.get(name, (None,))[0]
     if master is None:
@@ -463,7 +483,7 @@ def chain_stitch(netlist, places, spare, clock):
 
 # Change table
 
-def write_table(path, netlist, points, assigned, places, sources):
+def write_table(path, netlist, points, assigned, places, sources, title):
     lines = []
     used = Counter()
     created = set()
@@ -498,11 +518,11 @@ def write_table(path, netlist, points, assigned, places, sources):
                 say(f"{spare} stitched ahead of {follower}")
         for signal, loads in moves.items():
             for name, pin in loads:
-                rows.append((f"{name}/{pin}", module.signal_net(signal)))
+                rows.append((f"{name}/{pin}", module.output_net(signal, taps)))
         groups.append((module, rows))
         width = max([width] + [len(item) for item, _ in rows])
 
-    lines.append("# Release 2.2: functional fixes on 2.1's spare cells")
+    lines.append(f"# {title}")
     lines.append(f"# Mapped by scripts/eco_map.py from {', '.join(sources)}")
     for module, rows in groups:
         lines.append("")
@@ -519,6 +539,7 @@ def main():
     parser.add_argument("--netlist", default=f"{RESULTS}/6_final.v")
     parser.add_argument("--def", dest="def_file", default=f"{RESULTS}/6_final.def")
     parser.add_argument("--out", default="eco/change_2_2.txt")
+    parser.add_argument("--title", default="Release 2.2: functional fixes on 2.1's spare cells")
     args = parser.parse_args()
 
     try:
@@ -545,7 +566,7 @@ def main():
             print(f"  {gate.label:<48} {spare:<24} at {x:6.1f} {y:6.1f} um, longest net {longest:5.1f} um")
 
         sources = [str(Path(args.gates) / f"{module.path.name}") for module in modules]
-        used, created, moved = write_table(args.out, netlist, points, assigned, places, sources)
+        used, created, moved = write_table(args.out, netlist, points, assigned, places, sources, args.title)
     except (MapError, check_spares.CheckError, OSError) as error:
         say(f"FAIL: {error}")
         return 1

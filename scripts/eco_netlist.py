@@ -97,9 +97,9 @@ def build(netlist, modules, table):
                 connections.append(f".{pin}({verilog(net)})")
             cells.append(f"  {master} {verilog(spare)} ({', '.join(connections)});")
 
-        # Move the loads of each output onto the gate that now drives them
+        # Move the loads of each output onto the gate or tapped net that now drives them
         for signal, loads in moves.items():
-            net = module.signal_net(signal)
+            net = module.output_net(signal, taps)
             for name, pin in loads:
                 edits.setdefault(name, {})[pin] = net
         wires += sorted(signals)
