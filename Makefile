@@ -508,6 +508,35 @@ bench-sweep-held-out:
 	$(SWEEP) --tests $(addsuffix :1000001-1002100,$(SWEEP_SPILL_RUNS)) $(SWEEP_OTHER_RUNS) \
 	  --seeds 1000001-1001000 --out $(BUILD_DIR)/sweep_held_out
 
+# A drain that applies the throttle a cycle late must fail the two-lane check of the
+# throttle run, on the fixed copy with the fault's patch applied last. With
+# THROTTLE_LATE_PATCH empty the copy is the fixed copy itself, and the target fails.
+THROTTLE_LATE_PATCH ?= tests/cases/throttle_late/drain_applies_throttle_late.patch
+THROTTLE_LATE_COPY = $(ECO_COPIES)/throttle_late
+THROTTLE_LATE_OUT = build/signoff/throttle_late
+THROTTLE_LATE_SEEDS = 1 90001 90002 90003
+
+.PHONY: check-throttle-late
+
+check-throttle-late:
+	python3 scripts/eco_copy.py --out $(THROTTLE_LATE_COPY) --bench eco/bench --rtl eco/rtl \
+	  $(if $(THROTTLE_LATE_PATCH),--patch $(THROTTLE_LATE_PATCH))
+	$(MAKE) --no-print-directory bench-model BENCH_MODEL_COPY=$(THROTTLE_LATE_COPY) BENCH_MODEL_OUT=$(THROTTLE_LATE_OUT)
+	caught=0; \
+	for seed in $(THROTTLE_LATE_SEEDS); do \
+	  log=$(THROTTLE_LATE_OUT)/throttle_$$seed.log; \
+	  $(THROTTLE_LATE_OUT)/coverage/line0/obj/bench +test=throttle +seed=$$seed +verilator+seed+$$seed +period_ns=0.909 \
+	    +verilator+coverage+file+$(THROTTLE_LATE_OUT)/throttle_$$seed.dat > $$log 2>&1; \
+	  if grep -q '^BENCH FAIL.*lanes in a beat while throttled' $$log; then \
+	    caught=$$((caught + 1)); \
+	    echo "throttle late: seed $$seed: caught"; \
+	  else \
+	    echo "throttle late: seed $$seed: NOT caught: $$(grep -m 1 '^BENCH' $$log | cut -c1-160)"; \
+	  fi; \
+	done; \
+	echo "throttle late: $$caught of $(words $(THROTTLE_LATE_SEEDS)) throttle runs fail the two-lane check"; \
+	test $$caught -eq $(words $(THROTTLE_LATE_SEEDS))
+
 check-pins-placed: $(BUILD_DIR)/placed.def
 	$(PIN_CHECK) --def $< --table $(CHECKS_DIR)/pins/placed.tsv
 
