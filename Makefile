@@ -195,7 +195,8 @@ $(VIEWS)/contents.txt: $(addprefix $(RESULTS)/6_final.,odb def gds v) $(SIGNOFF_
 	cp $(RESULTS)/6_final.def $(VIEWS)/$(DESIGN_NAME).def
 	cp $(RESULTS)/6_final.v $(VIEWS)/$(DESIGN_NAME).v
 	mkdir -p $(VIEWS)/sensor
-	cp macros/thermal_droop_sensor.lef macros/thermal_droop_sensor.v macros/thermal_droop_sensor_*.lib $(VIEWS)/sensor
+	cp macros/thermal_droop_sensor.lef macros/thermal_droop_sensor_*.lib macros/sensor_stimulus_pkg.sv \
+	  macros/thermal_droop_sensor.v $(VIEWS)/sensor
 	cd $(VIEWS) && ls -l $(DESIGN_NAME)* sensor > contents.txt
 
 # The sensor's LEF and Liberty views as their generator writes them now. Sign-off
@@ -214,10 +215,21 @@ VIEW_CHECK_DIR = $(BUILD_DIR)/view_check
 VIEW_TIMING = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/view_timing.tcl VIEWS_DIR=$(VIEWS) \
   VIEW_TIMING_SDC=$(PROJECT_DIR)/constraints/func.sdc OPENROAD_EXE=$(shell command -v openroad)
 
+# Compile the sensor folder of the views alone, with Verilator, under a top that
+# holds one sensor, as chip integration's first simulation does
+SENSOR_VIEW_DIR ?= $(VIEWS)/sensor
+SENSOR_VIEW_WORK ?= $(VIEW_CHECK_DIR)/sensor_view
+
+.PHONY: check-sensor-view
+
+check-sensor-view: scripts/check_sensor_view.py
+	python3 scripts/check_sensor_view.py $(SENSOR_VIEW_DIR) --work $(SENSOR_VIEW_WORK)
+
 check-views: $(VIEWS)/contents.txt scripts/check_lef.py scripts/view_timing.tcl scripts/compare_views.py \
   scripts/signoff_views.py
 	python3 scripts/check_lef.py --lef $(VIEWS)/$(DESIGN_NAME).lef --def $(VIEWS)/$(DESIGN_NAME).def
 	rm -rf $(VIEW_CHECK_DIR)
+	$(MAKE) --no-print-directory check-sensor-view SENSOR_VIEW_DIR=$(VIEWS)/sensor
 	for corner in slow fast; do \
 	  for side in flat top; do \
 	    $(VIEW_TIMING) CORNERS=$$corner VIEW_TIMING_SIDE=$$side RUN_LOG_NAME_STEM=8_views_$${side}_$$corner \
@@ -584,6 +596,7 @@ check-self-test: $(BUILD_DIR)/placed.def
 	python3 scripts/check_lef.py --self-test
 	python3 scripts/compare_views.py --self-test
 	python3 scripts/signoff_views.py --self-test
+	python3 scripts/check_sensor_view.py --self-test --work $(CHECKS_DIR)/sensor_view_self_test
 	python3 scripts/reset_x_tb.py --self-test --work $(CHECKS_DIR)/reset_x_self_test
 	python3 scripts/random_start.py --self-test --work $(CHECKS_DIR)/random_start_self_test \
 	  --seeds 1 --tests latency
