@@ -41,7 +41,10 @@ def main():
     if out.is_absolute() and out.is_relative_to(root):
         out = out.relative_to(root)
 
-    # Fresh copy of the sources
+    # Build the copy beside the old one, and move over only the files whose content
+    # changed, so that make sees the unchanged ones as they were
+    final = out
+    out = final.with_name(final.name + ".new")
     if out.exists():
         shutil.rmtree(out)
     out.mkdir(parents=True)
@@ -66,7 +69,7 @@ def main():
 
     def moved(name):
         if name.startswith("rtl/") or name.startswith("tb/"):
-            return str(out / name)
+            return str(final / name)
         return name
 
     design["files"] = [moved(name) for name in design["files"]]
@@ -82,7 +85,22 @@ def main():
         for patch in applied:
             digest = hashlib.sha256(patch.read_bytes()).hexdigest()
             handle.write(f"{digest}  {patch}\n")
-    print(f"eco-copy: {len(applied)} patches, copy in {out}")
+    # Keep unchanged files of the old copy
+    changed = 0
+    for source in sorted(item for item in out.rglob("*") if item.is_file()):
+        target = final / source.relative_to(out)
+        if target.is_file() and target.read_bytes() == source.read_bytes():
+            continue
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy2(source, target)
+        changed += 1
+    if final.exists():
+        for target in sorted(item for item in final.rglob("*") if item.is_file()):
+            if not (out / target.relative_to(final)).is_file():
+                target.unlink()
+                changed += 1
+    shutil.rmtree(out)
+    print(f"eco-copy: {len(applied)} patches, {changed} files written, copy in {final}")
 
 
 if __name__ == "__main__":
