@@ -251,6 +251,11 @@ Resets
 
 Each reset is active low and synchronized inside the block in its own
 domain, on assertion and on release, so it can be driven from any clock.
+Driven from another clock, a reset is an asynchronous input that needs no
+timing beyond its minimum length, and its domain may then enter and leave
+reset one edge later than the interface document gives. The setup and hold
+arcs of the views on a reset apply only when it comes from its own domain's
+clock.
 
 ============= ==================== ==========================================================
 Reset         Minimum length       Alone, it does this

@@ -68,10 +68,12 @@ reset minimums and the throttle's delay after a strobe, both are given.
 Each reset is synchronized to its own clock, on assertion and on release,
 through three flops. The domain's logic is therefore in reset from the third
 rising edge of its clock after the reset port falls until the third rising
-edge after it rises. Every ready and valid output of a domain is low while the
-domain is in reset, so no port accepts or offers a transfer while the logic
-behind it is in reset. Transfers in the two or three cycles before the domain
-enters reset may be accepted and are then lost by the reset.
+edge after it rises. Registers take their reset values at the first edge in
+reset, the fourth after the port falls. Every ready and valid output of a
+domain is low while the domain is in reset, so no port accepts or offers a
+transfer while the logic behind it is in reset. Transfers in the two or three
+cycles before the domain enters reset may be accepted and are then lost by the
+reset.
 
 Each reset must be held low for at least its minimum length, which follows
 from one rule. A reset is held for 8 rising edges of its own clock: 3 for the
@@ -160,10 +162,21 @@ high, and it can change in any cycle in which ``in_credit_valid`` is low.
 
 ``in_ready`` can be low for these reasons: the domain is in reset, a refill
 beat takes the ingest pipeline in this cycle (refill wins), the pipeline is
-stalled because every bucket is in use and a new texture needs one, or a
-lane has fewer than 10 free pages (the pipeline's reserve). In the steady
-workload it stays high. After a core reset ``in_ready`` rises in the first
-cycle out of reset and ``refill_ready`` one cycle later.
+stalled because every bucket is in use and a new texture needs one, a beat
+needs more new buckets than the block holds in reserve, or a lane has fewer
+than 10 free pages (the pipeline's reserve). The block reserves up to four
+free buckets and adds at most two a cycle, none in a cycle that starts with
+all four reserved. In the steady workload ``in_ready`` stays high. After a
+core reset it rises in the first cycle out of reset and ``refill_ready`` two
+cycles later.
+
+The free pages of a lane drop at the record-bank write (``t+4`` under
+Latency) of a record that takes a page, so records still in the ingest
+pipeline are not counted. ``in_ready`` and ``refill_ready`` follow the count
+two edges late, and beats accepted before they fall still take their pages.
+With every record opening a new page, beats offered back to back at ``in_*``
+and ``refill_*`` take a lane from 12 free pages to 2 (to 3 at ``in_*``
+alone).
 
 Sample out (east, 450 ps budget)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,10 +210,11 @@ beat.
 Within one bucket and one lane, records leave in the order in which they were
 appended. A record enters a bucket's list when it is accepted at ``in_*`` or
 ``refill_*``, with one exception: a refill beat enters the ingest pipeline
-ahead of an ingest beat still waiting in the port's skid register, so a
-refilled record can overtake records of its texture and lane accepted up to
-three cycles before it. When a refill beat and an ingest beat are accepted in
-the same cycle, the refill beat is appended first. Records of one texture in
+ahead of ingest beats still waiting in the port and skid registers, which
+keep them for the whole of an ingest stall, so a refilled record overtakes
+the records of its texture and lane still waiting at the port. When a refill
+beat and an ingest beat are accepted in the same cycle, the refill beat is
+appended first. Records of one texture in
 one lane therefore leave in arrival order, except that a record that was
 spilled and refilled is appended again at its return. Across buckets and lanes the order is set by the drain
 scheduler and is not part of this interface. Every record that enters leaves
@@ -229,9 +243,10 @@ tex_data          in    256   four FP16 RGBA results, 64 bits a lane
 
 The texture unit returns one result beat for each sample beat, in the order
 in which the sample beats left, with the same lane mask and tags. The block
-writes each result at the slot and quad of its tag. A result beat whose
-``sequence`` differs from the number the block expects (its own count of
-result beats modulo 16) is still written, and it increments ``TAG_ERRORS``.
+writes each result at the slot and quad of its tag. A result beat in which
+the ``sequence`` of any valid lane differs from the number the block expects
+(its own count of result beats modulo 16) is still written, and it increments
+``TAG_ERRORS`` once.
 
 Tile out (north, 500 ps budget)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,8 +295,9 @@ refill_record     in    256   one record a lane
 
 L1 returns spilled records through refill, in any grouping, each on the lane
 it left from. A refill beat enters the ingest pipeline as an ordinary beat.
-``refill_ready`` is high only while every lane has more free pages than
-``HIGH_WATER``, and a refill beat then takes the pipeline ahead of ingest.
+``refill_ready`` is high only while every lane has at least 10 free pages
+and more than ``HIGH_WATER`` (counted as under Ingest), and a refill beat then
+takes the pipeline ahead of ingest.
 ``refill_ready`` can also be low after each accepted beat, so refill takes at
 most one beat in two cycles. Spill sends at most two beats in three cycles.
 
@@ -366,18 +382,24 @@ WATER_MARKS
   Bits 7:0 ``low``, bits 23:16 ``high``, each in free pages per lane (0 to
   128). A spill episode starts when a lane has fewer free pages than ``low``.
   A write that would leave ``high`` not greater than ``low`` completes with
-  ``SLVERR`` and changes nothing. Values above 128 are accepted; a ``high``
-  above 127 stops refills, since no lane can have more free pages.
+  ``SLVERR`` and changes nothing. Program ``high`` from 10 to 127. A spill
+  brings a lane only to ``high``, so with a ``high`` below 10, the pipeline's
+  reserve, ingest waits for the texture unit even while the lane has buckets
+  that can spill. Values above 128 are accepted. With a ``high`` above 127 no
+  lane can have more free pages, so refills stop, and records that have
+  spilled stay in L1, with their tiles and slot credits, until ``high`` is
+  lowered. A ``low`` above 128 starts one spill episode after another,
+  because every lane stays below it.
 
 AGE_LIMIT
-  Bits 15:0, in core cycles. A write of 0 completes with ``SLVERR`` and
-  changes nothing, because the age limit is never 0.
+  Bits 15:0, in core cycles. A write that would leave 0 completes with
+  ``SLVERR`` and changes nothing, because the age limit is never 0.
 
 TEMP_LIMIT
   Bits 9:0 ``limit`` and bits 25:16 ``release``, both temperature codes. A
   valid code above ``limit`` starts the throttle, and a valid code at or
   below the effective release ends it (see Thermal throttle). The effective
-  release is ``release``, except that in release 2.2 a ``release`` of 0 is
+  release is ``release``, except that from release 2.2 a ``release`` of 0 is
   taken as ``limit``. A driver written for release 1.0, which writes bits
   25:16 as 0, then gets the throttle of release 1.0. Reads return the
   written fields, 0 included. Release 1.0 has bits 9:0 alone, which reset to
@@ -395,8 +417,9 @@ SENSOR_CONTROL
   ``TRIM`` pins through a four-phase handshake into the sensor domain. Bit
   31 reads ``sensor_busy``. A write while busy is held off (the write is not
   accepted) until the previous word has been acknowledged, so no write is
-  lost however close together writes come. A read returns the last word
-  written.
+  lost however close together writes come. Every accepted write starts a
+  transfer, also one that enables no byte or repeats the word, so it holds
+  off the next write in the same way. A read returns the last word written.
 
 SENSOR_CODES
   Bits 9:0 ``temperature``, bits 17:10 ``voltage``, bit 31 ``valid``: the
@@ -412,10 +435,11 @@ Counters
   that transferred at those ports, ``STALL_CYCLES`` cycles with ``in_valid``
   high and ``in_ready`` low outside reset, ``THROTTLE_CYCLES`` core cycles
   throttled, and ``TAG_ERRORS`` result beats with an unexpected sequence.
-  A write loads the written bytes. Events reach the counters one core cycle
-  after their transfer, so a write meets an increment when the increment's
-  transfer was one core cycle before the write takes effect; the written
-  value is then loaded and that increment is lost.
+  A write loads the written bytes at the ``clk_core`` edge after the one at
+  which ``axi_bvalid`` rises, and an increment due at that edge is lost. An
+  increment is due two ``clk_core`` edges after the transfer or stall cycle
+  that it counts (three for ``TAG_ERRORS``), and ``THROTTLE_CYCLES`` counts
+  at the edge that ends each throttled cycle.
 
 Where requests meet
 -------------------
@@ -429,7 +453,8 @@ is taking records from in the same cycle        visible when it picked, so the n
                                                 its record-bank write.
 Lanes of one beat miss on the same texture      They share one new bucket. Lanes that miss on
                                                 different textures get one new bucket each, up to
-                                                four in one cycle.
+                                                four in one cycle while the reserve holds that
+                                                many (see Ingest).
 A record of texture T arrives while T's bucket  The record joins that bucket if it is reopened, or a
 is closing (empty and being freed)              new bucket is allocated for T if it was freed. A
                                                 texture never has two open buckets.
@@ -478,7 +503,10 @@ Drain scheduling
 D0 picks a bucket whose visible records exceed those already claimed by
 batches in flight, in some lane. At the pick it claims up to 8 records a lane
 (at most 32), so the next pick never takes records that an earlier batch is
-still reading, and the next batch follows with no idle cycle. Buckets are
+still reading, and the next batch follows with no idle cycle. While
+``smp_ready`` is low, the drain reads ahead until three beats wait at
+``smp_*``, and D0 picks ahead until two batches wait to be read, the first of
+which can have beats among those waiting. Buckets are
 served in weighted round robin: in each round a bucket may send as many
 batches as its weight. A non-empty bucket that has waited longer than
 ``AGE_LIMIT`` cycles since it was last picked (or since it became non-empty)
