@@ -58,6 +58,11 @@ reason = "requests and acknowledges of the four-phase handshakes, each into a tw
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_core_n", "rst_axi_n", "rst_sensor_n"]
+reason = "raw resets, asynchronous to every clock, each reaching only its own domain's three-flop synchronizer and the test-mode bypass behind it"
+
+[[crossing]]
+scheme = "reset"
 from = ["u_reset_sync_core.fanout_stage", "u_reset_sync_sensor.fanout_stage"]
 reason = "a domain's synchronized reset tells the other side of each handshake that it is in reset, through a two-flop synchronizer"
 
