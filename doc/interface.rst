@@ -368,9 +368,9 @@ Offset  Name            Kind  Domain  Reset
 ======= =============== ===== ======= ===========================================
 
 ID
-  Reads 0x5351_0002 in release 2.2, which takes a ``TEMP_LIMIT`` release of 0
-  as the limit, and 0x5351_0001 in releases 2.0 and 2.1. Software can tell
-  from ``ID`` how a release of 0 is handled.
+  Reads 0x5351_0002 in releases 2.2 and 2.3, which take a ``TEMP_LIMIT``
+  release of 0 as the limit, and 0x5351_0001 in releases 2.0 and 2.1.
+  Software can tell from ``ID`` how a release of 0 is handled.
 
 STATUS
   Bit 0 ``throttled``: the drain is limited to two samples a cycle. Bit 1
@@ -476,12 +476,12 @@ the throttle at the same ``clk_core`` edge      effective release. If one of the
                                                 earlier, the throttle is first evaluated with it and
                                                 the other's old value, and a code between the
                                                 effective release and ``limit`` then holds that
-                                                result. In release 2.2 a write that moves
+                                                result. From release 2.2 a write that moves
                                                 ``release`` to or from 0 holds the throttle for one
                                                 edge, so the code is compared an edge later.
 ``TEMP_LIMIT`` write while throttled            The throttle ends if the code is at or below the new
                                                 effective release, stays on if it is above the new
-                                                ``limit``, and holds (stays on) in between. In
+                                                ``limit``, and holds (stays on) in between. From
                                                 release 2.2 a write of ``release`` 0 ends it at any
                                                 code not above ``limit``.
 Codes become invalid while throttled (core or   The throttle ends. It starts again only on a valid
@@ -542,28 +542,30 @@ is one whose two records are both visible and that no append can reach. A
 head page whose first record has left counts as a page, and moving it moves
 its one remaining record, so an episode ends on a page boundary. When several
 lanes are below the mark, the lowest-numbered one triggers the episode. Pages move from the head, one
-record a lane a beat. A spill never moves the last page of a list, full or
-not. The episode ends when they have moved, and a new one can then start.
-Choosing the bucket takes up to ``NUM_BUCKETS`` cycles of scan and, in
-release 2.2, one more cycle before the choice, so a spill beat can follow
-the fall below ``low`` by that much and the fixed stages after it. Refill beats are taken only while
+record a lane a beat. A spill never moves the last page that holds a record,
+full or not. The episode ends when they have moved, and a new one can then
+start.
+Choosing the bucket takes up to ``NUM_BUCKETS`` cycles of scan and two more
+cycles before the choice, so a spill beat can follow the fall below ``low``
+by that much and the fixed stages after it. Refill beats are taken only while
 every lane has more free pages than ``high``.
 
 The drain can free pages of the triggering lane while the bucket is chosen. If
-that lane's free pages have reached ``high`` by the choice, the episode ends
-at the choice. Nothing moves, and the drain goes on as if no episode had
-started. Releases 1.0 and 1.1 still measured the chosen bucket in this case
+that lane's free pages have reached ``high`` by the cycle before the choice,
+the episode ends there. Nothing moves, and the drain goes on as if no episode
+had started. Releases 1.0 and 1.1 still measured the chosen bucket in this case
 and held it from the drain for about six cycles. This is the one change at
 the ports from release 1.1.
 
-While the bucket is chosen, the drain may pick every bucket. In release 2.2
-the best bucket so far is held from the drain only from the cycle before the
-choice until the episode ends, and a bucket whose batch is open in D0 to D3
-at the choice starts the scan again. Releases 2.0 and 2.1 hold the best
-bucket so far through the whole scan, which leaves ``smp_*`` idle with
-records due when that bucket is the only one with records, and can choose
-the last bucket scanned in the cycle in which D0 picks it (see the
-integration notes, Errata of release 2.1).
+While the bucket is chosen, the drain may pick every bucket. The chosen
+bucket is held from the drain from the choice until the episode ends, and
+only for an episode that moves records: in the cycle before the choice the
+episode ends, or the scan starts again, if the bucket has a batch open in D0
+to D3, has no whole page left in the triggering lane, or that lane has
+reached ``high``, and a bucket that the drain picks in that cycle starts the
+scan again. Release 2.2 holds the best bucket from the cycle before the
+choice whether or not the episode goes on, and releases 2.0 and 2.1 through
+the whole scan (see the integration notes, Errata).
 
 Because a bucket with an open batch is never spilled and order within a
 bucket and lane is kept across both ports, the block can take every record of
@@ -586,7 +588,7 @@ The throttle has hysteresis between the two fields of ``TEMP_LIMIT``. It is
 decided at every ``clk_core`` edge from the core copy of the codes (as in
 ``SENSOR_CODES``), ``limit``, the effective release and its own value. The
 effective release is ``release``, or ``limit`` while ``release`` is 0
-(release 2.2; in 2.0 and 2.1 it is always ``release``).
+(from release 2.2; in 2.0 and 2.1 it is always ``release``).
 
 ========================================================== ====================
 Core copy of the codes                                     Throttle afterwards
@@ -599,7 +601,7 @@ valid, above the effective release, at or below ``limit``  unchanged
 
 A valid code above ``limit`` takes precedence, so with the effective release
 at or above ``limit`` there is no hold band and the throttle ends at the
-first code that is not above ``limit``. The reset values and, in release
+first code that is not above ``limit``. The reset values and, from release
 2.2, a ``release`` of 0 are such cases. Release 1.0 has no ``release`` field
 and always behaves this way.
 
@@ -610,7 +612,7 @@ two ``clk_sensor`` edges after the sensor's strobe. The throttle therefore
 follows a strobe by two sensor periods and three or four ``clk_core``
 edges: 23 to 24 core cycles at a 1.0 ns core clock and 25 to 26 at 0.909 ns,
 or one more where the synchronizer resolves late. A ``TEMP_LIMIT`` write changes the register at the edge at
-which ``axi_bvalid`` rises, and the throttle follows at the next edge. In
+which ``axi_bvalid`` rises, and the throttle follows at the next edge. From
 release 2.2 a write that changes ``release`` from 0 to another value, or
 to 0 from another value, is the exception. The throttle keeps its value at
 the next edge, whatever the codes, and follows the new fields at the edge

@@ -190,14 +190,18 @@ starts when a lane's free pages fall below the low-water mark, takes the
 bucket with the most whole pages in that lane (skipping any bucket with a
 batch open in D0 to D3), and moves whole pages from the head only, never a
 tail page that an append can reach. The bucket is chosen after a scan that
-takes one cycle a bucket, and the drain can free pages of the lane meanwhile.
-The scan ends one cycle before the choice, and the best bucket so far is
-held from D0 from that cycle on, so that the block has acted by the choice
-(release 2.2). A bucket that D0 picked during the scan and whose batch is
-still open at the choice starts the scan again. At the choice the triggering
-lane's free pages are compared with the high-water mark. If they have reached
-it, the episode ends there. Otherwise the episode measures and sizes the
-bucket, which holds it from D0 for about six cycles before its first beat.
+takes one cycle a bucket, and the drain can free pages of the lane and pick
+any bucket meanwhile. As the scan ends, its selector is pointed at the best
+bucket, so the settle cycle reads that bucket's counts again. In the check
+cycle that follows, the episode goes on only if the bucket has no batch open
+in D0 to D3, still holds a whole page in the triggering lane, and that lane's
+free pages are below the high-water mark, and the pages to move are fixed
+there. Only then is the bucket held from D0, from the choice cycle until the
+episode ends. D0 can still pick it in the check cycle, which leaves a batch
+open at the choice, and the scan starts again. So a held bucket always gives
+up records, and D0 never picks the bucket in the cycle the spill chooses it
+(release 2.3). The episode measures and sizes the bucket, which holds it from
+D0 for about six cycles before its first beat.
 Spill beats take the record-bank read ports ahead of the drain. The drain
 serves other buckets while ``spill_ready`` is low, so a stalled L1 never stops
 sample traffic. Refill beats enter through ingest as ordinary records while
@@ -904,8 +908,7 @@ Each fix was chosen in its same-cycle form where timing allowed, after it
 was mapped and timed on 2.1's layout (run 89). The settle cycle adds one
 cycle to a spill's choice, and the choice's block acts one cycle later, so a
 choice that ends its episode still holds the bucket from the drain for one
-cycle after it. That cycle leaves ``smp_*`` idle where the bucket is the only
-one with records, which stands as an erratum (integration notes).
+cycle after it. Release 2.3 removes that cycle.
 
 Mapping onto spares
 ~~~~~~~~~~~~~~~~~~~
@@ -930,3 +933,26 @@ synthesized netlist. The reference keeps 2.1's structure wherever the RTL did
 not change, so the change's final netlist is proved equal to it, and the
 reference is proved equal to the fixed RTL (``make metal-equivalence``), as
 the sign-off's ``rtl`` check proves the final netlist.
+
+Release 2.3
+-----------
+
+Release 2.3 holds a spill's bucket from D0 only for an episode that moves
+records. Release 2.2 held the best bucket from the cycle before the choice
+whether or not the episode went on, and measured a bucket that D0 had
+drained during the scan, so ``smp_*`` could idle with records due where that
+bucket was the only one with records. The RTL change is one more patch in
+``eco/`` with the state ``SPILL_CHECK`` on the last free code 7 (see
+Scheduling, spill and throttle). ``ID`` still reads 0x5351_0002, because no
+register behaves otherwise.
+
+Release 2.3 is a new layout of the fixed copy, made by the flow of 2.1 in a
+build folder of its own (``make final-2.3``), with 2.1's floorplan, macro
+places, pins, pin order, outline, grid and spare cells, which stay unused.
+The fix needs the bucket-busy and lane-recovered terms in the cycle before the
+choice, and these arrive 800 to 860 ps into the 909 ps cycle at the slow
+corner. Mapped onto 2.2's spare cells, a form of the fix missed setup by
+337 ps, because the x1 spares and their wires add 60 to 100 ps a gate after
+those terms (run 94), so the change takes new base layers. The constraints are
+2.1's, with the raw resets named as asynchronous in the sign-off's crossing
+check.

@@ -1,5 +1,5 @@
 A spill episode held its best bucket from D0 in the settle and choice cycles, and through measuring and sizing, also when it then moved nothing: when D0 had drained the bucket's whole pages during the scan, or when the choice ended the episode because the bucket was busy or the lane had recovered. The drain idled in those cycles whenever that bucket was the only one with queued records.
-The settle cycle now probes the best bucket again, so the choice goes on only with a whole page left in the triggering lane. The hold starts in the cycle after the choice and only if D0 did not pick the bucket in the choice cycle, and a take cycle on the last free state code leaves a bucket that D0 picked then, with best_valid kept for it. The choice judges the bucket busy from registers (the probe's busy bit of the cycle before, or a pick queue entry). Every hold therefore belongs to an episode that moves records, which an assertion at sizing checks.
+The settle cycle now probes the best bucket again, and a check cycle (on the last free state code) decides whether the episode goes on: the bucket valid, not busy, with a whole page left in the triggering lane, and the lane still below the high mark. Only then is the bucket held, from the choice cycle on, and not if D0 picks it in the check cycle, which leaves it busy at the choice. The choice then always goes on to measuring, so every hold belongs to an episode that moves records, and D0 never picks the bucket in the cycle the spill chooses it. Assertions check both.
 
 --- a/rtl/drain_scheduler.sv
 +++ b/rtl/drain_scheduler.sv
@@ -11,7 +11,7 @@ The settle cycle now probes the best bucket again, so the choice goes on only wi
 -        SPILL_SETTLE
 +        // Last, on codes that release 2.1 left free, so that the other codes stay
 +        SPILL_SETTLE,
-+        SPILL_TAKE
++        SPILL_CHECK
      } spill_state_t;
  
      // Configuration copies in the core domain. A spill starts at the page reserve at
@@ -19,63 +19,69 @@ The settle cycle now probes the best bucket again, so the choice goes on only wi
      logic [3:0]             spill_lanes;
      logic                   spill_fire;
      logic                   best_valid;
-+    logic                   spill_hold;
++    logic                   spill_go;
      logic [BUCKET_BITS-1:0] best_bucket;
  
      // Pick queue, entry 0 is the batch in D1
-@@ -230,14 +232,13 @@
+@@ -218,10 +220,9 @@
+     logic [1:0]             queue_count;
+     logic                   pick_allowed;
+ 
+-    // Register the block, so it follows the spill state a cycle late. A bucket that D0
+-    // picks in the cycle it becomes the best is busy at the choice, and the scan restarts.
+-    // The last bucket scanned becomes the best as the scan ends, so the settle cycle lets
+-    // its block act before the choice.
++    // Register the block, so it follows the spill state a cycle late. The check cycle
++    // sets it for the choice, so D0 never picks the bucket in the cycle the spill
++    // chooses it.
+     always_ff @(posedge clk) begin
+         if (!rst_n) begin
+             blocked <= '0;
+@@ -230,14 +231,16 @@
          end
      end
  
 -    // Hold the best bucket from the settle cycle to the choice, and not through the
 -    // scan, because a hold through the scan idles the drain whenever that bucket is the
 -    // only one with records.
-+    // Hold the chosen bucket from the cycle after the choice, and only if D0 does not
-+    // pick it in the choice cycle, so that every hold belongs to an episode that moves
-+    // records. The take cycle then leaves a bucket that D0 picked.
++    // Hold the best bucket only for an episode that goes on, from the choice cycle.
++    // A bucket that D0 picks in the check cycle is not held and is busy at the choice.
      always_comb begin
          for (int bucket = 0; bucket < NUM_BUCKETS; bucket++) begin
              blocked_next[bucket] = 1'b0;
 -            if ((spill_state == SPILL_SETTLE || spill_state == SPILL_CHOOSE)
 -                && best_valid && best_bucket == BUCKET_BITS'(bucket)) begin
-+            if (spill_hold && best_bucket == BUCKET_BITS'(bucket) && !picked[bucket]) begin
++            if (spill_state == SPILL_CHECK && spill_go && best_bucket == BUCKET_BITS'(bucket)
++                && !picked[bucket]) begin
++                blocked_next[bucket] = 1'b1;
++            end
++            if (spill_state == SPILL_CHOOSE && blocked[bucket]) begin
                  blocked_next[bucket] = 1'b1;
              end
              if ((spill_state == SPILL_MEASURE || spill_state == SPILL_SIZE || spill_state == SPILL_ACTIVE)
-@@ -923,7 +924,14 @@
- 
-     // Twice the whole pages: a list keeps its last full page while its tail page is empty
-     assign scan_size = 9'(probe_available) + 9'(probe_head_offset) + 9'(probe_tail_offset) - 9'd2;
--    assign best_busy = (best_bucket < NUM_BUCKETS) & bucket_busy[best_bucket];
-+    // Judge the best bucket busy from registers: busy as the probe saw it a cycle
-+    // before, or queued since. The selector points at the best bucket from the settle
-+    // cycle on, and every batch passes the pick queue, so this covers bucket_busy.
-+    logic best_queued;
-+
-+    assign best_queued = (queue_valid[0] & (queue_bucket[0] == best_bucket))
-+        | (queue_valid[1] & (queue_bucket[1] == best_bucket));
-+    assign best_busy = probe_busy | best_queued;
+@@ -927,13 +930,20 @@
      assign scan_usable = probe_valid & ~probe_busy & ~scan_size[8] & (scan_size[7:1] != 7'd0)
          & (~best_valid | (scan_size > best_size));
  
-@@ -934,6 +942,16 @@
+-    // Free pages of the triggering lane at the choice
++    // Free pages of the triggering lane at the check
+     logic [7:0] scan_free;
+     logic       lane_recovered;
+ 
      assign scan_free = free_pages[8*scan_lane +: 8];
      assign lane_recovered = scan_free >= high_mark;
  
-+    // The settle cycle probes the best bucket again, so the choice sees whether D0
++    // The settle cycle probes the best bucket again, so the check sees whether D0
 +    // has meanwhile taken its whole pages
 +    logic best_whole;
-+    logic best_usable;
 +
 +    assign best_whole = ~scan_size[8] & (scan_size[7:1] != 7'd0);
-+    assign best_usable = best_valid & ~best_busy & best_whole;
-+    assign spill_hold = (((spill_state == SPILL_CHOOSE) & ~lane_recovered) | (spill_state == SPILL_TAKE))
-+        & best_usable;
++    assign spill_go = best_valid & ~best_busy & best_whole & ~lane_recovered;
 +
      // Sizing values of the chosen bucket
      logic [3:0][8:0] size_total;
      logic [3:0]      size_head_offset;
-@@ -988,22 +1006,25 @@
+@@ -988,27 +998,30 @@
                      if (probe_valid && probe_index == BUCKET_BITS'(NUM_BUCKETS - 1)) begin
                          spill_state <= SPILL_SETTLE;
                          probe_valid <= 1'b0;
@@ -85,38 +91,40 @@ The settle cycle now probes the best bucket again, so the choice goes on only wi
                      end
                  end
                  SPILL_SETTLE: begin
++                    spill_state <= SPILL_CHECK;
++                end
++                // Go on only with a whole page left in the lane and the lane still short,
++                // because holding a bucket that moves nothing would keep D0 off it
++                SPILL_CHECK: begin
                      spill_state <= SPILL_CHOOSE;
++                    best_valid <= spill_go;
++                    need_pages <= high_mark - scan_free;
                  end
 -                // Choose once the best bucket is blocked, so that D0 has stopped picking it.
-                 // End here if the drain has meanwhile brought the lane up to the high mark,
+-                // End here if the drain has meanwhile brought the lane up to the high mark,
 -                // because measuring a bucket that moves nothing would keep D0 off it.
-+                // and scan again if D0 has taken the best bucket's whole pages
++                // The bucket is held unless D0 picked it in the check cycle, and then busy
                  SPILL_CHOOSE: begin
                      scan_index <= '0;
                      best_valid <= 1'b0;
--                    if (best_valid && !best_busy) begin
-+                    if (best_usable) begin
-                         if (lane_recovered) begin
-                             spill_state <= SPILL_IDLE;
-                         end else begin
+                     if (best_valid && !best_busy) begin
+-                        if (lane_recovered) begin
+-                            spill_state <= SPILL_IDLE;
+-                        end else begin
 -                            spill_state <= SPILL_MEASURE;
-+                            spill_state <= SPILL_TAKE;
-+                            best_valid <= 1'b1;
-                             spill_bucket <= best_bucket;
-                             scan_index <= best_bucket;
-                             scan_lane <= 2'd0;
-@@ -1016,6 +1037,10 @@
-                         spill_state <= SPILL_IDLE;
-                     end
-                 end
-+                // Leave the bucket if D0 picked it in the choice cycle
-+                SPILL_TAKE: begin
-+                    spill_state <= best_usable ? SPILL_MEASURE : SPILL_IDLE;
-+                end
-                 // Measure one lane a cycle through the scan selector
-                 SPILL_MEASURE: begin
-                     probe_valid <= 1'b1;
-@@ -1046,9 +1071,6 @@
+-                            spill_bucket <= best_bucket;
+-                            scan_index <= best_bucket;
+-                            scan_lane <= 2'd0;
+-                            need_pages <= high_mark - scan_free;
+-                        end
++                        spill_state <= SPILL_MEASURE;
++                        spill_bucket <= best_bucket;
++                        scan_index <= best_bucket;
++                        scan_lane <= 2'd0;
+                     end else if (|low_lanes) begin
+                         spill_state <= SPILL_SCAN;
+                         scan_lane <= low_lane;
+@@ -1046,9 +1059,6 @@
                          spill_state <= SPILL_IDLE;
                      end
                  end
@@ -126,12 +134,14 @@ The settle cycle now probes the best bucket again, so the choice goes on only wi
              endcase
          end
      end
-@@ -1124,6 +1146,8 @@
+@@ -1124,6 +1134,10 @@
                  else $error("drain_scheduler: bucket %0d freed with records available", free_bucket);
              assert (!(spill_fire && spill_state != SPILL_ACTIVE))
                  else $error("drain_scheduler: spill beat outside an episode");
 +            assert (!(spill_state == SPILL_SIZE && size_records == '0))
 +                else $error("drain_scheduler: episode held bucket %0d and moves no record", spill_bucket);
++            assert (!(spill_state == SPILL_CHOOSE && (|blocked) != (best_valid && !best_busy)))
++                else $error("drain_scheduler: choice and hold of bucket %0d disagree", best_bucket);
              assert (sample_reserved <= 3'd3 && !(sample_land && (sample_full & sample_write) != '0))
                  else $error("drain_scheduler: sample beat lands on a full entry");
              assert (!(spill_land && (spill_full & spill_write) != '0))
