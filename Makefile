@@ -266,85 +266,69 @@ power-sources: $(RESULTS)/6_final.odb scripts/bump_sources.tcl
 	cp $(BUILD_DIR)/bumps/power_sources.toml signoff/power_sources.toml
 	cp $(BUILD_DIR)/bumps_sensor/power_sources.toml signoff/sensor_sources.toml
 
-# Sign-off: the flow to GDS from this checkout, then release 2.1's sign-off and
-# release 2.2's metal-only change with its sign-off, side by side. Each runs the
-# sign-off command, writes the hand-off views from its parasitics and runs the
-# project's own checks. Every check runs, and any failure fails the target.
+# Sign-off: release 2.1's flow and sign-off, and release 2.3's flow and sign-off,
+# side by side. Each runs the sign-off command, writes the hand-off views from its
+# parasitics and runs the project's own checks. Every check runs, and any failure
+# fails the target.
 SIGNOFF_CHECKS = views check-scan check-vt check-spares check-reset-x check-random-start check-floorplan \
   check-pins check-sensor-drop check-views clock-report
+RELEASE_CHECKS ?=
 
 # Extra sign-off options, such as --record after a change that moves the main
 # figures (then commit runs/signoff.csv)
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 7
 SIGNOFF_CONFIG ?= signoff/sample_queue.toml
+RELEASE ?= 2.1
 
-# The two halves leave the sensor views to the whole target, which writes them once
-.PHONY: signoff-2.1 signoff-2.2
+.PHONY: signoff-release signoff-2.1 signoff-2.3 final-2.3
 
-signoff: final sensor-views
+signoff:
+	mkdir -p $(BUILD_DIR)
 	failed=""; \
 	echo "signoff: 2.1 in the background, log $(BUILD_DIR)/signoff_2_1.log"; \
 	$(MAKE) --no-print-directory signoff-2.1 > $(BUILD_DIR)/signoff_2_1.log 2>&1 & release_2_1=$$!; \
-	$(MAKE) --no-print-directory signoff-2.2 || failed="2.2"; \
+	$(MAKE) --no-print-directory signoff-2.3 || failed="2.3"; \
 	wait $$release_2_1 || failed="$$failed 2.1"; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|signoff:)' $(BUILD_DIR)/signoff_2_1.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
-	echo "signoff: 2.1 and 2.2 passed"
+	echo "signoff: 2.1 and 2.3 passed"
 
-signoff-2.1: final
+# One release in the build folder that the settings name: flow, the sensor views
+# that the sign-off compares with the committed ones, sign-off, views and own checks
+signoff-release: final sensor-views
 	failed=""; \
 	$(MAKE) --no-print-directory sensor-ir > $(BUILD_DIR)/sensor_ir.log 2>&1 & sensor_ir=$$!; \
-	signoff run signoff/sample_queue.toml -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
 	  --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="sign-off"; \
 	wait $$sensor_ir || failed="$$failed sensor-ir"; \
 	tail -n 4 $(BUILD_DIR)/sensor_ir.log; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  echo "signoff: 2.1: make $$check"; \
+	for check in $(SIGNOFF_CHECKS) $(RELEASE_CHECKS); do \
+	  echo "signoff: $(RELEASE): make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: 2.1 failed:$$failed"; exit 1; fi; \
-	echo "signoff: 2.1 passed"
+	if [ -n "$$failed" ]; then echo "signoff: $(RELEASE) failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(RELEASE) passed"
 
-# Release 2.2: the fixed copy, the metal-only change on 2.1's routed layout, its
-# sign-off and views, and the own checks on its database, each in folders of its
-# own. The own checks take the change's results through these settings.
-METAL_SIGNOFF_OUT = $(BUILD_DIR)/signoff_metal
-METAL_SENSOR_IR = $(BUILD_DIR)/sensor_ir_metal
-METAL_CHECK_SETTINGS = RESULTS=$(METAL_RESULTS) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) VIEWS=$(METAL_VIEWS) \
-  SIGNOFF_CONFIG=$(METAL_SIGNOFF_CONFIG) SENSOR_IR_CONFIG=$(METAL_SENSOR_IR)/sample_queue.toml \
-  SENSOR_IR_OUT=$(METAL_SENSOR_IR)/signoff CHECKS_DIR=$(PROJECT_DIR)/build/checks_metal \
-  CLOCK_REPORT_DIR=$(BUILD_DIR)/clock_trees_metal VIEW_CHECK_DIR=$(BUILD_DIR)/view_check_metal \
-  CHECK_DESIGN_JSON=$(ECO_FIXED)/design.json FLOW_ARGS=FLOW_VARIANT=metal
-METAL_OWN_CHECKS = check-scan check-vt check-spares check-reset-x check-random-start check-floorplan \
-  check-pins check-sensor-drop clock-report
+signoff-2.1:
+	$(MAKE) --no-print-directory signoff-release
 
-# The view check reads the change's views with 2.1's results left in place,
-# because with the results pointed at the change, make would take the release's
-# stage rules for the change's final files and rebuild the layout there.
-METAL_VIEW_CHECK_SETTINGS = VIEWS=$(METAL_VIEWS) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) METAL_SLACK_OUT=$(METAL_SIGNOFF_OUT) \
-  VIEW_CHECK_DIR=$(BUILD_DIR)/view_check_metal FLOW_ARGS=FLOW_VARIANT=metal
+# Release 2.3: the fixed copy (make eco-fixed) laid out anew in a build folder of its
+# own, with 2.1's floorplan, pins and outline, and signed off with its own
+# configuration. Its own checks add the bench at the seeds that failed on 2.1's
+# RTL, the late-throttle fault and the slack between the core and AXI domains.
+RELEASE_2_3_BUILD = $(PROJECT_DIR)/build/flow_2_3
+RELEASE_2_3_SETTINGS = RELEASE=2.3 BUILD_DIR=$(RELEASE_2_3_BUILD) DESIGN_JSON=$(ECO_FIXED)/design.json \
+  CHECK_DESIGN_JSON=$(ECO_FIXED)/design.json SIGNOFF_CONFIG=signoff/sample_queue_2_3.toml \
+  CHECKS_DIR=$(PROJECT_DIR)/build/checks_2_3 RELEASE_CHECKS="bench-seeds check-throttle-late cross-domain-slack"
 
-signoff-2.2: final
+final-2.3:
 	$(MAKE) --no-print-directory eco-fixed
-	$(MAKE) --no-print-directory metal-final metal-reference
-	failed=""; \
-	$(MAKE) --no-print-directory sensor-ir $(METAL_CHECK_SETTINGS) > $(BUILD_DIR)/sensor_ir_metal.log 2>&1 & sensor_ir=$$!; \
-	signoff run $(METAL_SIGNOFF_CONFIG) -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
-	  --out $(METAL_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="sign-off"; \
-	wait $$sensor_ir || failed="$$failed sensor-ir"; \
-	tail -n 4 $(BUILD_DIR)/sensor_ir_metal.log; \
-	$(MAKE) --no-print-directory metal-views METAL_SLACK_OUT=$(METAL_SIGNOFF_OUT) || failed="$$failed metal-views"; \
-	for check in $(METAL_OWN_CHECKS); do \
-	  echo "signoff: 2.2: make $$check"; \
-	  $(MAKE) --no-print-directory $$check $(METAL_CHECK_SETTINGS) || failed="$$failed $$check"; \
-	done; \
-	echo "signoff: 2.2: make check-views"; \
-	$(MAKE) --no-print-directory check-views $(METAL_VIEW_CHECK_SETTINGS) || failed="$$failed check-views"; \
-	echo "signoff: 2.2: make bench-seeds"; \
-	$(MAKE) --no-print-directory bench-seeds || failed="$$failed bench-seeds"; \
-	if [ -n "$$failed" ]; then echo "signoff: 2.2 failed:$$failed"; exit 1; fi; \
-	echo "signoff: 2.2 passed"
+	$(MAKE) --no-print-directory final $(RELEASE_2_3_SETTINGS)
+
+signoff-2.3:
+	$(MAKE) --no-print-directory eco-fixed
+	$(MAKE) --no-print-directory signoff-release $(RELEASE_2_3_SETTINGS)
 
 # Fresh synthesis and an unplaced DEF of its netlist. Sign-off's crossing faults
 # run this in their own copy of the build, with NETLIST_DEF naming the final DEF
@@ -372,7 +356,7 @@ FLOORPLAN_CHECK = $(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.
 
 .PHONY: check-scan check-vt check-spares check-spares-placed check-reset-x check-random-start check-floorplan check-floorplan-placed \
   clock-report bench-1ghz bench-seeds check-pins check-pins-placed pin-reference check-sensor-drop check-views check-self-test function-checks \
-  early picture ci-equivalence mutant-proofs function-checks-2.2
+  early picture ci-equivalence mutant-proofs function-checks-2.3
 
 check-scan:
 	python3 scripts/scan_shift_tb.py $(FINAL_NETLIST) --synchronizers $(SCAN_SYNCHRONIZERS) --work $(CHECKS_DIR)/scan
@@ -433,6 +417,17 @@ clock-report: scripts/clock_trees.tcl
 	done
 	cat $(CLOCK_REPORT_DIR)/func.txt $(CLOCK_REPORT_DIR)/shift.txt > $(CLOCK_REPORT_DIR)/clock_trees.txt
 
+# Worst slack between clk_core and clk_axi at both corners on the sign-off's
+# parasitics, and the skew between the two clock pins that it allows
+CROSS_DOMAIN_REPORT = $(BUILD_DIR)/cross_domain_slack.txt
+
+.PHONY: cross-domain-slack
+
+cross-domain-slack: scripts/cross_domain_slack.tcl $(SIGNOFF_SLOW_SPEF)
+	$(FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/cross_domain_slack.tcl RUN_LOG_NAME_STEM=7_cross_domain \
+	  CROSS_SDC=$(PROJECT_DIR)/constraints/func.sdc CROSS_SPEF=$(SIGNOFF_SLOW_SPEF) CROSS_REPORT=$(CROSS_DOMAIN_REPORT)
+	cat $(CROSS_DOMAIN_REPORT)
+
 # The bench of 2.0 at the 1.0 GHz grade's clocks (1.0, 2.0 and 10.0 ns), through the
 # sign-off's bench check, from a copy of the design description with those periods
 BENCH_1GHZ_DIR = $(BUILD_DIR)/bench_1ghz
@@ -448,7 +443,7 @@ bench-1ghz:
 
 # Bench models of a patched copy: the sign-off's coverage build of the bench
 # (line0) and of the probes bench (line1), made by its coverage check on the
-# release 2.2 configuration pointed at the copy. The check's own verdict does not
+# release 2.3 configuration pointed at the copy. The check's own verdict does not
 # matter here, because the models are only used for the runs that follow.
 BENCH_MODEL_COPY ?= $(ECO_FIXED)
 BENCH_MODEL_OUT ?= build/signoff/bench_model_fixed
@@ -458,7 +453,7 @@ PROBES_MODEL = $(BENCH_MODEL_OUT)/coverage/line1/obj/bench
 .PHONY: bench-model bench-seeds bench-seeds-2.1 bench-sweep-ci bench-sweep-held-out
 
 bench-model:
-	signoff run $(METAL_SIGNOFF_CONFIG) -D eco=$(BENCH_MODEL_COPY) --only coverage \
+	signoff run signoff/sample_queue_2_3.toml -D eco=$(BENCH_MODEL_COPY) --only coverage \
 	  --out $(BENCH_MODEL_OUT) -j $(NUM_CORES) || true
 	test -x $(BENCH_MODEL)
 	test -x $(PROBES_MODEL)
@@ -610,10 +605,10 @@ check-self-test: $(BUILD_DIR)/placed.def
 mutant-proofs:
 	python3 scripts/mutant_proof.py --jobs 3 --work $(PROJECT_DIR)/build/mutant_proofs
 
-# Release 2.2's design description and bench on the fixed copy
-function-checks-2.2:
+# Release 2.3's design description and bench on the fixed copy
+function-checks-2.3:
 	$(MAKE) --no-print-directory eco-fixed
-	signoff run $(METAL_SIGNOFF_CONFIG) --only design,bench --out build/signoff/ci_function_2_2 -j $(NUM_CORES)
+	signoff run signoff/sample_queue_2_3.toml --only design,bench --out build/signoff/ci_function_2_3 -j $(NUM_CORES)
 
 # Sign-off checks of the sources: lock, design description, bench, coverage and mutants
 function-checks:
@@ -633,11 +628,11 @@ picture: $(PICTURE)
 	cp $(PICTURE) doc/layout_2_1.png
 	cp $(SPARE_PICTURE) doc/spares_2_1.png
 
-# Continuous integration: the source checks of 2.1 and of 2.2's fixed copy, a short
+# Continuous integration: the source checks of 2.1 and of 2.3's fixed copy, a short
 # seeded sweep of the fixed copy, the flow through global placement with its
 # checks, the proofs, the early sign-off, and the floorplan, pin, spare and scan
 # checks
-ci: function-checks function-checks-2.2 bench-sweep-ci place ci-equivalence early check-floorplan-placed \
+ci: function-checks function-checks-2.3 bench-sweep-ci place ci-equivalence early check-floorplan-placed \
   check-pins-placed check-spares-placed check-reset-x check-random-start check-self-test
 
 # A failed proof lets CI pass only while it stands as an open item in tb/pending
@@ -652,7 +647,7 @@ clean:
 # Metal-only change on a copy of the routed layout
 include flow/metal.mk
 
-# Patched copies of the RTL and bench for release 2.2, whose changes are patches
+# Patched copies of the RTL and bench for the releases after 2.1, whose changes are patches
 # in eco/. The first copy is 2.1's RTL under the bench whose models draw from
 # generators of their own. The second is the fixed RTL under the whole patched
 # bench, with one more patch given by ECO_FAULT for a planted fault.

@@ -1,54 +1,29 @@
-# Sample queue sign-off configuration of release 2.2, the metal-only change on 2.1's routed layout
+# Sample queue sign-off configuration of release 2.3, a new layout of the fixed RTL on 2.1's floorplan
 include = ["signoff/sample_queue.limits.toml", "signoff/power_sources.toml"]
-name = "sample_queue-metal"
+name = "sample_queue-2.3"
 design = "$eco/design.json"
 patience = 3
 
 # The AXI clock is the core clock divided by two, with aligned rising edges
 related_clocks = [["clk_core", "clk_axi"]]
 
-# The build folder, and the patched copy of the RTL and bench that the change
-# implements (make eco-fixed); make passes its own with -D build=...
+# The build folder of the release, the patched copy of the RTL and bench that it
+# implements (make eco-fixed), and the build folder of release 2.1, whose pins and
+# outline it keeps; make passes its own with -D build=...
 [vars]
-build = "build/flow"
+build = "build/flow_2_3"
 eco = "build/eco/fixed"
+base = "build/flow"
 
-# The change's netlist is compared with a reference that keeps the release's
-# synthesized netlist where the RTL did not change, with the change's gates on
-# the same spares (make metal-reference), and with the fixed RTL by the rtl check.
 [files]
-synth = "$build/metal/reference.v"
-def = "$build/results/asap7/sample_queue/metal/6_final.def"
-gds = "$build/results/asap7/sample_queue/metal/6_final.gds"
+synth = "$build/synth/sample_queue.v"
+def = "$build/results/asap7/sample_queue/base/6_final.def"
+gds = "$build/results/asap7/sample_queue/base/6_final.gds"
 
-# Only the metal layers may change. Every cell, fill included, stays where the
-# release placed it, and the pins and the outline stay the release's.
+# The pins, their order and the outline stay those of release 2.1 (and 2.2).
 [frozen]
-start = "$build/results/asap7/sample_queue/base/6_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-
-# A metal-only change adds, removes, resizes and moves no cell.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The change reroutes the nets whose pins it moves or creates, and the tie nets of
-# the spares it takes, 110 as the frozen check counts them (run 89).
-[[goal]]
-figure = "nets_rerouted"
-max = 110
+start = "$base/results/asap7/sample_queue/base/6_final.def"
+keep = ["pins", "pin_order", "outline"]
 
 # Modes
 [[mode]]
@@ -90,6 +65,11 @@ reason = "address bits 1:0 are ignored, as the interface document states, becaus
 scheme = "synchroniser"
 from = ["u_sensor_interface.code_request", "u_sensor_interface.code_ack", "u_sensor_interface.control_request", "u_sensor_interface.control_ack", "u_sensor_interface.word_wanted"]
 reason = "requests and acknowledges of the four-phase handshakes, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n", "rst_sensor_n"]
+reason = "raw resets, asynchronous to every clock, each reaching only its own domain's three-flop synchronizer and the test-mode bypass behind it"
 
 [[crossing]]
 scheme = "reset"
@@ -194,12 +174,12 @@ fails = "bench"
 says = "RECORDS_IN read"
 
 # The crossing fault needs no layout, so its copy is synthesized again and the
-# unplaced netlist replaces the change's final DEF there. The options of an
+# unplaced netlist replaces the release's final DEF there. The options of an
 # outer make are cleared, because a BUILD_DIR among them would send the copy's
 # synthesis into the real build folder.
 [[fault]]
 name = "code_request_one_flop"
-build = "env -u MAKEFLAGS -u MFLAGS make eco-fixed ECO_FAULT=eco/faults/code_request_one_flop.patch && env -u MAKEFLAGS -u MFLAGS make netlist-def NUM_CORES=1 DESIGN_JSON=build/eco/fixed/design.json NETLIST_DEF=build/flow/results/asap7/sample_queue/metal/6_final.def"
+build = "env -u MAKEFLAGS -u MFLAGS make eco-fixed ECO_FAULT=eco/faults/code_request_one_flop.patch && env -u MAKEFLAGS -u MFLAGS make netlist-def NUM_CORES=1 DESIGN_JSON=build/eco/fixed/design.json NETLIST_DEF=build/flow_2_3/results/asap7/sample_queue/base/6_final.def"
 fails = "crossings:synchroniser/u_sensor_interface.code_request"
 
 # Sensor views against a fresh run of their generator (make sensor-views)
