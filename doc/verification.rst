@@ -14,12 +14,14 @@ holds and the refill and ingest beats taken together in ``spill``, and the
 slot credits of tiles whose last beats wait in ``backpressure``. You can also start each alone with ``+test=backlog``,
 ``+test=close_key``, ``+test=link_buffer`` or ``+test=spill_whole``.
 
-This document describes the verification of release 2.0 at 1.1 GHz. The
-bench in ``tb/``, all but the probes file, is locked for 2.0 together with the
-specification's limits. It holds the throttle's hysteresis, the release field
-of ``TEMP_LIMIT``, the sensor clock's own period, the reset minimums of the
-run's clocks and the directed cases of the speed grade. Releases 1.0 and 1.1
-are verified at their release commit with the bench as it stood there.
+This document describes the verification of release 2.3 at 1.1 GHz. The
+bench in ``tb/``, all but the probes file, is locked as it stands for release
+2.0, together with the specification's limits. It holds the throttle's
+hysteresis, the release field of ``TEMP_LIMIT``, the sensor clock's own
+period, the reset minimums of the run's clocks and the directed cases of the
+speed grade. Releases 2.2 and 2.3 run it with the patches listed under Bench
+patches. Releases 1.0 and 1.1 are verified at their release commit with the
+bench as it stood there.
 
 Running the bench
 -----------------
@@ -117,8 +119,9 @@ append order. At each ``clk_core`` edge it checks the following.
   ``smp_*`` or ``spill_*``, on its own lane and with its fields unchanged.
   Each one that leaves is the oldest of its texture and lane. A refill beat
   accepted in the same cycle as an ingest beat is taken as appended first.
-- Sample beats have at least one lane, at most two while throttled, and the
-  tag sequence of the beat count since the core reset. In the ``throttle``
+- Sample beats have at least one lane, at most two if read while throttled
+  (see Two-lane check below), and the tag sequence of the beat count since
+  the core reset. In the ``throttle``
   run, no lane rejoins a batch while the model holds the throttle released,
   because an unthrottled beat carries every lane that the batch still
   holds. The first four beats after the throttle settles are skipped, since
@@ -190,17 +193,54 @@ which it arrives, before the register read that sees it.
 
 No other gap is allowed. In particular there is none for the cycles after
 ``smp_ready`` rises, for a batch that crosses a page, or between two batches
-of one bucket, nor for a spill episode that moves no record. Releases 1.0 and
-1.1 have such a gap. An episode that starts on a lane below the low mark,
-which has refilled above the high mark by the time the bucket is chosen, still
-measures the bucket and holds it away from D0 for about six cycles, and the
-drain can idle for up to five. The ``backpressure`` run at 0.909 ns meets it
-on release 1.1 and fails (run 58). Release 2.0 ends such an episode at its
-choice, and the run passes (run 67). The first three idle cycles of a run are
-reported as ``BENCH FAIL`` lines with the cycle, the phase, how long
-``smp_ready`` has been high, whether a batch was open and the oldest waiting
-record. Up to 17 more are printed as ``idle:`` lines, and a run with more than
-three fails once more with the total.
+of one bucket, nor for a spill episode that holds a bucket from D0 and moves
+no record. The last phases of ``spill`` and ``backpressure`` make such
+episodes on purpose, with the held bucket the only one that has records due
+(bench patch ``80_spill_hold_idle``). Every release before 2.3 has a gap of
+this kind, and the check fails on each: on 1.1 in ``backpressure`` (run 58),
+on 2.1 at the ``backpressure`` seeds of Known failures, and on 2.2 in those
+two phases. The fixed RTL also asserts that an episode that reaches sizing
+moves at least one record, and that at the choice the hold agrees with the
+choice.
+
+The first three idle cycles of a run are reported as ``BENCH FAIL`` lines
+with the cycle, the phase, how long ``smp_ready`` has been high, whether a
+batch was open and the oldest waiting record. Up to 17 more are printed as
+``idle:`` lines, and a run with more than three fails once more with the
+total.
+
+Two-lane check
+~~~~~~~~~~~~~~
+
+While the block is throttled the drain reads beats of at most two lanes. A
+beat read before the throttle came on can still be offered with more, because
+an offered beat holds until it transfers (interface, Sample out). The ports
+do not show when a beat was read, so the model keeps an upper bound of the
+sample output stage's occupancy from ``smp_valid`` and ``smp_ready``, by the
+rule of the specification's Output stages section: at most three beats are
+read and not yet sent, and a beat is read only while fewer than three are.
+Only the beats in the stage in the cycle after the throttle's edge may carry
+more than two lanes. With ``smp_ready`` high that is exactly one beat. Behind
+a stalled head it is every queued beat read before the change, up to three.
+
+The edge is known to the cycle at a ``TEMP_LIMIT`` write response while the
+sensor codes have stood still since the last settle. It is the edge after the
+one at which ``axi_bvalid`` rises, or one edge later where the write moves
+``release`` to or from 0 (interface, Thermal throttle). A change made by a
+sensor code cannot be placed to the cycle, because the interface allows one
+more edge where the synchronizer resolves late. For such a change the check
+starts where the test marks the throttle and exempts only the beats that the
+stage can hold at that point. Bench patch ``70_throttle_queued_beats``
+holds this rule.
+
+``make check-throttle-late`` shows the check failing on a bad design. It
+builds the fixed copy with
+``tests/cases/throttle_late/drain_applies_throttle_late.patch`` applied last,
+in which the drain reads the throttle through one more register, and passes
+only if the ``throttle`` run fails the two-lane check at each of the seeds 1,
+90,001, 90,002 and 90,003. With
+``THROTTLE_LATE_PATCH=`` the copy is the fixed copy itself, and the target
+fails.
 
 Probes
 ~~~~~~
@@ -590,6 +630,13 @@ not show the state they depend on.
   Other runs enable the sensor and write ``TEMP_LIMIT`` without marking the
   throttle as possible, so their model may hold it released while the
   block is throttled.
+- Only the ``throttle`` run catches a drain that applies the throttle a
+  cycle late (the fault of ``make check-throttle-late``). It changes the
+  throttle by ``TEMP_LIMIT`` writes with the drain streaming, which fix the
+  edge to the cycle. The other runs that throttle do so by sensor codes,
+  whose edge the bench cannot place to the cycle, so the two-lane check
+  there exempts every beat that the stage can hold and they pass with the
+  fault.
 
 Planted faults
 --------------
@@ -599,7 +646,10 @@ the project, and passes only if the check that the fault's entry names passes
 on the clean design and fails on the copy. The patches are kept in
 ``tests/cases/faults/`` and apply to release 2.0's RTL. The ingest faults and
 the late credit were rebased onto the port registers that load from
-registered state and onto the two-entry tile output.
+registered state and onto the two-entry tile output. Release 2.3's
+configuration plants the same eight faults from ``eco/faults/``, rebased onto
+the fixed RTL, each in a fixed copy made again with the fault's patch applied
+last.
 
 .. list-table::
    :header-rows: 1
@@ -658,7 +708,7 @@ registered state and onto the two-entry tile output.
 
 On the two-entry tile output the late-credit fault fails every run of the
 bench, each with the credit two cycles after the last beat. The sign-off's
-fault check on release 2.0 runs with its sign-off, which is pending.
+fault check runs in the sign-off of each release.
 
 The link write buffer is reached by nine of the twelve runs. The table gives
 the counts of the link-buffer probe (see Probes), summed over the four
@@ -696,16 +746,16 @@ A crossing needs no layout, so the crossing fault synthesizes its copy again
 and writes the unplaced netlist as that copy's final DEF (``make
 netlist-def``).
 
-Release 2.2's bench
--------------------
+Bench patches
+-------------
 
-The bench of ``tb/`` is locked, so release 2.2's changes to it are patches in
-``eco/bench``. ``make eco-fixed`` copies ``rtl/`` and ``tb/`` into
-``build/eco/fixed``, applies the bench patches and then the RTL fixes of
+The bench of ``tb/`` is locked, so the bench changes of releases 2.2 and 2.3
+are patches in ``eco/bench``. ``make eco-fixed`` copies ``rtl/`` and ``tb/``
+into ``build/eco/fixed``, applies the bench patches and then the RTL fixes of
 ``eco/rtl``, and writes a design description that points at the copy. The
-sign-off configuration of release 2.2 runs its bench, coverage, mutants and
-faults on that copy. ``make eco-bench-2.1`` makes the copy of 2.1's RTL under
-the first patch alone.
+sign-off configuration of release 2.3 (``signoff/sample_queue_2_3.toml``)
+runs its bench, coverage, mutants and faults on that copy. ``make
+eco-bench-2.1`` makes the copy of 2.1's RTL under the first patch alone.
 
 .. list-table::
    :header-rows: 1
@@ -749,12 +799,28 @@ the first patch alone.
    * - ``61_id_revision``
      - ``ID`` reads 0x5351_0002 in the ``registers``, ``reset_axi`` and
        ``reset_min`` runs.
+   * - ``70_throttle_queued_beats``
+     - The two-lane check while throttled exempts only the beats read before
+       the throttle changed, judged by read time from a bound of the sample
+       output stage (see Two-lane check).
+   * - ``80_spill_hold_idle``
+     - Directed spill episodes that hold the only bucket with records due,
+       each the last phase of a run. In ``spill``, with marks 126 and 127,
+       the episode measures and sizes a bucket whose whole pages the drain
+       took during the scan (3 rounds of 4 release cycles). In
+       ``backpressure`` the same trial without the record of texture
+       ``e802`` lets the choice end the episode, because the lane is back at
+       the high mark or the bucket is busy (2 rounds of 6 release cycles).
+       The idle check is unchanged.
 
-The two model changes are the only checks that changed, each where its run
-showed it wrong against the cited section. On 2.1's RTL the probes of
+The model changes of ``30_spill_new_bucket_head``, ``30_spill_watch_window``
+and ``70_throttle_queued_beats`` are the only checks that changed, each where
+a run showed it wrong against the cited section. On 2.1's RTL the probes of
 ``30_spill_race_check`` and ``40_scan_hold_check`` fail and the ``throttle``
-and ``registers`` runs fail at the new cases and the new ``ID``; on the fixed
-RTL every run passes.
+and ``registers`` runs fail at the new cases and the new ``ID``. On 2.2's RTL
+(RTL patches 10, 20, 40 and 41) the phases of ``80_spill_hold_idle`` fail the
+idle check. On the fixed RTL every one of these passes (see What was run on
+2.3).
 
 With the first patch, port traces of seeds 2 to 101 of all 16 runs (1,600
 runs) were equal between the plain build and the coverage build of the
@@ -815,18 +881,17 @@ Run 83's failing runs fall into the same groups, and a plain build of that
 sweep failed one more model check (``spill`` 111), which
 ``eco/bench/30_spill_watch_window`` corrects. ``make bench-seeds-2.1`` runs
 the 20 runs of run 87 on 2.1's RTL with the repeatable bench, where all 20
-fail, and ``make bench-seeds`` runs them on the fixed copy, where all pass.
-Release 2.1 keeps the faults of the design. Its errata are listed in the
-integration notes.
+fail, and ``make bench-seeds`` runs them on the fixed copy. Release 2.1
+keeps the faults of the design. Its errata are listed in the integration
+notes.
 
 Held-out seeds
 --------------
 
-The seeds of the final sweep are fixed here, ahead of any change of the RTL
-that corrects the known failures, and no run uses them until the RTL that the
-metal-only change implements is final. Every seed of run 83 and of any sweep
-made while the faults are diagnosed lies below 100,000, so the two sets never
-meet.
+The held-out seeds were fixed before any change of the RTL that corrects the
+known failures, above every seed of run 83 and of the sweeps made while the
+faults were diagnosed, which all lie below 100,000. ``make
+bench-sweep-held-out`` runs them on the probes bench of the fixed copy.
 
 .. list-table::
    :header-rows: 1
@@ -848,12 +913,10 @@ meet.
 A fault that run 83 saw once in 684 ``spill`` seeds is expected three times
 in 2,100, and is missed with a chance of about 5%.
 
-The sweep ran once, as run 90, on the RTL of the metal-only change, and
-failed 2 of its 22,600 runs. ``backpressure`` 1,000,660 idles ``smp_*`` for
-one cycle after a choice that ends its episode, which stands as an erratum
-of release 2.2 (integration notes). ``reset_core`` 1,000,781 was a fault of
-the reference model's two-lane check while throttled, corrected afterwards
-by ``eco/bench/70_throttle_queued_beats``.
+The sweep ran once, on release 2.2's RTL (run 90), and failed 2 of its 22,600
+runs: ``backpressure`` 1,000,660 on one idle cycle after a spill choice that
+ends its episode, an erratum of 2.2, and ``reset_core`` 1,000,781 on a fault
+of the model's two-lane check while throttled.
 
 Mutant proofs
 -------------
@@ -1005,11 +1068,15 @@ Own checks
 ----------
 
 The project's own scripts cover what the sign-off command does not measure,
-and each fails on a miss. ``make check-self-test`` in CI shows the scan, Vt,
-view, reset X, random-start, sensor-drop, pin and spare checks failing on bad
-inputs of their own. The spare check's bad input is the placed DEF with the
+and each fails on a miss. ``make signoff`` runs them on release 2.1 and on
+release 2.3, each on its own layout. ``make check-self-test`` in CI shows the
+scan, Vt, view, reset X, random-start, sensor-drop, pin and spare checks
+failing on bad inputs of their own. The spare check's bad input is the placed DEF with the
 grid cluster nearest the core's middle left out, and the floorplan check's
 is the placed design with four spares broken (``tests/cases/spares_broken``).
+``python3 scripts/check_sensor_view.py --self-test`` shows the sensor view
+check failing on a folder without the stimulus package, and
+``check-throttle-late`` fails on the fixed copy alone (see Two-lane check).
 
 .. list-table::
    :header-rows: 1
@@ -1059,14 +1126,60 @@ is the placed design with four spares broken (``tests/cases/spares_broken``).
      - ``make signoff``, and on the placed design in CI
        (``check-spares-placed``)
    * - ``check-views``
-     - the LEF abstract against the layout, and the Liberty views in a top
-       that holds the block alone against the flat layout at each corner
+     - the LEF abstract against the layout, the sensor folder (below), and
+       the Liberty views in a top that holds the block alone against the
+       flat layout at each corner
      - ``make signoff``
+   * - ``check-sensor-view``
+     - the views' ``sensor/`` folder holds the sensor's LEF, Liberty views,
+       ``thermal_droop_sensor.v`` and ``sensor_stimulus_pkg.sv``, and
+       Verilator compiles the folder alone under a top with one sensor
+     - ``make signoff``, within ``check-views``
    * - ``clock-report``
      - insertion delay and skew of every clock at both corners in ``func``
        and ``shift`` mode, from the final layout with its extracted wires,
        failing where a clock has no timed register or no skew report
      - ``make signoff``
+   * - ``bench-seeds``
+     - the 20 runs of ``tests/cases/bench_seeds/failing_runs_2_1.txt`` on the
+       fixed copy, failing if any run fails
+     - ``make signoff`` (2.3)
+   * - ``check-throttle-late``
+     - the ``throttle`` run at four seeds on the fixed copy with a drain
+       that applies the throttle a cycle late, failing unless every run
+       fails the two-lane check (see Two-lane check)
+     - ``make signoff`` (2.3)
+
+What was run on 2.3
+-------------------
+
+The checks below ran on the fixed copy, which holds the RTL patches 10, 20,
+40, 41 and 50 and every bench patch, unless 2.2's RTL is named.
+
+The phases of ``80_spill_hold_idle`` pass with no idle cycle. With them
+``spill`` ends at 22,302 cycles (about 20,186 without its last phase) and
+``backpressure`` at 10,174, and the twelve plain runs take 10.6 s of the 40 s
+allowed. On 2.2's RTL under every bench patch the same phases fail the idle
+check. ``spill`` fails first with ``smp: no beat in cycle 20048`` and idles
+84 cycles in all, 7 a trial, and ``backpressure`` fails first at cycle 7978
+and idles 12, one a trial. There all 48 runs of the two on the probes bench
+at seeds 1 to 24 fail, and all 10 on the plain bench at seeds 2 to 6.
+
+``make check-throttle-late`` passed, with the two-lane check failing the
+``throttle`` run at 4 of its 4 seeds. With ``THROTTLE_LATE_PATCH=`` it
+failed, with 0 of 4. With the two-lane check of release 2.2, or with that of
+``tb/`` alone, the late copy passes all twelve sign-off runs. ``reset_core``
+at seed 1,000,781 passes under the check of release 2.3.
+
+``make bench-sweep-ci`` passed 192 of 192 runs, and the probe of
+``30_spill_race_check`` passes on the fixed copy. A sweep of all sixteen runs
+at the fresh seeds 3,000,001 to 3,000,131 on the probes bench passed 2,093 of
+2,093 runs (stopped there, with four runs cut short, to free the cores for
+the sign-off). ``python3
+scripts/check_sensor_view.py --self-test`` passed. The folder without the
+stimulus package failed, with the file missing and Verilator's
+``Package/class for ':: reference' not found``, and the complete folder
+passed. The held-out sweep was not run on the RTL of 2.3.
 
 What was run on 2.2
 -------------------
