@@ -16,6 +16,23 @@ sample_queue,setup_slack_ns,0.03048
 sample_queue,synth_cells,47884
 sample_queue,timed_endpoints,47862
 sample_queue,wire_length_um,492773
+sample_queue-2.3,bench_backlog_samples_per_cycle,4
+sample_queue-2.3,bench_drain_samples_per_cycle,4
+sample_queue-2.3,bench_ingest_records_per_cycle,4
+sample_queue-2.3,bench_latency_cycles,8
+sample_queue-2.3,cell_area_um2,8960.26
+sample_queue-2.3,core_area_um2,25363
+sample_queue-2.3,die_area_um2,28080.6
+sample_queue-2.3,excepted_endpoints,130
+sample_queue-2.3,exceptions,9
+sample_queue-2.3,hold_slack_ns,0.013131
+sample_queue-2.3,max_delays_ns,0.909
+sample_queue-2.3,period_ns,0.909
+sample_queue-2.3,power_mw,95.3755
+sample_queue-2.3,setup_slack_ns,0.023275
+sample_queue-2.3,synth_cells,48214
+sample_queue-2.3,timed_endpoints,47866
+sample_queue-2.3,wire_length_um,493278
 sample_queue-eco,bench_backlog_samples_per_cycle,4
 sample_queue-eco,bench_drain_samples_per_cycle,4
 sample_queue-eco,bench_ingest_records_per_cycle,4
