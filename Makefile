@@ -281,6 +281,13 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_CONFIG ?= signoff/sample_queue.toml
 RELEASE ?= 2.1
 
+# Make exports the settings given on its command line, such as BUILD_DIR, to the
+# commands of its recipes. The sign-off's faults run make in copies of the
+# project, where an inherited BUILD_DIR would send a fault's synthesis into the
+# real build folder, so the sign-off runs without them.
+SIGNOFF_ENV = env -u BUILD_DIR -u DESIGN_JSON -u CHECK_DESIGN_JSON -u SIGNOFF_CONFIG -u CHECKS_DIR \
+  -u RELEASE -u RELEASE_CHECKS
+
 .PHONY: signoff-release signoff-2.1 signoff-2.3 final-2.3
 
 signoff:
@@ -299,7 +306,7 @@ signoff:
 signoff-release: final sensor-views
 	failed=""; \
 	$(MAKE) --no-print-directory sensor-ir > $(BUILD_DIR)/sensor_ir.log 2>&1 & sensor_ir=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
+	$(SIGNOFF_ENV) signoff run $(SIGNOFF_CONFIG) -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
 	  --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="sign-off"; \
 	wait $$sensor_ir || failed="$$failed sensor-ir"; \
 	tail -n 4 $(BUILD_DIR)/sensor_ir.log; \
@@ -564,7 +571,7 @@ sensor-ir:
 	mkdir -p $(dir $(SENSOR_IR_CONFIG))
 	sed 's#"signoff/power_sources.toml"#"signoff/sensor_sources.toml"#' $(SIGNOFF_CONFIG) > $(SENSOR_IR_CONFIG)
 	grep -q signoff/sensor_sources.toml $(SENSOR_IR_CONFIG)
-	signoff run $(SENSOR_IR_CONFIG) -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
+	$(SIGNOFF_ENV) signoff run $(SENSOR_IR_CONFIG) -D build=$(patsubst $(PROJECT_DIR)/%,%,$(BUILD_DIR)) \
 	  --only ir --out $(SENSOR_IR_OUT) -j 2
 
 # Judge the sensor's pins at the rails' worst offsets, from the sign-off run, and at
