@@ -293,6 +293,10 @@ SIGNOFF_ENV = env -u BUILD_DIR -u DESIGN_JSON -u CHECK_DESIGN_JSON -u SIGNOFF_CO
 signoff:
 	mkdir -p $(BUILD_DIR)
 	failed=""; \
+	$(MAKE) --no-print-directory final > $(BUILD_DIR)/final_2_1.log 2>&1 & final_2_1=$$!; \
+	$(MAKE) --no-print-directory final-2.3 || failed="2.3"; \
+	wait $$final_2_1 || failed="$$failed 2.1"; \
+	if [ -n "$$failed" ]; then tail -n 20 $(BUILD_DIR)/final_2_1.log; echo "signoff: flow failed: $$failed"; exit 1; fi; \
 	echo "signoff: 2.1 in the background, log $(BUILD_DIR)/signoff_2_1.log"; \
 	$(MAKE) --no-print-directory signoff-2.1 > $(BUILD_DIR)/signoff_2_1.log 2>&1 & release_2_1=$$!; \
 	$(MAKE) --no-print-directory signoff-2.3 || failed="2.3"; \
@@ -322,7 +326,7 @@ signoff-2.1:
 
 # Release 2.3: the fixed copy (make eco-fixed) laid out anew in a build folder of its
 # own, with 2.1's floorplan, pins and outline, and signed off with its own
-# configuration. Its own checks add the bench at the seeds that failed on 2.1's
+# configuration, whose frozen check reads 2.1's final DEF, so 2.1 is built first. Its own checks add the bench at the seeds that failed on 2.1's
 # RTL, the late-throttle fault and the slack between the core and AXI domains.
 RELEASE_2_3_BUILD = $(PROJECT_DIR)/build/flow_2_3
 RELEASE_2_3_SETTINGS = RELEASE=2.3 BUILD_DIR=$(RELEASE_2_3_BUILD) DESIGN_JSON=$(ECO_FIXED)/design.json \
@@ -334,6 +338,7 @@ final-2.3:
 	$(MAKE) --no-print-directory final $(RELEASE_2_3_SETTINGS)
 
 signoff-2.3:
+	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory eco-fixed
 	$(MAKE) --no-print-directory signoff-release $(RELEASE_2_3_SETTINGS)
 
