@@ -51,6 +51,16 @@ EXPLAINED = [
                   "u_reassembly.head_valid about 5 ps lower than the flat layout in that tool and in the "
                   "sign-off, so the top is the safer side",
     },
+    # Release 2.3 (run 99): spill_ready into u_drain_scheduler.records_spilled, through two
+    # hold buffers, has 32.2 ps of setup at the slow corner in the sign-off and 32.3 ps timed
+    # flat in the place-and-route tool on the sign-off's parasitics, but 26.6 ps in the model.
+    {
+        "corners": ["slow"], "interfaces": ["spill"], "directions": ["in"], "kinds": ["setup"],
+        "low_ps": -8.0, "high_ps": 0.0,
+        "reason": "the timing model that the place-and-route tool writes gives the setup of spill_ready into "
+                  "u_drain_scheduler.records_spilled about 6 ps lower than the flat layout in that tool and in "
+                  "the sign-off, so the top is the safer side",
+    },
 ]
 
 
