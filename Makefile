@@ -635,10 +635,11 @@ $(BUILD_DIR)/placed.def: $(BUILD_DIR)/place_check.txt flow/write_def.tcl
 early: $(BUILD_DIR)/placed.def
 	signoff run signoff/sample_queue.toml --early $< --out build/signoff/ci_early
 
-# Layout picture of the routed design for the README
+# Layout pictures of the routed designs for the README: 2.1's spares, and 2.3's block
 picture: $(PICTURE)
-	cp $(PICTURE) doc/layout_2_1.png
 	cp $(SPARE_PICTURE) doc/spares_2_1.png
+	test -s $(RELEASE_2_3_BUILD)/reports/6_final.png || { echo "picture: run make final-2.3 first"; exit 1; }
+	cp $(RELEASE_2_3_BUILD)/reports/6_final.png doc/layout_2_3.png
 
 # Continuous integration: the source checks of 2.1 and of 2.3's fixed copy, a short
 # seeded sweep of the fixed copy, the flow through global placement with its

@@ -2,21 +2,23 @@ Integration notes
 =================
 
 ``sample_queue`` is hardened flat on a die of 209.682 by 133.920 um and handed
-to chip integration as a set of views. These notes describe release 2.2, the
-block of release 2.1 with the faults of its function and the ``TEMP_LIMIT``
-fix corrected in the metal layers alone (see Release 2.2 below). ``make
-views`` writes 2.1's views from its final database and from the parasitics
-and reference registers of its sign-off run into ``build/flow/views``, and
-``make metal-views`` writes 2.2's the same way into ``build/flow/metal/views``.
-``make check-views`` reads them back as you will: it checks the abstract
-against the floorplan and times the Liberty views in a top that holds the
-block alone, against the flat layout and the sign-off. 2.2's LEF is 2.1's,
-byte for byte (run 91). Figures come from run 91, the sign-off of both
-releases from a clean checkout (run record "Runs 91 to 93"), unless a figure
-names another run; where 2.2 and 2.1 differ the figure is 2.2's. Releases 1.0
-and 1.1 are built with ``make releases-1.x`` from their release commit, whose
-own integration notes describe them. Figures that involve the register files
-rest on their typical-only views and are estimates.
+to chip integration as a set of views. These notes describe release 2.3, a new
+layout of the block with the corrections of releases 2.2 and 2.3, on the
+floorplan, pins and outline of release 2.1 (see Release 2.3 below). ``make
+final-2.3`` builds it into ``build/flow_2_3``, and ``make signoff-2.3`` signs it
+off and writes its views from its final database and from the parasitics and
+reference registers of its sign-off run into ``build/flow_2_3/views``. ``make
+views`` does the same for release 2.1 in ``build/flow/views``. ``make
+check-views`` reads the views back as you will: it checks the abstract against
+the floorplan, compiles the sensor's folder alone and times the Liberty views
+in a top that holds the block alone, against the flat layout and the
+sign-off. Figures of 2.3 come from runs 97 and 99, its sign-off from clean
+clones on the same final DEF, and release 2.1's from run 97 (run record "Runs
+94 to 100: release 2.3"), unless a figure names another run. The LEF of 2.3 is
+2.1's, byte for byte. Releases 1.0 and 1.1 are built with ``make releases-1.x`` and release 2.2
+from its release commit, whose own integration notes describe them. Figures
+that involve the register files rest on their typical-only views and are
+estimates.
 
 Views
 -----
@@ -38,7 +40,8 @@ File                                            Contents
 ``sample_queue_slow_clocks.txt``, ``_fast``     clock arrival that the port budgets count from, at
                                                 the sign-off's own reference register
 ``sensor/``                                     the sensor's LEF, Liberty (slow, typical, fast) and
-                                                Verilog model
+                                                Verilog model, with the package
+                                                ``sensor_stimulus_pkg.sv`` that holds its codes
 =============================================== =====================================================
 
 Each Liberty view is written in a session of its own corner, from the
@@ -51,7 +54,12 @@ are committed in ``macros/`` and written by ``scripts/sensor_views.py``. ``make
 views`` also runs the script into the build folder, and sign-off fails if the
 committed views differ from that output. After a change of the script, run it
 without options to rewrite the committed views and commit them with it. The
-sensor's Verilog model is written by hand.
+sensor's Verilog model is written by hand. It reads its temperature and
+voltage codes from the package ``sensor_stimulus_pkg``, delivered beside it.
+Compile both as SystemVerilog, ``sensor_stimulus_pkg.sv`` first. A testbench
+sets the codes by writing ``sensor_stimulus_pkg::temp_code`` and
+``sensor_stimulus_pkg::volt_code``. ``make check-views`` compiles the folder
+alone under a top with one sensor (``make check-sensor-view``).
 
 Ports
 -----
@@ -91,7 +99,7 @@ from, is in
 ``sample_queue_CORNER_clocks.txt``. Setup counts from its late arrival and
 hold from its early one.
 
-The table below is generated from the Liberty views of run 70 by
+The table below is generated from the Liberty views of run 99 by
 ``scripts/port_table.py``. It gives, for each bus, the worst setup and hold
 at the block's pin against its clock pin, and the clock-to-output delay,
 latest at the slow corner and earliest at the fast corner. It reads the
@@ -158,9 +166,9 @@ Timing the block at the top
 ---------------------------
 
 You time the block from its Liberty views with these rules, which
-``make check-views`` follows. In run 70 they brought every interface within
-4.6 ps of the flat layout at both corners, except two input holds at the
-slow corner described below.
+``make check-views`` follows. In run 99 they brought every interface within
+3.9 ps of the flat layout at both corners, except three inputs at the slow
+corner described below.
 
 - Propagate the clocks. With an ideal clock OpenSTA puts the ideal latency in
   place of the block's own clock tree, and the ports then miss the flat
@@ -176,17 +184,16 @@ slow corner described below.
 
 The views carry the sign-off's parasitics and count the budgets from the
 sign-off's reference registers, so the flat layout timed from them gives the
-sign-off's port slack within 0.1 ps. Two input holds read lower (safer) in
-the Liberty views than in the sign-off at the slow corner: ``in_lane_valid``
-into ``u_ingest.port_valid`` by 12.9 ps (63.6 against 76.5 ps) and
-``smp_ready`` into the sample output stage's head flags by 7.5 ps (36.3
-against 43.8 ps). The router's timer, which writes the views, times both
-paths that low in the flat layout as well. The sensor-side ports differ by
-up to 1.1 ps, both ways, because the sensor's own Liberty views time them in
-both sessions. No allowance for a difference in extraction is needed. The
-hold of ``tile_ready``, which read 6.2 ps low in the views of release 1.1,
-now agrees within 0.5 ps, because ``tile_ready`` no longer loads the whole
-tile output stage.
+sign-off's port slack within 0.1 ps. Three inputs read lower (safer) in the
+Liberty views than flat and in the sign-off at the slow corner: the hold of
+``smp_ready`` into the sample output stage's head flags by 6.3 ps and that of
+``tile_ready`` into the tile output's head by 5.3 ps, and the setup of
+``spill_ready`` into the spill counter's register by 5.7 ps (26.6 against
+32.3 ps). The router's timer, which writes the views, times the first of
+these that low in the flat layout as well, and its timing model gives the
+other two lower than its own flat timing. The sensor-side ports differ by
+up to 1.9 ps, both ways, because the sensor's own Liberty views time them in
+both sessions. No allowance for a difference in extraction is needed.
 
 Clocks
 ------
@@ -212,20 +219,20 @@ The insertion delay of each clock, from the clock port with the
 constraints' driver (``BUFx4_ASAP7_75t_R``) to the block's sinks on a rising
 edge, is given below as the Liberty views give it at the top (earliest and
 latest sink, without on-chip variation) and as the mean arrival at the
-block's registers, which the budgets count from. In run 81 the views agreed
+block's registers, which the budgets count from. In run 99 the views agreed
 with the flat layout within 0.2 ps for ``clk_core`` and ``clk_axi`` and
-0.9 ps for ``clk_sensor``.
+1.7 ps for ``clk_sensor``.
 
 ============ ============= =========== ========= ============= =========== =========
 Clock        Slow earliest Slow latest Slow mean Fast earliest Fast latest Fast mean
 ============ ============= =========== ========= ============= =========== =========
-clk_core     189.2         292.9       266.4     123.2         176.5       157.3
-clk_axi      260.9         278.4       269.5     152.5         162.9       157.2
-clk_sensor   71.6          78.6        75.2      40.5          45.0        42.5
+clk_core     193.5         289.1       261.4     116.8         173.8       153.8
+clk_axi      242.4         258.7       250.6     141.0         151.8       146.6
+clk_sensor   76.6          83.4        78.8      44.2          48.1        44.6
 ============ ============= =========== ========= ============= =========== =========
 
 Times are in ps. The earliest ``clk_core`` sinks lie well ahead of the
-registers (252.1 to 281.4 ps at the port registers in the sign-off at the
+registers (247.6 to 278.4 ps at the port registers in the sign-off at the
 slow corner). They are clock
 pins of the register files, which the tree aims early on purpose, so that
 figure rests on their typical-only views and is an estimate. The top's 5%
@@ -235,16 +242,31 @@ variation of your own flow to these figures.
 ``clk_axi`` must come from the same source as ``clk_core`` at half its
 frequency, with rising edges aligned at the block's pins, because paths
 between the two clocks are timed as synchronous at one core period. Inside
-the block the two trees are balanced to each other at both corners. The
-mean register arrival of ``clk_axi`` is 1.7 ps earlier than that of
-``clk_core`` at the slow corner and 2.3 ps earlier at the fast corner
-(``make clock-report``).
+the block the two trees are balanced to each other at both corners, within
+the slack of the paths between them. The mean register arrival of
+``clk_axi`` is 17.7 ps earlier than that of ``clk_core`` at the slow corner
+and 10.2 ps earlier at the fast corner (``make clock-report``, run 99), where
+release 2.1 has 1.7 ps.
 Your clock tree must deliver the two clocks to the block's pins with the
 same arrival at both corners. Balance them at the pins and leave the block's
 own insertion out, because the block has already balanced it. Any skew you
 leave between the two pins adds to that of the block and counts in full
-against the paths between the two domains. ``clk_sensor`` is the sensor's
-100 MHz reference and can come from anywhere.
+against the paths between the two domains, whose worst slack in the sign-off
+of release 2.3 (``make cross-domain-slack``, run 99) allows this much:
+
+====== ============================== ==============================
+Corner ``clk_axi`` later, at most     ``clk_axi`` earlier, at most
+====== ============================== ==============================
+slow   110.0 ps (hold, core to AXI)   78.9 ps (hold, AXI to core)
+fast   53.2 ps (hold, core to AXI)    27.4 ps (hold, AXI to core)
+====== ============================== ==============================
+
+A later ``clk_axi`` takes hold margin from the paths from ``clk_core`` to
+``clk_axi`` and setup margin from the paths back, and an earlier one the
+reverse. Hold binds at both corners, so keep the skew between the pins
+within 53 ps with ``clk_axi`` later and 27 ps with it earlier, less your own
+on-chip variation. The Liberty views do not carry these paths.
+``clk_sensor`` is the sensor's 100 MHz reference and can come from anywhere.
 
 Resets
 ------
@@ -289,7 +311,7 @@ Scan
 The block has full mux scan in eight chains, each inside one clock domain, so
 no lockup latches are needed. The reset synchronizers' flops are the only
 flops outside the chains. Chain lengths are those of the routed netlist of
-run 70:
+release 2.3 (run 99):
 
 ====== ============ ================ ================= ====== ==========
 Chain  Clock        Input            Output            Flops  Inverting
@@ -297,7 +319,7 @@ Chain  Clock        Input            Output            Flops  Inverting
 0      clk_core     ``scan_in[0]``   ``scan_out[0]``   1,692  no
 1      clk_core     ``scan_in[1]``   ``scan_out[1]``   1,693  yes
 2      clk_core     ``scan_in[2]``   ``scan_out[2]``   1,693  yes
-3      clk_core     ``scan_in[3]``   ``scan_out[3]``   1,692  no
+3      clk_core     ``scan_in[3]``   ``scan_out[3]``   1,693  yes
 4      clk_core     ``scan_in[4]``   ``scan_out[4]``   1,693  yes
 5      clk_core     ``scan_in[5]``   ``scan_out[5]``   1,693  yes
 6      clk_axi      ``scan_in[6]``   ``scan_out[6]``   314    no
@@ -320,8 +342,8 @@ The block has one supply pair, ``VDD`` and ``VSS``. Its pins are the M9
 straps of its own grid, 0.48 um wide at a pitch of 1.12 um for each rail,
 running north to south over the core, so a bump pad of 16 um always lands
 on both rails. At 1.1 GHz the
-block draws 95.1 mW at the sustained workload at the typical corner (run 81,
-sign-off power check), 71.7 mW of it in the register files and 3.2 mW of
+block draws 95.4 mW at the sustained workload at the typical corner (run 99,
+sign-off power check), 72.0 mW of it in the register files and 3.2 mW of
 leakage, the spares' included. That figure is
 an estimate, because it takes the register files' power from their
 typical-only Liberty views, which give 3.22 to 4.35 mW for each 128x64 and
@@ -342,10 +364,10 @@ um and VSS at (41.7, 21) um from the array centred on the core with a VSS
 bump at the centre (the worst found, from a search of the whole pitch for
 release 2.0, whose M6 to M9 grid release 2.1 keeps). A
 bump whose pad crosses the block's edge was counted only where its pad covers
-straps of its rail. At those offsets the block drops 1.886% (VDD) and 1.781%
-(VSS) at 1.1 GHz (run 81), against the limit of 2%, and 0.124% at the
-sensor's pins at their own worst offsets. Release 2.0 dropped 1.954% and
-1.871% (run 70). Release 1.0 dropped 1.61% and
+straps of its rail. At those offsets release 2.3 drops 1.738% (VDD) and
+1.787% (VSS) at 1.1 GHz (run 99), against the limit of 2%, and 0.113% at the
+sensor's pins at their own worst offsets. Release 2.1 dropped 1.886% and
+1.781% (run 97), and release 2.0 1.954% and 1.871% (run 70). Release 1.0 dropped 1.61% and
 1.56% at 1.0 GHz (run 42). These figures are estimates, from the register
 files' typical-only views. To check your own offset, run
 ``make power-sources`` with ``VDD_BUMP_OFFSET_X`` and ``_Y`` and
@@ -435,8 +457,10 @@ they name its runs.
 Making a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A fix is made on 2.1's own routed database, which ``make final`` rebuilds from
-the release commit, and signed off against it:
+A fix is made on the routed database of the release that it changes, which
+make rebuilds from the release commit, and signed off against it. Release 2.2
+was made this way on 2.1's database, and the steps name its files, which
+stand at 2.2's release commit:
 
 1. Write the fix in the RTL and the testbench, and show that the bench
    passes and catches the fault that the fix removes.
@@ -460,7 +484,8 @@ the release commit, and signed off against it:
    and writes the database, DEF, netlist, SPEF and GDS under
    ``results/asap7/sample_queue/metal``. The release's results stay as they
    are.
-5. Sign off with ``signoff/sample_queue_metal.toml``. It takes the locked
+5. Sign off with a configuration of the change, as 2.2's
+   ``signoff/sample_queue_metal.toml``. It takes the locked
    limits and the release's settings, and its ``[frozen]`` table fails on any
    change of the base layers, pins, pin order or outline against the
    release's DEF. ``make metal-signoff`` runs the frozen, routing, DRC, LVS,
@@ -542,22 +567,39 @@ Hold from the drain     Only from the cycle before the choice until the
 A driver can tell the releases apart by ``ID``. The interface document gives
 the behaviour of each release where they differ.
 
-Errata of release 2.2
-~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 27 30 25
+Release 2.3
+-----------
 
-   * - Fault
-     - Trigger
-     - Symptom at the ports
-     - Avoided by software
-   * - One idle beat after a spill choice that ends its episode
-     - A choice that ends the episode (best bucket busy or lane recovered)
-       while the best bucket is the only bucket with records, with at most a
-       one-beat batch queued. Seen once in 4,100 ``backpressure`` runs
-       (seed 1,000,660 of the held-out sweep).
-     - ``smp_valid`` low for one cycle with ``smp_ready`` high and records
-       due. Rate only, no data is affected.
-     - No.
+Release 2.3 holds a spill's bucket from the drain only for an episode that
+moves records. In release 2.2 a spill could hold its best bucket for a cycle
+in which the episode then ended, or measure a bucket that the drain had
+emptied during the scan, and ``smp_valid`` could then be low for one to eight
+cycles with ``smp_ready`` high and records due, where that bucket was the
+only one with records. Rate only, no data was affected. Release 2.3 has no
+known fault of its function.
+
+The fix needs new base layers (specification, Release 2.3), so release 2.3 is
+a new layout of the fixed RTL by the flow of 2.1, with 2.1's floorplan, macro
+places, pins, pin order, outline, grid, clocks, constraints and register map.
+Its sign-off configuration holds the pins, their order and the outline to
+2.1's final DEF. The spare cells are placed as in 2.1 and all are free, so a
+later fix to 2.3 can take them. ``ID`` reads 0x5351_0002, as in 2.2, because
+no register behaves otherwise. Take every view of 2.3: the GDS, netlist,
+SPEF and Liberty views differ from 2.2's in every cell.
+
+What changes at the ports, against release 2.2:
+
+======================= ======================================================
+Item                    Release 2.3
+======================= ======================================================
+Spill choice            Two cycles between the end of the scan and the
+                        choice, against one in 2.2, so a spill beat can come
+                        one cycle later.
+Hold from the drain     From the choice until the episode ends, and only for
+                        an episode that goes on to move records. The cycle
+                        before the choice ends the episode, or starts the
+                        scan again, if the bucket has a batch open, no whole
+                        page left in the triggering lane, or the lane has
+                        reached ``high``.
+======================= ======================================================

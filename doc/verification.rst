@@ -1173,13 +1173,23 @@ at seed 1,000,781 passes under the check of release 2.3.
 
 ``make bench-sweep-ci`` passed 192 of 192 runs, and the probe of
 ``30_spill_race_check`` passes on the fixed copy. A sweep of all sixteen runs
-at the fresh seeds 3,000,001 to 3,000,131 on the probes bench passed 2,093 of
-2,093 runs (stopped there, with four runs cut short, to free the cores for
-the sign-off). ``python3
+at the fresh seeds 3,000,001 to 3,000,300 on the probes bench passed 4,800 of
+4,800 runs. ``python3
 scripts/check_sensor_view.py --self-test`` passed. The folder without the
 stimulus package failed, with the file missing and Verilator's
 ``Package/class for ':: reference' not found``, and the complete folder
 passed. The held-out sweep was not run on the RTL of 2.3.
+
+``make signoff-2.3`` from a clean clone (run 99) signed release 2.3 off with
+SIGNOFF PASS: the bench, coverage (99.65% of lines, 98.83% of branches),
+mutants (28 of 30, 19 of 20; survivors 19 and 23) and the eight faults on the
+fixed copy, the bench on the synthesized and final netlists, equivalence with
+the synthesized netlist and the fixed RTL, timing, IR, DRC and LVS, and the
+record of run 97. Its own checks passed, ``make bench-seeds`` with 0 of 20
+runs failing and ``make check-throttle-late`` with 4 of 4 caught, but
+``check-views``, which passed on the same build once the gap of
+``spill_ready``'s setup was listed. The release run on that build passed
+under the release bars (run 100).
 
 What was run on 2.2
 -------------------

@@ -25,7 +25,10 @@ on, head is release 2.1 with spare cells: runs 73 to 75, 78 and 79 give the
 flow's own extraction, run 80 is 2.0's layout with 2.1's grid, and runs 76,
 77, 81, 82, 85 and 86 give the sign-off's own slack. From run 87 on, head is
 release 2.2, the metal-only change on 2.1's layout: runs 87, 88 and 90 are
-bench sweeps, and runs 89, 91 and 92 give the sign-off's own slack. Figures that rest on the
+bench sweeps, and runs 89, 91 and 92 give the sign-off's own slack. From run
+94 on, head is release 2.3, a new layout of the fixed copy: run 94 gives the
+metal stage's own extraction, run 95 the flow's, and runs 96 to 100 the
+sign-off's own slack of 2.3. Figures that rest on the
 register files' typical-only timing are estimates.
 
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
@@ -210,6 +213,26 @@ Run  What changed              Stage reached    WNS (ps)  TNS (ps)    Hold (ps) 
      run 91's build, 8e65a18   (release)
 93   2.1's faults again on     faults PASS      \         \           \         \           \          \                       30
      run 91's build
+94   the spill-hold fix in     routed; equiv    -336.8    \           \         \           \          57 spares used          31
+     metal on 2.2's layout     PASS, 13 setup
+                               misses
+95   new layouts of the fixed  final            +19.0     \           +13.7     \           \          61,871 cells            31
+     copy, 8 threads
+96   2.3's sign-off from the   stopped (out of  +23.3     0           \         \           \          61,871 cells            31
+     working tree              memory)
+97   make signoff of ba68c1a   2.1 PASS and own +23.3     0           +13.1     \           0          61,871 cells, 56.72%    31
+     from a clean clone        checks PASS; 2.3
+                               PASS, own checks
+                               not run
+98   release run of 2.3 on     stopped, equiv   \         \           \         \           \          \                       31
+     run 97's build            FAIL (netlist
+                               overwritten)
+99   make signoff-2.3 of       sign-off PASS;   +23.3     0           +13.1     \           0          61,871 cells, 56.72%    31
+     23b256f from a clean      own checks PASS
+     clone                     but views, then
+                               PASS (40e452d)
+100  release run of 2.3 on     sign-off PASS    +23.3     0           +13.1     \           0          61,871 cells, 56.72%    31
+     run 99's build            (release)
 ==== ========================= ================ ========= =========== ========= =========== ========== ======================= ==========
 
 Run 11 only exercised the final report, GDS merge and view scripts on run
