@@ -11,7 +11,7 @@ release 2.2 and a spill that holds its bucket from the drain only for an
 episode that moves records, laid out anew on release 2.1's floorplan, pins
 and outline.
 
-![The routed block of release 2.3 (run 97) on the frozen 209.682 x 133.920 um die: record banks along the north edge, result banks in the north-east corner, the sensor in the middle of the south edge](doc/layout_2_3.png)
+![The routed block of release 2.3 (run 99) on the frozen 209.682 x 133.920 um die: record banks along the north edge, result banks in the north-east corner, the sensor in the middle of the south edge](doc/layout_2_3.png)
 
 The spare cells of release 2.1, 136 clusters on a staggered grid and four
 beside the `TEMP_LIMIT` register near the south edge, are placed the same way
@@ -33,7 +33,12 @@ setup of `spill_ready` 5.7 ps lower (safer) than flat, was then listed with
 its figures (`40e452d`) and passed on run 99's build. `signoff run
 signoff/sample_queue_2_3.toml --release` on run 99's build gave SIGNOFF PASS
 under the release bars, 32 checks (run 100). Figures come from runs 97 and 99
-(the same DEF). The pending list is empty. CI is given under Closed and open.
+(the same DEF). The pending list is empty. `.ci/run` on a clean clone of
+`40e452d` with an empty HOME passed the source checks of 2.1 and 2.3 and the
+seeded slice (192 of 192), then stopped at synthesis because that trial's
+environment also lacked `FLOW_HOME`; the remaining targets of `make ci`
+(placement, its equivalence and early sign-off, the placed checks and the
+self-tests) passed on the same clone with the machine's environment.
 
 ## Releases
 
@@ -50,7 +55,8 @@ Release 2.3 keeps 2.1's ports, pins, pin order, outline, macro places, grid,
 clocks, constraints and register map, and 2.2's `ID` (0x5351_0002) and
 `TEMP_LIMIT` behaviour. A spill's choice comes two cycles after its scan, and
 its bucket is held from the drain only for an episode that moves records, so
-the idle cycles at `smp_*` of 2.2's erratum are gone. Its base layers are new:
+`smp_*` no longer idles while a spill holds a bucket that it then does not
+move. Its base layers are new:
 the fix needs the bucket-busy and lane-recovered terms a cycle before the
 choice, and in metal on 2.2's spares it missed setup by 337 ps (run 94). The
 integration notes give 2.3's changes, and 2.1's errata.
@@ -99,7 +105,7 @@ Closed in 2.3:
   records, and D0 never picks the bucket in the cycle the spill chooses it
   (a check cycle decides the episode before the choice). Both forms of the
   idle at `smp_*` have directed cases that fail on 2.2's RTL and pass on 2.3's
-  (`eco/bench/80_spill_hold_idle.patch`), and the erratum of 2.2 is gone.
+  (`eco/bench/80_spill_hold_idle.patch`).
   The metal-only form missed setup (run 94), so 2.3 has new base layers.
 - The two-lane check while throttled exempts only the beats read before the
   throttle changed, judged by read time, and `make check-throttle-late` shows
