@@ -165,8 +165,10 @@ beat takes the ingest pipeline in this cycle (refill wins), the pipeline is
 stalled because every bucket is in use and a new texture needs one, a beat
 needs more new buckets than the block holds in reserve, or a lane has fewer
 than 10 free pages (the pipeline's reserve). The block reserves up to four
-free buckets and adds at most two a cycle, none in a cycle that starts with
-all four reserved. In the steady workload ``in_ready`` stays high. After a
+free buckets. It adds two in a cycle that starts with two or fewer reserved,
+one in a cycle that starts with three and none in a cycle that starts with
+four, as free buckets allow, and a bucket added in a cycle serves allocation
+from the next cycle. In the steady workload ``in_ready`` stays high. After a
 core reset it rises in the first cycle out of reset and ``refill_ready`` two
 cycles later.
 
